@@ -1,0 +1,471 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# sce_model.py : bit-exact reference model of the centroid engine
+# ---------------------------------------------------------------------------
+import argparse
+import os
+import sys
+from dataclasses import dataclass, field
+
+os.environ.setdefault('OPENBLAS_NUM_THREADS', '1')
+os.environ.setdefault('OMP_NUM_THREADS', '1')
+
+import numpy as np
+
+# ---------------------------------------------------------------------------
+# Constants
+# ---------------------------------------------------------------------------
+IMAGE_COLUMNS = 4096
+STRIPES = 4
+STRIPE_COLUMNS = 1024
+TILE_SIZE = 128
+TILE_COLUMNS = IMAGE_COLUMNS // TILE_SIZE
+MAX_TILE_ROWS = 32
+PIXEL_MAX = 4095
+
+HIST_BINS = 64
+HIST_CENTRE = 32
+HIST_HALF_COUNT = TILE_SIZE * TILE_SIZE // 2
+
+FLUX_MAX = (1 << 20) - 1
+FRACTION_BITS = 10
+STAR_LIST_SIZE = 256
+ALIGN_WINDOW = 32
+
+# Largest sums a partition class and a top-level union may hold
+PARTITION_SUM_BITS = (34, 43, 45)
+UNION_SUM_BITS = (36, 47, 47)
+
+MASK32 = np.uint32(0xFFFFFFFF)
+
+
+# ---------------------------------------------------------------------------
+# Scene description
+# ---------------------------------------------------------------------------
+@dataclass
+class Scene:
+    frames: int = 1
+    rows: int = 2
+    offset: int = 16
+    bin_shift: int = 0
+    bg_init: int = 0
+    blank: int = 99
+    skew: tuple = (0, 0, 0, 0)
+    sky: tuple = (0, 0, 0)
+    noise: tuple = (0, 0)
+    objects: list = field(default_factory=list)
+    early: dict = field(default_factory=dict)
+    short: dict = field(default_factory=dict)
+    frame_skew: dict = field(default_factory=dict)
+    gap: dict = field(default_factory=dict)
+
+    @property
+    def lines(self):
+        return TILE_SIZE * self.rows
+
+
+def parse_scene(text):
+    scene = Scene()
+    for number, raw in enumerate(text.splitlines(), 1):
+        line = raw.split('#', 1)[0].split()
+        if not line:
+            continue
+        word = line[0]
+        if word == 'event':
+            frame, kind = int(line[1]), line[2]
+            arguments = [int(item) for item in line[3:]]
+            if kind == 'early':
+                scene.early[frame] = arguments[0]
+            elif kind == 'short':
+                scene.short.setdefault(frame, []).append(tuple(arguments))
+            elif kind == 'skew':
+                scene.frame_skew[frame] = tuple(arguments)
+            elif kind == 'gap':
+                scene.gap[frame] = arguments[0]
+            else:
+                raise ValueError(f'line {number}: unknown event {kind}')
+            continue
+
+        values = [int(item) for item in line[1:]]
+        if word == 'config':
+            scene.frames, scene.rows, scene.offset, scene.bin_shift, scene.bg_init = values
+        elif word == 'timing':
+            scene.blank = values[0]
+            scene.skew = tuple(values[1:5])
+        elif word == 'sky':
+            scene.sky = tuple(values)
+        elif word == 'noise':
+            scene.noise = tuple(values)
+        elif word in ('spot', 'rect', 'dot'):
+            scene.objects.append((word, *values))
+        else:
+            raise ValueError(f'line {number}: unknown directive {word}')
+    check_scene(scene)
+    return scene
+
+
+def check_scene(scene):
+    assert 2 <= scene.rows <= MAX_TILE_ROWS
+    assert 0 <= scene.bin_shift <= 7
+    assert 0 <= scene.offset <= PIXEL_MAX and 0 <= scene.bg_init <= PIXEL_MAX
+    assert scene.blank >= 64
+    for frame, line in scene.early.items():
+        assert 0 < line < scene.lines, 'an early marker must replace a line after line 0'
+    for events in scene.short.values():
+        for line, stripe, count in events:
+            assert 0 <= line < scene.lines - 1, 'a short line may not be the last line'
+            assert count != STRIPE_COLUMNS and 0 <= stripe < STRIPES
+
+
+# ---------------------------------------------------------------------------
+# Rendering
+# ---------------------------------------------------------------------------
+def noise_hash(x, y, frame, seed):
+    with np.errstate(over='ignore'):
+        h = (x.astype(np.uint32) * np.uint32(0x9E3779B1)) ^ (y.astype(np.uint32) * np.uint32(0x85EBCA77))
+        h ^= np.uint32((frame * 0xC2B2AE3D) & 0xFFFFFFFF)
+        h ^= np.uint32(seed & 0xFFFFFFFF)
+        h ^= h >> np.uint32(15)
+        h *= np.uint32(0x2C1B3C6D)
+        h ^= h >> np.uint32(12)
+        h *= np.uint32(0x297A2D39)
+        h ^= h >> np.uint32(15)
+    return h
+
+
+def spot_kernel(amplitude, radius):
+    offsets = np.arange(-radius, radius + 1)
+    distance = np.abs(offsets)[:, None] + np.abs(offsets)[None, :]
+    kernel = np.where(distance <= radius, amplitude >> np.minimum(distance, 62), 0)
+    return kernel.astype(np.int64)
+
+
+def add_block(image, x0, y0, block):
+    lines = image.shape[0]
+    height, width = block.shape
+    top, left = max(y0, 0), max(x0, 0)
+    bottom, right = min(y0 + height, lines), min(x0 + width, IMAGE_COLUMNS)
+    if top >= bottom or left >= right:
+        return
+    image[top:bottom, left:right] += block[top - y0:bottom - y0, left - x0:right - x0]
+
+
+def render_frame(scene, frame, lines=None):
+    """Pixels of one frame as sent by the source, lines x 4096 columns."""
+    lines = scene.lines if lines is None else lines
+    y = np.arange(lines, dtype=np.int64)[:, None]
+    x = np.arange(IMAGE_COLUMNS, dtype=np.int64)[None, :]
+
+    # sky and noise
+    level, gradient_x, gradient_y = scene.sky
+    image = level + ((gradient_x * x + gradient_y * y) >> 12)
+    image = np.broadcast_to(image, (lines, IMAGE_COLUMNS)).astype(np.int64)
+    amplitude, seed = scene.noise
+    if amplitude > 0:
+        image = image + (noise_hash(x, y, frame, seed) % np.uint32(amplitude + 1)).astype(np.int64)
+
+    # objects
+    for kind, object_frame, *values in scene.objects:
+        if object_frame not in (-1, frame):
+            continue
+        if kind == 'spot':
+            centre_x, centre_y, spot_amplitude, radius = values
+            add_block(image, centre_x - radius, centre_y - radius, spot_kernel(spot_amplitude, radius))
+        elif kind == 'rect':
+            x0, y0, x1, y1, value = values
+            add_block(image, x0, y0, np.full((y1 - y0 + 1, x1 - x0 + 1), value, dtype=np.int64))
+        elif kind == 'dot':
+            dot_x, dot_y, value = values
+            add_block(image, dot_x, dot_y, np.array([[value]], dtype=np.int64))
+
+    if image.min() < 0:
+        raise ValueError(f'frame {frame}: negative pixel value')
+    return np.minimum(image, PIXEL_MAX)
+
+
+# ---------------------------------------------------------------------------
+# Threshold and histogram
+# ---------------------------------------------------------------------------
+def background_map(table, lines):
+    """Per-pixel background from the 32 x 32 tile table."""
+    rows = (lines + TILE_SIZE - 1) // TILE_SIZE
+    tiles = np.repeat(np.repeat(table[:rows], TILE_SIZE, axis=0), TILE_SIZE, axis=1)
+    return tiles[:lines]
+
+
+def threshold(pixels, background, offset):
+    weight = pixels - background
+    foreground = pixels > background + offset
+    return foreground, np.where(foreground, weight, 0)
+
+
+def histogram_bin(pixels, background, shift):
+    return np.clip(((pixels - background) >> shift) + HIST_CENTRE, 0, HIST_BINS - 1)
+
+
+def median_from_counts(counts, background, shift):
+    """Median in DN from the 64 bin counts of one tile."""
+    cumulative = np.cumsum(counts)
+    median_bin = int(np.argmax(cumulative >= HIST_HALF_COUNT))
+    value = background + ((median_bin - HIST_CENTRE) << shift) + ((1 << shift) >> 1)
+    return min(max(value, 0), PIXEL_MAX)
+
+
+def tile_row_medians(pixels, background, shift, tile_row, tile_columns):
+    """Medians of the listed tile columns of one completed tile row."""
+    top = tile_row * TILE_SIZE
+    block = pixels[top:top + TILE_SIZE]
+    block_background = background[top:top + TILE_SIZE]
+    bins = histogram_bin(block, block_background, shift)
+    column_tile = np.arange(IMAGE_COLUMNS) // TILE_SIZE
+    index = (column_tile[None, :] * HIST_BINS + bins).ravel()
+    counts = np.bincount(index, minlength=TILE_COLUMNS * HIST_BINS).reshape(TILE_COLUMNS, HIST_BINS)
+    medians = {}
+    for column in tile_columns:
+        tile_background = int(block_background[0, column * TILE_SIZE])
+        medians[column] = median_from_counts(counts[column], tile_background, shift)
+    return medians
+
+
+# ---------------------------------------------------------------------------
+# Regions
+# ---------------------------------------------------------------------------
+def find_runs(foreground):
+    """Foreground runs, split at the stripe seams as the partitions see them."""
+    lines = foreground.shape[0]
+    padded = np.zeros((lines, STRIPES, STRIPE_COLUMNS + 2), dtype=np.int8)
+    padded[:, :, 1:-1] = foreground.reshape(lines, STRIPES, STRIPE_COLUMNS)
+    step = np.diff(padded, axis=2)
+    run_line, run_stripe, run_start = np.nonzero(step == 1)
+    _, _, run_stop = np.nonzero(step == -1)
+    offset = run_stripe * STRIPE_COLUMNS
+    return run_line, run_start + offset, run_stop + offset - 1
+
+
+def run_edges(run_line, run_start, run_end):
+    """Pairs of runs that touch, 8-connected, on the same or the previous line."""
+    pitch = 2 * IMAGE_COLUMNS
+    start_key = run_line * pitch + run_start
+    end_key = run_line * pitch + run_end
+
+    # previous line: [s1, e1] touches [s2, e2] when s1 <= e2 + 1 and e1 >= s2 - 1
+    first = np.searchsorted(end_key, (run_line - 1) * pitch + run_start - 1, side='left')
+    last = np.searchsorted(start_key, (run_line - 1) * pitch + run_end + 1, side='right') - 1
+    count = np.maximum(last - first + 1, 0)
+    lower = np.repeat(first, count) + (np.arange(count.sum()) - np.repeat(np.cumsum(count) - count, count))
+    upper = np.repeat(np.arange(run_line.size), count)
+
+    # same line across a seam
+    adjacent = np.nonzero((run_line[1:] == run_line[:-1]) & (run_start[1:] == run_end[:-1] + 1))[0]
+    return np.concatenate([lower, adjacent]), np.concatenate([upper, adjacent + 1])
+
+
+def union_find(size, first, second):
+    parent = list(range(size))
+
+    def root(node):
+        while parent[node] != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+
+    for a, b in zip(first.tolist(), second.tolist()):
+        root_a, root_b = root(a), root(b)
+        if root_a != root_b:
+            parent[max(root_a, root_b)] = min(root_a, root_b)
+    return np.array([root(node) for node in range(size)], dtype=np.int64)
+
+
+def find_regions(foreground, weight):
+    """Sums (I, Ix, Iy) of every 8-connected region, in no particular order."""
+    run_line, run_start, run_end = find_runs(foreground)
+    if run_line.size == 0:
+        return []
+
+    # run sums from prefix sums along each line
+    lines = weight.shape[0]
+    columns = np.arange(IMAGE_COLUMNS, dtype=np.int64)
+    prefix_i = np.zeros((lines, IMAGE_COLUMNS + 1), dtype=np.int64)
+    prefix_ix = np.zeros((lines, IMAGE_COLUMNS + 1), dtype=np.int64)
+    prefix_i[:, 1:] = np.cumsum(weight, axis=1)
+    prefix_ix[:, 1:] = np.cumsum(weight * columns, axis=1)
+    run_i = prefix_i[run_line, run_end + 1] - prefix_i[run_line, run_start]
+    run_ix = prefix_ix[run_line, run_end + 1] - prefix_ix[run_line, run_start]
+    run_iy = run_i * run_line
+
+    first, second = run_edges(run_line, run_start, run_end)
+    roots = union_find(run_line.size, first, second)
+    region_ids, region_of_run = np.unique(roots, return_inverse=True)
+    regions = len(region_ids)
+
+    # partition sums per region and stripe, with stripe-local x
+    run_stripe = run_start // STRIPE_COLUMNS
+    slot = region_of_run * STRIPES + run_stripe
+    part_i = np.zeros(regions * STRIPES, dtype=np.int64)
+    part_ix = np.zeros(regions * STRIPES, dtype=np.int64)
+    part_iy = np.zeros(regions * STRIPES, dtype=np.int64)
+    np.add.at(part_i, slot, run_i)
+    np.add.at(part_ix, slot, run_ix - run_i * run_stripe * STRIPE_COLUMNS)
+    np.add.at(part_iy, slot, run_iy)
+    for total, bits in zip((part_i, part_ix, part_iy), PARTITION_SUM_BITS):
+        assert total.max() < (1 << bits), f'partition sum exceeds {bits} bits'
+
+    # union sums, global x
+    sum_i = np.zeros(regions, dtype=np.int64)
+    sum_ix = np.zeros(regions, dtype=np.int64)
+    sum_iy = np.zeros(regions, dtype=np.int64)
+    np.add.at(sum_i, region_of_run, run_i)
+    np.add.at(sum_ix, region_of_run, run_ix)
+    np.add.at(sum_iy, region_of_run, run_iy)
+    for total, bits in zip((sum_i, sum_ix, sum_iy), UNION_SUM_BITS):
+        assert total.max() < (1 << bits), f'union sum exceeds {bits} bits'
+
+    return list(zip(sum_i.tolist(), sum_ix.tolist(), sum_iy.tolist()))
+
+
+# ---------------------------------------------------------------------------
+# Star records and list
+# ---------------------------------------------------------------------------
+def star_record(sum_i, sum_ix, sum_iy):
+    """(flux, yc, xc) with 10 fractional bits, floor division."""
+    flux = min(sum_i, FLUX_MAX)
+    x_centre = (sum_ix << FRACTION_BITS) // sum_i
+    y_centre = (sum_iy << FRACTION_BITS) // sum_i
+    return flux, y_centre, x_centre
+
+
+def star_word(record):
+    flux, y_centre, x_centre = record
+    return (flux << 44) | (y_centre << 22) | x_centre
+
+
+def star_list(records):
+    """Kept records in descending flux, count, dropped, and the candidates at the cut.
+
+    Returns (listed, count, dropped). listed holds the count records of the list and,
+    when the cut falls inside a run of equal flux, every other record of that flux."""
+    ordered = sorted(records, key=lambda record: (-record[0], record[1], record[2]))
+    count = min(len(ordered), STAR_LIST_SIZE)
+    dropped = len(ordered) - count
+    listed = ordered[:count]
+    if dropped and ordered[count][0] == ordered[count - 1][0]:
+        cut_flux = ordered[count - 1][0]
+        listed += [record for record in ordered[count:] if record[0] == cut_flux]
+    return listed, count, dropped
+
+
+# ---------------------------------------------------------------------------
+# Frame sequence
+# ---------------------------------------------------------------------------
+@dataclass
+class FrameResult:
+    frame: int
+    valid: bool
+    count: int
+    dropped: int
+    stars: list
+    medians: list
+    notes: list
+
+
+def frame_skew(scene, frame):
+    return scene.frame_skew.get(frame, scene.skew)
+
+
+def run_scene(scene):
+    """Expected lists and medians of every frame the design accepts."""
+    table = np.full((MAX_TILE_ROWS, TILE_COLUMNS), scene.bg_init, dtype=np.int64)
+    results = []
+    discarded = set()
+
+    for frame in range(scene.frames):
+        if frame in discarded:
+            continue
+        notes = []
+        valid = True
+
+        # lines each stripe processes before an abort
+        lines = scene.lines
+        stripe_lines = [lines] * STRIPES
+        if frame in scene.early:
+            stripe_lines = [scene.early[frame]] * STRIPES
+            discarded.add(frame + 1)
+            valid = False
+            notes.append(f'early frame marker at line {scene.early[frame]}')
+        for line, stripe, count in scene.short.get(frame, []):
+            stripe_lines[stripe] = min(stripe_lines[stripe], line + 1 if count > STRIPE_COLUMNS else line)
+            valid = False
+            notes.append(f'line {line} of stripe {stripe} has {count} pixels')
+        skew = frame_skew(scene, frame)
+        if max(skew) - min(skew) > ALIGN_WINDOW:
+            valid = False
+            notes.append(f'stripe start delays {skew} out of alignment')
+
+        # threshold against the table as it stood at the frame marker
+        processed = max(stripe_lines)
+        pixels = render_frame(scene, frame, processed)
+        background = background_map(table, processed)
+        foreground, weight = threshold(pixels, background, scene.offset)
+        column_stripe = np.arange(IMAGE_COLUMNS) // STRIPE_COLUMNS
+        line_index = np.arange(processed)[:, None]
+        inside = line_index < np.array(stripe_lines)[column_stripe][None, :]
+        foreground &= inside
+        weight = np.where(inside, weight, 0)
+
+        # medians of the tile rows each stripe completed
+        medians = []
+        for tile_row in range(scene.rows):
+            columns = [column for column in range(TILE_COLUMNS)
+                       if stripe_lines[column // (STRIPE_COLUMNS // TILE_SIZE)] >= (tile_row + 1) * TILE_SIZE]
+            if not columns:
+                continue
+            row_medians = tile_row_medians(pixels, background, scene.bin_shift, tile_row, columns)
+            for column, value in row_medians.items():
+                medians.append((tile_row, column, value))
+        for tile_row, column, value in medians:
+            table[tile_row, column] = value
+
+        # regions and list
+        if valid:
+            records = [star_record(*sums) for sums in find_regions(foreground, weight)]
+            stars, count, dropped = star_list(records)
+        else:
+            stars, count, dropped = [], 0, 0
+        results.append(FrameResult(frame, valid, count, dropped, stars, medians, notes))
+
+    return results
+
+
+# ---------------------------------------------------------------------------
+# Expected results file
+# ---------------------------------------------------------------------------
+def format_expect(results, with_medians=True):
+    lines = []
+    for result in results:
+        for note in result.notes:
+            lines.append(f'# frame {result.frame}: {note}')
+        lines.append(f'frame {result.frame} valid {int(result.valid)} count {result.count} dropped {result.dropped}')
+        lines += [f'star {flux} {y_centre} {x_centre}' for flux, y_centre, x_centre in result.stars]
+        if with_medians:
+            lines += [f'median {result.frame} {row} {column} {value}' for row, column, value in result.medians]
+    return '\n'.join(lines) + '\n'
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Expected star lists of a scene file')
+    parser.add_argument('scene')
+    parser.add_argument('-o', '--output', help='expected results file (default: standard output)')
+    arguments = parser.parse_args()
+
+    with open(arguments.scene) as handle:
+        scene = parse_scene(handle.read())
+    text = format_expect(run_scene(scene))
+    if arguments.output:
+        with open(arguments.output, 'w') as handle:
+            handle.write(text)
+    else:
+        sys.stdout.write(text)
+
+
+if __name__ == '__main__':
+    main()
