@@ -618,7 +618,7 @@ one.
 ---------------
 
 Each bench run is selected by ``+test=NAME`` and reads its own scene. All use
-``FRAME_ROWS`` 2 except ``review``. The runs are listed below.
+``FRAME_ROWS`` 2, so a frame is 256 lines. The runs are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -633,9 +633,9 @@ Each bench run is selected by ``+test=NAME`` and reads its own scene. All use
        seam stars. Measures pixels per cycle, first-star latency and stars per
        frame.
    * - ``first_star``
-     - 2
-     - 256 bars open at the last line in ascending flux (DR-1), then 255 bars
-       and a brighter star on seam 1 on the last lines (DR-6).
+     - 1
+     - 256 bars open at the last line in ascending flux (DR-1) and a brighter
+       star on seam 1 on the last lines (DR-6). The faintest bar is dropped.
    * - ``many_stars``
      - 1
      - 300 regions closing in raster order with the brightest last, 44 dropped
@@ -648,21 +648,23 @@ Each bench run is selected by ``+test=NAME`` and reads its own scene. All use
        side, a merge of two classes each holding a key, and seam stars on the
        last lines (DR-3, R2-4).
    * - ``saturate``
-     - 2
-     - A dark frame with an empty list, then a region filling stripe 1 and a
-       second saturated region of equal flux (DR-4).
+     - 1
+     - A region filling stripe 1 and a second saturated region of equal flux
+       (DR-4). The frame thresholds against ``BG_INIT``, which equals the
+       median a dark frame leaves, so it stands for the frame after a dark one.
    * - ``sky``
      - 3
-     - Sky gradient and noise with ``BG_INIT`` above the sky. Backgrounds settle
-       over the frames (DR-7), also from a random start state (DR-5), and each
-       frame uses the medians of the one before (R2-5).
+     - Sky gradient and noise with ``BG_INIT`` above the sky. Frame 0 has no
+       stars and gives a valid empty list. Backgrounds settle over the frames
+       (DR-7), also from a random start state (DR-5), and each frame uses the
+       medians of the one before (R2-5).
    * - ``blanking``
      - 1
      - Minimum blanking, 128 single pixels on one line, an empty line, then 64
        new regions from column 0 (DR-9). A streak absorbing 79 specks beside
        56 open bars in one stripe (DR-12).
    * - ``resets``
-     - 3
+     - 2
      - Identical frames, so any complete frame gives the same list around the
        resets.
    * - ``apb``
@@ -671,17 +673,18 @@ Each bench run is selected by ``+test=NAME`` and reads its own scene. All use
        below 100, so an ``OFFSET`` between 30 and 99 removes exactly their
        records.
    * - ``stall``
-     - 4
-     - Identical frames of 203 stars for back-pressure and a lost list.
+     - 3
+     - Identical frames of 203 stars for back-pressure. Frame 2 starts while
+       frame 0 drains and frame 1 waits, so its list is lost.
    * - ``errors``
-     - 5
-     - ALIGN in frame 0, two wrong line lengths in frame 1, an early marker at
-       line 180 of frame 2 (frame 3 discarded), then a gap and a last frame
-       whose backgrounds show which rows each error kept (DR-2, R2-6).
+     - 4
+     - ALIGN and two wrong line lengths in frame 0, an early marker at line 180
+       of frame 1 (frame 2 discarded), then a gap and a last frame whose
+       backgrounds show which rows each error kept (DR-2, R2-6).
    * - ``review``
      - 4
-     - ``FRAME_ROWS`` 8. Frame 0 gets an early marker at line 641 and frame 1 is
-       discarded. Frame 2 has folded labels reused on the same line, 15 bright
-       closures per stripe at the end of the second-last line, a full list and
-       backgrounds that differ by row. Frame 3 holds one star (R2-1, R2-2,
-       R2-3, R2-6).
+     - Frame 0 gets an early marker at line 129 and frame 1 is discarded.
+       Frame 2 has folded labels reused on the same line, 15 bright closures
+       per stripe at the end of the second-last line, a full list and
+       backgrounds that differ by row. Frame 3 holds one star in the row whose
+       background changes (R2-1, R2-2, R2-3, R2-5, R2-6).

@@ -139,18 +139,17 @@ def workload():
 @case
 def first_star():
     scene = SceneFile('first_star', 'regions open at the last line, brightest on a seam')
-    scene.flat(2)
+    scene.flat(1)
 
     scene.text()
     scene.comment('one-pixel-wide bars on lines 250 to 255 at x = 16i + 8, value 40 + 12i, so flux rises with x')
-    scene.comment('frame 0 holds all 256 bars, frame 1 drops bar 0 and adds the seam star')
     for index in range(256):
-        frame = 0 if index == 0 else -1
-        scene.rect(frame, 16 * index + 8, 250, 16 * index + 8, 255, 40 + 12 * index)
+        scene.rect(0, 16 * index + 8, 250, 16 * index + 8, 255, 40 + 12 * index)
 
     scene.text()
-    scene.comment('brightest region of frame 1, a diamond on seam 1 centred at (2048, 253), lines 251 to 255')
-    scene.spot(1, 2048, 253, 4000, 2)
+    scene.comment('brightest region, a diamond on seam 1 centred at (2048, 253), lines 251 to 255')
+    scene.comment('It is the 257th region, so bar 0 (flux 240) is dropped and DROP_COUNT reads 1.')
+    scene.spot(0, 2048, 253, 4000, 2)
     return scene
 
 
@@ -238,24 +237,25 @@ def many_stars():
 
 @case
 def saturate():
-    scene = SceneFile('saturate', 'dark frame, then a region filling stripe 1')
-    scene.flat(2)
+    scene = SceneFile('saturate', 'region filling stripe 1 against a dark background')
+    scene.flat(1)
 
     scene.text()
-    scene.comment('frame 0 is dark and has no region, so its list is empty')
-    scene.comment('frame 1 fills stripe 1 (x 1024..2047, all 256 lines) at 4095, weight 3995, flux saturated')
-    scene.rect(1, 1024, 0, 2047, 255, 4095)
+    scene.comment('The first frame after reset thresholds against BG_INIT, the median a dark frame of')
+    scene.comment('this sky leaves behind, so frame 0 stands for the frame after a dark one.')
+    scene.comment('frame 0 fills stripe 1 (x 1024..2047, all 256 lines) at 4095, weight 3995, flux saturated')
+    scene.rect(0, 1024, 0, 2047, 255, 4095)
 
     scene.text()
-    scene.comment('second saturated region of equal flux in frame 1, x 3200..3499 on lines 100 to 109')
-    scene.rect(1, 3200, 100, 3499, 109, 4095)
+    scene.comment('second saturated region of equal flux, x 3200..3499 on lines 100 to 109')
+    scene.rect(0, 3200, 100, 3499, 109, 4095)
 
     scene.text()
-    scene.comment('ordinary stars of frame 1 in stripes 0, 2 and 3')
+    scene.comment('ordinary stars in stripes 0, 2 and 3')
     for index in range(8):
-        scene.spot(1, 120 + 100 * index, 30 + 25 * index, 500 + 300 * index, 3)
-        scene.spot(1, 2200 + 100 * index, 40 + 25 * index, 450 + 310 * index, 3)
-        scene.spot(1, 3150 + 110 * index, 180 + 8 * index, 420 + 330 * index, 2)
+        scene.spot(0, 120 + 100 * index, 30 + 25 * index, 500 + 300 * index, 3)
+        scene.spot(0, 2200 + 100 * index, 40 + 25 * index, 450 + 310 * index, 3)
+        scene.spot(0, 3150 + 110 * index, 180 + 8 * index, 420 + 330 * index, 2)
     return scene
 
 
@@ -271,9 +271,12 @@ def sky():
     scene.noise(4, 7777)
 
     scene.text()
-    scene.comment('stars on an 8 x 5 grid, 512 columns and 48 lines apart')
+    scene.comment('stars on an 8 x 5 grid, 512 columns and 48 lines apart, in frames 1 and 2')
+    scene.comment('Frame 0 holds sky alone, so its list is valid and empty and sends no beat.')
     for x, y in grid_positions(rng, 8, 5, 512, 48, 250, 30, 150, 12):
-        scene.spot(-1, x, y, 300 + int(rng.random() * 2500), 3)
+        amplitude = 300 + int(rng.random() * 2500)
+        for frame in (1, 2):
+            scene.spot(frame, x, y, amplitude, 3)
     return scene
 
 
@@ -333,7 +336,7 @@ def resets():
     scene = SceneFile('resets', 'identical frames for reset checks in mid-traffic')
     scene.comment('Flat sky at BG_INIT with BIN_SHIFT 0 and no noise. Every median equals 100, so every')
     scene.comment('complete frame gives the list of frame 0, also after a pixel reset.')
-    scene.flat(3)
+    scene.flat(2)
 
     scene.text()
     scene.comment('40 rects of 3 x 2 pixels on a 16-column grid, value 100 + 11i')
@@ -366,7 +369,8 @@ def stall():
     scene = SceneFile('stall', 'identical frames with long lists for back-pressure')
     scene.comment('Flat sky at BG_INIT with BIN_SHIFT 0 and no noise. Every frame gives the same list,')
     scene.comment('so a list discarded while both banks are held leaves the others unchanged.')
-    scene.flat(4)
+    scene.comment('Frame 0 drains, frame 1 waits complete and frame 2 is lost, the fewest frames for a loss.')
+    scene.flat(3)
 
     scene.text()
     scene.comment('200 rects of 3 x 2 pixels, value 100 + 11i')
@@ -380,22 +384,23 @@ def errors():
     scene = SceneFile('errors', 'alignment, line length and early marker errors, then a pause')
     rng = random.Random(31)
     scene.comment('BIN_SHIFT 0 with BG_INIT 330 above the sky makes every median step down by 32 DN per')
-    scene.comment('completed tile row, so frame 4 shows which rows each error kept.')
-    scene.config(5, 2, 30, 0, 330)
+    scene.comment('completed tile row, so frame 3 shows which rows each error kept.')
+    scene.config(4, 2, 30, 0, 330)
     scene.timing(99, (0, 3, 6, 9))
     scene.sky(200, 64, 0)
     scene.noise(4, 4242)
 
     scene.text()
-    scene.comment('stripe 2 starts frame 0 45 cycles after stripe 0 (ALIGN, list invalid, medians kept)')
-    scene.event(0, 'skew', 0, 10, 45, 20)
-    scene.comment('in frame 1 line 70 of stripe 2 has 1000 pixels and line 90 of stripe 0 has 1030 (LENGTH)')
-    scene.event(1, 'short', 70, 2, 1000)
-    scene.event(1, 'short', 90, 0, 1030)
-    scene.comment('frame marker in place of line 180 of frame 2 (EARLY) after tile row 0, frame 3 discarded')
-    scene.event(2, 'early', 180)
-    scene.comment('5000 idle cycles before frame 4, a normal frame followed by a pause')
-    scene.event(4, 'gap', 5000)
+    scene.comment('stripe 3 starts frame 0 45 cycles after stripe 0 (ALIGN, list invalid, medians kept)')
+    scene.event(0, 'skew', 0, 10, 20, 45)
+    scene.comment('in the same frame line 70 of stripe 2 has 1000 pixels and line 90 of stripe 0 has 1030')
+    scene.comment('(LENGTH), so stripes 0 and 2 keep no median and stripes 1 and 3 keep both rows')
+    scene.event(0, 'short', 70, 2, 1000)
+    scene.event(0, 'short', 90, 0, 1030)
+    scene.comment('frame marker in place of line 180 of frame 1 (EARLY) after tile row 0, frame 2 discarded')
+    scene.event(1, 'early', 180)
+    scene.comment('5000 idle cycles before frame 3, a normal frame followed by a pause')
+    scene.event(3, 'gap', 5000)
 
     scene.text()
     scene.comment('stars on an 8 x 4 grid')
@@ -406,65 +411,68 @@ def errors():
 
 @case
 def review():
-    scene = SceneFile('review', 'folded labels, one-star frame, closure order, early line 641')
+    scene = SceneFile('review', 'folded labels, one-star frame, closure order, early line 129')
     rng = random.Random(41)
-    scene.comment('FRAME_ROWS 8. Frame 0 gets a frame marker in place of line 641, so tile rows 0 to 4')
-    scene.comment('keep their medians and frame 1 is discarded. Frame 2 fills the bank and frame 3 holds')
-    scene.comment('one star. BG_INIT 230 lies above the sky (150 to 246), so rows 5 to 7 of frame 2 use it.')
-    scene.config(4, 8, 48, 2, 230)
+    scene.comment('Frame 0 gets a frame marker in place of line 129, one line into tile row 1, so only')
+    scene.comment('row 0 keeps its median and frame 1 is discarded. Frame 2 fills the bank and frame 3')
+    scene.comment('holds one star. BG_INIT 230 lies above the sky (150 to 201), so the backgrounds of')
+    scene.comment('frame 2 are the sky in row 0 and 230 in row 1. A frame started at the marker would')
+    scene.comment('threshold row 0 against the row 1 background, and every row 0 flux would change.')
+    scene.config(4, 2, 48, 2, 230)
     scene.timing(99, (0, 4, 8, 12))
     scene.sky(150, 32, 256)
     scene.noise(4, 9001)
-    scene.event(0, 'early', 641)
+    scene.event(0, 'early', 129)
 
     scene.text()
     scene.comment('folded member label referenced again later on the same line, frame 2, stripe 0')
-    scene.comment('(streak x 98 on lines 290 to 305, region S opens on line 299 as x 100..380 with legs')
-    scene.comment('x 100..110 and 370..380 on line 300, line 301 joins S to the streak at x 98..99 and')
+    scene.comment('(streak x 98 on lines 30 to 45, region S opens on line 39 as x 100..380 with legs')
+    scene.comment('x 100..110 and 370..380 on line 40, line 41 joins S to the streak at x 98..99 and')
     scene.comment('touches the right leg at x 375..376; new regions x 180..182, 230..232, 280..282, 330..332')
-    scene.comment('on line 301 stay separate)')
-    scene.rect(2, 98, 290, 98, 305, 80)
-    scene.rect(2, 100, 299, 380, 299, 80)
-    scene.rect(2, 100, 300, 110, 300, 80)
-    scene.rect(2, 370, 300, 380, 300, 80)
-    scene.rect(2, 98, 301, 99, 301, 80)
-    scene.rect(2, 375, 301, 376, 301, 80)
+    scene.comment('on line 41 stay separate)')
+    scene.rect(2, 98, 30, 98, 45, 80)
+    scene.rect(2, 100, 39, 380, 39, 80)
+    scene.rect(2, 100, 40, 110, 40, 80)
+    scene.rect(2, 370, 40, 380, 40, 80)
+    scene.rect(2, 98, 41, 99, 41, 80)
+    scene.rect(2, 375, 41, 376, 41, 80)
     for index, x in enumerate((180, 230, 280, 330)):
-        scene.rect(2, x, 301, x + 2, 301, 1800 + 10 * index)
-    scene.comment('the same with S opening first (S is x 600..880 on line 498, legs x 600..610 and 870..880')
-    scene.comment('on line 499, streak x 598 on lines 499 to 505, joins at x 598..599 and 875..876 on line 500,')
-    scene.comment('new regions x 680..682, 730..732, 780..782, 830..832 on line 500)')
-    scene.rect(2, 600, 498, 880, 498, 80)
-    scene.rect(2, 600, 499, 610, 499, 80)
-    scene.rect(2, 870, 499, 880, 499, 80)
-    scene.rect(2, 598, 499, 598, 505, 80)
-    scene.rect(2, 598, 500, 599, 500, 80)
-    scene.rect(2, 875, 500, 876, 500, 80)
+        scene.rect(2, x, 41, x + 2, 41, 1800 + 10 * index)
+    scene.comment('the same with S opening first (S is x 600..880 on line 80, legs x 600..610 and 870..880')
+    scene.comment('on line 81, streak x 598 on lines 81 to 87, joins at x 598..599 and 875..876 on line 82,')
+    scene.comment('new regions x 680..682, 730..732, 780..782, 830..832 on line 82)')
+    scene.rect(2, 600, 80, 880, 80, 80)
+    scene.rect(2, 600, 81, 610, 81, 80)
+    scene.rect(2, 870, 81, 880, 81, 80)
+    scene.rect(2, 598, 81, 598, 87, 80)
+    scene.rect(2, 598, 82, 599, 82, 80)
+    scene.rect(2, 875, 82, 876, 82, 80)
     for index, x in enumerate((680, 730, 780, 830)):
-        scene.rect(2, x, 500, x + 2, 500, 1850 + 10 * index)
+        scene.rect(2, x, 82, x + 2, 82, 1850 + 10 * index)
 
     scene.text()
-    scene.comment('15 bright stars per stripe in frame 2 on lines 1013 to 1021, x = 1024k + 40 + 64j,')
-    scene.comment('close at the end of line 1022, the brightest being j = 14 of stripe 3')
+    scene.comment('15 bright stars per stripe in frame 2 on lines 245 to 253, x = 1024k + 40 + 64j,')
+    scene.comment('close at the end of line 254, the brightest being j = 14 of stripe 3')
     for stripe in range(4):
         for index in range(15):
-            scene.spot(2, 1024 * stripe + 40 + 64 * index, 1017, 3000 + 100 * index + 25 * stripe, 4)
+            scene.spot(2, 1024 * stripe + 40 + 64 * index, 249, 3000 + 100 * index + 25 * stripe, 4)
     scene.comment('10 fainter regions per stripe still open at the last line, x = 1024k + 72 + 64j')
     for stripe in range(4):
         for index in range(10):
             x = 1024 * stripe + 72 + 64 * index
-            scene.rect(2, x, 1019, x + 1, 1023, 300 + 13 * index + 3 * stripe)
+            scene.rect(2, x, 251, x + 1, 255, 300 + 13 * index + 3 * stripe)
 
     scene.text()
-    scene.comment('faint stars of frame 2 on a 20 x 11 grid over all tile rows')
-    for x, y in grid_positions(rng, 20, 11, 204, 90, 102, 30, 60, 20):
-        if 280 <= y <= 320 and x < 450 or 485 <= y <= 515 and x < 950:
+    scene.comment('fainter stars of frame 2 on a 20 x 11 grid over both tile rows, enough to fill the bank')
+    for x, y in grid_positions(rng, 20, 11, 204, 20, 102, 14, 60, 4):
+        if 24 <= y <= 51 and x < 450 or 74 <= y <= 93 and x < 950:
             continue
-        scene.spot(2, x, y, 100 + int(rng.random() * 500), 2)
+        scene.spot(2, x, y, 200 + int(rng.random() * 500), 2)
 
     scene.text()
-    scene.comment('the only star of frame 3 at (1500, 600)')
-    scene.spot(3, 1500, 600, 2000, 3)
+    scene.comment('the only star of frame 3 at (1500, 200), in row 1 whose background moves from 230')
+    scene.comment('to the sky between frames 2 and 3')
+    scene.spot(3, 1500, 200, 2000, 3)
     return scene
 
 
