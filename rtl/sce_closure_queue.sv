@@ -1,0 +1,293 @@
+// ---------------------------------------------------------------------------
+// sce_closure_queue.sv : record landing, closure FIFO and landing slot
+// ---------------------------------------------------------------------------
+module sce_closure_queue (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_mode,
+
+  // Partition record port
+  input  logic                 rec_valid_in,
+  input  logic                 rec_last_in,
+  input  logic [95:0]          rec_data_in,
+  output logic                 rec_credit_out,
+  output logic                 rec_seam_credit_out,
+
+  // Closure FIFO head
+  output logic                 head_valid_out,
+  output logic                 head_end_out,
+  output logic                 head_parity_out,
+  output logic                 head_error_out,
+  output logic                 head_early_out,
+  output logic [33:0]          head_sum_i_out,
+  output logic [42:0]          head_sum_ix_out,
+  output logic [44:0]          head_sum_iy_out,
+  input  logic                 head_pop_in,
+
+  // Landing slot
+  output logic                 slot_valid_out,
+  output logic [2:0]           slot_type_out,
+  output logic                 slot_parity_out,
+  output logic                 slot_error_out,
+  output logic [33:0]          slot_sum_i_out,
+  output logic [42:0]          slot_sum_ix_out,
+  output logic [44:0]          slot_sum_iy_out,
+  output logic [3:0][13:0]     slot_keys_out,
+  input  logic                 slot_release_in,
+
+  // Closure that arrived before the lane's frame maximum
+  output logic                 early_push_out,
+  output logic                 early_parity_out
+);
+
+  import sce_pkg::*;
+
+  localparam int DEPTH = CLOSURE_CREDITS;
+
+  // =========================================================================
+  // Landing flops
+  // =========================================================================
+  logic        land_valid;
+  logic        land_last;
+  logic [95:0] land_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      land_valid <= 1'b0;
+      land_last  <= 1'b0;
+    end else begin
+      land_valid <= rec_valid_in;
+      land_last  <= rec_last_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    land_data <= rec_data_in;
+  end
+
+  // =========================================================================
+  // Beat decode
+  // =========================================================================
+  logic        beat0;
+  logic        beat1;
+  logic [2:0]  land_type;
+  logic        land_to_fifo;
+  logic [33:0] land_sum_i;
+
+  assign beat0        = land_valid & ~land_last;
+  assign beat1        = land_valid & land_last;
+  assign land_type    = land_data[B0_TYPE_MSB:B0_TYPE_LSB];
+  assign land_to_fifo = (land_type == REC_CLOSURE) || (land_type == REC_FRAME_END);
+  assign land_sum_i   = land_data[B0_SUM_I_MSB:B0_SUM_I_LSB];
+
+  logic        route_fifo;
+  logic        route_early;
+  logic [2:0]  route_type;
+  logic        route_parity;
+  logic        max_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      route_fifo   <= 1'b0;
+      route_early  <= 1'b0;
+      route_type   <= 3'd0;
+      route_parity <= 1'b0;
+    end else if (beat0) begin
+      route_fifo   <= land_to_fifo;
+      route_early  <= ~max_seen;
+      route_type   <= land_type;
+      route_parity <= land_data[B0_PARITY];
+    end
+  end
+
+  // Frame maximum seen on this lane, until its frame end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_seen <= 1'b0;
+    end else if (beat1 && route_type == REC_FRAME_MAX) begin
+      max_seen <= 1'b1;
+    end else if (beat1 && route_type == REC_FRAME_END) begin
+      max_seen <= 1'b0;
+    end
+  end
+
+  logic fifo_push;
+  logic slot_fill;
+
+  assign fifo_push = beat1 & route_fifo;
+  assign slot_fill = beat1 & ~route_fifo;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_push_out   <= 1'b0;
+      early_parity_out <= 1'b0;
+    end else begin
+      early_push_out   <= fifo_push & route_early & (route_type == REC_CLOSURE);
+      early_parity_out <= route_parity;
+    end
+  end
+
+  // =========================================================================
+  // Closure FIFO
+  // =========================================================================
+  logic [1:0]            write_pointer;
+  logic [1:0]            read_pointer;
+  logic [2:0]            fill;
+
+  logic [DEPTH-1:0]      entry_end;
+  logic [DEPTH-1:0]      entry_parity;
+  logic [DEPTH-1:0]      entry_error;
+  logic [DEPTH-1:0]      entry_early;
+  logic [DEPTH-1:0][33:0] entry_sum_i;
+  logic [DEPTH-1:0][42:0] entry_sum_ix;
+  logic [DEPTH-1:0][44:0] entry_sum_iy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      fill          <= '0;
+    end else begin
+      if (fifo_push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (head_pop_in) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      fill <= fill + 3'(fifo_push) - 3'(head_pop_in);
+    end
+  end
+
+  // Each beat loads its own fields under its own clock gate, so no field
+  // needs a hold multiplexer.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic header_load;
+    logic tail_load;
+    logic header_clk;
+    logic tail_clk;
+
+    assign header_load = (write_pointer == 2'(entry)) & beat0 & land_to_fifo;
+    assign tail_load   = (write_pointer == 2'(entry)) & fifo_push;
+
+    sce_clock_gate u_header_gate (
+      .clk       (clk),
+      .enable_in (header_load),
+      .test_mode (test_mode),
+      .clk_out   (header_clk)
+    );
+
+    sce_clock_gate u_tail_gate (
+      .clk       (clk),
+      .enable_in (tail_load),
+      .test_mode (test_mode),
+      .clk_out   (tail_clk)
+    );
+
+    logic        end_flag;
+    logic        parity;
+    logic        error;
+    logic        early;
+    logic [33:0] sum_i;
+    logic [42:0] sum_ix;
+    logic [44:0] sum_iy;
+
+    always_ff @(posedge header_clk) begin
+      end_flag <= (land_type == REC_FRAME_END);
+      parity   <= land_data[B0_PARITY];
+      error    <= land_data[B0_ERROR];
+      early    <= ~max_seen;
+      sum_i    <= land_sum_i;
+      sum_ix   <= land_data[B0_SUM_IX_MSB:B0_SUM_IX_LSB];
+    end
+
+    always_ff @(posedge tail_clk) begin
+      sum_iy <= land_data[B1_SUM_IY_MSB:B1_SUM_IY_LSB];
+    end
+
+    assign entry_end[entry]    = end_flag;
+    assign entry_parity[entry] = parity;
+    assign entry_error[entry]  = error;
+    assign entry_early[entry]  = early;
+    assign entry_sum_i[entry]  = sum_i;
+    assign entry_sum_ix[entry] = sum_ix;
+    assign entry_sum_iy[entry] = sum_iy;
+  end
+
+  assign head_valid_out  = (fill != 3'd0);
+  assign head_end_out    = entry_end[read_pointer];
+  assign head_parity_out = entry_parity[read_pointer];
+  assign head_error_out  = entry_error[read_pointer];
+  assign head_early_out  = entry_early[read_pointer];
+  assign head_sum_i_out  = entry_sum_i[read_pointer];
+  assign head_sum_ix_out = entry_sum_ix[read_pointer];
+  assign head_sum_iy_out = entry_sum_iy[read_pointer];
+
+  // =========================================================================
+  // Landing slot
+  // =========================================================================
+  logic [13:0] slot_left0;
+  logic [13:0] slot_left1;
+  logic [13:0] slot_right0;
+  logic [13:0] slot_right1;
+  logic        slot_header_load;
+  logic        slot_header_clk;
+  logic        slot_tail_clk;
+
+  assign slot_header_load = beat0 & ~land_to_fifo;
+
+  sce_clock_gate u_slot_header_gate (
+    .clk       (clk),
+    .enable_in (slot_header_load),
+    .test_mode (test_mode),
+    .clk_out   (slot_header_clk)
+  );
+
+  sce_clock_gate u_slot_tail_gate (
+    .clk       (clk),
+    .enable_in (slot_fill),
+    .test_mode (test_mode),
+    .clk_out   (slot_tail_clk)
+  );
+
+  always_ff @(posedge slot_header_clk) begin
+    slot_type_out    <= land_type;
+    slot_parity_out  <= land_data[B0_PARITY];
+    slot_error_out   <= land_data[B0_ERROR];
+    slot_sum_i_out   <= land_sum_i;
+    slot_sum_ix_out  <= land_data[B0_SUM_IX_MSB:B0_SUM_IX_LSB];
+    slot_left0       <= land_data[B0_LEFT0_MSB:B0_LEFT0_LSB];
+  end
+
+  always_ff @(posedge slot_tail_clk) begin
+    slot_sum_iy_out  <= land_data[B1_SUM_IY_MSB:B1_SUM_IY_LSB];
+    slot_left1       <= land_data[B1_LEFT1_MSB:B1_LEFT1_LSB];
+    slot_right0      <= land_data[B1_RIGHT0_MSB:B1_RIGHT0_LSB];
+    slot_right1      <= land_data[B1_RIGHT1_MSB:B1_RIGHT1_LSB];
+  end
+
+  assign slot_keys_out = {slot_right1, slot_right0, slot_left1, slot_left0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid_out <= 1'b0;
+    end else if (slot_fill) begin
+      slot_valid_out <= 1'b1;
+    end else if (slot_release_in) begin
+      slot_valid_out <= 1'b0;
+    end
+  end
+
+  // =========================================================================
+  // Credits
+  // =========================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_credit_out      <= 1'b0;
+      rec_seam_credit_out <= 1'b0;
+    end else begin
+      rec_credit_out      <= head_pop_in;
+      rec_seam_credit_out <= slot_release_in;
+    end
+  end
+
+endmodule

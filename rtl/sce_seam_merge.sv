@@ -1,0 +1,658 @@
+// ---------------------------------------------------------------------------
+// sce_seam_merge.sv : seam key table, union slots and union completion
+// ---------------------------------------------------------------------------
+module sce_seam_merge #(
+  parameter int UNIONS = 8,
+  parameter int KEYS   = 16
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     test_mode,
+
+  // Landing slots
+  input  logic [3:0]               slot_valid_in,
+  input  logic [3:0][2:0]          slot_type_in,
+  input  logic [3:0]               slot_parity_in,
+  input  logic [3:0]               slot_error_in,
+  input  logic [3:0][33:0]         slot_sum_i_in,
+  input  logic [3:0][42:0]         slot_sum_ix_in,
+  input  logic [3:0][44:0]         slot_sum_iy_in,
+  input  logic [3:0][3:0][13:0]    slot_keys_in,
+  output logic [3:0]               slot_release_out,
+  output logic [3:0]               slot_direct_out,
+
+  // Frame being filled
+  input  logic                     cur_valid_in,
+  input  logic                     cur_parity_in,
+  input  logic                     flush_in,
+
+  // Completed union towards the divider
+  output logic                     union_valid_out,
+  output logic                     union_error_out,
+  output logic [35:0]              union_sum_i_out,
+  output logic [46:0]              union_sum_ix_out,
+  output logic [46:0]              union_sum_iy_out,
+  input  logic                     union_read_in,
+  input  logic                     union_take_in,
+
+  // Status
+  output logic                     cur_unions_out,
+  output logic                     flush_error_out,
+  output logic                     overflow_out,
+  output logic                     overflow_parity_out
+);
+
+  import sce_pkg::*;
+
+  localparam int UB = $clog2(UNIONS);
+  localparam int KB = $clog2(KEYS);
+  localparam int OB = $clog2(KEYS + 1);
+
+  typedef enum logic [3:0] {
+    M_IDLE,
+    M_CHECK,
+    M_LOOK,
+    M_UPDATE,
+    M_MERGE,
+    M_SUM,
+    M_OFFSET,
+    M_END
+  } merge_state_t;
+
+  // =========================================================================
+  // Tables
+  // =========================================================================
+  logic [UNIONS-1:0]             union_used;
+  logic [UNIONS-1:0]             union_parity;
+  logic [UNIONS-1:0]             union_complete;
+  logic [UNIONS-1:0]             union_error;
+  logic [UNIONS-1:0]             union_blank;
+  logic [UNIONS-1:0][OB-1:0]     union_open;
+  logic [UNIONS-1:0][35:0]       union_sum_i;
+  logic [UNIONS-1:0][46:0]       union_sum_ix;
+  logic [UNIONS-1:0][46:0]       union_sum_iy;
+
+  logic [KEYS-1:0]               key_used;
+  logic [KEYS-1:0][1:0]          key_seam;
+  logic [KEYS-1:0]               key_parity;
+  logic [KEYS-1:0][11:0]         key_line;
+  logic [KEYS-1:0][UB-1:0]       key_union;
+  logic [KEYS-1:0]               key_done_left;
+  logic [KEYS-1:0]               key_done_right;
+
+  logic                          pick_valid;
+  logic [UB-1:0]                 pick_index;
+  logic                          sum_write;
+  logic [UB-1:0]                 sum_target;
+
+  // =========================================================================
+  // Merge engine state
+  // =========================================================================
+  merge_state_t    state;
+  logic [1:0]      lane;
+  logic [1:0]      lane_next;
+  logic [3:0]      todo;
+  logic [1:0]      offset_todo;
+  logic            work_valid;
+  logic [UB-1:0]   work_union;
+  logic [UB-1:0]   merge_source;
+  logic            look_hit;
+  logic [KB-1:0]   look_key;
+  logic [UB-1:0]   look_union;
+  logic            look_right;
+  logic            look_last;
+  logic [1:0]      look_seam;
+  logic [11:0]     look_line;
+  logic [KB:0]     free_keys;
+
+  // Current record
+  logic [2:0]      record_type;
+  logic            record_parity;
+  logic            record_error;
+  logic [3:0]      record_keys;
+  logic [2:0]      record_key_count;
+
+  assign record_type   = slot_type_in[lane];
+  assign record_parity = slot_parity_in[lane];
+  assign record_error  = slot_error_in[lane];
+
+  // A record of an unused type is handed back at once, so its lane keeps its credit
+  logic known_type;
+
+  assign known_type = (record_type == REC_SEAM) | (record_type == REC_LINK) | (record_type == REC_KEY_END);
+
+  // Lane 0 has no left seam, lane 3 no right seam
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      record_keys[slot] = slot_keys_in[lane][slot][13];
+    end
+    if (lane == 2'd0) begin
+      record_keys[1:0] = 2'b00;
+    end
+    if (lane == 2'd3) begin
+      record_keys[3:2] = 2'b00;
+    end
+    record_key_count = 3'(record_keys[0]) + 3'(record_keys[1]) + 3'(record_keys[2]) + 3'(record_keys[3]);
+  end
+
+  // Merge candidates
+  logic [3:0] eligible;
+  logic       any_eligible;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      eligible[k] = slot_valid_in[k] & ~slot_direct_out[k] & (slot_type_in[k] != REC_FRAME_MAX);
+    end
+    any_eligible = |eligible;
+    lane_next    = lane;
+    for (int step = 4; step >= 1; step--) begin
+      if (eligible[2'(lane + 2'(step))]) begin
+        lane_next = 2'(lane + 2'(step));
+      end
+    end
+  end
+
+  // Next key of the record, registered one cycle ahead of its lookup
+  logic [3:0]  pick_from;
+  logic [1:0]  slot_pick;
+  logic [12:0] pick_key;
+  logic        pick_right;
+  logic        pick_ready;
+  logic        pick_right_q;
+  logic        pick_last_q;
+  logic [1:0]  pick_seam_q;
+  logic [11:0] pick_line_q;
+  logic        pick_parity_q;
+
+  always_comb begin
+    pick_from = (state == M_CHECK) ? record_keys : todo;
+    slot_pick = 2'd0;
+    for (int slot = 3; slot >= 0; slot--) begin
+      if (pick_from[slot]) begin
+        slot_pick = 2'(slot);
+      end
+    end
+  end
+
+  assign pick_key   = slot_keys_in[lane][slot_pick][12:0];
+  assign pick_right = ~slot_pick[1];
+
+  // Key lookup
+  logic [KEYS-1:0] key_match;
+  logic            lookup_hit;
+  logic [KB-1:0]   lookup_key;
+
+  always_comb begin
+    lookup_hit = 1'b0;
+    lookup_key = '0;
+    for (int entry = 0; entry < KEYS; entry++) begin
+      key_match[entry] = key_used[entry] & (key_seam[entry] == pick_seam_q)
+                       & (key_parity[entry] == pick_parity_q) & (key_line[entry] == pick_line_q);
+    end
+    for (int entry = KEYS - 1; entry >= 0; entry--) begin
+      if (key_match[entry]) begin
+        lookup_hit = 1'b1;
+        lookup_key = KB'(entry);
+      end
+    end
+  end
+
+  // Free entries
+  logic            union_free;
+  logic [UB-1:0]   union_first_free;
+  logic [KB-1:0]   key_first_free;
+
+  always_comb begin
+    union_free       = ~&union_used;
+    union_first_free = '0;
+    for (int entry = UNIONS - 1; entry >= 0; entry--) begin
+      if (!union_used[entry]) begin
+        union_first_free = UB'(entry);
+      end
+    end
+    key_first_free = '0;
+    for (int entry = KEYS - 1; entry >= 0; entry--) begin
+      if (!key_used[entry]) begin
+        key_first_free = KB'(entry);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_keys <= '0;
+    end else begin
+      free_keys <= (KB + 1)'($countones(~key_used));
+    end
+  end
+
+  // =========================================================================
+  // Engine sequence
+  // =========================================================================
+  // The merge source is read through the port that the dispatch uses, so a
+  // merge waits in the cycle the dispatch reads a completed union.
+  logic          merging;
+  logic [UB-1:0] read_select;
+  logic [35:0]   read_sum_i;
+  logic [46:0]   read_sum_ix;
+  logic [46:0]   read_sum_iy;
+
+  assign merging     = (state == M_MERGE) & ~union_read_in;
+  assign read_select = merging ? merge_source : pick_index;
+  assign read_sum_i  = union_sum_i[read_select];
+  assign read_sum_ix = union_sum_ix[read_select];
+  assign read_sum_iy = union_sum_iy[read_select];
+
+  logic finished;
+  logic overflow;
+  logic [UB-1:0] alloc_union;
+
+  assign finished    = look_hit & look_last
+                     & (look_right ? key_done_left[look_key] : key_done_right[look_key]);
+  assign overflow    = (free_keys < (KB + 1)'(record_key_count)) | ~union_free;
+  assign alloc_union = union_first_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state        <= M_IDLE;
+      lane         <= '0;
+      todo         <= '0;
+      offset_todo  <= '0;
+      work_valid   <= 1'b0;
+      work_union   <= '0;
+      merge_source <= '0;
+      look_hit     <= 1'b0;
+      look_key     <= '0;
+      look_union   <= '0;
+      look_right   <= 1'b0;
+      look_last    <= 1'b0;
+      look_seam    <= '0;
+      look_line    <= '0;
+    end else begin
+      case (state)
+        M_IDLE: begin
+          if (any_eligible) begin
+            lane  <= lane_next;
+            state <= M_CHECK;
+          end
+        end
+
+        M_CHECK: begin
+          todo            <= record_keys;
+          todo[slot_pick] <= 1'b0;
+          work_valid      <= 1'b0;
+          state           <= (overflow || !known_type) ? M_IDLE : M_LOOK;
+        end
+
+        M_LOOK: begin
+          if (!pick_ready) begin
+            state <= M_SUM;
+          end else begin
+            look_hit   <= lookup_hit;
+            look_key   <= lookup_hit ? lookup_key : key_first_free;
+            look_union <= key_union[lookup_key];
+            look_right <= pick_right_q;
+            look_last  <= pick_last_q;
+            look_seam  <= pick_seam_q;
+            look_line  <= pick_line_q;
+            state      <= M_UPDATE;
+          end
+        end
+
+        M_UPDATE: begin
+          todo[slot_pick] <= 1'b0;
+          state           <= M_LOOK;
+          if (look_hit) begin
+            if (!work_valid) begin
+              work_valid <= 1'b1;
+              work_union <= look_union;
+            end else if (look_union != work_union) begin
+              merge_source <= look_union;
+              state        <= M_MERGE;
+            end
+          end else if (!work_valid) begin
+            work_valid <= 1'b1;
+            work_union <= alloc_union;
+          end
+        end
+
+        M_MERGE: begin
+          if (!union_read_in) begin
+            state <= M_LOOK;
+          end
+        end
+
+        M_SUM: begin
+          if (record_type == REC_SEAM && !work_valid) begin
+            work_valid <= 1'b1;
+            work_union <= alloc_union;
+          end
+          offset_todo <= lane;
+          state       <= (record_type == REC_SEAM && lane != 2'd0) ? M_OFFSET : M_END;
+        end
+
+        // Stripe k sums local columns: add k * 1024 * I to Ix in up to two steps
+        M_OFFSET: begin
+          if (offset_todo[0]) begin
+            offset_todo[0] <= 1'b0;
+          end else begin
+            offset_todo[1] <= 1'b0;
+          end
+          if (offset_todo == 2'b01 || offset_todo == 2'b10) begin
+            state <= M_END;
+          end
+        end
+
+        default: begin
+          state <= M_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_ready    <= 1'b0;
+      pick_right_q  <= 1'b0;
+      pick_last_q   <= 1'b0;
+      pick_seam_q   <= '0;
+      pick_line_q   <= '0;
+      pick_parity_q <= 1'b0;
+    end else if (state == M_CHECK || state == M_UPDATE) begin
+      pick_ready    <= |pick_from;
+      pick_right_q  <= pick_right;
+      pick_last_q   <= pick_key[12];
+      pick_seam_q   <= pick_right ? 2'(lane - 2'd1) : lane;
+      pick_line_q   <= pick_key[11:0];
+      pick_parity_q <= record_parity;
+    end
+  end
+
+  // Slot hand-back and overflow
+  logic check_overflow;
+
+  assign check_overflow = (state == M_CHECK) & overflow & known_type;
+
+  // The release is seen by the lane in this cycle, so the slot is empty when the
+  // engine next looks for work.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      slot_release_out[k] = (lane == 2'(k))
+                          & ((state == M_END) | (check_overflow & (record_type != REC_SEAM))
+                             | ((state == M_CHECK) & ~known_type));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_direct_out     <= '0;
+      overflow_out        <= 1'b0;
+      overflow_parity_out <= 1'b0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (!slot_valid_in[k]) begin
+          slot_direct_out[k] <= 1'b0;
+        end else if (check_overflow && lane == 2'(k) && record_type == REC_SEAM) begin
+          slot_direct_out[k] <= 1'b1;
+        end
+      end
+      overflow_out        <= check_overflow;
+      overflow_parity_out <= record_parity;
+    end
+  end
+
+  // =========================================================================
+  // Key table
+  // =========================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      key_used       <= '0;
+      key_seam       <= '0;
+      key_parity     <= '0;
+      key_line       <= '0;
+      key_union      <= '0;
+      key_done_left  <= '0;
+      key_done_right <= '0;
+    end else begin
+      for (int entry = 0; entry < KEYS; entry++) begin
+        if (flush_in && key_used[entry] && key_parity[entry] == cur_parity_in) begin
+          key_used[entry] <= 1'b0;
+        end
+
+        if (state == M_UPDATE && look_key == KB'(entry)) begin
+          if (look_hit) begin
+            if (look_last && look_right) begin
+              key_done_right[entry] <= 1'b1;
+            end
+            if (look_last && !look_right) begin
+              key_done_left[entry] <= 1'b1;
+            end
+            if (finished) begin
+              key_used[entry] <= 1'b0;
+            end
+          end else begin
+            key_used[entry]       <= 1'b1;
+            key_seam[entry]       <= look_seam;
+            key_parity[entry]     <= record_parity;
+            key_line[entry]       <= look_line;
+            key_union[entry]      <= work_valid ? work_union : alloc_union;
+            key_done_left[entry]  <= look_last & ~look_right;
+            key_done_right[entry] <= look_last & look_right;
+          end
+        end
+
+        if (merging && key_used[entry] && key_union[entry] == merge_source) begin
+          key_union[entry] <= work_union;
+        end
+      end
+    end
+  end
+
+  // =========================================================================
+  // Union slots
+  // =========================================================================
+  logic            pick_found;
+  logic [UB-1:0]   pick_next;
+  logic [UNIONS-1:0] flush_hit;
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick_next  = '0;
+    for (int entry = UNIONS - 1; entry >= 0; entry--) begin
+      if (union_used[entry] && union_complete[entry] && cur_valid_in
+          && union_parity[entry] == cur_parity_in) begin
+        pick_found = 1'b1;
+        pick_next  = UB'(entry);
+      end
+    end
+    for (int entry = 0; entry < UNIONS; entry++) begin
+      flush_hit[entry] = flush_in & union_used[entry] & ~union_complete[entry]
+                       & (union_parity[entry] == cur_parity_in);
+    end
+  end
+
+  // New union for a key miss or for a record without keys
+  logic alloc_now;
+  logic alloc_with_sums;
+
+  assign alloc_now       = ((state == M_UPDATE) & ~look_hit & ~work_valid)
+                         | alloc_with_sums;
+  assign alloc_with_sums = (state == M_SUM) & (record_type == REC_SEAM) & ~work_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      union_used      <= '0;
+      union_parity    <= '0;
+      union_complete  <= '0;
+      union_error     <= '0;
+      union_blank     <= '0;
+      union_open      <= '0;
+      pick_valid      <= 1'b0;
+      pick_index      <= '0;
+      flush_error_out <= 1'b0;
+    end else begin
+      for (int entry = 0; entry < UNIONS; entry++) begin
+        if (flush_hit[entry]) begin
+          union_complete[entry] <= 1'b1;
+          union_error[entry]    <= 1'b1;
+        end
+
+        if (alloc_now && alloc_union == UB'(entry)) begin
+          union_used[entry]     <= 1'b1;
+          union_parity[entry]   <= record_parity;
+          union_complete[entry] <= 1'b0;
+          union_error[entry]    <= record_error & alloc_with_sums;
+          union_open[entry]     <= alloc_with_sums ? OB'(0) : OB'(1);
+        end
+
+        // A union made by a key miss holds no sums until a record adds them
+        if (alloc_now && alloc_union == UB'(entry)) begin
+          union_blank[entry] <= ~alloc_with_sums;
+        end else if (sum_write && sum_target == UB'(entry)) begin
+          union_blank[entry] <= 1'b0;
+        end
+
+        if (state == M_UPDATE && UB'(entry) == (look_hit ? look_union : work_union)) begin
+          if (look_hit && finished) begin
+            union_open[entry] <= union_open[entry] - OB'(1);
+          end
+          if (!look_hit && work_valid) begin
+            union_open[entry] <= union_open[entry] + OB'(1);
+          end
+        end
+
+        if (merging && UB'(entry) == work_union) begin
+          union_open[entry]  <= union_open[entry] + union_open[merge_source];
+          union_error[entry] <= union_error[entry] | union_error[merge_source];
+        end
+        if (merging && UB'(entry) == merge_source) begin
+          union_used[entry] <= 1'b0;
+        end
+
+        if (state == M_SUM && work_valid && UB'(entry) == work_union && record_type == REC_SEAM) begin
+          union_error[entry] <= union_error[entry] | record_error;
+        end
+
+        if (state == M_END && work_valid && UB'(entry) == work_union && union_open[entry] == OB'(0)) begin
+          union_complete[entry] <= 1'b1;
+        end
+
+        if (union_take_in && pick_valid && pick_index == UB'(entry)) begin
+          union_used[entry] <= 1'b0;
+        end
+      end
+
+      if (union_take_in) begin
+        pick_valid <= 1'b0;
+      end else if (!pick_valid && pick_found) begin
+        pick_valid <= 1'b1;
+        pick_index <= pick_next;
+      end
+
+      flush_error_out <= |flush_hit;
+    end
+  end
+
+  // =========================================================================
+  // Union sums
+  // =========================================================================
+  logic [35:0]     base_i;
+  logic [46:0]     base_ix;
+  logic [46:0]     base_iy;
+  logic [35:0]     addend_i;
+  logic [46:0]     addend_ix;
+  logic [46:0]     addend_iy;
+  logic [35:0]     next_i;
+  logic [46:0]     next_ix;
+  logic [46:0]     next_iy;
+
+  always_comb begin
+    sum_write  = 1'b0;
+    sum_target = work_union;
+    if (merging || state == M_OFFSET) begin
+      sum_write = 1'b1;
+    end
+    if (state == M_SUM && record_type == REC_SEAM) begin
+      sum_write  = 1'b1;
+      sum_target = work_valid ? work_union : alloc_union;
+    end
+
+    if ((state == M_SUM && !work_valid) || union_blank[work_union]) begin
+      base_i  = '0;
+      base_ix = '0;
+      base_iy = '0;
+    end else begin
+      base_i  = union_sum_i[work_union];
+      base_ix = union_sum_ix[work_union];
+      base_iy = union_sum_iy[work_union];
+    end
+
+    if (state == M_MERGE && union_blank[merge_source]) begin
+      addend_i  = '0;
+      addend_ix = '0;
+      addend_iy = '0;
+    end else if (state == M_MERGE) begin
+      addend_i  = read_sum_i;
+      addend_ix = read_sum_ix;
+      addend_iy = read_sum_iy;
+    end else if (state == M_OFFSET) begin
+      addend_i  = '0;
+      addend_ix = offset_todo[0] ? 47'({slot_sum_i_in[lane], 10'd0}) : 47'({slot_sum_i_in[lane], 11'd0});
+      addend_iy = '0;
+    end else begin
+      addend_i  = 36'(slot_sum_i_in[lane]);
+      addend_ix = 47'(slot_sum_ix_in[lane]);
+      addend_iy = 47'(slot_sum_iy_in[lane]);
+    end
+
+    next_i  = base_i + addend_i;
+    next_ix = base_ix + addend_ix;
+    next_iy = base_iy + addend_iy;
+  end
+
+  for (genvar entry = 0; entry < UNIONS; entry++) begin : g_union
+    logic        load;
+    logic        sum_clk;
+    logic [35:0] sum_i;
+    logic [46:0] sum_ix;
+    logic [46:0] sum_iy;
+
+    assign load = sum_write & (sum_target == UB'(entry));
+
+    sce_clock_gate u_gate (
+      .clk       (clk),
+      .enable_in (load),
+      .test_mode (test_mode),
+      .clk_out   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      sum_i  <= next_i;
+      sum_ix <= next_ix;
+      sum_iy <= next_iy;
+    end
+
+    assign union_sum_i[entry]  = sum_i;
+    assign union_sum_ix[entry] = sum_ix;
+    assign union_sum_iy[entry] = sum_iy;
+  end
+
+  // =========================================================================
+  // Outputs
+  // =========================================================================
+  assign union_valid_out  = pick_valid;
+  assign union_error_out  = union_error[pick_index];
+  assign union_sum_i_out  = union_blank[pick_index] ? '0 : read_sum_i;
+  assign union_sum_ix_out = read_sum_ix;
+  assign union_sum_iy_out = read_sum_iy;
+
+  always_comb begin
+    cur_unions_out = 1'b0;
+    for (int entry = 0; entry < UNIONS; entry++) begin
+      if (union_used[entry] && union_parity[entry] == cur_parity_in) begin
+        cur_unions_out = 1'b1;
+      end
+    end
+  end
+
+endmodule

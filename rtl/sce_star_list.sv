@@ -1,0 +1,514 @@
+// ---------------------------------------------------------------------------
+// sce_star_list.sv : star banks, brightest register and star stream
+// ---------------------------------------------------------------------------
+module sce_star_list (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        test_mode,
+
+  input  logic        frame_start_in,
+
+  // Divider result
+  input  logic        star_valid_in,
+  input  logic [63:0] star_in,
+  input  logic        star_urgent_in,
+  output logic        star_take_out,
+  output logic        urgent_done_out,
+  input  logic        divider_idle_in,
+
+  // Frame progress
+  input  logic        dispatch_idle_in,
+  input  logic        ends_done_in,
+  input  logic        first_clear_in,
+  input  logic        frame_error_in,
+  input  logic        cur_unions_in,
+  input  logic        flush_error_in,
+  input  logic        overflow_in,
+  input  logic        overflow_parity_in,
+  output logic        cur_valid_out,
+  output logic        cur_parity_out,
+  output logic        cur_lost_out,
+  output logic        frame_advance_out,
+
+  // Star stream
+  output logic [63:0] star_data_out,
+  output logic        star_valid_out,
+  output logic        star_last_out,
+  input  logic        star_ready_in,
+
+  // List status
+  output logic        list_done_out,
+  output logic [8:0]  list_star_count_out,
+  output logic        list_error_out,
+  output logic [15:0] list_drop_count_out,
+  output logic        list_lost_out,
+  output logic        draining_out
+);
+
+  typedef enum logic [1:0] {
+    BANK_FREE,
+    BANK_FILL,
+    BANK_SORT,
+    BANK_READY
+  } bank_state_t;
+
+  // =========================================================================
+  // Heap engine and star memory
+  // =========================================================================
+  logic [1:0]       bank_clear;
+  logic [1:0]       sort_start;
+  logic [1:0]       sorting;
+  logic [1:0][7:0]  heap_count;
+  logic [1:0][15:0] heap_drop;
+  logic             heap_busy;
+  logic             heap_busy_bank;
+  logic             insert_valid;
+  logic [63:0]      insert_data;
+  logic             insert_take;
+  logic             read_valid;
+  logic [7:0]       read_index;
+  logic             read_grant;
+  logic             read_return;
+  logic [63:0]      read_data;
+  logic             ram_enable;
+  logic             ram_write;
+  logic [8:0]       ram_address;
+  logic [63:0]      ram_data;
+  logic [63:0]      ram_q;
+
+  logic             cur_valid;
+  logic             cur_parity;
+  logic             cur_lost;
+  logic             cur_bank;
+  logic             head_bank;
+
+  sce_record_heap u_heap (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .bank_clear_in   (bank_clear),
+    .sort_start_in   (sort_start),
+    .sorting_out     (sorting),
+    .count_out       (heap_count),
+    .drop_out        (heap_drop),
+    .busy_out        (heap_busy),
+    .busy_bank_out   (heap_busy_bank),
+    .insert_valid_in (insert_valid),
+    .insert_bank_in  (cur_bank),
+    .insert_data_in  (insert_data),
+    .insert_take_out (insert_take),
+    .read_valid_in   (read_valid),
+    .read_bank_in    (head_bank),
+    .read_index_in   (read_index),
+    .read_grant_out  (read_grant),
+    .read_return_out (read_return),
+    .read_data_out   (read_data),
+    .ram_enable_out  (ram_enable),
+    .ram_write_out   (ram_write),
+    .ram_address_out (ram_address),
+    .ram_data_out    (ram_data),
+    .ram_q_in        (ram_q)
+  );
+
+  sce_sram_1p512x64 u_star_ram (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .en_in    (ram_enable),
+    .write_in (ram_write),
+    .addr_in  (ram_address),
+    .data_in  (ram_data),
+    .mask_in  ('1),
+    .data_out (ram_q)
+  );
+
+  // =========================================================================
+  // Brightest register per bank
+  // =========================================================================
+  logic [1:0][63:0] bright;
+  logic [1:0]       bright_valid;
+  logic [1:0]       bright_sent;
+  logic [1:0]       bright_clk;
+  logic [1:0]       bright_load;
+
+  // Insert queue
+  logic [1:0][63:0] queue_data;
+  logic [1:0]       queue_fill;
+  logic             queue_read;
+  logic             queue_write;
+  logic [63:0]      queue_in;
+  logic             queue_push;
+
+  logic             replace;
+  logic             compare_now;
+
+  assign compare_now     = star_valid_in & (queue_fill != 2'd2);
+  assign star_take_out   = compare_now;
+  assign urgent_done_out = compare_now & star_urgent_in;
+
+  // The brightest star stays outside the heap until it is sent
+  assign replace     = bright_valid[cur_bank] & ~bright_sent[cur_bank]
+                     & (star_in[63:44] > bright[cur_bank][63:44]);
+  assign queue_push  = compare_now & bright_valid[cur_bank];
+  assign queue_in    = replace ? bright[cur_bank] : star_in;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bright
+    assign bright_load[b] = compare_now & (cur_bank == 1'(b)) & (~bright_valid[b] | replace);
+
+    sce_clock_gate u_gate (
+      .clk       (clk),
+      .enable_in (bright_load[b]),
+      .test_mode (test_mode),
+      .clk_out   (bright_clk[b])
+    );
+
+    logic [63:0] star;
+
+    always_ff @(posedge bright_clk[b]) begin
+      star <= star_in;
+    end
+
+    assign bright[b] = star;
+  end
+
+  // Two-entry insert queue
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_data[queue_write] <= queue_in;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_fill  <= '0;
+      queue_read  <= 1'b0;
+      queue_write <= 1'b0;
+    end else begin
+      if (queue_push) begin
+        queue_write <= ~queue_write;
+      end
+      if (insert_take) begin
+        queue_read <= ~queue_read;
+      end
+      queue_fill <= queue_fill + 2'(queue_push) - 2'(insert_take);
+    end
+  end
+
+  assign insert_valid = (queue_fill != 2'd0);
+  assign insert_data  = queue_data[queue_read];
+
+  // =========================================================================
+  // Frame completion
+  // =========================================================================
+  bank_state_t [1:0] bank_state;
+  bank_state_t [1:0] bank_state_next;
+  logic [1:0]        error_seen;
+  logic              start_parity;
+  logic              pend_valid;
+  logic              complete;
+  logic              list_empty;
+  logic              list_finish;
+
+  assign complete = cur_valid & ends_done_in & ~cur_unions_in & dispatch_idle_in
+                  & (cur_lost | (divider_idle_in & (queue_fill == 2'd0)
+                                 & ~(heap_busy & (heap_busy_bank == cur_bank))));
+
+  assign list_empty = (heap_count[cur_bank] == 8'd0) & ~bright_valid[cur_bank];
+
+  assign frame_advance_out = complete;
+
+  // Bank states after completion and drain in this cycle
+  always_comb begin
+    bank_state_next = bank_state;
+    sort_start      = '0;
+    if (complete && !cur_lost) begin
+      if (list_empty) begin
+        bank_state_next[cur_bank] = BANK_FREE;
+      end else if (heap_count[cur_bank] >= 8'd2) begin
+        bank_state_next[cur_bank] = BANK_SORT;
+        sort_start[cur_bank]      = 1'b1;
+      end else begin
+        bank_state_next[cur_bank] = BANK_READY;
+      end
+    end
+    for (int b = 0; b < 2; b++) begin
+      if (bank_state[b] == BANK_SORT && !sorting[b] && !(heap_busy && heap_busy_bank == 1'(b))) begin
+        bank_state_next[b] = BANK_READY;
+      end
+    end
+    if (list_finish) begin
+      bank_state_next[head_bank] = BANK_FREE;
+    end
+  end
+
+  // =========================================================================
+  // Frame sequence
+  // =========================================================================
+  // A frame takes a free bank when it becomes the frame being filled. With no
+  // free bank its list is discarded and its records are consumed unused.
+  logic open_frame;
+  logic open_parity;
+  logic head_after;
+  logic claim_bank;
+  logic claim_ok;
+  logic third_frame;
+
+  always_comb begin
+    open_frame  = 1'b0;
+    open_parity = start_parity;
+    third_frame = 1'b0;
+    if (complete && pend_valid) begin
+      open_frame  = 1'b1;
+      open_parity = ~cur_parity;
+    end else if (frame_start_in && (!cur_valid || complete)) begin
+      open_frame  = 1'b1;
+      open_parity = start_parity;
+    end else if (frame_start_in && pend_valid) begin
+      third_frame = 1'b1;
+    end
+    // The head bank holds the oldest list, so it is free only when both are
+    head_after = list_finish ? ~head_bank : head_bank;
+    claim_bank = (bank_state_next[head_after] == BANK_FREE) ? head_after : ~head_after;
+    claim_ok   = (bank_state_next[claim_bank] == BANK_FREE);
+    bank_clear = '0;
+    if (open_frame && claim_ok) begin
+      bank_clear[claim_bank] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_valid     <= 1'b0;
+      cur_parity    <= 1'b0;
+      cur_lost      <= 1'b0;
+      cur_bank      <= 1'b0;
+      pend_valid    <= 1'b0;
+      start_parity  <= 1'b0;
+      head_bank     <= 1'b0;
+      bank_state    <= {BANK_FREE, BANK_FREE};
+      bright_valid  <= '0;
+      error_seen    <= '0;
+      list_lost_out <= 1'b0;
+    end else begin
+      bank_state <= bank_state_next;
+
+      if (frame_start_in) begin
+        start_parity <= ~start_parity;
+      end
+
+      if (complete && pend_valid) begin
+        pend_valid <= frame_start_in;
+      end else if (frame_start_in && cur_valid && !complete) begin
+        pend_valid <= 1'b1;
+      end
+
+      if (open_frame) begin
+        cur_valid  <= 1'b1;
+        cur_parity <= open_parity;
+        cur_lost   <= ~claim_ok;
+        if (claim_ok) begin
+          cur_bank                 <= claim_bank;
+          bank_state[claim_bank]   <= BANK_FILL;
+          bright_valid[claim_bank] <= 1'b0;
+        end
+      end else if (complete) begin
+        cur_valid <= 1'b0;
+      end
+
+      list_lost_out <= (open_frame & ~claim_ok) | third_frame;
+
+      head_bank <= head_after;
+
+      if (compare_now && !bright_valid[cur_bank]) begin
+        bright_valid[cur_bank] <= 1'b1;
+      end
+
+      // Errors are kept per frame parity, for a frame that is still waiting
+      if (frame_error_in || flush_error_in) begin
+        error_seen[cur_parity] <= 1'b1;
+      end
+      if (overflow_in) begin
+        error_seen[overflow_parity_in] <= 1'b1;
+      end
+      if (complete) begin
+        error_seen[cur_parity] <= 1'b0;
+      end
+    end
+  end
+
+  // List status
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_done_out       <= 1'b0;
+      list_star_count_out <= '0;
+      list_error_out      <= 1'b0;
+      list_drop_count_out <= '0;
+    end else begin
+      list_done_out <= complete & ~cur_lost;
+      if (complete && !cur_lost) begin
+        list_star_count_out <= 9'(heap_count[cur_bank]) + 9'(bright_valid[cur_bank]);
+        list_drop_count_out <= heap_drop[cur_bank];
+        list_error_out      <= error_seen[cur_parity] | frame_error_in | flush_error_in
+                             | (overflow_in & (overflow_parity_in == cur_parity));
+      end
+    end
+  end
+
+  assign cur_valid_out  = cur_valid;
+  assign cur_parity_out = cur_parity;
+  assign cur_lost_out   = cur_lost;
+
+  // =========================================================================
+  // Drain reads
+  // =========================================================================
+  logic [1:0]       buffer_fill;
+  logic [1:0]       reads_out;
+  logic [1:0][64:0] buffer_data;
+  logic             buffer_read;
+  logic             buffer_write;
+  logic [7:0]       returned;
+  logic             buffer_pop;
+  logic             head_ready;
+
+  assign head_ready = (bank_state[head_bank] == BANK_READY);
+  assign read_valid = head_ready & (read_index < heap_count[head_bank])
+                    & ((buffer_fill + reads_out) < 2'd2) & ~list_finish;
+
+  always_ff @(posedge clk) begin
+    if (read_return) begin
+      buffer_data[buffer_write] <= {(returned == heap_count[head_bank] - 8'd1), read_data};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_fill  <= '0;
+      reads_out    <= '0;
+      buffer_read  <= 1'b0;
+      buffer_write <= 1'b0;
+      read_index   <= '0;
+      returned     <= '0;
+    end else if (list_finish) begin
+      buffer_fill  <= '0;
+      reads_out    <= '0;
+      buffer_read  <= 1'b0;
+      buffer_write <= 1'b0;
+      read_index   <= '0;
+      returned     <= '0;
+    end else begin
+      if (read_grant) begin
+        read_index <= read_index + 8'd1;
+      end
+      if (read_return) begin
+        returned     <= returned + 8'd1;
+        buffer_write <= ~buffer_write;
+      end
+      if (buffer_pop) begin
+        buffer_read <= ~buffer_read;
+      end
+      reads_out   <= reads_out + 2'(read_grant) - 2'(read_return);
+      buffer_fill <= buffer_fill + 2'(read_return) - 2'(buffer_pop);
+    end
+  end
+
+  // =========================================================================
+  // Star stream
+  // =========================================================================
+  // The output register and a skid register form the stream's last stage.
+  // Only their load enables see star_ready_in. The list logic sees the skid
+  // register's state, which comes from a flop, so a beat once shown stays
+  // until it is taken and the stream still moves one beat per cycle.
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic        skid_last;
+  logic        other_held;
+  logic        first_allowed;
+  logic        send_first;
+  logic        send_heap;
+  logic        load;
+  logic [63:0] load_data;
+  logic        load_last;
+  logic        head_complete;
+  logic        advance;
+
+  assign head_complete = (bank_state[head_bank] == BANK_SORT) | (bank_state[head_bank] == BANK_READY);
+  assign other_held    = (heap_count[head_bank] != 8'd0) | (queue_fill != 2'd0)
+                       | (heap_busy & (heap_busy_bank == head_bank));
+
+  always_comb begin
+    if (bank_state[head_bank] == BANK_FILL) begin
+      first_allowed = cur_valid & ~cur_lost & (cur_bank == head_bank) & first_clear_in & other_held;
+    end else begin
+      first_allowed = head_complete;
+    end
+  end
+
+  assign send_first  = bright_valid[head_bank] & ~bright_sent[head_bank] & first_allowed;
+  assign send_heap   = head_ready & (~bright_valid[head_bank] | bright_sent[head_bank])
+                     & (buffer_fill != 2'd0);
+  assign load        = ~skid_valid & (send_first | send_heap);
+  assign buffer_pop  = load & ~send_first;
+  assign load_data   = send_first ? bright[head_bank] : buffer_data[buffer_read][63:0];
+  assign load_last   = send_first ? (head_complete & (heap_count[head_bank] == 8'd0))
+                                  : buffer_data[buffer_read][64];
+
+  // The bank is free once its last beat has left it for the output stage
+  assign list_finish = load & load_last;
+  assign advance     = ~star_valid_out | star_ready_in;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      star_valid_out <= 1'b0;
+      star_last_out  <= 1'b0;
+      star_data_out  <= '0;
+      skid_valid     <= 1'b0;
+      skid_last      <= 1'b0;
+      skid_data      <= '0;
+    end else begin
+      if (advance) begin
+        if (skid_valid) begin
+          star_valid_out <= 1'b1;
+          star_last_out  <= skid_last;
+          star_data_out  <= skid_data;
+          skid_valid     <= 1'b0;
+        end else if (load) begin
+          star_valid_out <= 1'b1;
+          star_last_out  <= load_last;
+          star_data_out  <= load_data;
+        end else begin
+          star_valid_out <= 1'b0;
+        end
+      end else if (load) begin
+        skid_valid <= 1'b1;
+        skid_last  <= load_last;
+        skid_data  <= load_data;
+      end
+    end
+  end
+
+  // A list drains from its first beat until its last beat is taken
+  logic list_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bright_sent <= '0;
+      list_open   <= 1'b0;
+    end else begin
+      if (load && send_first) begin
+        bright_sent[head_bank] <= 1'b1;
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (bank_clear[b]) begin
+          bright_sent[b] <= 1'b0;
+        end
+      end
+      if (load && !load_last) begin
+        list_open <= 1'b1;
+      end else if (list_finish) begin
+        list_open <= 1'b0;
+      end
+    end
+  end
+
+  assign draining_out = list_open | star_valid_out | skid_valid;
+
+endmodule
