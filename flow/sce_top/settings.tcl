@@ -1,0 +1,105 @@
+# ---------------------------------------------------------------------------
+# settings.tcl : sce_top floorplan, grid, clock and placement settings
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+set repo_root        [file normalize [file join [file dirname [info script]] .. ..]]
+source $repo_root/flow/common/kit.tcl
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set build_dir        [setting_from_env SCE_TOP_BUILD    $repo_root/build/sce_top]
+set stripe_views     [setting_from_env SCE_STRIPE_VIEWS $repo_root/build/sce_stripe/views]
+set top_netlist      [setting_from_env SCE_TOP_NETLIST  $repo_root/build/synth/sce_top/sce_top.v]
+set top_sdc          [setting_from_env SCE_TOP_SDC      $repo_root/constraints/sce_top_func.sdc]
+set stripe_lef       $stripe_views/sce_stripe.lef
+set stripe_lib_slow  [setting_from_env SCE_STRIPE_LIB_SLOW $stripe_views/sce_stripe_slow.lib]
+
+set threads          2
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+# The core margin holds the supply ring, which reaches 18.5 um out from the core
+set core_margin        20.0
+set channel_width      40.0
+set corridor_min       90.0
+set corridor_share     0.6
+set spine_utilization  0.52
+set partition_halo     10.0
+set sram_halo          12.0
+set site_name          CoreSite
+
+# Flops are swapped for their scan twins after the floorplan, so the spine is
+# sized for the twins' area
+set scan_twins {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+set pin_layer_vertical    Metal4
+set pin_layer_horizontal  Metal3
+set stripe_pin_margin     40.0
+set south_pin_span        600.0
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+# TopMetal2 lines wider than 5 um keep 5 um to a neighbour over a run of 50 um,
+# so the ring pair and every strap pair are 5 um or more apart.
+set ring_width           6.0
+set ring_spacing         5.0
+set ring_offset          1.5
+set rail_width           0.44
+set tm1_strap_width      4.0
+set tm1_strap_spacing    4.0
+set tm1_strap_pitch      50.4
+set tm2_strap_width      10.0
+set tm2_strap_spacing    10.0
+set tm2_strap_pitch      60.0
+set tm2_edge_space       20.0
+set sram_m5_width        2.0
+set sram_m5_spacing      2.0
+set sram_m5_pitch        40.0
+
+# ---------------------------------------------------------------------------
+# Clock trunk
+# ---------------------------------------------------------------------------
+# Targets at the slow corner
+set clock_root_to_pin_ns      1.60
+set clock_pin_spread_ns       0.05
+set clock_partition_inner_ns  1.40
+set clock_insertion_ns        3.00
+set clock_insertion_limit_ns  5.10
+set clock_skew_target_ns      0.35
+set clock_skew_limit_ns       0.70
+
+set clock_root_cell       sg13g2_buf_16
+set clock_trunk_cell      sg13g2_buf_16
+set clock_tap_cell        sg13g2_buf_8
+set clock_pad_cells       {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+set clock_tap_sizes       {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_trunk_step      1000.0
+set clock_trunk_layers    Metal5-TopMetal1
+
+# Input load of one sg13g2_buf_16, the root of a partition's own tree (pF)
+set partition_clock_pin_load  0.016
+
+# ---------------------------------------------------------------------------
+# Placement and routing
+# ---------------------------------------------------------------------------
+set routing_layers        Metal2-TopMetal1
+set place_density         0.60
+set placed_wns_target_ns  -0.435
