@@ -1,0 +1,108 @@
+# ---------------------------------------------------------------------------
+# sce_top_func.sdc : top constraints, functional mode
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+
+create_clock -name pix_clk -period 8.70 [get_ports pix_clk]
+create_clock -name apb_clk -period 20.0 [get_ports apb_clk]
+set_clock_uncertainty -setup 0.26 [get_clocks {pix_clk apb_clk}]
+set_clock_uncertainty -hold  0.05 [get_clocks {pix_clk apb_clk}]
+
+# Functional mode holds the scan enable and the test mode low
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# ---------------------------------------------------------------------------
+# Environment
+# ---------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM views are characterized up to 1 ns of input slew
+set_max_transition 1.0 [current_design]
+set_max_fanout     8   [current_design]
+
+source /opt/signoff/sdc.tcl
+
+# ---------------------------------------------------------------------------
+# pix_clk interfaces
+# ---------------------------------------------------------------------------
+
+set pixel_side [at_mean_arrival pix_clk]
+
+set stripe_inputs [get_ports {stripe*_in* pix_rst_n}]
+set_input_delay  {*}$pixel_side -max 3.5 $stripe_inputs
+set_input_delay  {*}$pixel_side -min 0.0 $stripe_inputs
+
+set_input_delay  {*}$pixel_side -max 3.9 [get_ports star_ready_in]
+set_input_delay  {*}$pixel_side -min 0.0 [get_ports star_ready_in]
+set_output_delay {*}$pixel_side -max 3.9 [get_ports {star_data_out[*] star_valid_out star_last_out}]
+set_output_delay {*}$pixel_side -min 0.0 [get_ports {star_data_out[*] star_valid_out star_last_out}]
+
+# Chains 0 to 19 shift on pix_clk, with a quarter of its period
+set pixel_scan_inputs  [get_ports {scan_in[0] scan_in[1*] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_en test_mode}]
+set pixel_scan_outputs [get_ports {scan_out[0] scan_out[1*] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_input_delay  {*}$pixel_side -max 2.175 $pixel_scan_inputs
+set_input_delay  {*}$pixel_side -min 0.0   $pixel_scan_inputs
+set_output_delay {*}$pixel_side -max 2.175 $pixel_scan_outputs
+set_output_delay {*}$pixel_side -min 0.0   $pixel_scan_outputs
+
+# ---------------------------------------------------------------------------
+# apb_clk interfaces
+# ---------------------------------------------------------------------------
+
+set bus_side [at_mean_arrival apb_clk]
+
+set_input_delay  {*}$bus_side -max 9.0 [get_ports {apb_*_in* apb_rst_n}]
+set_input_delay  {*}$bus_side -min 0.0 [get_ports {apb_*_in* apb_rst_n}]
+set_output_delay {*}$bus_side -max 9.0 [get_ports {apb_*_out* irq_out}]
+set_output_delay {*}$bus_side -min 0.0 [get_ports {apb_*_out* irq_out}]
+
+# Chain 20 shifts on apb_clk
+set_input_delay  {*}$bus_side -max 5.0 [get_ports {scan_in[20]}]
+set_input_delay  {*}$bus_side -min 0.0 [get_ports {scan_in[20]}]
+set_output_delay {*}$bus_side -max 5.0 [get_ports {scan_out[20]}]
+set_output_delay {*}$bus_side -min 0.0 [get_ports {scan_out[20]}]
+
+# ---------------------------------------------------------------------------
+# Clock crossings
+# ---------------------------------------------------------------------------
+
+# Configuration and status cross between the clocks only inside the APB
+# synchroniser unit, by handshakes whose data is held stable for at least
+# two cycles of the receiving clock. One pixel period bounds each crossing,
+# so that the qualified data settles before its request is seen, and such a
+# crossing has no hold relation. The pixel-active flag of the APB side is
+# cleared by the pixel reset, so its recovery crosses as well.
+set into_pixel [get_cells {
+  u_apb_sync.u_cfg_request_sync.first_stage*
+  u_apb_sync.u_status_acknowledge_sync.first_stage*
+  u_apb_sync.cfg_pix*
+}]
+set into_bus [get_cells {
+  u_apb_sync.u_cfg_acknowledge_sync.first_stage*
+  u_apb_sync.u_status_request_sync.first_stage*
+  u_apb_sync.status_apb*
+  u_apb_sync.list_done_event_out*
+  u_apb_sync.list_lost_event_out*
+  u_apb_sync.error_event_out*
+  u_apb_sync.u_pixel_active_sync.first_stage*
+  u_apb_sync.u_pixel_active_sync.data_out*
+}]
+
+# Configuration request, status acknowledge and configuration data
+set_max_delay 8.70 -ignore_clock_latency -from [get_clocks apb_clk] -to $into_pixel
+# Configuration acknowledge, status request, status data and pixel-active flag
+set_max_delay 8.70 -ignore_clock_latency -from [get_clocks pix_clk] -to $into_bus
+# No hold relation on the asynchronous crossing into the pixel domain
+set_false_path -hold -from [get_clocks apb_clk] -to $into_pixel
+# No hold or removal relation on the asynchronous crossing into the APB domain
+set_false_path -hold -from [get_clocks pix_clk] -to $into_bus

@@ -1,0 +1,69 @@
+# ---------------------------------------------------------------------------
+# scan_swap.tcl : sce_stripe flops swapped for their scan twins
+# ---------------------------------------------------------------------------
+
+set here [file dirname [info script]]
+source $here/../common/kit.tcl
+source $here/../common/checks.tcl
+source $here/settings.tcl
+
+set build     $::env(BUILD)
+set stage_db  $build/2_scan.odb
+set_thread_count $threads
+
+read_kit slow
+read_db $build/1_floorplan.odb
+
+# This runs ahead of the power grid, because a swap on a database that
+# holds the grid was seen to crash the open flow's own command
+set twins {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+set enable [[$block findBTerm scan_en] getNet]
+
+# The twins have two more pins, which swapMaster refuses, so each flop is
+# made again under its own name with its nets moved across
+set swapped 0
+set counts  {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![dict exists $twins $name]} continue
+  set twin [$db findMaster [dict get $twins $name]]
+  set inst_name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set nets [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block $twin $inst_name]
+  dict for {pin net} $nets {
+    [$scan findITerm $pin] connect $net
+  }
+  [$scan findITerm SCE] connect $enable
+  dict incr counts [$twin getName]
+  incr swapped
+}
+
+# Every register of the partition must now be a scan flop, clock gates aside
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master isSequential] && ![regexp {^sg13g2_(sdf|slgcp)} [$master getName]]} {
+    flow_fail "register [$inst getName] ([$master getName]) has no scan twin"
+  }
+}
+
+dict for {name count} $counts {
+  puts [format "scan flops %-20s %6d" $name $count]
+}
+puts "scan flops swapped: $swapped"
+
+write_db $stage_db

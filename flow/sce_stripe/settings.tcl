@@ -1,0 +1,71 @@
+# ---------------------------------------------------------------------------
+# settings.tcl : sce_stripe floorplan, grid, scan and placement settings
+# ---------------------------------------------------------------------------
+
+set design        sce_stripe
+set threads       4
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# The height is held by the top (1290 um die less the 90 um corridor and
+# margins), so only the width follows the cell area. The width puts the
+# synthesis with scan flops (1,157,612 um2 of cells and SRAMs) at 54% of
+# the core.
+set die_height        1165.08
+set die_width         1898.40
+set target_util       0.54
+set core_margin       10.08
+set site_width        0.48
+set row_height        3.78
+
+set macro_halo        20.0
+set macro_band_gap    20.0
+set min_channel       60.0
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+set pin_layer_south   Metal2
+set pin_layer_north   Metal2
+set pin_pitch         1.92
+set south_pin_start   160.0
+set pixel_pins        {pix_data_in* pix_valid_in pix_line_in pix_frame_in}
+set clock_pin         pix_clk
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set signal_layers     Metal2-Metal5
+set route_adjustment  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set rail_width        0.44
+set top_strap_width   2.2
+set top_strap_pitch   75.6
+set top_strap_offset  13.6
+set band_strap_width  2.0
+set band_strap_pitch  20.0
+set side_strap_width  2.2
+set side_strap_pitch  18.0
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+set scan_chains       4
+set scan_band_height  40.0
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place_density     0.60
+set repair_design_options {}
+set dont_use_cells    {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

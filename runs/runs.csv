@@ -1,0 +1,16 @@
+run,level,netlist,outline_um,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
+p01,sce_stripe,floorplan stub (ports and SRAMs only),1300.32x1165.08,power grid,,,,,,425493,p01_column_grid.rst
+p02,sce_stripe,first synthesis 69970 cells,1300.32x1165.08,synthesis,-0.997 (synthesis),-35.7 (synthesis),,,,1404986,p02_outline.rst
+p03,sce_stripe,synthesis 77160 cells,2500.32x1165.08,global placement,-0.426,-194.6,-0.363,not routed,not routed,1754018,p03_first_placement.rst
+p04,sce_stripe,synthesis 77221 cells,2500.32x1165.08,global placement,-0.522,-384.2,-0.458,not routed,not routed,1750154,p03_first_placement.rst
+p05,sce_stripe,synthesis 77482 cells,2500.32x1165.08,global placement,-0.290,-76.9,-0.478,not routed,not routed,1766870,p05_pin_swaps.rst
+t01,sce_top,synthesis 24916 cells,11309.28x1300.32,global placement,0.151,0.0,-0.421,4268 (global route),not routed,,t01_top_placement.rst
+t02,sce_top,synthesis 24916 cells,11272.32x1341.90,global placement,1.240,0.0,-0.459,0,not routed,,t01_top_placement.rst
+t03,sce_top,synthesis 24779 cells,11271.84x1341.90,global placement,1.134,0.0,-0.493,0,not routed,842164,t01_top_placement.rst
+t04,sce_top,synthesis 24779 cells,11434.56x1341.90,global placement,1.191,0.0,-0.520,0,not routed,847627,t01_top_placement.rst
+p06,sce_stripe,synthesis 77127 cells,2500.32x1165.08,global placement,0.077,0.0,-0.367,19346 (global route estimate),not routed,1772453,p06_placement_aims.rst
+p07,sce_stripe,synthesis 77127 cells,2500.32x1165.08,global placement,0.585,0.0,-0.495,8265 (global route estimate),not routed,1758881,p06_placement_aims.rst
+p08,sce_stripe,synthesis 77127 cells,2500.32x1165.08,global placement,0.587,0.0,-0.404,5448 (global route estimate),not routed,1749689,p06_placement_aims.rst
+t05,sce_top,synthesis 23633 cells,11428.80x1341.90,global placement,1.477,0.0,-0.507,0,not routed,823367,t01_top_placement.rst
+p09,sce_stripe,synthesis 39318 cells,1898.40x1165.08,global placement,1.095,0.0,-0.475,1 (global route estimate),not routed,1209188,p09_outline_resize.rst
+p10,sce_stripe,synthesis 38043 cells,1898.40x1165.08,global placement,1.056,0.0,-0.480,0 (global route estimate),not routed,1179997,p09_outline_resize.rst
