@@ -36,16 +36,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pix_clk", "period_ns": 8.7, "target_ns": 8.7},
-    {"port": "apb_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "pix_clk",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "pix_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "pix_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sce_top_tb",
-    "files": ["tb/sce_tb_scene.sv", "tb/sce_top_tb.sv"],
+    "files": [
+      "tb/sce_tb_scene.sv",
+      "tb/sce_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -69,12 +92,15 @@
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_2P_512x16_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "sce_stripe"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/sce_top/config.mk",
-    "sdc": ["constraints/sce_top_func.sdc"]
+    "config": "flow/sce_top/settings.tcl",
+    "sdc": [
+      "constraints/sce_top_func.sdc"
+    ]
   },
   "goal": null,
   "lineage": {

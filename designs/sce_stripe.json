@@ -19,8 +19,18 @@
     "rtl/sce_threshold.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "pix_clk", "period_ns": 8.7, "target_ns": 8.7}],
-  "reset": {"port": "pix_rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "pix_clk",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    }
+  ],
+  "reset": {
+    "port": "pix_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "sce_top_tb",
     "files": [
@@ -44,7 +54,9 @@
       "tb/sce_top_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_stripe0",
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -72,8 +84,10 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/sce_stripe/config.mk",
-    "sdc": ["constraints/sce_stripe_func.sdc"]
+    "config": "flow/sce_stripe/settings.tcl",
+    "sdc": [
+      "constraints/sce_stripe_func.sdc"
+    ]
   },
   "goal": null,
   "lineage": {

@@ -197,22 +197,25 @@ module sce_threshold (
   logic [11:0] bank_value [2][8];
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic bank_clk;
+    logic bank_load;
+
+    assign bank_load = outstanding & load_valid & (fill_bank == bank[0]);
+
+    sce_clock_gate u_bank_gate (
+      .clk       (clk),
+      .enable_in (bank_load),
+      .test_mode (test_mode),
+      .clk_out   (bank_clk)
+    );
+
     for (genvar tile = 0; tile < 8; tile++) begin : g_tile
-      logic        entry_clk;
-      logic        entry_load;
       logic [11:0] entry_value;
 
-      assign entry_load = outstanding & load_valid & (fill_bank == bank[0]) & (load_tile == tile[2:0]);
-
-      sce_clock_gate u_entry_gate (
-        .clk       (clk),
-        .enable_in (entry_load),
-        .test_mode (test_mode),
-        .clk_out   (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        entry_value <= load_value;
+      always_ff @(posedge bank_clk) begin
+        if (load_tile == tile[2:0]) begin
+          entry_value <= load_value;
+        end
       end
 
       assign bank_value[bank][tile] = entry_value;

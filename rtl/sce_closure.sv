@@ -1,0 +1,301 @@
+// ---------------------------------------------------------------------------
+// sce_closure.sv : class gathering, frame maximum and frame-end flush
+// ---------------------------------------------------------------------------
+module sce_closure #(
+  parameter int LIVE_LABELS = 128
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Frame events
+  input  logic         frame_start_in,
+  input  logic         frame_done_in,
+  input  logic         frame_error_in,
+  input  logic         overflow_in,
+  input  logic         keys_final_in,
+  output logic         flush_done_out,
+
+  // Labeller tables
+  output logic [7:0]   scan_label_out,
+  input  logic         scan_closing_in,
+  input  logic         scan_has_sums_in,
+  input  logic         any_closing_in,
+  input  logic         folds_pending_in,
+  output logic         free_out,
+  output logic [7:0]   free_label_out,
+  output logic         flush_mark_out,
+  output logic         flush_parity_out,
+
+  // Accumulator memory
+  output logic         gather_req_out,
+  output logic [7:0]   gather_label_out,
+  input  logic         gather_grant_in,
+  input  logic         gather_data_valid_in,
+  output logic         ring_wr_req_out,
+  output logic [7:0]   ring_wr_addr_out,
+  output logic [127:0] ring_wr_data_out,
+  input  logic         ring_wr_grant_in,
+  output logic         ring_rd_req_out,
+  output logic [7:0]   ring_rd_addr_out,
+  input  logic         ring_rd_grant_in,
+  input  logic         ring_data_valid_in,
+  input  logic [124:0] mem_data_in,
+
+  // Seam keys
+  output logic         close_req_out,
+  output logic [7:0]   close_root_out,
+  output logic         close_parity_out,
+  output logic [121:0] close_sums_out,
+  input  logic         close_ack_in,
+  input  logic         close_keyed_in,
+  output logic         max_req_out,
+  output logic         max_parity_out,
+  output logic [121:0] max_sums_out,
+  input  logic         max_ack_in,
+
+  // Record port
+  input  logic         record_req_in,
+  output logic         record_valid_out,
+  output logic [124:0] record_data_out
+);
+
+  localparam int          N         = LIVE_LABELS;
+  localparam int          RING_SIZE = 256 - LIVE_LABELS;
+  localparam logic [7:0]  NONE      = 8'hFF;
+
+  // ---------------------------------------------------------------------------
+  // Record parity and frame errors
+  // ---------------------------------------------------------------------------
+  logic parity;
+  logic frame_open;
+  logic error_open;
+  logic error_end;
+  logic flushing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parity     <= 1'b0;
+      frame_open <= 1'b0;
+      error_open <= 1'b0;
+      error_end  <= 1'b0;
+    end else begin
+      if (frame_start_in) begin
+        frame_open <= 1'b1;
+        error_open <= 1'b0;
+      end
+      if (frame_done_in) begin
+        frame_open <= 1'b0;
+        error_end  <= error_open | frame_error_in | overflow_in;
+      end else begin
+        if ((frame_error_in || overflow_in) && frame_open && !frame_start_in) begin
+          error_open <= 1'b1;
+        end
+        if ((frame_error_in && !frame_open) || (overflow_in && flushing)) begin
+          error_end <= 1'b1;
+        end
+      end
+      if (flush_done_out) begin
+        parity <= ~parity;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Gather of one class
+  // ---------------------------------------------------------------------------
+  typedef enum logic [2:0] {G_SCAN, G_WALK, G_WAIT, G_CLOSE, G_RING} g_state_t;
+  g_state_t     g_state;
+  logic [7:0]   scan;
+  logic [7:0]   g_root;
+  logic [1:0]   g_pending;
+  logic [121:0] g_sums;
+
+  logic         max_valid;
+  logic [121:0] max_sums;
+
+  logic         walk_step;
+  logic         ring_full;
+  logic         ring_push;
+  logic [127:0] ring_entry;
+  logic         new_is_max;
+
+  // A class is a single label once every fold is done, so one read gathers it
+  assign scan_label_out   = scan;
+  assign gather_label_out = g_root;
+  assign gather_req_out   = g_state == G_WALK && scan_has_sums_in && !folds_pending_in;
+  assign walk_step        = g_state == G_WALK && !folds_pending_in && (!scan_has_sums_in || gather_grant_in);
+
+
+  assign close_req_out    = g_state == G_CLOSE;
+  assign close_root_out   = g_root;
+  assign close_parity_out = parity;
+  assign close_sums_out   = g_sums;
+
+  assign new_is_max = !max_valid || (g_sums[33:0] > max_sums[33:0]);
+
+  // The root returns to the free vector once its record is placed
+  logic g_done;
+  assign g_done = (g_state == G_CLOSE && close_ack_in && close_keyed_in) ||
+                  (g_state == G_CLOSE && close_ack_in && !close_keyed_in && !max_valid) ||
+                  (g_state == G_RING && ring_wr_grant_in);
+
+  assign free_out       = g_done;
+  assign free_label_out = g_root;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      g_state   <= G_SCAN;
+      scan      <= '0;
+      g_root    <= NONE;
+      g_pending <= '0;
+      g_sums    <= '0;
+      max_valid <= 1'b0;
+      max_sums  <= '0;
+    end else begin
+      g_pending <= g_pending + {1'b0, walk_step & scan_has_sums_in} - {1'b0, gather_data_valid_in};
+      if (gather_data_valid_in) begin
+        g_sums <= mem_data_in[121:0];
+      end
+      case (g_state)
+        G_SCAN: begin
+          if (scan_closing_in) begin
+            g_state <= G_WALK;
+            g_root  <= scan;
+            g_sums  <= '0;
+          end else begin
+            scan <= (scan == 8'(N - 1)) ? 8'd0 : scan + 8'd1;
+          end
+        end
+        G_WALK: begin
+          if (walk_step) begin
+            g_state <= G_WAIT;
+          end
+        end
+        G_WAIT: begin
+          if (g_pending == 2'd0) begin
+            g_state <= G_CLOSE;
+          end
+        end
+        G_CLOSE: begin
+          if (close_ack_in) begin
+            if (close_keyed_in) begin
+              g_state <= G_SCAN;
+              scan    <= (scan == 8'(N - 1)) ? 8'd0 : scan + 8'd1;
+            end else if (!max_valid) begin
+              max_valid <= 1'b1;
+              max_sums  <= g_sums;
+              g_state   <= G_SCAN;
+              scan      <= (scan == 8'(N - 1)) ? 8'd0 : scan + 8'd1;
+            end else begin
+              g_state <= G_RING;
+            end
+          end
+        end
+        G_RING: begin
+          if (ring_wr_grant_in) begin
+            g_state <= G_SCAN;
+            scan    <= (scan == 8'(N - 1)) ? 8'd0 : scan + 8'd1;
+            if (new_is_max) begin
+              max_sums <= g_sums;
+            end
+          end
+        end
+        default: g_state <= G_SCAN;
+      endcase
+      if (max_ack_in) begin
+        max_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frame-end flush
+  // ---------------------------------------------------------------------------
+  typedef enum logic [2:0] {F_IDLE, F_MARK, F_GATHER, F_MAX, F_LAST, F_DONE} f_state_t;
+  f_state_t f_state;
+
+  assign flushing         = f_state != F_IDLE;
+  assign flush_mark_out   = f_state == F_MARK;
+  assign flush_parity_out = parity;
+  assign max_req_out      = f_state == F_MAX;
+  assign max_parity_out   = parity;
+  assign max_sums_out     = max_valid ? max_sums : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f_state        <= F_IDLE;
+      flush_done_out <= 1'b0;
+    end else begin
+      flush_done_out <= 1'b0;
+      case (f_state)
+        F_IDLE:   if (keys_final_in) f_state <= F_MARK;
+        F_MARK:   f_state <= F_GATHER;
+        F_GATHER: if (!any_closing_in && g_state == G_SCAN) f_state <= F_MAX;
+        F_MAX:    if (max_ack_in) f_state <= F_LAST;
+        F_LAST:   if (ring_wr_grant_in && !(g_state == G_RING)) f_state <= F_DONE;
+        F_DONE: begin
+          flush_done_out <= 1'b1;
+          f_state        <= F_IDLE;
+        end
+        default:  f_state <= F_IDLE;
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Record ring in the upper memory half
+  // ---------------------------------------------------------------------------
+  logic [7:0] ring_head;
+  logic [7:0] ring_tail;
+  logic [8:0] ring_count;
+  logic       ring_reading;
+  logic       ring_pop;
+
+  assign ring_full = ring_count == 9'(RING_SIZE);
+
+  // Entry: {3'b0, error, parity, frame end, sums}
+  always_comb begin
+    ring_push  = 1'b0;
+    ring_entry = '0;
+    if (g_state == G_RING) begin
+      ring_push  = !ring_full;
+      ring_entry = {3'd0, 1'b0, parity, 1'b0, new_is_max ? max_sums : g_sums};
+    end else if (f_state == F_LAST) begin
+      ring_push  = !ring_full;
+      ring_entry = {3'd0, error_end, parity, 1'b1, 122'd0};
+    end
+  end
+
+  assign ring_wr_req_out  = ring_push;
+  assign ring_wr_addr_out = ring_tail;
+  assign ring_wr_data_out = ring_entry;
+
+  assign ring_rd_req_out  = record_req_in && !ring_reading && ring_count != 0 &&
+                            !(ring_push && ring_wr_grant_in);
+  assign ring_rd_addr_out = ring_head;
+  assign ring_pop         = ring_rd_req_out && ring_rd_grant_in;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_head    <= '0;
+      ring_tail    <= '0;
+      ring_count   <= '0;
+      ring_reading <= 1'b0;
+    end else begin
+      if (ring_push && ring_wr_grant_in) begin
+        ring_tail <= (ring_tail == 8'(RING_SIZE - 1)) ? 8'd0 : ring_tail + 8'd1;
+      end
+      if (ring_pop) begin
+        ring_head    <= (ring_head == 8'(RING_SIZE - 1)) ? 8'd0 : ring_head + 8'd1;
+        ring_reading <= 1'b1;
+      end else if (ring_data_valid_in) begin
+        ring_reading <= 1'b0;
+      end
+      ring_count <= ring_count + {8'd0, ring_push & ring_wr_grant_in} - {8'd0, ring_pop};
+    end
+  end
+
+  assign record_valid_out = ring_data_valid_in;
+  assign record_data_out  = mem_data_in;
+
+endmodule

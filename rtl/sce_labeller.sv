@@ -1,0 +1,906 @@
+// ---------------------------------------------------------------------------
+// sce_labeller.sv : 8-connected run labelling against the previous line
+// ---------------------------------------------------------------------------
+module sce_labeller #(
+  parameter int LIVE_LABELS = 128
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Pixel stream
+  input  logic        px_valid_in,
+  input  logic        px_fg_in,
+  input  logic [11:0] px_weight_in,
+  input  logic [9:0]  px_col_in,
+  input  logic [11:0] px_line_in,
+  input  logic        px_first_in,
+  input  logic        px_last_in,
+  input  logic        frame_start_in,
+  input  logic        frame_end_in,
+
+  // Label memory (previous line, two labels per word)
+  output logic        lram_rd_en_out,
+  output logic [8:0]  lram_rd_addr_out,
+  input  logic [15:0] lram_rd_data_in,
+  output logic        lram_wr_en_out,
+  output logic [8:0]  lram_wr_addr_out,
+  output logic [15:0] lram_wr_data_out,
+
+  // Run accumulation control
+  output logic        acc_add_out,
+  output logic        acc_restart_out,
+  output logic        acc_flush_out,
+  output logic [11:0] acc_weight_out,
+  output logic [21:0] acc_product_out,
+  output logic [11:0] acc_line_out,
+
+  // Class events
+  output logic        merge_valid_out,
+  output logic [7:0]  merge_keep_out,
+  output logic [7:0]  merge_lose_out,
+
+  // Line and frame events
+  output logic        line_done_out,
+  output logic [11:0] line_number_out,
+  output logic        line_left_fg_out,
+  output logic        line_right_fg_out,
+  output logic [7:0]  line_left_label_out,
+  output logic [7:0]  line_right_label_out,
+  output logic        frame_start_out,
+  output logic        frame_done_out,
+  output logic        frame_parity_out,
+  output logic        edge_valid_out,
+  output logic        edge_left_fg_out,
+  output logic        edge_right_fg_out,
+
+  // Table lookups
+  output logic [7:0]  acc_root_out,
+  input  logic [7:0]  update_label_in,
+  output logic        update_has_sums_out,
+  input  logic        key_busy_in,
+  input  logic [7:0]  key_label_in,
+  output logic [7:0]  key_root_out,
+  input  logic [7:0]  scan_label_in,
+  output logic        scan_closing_out,
+  output logic        scan_has_sums_out,
+  output logic        any_closing_out,
+  output logic        folds_pending_out,
+
+  // Table commands
+  input  logic        sums_written_in,
+  input  logic [7:0]  sums_label_in,
+  input  logic        free_in,
+  input  logic [7:0]  free_label_in,
+  input  logic        snap_release_in,
+  input  logic        keys_idle_in,
+  input  logic        flush_mark_in,
+  input  logic        flush_parity_in,
+
+  // Fold of a member into its root
+  output logic        fold_req_out,
+  output logic [7:0]  fold_member_out,
+  output logic [7:0]  fold_root_out,
+  output logic        fold_member_has_sums_out,
+  output logic        fold_root_has_sums_out,
+  input  logic        fold_ack_in,
+
+  output logic        overflow_out
+);
+
+  localparam int          N    = LIVE_LABELS;
+  localparam logic [7:0]  NONE = 8'hFF;
+
+  // ---------------------------------------------------------------------------
+  // Label tables
+  // ---------------------------------------------------------------------------
+  logic [7:0]   root     [N];
+  logic [N-1:0] alive;
+  logic [N-1:0] is_root;
+  logic [N-1:0] touched;
+  logic [N-1:0] has_sums;
+  logic [N-1:0] frame_of;
+  logic [N-1:0] closing;
+  logic [N-1:0] snap;
+  logic [N-1:0] early;
+  logic [N-1:0] several;
+  logic [N-1:0] single_prev;
+
+  logic [N-1:0] free_vec;
+  logic [N-1:0] pend_a;
+  logic [N-1:0] pend_b;
+  logic [N-1:0] needs_fold;
+  logic         spare_valid;
+  logic [7:0]   spare_label;
+
+  function automatic logic valid_label(input logic [7:0] label);
+    return label < 8'(N);
+  endfunction
+
+  function automatic logic [$clog2(N)-1:0] lidx(input logic [7:0] label);
+    return (label < 8'(N)) ? $clog2(N)'(label) : '0;
+  endfunction
+
+  function automatic logic [7:0] root_of(input logic [7:0] label);
+    return valid_label(label) ? root[lidx(label)] : NONE;
+  endfunction
+
+  function automatic logic bit_of(input logic [N-1:0] flags, input logic [7:0] label);
+    return valid_label(label) ? flags[label[$clog2(N)-1:0]] : 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stage 0: input registers and label memory read
+  // ---------------------------------------------------------------------------
+  logic        frame_open;
+  logic        frame_parity;
+  logic        v0, fg0, first0, last0, fs0, fe0;
+  logic [11:0] w0;
+  logic [9:0]  col0;
+  logic [11:0] line0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v0     <= 1'b0;
+      fg0    <= 1'b0;
+      first0 <= 1'b0;
+      last0  <= 1'b0;
+      fs0    <= 1'b0;
+      fe0    <= 1'b0;
+      w0     <= '0;
+      col0   <= '0;
+      line0  <= '0;
+    end else begin
+      v0     <= px_valid_in & (frame_open | frame_start_in);
+      fg0    <= px_fg_in;
+      first0 <= px_first_in;
+      last0  <= px_last_in;
+      fs0    <= frame_start_in & px_valid_in;
+      fe0    <= frame_end_in;
+      w0     <= px_weight_in;
+      col0   <= px_col_in;
+      line0  <= px_line_in;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_open <= 1'b0;
+    end else if (frame_end_in) begin
+      frame_open <= 1'b0;
+    end else if (frame_start_in & px_valid_in) begin
+      frame_open <= 1'b1;
+    end
+  end
+
+  // Column 1023 reads word 0 of its own line, the first label the next line needs
+  assign lram_rd_en_out   = v0 & ((line0 != 12'd0) | (col0 == 10'd1023));
+  assign lram_rd_addr_out = (col0 == 10'd1023) ? 9'd0 : 9'((col0 + 10'd1) >> 1);
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: weight times column
+  // ---------------------------------------------------------------------------
+  logic        v1, fg1, first1, last1, fs1, fe1;
+  logic [11:0] w1;
+  logic [9:0]  col1;
+  logic [11:0] line1;
+  logic [21:0] product1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v1       <= 1'b0;
+      fg1      <= 1'b0;
+      first1   <= 1'b0;
+      last1    <= 1'b0;
+      fs1      <= 1'b0;
+      fe1      <= 1'b0;
+      w1       <= '0;
+      col1     <= '0;
+      line1    <= '0;
+      product1 <= '0;
+    end else begin
+      v1       <= v0;
+      fg1      <= fg0;
+      first1   <= first0;
+      last1    <= last0;
+      fs1      <= fs0;
+      fe1      <= fe0;
+      w1       <= w0;
+      col1     <= col0;
+      line1    <= line0;
+      product1 <= w0 * col0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: neighbour labels resolved to roots
+  // ---------------------------------------------------------------------------
+  logic        v2, fg2, first2, last2, fs2, fe2;
+  logic [11:0] w2;
+  logic [9:0]  col2;
+  logic [11:0] line2;
+  logic [21:0] product2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v2       <= 1'b0;
+      fg2      <= 1'b0;
+      first2   <= 1'b0;
+      last2    <= 1'b0;
+      fs2      <= 1'b0;
+      fe2      <= 1'b0;
+      w2       <= '0;
+      col2     <= '0;
+      line2    <= '0;
+      product2 <= '0;
+    end else begin
+      v2       <= v1;
+      fg2      <= fg1;
+      first2   <= first1;
+      last2    <= last1;
+      fs2      <= fs1;
+      fe2      <= fe1;
+      w2       <= w1;
+      col2     <= col1;
+      line2    <= line1;
+      product2 <= product1;
+    end
+  end
+
+  // Merge decided in stage 3 this cycle
+  logic       merge_now;
+  logic [7:0] merge_keep;
+  logic [7:0] merge_lose;
+
+  function automatic logic [7:0] subst(input logic [7:0] label, input logic active,
+                                       input logic [7:0] lose, input logic [7:0] keep);
+    return (active && label == lose) ? keep : label;
+  endfunction
+
+  logic [7:0] raw_lookup;
+  logic [7:0] root_lookup;
+  logic [7:0] root_right;
+  logic [7:0] next_middle;
+
+  assign raw_lookup  = (col2 == 10'd1023) ? lram_rd_data_in[7:0] :
+                       (line2 == 12'd0)   ? NONE :
+                       (col2[0] ? lram_rd_data_in[7:0] : lram_rd_data_in[15:8]);
+  assign root_lookup = root_of(raw_lookup);
+  assign root_right  = (col2 == 10'd1023) ? NONE : root_lookup;
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: label decision, merge and allocation
+  // ---------------------------------------------------------------------------
+  logic        v3, fg3, first3, last3, fs3, fe3;
+  logic [11:0] w3;
+  logic [9:0]  col3;
+  logic [11:0] line3;
+  logic [21:0] product3;
+  logic [7:0]  win_left, win_middle, win_right;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v3       <= 1'b0;
+      fg3      <= 1'b0;
+      first3   <= 1'b0;
+      last3    <= 1'b0;
+      fs3      <= 1'b0;
+      fe3      <= 1'b0;
+      w3       <= '0;
+      col3     <= '0;
+      line3    <= '0;
+      product3 <= '0;
+    end else begin
+      v3       <= v2;
+      fg3      <= fg2;
+      first3   <= first2;
+      last3    <= last2;
+      fs3      <= fs2;
+      fe3      <= fe2;
+      w3       <= w2;
+      col3     <= col2;
+      line3    <= line2;
+      product3 <= product2;
+    end
+  end
+
+  // Window shifts with every pixel and follows every merge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_left   <= NONE;
+      win_middle <= NONE;
+      win_right  <= NONE;
+    end else if (v2 && first2) begin
+      win_left   <= NONE;
+      win_middle <= (line2 == 12'd0) ? NONE : subst(next_middle, merge_now, merge_lose, merge_keep);
+      win_right  <= subst(root_right, merge_now, merge_lose, merge_keep);
+    end else if (v2) begin
+      win_left   <= subst(win_middle, merge_now, merge_lose, merge_keep);
+      win_middle <= subst(win_right, merge_now, merge_lose, merge_keep);
+      win_right  <= subst(root_right, merge_now, merge_lose, merge_keep);
+    end else begin
+      win_left   <= subst(win_left, merge_now, merge_lose, merge_keep);
+      win_middle <= subst(win_middle, merge_now, merge_lose, merge_keep);
+      win_right  <= subst(win_right, merge_now, merge_lose, merge_keep);
+    end
+  end
+
+  // Root of the previous line's column 0, found at that line's column 1023
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_middle <= NONE;
+    end else if (v2 && col2 == 10'd1023) begin
+      next_middle <= subst(root_lookup, merge_now, merge_lose, merge_keep);
+    end else begin
+      next_middle <= subst(next_middle, merge_now, merge_lose, merge_keep);
+    end
+  end
+
+  logic       in_run;
+  logic [7:0] run_label;
+  logic       acc_valid;
+  logic [7:0] acc_root;
+
+  logic       pixel_fg;
+  logic       run_start;
+  logic [7:0] candidate;
+  logic [7:0] other;
+  logic       alloc_now;
+  logic       alloc_fail;
+  logic [7:0] label3;
+
+  assign pixel_fg  = v3 & fg3;
+  assign run_start = pixel_fg & (~in_run | first3);
+
+  always_comb begin
+    candidate  = NONE;
+    other      = NONE;
+    alloc_now  = 1'b0;
+    alloc_fail = 1'b0;
+    merge_now  = 1'b0;
+    merge_keep = NONE;
+    merge_lose = NONE;
+    label3     = NONE;
+    if (run_start) begin
+      if (win_left != NONE) begin
+        candidate = win_left;
+      end else if (win_middle != NONE) begin
+        candidate = win_middle;
+      end else begin
+        candidate = win_right;
+      end
+      if (win_left != NONE && win_middle == NONE && win_right != NONE && win_right != win_left) begin
+        other = win_right;
+      end
+      if (candidate == NONE) begin
+        alloc_now  = spare_valid;
+        alloc_fail = ~spare_valid;
+        label3     = spare_valid ? spare_label : NONE;
+      end else begin
+        label3 = candidate;
+        if (other != NONE) begin
+          merge_now  = 1'b1;
+          merge_keep = candidate;
+          merge_lose = other;
+        end
+      end
+    end else if (pixel_fg) begin
+      label3 = run_label;
+      if (run_label != NONE && win_right != NONE && win_right != run_label) begin
+        merge_now  = 1'b1;
+        merge_keep = run_label;
+        merge_lose = win_right;
+      end
+    end
+  end
+
+  // Run state and accumulation control
+  logic continue_acc;
+  assign continue_acc = acc_valid & (acc_root == label3);
+
+  assign acc_add_out     = pixel_fg & (label3 != NONE);
+  assign acc_restart_out = run_start & (label3 != NONE) & ~continue_acc;
+  assign acc_weight_out  = w3;
+  assign acc_product_out = product3;
+  assign acc_line_out    = line3;
+
+  logic line_end3;
+  logic frame_end3;
+  assign line_end3  = v3 & last3;
+  assign frame_end3 = fe3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_run    <= 1'b0;
+      run_label <= NONE;
+      acc_valid <= 1'b0;
+      acc_root  <= NONE;
+    end else begin
+      if (v3) begin
+        in_run    <= fg3 & ~last3;
+        run_label <= label3;
+      end else if (frame_end3) begin
+        in_run    <= 1'b0;
+      end
+
+      if (acc_restart_out) begin
+        acc_valid <= 1'b1;
+        acc_root  <= label3;
+      end else begin
+        acc_root  <= subst(acc_root, merge_now, merge_lose, merge_keep);
+      end
+      if (acc_flush_out) begin
+        acc_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Line end and frame end push the held sums one cycle later
+  logic       line_end4;
+  logic       frame_end4;
+  logic       rotate;
+  logic [1:0] release_count;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_end4  <= 1'b0;
+      frame_end4 <= 1'b0;
+    end else begin
+      line_end4  <= line_end3;
+      frame_end4 <= frame_end3;
+    end
+  end
+  assign acc_flush_out = (line_end4 | frame_end4) & acc_valid;
+
+  // ---------------------------------------------------------------------------
+  // Label memory write, two labels per word
+  // ---------------------------------------------------------------------------
+  logic [7:0] even_label;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      even_label       <= NONE;
+      lram_wr_en_out   <= 1'b0;
+      lram_wr_addr_out <= '0;
+      lram_wr_data_out <= '0;
+    end else begin
+      lram_wr_en_out <= 1'b0;
+      if (v3 && !col3[0]) begin
+        even_label <= label3;
+      end
+      if (v3 && col3[0]) begin
+        lram_wr_en_out   <= 1'b1;
+        lram_wr_addr_out <= col3[9:1];
+        lram_wr_data_out <= {label3, even_label};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Edge columns and line events
+  // ---------------------------------------------------------------------------
+  logic       left_fg;
+  logic [7:0] left_label;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left_fg              <= 1'b0;
+      left_label           <= NONE;
+      line_done_out        <= 1'b0;
+      line_number_out      <= '0;
+      line_left_fg_out     <= 1'b0;
+      line_right_fg_out    <= 1'b0;
+      line_left_label_out  <= NONE;
+      line_right_label_out <= NONE;
+      edge_valid_out       <= 1'b0;
+      edge_left_fg_out     <= 1'b0;
+      edge_right_fg_out    <= 1'b0;
+      frame_start_out      <= 1'b0;
+      frame_done_out       <= 1'b0;
+    end else begin
+      line_done_out   <= 1'b0;
+      edge_valid_out  <= 1'b0;
+      frame_start_out <= v3 & fs3;
+      frame_done_out  <= frame_end3;
+      if (v3 && first3) begin
+        left_fg    <= fg3;
+        left_label <= label3;
+      end
+      if (line_end3) begin
+        line_done_out        <= 1'b1;
+        line_number_out      <= line3;
+        line_left_fg_out     <= left_fg;
+        line_right_fg_out    <= fg3;
+        line_left_label_out  <= left_fg ? left_label : NONE;
+        line_right_label_out <= fg3 ? label3 : NONE;
+        edge_valid_out       <= 1'b1;
+        edge_left_fg_out     <= left_fg;
+        edge_right_fg_out    <= fg3;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_parity <= 1'b1;
+    end else if (v3 && fs3) begin
+      frame_parity <= ~frame_parity;
+    end
+  end
+  assign frame_parity_out = frame_parity;
+
+  // The first pixel of a frame allocates with the new parity
+  logic parity_now;
+  assign parity_now = (v3 & fs3) ? ~frame_parity : frame_parity;
+
+  // ---------------------------------------------------------------------------
+  // Free labels
+  // ---------------------------------------------------------------------------
+  // The spare register holds the next label to allocate. A two-stage search
+  // finds it: the first stage keeps the lowest free label of each group of
+  // eight, the second picks the lowest group. The pick may be one cycle stale,
+  // so it is checked against the free vector before it is taken.
+  localparam int GROUPS = (N + 7) / 8;
+
+  logic [GROUPS-1:0] group_any;
+  logic [2:0]        group_first [GROUPS];
+  logic              pick_valid;
+  logic [7:0]        pick_label;
+  logic              spare_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_any <= '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        group_first[g] <= '0;
+      end
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_any[g]   <= 1'b0;
+        group_first[g] <= '0;
+        for (int b = 7; b >= 0; b--) begin
+          if (g * 8 + b < N && free_vec[g * 8 + b]) begin
+            group_any[g]   <= 1'b1;
+            group_first[g] <= 3'(b);
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    pick_valid = 1'b0;
+    pick_label = NONE;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_any[g]) begin
+        pick_valid = 1'b1;
+        pick_label = 8'(g * 8) + {5'd0, group_first[g]};
+      end
+    end
+  end
+
+  assign spare_load = (~spare_valid | alloc_now) & pick_valid & bit_of(free_vec, pick_label) &
+                      ~(spare_valid & alloc_now & (pick_label == spare_label));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+      spare_label <= NONE;
+    end else if (spare_load) begin
+      spare_valid <= 1'b1;
+      spare_label <= pick_label;
+    end else if (alloc_now) begin
+      spare_valid <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Folds
+  // ---------------------------------------------------------------------------
+  // Every label that loses a merge is folded into its root, so a class is a
+  // single label with sums when it closes. A group of eight is searched per
+  // cycle.
+  logic [$clog2(GROUPS+1)-1:0] fold_group;
+  logic [7:0]                  group_bits;
+  logic                        fold_found;
+  logic [7:0]                  fold_member;
+  logic [7:0]                  fold_root;
+  logic                        fold_member_sums;
+  logic                        fold_root_sums;
+  logic                        fold_commit;
+  logic                        fold_withhold;
+
+  always_comb begin
+    group_bits = '0;
+    for (int b = 0; b < 8; b++) begin
+      if (int'(fold_group) * 8 + b < N) begin
+        group_bits[b] = needs_fold[int'(fold_group) * 8 + b];
+      end
+    end
+    fold_found  = 1'b0;
+    fold_member = NONE;
+    for (int b = 7; b >= 0; b--) begin
+      if (group_bits[b]) begin
+        fold_found  = 1'b1;
+        fold_member = 8'(int'(fold_group) * 8 + b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_group <= '0;
+    end else if (!fold_found) begin
+      fold_group <= (int'(fold_group) == GROUPS - 1) ? '0 : fold_group + 1'b1;
+    end
+  end
+
+  // The fold shares the root lookup with the line-end key step. The member
+  // and its root are registered before the fold is requested, and the root
+  // follows any merge meanwhile.
+  logic       cand_valid;
+  logic [7:0] cand_member;
+  logic [7:0] cand_root;
+  logic       cand_load;
+
+  assign fold_root = root_of(key_busy_in ? key_label_in : fold_member);
+  assign cand_load = ~cand_valid & fold_found & ~key_busy_in;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_valid  <= 1'b0;
+      cand_member <= NONE;
+      cand_root   <= NONE;
+    end else if (cand_load) begin
+      cand_valid  <= 1'b1;
+      cand_member <= fold_member;
+      cand_root   <= subst(fold_root, merge_now, merge_lose, merge_keep);
+    end else begin
+      if (fold_commit) begin
+        cand_valid <= 1'b0;
+      end
+      cand_root <= subst(cand_root, merge_now, merge_lose, merge_keep);
+    end
+  end
+
+  assign fold_member_sums = bit_of(has_sums, cand_member);
+  assign fold_root_sums   = bit_of(has_sums, cand_root);
+
+  // Folding waits for a cycle without a merge, which could move the root
+  assign fold_req_out             = cand_valid & ~merge_now;
+  assign fold_member_out          = cand_member;
+  assign fold_root_out            = cand_root;
+  assign fold_member_has_sums_out = fold_member_sums;
+  assign fold_root_has_sums_out   = fold_root_sums;
+  assign fold_commit              = fold_req_out & fold_ack_in;
+
+  // A member of the open frame may still sit in the label memory, so it waits
+  // for two line ends before it returns to the free vector.
+  assign fold_withhold = frame_open & (bit_of(frame_of, cand_member) == frame_parity);
+
+  // ---------------------------------------------------------------------------
+  // Withheld labels
+  // ---------------------------------------------------------------------------
+  assign rotate = line_end4 | (release_count != 0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_count <= '0;
+    end else if (frame_end4) begin
+      release_count <= 2'd2;
+    end else if (release_count != 0) begin
+      release_count <= release_count - 2'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Early closure
+  // ---------------------------------------------------------------------------
+  // A class with no pixel on this line is final once the window has passed its
+  // only run of the previous line. A class with several runs on a line, or one
+  // that merged, waits for the line end. A run starting in column 0 may still
+  // take a key from this line's contact and also waits.
+  logic       passed;
+  logic [7:0] passed_class;
+  logic       passed_final;
+  logic       edge_run;
+  logic       release_early;
+
+  assign passed       = v3 & ~first3 & (win_left != NONE) & (win_middle == NONE);
+  assign passed_class = win_left;
+  logic [N-1:0] final_ok;
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      final_ok[i] = alive[i] & is_root[i] & ~touched[i] & ~closing[i] & ~snap[i] & single_prev[i];
+    end
+  end
+
+  assign passed_final = passed && !edge_run && bit_of(final_ok, passed_class) &&
+                        label3 != passed_class &&
+                        !(merge_now && (merge_keep == passed_class || merge_lose == passed_class));
+  assign release_early = keys_idle_in & ~line_end4;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_run <= 1'b0;
+    end else if (v3 && first3) begin
+      edge_run <= win_middle != NONE;
+    end else if (passed) begin
+      edge_run <= 1'b0;
+    end
+  end
+
+
+  // ---------------------------------------------------------------------------
+  // Table updates
+  // ---------------------------------------------------------------------------
+  logic [N-1:0] mark_mask;
+  logic [N-1:0] snap_new;
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      mark_mask[i] = alive[i] & is_root[i] & (frame_of[i] == flush_parity_in);
+      snap_new[i]  = alive[i] & is_root[i] & ~touched[i] & (frame_of[i] == frame_parity) &
+                     ~closing[i] & ~early[i] & ~(passed_final & (passed_class == 8'(i)));
+    end
+  end
+
+  // Sums written into a label that lost a merge meanwhile must be folded too
+  logic written_member;
+  assign written_member = sums_written_in & ~bit_of(is_root, sums_label_in);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < N; i++) begin
+        root[i] <= 8'(i);
+      end
+      several     <= '0;
+      single_prev <= '0;
+      alive      <= '0;
+      is_root    <= '0;
+      touched    <= '0;
+      has_sums   <= '0;
+      frame_of   <= '0;
+      closing    <= '0;
+      snap       <= '0;
+      early      <= '0;
+      free_vec   <= '1;
+      pend_a     <= '0;
+      pend_b     <= '0;
+      needs_fold <= '0;
+    end else begin
+      if (rotate) begin
+        free_vec <= free_vec | pend_b;
+        pend_b   <= pend_a;
+        pend_a   <= '0;
+      end
+      for (int i = 0; i < N; i++) begin
+        // Root table: one-cycle merge
+        if (merge_now && root[i] == merge_lose) begin
+          root[i] <= merge_keep;
+        end
+        if (merge_now && merge_lose == 8'(i)) begin
+          is_root[i]    <= 1'b0;
+          needs_fold[i] <= 1'b1;
+        end
+
+        // Allocation
+        if (spare_load && pick_label == 8'(i)) begin
+          free_vec[i] <= 1'b0;
+        end
+        if (alloc_now && spare_label == 8'(i)) begin
+          root[i]       <= 8'(i);
+          alive[i]      <= 1'b1;
+          is_root[i]    <= 1'b1;
+          has_sums[i]   <= 1'b0;
+          frame_of[i]   <= parity_now;
+          closing[i]    <= 1'b0;
+          snap[i]       <= 1'b0;
+          early[i]      <= 1'b0;
+          needs_fold[i] <= 1'b0;
+        end
+
+        // Runs per class on this line and the previous one
+        if (line_end4) begin
+          single_prev[i] <= touched[i] & ~several[i];
+          several[i]     <= 1'b0;
+        end else if (alloc_now && spare_label == 8'(i)) begin
+          several[i]     <= 1'b0;
+          single_prev[i] <= 1'b0;
+        end else if (merge_now && merge_keep == 8'(i)) begin
+          // A merged class counts as several runs and waits for the line end
+          several[i]     <= 1'b1;
+          single_prev[i] <= 1'b0;
+        end else begin
+          if (run_start && label3 == 8'(i) && touched[i]) begin
+            several[i] <= 1'b1;
+          end
+          if (passed && passed_class == 8'(i)) begin
+            single_prev[i] <= 1'b0;
+          end
+        end
+        if (passed_final && passed_class == 8'(i)) begin
+          early[i] <= 1'b1;
+        end
+        if (release_early && early[i]) begin
+          closing[i] <= 1'b1;
+          early[i]   <= 1'b0;
+        end
+
+        // Line end: classes without a pixel on the line wait for their keys
+        if (line_end4) begin
+          if (snap_new[i]) begin
+            snap[i] <= 1'b1;
+          end
+          touched[i] <= 1'b0;
+        end else if (pixel_fg && label3 == 8'(i)) begin
+          touched[i] <= 1'b1;
+        end
+
+        if (snap_release_in) begin
+          if (snap[i]) begin
+            closing[i] <= 1'b1;
+          end
+          snap[i] <= line_end4 & snap_new[i];
+        end
+        if (flush_mark_in && mark_mask[i]) begin
+          closing[i] <= 1'b1;
+          snap[i]    <= 1'b0;
+          early[i]   <= 1'b0;
+        end
+
+        if (sums_written_in && sums_label_in == 8'(i)) begin
+          has_sums[i] <= 1'b1;
+          if (written_member) begin
+            needs_fold[i] <= 1'b1;
+          end
+        end
+
+        // Gathered root returns to the free vector
+        if (free_in && free_label_in == 8'(i)) begin
+          free_vec[i] <= 1'b1;
+          alive[i]    <= 1'b0;
+          is_root[i]  <= 1'b0;
+          has_sums[i] <= 1'b0;
+          closing[i]  <= 1'b0;
+        end
+
+        // Folded member leaves its class
+        if (fold_commit && cand_member == 8'(i)) begin
+          needs_fold[i] <= 1'b0;
+          alive[i]      <= 1'b0;
+          has_sums[i]   <= 1'b0;
+          if (fold_withhold) begin
+            pend_a[i] <= 1'b1;
+          end else begin
+            free_vec[i] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lookup ports
+  // ---------------------------------------------------------------------------
+  assign acc_root_out        = acc_root;
+  assign update_has_sums_out = bit_of(has_sums, update_label_in);
+  assign key_root_out        = fold_root;
+  assign scan_closing_out    = bit_of(closing, scan_label_in);
+  assign scan_has_sums_out   = bit_of(has_sums, scan_label_in);
+  assign any_closing_out     = |closing;
+  assign folds_pending_out   = |needs_fold;
+
+  // ---------------------------------------------------------------------------
+  // Event outputs
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_valid_out <= 1'b0;
+      merge_keep_out  <= NONE;
+      merge_lose_out  <= NONE;
+      overflow_out    <= 1'b0;
+    end else begin
+      merge_valid_out <= merge_now;
+      merge_keep_out  <= merge_keep;
+      merge_lose_out  <= merge_lose;
+      overflow_out    <= alloc_fail;
+    end
+  end
+
+endmodule

@@ -1,0 +1,219 @@
+// ---------------------------------------------------------------------------
+// sce_record_port.sv : record beats, credits and seam record queue
+// ---------------------------------------------------------------------------
+module sce_record_port (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Seam records
+  input  logic         seam_push_in,
+  input  logic [2:0]   seam_type_in,
+  input  logic         seam_parity_in,
+  input  logic         seam_side_in,
+  input  logic [13:0]  seam_key_a_in,
+  input  logic [13:0]  seam_key_b_in,
+  input  logic [121:0] seam_sums_in,
+  output logic         seam_space_out,
+  output logic         seam_sums_space_out,
+
+  // Closure records from the ring
+  output logic         record_req_out,
+  input  logic         record_valid_in,
+  input  logic [124:0] record_data_in,
+
+  // Partition record port
+  output logic         rec_valid_out,
+  output logic         rec_last_out,
+  output logic [95:0]  rec_data_out,
+  input  logic         rec_credit_in,
+  input  logic         rec_seam_credit_in
+);
+
+  import sce_pkg::*;
+
+  localparam int DEPTH = 4;
+
+  // ---------------------------------------------------------------------------
+  // Seam record queue
+  // ---------------------------------------------------------------------------
+  logic [2:0]   queue_type   [DEPTH];
+  logic         queue_parity [DEPTH];
+  logic         queue_side   [DEPTH];
+  logic [13:0]  queue_key_a  [DEPTH];
+  logic [13:0]  queue_key_b  [DEPTH];
+  logic [DEPTH-1:0] queue_has_sums;
+  logic [1:0]   queue_rd;
+  logic [1:0]   queue_wr;
+  logic [2:0]   queue_count;
+  logic         queue_pop;
+  logic         max_pending;
+
+  // Only one queued record at a time carries sums, held in a single slot
+  logic         slot_valid;
+  logic [121:0] slot_sums;
+
+  assign seam_space_out      = queue_count != 3'(DEPTH);
+  assign seam_sums_space_out = seam_space_out & ~slot_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_rd    <= '0;
+      queue_wr    <= '0;
+      queue_count <= '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        queue_type[i]   <= '0;
+        queue_parity[i] <= 1'b0;
+        queue_side[i]   <= 1'b0;
+        queue_key_a[i]  <= '0;
+        queue_key_b[i]  <= '0;
+      end
+      queue_has_sums <= '0;
+    end else begin
+      if (seam_push_in && seam_space_out) begin
+        queue_type[queue_wr]   <= seam_type_in;
+        queue_parity[queue_wr] <= seam_parity_in;
+        queue_side[queue_wr]   <= seam_side_in;
+        queue_key_a[queue_wr]  <= seam_key_a_in;
+        queue_key_b[queue_wr]  <= seam_key_b_in;
+        queue_has_sums[queue_wr] <= seam_type_in == REC_SEAM || seam_type_in == REC_FRAME_MAX;
+        queue_wr               <= queue_wr + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_rd <= queue_rd + 2'd1;
+      end
+      queue_count <= queue_count + {2'b00, seam_push_in & seam_space_out} - {2'b00, queue_pop};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Closure record staging
+  // ---------------------------------------------------------------------------
+  logic         stage_valid;
+  logic [124:0] stage_data;
+  logic         stage_pop;
+
+  assign record_req_out = ~stage_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_data  <= '0;
+    end else if (record_valid_in) begin
+      stage_valid <= 1'b1;
+      stage_data  <= record_data_in;
+    end else if (stage_pop) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Credits
+  // ---------------------------------------------------------------------------
+  logic [2:0] closure_credits;
+  logic       seam_credit;
+  logic       send_seam;
+  logic       send_closure;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closure_credits <= 3'(CLOSURE_CREDITS);
+      seam_credit     <= 1'b1;
+    end else begin
+      closure_credits <= closure_credits + {2'b00, rec_credit_in} - {2'b00, send_closure};
+      seam_credit     <= (seam_credit & ~send_seam) | rec_seam_credit_in;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beats
+  // ---------------------------------------------------------------------------
+  // A frame-end record waits for the frame maximum of its frame to leave first
+  logic stage_is_end;
+  logic busy;
+  logic beat_seam;
+
+  assign stage_is_end = stage_data[122];
+  assign send_seam    = ~busy & (queue_count != 0) & seam_credit;
+  assign send_closure = ~busy & ~send_seam & stage_valid & (closure_credits != 0) &
+                        ~(stage_is_end & max_pending);
+
+  logic [2:0]   head_type;
+  logic [13:0]  left0, left1, right0, right1;
+  logic [121:0] head_sums;
+
+  assign head_type = queue_type[queue_rd];
+  assign head_sums = queue_has_sums[queue_rd] ? slot_sums : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+      slot_sums  <= '0;
+    end else if (seam_push_in && seam_sums_space_out &&
+                 (seam_type_in == REC_SEAM || seam_type_in == REC_FRAME_MAX)) begin
+      slot_valid <= 1'b1;
+      slot_sums  <= seam_sums_in;
+    end else if (queue_pop && queue_has_sums[queue_rd]) begin
+      slot_valid <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    left0  = '0;
+    left1  = '0;
+    right0 = '0;
+    right1 = '0;
+    if (head_type == REC_SEAM) begin
+      left0  = queue_key_a[queue_rd];
+      right0 = queue_key_b[queue_rd];
+    end else if (!queue_side[queue_rd]) begin
+      left0  = queue_key_a[queue_rd];
+      left1  = queue_key_b[queue_rd];
+    end else begin
+      right0 = queue_key_a[queue_rd];
+      right1 = queue_key_b[queue_rd];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy          <= 1'b0;
+      beat_seam     <= 1'b0;
+      max_pending   <= 1'b0;
+      rec_valid_out <= 1'b0;
+      rec_last_out  <= 1'b0;
+      rec_data_out  <= '0;
+    end else begin
+      rec_valid_out <= 1'b0;
+      rec_last_out  <= 1'b0;
+      if (seam_push_in && seam_space_out && seam_type_in == REC_FRAME_MAX) begin
+        max_pending <= 1'b1;
+      end
+      if (send_seam) begin
+        busy          <= 1'b1;
+        beat_seam     <= 1'b1;
+        rec_valid_out <= 1'b1;
+        rec_data_out  <= {head_type, queue_parity[queue_rd], 1'b0,
+                          head_sums[33:0], head_sums[76:34], left0};
+        if (head_type == REC_FRAME_MAX) begin
+          max_pending <= 1'b0;
+        end
+      end else if (send_closure) begin
+        busy          <= 1'b1;
+        beat_seam     <= 1'b0;
+        rec_valid_out <= 1'b1;
+        rec_data_out  <= {stage_is_end ? REC_FRAME_END : REC_CLOSURE, stage_data[123], stage_data[124],
+                          stage_data[33:0], stage_data[76:34], 14'd0};
+      end else if (busy) begin
+        busy          <= 1'b0;
+        rec_valid_out <= 1'b1;
+        rec_last_out  <= 1'b1;
+        rec_data_out  <= beat_seam ? {head_sums[121:77], left1, right0, right1, 9'd0} :
+                                     {stage_data[121:77], 51'd0};
+      end
+    end
+  end
+
+  assign queue_pop = busy & beat_seam;
+  assign stage_pop = busy & ~beat_seam;
+
+endmodule
