@@ -9,6 +9,36 @@ synth = "build/sce_stripe/synth/sce_stripe.v"
 def   = "build/sce_stripe/final/sce_stripe.def"
 gds   = "build/sce_stripe/final/sce_stripe.gds"
 
+# Port budgets of the partition, counted from the mean clock arrival; each
+# hop to the top is one cycle, port flop to port flop
+[[timing.port]]
+name      = ["pix_data_in*", "pix_valid_in", "pix_line_in", "pix_frame_in", "cfg_*", "bg_*", "edge_*", "rec_*", "med_*", "sta_*"]
+modes     = ["func"]
+input_ns  = [0.2, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name     = ["pix_rst_n"]
+modes    = ["func"]
+input_ns = [0.2, 5.0]
+
+[[timing.port]]
+name       = ["scan*", "test_mode"]
+modes      = ["func"]
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
 # Modes
 [[mode]]
 name = "func"

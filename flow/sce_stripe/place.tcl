@@ -120,5 +120,6 @@ foreach entry [lsort -real -index 1 [lmap {unit value} $worst {list $unit {*}$va
 close $out
 
 write_db $stage_db
-write_def $build/4_place.def
+source $here/../sce_top/def_vias.tcl
+write_def_with_via_shapes $build/4_place.def
 write_verilog $build/4_place.v
