@@ -103,7 +103,7 @@ module sce_closure #(
   // ---------------------------------------------------------------------------
   // Gather of one class
   // ---------------------------------------------------------------------------
-  typedef enum logic [2:0] {G_SCAN, G_WALK, G_WAIT, G_CLOSE, G_RING} g_state_t;
+  typedef enum logic [2:0] {G_SCAN, G_READ, G_WAIT, G_CLOSE, G_RING} g_state_t;
   g_state_t     g_state;
   logic [7:0]   scan;
   logic [7:0]   g_root;
@@ -113,7 +113,7 @@ module sce_closure #(
   logic         max_valid;
   logic [121:0] max_sums;
 
-  logic         walk_step;
+  logic         read_step;
   logic         ring_full;
   logic         ring_push;
   logic [127:0] ring_entry;
@@ -122,8 +122,8 @@ module sce_closure #(
   // A class is a single label once every fold is done, so one read gathers it
   assign scan_label_out   = scan;
   assign gather_label_out = g_root;
-  assign gather_req_out   = g_state == G_WALK && scan_has_sums_in && !folds_pending_in;
-  assign walk_step        = g_state == G_WALK && !folds_pending_in && (!scan_has_sums_in || gather_grant_in);
+  assign gather_req_out   = g_state == G_READ && scan_has_sums_in && !folds_pending_in;
+  assign read_step        = g_state == G_READ && !folds_pending_in && (!scan_has_sums_in || gather_grant_in);
 
 
   assign close_req_out    = g_state == G_CLOSE;
@@ -152,22 +152,22 @@ module sce_closure #(
       max_valid <= 1'b0;
       max_sums  <= '0;
     end else begin
-      g_pending <= g_pending + {1'b0, walk_step & scan_has_sums_in} - {1'b0, gather_data_valid_in};
+      g_pending <= g_pending + {1'b0, read_step & scan_has_sums_in} - {1'b0, gather_data_valid_in};
       if (gather_data_valid_in) begin
         g_sums <= mem_data_in[121:0];
       end
       case (g_state)
         G_SCAN: begin
           if (scan_closing_in) begin
-            g_state <= G_WALK;
+            g_state <= G_READ;
             g_root  <= scan;
             g_sums  <= '0;
           end else begin
             scan <= (scan == 8'(N - 1)) ? 8'd0 : scan + 8'd1;
           end
         end
-        G_WALK: begin
-          if (walk_step) begin
+        G_READ: begin
+          if (read_step) begin
             g_state <= G_WAIT;
           end
         end

@@ -44,7 +44,6 @@ module sce_region_path #(
   logic         lram_wr_en;
   logic [8:0]   lram_wr_addr;
   logic [15:0]  lram_wr_data;
-  logic [15:0]  lram_unused_a;
   logic [15:0]  lram_unused_b;
 
   logic         acc_add;
@@ -431,7 +430,6 @@ module sce_region_path #(
 
   // Test mode reaches no logic here; the wrappers gate the macros with scan_en
   logic unused;
-  assign unused = test_mode ^ (^lram_unused_b) ^ (^lram_unused_a);
-  assign lram_unused_a = '0;
+  assign unused = test_mode ^ (^lram_unused_b);
 
 endmodule

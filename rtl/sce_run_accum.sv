@@ -140,12 +140,14 @@ module sce_run_accum #(
   // ---------------------------------------------------------------------------
   logic        p1_valid, p2_valid, p3_valid;
   logic [7:0]  p1_addr, p2_addr, p3_addr;
-  logic        p1_sums, p2_sums;
+  logic        p1_sums;
   logic [21:0] p1_i, p2_i;
   logic [30:0] p1_ix, p2_ix;
   logic [11:0] p1_line;
   logic [33:0] p2_iy;
   logic [127:0] p3_data;
+  logic         fold_add;
+  logic         add_keep;
 
   // Fold sequence
   logic [2:0]   fold_step;
@@ -192,13 +194,14 @@ module sce_run_accum #(
       p1_line  <= '0;
       p2_valid <= 1'b0;
       p2_addr  <= NONE;
-      p2_sums  <= 1'b0;
       p2_i     <= '0;
       p2_ix    <= '0;
       p2_iy    <= '0;
       p3_valid <= 1'b0;
       p3_addr  <= NONE;
       p3_data  <= '0;
+      fold_add <= 1'b0;
+      add_keep <= 1'b0;
     end else begin
       p1_valid <= issue_update;
       p1_addr  <= update_label_out;
@@ -209,18 +212,18 @@ module sce_run_accum #(
 
       p2_valid <= p1_valid;
       p2_addr  <= p1_addr;
-      p2_sums  <= p1_sums;
       p2_i     <= p1_i;
       p2_ix    <= p1_ix;
       p2_iy    <= p1_i * p1_line;
 
-      // The fold shares the adder: its member sums stand in for the deltas
-      p3_valid <= p2_valid | (fold_step == 3'd3);
-      p3_addr  <= (fold_step == 3'd3) ? fold_root : p2_addr;
-      p3_data  <= add_sums(fold_step == 3'd3 ? (fold_root_sums ? mem_rdata_in[121:0] : '0) :
-                                               (p2_sums ? mem_rdata_in[121:0] : '0),
-                           fold_step == 3'd3 ? fold_data :
-                                               {11'd0, p2_iy, 12'd0, p2_ix, 12'd0, p2_i});
+      // The fold shares the adder: its member sums stand in for the deltas.
+      // Operand selects come straight from flops to keep the adder path short.
+      fold_add <= fold_step == 3'd2;
+      add_keep <= (fold_step == 3'd2) ? fold_root_sums : p1_sums;
+      p3_valid <= p2_valid | fold_add;
+      p3_addr  <= fold_add ? fold_root : p2_addr;
+      p3_data  <= add_sums(add_keep ? mem_rdata_in[121:0] : '0,
+                           fold_add ? fold_data : {11'd0, p2_iy, 12'd0, p2_ix, 12'd0, p2_i});
     end
   end
 

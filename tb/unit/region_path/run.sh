@@ -1,0 +1,29 @@
+#!/bin/sh
+# ---------------------------------------------------------------------------
+# run.sh : build and run the region path unit testbench
+# ---------------------------------------------------------------------------
+set -e
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+BUILD=$ROOT/build/region_path
+UNIT=$ROOT/tb/unit/region_path
+SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p "$BUILD"
+
+verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  --top-module tb_region_path -Mdir "$BUILD/obj" -o tb_region_path \
+  "$ROOT/rtl/sce_pkg.sv" "$ROOT/rtl/sce_sram_2p512x16.sv" "$ROOT/rtl/sce_sram_1p256x64.sv" \
+  "$ROOT/rtl/sce_labeller.sv" "$ROOT/rtl/sce_run_accum.sv" "$ROOT/rtl/sce_seam_keys.sv" \
+  "$ROOT/rtl/sce_closure.sv" "$ROOT/rtl/sce_record_port.sv" "$ROOT/rtl/sce_region_path.sv" \
+  "$SRAM/RM_IHPSG13_2P_512x16_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+  "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$UNIT/tb_region_path.sv" > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
+
+status=0
+for case in ${CASES:-random seams dense dense128 streak reuse abort overflow flush}; do
+  overflow=""
+  [ "$case" = overflow ] && overflow="--overflow-frames 0"
+  python3 "$UNIT/gen_vectors.py" "$case" --seed "${SEED:-1}" --out "$BUILD"
+  (cd "$BUILD" && ./obj/tb_region_path +vectors=$case.vec +log=$case.log +seed=${SEED:-1} > $case.sim 2>&1)
+  python3 "$UNIT/check_records.py" "$BUILD/$case.json" "$BUILD/$case.log" $overflow || status=1
+done
+exit $status
