@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# Makefile : Radville-SCE synthesis, partition layout and checks
+# Makefile : Radville-SCE synthesis, layout of both levels and checks
 # ---------------------------------------------------------------------------
 
 include tools/tools.mk
@@ -65,7 +65,7 @@ STAMP_INPUTS_stripe_floorplan := $(STRIPE)/synth/sce_stripe.v constraints/sce_st
 	flow/sce_stripe/floorplan.tcl $(STRIPE_SET) $(FLOW_COMMON)
 STAMP_INPUTS_stripe_scan      := $(STRIPE)/1_floorplan.odb flow/sce_stripe/scan_swap.tcl $(STRIPE_SET) $(FLOW_COMMON)
 STAMP_INPUTS_stripe_pdn       := $(STRIPE)/2_scan.odb flow/sce_stripe/pdn.tcl $(STRIPE_SET) $(FLOW_COMMON)
-STAMP_INPUTS_stripe_place     := $(STRIPE)/3_pdn.odb flow/sce_stripe/place.tcl flow/sce_stripe/scan_stitch.tcl tools/layout_hooks.tcl \
+STAMP_INPUTS_stripe_place     := $(STRIPE)/3_pdn.odb flow/sce_stripe/place.tcl flow/sce_stripe/scan_stitch.tcl flow/sce_top/def_vias.tcl tools/layout_hooks.tcl \
 	constraints/sce_stripe_func.sdc $(STRIPE_SET) $(FLOW_COMMON)
 
 stripe-floorplan: $(STRIPE)/1_floorplan.odb
@@ -109,6 +109,80 @@ stripe-modes: $(STRIPE)/4_place.odb
 stripe-congestion: $(STRIPE)/4_place.odb
 	BUILD=$(STRIPE) $(call layout_stage,flow/sce_stripe/congestion.tcl,$(STRIPE)/logs/congestion.log)
 	grep -A9 'Final congestion report' $(STRIPE)/logs/congestion.log
+
+# ---------------------------------------------------------------------------
+# Top layout stages
+# ---------------------------------------------------------------------------
+
+TOP          := $(BUILD)/sce_top
+TOP_SET      := flow/sce_top/settings.tcl
+TOP_VIEWS    := $(VIEWS)/sce_stripe.lef $(VIEWS)/sce_stripe_slow.lib
+
+top_env = SCE_TOP_BUILD=$(TOP) SCE_TOP_NETLIST=$(TOP)/synth/sce_top.v SCE_TOP_SDC=constraints/sce_top_func.sdc \
+	SCE_STRIPE_VIEWS=$(VIEWS)
+
+STAMP_INPUTS_top_floorplan := $(TOP)/synth/sce_top.v constraints/sce_top_func.sdc flow/sce_top/floorplan.tcl \
+	$(TOP_VIEWS) $(TOP_SET) $(FLOW_COMMON)
+STAMP_INPUTS_top_scan      := $(TOP)/1_floorplan.odb flow/sce_top/scan_swap.tcl $(TOP_SET) $(FLOW_COMMON)
+STAMP_INPUTS_top_power     := $(TOP)/2_scan.odb flow/sce_top/power.tcl $(TOP_SET) $(FLOW_COMMON)
+STAMP_INPUTS_top_placement := $(TOP)/3_power.odb flow/sce_top/place.tcl flow/sce_top/clock_trunk.tcl \
+	flow/sce_top/scan_stitch.tcl flow/sce_top/def_vias.tcl tools/layout_hooks.tcl constraints/sce_top_func.sdc \
+	$(TOP_VIEWS) $(TOP_SET) $(FLOW_COMMON)
+
+.PHONY: top-place top-floorplan top-scan top-power top-placement top-picture check-tm2 check-tm2-bad clean-top
+
+top-place: top-placement top-picture
+
+top-floorplan:  $(TOP)/1_floorplan.odb
+top-scan:       $(TOP)/2_scan.odb
+top-power:      $(TOP)/3_power.odb
+top-placement:  $(TOP)/4_place.odb
+top-picture:    doc/images/sce_top_placed.png
+
+$(BUILD)/stamps/top_floorplan.sum: $(TOP)/synth/sce_top.v
+$(BUILD)/stamps/top_scan.sum: $(TOP)/1_floorplan.odb
+$(BUILD)/stamps/top_power.sum: $(TOP)/2_scan.odb
+$(BUILD)/stamps/top_placement.sum: $(TOP)/3_power.odb
+
+$(TOP)/1_floorplan.odb: $(BUILD)/stamps/top_floorplan.sum
+	mkdir -p $(TOP)/logs
+	$(top_env) $(call layout_stage,flow/sce_top/floorplan.tcl,$(TOP)/logs/1_floorplan.log)
+	grep -E '^floorplan' $(TOP)/logs/1_floorplan.log
+
+$(TOP)/2_scan.odb: $(BUILD)/stamps/top_scan.sum
+	$(top_env) $(call layout_stage,flow/sce_top/scan_swap.tcl,$(TOP)/logs/2_scan.log)
+	grep -E '^scan' $(TOP)/logs/2_scan.log
+
+$(TOP)/3_power.odb: $(BUILD)/stamps/top_power.sum
+	$(top_env) $(call layout_stage,flow/sce_top/power.tcl,$(TOP)/logs/3_power.log)
+	grep -E '^power' $(TOP)/logs/3_power.log
+
+$(TOP)/4_place.odb: $(BUILD)/stamps/top_placement.sum
+	$(top_env) $(call layout_stage,flow/sce_top/place.tcl,$(TOP)/logs/4_place.log)
+	grep -E '^(scan chain|clock trunk|check|placed|spine)' $(TOP)/logs/4_place.log
+
+doc/images/sce_top_placed.png: $(TOP)/4_place.odb flow/sce_top/image.tcl
+	mkdir -p $(@D)
+	$(top_env) SCE_TOP_IMAGE_DEF=$(TOP)/4_place.def SCE_TOP_IMAGE_PNG=$@ \
+	  $(call picture,flow/sce_top/image.tcl,$(TOP)/logs/picture.log)
+	test -s $@
+
+# TopMetal2 lines wider than 5 um keep 5 um to a neighbour over 50 um (TM2.bR)
+check-tm2: $(TOP)/4_place.odb
+	python3 scripts/check_tm2_spacing.py $(TOP)/4_place.def
+
+# The bad input is the placed grid with the first TopMetal2 strap of VDD
+# moved 6 um towards its VSS partner, which leaves them 4 um apart. The
+# script's self-test must pass too, which fails it on its own bad samples.
+check-tm2-bad: $(TOP)/4_place.odb
+	python3 scripts/check_tm2_spacing.py --self-test
+	perl -pe 'if (!$$moved && s/(NEW TopMetal2 \d+ \+ SHAPE STRIPE \( \d+ )(\d+)( \) \( \d+ )(\d+)/$$1 . ($$2 - 6000) . $$3 . ($$4 - 6000)/e) { $$moved = 1 }' \
+	  $(TOP)/4_place.def > $(TOP)/bad_tm2.def
+	! cmp -s $(TOP)/4_place.def $(TOP)/bad_tm2.def
+	! python3 scripts/check_tm2_spacing.py $(TOP)/bad_tm2.def
+
+clean-top:
+	rm -rf $(TOP)/*.odb $(TOP)/*.def $(TOP)/logs $(TOP)/reports $(BUILD)/stamps/top_*
 
 # ---------------------------------------------------------------------------
 # Views for the top, picture, equivalence

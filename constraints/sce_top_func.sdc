@@ -47,9 +47,15 @@ set_input_delay  {*}$pixel_side -min 0.0 [get_ports star_ready_in]
 set_output_delay {*}$pixel_side -max 3.9 [get_ports {star_data_out[*] star_valid_out star_last_out}]
 set_output_delay {*}$pixel_side -min 0.0 [get_ports {star_data_out[*] star_valid_out star_last_out}]
 
-# Chains 0 to 19 shift on pix_clk, with a quarter of its period
-set pixel_scan_inputs  [get_ports {scan_in[0] scan_in[1*] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_en test_mode}]
-set pixel_scan_outputs [get_ports {scan_out[0] scan_out[1*] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+# Chains 0 to 19 shift on pix_clk, with a quarter of its period. The bits are
+# named one by one, because a wildcard inside the bus index matches only
+# scan_in[1].
+set pixel_scan_inputs  [get_ports {scan_en test_mode}]
+set pixel_scan_outputs {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend pixel_scan_inputs  {*}[get_ports "scan_in\[$chain\]"]
+  lappend pixel_scan_outputs {*}[get_ports "scan_out\[$chain\]"]
+}
 set_input_delay  {*}$pixel_side -max 2.175 $pixel_scan_inputs
 set_input_delay  {*}$pixel_side -min 0.0   $pixel_scan_inputs
 set_output_delay {*}$pixel_side -max 2.175 $pixel_scan_outputs

@@ -38,8 +38,15 @@ source /opt/signoff/sdc.tcl
 
 # Every port gets 10 ns of the 40 ns shift period, on the clock of its domain
 set pixel_side [at_mean_arrival pix_clk]
-set pixel_inputs  [get_ports {stripe*_in* pix_rst_n star_ready_in scan_in[0] scan_in[1*] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_en test_mode}]
-set pixel_outputs [get_ports {star_data_out[*] star_valid_out star_last_out scan_out[0] scan_out[1*] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+
+# Chains 0 to 19 shift on pix_clk. The bits are named one by one, because a
+# wildcard inside the bus index matches only scan_in[1].
+set pixel_inputs  [get_ports {stripe*_in* pix_rst_n star_ready_in scan_en test_mode}]
+set pixel_outputs [get_ports {star_data_out[*] star_valid_out star_last_out}]
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend pixel_inputs  {*}[get_ports "scan_in\[$chain\]"]
+  lappend pixel_outputs {*}[get_ports "scan_out\[$chain\]"]
+}
 set_input_delay  {*}$pixel_side -max 10.0 $pixel_inputs
 set_input_delay  {*}$pixel_side -min 0.0  $pixel_inputs
 set_output_delay {*}$pixel_side -max 10.0 $pixel_outputs

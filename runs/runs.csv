@@ -14,3 +14,7 @@ p08,sce_stripe,synthesis 77127 cells,2500.32x1165.08,global placement,0.587,0.0,
 t05,sce_top,synthesis 23633 cells,11428.80x1341.90,global placement,1.477,0.0,-0.507,0,not routed,823367,t01_top_placement.rst
 p09,sce_stripe,synthesis 39318 cells,1898.40x1165.08,global placement,1.095,0.0,-0.475,1 (global route estimate),not routed,1209188,p09_outline_resize.rst
 p10,sce_stripe,synthesis 38043 cells,1898.40x1165.08,global placement,1.056,0.0,-0.480,0 (global route estimate),not routed,1179997,p09_outline_resize.rst
+t06,sce_top,synthesis 23689 cells,9022.56x1341.90,global placement,0.454,0.0,-0.397,not run,not routed,933258,t06_top_scan.rst
+t07,sce_top,synthesis 23689 cells,9022.56x1341.90,global placement,1.325,0.0,-0.400,0,not routed,932238,t06_top_scan.rst
+t08,sce_top,synthesis 23689 cells,9022.56x1341.90,global placement,1.137,0.0,-0.399,not run,not routed,967546,t06_top_scan.rst
+t09,sce_top,synthesis 23689 cells,9022.56x1341.90,global placement,1.302,0.0,-0.395,0,not routed,929155,t06_top_scan.rst

@@ -1,8 +1,15 @@
 # ---------------------------------------------------------------------------
-# place.tcl : sce_top clock trunk, placement and placed timing
+# place.tcl : sce_top clock trunk, scan chains, placement and timing
 # ---------------------------------------------------------------------------
 source [file join [file dirname [info script]] settings.tcl]
+source $repo_root/flow/common/checks.tcl
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
 set_thread_count $threads
+set reports  $build_dir/reports
+set stage_db $build_dir/4_place.odb
+file mkdir $reports
 
 foreach lib [kit_liberty slow] {
   read_liberty $lib
@@ -25,8 +32,8 @@ set view [open $build_dir/sce_stripe_slow_clock_pin.lib w]
 puts -nonewline $view $text
 close $view
 read_liberty $build_dir/sce_stripe_slow_clock_pin.lib
-read_db $build_dir/2_power.odb
-read_sdc $top_sdc
+read_db $build_dir/3_power.odb
+read_constraints $top_sdc
 read_wire_values
 set_routing_layers -signal $routing_layers -clock $routing_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -37,14 +44,41 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 source [file join [file dirname [info script]] clock_trunk.tcl]
 
 # ---------------------------------------------------------------------------
-# Global placement and repair
+# First placement and scan chains
 # ---------------------------------------------------------------------------
-global_placement -timing_driven -density $place_density
+global_placement -density $place_density
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ---------------------------------------------------------------------------
+# Timing-driven placement and repair
+# ---------------------------------------------------------------------------
+# Incremental, so that the chain order taken from the first placement stays short
+global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
-repair_design
+
+# The stripe ports sit right above their partition's pins, which have input
+# buffers of their own. The rows nearest the port lie in the corridor, 1.2 mm
+# below, so a port buffer there would add two long wires around the partition.
+set stripe_nets [get_nets -of_objects [get_ports stripe*_in*]]
+set_dont_touch $stripe_nets
+buffer_ports
+unset_dont_touch $stripe_nets
+
+# The scan enable and test mode are constants in this mode but switch in
+# shift, so they get their buffer trees here
+repair_design {*}$repair_design_options
+
+# Ties are split only after repair, which has buffered the tie net of the
+# flops without a reset. Split ahead of the timing-driven placement, they
+# put a tie cell at each of those 5,700 reset pins, 4,900 cells more than
+# the buffer tree.
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+detailed_placement
 
 # Setup is repaired once here on ideal clocks, because the deep seam-merge
 # cones leave placement on weak drivers and long wires.
+estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 
@@ -107,7 +141,9 @@ proc pad_ahead {inst label step script} {
       resize_clock_cell $pad $cell
       set next [shortfall $script]
     }
-    if {abs($next) > abs($gap)} {
+    # A pad that still leaves the branch late is taken out again, because the
+    # taps that are sized next trim an early branch in finer steps than a pad
+    if {$next < -$::tolerance} {
       remove_clock_cell $pad
       incr pads -1
       break
@@ -127,8 +163,9 @@ proc mean_far_arrival {} {
 }
 
 # Sizes a group of clock cells alike to the size that leaves the least delay
-# missing or in excess
-proc size_alike {insts sizes script} {
+# missing or in excess. With early set, a size that arrives late is taken
+# only when none arrives in time, so that delay cells can make up the rest.
+proc size_alike {insts sizes script {early 0}} {
   set best_cell [[[lindex $insts 0] getMaster] getName]
   set best_gap  [shortfall $script]
   foreach cell $sizes {
@@ -136,7 +173,14 @@ proc size_alike {insts sizes script} {
       resize_clock_cell $inst $cell
     }
     set gap [shortfall $script]
-    if {abs($gap) < abs($best_gap)} {
+    if {$early && $best_gap < -$::tolerance} {
+      set better [expr {$gap > $best_gap}]
+    } elseif {$early} {
+      set better [expr {$gap >= -$::tolerance && $gap < $best_gap}]
+    } else {
+      set better [expr {abs($gap) < abs($best_gap)}]
+    }
+    if {$better} {
       set best_cell $cell
       set best_gap  $gap
     }
@@ -147,14 +191,16 @@ proc size_alike {insts sizes script} {
   return [list $best_cell $best_gap]
 }
 
-# Weaker stops down the spine add a few tens of ps for all four partitions,
-# finer than one delay cell, and the far taps trim what is left
+# The stops down the spine take the weakest size that still reaches the far
+# partitions in time, delay cells ahead of the first stop add most of what is
+# missing, and the far taps trim the rest. The weakest stop that arrives late
+# was seen 0.13 ns past the target with no cell left to take it back.
 set far_short {expr {$clock_root_to_pin_ns - [mean_far_arrival]}}
 set spine_stops {}
 foreach name [lsort [array names clock_cells clock_trunk_*]] {
   lappend spine_stops $clock_cells($name)
 }
-lassign [size_alike $spine_stops {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} $far_short] stop_cell gap
+lassign [size_alike $spine_stops {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} $far_short 1] stop_cell gap
 lassign [pad_ahead $clock_cells(clock_trunk_1) trunk 12.0 $far_short] pads gap
 set far_taps [list $clock_cells(clock_tap_[lindex [split [lindex $partition_clock_pins 0] /] 0]) \
   $clock_cells(clock_tap_[lindex [split [lindex $partition_clock_pins 3] /] 0])]
@@ -188,18 +234,28 @@ puts [format "  spread           %.3f ns" [expr {[tcl::mathfunc::max {*}$arrival
 unset_propagated_clock [get_clocks pix_clk]
 
 # ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+global_connect
+check_placement -verbose
+check_constrained
+check_macros $partition_halo
+check_supplies {VDD VSS}
+
+# ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
-check_placement -verbose
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3
-report_checks -path_delay min -group_path_count 3 -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-puts [format "placed: WNS %.3f ns, TNS %.3f ns, target WNS %.3f ns" \
-  [sta::worst_slack -max] [sta::total_negative_slack -max] $placed_wns_target_ns]
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 3 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 3 -digits 3 > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_design_area > $reports/place_area.rpt
+report_worst_slack -max -digits 3 > $reports/place_wns.rpt
+report_tns -digits 3 >> $reports/place_wns.rpt
+report_worst_slack -min -digits 3 >> $reports/place_wns.rpt
+puts [format "placed: WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, target WNS %.3f ns" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $placed_wns_target_ns]
 report_design_area
 
 # Spine use counts the cells and SRAMs between the two inner partitions
@@ -227,5 +283,7 @@ puts [format "spine: %.0f um2 of %.0f um2 used (%.1f %%), %d cells outside the s
 # ---------------------------------------------------------------------------
 # Save
 # ---------------------------------------------------------------------------
-write_db  $build_dir/3_place.odb
-write_def $build_dir/3_place.def
+source [file join [file dirname [info script]] def_vias.tcl]
+write_db      $build_dir/4_place.odb
+write_def_with_via_shapes $build_dir/4_place.def
+write_verilog $build_dir/4_place.v

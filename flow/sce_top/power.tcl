@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
-read_db $build_dir/1_floorplan.odb
+read_db $build_dir/2_scan.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -72,5 +72,5 @@ pdngen
 # ---------------------------------------------------------------------------
 check_power_grid -net VDD
 check_power_grid -net VSS
-write_db  $build_dir/2_power.odb
-write_def $build_dir/2_power.def
+write_db  $build_dir/3_power.odb
+write_def $build_dir/3_power.def

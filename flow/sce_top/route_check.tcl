@@ -8,7 +8,7 @@ foreach lib [kit_liberty slow] {
   read_liberty $lib
 }
 read_liberty $build_dir/sce_stripe_slow_clock_pin.lib
-read_db $build_dir/3_place.odb
+read_db $build_dir/4_place.odb
 read_sdc $top_sdc
 read_wire_values
 

@@ -17,12 +17,12 @@ proc setting_from_env {name default} {
 
 set build_dir        [setting_from_env SCE_TOP_BUILD    $repo_root/build/sce_top]
 set stripe_views     [setting_from_env SCE_STRIPE_VIEWS $repo_root/build/sce_stripe/views]
-set top_netlist      [setting_from_env SCE_TOP_NETLIST  $repo_root/build/synth/sce_top/sce_top.v]
+set top_netlist      [setting_from_env SCE_TOP_NETLIST  $repo_root/build/sce_top/synth/sce_top.v]
 set top_sdc          [setting_from_env SCE_TOP_SDC      $repo_root/constraints/sce_top_func.sdc]
 set stripe_lef       $stripe_views/sce_stripe.lef
 set stripe_lib_slow  [setting_from_env SCE_STRIPE_LIB_SLOW $stripe_views/sce_stripe_slow.lib]
 
-set threads          2
+set threads          4
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -98,8 +98,21 @@ set clock_trunk_layers    Metal5-TopMetal1
 set partition_clock_pin_load  0.016
 
 # ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# Chains 0 to 15 pass through the partitions. The top's own flops form four
+# chains on pix_clk and one on apb_clk, each stitched within its domain.
+set scan_chains_by_clock {
+  pix_clk {16 17 18 19}
+  apb_clk {20}
+}
+set scan_band_height  40.0
+set scan_sync_pattern {*first_stage*}
+
+# ---------------------------------------------------------------------------
 # Placement and routing
 # ---------------------------------------------------------------------------
 set routing_layers        Metal2-TopMetal1
 set place_density         0.60
+set repair_design_options {}
 set placed_wns_target_ns  -0.435
