@@ -76,10 +76,19 @@ class Netlist:
             self.cells[instance] = (cell, pins)
             if cell not in output_pins:
                 for net, _, _ in pins.values():
-                    self.hidden[net] = instance
+                    for part in self.concatenation_parts(net):
+                        self.hidden[part] = instance
             for pin in output_pins.get(cell, ()):
                 if pin in pins and pins[pin][0]:
                     self.drivers[pins[pin][0]] = (instance, pin)
+
+    # A bus pin of a hardened block is often bound to a concatenation
+    @staticmethod
+    def concatenation_parts(net):
+        text = net.strip()
+        if not (text.startswith("{") and text.endswith("}")):
+            return [text]
+        return [part.strip() for part in text[1:-1].split(",") if part.strip()]
 
     def module_span(self, top):
         for match in re.finditer(r"^module\s+(\S+)\s*\(", self.text, re.M):
