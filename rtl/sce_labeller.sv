@@ -93,8 +93,7 @@ module sce_labeller #(
   // ---------------------------------------------------------------------------
   // Label tables
   // ---------------------------------------------------------------------------
-  logic [7:0]   root     [N];
-  logic [N-1:0] alive;
+  logic [$clog2(N)-1:0] root [N];
   logic [N-1:0] is_root;
   logic [N-1:0] touched;
   logic [N-1:0] has_sums;
@@ -121,7 +120,7 @@ module sce_labeller #(
   endfunction
 
   function automatic logic [7:0] root_of(input logic [7:0] label);
-    return valid_label(label) ? root[lidx(label)] : NONE;
+    return valid_label(label) ? 8'(root[lidx(label)]) : NONE;
   endfunction
 
   function automatic logic bit_of(input logic [N-1:0] flags, input logic [7:0] label);
@@ -538,29 +537,46 @@ module sce_labeller #(
   // so it is checked against the free vector before it is taken.
   localparam int GROUPS = (N + 7) / 8;
 
-  logic [GROUPS-1:0] group_any;
-  logic [2:0]        group_first [GROUPS];
-  logic              pick_valid;
-  logic [7:0]        pick_label;
-  logic              spare_load;
+  logic [GROUPS*8-1:0] free_padded;
+  logic [GROUPS-1:0]   group_any;
+  logic [GROUPS*3-1:0] group_first;
+  logic [GROUPS-1:0]   any_next;
+  logic [GROUPS*3-1:0] first_next;
+  logic                pool_changed;
+  logic                pick_valid;
+  logic [7:0]          pick_label;
+  logic                spare_load;
 
+  function automatic logic [2:0] lowest(input logic [7:0] bits);
+    casez (bits)
+      8'b???????1: return 3'd0;
+      8'b??????10: return 3'd1;
+      8'b?????100: return 3'd2;
+      8'b????1000: return 3'd3;
+      8'b???10000: return 3'd4;
+      8'b??100000: return 3'd5;
+      8'b?1000000: return 3'd6;
+      default:     return 3'd7;
+    endcase
+  endfunction
+
+  assign free_padded = (GROUPS*8)'(free_vec);
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      any_next[g]          = |free_padded[g*8 +: 8];
+      first_next[g*3 +: 3] = lowest(free_padded[g*8 +: 8]);
+    end
+  end
+
+  // The first stage only reloads after the free vector has changed
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_any <= '0;
-      for (int g = 0; g < GROUPS; g++) begin
-        group_first[g] <= '0;
-      end
-    end else begin
-      for (int g = 0; g < GROUPS; g++) begin
-        group_any[g]   <= 1'b0;
-        group_first[g] <= '0;
-        for (int b = 7; b >= 0; b--) begin
-          if (g * 8 + b < N && free_vec[g * 8 + b]) begin
-            group_any[g]   <= 1'b1;
-            group_first[g] <= 3'(b);
-          end
-        end
-      end
+      group_any   <= '0;
+      group_first <= '0;
+    end else if (pool_changed) begin
+      group_any   <= any_next;
+      group_first <= first_next;
     end
   end
 
@@ -570,7 +586,7 @@ module sce_labeller #(
     for (int g = GROUPS - 1; g >= 0; g--) begin
       if (group_any[g]) begin
         pick_valid = 1'b1;
-        pick_label = 8'(g * 8) + {5'd0, group_first[g]};
+        pick_label = 8'(g * 8) + {5'd0, group_first[g*3 +: 3]};
       end
     end
   end
@@ -705,11 +721,7 @@ module sce_labeller #(
   assign passed       = v3 & ~first3 & (win_left != NONE) & (win_middle == NONE);
   assign passed_class = win_left;
   logic [N-1:0] final_ok;
-  always_comb begin
-    for (int i = 0; i < N; i++) begin
-      final_ok[i] = alive[i] & is_root[i] & ~touched[i] & ~closing[i] & ~snap[i] & single_prev[i];
-    end
-  end
+  assign final_ok = is_root & ~touched & ~closing & ~snap & single_prev;
 
   assign passed_final = passed && !edge_run && bit_of(final_ok, passed_class) &&
                         label3 != passed_class &&
@@ -730,147 +742,140 @@ module sce_labeller #(
   // ---------------------------------------------------------------------------
   // Table updates
   // ---------------------------------------------------------------------------
+  // Single-label events as one-hot vectors
+  function automatic logic [N-1:0] one_hot(input logic enable, input logic [7:0] label);
+    return (enable && valid_label(label)) ? (N'(1) << lidx(label)) : '0;
+  endfunction
+
+  logic [N-1:0] lose_hot;
+  logic [N-1:0] keep_hot;
+  logic [N-1:0] pick_hot;
+  logic [N-1:0] alloc_hot;
+  logic [N-1:0] label_hot;
+  logic [N-1:0] passed_hot;
+  logic [N-1:0] written_hot;
+  logic [N-1:0] free_hot;
+  logic [N-1:0] fold_hot;
+
+  assign lose_hot    = one_hot(merge_now, merge_lose);
+  assign keep_hot    = one_hot(merge_now, merge_keep);
+  assign pick_hot    = one_hot(spare_load, pick_label);
+  assign alloc_hot   = one_hot(alloc_now, spare_label);
+  assign label_hot   = one_hot(1'b1, label3);
+  assign passed_hot  = one_hot(1'b1, passed_class);
+  assign written_hot = one_hot(sums_written_in, sums_label_in);
+  assign free_hot    = one_hot(free_in, free_label_in);
+  assign fold_hot    = one_hot(fold_commit, cand_member);
+
   logic [N-1:0] mark_mask;
   logic [N-1:0] snap_new;
-  always_comb begin
-    for (int i = 0; i < N; i++) begin
-      mark_mask[i] = alive[i] & is_root[i] & (frame_of[i] == flush_parity_in);
-      snap_new[i]  = alive[i] & is_root[i] & ~touched[i] & (frame_of[i] == frame_parity) &
-                     ~closing[i] & ~early[i] & ~(passed_final & (passed_class == 8'(i)));
-    end
-  end
+  assign mark_mask = flush_mark_in ? (is_root & ~(frame_of ^ {N{flush_parity_in}})) : '0;
+  assign snap_new  = is_root & ~touched & ~(frame_of ^ {N{frame_parity}}) & ~closing & ~early &
+                     ~(passed_final ? passed_hot : '0);
 
   // Sums written into a label that lost a merge meanwhile must be folded too
   logic written_member;
   assign written_member = sums_written_in & ~bit_of(is_root, sums_label_in);
 
+  // Next state of every flag; a later term overrides an earlier one
+  logic [N-1:0] free_next, pend_a_next, pend_b_next;
+  logic [N-1:0] is_root_next, fold_next, sums_next, frame_next;
+  logic [N-1:0] several_next, single_next;
+  logic [N-1:0] early_next, closing_next, snap_next, touched_next;
+  logic [N-1:0] runs_several, runs_single;
+
+  always_comb begin
+    free_next   = rotate ? (free_vec | pend_b) : free_vec;
+    pend_b_next = rotate ? pend_a : pend_b;
+    pend_a_next = rotate ? '0 : pend_a;
+    free_next   = (free_next & ~pick_hot) | free_hot | (fold_withhold ? '0 : fold_hot);
+    pend_a_next = pend_a_next | (fold_withhold ? fold_hot : '0);
+
+    is_root_next = ((is_root & ~lose_hot) | alloc_hot) & ~free_hot;
+    fold_next    = (((needs_fold | lose_hot) & ~alloc_hot) | (written_member ? written_hot : '0)) & ~fold_hot;
+    sums_next    = ((has_sums & ~alloc_hot) | written_hot) & ~free_hot & ~fold_hot;
+    frame_next   = (frame_of & ~alloc_hot) | (parity_now ? alloc_hot : '0);
+
+    // Runs per class on this line and the previous one; a merged class counts
+    // as several runs and waits for the line end
+    runs_several = (several | (run_start ? (label_hot & touched) : '0) | keep_hot) & ~alloc_hot;
+    runs_single  = single_prev & ~(passed ? passed_hot : '0) & ~keep_hot & ~alloc_hot;
+    several_next = line_end4 ? '0 : runs_several;
+    single_next  = line_end4 ? (touched & ~several) : runs_single;
+
+    // Closing classes
+    early_next   = (early & ~alloc_hot) | (passed_final ? passed_hot : '0);
+    closing_next = closing & ~alloc_hot;
+    snap_next    = snap & ~alloc_hot;
+    if (release_early) begin
+      closing_next = closing_next | early;
+      early_next   = early_next & ~early;
+    end
+    if (line_end4) begin
+      snap_next    = snap_next | snap_new;
+      touched_next = '0;
+    end else begin
+      touched_next = touched | (pixel_fg ? label_hot : '0);
+    end
+    if (snap_release_in) begin
+      closing_next = closing_next | snap;
+      snap_next    = line_end4 ? snap_new : '0;
+    end
+    closing_next = (closing_next | mark_mask) & ~free_hot;
+    snap_next    = snap_next & ~mark_mask;
+    early_next   = early_next & ~mark_mask;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      several      <= '0;
+      single_prev  <= '0;
+      is_root      <= '0;
+      touched      <= '0;
+      has_sums     <= '0;
+      frame_of     <= '0;
+      closing      <= '0;
+      snap         <= '0;
+      early        <= '0;
+      free_vec     <= '1;
+      pend_a       <= '0;
+      pend_b       <= '0;
+      needs_fold   <= '0;
+      pool_changed <= 1'b1;
+    end else begin
+      several      <= several_next;
+      single_prev  <= single_next;
+      is_root      <= is_root_next;
+      touched      <= touched_next;
+      has_sums     <= sums_next;
+      frame_of     <= frame_next;
+      closing      <= closing_next;
+      snap         <= snap_next;
+      early        <= early_next;
+      free_vec     <= free_next;
+      pend_a       <= pend_a_next;
+      pend_b       <= pend_b_next;
+      needs_fold   <= fold_next;
+      pool_changed <= spare_load | free_in | fold_commit | rotate;
+    end
+  end
+
+  // Root table: one-cycle merge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < N; i++) begin
-        root[i] <= 8'(i);
+        root[i] <= $clog2(N)'(i);
       end
-      several     <= '0;
-      single_prev <= '0;
-      alive      <= '0;
-      is_root    <= '0;
-      touched    <= '0;
-      has_sums   <= '0;
-      frame_of   <= '0;
-      closing    <= '0;
-      snap       <= '0;
-      early      <= '0;
-      free_vec   <= '1;
-      pend_a     <= '0;
-      pend_b     <= '0;
-      needs_fold <= '0;
     end else begin
-      if (rotate) begin
-        free_vec <= free_vec | pend_b;
-        pend_b   <= pend_a;
-        pend_a   <= '0;
+      if (merge_now) begin
+        for (int i = 0; i < N; i++) begin
+          if (8'(root[i]) == merge_lose) begin
+            root[i] <= lidx(merge_keep);
+          end
+        end
       end
-      for (int i = 0; i < N; i++) begin
-        // Root table: one-cycle merge
-        if (merge_now && root[i] == merge_lose) begin
-          root[i] <= merge_keep;
-        end
-        if (merge_now && merge_lose == 8'(i)) begin
-          is_root[i]    <= 1'b0;
-          needs_fold[i] <= 1'b1;
-        end
-
-        // Allocation
-        if (spare_load && pick_label == 8'(i)) begin
-          free_vec[i] <= 1'b0;
-        end
-        if (alloc_now && spare_label == 8'(i)) begin
-          root[i]       <= 8'(i);
-          alive[i]      <= 1'b1;
-          is_root[i]    <= 1'b1;
-          has_sums[i]   <= 1'b0;
-          frame_of[i]   <= parity_now;
-          closing[i]    <= 1'b0;
-          snap[i]       <= 1'b0;
-          early[i]      <= 1'b0;
-          needs_fold[i] <= 1'b0;
-        end
-
-        // Runs per class on this line and the previous one
-        if (line_end4) begin
-          single_prev[i] <= touched[i] & ~several[i];
-          several[i]     <= 1'b0;
-        end else if (alloc_now && spare_label == 8'(i)) begin
-          several[i]     <= 1'b0;
-          single_prev[i] <= 1'b0;
-        end else if (merge_now && merge_keep == 8'(i)) begin
-          // A merged class counts as several runs and waits for the line end
-          several[i]     <= 1'b1;
-          single_prev[i] <= 1'b0;
-        end else begin
-          if (run_start && label3 == 8'(i) && touched[i]) begin
-            several[i] <= 1'b1;
-          end
-          if (passed && passed_class == 8'(i)) begin
-            single_prev[i] <= 1'b0;
-          end
-        end
-        if (passed_final && passed_class == 8'(i)) begin
-          early[i] <= 1'b1;
-        end
-        if (release_early && early[i]) begin
-          closing[i] <= 1'b1;
-          early[i]   <= 1'b0;
-        end
-
-        // Line end: classes without a pixel on the line wait for their keys
-        if (line_end4) begin
-          if (snap_new[i]) begin
-            snap[i] <= 1'b1;
-          end
-          touched[i] <= 1'b0;
-        end else if (pixel_fg && label3 == 8'(i)) begin
-          touched[i] <= 1'b1;
-        end
-
-        if (snap_release_in) begin
-          if (snap[i]) begin
-            closing[i] <= 1'b1;
-          end
-          snap[i] <= line_end4 & snap_new[i];
-        end
-        if (flush_mark_in && mark_mask[i]) begin
-          closing[i] <= 1'b1;
-          snap[i]    <= 1'b0;
-          early[i]   <= 1'b0;
-        end
-
-        if (sums_written_in && sums_label_in == 8'(i)) begin
-          has_sums[i] <= 1'b1;
-          if (written_member) begin
-            needs_fold[i] <= 1'b1;
-          end
-        end
-
-        // Gathered root returns to the free vector
-        if (free_in && free_label_in == 8'(i)) begin
-          free_vec[i] <= 1'b1;
-          alive[i]    <= 1'b0;
-          is_root[i]  <= 1'b0;
-          has_sums[i] <= 1'b0;
-          closing[i]  <= 1'b0;
-        end
-
-        // Folded member leaves its class
-        if (fold_commit && cand_member == 8'(i)) begin
-          needs_fold[i] <= 1'b0;
-          alive[i]      <= 1'b0;
-          has_sums[i]   <= 1'b0;
-          if (fold_withhold) begin
-            pend_a[i] <= 1'b1;
-          end else begin
-            free_vec[i] <= 1'b1;
-          end
-        end
+      if (alloc_now && valid_label(spare_label)) begin
+        root[lidx(spare_label)] <= lidx(spare_label);
       end
     end
   end

@@ -94,7 +94,7 @@ module sce_run_accum #(
   logic [7:0]  queue_label [DEPTH];
   logic [21:0] queue_i     [DEPTH];
   logic [30:0] queue_ix    [DEPTH];
-  logic [11:0] queue_line  [DEPTH];
+  logic        queue_tag   [DEPTH];
   logic [1:0]  queue_rd;
   logic [1:0]  queue_wr;
   logic [2:0]  queue_count;
@@ -104,6 +104,24 @@ module sce_run_accum #(
   logic        queue_empty;
   assign queue_full  = queue_count == 3'(DEPTH);
   assign queue_empty = queue_count == 3'd0;
+
+  // Queued runs come from at most two lines, so an entry keeps a one-bit tag
+  // into a pair of line registers instead of its line number.
+  logic [11:0] tag_line [2];
+  logic        tag_now;
+  logic        push_tag;
+  assign push_tag = (acc_line == tag_line[tag_now]) ? tag_now : ~tag_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_now     <= 1'b0;
+      tag_line[0] <= '0;
+      tag_line[1] <= '0;
+    end else if (push && !queue_full && push_tag != tag_now) begin
+      tag_now            <= push_tag;
+      tag_line[push_tag] <= acc_line;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,7 +133,7 @@ module sce_run_accum #(
         queue_label[i] <= NONE;
         queue_i[i]     <= '0;
         queue_ix[i]    <= '0;
-        queue_line[i]  <= '0;
+        queue_tag[i]   <= 1'b0;
       end
     end else begin
       overflow_out <= push & queue_full;
@@ -123,7 +141,7 @@ module sce_run_accum #(
         queue_label[queue_wr] <= acc_root_in;
         queue_i[queue_wr]     <= acc_i;
         queue_ix[queue_wr]    <= acc_ix;
-        queue_line[queue_wr]  <= acc_line;
+        queue_tag[queue_wr]   <= push_tag;
         queue_wr              <= queue_wr + 2'd1;
       end
       if (queue_pop) begin
@@ -141,10 +159,13 @@ module sce_run_accum #(
   logic        p1_valid, p2_valid, p3_valid;
   logic [7:0]  p1_addr, p2_addr, p3_addr;
   logic        p1_sums;
-  logic [21:0] p1_i, p2_i;
-  logic [30:0] p1_ix, p2_ix;
+  logic [21:0] p1_i;
+  logic [30:0] p1_ix;
   logic [11:0] p1_line;
-  logic [33:0] p2_iy;
+  logic [33:0] p2_i;
+  logic [42:0] p2_ix;
+  logic [44:0] p2_iy;
+  logic [33:0] run_iy;
   logic [127:0] p3_data;
   logic         fold_add;
   logic         add_keep;
@@ -153,7 +174,6 @@ module sce_run_accum #(
   logic [2:0]   fold_step;
   logic [7:0]   fold_root;
   logic         fold_root_sums;
-  logic [121:0] fold_data;
 
   // Requests and grants
   logic issue_update;
@@ -183,6 +203,7 @@ module sce_run_accum #(
                              !gather_grant_out && !ring_wr_req_in;
 
   assign queue_pop = issue_update;
+  assign run_iy    = p1_i * p1_line;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -208,22 +229,29 @@ module sce_run_accum #(
       p1_sums  <= update_has_sums_in;
       p1_i     <= queue_i[queue_rd];
       p1_ix    <= queue_ix[queue_rd];
-      p1_line  <= queue_line[queue_rd];
+      p1_line  <= tag_line[queue_tag[queue_rd]];
 
       p2_valid <= p1_valid;
       p2_addr  <= p1_addr;
-      p2_i     <= p1_i;
-      p2_ix    <= p1_ix;
-      p2_iy    <= p1_i * p1_line;
 
-      // The fold shares the adder: its member sums stand in for the deltas.
-      // Operand selects come straight from flops to keep the adder path short.
+      // The fold shares the adder: the member sums wait in the delta registers
+      if (fold_step == 3'd2) begin
+        p2_i  <= mem_rdata_in[33:0];
+        p2_ix <= mem_rdata_in[76:34];
+        p2_iy <= mem_rdata_in[121:77];
+      end else begin
+        p2_i  <= 34'(p1_i);
+        p2_ix <= 43'(p1_ix);
+        p2_iy <= 45'(run_iy);
+      end
+
+      // Operand selects come straight from flops to keep the adder path short
       fold_add <= fold_step == 3'd2;
       add_keep <= (fold_step == 3'd2) ? fold_root_sums : p1_sums;
       p3_valid <= p2_valid | fold_add;
       p3_addr  <= fold_add ? fold_root : p2_addr;
       p3_data  <= add_sums(add_keep ? mem_rdata_in[121:0] : '0,
-                           fold_add ? fold_data : {11'd0, p2_iy, 12'd0, p2_ix, 12'd0, p2_i});
+                           {p2_iy, p2_ix, p2_i});
     end
   end
 
@@ -245,7 +273,6 @@ module sce_run_accum #(
       fold_step      <= '0;
       fold_root      <= NONE;
       fold_root_sums <= 1'b0;
-      fold_data      <= '0;
     end else begin
       if (issue_fold) begin
         fold_step      <= 3'd1;
@@ -253,9 +280,6 @@ module sce_run_accum #(
         fold_root_sums <= fold_root_has_sums_in;
       end else if (fold_busy) begin
         fold_step <= (fold_step == 3'd4) ? 3'd0 : fold_step + 3'd1;
-      end
-      if (fold_step == 3'd2) begin
-        fold_data <= mem_rdata_in[121:0];
       end
     end
   end

@@ -78,7 +78,8 @@ module sce_seam_keys #(
   logic [KEY_SLOTS-1:0] key_valid [2];
   logic [KEY_SLOTS-1:0] key_ended [2];
   logic [11:0]          key_line  [2][KEY_SLOTS];
-  logic [7:0]           key_count [2][KEY_SLOTS];
+  localparam int        CW = $clog2(HOLDERS + 1);
+  logic [CW-1:0]        key_count [2][KEY_SLOTS];
 
   // Classes holding a key: one entry per class and side
   localparam int        HW = $clog2(HOLDERS);
@@ -351,7 +352,7 @@ module sce_seam_keys #(
   logic           port_b_side;
   logic [KW-1:0]  port_b_index;
   logic [11:0]    a_line, b_line;
-  logic [7:0]     a_count, b_count;
+  logic [CW-1:0]  a_count, b_count;
   logic           a_ended, b_ended;
 
   always_comb begin
@@ -393,7 +394,7 @@ module sce_seam_keys #(
   assign m_link       = merge_active && hold_x.found && hold_y.found && hold_x.key != hold_y.key;
   assign m_take       = merge_active && !hold_x.found && hold_y.found;
   assign m_keep_newer = a_line > b_line;
-  assign m_last       = m_keep_newer ? (b_count == 8'd1 && b_ended) : (a_count == 8'd1 && a_ended);
+  assign m_last       = m_keep_newer ? (b_count == CW'(1) && b_ended) : (a_count == CW'(1) && a_ended);
 
   // ---------------------------------------------------------------------------
   // Line-end step on one side
@@ -438,14 +439,14 @@ module sce_seam_keys #(
                                       le_state == LE_PREV || le_state == LE_RELEASE);
   assign le_alloc       = le_go && le_state == LE_RUN && contact && !run_active[le_side];
   assign le_end         = le_go && le_state == LE_RUN && !contact && run_active[le_side];
-  assign le_end_last    = le_end && b_count == 8'd0;
+  assign le_end_last    = le_end && b_count == CW'(0);
   assign le_assign      = le_go && !le_no_key && run_active[le_side] && valid_label(le_class) &&
                           ((le_state == LE_NOW  && cur_fg && (cur_nbr | old_nbr)) ||
                            (le_state == LE_PREV && old_fg && cur_nbr));
   assign le_take        = le_assign && !le_hold.found && holder_free_found;
   assign le_link        = le_assign && le_hold.found && le_hold.key != run_index[le_side];
   assign le_no_holder   = le_assign && !le_hold.found && !holder_free_found;
-  assign le_link_last   = a_count == 8'd1 && a_ended;
+  assign le_link_last   = a_count == CW'(1) && a_ended;
 
   // Frame end: contact runs still open end here
   logic fe_go;
@@ -453,7 +454,7 @@ module sce_seam_keys #(
   logic fe_end_last;
   assign fe_go       = fe_owner && step_ok;
   assign fe_end      = fe_go && run_active[fe_side];
-  assign fe_end_last = fe_end && b_count == 8'd0;
+  assign fe_end_last = fe_end && b_count == CW'(0);
 
   // Closing class with keys
   logic          close_left;
@@ -464,8 +465,8 @@ module sce_seam_keys #(
 
   assign close_left        = hold_x.found;
   assign close_right       = hold_y.found;
-  assign close_left_last   = a_count == 8'd1 && a_ended;
-  assign close_right_last  = b_count == 8'd1 && b_ended;
+  assign close_left_last   = a_count == CW'(1) && a_ended;
+  assign close_right_last  = b_count == CW'(1) && b_ended;
   assign close_go          = close_req_in && close_owner && (close_left || close_right) && step_ok &&
                              seam_sums_space_in;
   assign close_ack_out     = close_req_in && close_owner && (!(close_left || close_right) || close_go);
@@ -569,10 +570,10 @@ module sce_seam_keys #(
       for (int s = 0; s < 2; s++) begin
         for (int e = 0; e < KEY_SLOTS; e++) begin
           if (count_a_down && port_a_side == s[0] && port_a_index == KW'(e)) begin
-            key_count[s][e] <= key_count[s][e] - 8'd1;
+            key_count[s][e] <= key_count[s][e] - CW'(1);
           end
           if ((count_b_down || count_b_up) && port_b_side == s[0] && port_b_index == KW'(e)) begin
-            key_count[s][e] <= count_b_up ? key_count[s][e] + 8'd1 : key_count[s][e] - 8'd1;
+            key_count[s][e] <= count_b_up ? key_count[s][e] + CW'(1) : key_count[s][e] - CW'(1);
           end
           if (clear_a && port_a_side == s[0] && port_a_index == KW'(e)) begin
             key_valid[s][e] <= 1'b0;

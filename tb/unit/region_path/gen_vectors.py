@@ -228,6 +228,19 @@ def dense_frame(rng, count):
     return frame
 
 
+def refill_frame(rng):
+    """Every label taken by single-pixel regions on one line; the next line
+    needs new labels near its end, which only labels freed on that line by
+    early closure can give."""
+    frame = Frame(12)
+    for k in range(128):
+        frame.put(6 * k + 1, 5, 1000 + k)
+    for k in range(6):
+        frame.put(900 + 5 * k, 6, 700 + k)
+    random_timing(frame, rng, minimum=True)
+    return frame
+
+
 def streak_frame(rng, lines):
     """A diagonal streak absorbing a speck every three lines, with stars elsewhere."""
     frame = Frame(lines)
@@ -317,6 +330,8 @@ def scenario(name, seed):
         frames.append(dense_frame(rng, 100))
     elif name == "dense128":
         frames.append(dense_frame(rng, 128))
+    elif name == "refill":
+        frames.append(refill_frame(rng))
     elif name == "streak":
         frames.append(streak_frame(rng, 400))
     elif name == "reuse":

@@ -19,7 +19,7 @@ verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wn
   "$UNIT/tb_region_path.sv" > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
 
 status=0
-for case in ${CASES:-random seams dense dense128 streak reuse abort overflow flush}; do
+for case in ${CASES:-random seams dense dense128 refill streak reuse abort overflow flush}; do
   overflow=""
   [ "$case" = overflow ] && overflow="--overflow-frames 0"
   python3 "$UNIT/gen_vectors.py" "$case" --seed "${SEED:-1}" --out "$BUILD"

@@ -290,7 +290,7 @@ module tb_region_path;
   // ---------------------------------------------------------------------------
   task automatic check_labels();
     $fdisplay(log_fd, "LABELS free %0d alive %0d pend %0d %0d", $countones(dut.u_labeller.free_vec) + int'(dut.u_labeller.spare_valid),
-              $countones(dut.u_labeller.alive), $countones(dut.u_labeller.pend_a),
+              $countones(dut.u_labeller.is_root | dut.u_labeller.needs_fold), $countones(dut.u_labeller.pend_a),
               $countones(dut.u_labeller.pend_b) + $countones(dut.u_labeller.needs_fold));
   endtask
 
@@ -311,7 +311,7 @@ module tb_region_path;
       if (dut.u_labeller.alloc_now) allocs <= allocs + 1;
       if (dut.u_labeller.fold_commit) folds <= folds + 1;
       if (dut.u_run_accum.issue_fold) fold_reads <= fold_reads + 1;
-      if ($countones(dut.u_labeller.alive) > peak_alive) peak_alive <= $countones(dut.u_labeller.alive);
+      if ($countones(dut.u_labeller.is_root | dut.u_labeller.needs_fold) > peak_alive) peak_alive <= $countones(dut.u_labeller.is_root | dut.u_labeller.needs_fold);
       if (int'(dut.u_run_accum.queue_count) > peak_queue) peak_queue <= int'(dut.u_run_accum.queue_count);
     end
   end
@@ -350,13 +350,13 @@ module tb_region_path;
 
   // Table consistency
   always @(posedge clk) begin
-    if (rst_n && dut.u_labeller.alloc_now && dut.u_labeller.alive[dut.u_labeller.spare_label]) begin
+    if (rst_n && dut.u_labeller.alloc_now && (dut.u_labeller.is_root[dut.u_labeller.spare_label] | dut.u_labeller.needs_fold[dut.u_labeller.spare_label])) begin
       $display("ERROR %0d: label %0d allocated while alive", cycle, dut.u_labeller.spare_label);
       $fdisplay(log_fd, "BADFREE %0d %0d", cycle, dut.u_labeller.spare_label);
     end
     if (rst_n && dut.u_closure.free_out &&
-        !dut.u_labeller.alive[dut.u_closure.free_label_out]) begin
-      $display("ERROR %0d: label %0d freed while not alive", cycle, dut.u_closure.free_label_out);
+        !dut.u_labeller.is_root[dut.u_closure.free_label_out]) begin
+      $display("ERROR %0d: label %0d freed while not a root", cycle, dut.u_closure.free_label_out);
       $fdisplay(log_fd, "BADFREE %0d %0d", cycle, dut.u_closure.free_label_out);
     end
     if (rst_n && (dut.u_closure.g_state == 0 && dut.u_closure.scan_closing_in) &&
