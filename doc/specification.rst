@@ -40,8 +40,8 @@ The design has two levels, listed below.
 
 The pixel path never stalls. Four pixels enter per cycle while all stripes are
 valid. Ports and registers are specified in the interface description. The
-model ``model/sce_model.py`` is the executable form of sections 2 to 7 and of the
-test scenes (section 12).
+reference model (section 12.3) is the executable form of sections 2 to 7 and
+of the test scenes.
 
 2. Frame format and input rules
 ===============================
@@ -160,6 +160,35 @@ median it has received from that stripe is written to the table. With
 ``FRAME_ROWS`` 2 the request that follows row 0 therefore returns the median
 that row 0 has just produced.
 
+4.5 Median scan and request timing
+-----------------------------------
+
+The median scan of a tile row reads the finished bank's 256 words on the
+memory's first port and clears them on its second (8 tiles x 64 bins, two bins
+per word). The pixel stream has priority on both ports, so the scan runs only
+in cycles without a pixel. At minimum blanking a line of 1088 cycles leaves 64
+free cycles, so the 256 reads need four line periods and the scan takes about
+4,370 cycles in the worst case. With no pixels arriving it takes about 265
+cycles.
+
+The scan sends its eight medians one per cycle and requests row r + 2 four
+cycles after the eighth. The top queues up to 8 medians per stripe and writes
+the table once per cycle, so the 32 medians of four stripes are written within
+32 cycles. It then answers the request with eight values on consecutive
+cycles, the first 8 cycles after the request when the table is idle. Requests
+of several stripes are answered one at a time, one answer every 12 cycles, so
+a request waits at most 36 cycles behind the other three. Row r + 2 thus has
+its backgrounds about 4,470 cycles after the last pixel of row r. The bank is
+next used when row r + 2 starts, at least 128 lines (139,264 cycles) later, and
+this holds across a frame boundary without blanking, because row r + 2 is then
+row 0 or 1 of the next frame.
+
+After a pixel reset or an abort the clear of both banks takes 512 cycles, and
+rows 0 and 1 are then loaded one after the other in about 50 cycles each. A
+frame marker is accepted once row 0 is loaded, because row 1 follows long
+before its first line. This fits the 1,000 cycles after the release of
+``pix_rst_n`` given in section 2.1.
+
 5. Regions and sums
 ===================
 
@@ -200,26 +229,134 @@ identical.
 -------------
 
 Each partition labels runs of foreground pixels against the previous line's
-labels. It has ``LIVE_LABELS`` labels (planned 128, accepted 64 to 192). Merges
-do not move sums. A class keeps each member label's partial sums until it
-closes, and the closure adds them. When the accumulator memory is idle, a
-member's sums are folded into its root and the member label is freed, so a long
-region that absorbs many small regions does not hold one label for each.
+labels, which it keeps in the label memory (1024 labels of 8 bits, two per
+word). It has ``LIVE_LABELS`` labels (planned 128, accepted 64 to 192). A label
+that loses a merge becomes a member of the winning root's class. Merges do not
+move sums. The member's sums are folded into its root later, when the
+accumulator memory is idle, so a long region that absorbs many small regions
+does not hold one label for each (section 5.4).
 
-A folded member label keeps its root entry and stays out of the free list until
-the following line has been labelled and its labels rewritten with resolved
-roots. Otherwise a label still held in the label memory could be given to a new
-region on the same line, and the old region's pixels would resolve to it.
+A class closes when a line passes without any of its pixels. A class that had a
+single run on the previous line and has not merged closes as soon as the
+labelling has passed that run without finding a pixel below it, so its label
+can be reused on the same line. Every other class closes at the line end. A
+class holding seam keys closes only after the neighbour bits of that line have
+been applied (section 6.1).
 
-A class closes at the end of the first line that has none of its pixels. Closing
-classes wait in a queue of label numbers behind run updates, because a line of
-many small regions followed by an empty line can need more gather reads than
-the blanking holds. A class holding seam keys closes only after the neighbour
-bits of that line have been applied (section 6.1).
+When labels, the run update queue, the seam record queue or the seam key table
+run out, the partition reports OVERFLOW. The frame goes on, but its list is
+marked invalid.
 
-When labels, the closing queue, the record buffer or the seam key table run out,
-the partition reports OVERFLOW. The frame goes on, but its list is marked
-invalid.
+5.3 Accumulator memory budget
+-----------------------------
+
+The two accumulator SRAMs share one address and form a memory of 256 words of
+128 bits. Words 0 to ``LIVE_LABELS`` - 1 hold the sums of each label, and the
+other 256 - ``LIVE_LABELS`` words (128 as planned) hold a ring of closure
+records waiting for the record port. The memory gives one access per cycle.
+While consecutive runs of a line belong to the same class, their sums are
+added in registers. The run sums are pushed into a queue of 4 entries when the
+class changes and at the line end, and each push costs one read and one write.
+The accesses are listed below in their order of priority.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Access
+     - Cycles
+     - When
+   * - Write of a run update
+     - 1
+     - three cycles after its read
+   * - Fold of a member into its root
+     - 3
+     - only when the memory and the queues are idle
+   * - Read of a run update
+     - 1
+     - per push
+   * - Gather read of a closing class
+     - 1
+     - per class, when the run update queue is empty
+   * - Ring write of a closure record
+     - 1
+     - per class without keys
+   * - Ring read for the record port
+     - 1
+     - per closure record sent
+
+The worst line has a run in every other pixel, each in a different class from
+the one before. It pushes 512 run updates, one every two cycles, and each costs
+two cycles of the memory, so the updates take 1024 of the 1088 cycles of a line
+at minimum blanking. The queue therefore does not grow over a line, and its 4
+entries cover the pipeline, which issues up to three reads before their writes.
+The queue drains within a few cycles of a line end, so it never holds runs of
+more than two lines, and each entry carries a one-bit tag to one of two
+line-number registers instead of the line. A push into a full queue loses the
+run's sums and raises OVERFLOW. With 128 labels the class can change at no more
+than about 256 runs of a line, so this worst line is pessimistic. The 64 free
+cycles of such a line serve about 20 closures at three accesses each (gather,
+ring write, ring read). Further closures keep their labels flagged as closing
+and are gathered in the following lines, which have the whole memory when they
+hold fewer runs.
+
+A line of 128 single-pixel regions followed by an empty line (DR-9) closes 128
+classes at once. The closure unit takes about 7.6 cycles per class, so the
+empty line of 1088 cycles gathers all of them and returns their labels before
+the next line needs new ones. The ring of 128 records holds them until the
+partition's closure credits let them out, at one record every 25 to 100 cycles
+depending on the other lanes (section 6.4). When the ring is full the gathering
+waits, and the closing classes keep their labels, so a sustained excess turns
+into OVERFLOW through the labels.
+
+5.4 Labels and folding
+----------------------
+
+The root table (128 entries of 7 bits) and 13 flag vectors of 128 bits are held
+in flops, and a merge compares every root entry with the losing label in one
+cycle. Free labels are kept as one of those vectors. A spare register holds the
+next label to allocate, and a two-stage search refills it with the lowest free
+label (the lowest of each group of eight, then the lowest group). The search
+may be one cycle stale, so its pick is checked against the vector before it is
+taken. A label that is gathered, folded or released reaches the search two
+cycles after it is freed, which lets a class closed early on a line give its
+label to a new region later on the same line. A run that needs a label while
+none is spare raises OVERFLOW.
+
+Every label that loses a merge is marked for folding, and a search of eight
+labels per cycle finds one. A fold reads the member, reads the root and writes
+their sum to the root through the run update pipeline. It starts only when the
+memory and the queues are idle and no merge happens in that cycle, because a
+merge could move the root. A closure waits until no fold is pending, so a class
+is a single label when it closes and one read gathers it.
+
+A folded member of the open frame keeps its root entry and stays out of the
+free vector for two line ends. By then the following line has been labelled and
+its labels rewritten with resolved roots. Otherwise a label still held in the
+label memory could be given to a new region on the same line, and the old
+region's pixels would resolve to it. At the frame end the withheld labels are
+released within two cycles. A class's root returns to the free vector once its
+record is placed in the ring, taken by the seam record queue, or held as the
+lane's frame maximum.
+
+5.5 Frame-end flush
+-------------------
+
+At the frame end the seam keys unit first applies the neighbour bits of the
+last lines and ends the open contact runs (section 6.5). Then each live class
+of the frame is marked as closing and gathered in label order, as during
+the frame. Classes holding keys leave as SEAM records. Each class
+without keys is compared with the lane's frame maximum (section 7.3), and the
+fainter of the two goes to the ring. After the last gather the frame maximum
+leaves as the FRAME_MAX record, and a FRAME_END record is written to the ring
+behind the last closure record, so it leaves the partition last.
+
+The flush takes about 7.6 cycles per open class. The region path's unit
+testbench measures 909 cycles from the last pixel to the FRAME_MAX record with
+120 classes open on the last line, and 30 cycles with none. With all 128 labels
+open the flush reaches the FRAME_MAX record after about 1,000 cycles. The
+FRAME_END record follows when the ring has drained, which depends on the
+closure credits.
 
 6. Seam join
 ============
@@ -250,8 +387,9 @@ top forwards them through a one-entry holding register per source and pulses
 a left bit of 0 and stripe 3 a right bit of 0. The registers fed by stripe k are
 cleared when stripe k reports a frame start. A partition learns its neighbour's
 bit of line y only after line y ends, so a class's closure at the end of line y
-waits until the bits of line y are applied. A partition never waits for
-neighbour bits at its frame end, because the flush closes every class.
+waits until the bits of line y are applied. At its frame end a partition waits
+for the bits of its last lines only for a bounded time (section 6.5), and the
+flush then closes every class.
 
 6.2 Keys of a class
 -------------------
@@ -280,6 +418,89 @@ with the error flag and sets ``ERRORS.SEAM``, so the merge table always empties.
 If a neighbour aborts its frame, the waiting partition's closures stall until
 its own frame end, possibly with OVERFLOW. That frame's list is invalid in any
 case.
+
+6.4 Record landing and merge
+----------------------------
+
+All bits of a partition's record port land in flops at the top. Beat 0
+decides the destination from the record type. CLOSURE and FRAME_END records go
+to the lane's closure FIFO, and the other types to the lane's landing slot. A
+record is complete in its slot at the second clock edge after the partition's
+port flop shows its last beat, so a seam record reaches the merge table 2
+cycles after the port flop, against a bound of 4. The path has no contention.
+Each lane has its own landing slot, and the single seam credit keeps at most
+one seam-credit record of a lane in flight, so a record does not wait for a
+slot. The record path's unit testbench measures 2 cycles.
+
+The merge engine takes one slot at a time, the lanes in turn. The cycles it
+spends on a record are given below. A two-key SEAM record of lane 1 or 2 takes
+10 cycles, and with four lanes busy the longest wait of a slot in the unit
+tests was 34 cycles. A record that waits holds its lane's seam credit, so the
+partition keeps its next seam record in its seam record queue meanwhile
+(section 6.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Cycles
+   * - Selection and resource check
+     - 2
+   * - Each key (lookup, update)
+     - 2, and 1 more when two unions join
+   * - Last lookup
+     - 1
+   * - Sums
+     - 1, and 1 or 2 more for the lane offset of section 5.1
+   * - End
+     - 1
+
+The merge table holds 16 keys and 8 union slots. A union stays open only from
+the first to the last part of one region, and those close within a few lines
+of each other, so few unions are open at once. Sizes of 32 keys and 16 unions
+would have grown the merge unit from about 7,400 to 13,600 cells. A record is
+taken only when the key table has a free entry for each of its keys and one
+union slot is free. Otherwise a SEAM record goes alone to the divider with the
+error flag, and a LINK or KEY_END record is dropped. Both set ``ERRORS.SEAM`` and
+mark the list invalid. A union without sums, made only of LINK or KEY_END
+records, is discarded when it completes or is flushed.
+
+Each lane's closure FIFO holds 4 records, one for each of the partition's
+closure credits, so it never overflows. The divider takes a record every 25
+cycles (section 7.4) and serves the four lanes in turn, so a lane whose
+neighbours are also busy closes one class every 100 cycles, about 10 per line
+at minimum blanking. Bursts beyond that wait in the partition's record ring
+(section 5.3).
+
+6.5 Partition key table
+-----------------------
+
+Each partition keeps a key table of 8 keys for each side. A key holds the first
+line of its contact run, a 5-bit count of the classes that hold it, a valid and
+an ended flag. A table of 16 holder entries, shared by both sides, records
+which class holds which key, one entry per class and side. A key stays in the
+table from the first line of its contact run until its ``last`` flag has been
+sent, which is a few lines for a star, so 8 keys per side cover the regions
+that touch a seam at the same time. The seam record queue ahead of the record
+port holds 4 records, of which one at a time may carry sums.
+
+The edge bits of each finished line wait in a queue of two lines for the
+neighbour bits of the same line, which arrive in a queue of 4. The line-end
+step of a side takes a few cycles, or more while merges take the shared table
+ports. At its frame end a partition waits at most 128 cycles for the neighbour
+bits of its last lines, which covers the start skew of 32 cycles and the
+exchange at the top.
+
+Each of the following raises OVERFLOW:
+
+* a new contact run finds no free key on its side;
+* a class that takes a key finds no free holder entry;
+* a merge that makes a LINK record finds the seam record queue full;
+* a neighbour bit arrives while 4 are queued;
+* a line is processed without its neighbour bits, because the next line has
+  also finished or the 128 cycles after the frame end have passed;
+* a line finishes while two lines already wait.
 
 7. Star records and list
 ========================
@@ -326,13 +547,15 @@ The first beat of a list is valid at most 2,000 cycles after the last pixel of
 the frame's last line on the latest stripe, when the previous list has finished
 and ``star_ready_in`` is high.
 
-At the frame end each partition sends its seam records first and then one
-FRAME_MAX record with the brightest class that holds no key and has not been
-sent. The search covers open classes and classes waiting in the closing queue or
-record buffer, so a frame maximum cannot overtake a brighter class that is still
-on its way. The top divides FRAME_MAX records and seam unions ahead of the
-closure FIFOs. The register outside the heap holds the brightest star, and it is
-sent first once all of the following hold:
+Each partition holds back its brightest closed class without keys in a
+register. Every other class without keys is compared with it when it closes,
+and the fainter of the two goes to the record ring. At the frame end the
+partition sends its seam records first and then the register as one FRAME_MAX
+record, which is therefore the brightest class without keys of the lane's frame.
+A frame maximum cannot overtake a brighter class that is still on its way. The
+top divides FRAME_MAX records and seam unions ahead of the closure FIFOs. The
+register outside the heap holds the brightest star, and it is sent first once
+all of the following hold:
 
 * every lane's FRAME_MAX record has arrived, and every record that arrived on
   that lane before it has been divided and compared;
@@ -344,6 +567,63 @@ sent first once all of the following hold:
 The first star is therefore never sent while the top cannot yet tell whether it
 is the last. The remaining stars follow in descending flux once every record of
 the frame is inserted.
+
+7.4 List latencies
+------------------
+
+The divider loads the divisor I (36 bits) and the upper dividend bits, then
+takes 22 steps of one quotient bit each for x and y side by side. A record
+takes 25 cycles from grant to comparison (1 grant, 1 load, 22 steps,
+1 compare), and the records follow each other every 25 cycles. The divider
+serves frame maxima, seam records sent around a full merge table and completed
+unions first, then the heads of the closure FIFOs.
+
+The heap operations share the single port of the star memory and are given
+below. A level costs 4 cycles going up and 5 going down, because each read
+returns 2 cycles after its request, and d is the number of levels moved.
+Inserts and sort steps take turns, and a stream read is taken between two
+operations. The figures marked measured come from the record path's unit
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Operation
+     - Cycles
+   * - Insert, rising d levels
+     - 2 + 4d + 1, measured mean 10.1 in the DR-8 case
+   * - Replace the root of a full heap
+     - 2 + 5d + 1, at most 38 for 7 levels
+   * - Drop at a full heap
+     - 2
+   * - Sort of 255 stars in place
+     - 8,788, measured
+   * - Stream
+     - 2 per beat, 512 for 256 stars
+
+The first star waits only for the records that must be compared before it.
+After the last FRAME_MAX record those are at most the 16 closures in the four
+FIFOs, the 4 FRAME_MAX records, the 8 unions and the record in the divider.
+Each takes 25 cycles, or at most 40 when the heap is full and the insert queue
+backs up, so 725 to 1,200 cycles in all. The partition's flush comes before
+that and reaches its FRAME_MAX record after about 7.6 cycles per open class
+(section 5.5), up to about 1,000 cycles with all 128 labels open. The sum stays
+under the bound of 2,000 cycles (section 7.3) while the heap is not full. With
+a full heap, 16 brighter closures waiting in the FIFOs and more than about 100
+classes open at the last line of one stripe, it can reach about 2,200 cycles.
+No bench run covers that case. The ``first_star`` run (DR-1, 256 regions open
+at the last line in ascending flux, a seam star on the last lines) measures
+1,045 cycles from the last pixel of the latest stripe to the first beat, and
+the ``workload`` run 130 cycles.
+
+The rest of a list follows when every record of the frame is inserted and the
+bank is sorted. With 256 regions open at the last line, the records pass the
+divider in about 6,400 cycles, the sort takes 8,788 cycles and the stream
+512 cycles more, so the last beat of a full list leaves about 16,000 cycles
+after the last pixel with ready held high. That is a small part of the
+shortest frame (256 lines, 278,528 cycles at minimum blanking), so a list is
+lost only when the stream is held back.
 
 8. Errors and status
 ====================
@@ -370,7 +650,8 @@ Each partition error pulses ``sta_error_out`` and sets its sticky bit in
        abort, after the frame's last line, or with ``ENABLE`` clear.
      - Pixels dropped.
    * - OVERFLOW
-     - Labels, closing queue, record buffer or seam key table exhausted.
+     - Labels, run update queue, seam record queue or seam key table
+       exhausted.
      - Frame goes on, list invalid.
    * - ALIGN
      - The four stripes' accepted frame markers lie more than 32 cycles apart
@@ -389,27 +670,509 @@ still completes its row. The aborted row's partial histogram is discarded. Both
 histogram banks are then cleared and the backgrounds of rows 0 and 1 are
 requested again before the next frame marker is accepted.
 
-An early frame marker that caused an abort does not start a frame. The partition
-resynchronises, so the frame that the marker starts is discarded as STRAY and
-processing resumes at the following frame marker. STRAY pixels between frames do not mark the next
-frame's list invalid. A frame's list is valid when none of LENGTH, EARLY,
-OVERFLOW, ALIGN and SEAM occurred in it and the list was not lost.
+An early frame marker that caused an abort does not start a frame. The
+partition resynchronises, so the frame that the marker starts is discarded as
+STRAY and processing resumes at the following frame marker. STRAY pixels
+between frames do not mark the next frame's list invalid. A frame's list is
+valid when none of LENGTH, EARLY, OVERFLOW, ALIGN and SEAM occurred in it and
+the list was not lost.
 
 9. Clocks, resets and modes
 ===========================
 
-``pix_clk`` (8.70 ns) clocks the partitions, the top's pixel domain and the star
-stream, and ``apb_clk`` (20 ns, asynchronous) clocks the APB slave, its
-registers and ``irq_out``. Both resets are asserted asynchronously and released
-synchronously in their own domain. In ``shift`` mode ``scan_en`` and
-``test_mode`` are held at 1 and both clocks run at 40 ns.
+9.1 Clocks and modes
+--------------------
+
+The design has two clocks that are asynchronous to each other. ``pix_clk``
+(8.70 ns, 115 MHz) clocks the four partitions, the pixel domain of the top and
+the star stream. ``apb_clk`` (20 ns, 50 MHz) clocks the APB slave, the register
+file and ``irq_out``. A partition has ``pix_clk`` only. Timing is closed at the
+slow corner (1.08 V, 125 C) with 5% derates on cells and wires, 0.26 ns of
+setup and 0.05 ns of hold uncertainty. Hold is also checked at the fast
+corner.
+
+Two modes are timed. In ``func`` both ``scan_en`` and ``test_mode`` are 0. In
+``shift`` both are held at 1 and both clocks run at 40 ns (25 MHz). While
+``test_mode`` is 1 all clock gates (``sce_clock_gate``) are open and both reset
+pins bypass their synchronisers. While ``scan_en`` is 1 all SRAM enables are
+held off, so a shift never writes a memory. Each partition has four chains,
+and the top has four pixel-domain chains and one APB-domain chain. No chain
+crosses a clock domain. The scan ports and the assignment of the chains are
+given in the interface description, section 7.
+
+9.2 Clock distribution
+----------------------
+
+``pix_clk`` enters on the north edge at the centre of the spine. A root buffer
+under the median RAM drives two branches. One is the tap of the spine's
+tree, placed in the middle of the spine. The other is the trunk, which steps
+down the spine to the corridor and runs east and west along it to the clock
+pin at the middle of each partition's south edge. The trunk stops are
+buffers at most 1000 um apart, each of the weakest size that is still in time,
+and the trunk is wired on Metal5 and TopMetal1 at twice the normal width and
+space. The near partitions (``u_stripe1`` and
+``u_stripe2``) take their branch from the last stop before their pin, and
+delay cells ahead of their tap pad them to the arrival of the far partitions,
+so all four pins see one arrival. Each partition builds its own tree from its
+pin. The spine's tree is built from its tap alone, with delay at its root, so
+that the top's flops and SRAM clock pins match the partitions' flops.
+``apb_clk`` enters on the south edge at the spine and has a separate tree in
+the spine only.
+
+The insertion and skew budget of ``pix_clk`` is given below. Insertion and
+skew include the SRAM clock pins, whose internal delay the SRAM timing views
+carry. The insertion of about 3.0 ns is the sum of the root-to-pin and
+pin-to-flop targets, and the spine's tree is padded to the same figure. The
+measured figures come from the top's last placement (t09), which has the trunk
+but no tree yet, and from the first clock tree of the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 18 18 22
+
+   * - Quantity (slow corner)
+     - Target
+     - Limit
+     - Measured
+   * - Root input to each partition clock pin
+     - 1.60 ns
+     -
+     - 1.601 to 1.605 ns
+   * - Spread of that arrival across the four pins
+     -
+     - 50 ps
+     - 4 ps
+   * - Partition clock pin to its flops and SRAM clock pins
+     - 1.40 ns
+     -
+     - 1.144 to 1.232 ns
+   * - Skew inside a partition
+     -
+     -
+     - 0.088 ns
+   * - Root input to the spine's flops and SRAM clock pins
+     - 3.0 ns
+     -
+     - not built
+   * - Insertion to every flop and SRAM clock pin
+     - 3.0 ns
+     - 5.1 ns
+     - not built
+   * - Skew across the partitions and the top
+     - 0.35 ns
+     - 0.7 ns
+     - not built
+   * - Hold buffers, share of the standard-cell area
+     -
+     - 10%
+     - 0.31% in the partition
+
+The partition's first tree reaches its flops about 0.2 ns sooner than
+planned. The spine's tree is padded to the arrival that the partitions reach,
+not to the plan, so the hop budgets keep no latency term.
+
+The trunk is built against partition views taken before the partition's
+tree, whose clock pin carries the load of all its flops. The top therefore reads
+a copy of the slow view with the pin load set to 0.016 pF, the input of the
+sg13g2_buf_16 at the root of the partition's tree.
+
+The partition port budgets of section 10.5 assume that the mean arrival of a
+partition's registers equals that of the spine's. A difference shortens one
+direction of each hop by the same amount, so the skew target of 0.35 ns is
+held against the setup margin of the hops. The spine's flops sit near the root
+and the partitions' flops deep in their trees, so fast-corner hold on the near
+partitions' hops is where hold buffers will be needed, within their 10% share.
+
+9.3 Resets
+----------
+
+``pix_rst_n`` and ``apb_rst_n`` are active low. Each is asserted
+asynchronously, so the control flops of its domain clear without a clock
+edge. ``sce_resets`` releases each domain through a two-flop synchroniser on
+its own clock, at the second rising edge after the pin rises. The synchronised
+pixel reset drives the partitions' ``pix_rst_n`` pins and the top's pixel
+domain, and the partitions have no reset synchroniser. Data registers
+without a reset are qualified by control flops that have one, so no pipeline
+keeps a valid stage after a reset. In ``test_mode`` the pins drive the flops
+directly and must be released with recovery and removal time to their clock.
+
+The SRAMs are not reset. After the release of ``pix_rst_n`` the histogram
+banks are cleared in 512 cycles and the background table in 256 cycles, before
+they are used (sections 2.2 and 4.3).
+
+A reset of one domain leaves the other running. A pixel reset clears the
+partitions, the record path, the star list, the background table and the
+status counters. The frame in progress is lost without a list, the APB
+registers keep their values, and the held configuration is sent again after
+the release. An APB reset returns every register to its reset value and lowers
+``irq_out``. The pixel domain finishes the frame in progress and its list, and
+then refuses frame markers as STRAY, because the reset configuration has
+``ENABLE`` at 0. While a domain is in reset, none of its ports takes or offers a
+transfer. The behaviour of each port during and after each reset is specified
+in the interface description, sections 10.1 to 10.3.
+
+Each reset pin must be held low for at least 100 ns. The length is derived
+from what the pulse must clear, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - Requirement
+     - ``pix_rst_n``
+     - ``apb_rst_n``
+   * - Reset tree from the pin to the last flop, timed within one period
+       less the setup uncertainty
+     - 8.44 ns
+     - 19.74 ns
+   * - Minimum reset pulse of a flop at 1 ns slew, slow corner
+     - 1.7 ns
+     - 1.7 ns
+   * - Pipelines and handshake state of the domain
+     - no clock edge
+     - no clock edge
+   * - Pixel-active flag on the APB side, cleared with the pixel reset
+     - no clock edge
+     -
+   * - One rising edge of every clock inside the pulse after the tree has
+       settled, two periods of the slowest clock in any mode (2 x 40 ns)
+     - 80 ns
+     - 80 ns
+   * - Minimum length
+     - 100 ns
+     - 100 ns
+
+The pipelines and both handshakes clear asynchronously, and each handshake
+recovers by itself after the release. The APB side holds its configuration
+request low for three cycles after an APB reset, and the pixel side holds its
+status request low for 16 cycles after a pixel reset, longer than the APB side
+takes to notice the reset. The silicon therefore needs no more than the reset
+tree and the flops' minimum pulse, about 10 ns and 21 ns. The last row sets the
+length, because a flop whose reset net starts low at power-up sees no falling
+edge in a four-state simulation and clears only at a clock edge. The clock
+gates are held open during reset for the same reason. The 80 ns are rounded up
+to 100 ns.
+
+9.4 Clock-domain crossings
+--------------------------
+
+Configuration and status cross between the domains only inside
+``sce_apb_sync``, and nothing else crosses. The unit holds two handshakes. The
+configuration handshake carries ``CTRL.ENABLE``, ``CTRL.BIN_SHIFT``,
+``FRAME_ROWS``, ``OFFSET`` and ``BG_INIT`` (34 bits) into the pixel domain. The
+status handshake carries a 100-bit snapshot of the status registers and 8
+event bits out of it, and runs continuously. In both, the source toggles a
+request and loads the data into a register that holds it until the toggled
+acknowledge has come back. The request passes a two-flop synchroniser
+(``sce_sync_bit``), and the receiver captures the data in a register enabled by
+the request's change and returns the acknowledge through another synchroniser.
+A third synchroniser brings the pixel domain's reset state to the APB side.
+
+The crossing data is captured at least two cycles of the receiving clock after
+the request reaches its first synchroniser stage. The paths into the first
+stages and into the capture registers, and the pixel reset's clear of the
+pixel-active flag, are therefore constrained to one ``pix_clk`` period
+(8.70 ns) without clock latency, in both directions, and have no hold
+relation. These are the design's only timing exceptions.
+
+The latencies follow from the stages of each handshake. With A the
+``apb_clk`` period and P the ``pix_clk`` period, a configuration write reaches
+the stripe ports as follows: one A to launch the request, three P through the
+synchroniser with one cycle for the alignment of the edges, one P to capture,
+two P through ``sce_control`` and one P into the partitions' port flops, that is
+A + 7P (81 ns). A write that finds a handshake in flight waits for its
+acknowledge first, and a configuration that arrives while the stripes are
+taking their frame markers is held for at most 34 P. The status snapshot is
+refreshed after each round trip of its handshake (4A + 4P). The bounds of
+all crossings are given in the interface description, section 5.6.
 
 10. Floorplan
 =============
 
-The outline is long and narrow, about 5:1, between the detector receiver to the
-north and the attitude processor to the south. The four partitions sit in a row,
-two on each side of a central spine that holds the top logic and its two SRAMs.
+10.1 Block outline
+------------------
+
+The block is long and narrow, between the detector receiver to the north and
+the attitude processor to the south. The four partitions stand in a row along
+the north edge of the core. ``u_stripe0`` and ``u_stripe1`` lie west of the
+spine and are mirrored (MY), and ``u_stripe2`` and ``u_stripe3`` lie east of it
+in R0, so the south-edge pins of all four partitions face the spine. The two
+partitions of each pair are separated by a plain channel of 40 um with no
+cells. The spine between the pairs holds the top's logic, the median RAM
+against its north edge (R0, pins facing south) and the star RAM standing on
+the corridor (MX, pins facing north). The corridor runs along the whole south
+edge of the core, under the partitions and the spine. It carries the far
+partitions' buses into the spine, their repeaters and the clock trunk, and a
+soft placement blockage keeps the top's logic out of it under the partitions.
+The stripe ports enter on the north edge above the pixel pins of their
+partition, and ``pix_clk`` enters there at the centre of the spine. The star
+stream, APB, interrupt, ``pix_rst_n`` and test ports leave on the south edge
+within 300 um of the spine's centre.
+
+All sizes of the outline are derived when the floorplan is built, from the
+partition's abstract and the cell area of the top's netlist, so the outline
+follows the size of the RTL. The rules are given below, with the values of
+the top's last placement (t09).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Quantity
+     - Rule
+     - Value (um)
+   * - Partition
+     - outline of the partition's abstract (section 10.2)
+     - 1898.40 x 1165.08
+   * - Channel
+     - 40 um, on the site grid
+     - 40.32
+   * - Corridor height
+     - 2 x 187 south pins / (4.76 tracks per um x 0.6), at least 90 um,
+       completed to whole rows with the partition
+     - 131.46
+   * - Spine width
+     - (standard cells with scan flops + SRAMs) / (0.52 x core height)
+     - 1308.00
+   * - Core margin (x, y)
+     - 20 um for the supply ring, on the site and row grid
+     - 20.16, 22.68
+   * - Die
+     - four partitions, two channels, the spine and the margins
+     - 9022.56 x 1341.90
+
+The corridor is sized for the place where it is fullest. Beside the spine the
+187 south pins of ``u_stripe1`` drop into it while the 187 of ``u_stripe0``
+pass on their way into the spine. Metal3 and Metal5 are the horizontal layers
+above the rails, with 2 / 0.42 = 4.76 tracks per um together, and the buses
+may take 0.6 of them, which leaves the rest to the corridor's repeaters, the
+trunk and the supply vias. That gives 374 / 2.86 = 130.9 um, and the core of
+343 rows of 3.78 um (1296.54 um) holds the partition and a corridor of
+131.46 um. The spine's area is that of the top's standard cells, counted with
+the scan twins that replace their flops after the floorplan (638,437 um2),
+and the 243,283 um2 of the two SRAMs, at 52% of the core height. The die is
+about 6.7 times as wide as it is high, against about 5 planned, because the
+partitions are wider than the first estimate (section 10.4). With the
+partitions of 2500.32 um that the first synthesis gave, the same rules made a
+die of 11428.80 x 1341.90 um.
+
+10.2 Partition
+--------------
+
+The partition's height is fixed at 1165.08 um by the top, whose die was planned
+at about 1290 um high with a corridor of about 90 um. The corridor has since
+grown to 131.46 um, which makes the die 1341.90 um high. The partition's width
+follows from 54%
+utilization of the core, counting the standard cells after the scan flops are
+swapped in and the four SRAMs. The derivation from the synthesis that set the
+present outline is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Standard cells and SRAMs with scan flops
+     - 1,157,612 um2
+   * - Of which SRAMs
+     - 425,493 um2
+   * - Core height, 302 rows of 3.78 um
+     - 1141.56 um
+   * - Core area at 54%
+     - 2,143,726 um2
+   * - Core width, 3913 sites of 0.48 um
+     - 1878.24 um
+   * - Die, with 10.08 um of core margin at each side
+     - 1898.40 x 1165.08 um
+
+A change of the cell area moves the width by the same rule, and the top's
+outline follows it.
+
+The SRAMs follow the data flow. Pixels enter on the north edge, the histogram
+and label memories form a band along the north edge, the accumulator memories
+stand along the west and east edges, and records, medians, status and test
+signals leave from the south edge. The SRAM read data is registered in each
+wrapper next to the macro, and each macro's pins lie on one long edge, which
+faces the logic. The placement is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 42
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Place
+   * - ``u_hist_ram``
+     - 2P 512x32
+     - R0
+     - north band, west end, pins south
+   * - ``u_label_ram``
+     - 2P 512x16
+     - R0
+     - north band, east end, pins south
+   * - ``u_accum_ram0``
+     - 1P 256x64
+     - R90
+     - west edge under the band, pins east
+   * - ``u_accum_ram1``
+     - 1P 256x64
+     - R270
+     - east edge under the band, pins west
+
+Each macro keeps a halo of 20 um without cells. The accumulator columns start
+40 um below the band, which leaves a routing channel along the band's pin
+edge. The gap between the two band macros is the channel through which the
+pixel stream reaches the core.
+
+Signal pins are on Metal2 (0.3 x 1.0 um) at a pitch of 1.92 um, four tracks.
+The 15 pixel pins sit on the north edge over the channel between the band
+macros. The other 187 signal pins sit on the south edge from x = 159.84 um
+eastwards in the partition's own frame, in the order ``pix_rst_n``, ``cfg_*``,
+``bg_*``, ``med_*``, ``edge_*``, ``rec_*``, ``sta_*`` and the test pins, so that
+mirroring the west pair brings them next to the spine. ``pix_clk`` is at the
+middle of the south edge. The supply pins are the full-height TopMetal1 straps
+of the partition's grid.
+
+10.3 Routing and supply
+-----------------------
+
+The routing and supply layers of the two levels are given below. The
+partitions keep Metal5 and TopMetal1 for their grid, so the top cannot route
+across them, and a far partition's buses run in the corridor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Level
+     - Signal routing
+     - Supply grid
+     - Supply pins
+   * - ``sce_stripe``
+     - Metal2 to Metal5
+     - Metal1 rails, Metal5 over the band macros, TopMetal1 straps
+     - TopMetal1 straps
+   * - ``sce_top``
+     - Metal2 to TopMetal1
+     - Metal1 rails, Metal5 over the SRAMs, TopMetal1 straps in the spine and
+       corridor, TopMetal2 straps and ring
+     - TopMetal2 straps
+
+In the partition the TopMetal1 straps are 2.2 um wide at a pitch of 75.6 um
+over the middle of the core. Over the rotated accumulator macros the pitch is
+18 um, because their Metal4 supply bars run east-west there and every bar must
+be crossed by a strap of its own net. Metal5 straps of 2.0 um at a pitch of
+20 um cross the upright Metal4 bars of the band macros.
+
+At the top, TopMetal2 straps of 10 um at a pitch of 60 um cover the whole
+core and join the partitions' TopMetal1 pins at each crossing. TopMetal1
+straps of 4.0 um at a pitch of 50.4 um serve the spine and the corridor. The
+ring is 6 um wide on TopMetal2 and TopMetal1, 1.5 um outside the core. Over the
+SRAMs the Metal5 straps are kept to a pitch of 40 um, because Metal5 is the only
+horizontal signal layer there. TopMetal2 lines wider than 5 um must keep 5 um
+to any neighbour that runs beside them for more than 50 um (the kit's rule
+TM2.bR). The straps of a pair are therefore 10 um apart and the ring's two
+lines 5.0 um apart, which is the closest wide pair in the grid.
+
+Static IR drop is limited to 3% of the supply per rail. The drops of the two
+levels add, so the partition has 2% and the top 1%. An estimate on the placed
+partition at the typical corner with 10% activity and no clock tree (63 mW)
+gives 0.24% on VDD and 0.20% on VSS. The top's estimate on t05, with 15%
+activity, gives 47.5 mV on VDD and 16.2 mV on VSS at the single buffer that
+drives all spine clock pins before the tree exists, against 12 mV for its
+share, while 99.9% of the cells see less than 7 mV. The partitions' current
+through the top's grid is not in that estimate.
+
+10.4 Size
+---------
+
+The plan estimated 16,000 cells per partition and 14,000 at the top. The
+partition synthesizes to more than twice its estimate, mostly in the region
+path, and the record path alone is larger than the estimate for the whole top.
+The root table with its one-cycle merge costs about 7,000 cells by itself, so
+the region path cannot come near the estimate while the root table and the
+label flags are held in flops (section 5.4). ``LIVE_LABELS`` stays at 128,
+because the ``blanking`` bench run needs 128 labels on one line (DR-9), and no
+logic is added or removed to reach a size. The estimate is therefore corrected
+to the measured figures below, taken from the project's run records, with the
+locked limit of each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 18 16 32
+
+   * - Level
+     - Estimate
+     - Measured
+     - Limit
+     - Run
+   * - ``sce_stripe``
+     - 16,000
+     - 38,043
+     - 32,000
+     - p10, synthesis, 6,659 registers
+   * - ``sce_top``
+     - 14,000
+     - 23,689
+     - 28,000
+     - t09, synthesis, 7,622 registers
+   * - Block, four partitions and the top
+     - 78,000
+     - 175,861
+     -
+     -
+
+The partition's count is over its limit. The outline of section 10.2 was
+derived from run p09 (39,318 cells) and follows the count by its rule.
+
+10.5 Partition port budgets
+---------------------------
+
+Each hop between a partition and the spine takes one cycle of ``pix_clk`` from
+port flop to port flop. Each budget counts from the mean clock arrival of the
+partition's registers, and the clock plan gives the partition's flops and the
+spine's flops the same arrival of about 3.0 ns (section 9.2), so the budgets
+hold in both directions without a latency term. A hop has 8.70 - 0.26 =
+8.44 ns. The top needs most of it, because the port group of a far partition
+lies about 2.1 to 2.5 mm from the spine, and its share covers the launching
+flop's clock-to-output, the repeated wire along the corridor and the setup of
+the landing flop. Inside the partition a hop input passes an input buffer and
+the wire to its port flop, and a hop output the clock-to-output of a flop and
+the wire to the pin. The split is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Ports
+     - Outside
+     - Inside
+     - Minimum outside
+   * - Hop inputs and outputs
+     - 6.00 ns
+     - 2.44 ns
+     - 0.20 ns in, 0 out
+   * - ``pix_rst_n``
+     - 5.00 ns
+     - 3.44 ns
+     - 0.20 ns
+   * - Scan ports, ``func``
+     - 2.175 ns
+     - 6.265 ns
+     - 0
+   * - Every port, ``shift``
+     - 10 ns
+     - 29.74 ns
+     - 0
+
+The reset reaches all registers of the partition, so its tree gets 1 ns more
+inside. The scan ports have a quarter of the period, as at the top. The
+partition's last placement meets its inside budgets with 1.056 ns to spare,
+and the top's last placement (t09) meets every hop with at least 1.232 ns to
+spare on global-route wires. Both margins are taken with ideal clocks inside the
+levels, so the skew of section 9.2 comes out of them.
 
 11. Partition record format
 ===========================
@@ -501,10 +1264,18 @@ LEFT keys belong to the partition's left seam and RIGHT keys to its right seam.
      - [8:0]
      - zero
 
+The two beats of a record are sent on consecutive cycles, and the next record
+can start in the cycle after the last beat, so records never interleave. The
+``error`` bit is 0 in all types but FRAME_END. The top reads sums only from
+CLOSURE, SEAM and FRAME_MAX records, and key slots only from SEAM, LINK and
+KEY_END records where their valid bit is set. It ignores the LEFT keys of
+stripe 0 and the RIGHT keys of stripe 3.
+
 A record is sent only while its credit is held. Closure credits start at 4 (the
 depth of the lane's closure FIFO) and the seam credit at 1 after reset. The top
 returns a credit with a one-cycle pulse on ``rec_credit_in`` or
-``rec_seam_credit_in`` when the record leaves its FIFO or landing slot.
+``rec_seam_credit_in`` when the record leaves its FIFO or landing slot, whether
+it was divided, merged or dropped.
 
 12. Test scenes
 ===============
