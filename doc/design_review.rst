@@ -34,9 +34,10 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
        in the single-port star memory take about 3,350 cycles before the root
        is valid, past the 2,000-cycle first-star bound.
      - serious
-     - Two-pass flush: seam records and the lane's brightest class first. The
-       top divides those ahead of the closure FIFOs and sends the brightest
-       star from a register outside the heap.
+     - Each partition holds its brightest closed class in a register and
+       sends it as the frame-maximum record after its seam records at the
+       frame end. The top divides those ahead of the closure FIFOs and sends
+       the brightest star from a register outside the heap.
      - ``first_star`` (prints ``first_star_cycles``), ``workload``
    * - DR-2
      - A 256-line window learns of its frame end only from the next frame

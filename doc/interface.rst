@@ -541,7 +541,7 @@ changed by writing 0. The counters in the pixel domain restart at 0 after
    * - ``ERRORS``
      - [3]
      - ``OVERFLOW``
-     - A stripe ran out of labels, queue, record buffer or key table.
+     - A stripe ran out of labels, an update, seam or line-end queue, or its key or holder table, or missed a neighbour's edge bits (specification, section 8).
    * - ``ERRORS``
      - [4]
      - ``ALIGN``
@@ -964,8 +964,9 @@ a one-entry holding register for each source. For stripe k it pulses
 with stripe k - 1's column 1023 on ``edge_left_nbr_in`` and stripe k + 1's
 column 0 on ``edge_right_nbr_in``. The outer bits of stripes 0 and 3 are 0 and
 always present. The holding registers fed by stripe k are cleared when stripe k
-reports ``sta_frame_start_out``. The partition never waits for neighbour bits
-at its frame end.
+reports ``sta_frame_start_out``. At its frame end a partition waits at most 128
+cycles for the neighbour bits of its last line, and then goes on without them
+and reports OVERFLOW (specification, section 6.5).
 
 9.4 Records and credits
 -----------------------
@@ -981,7 +982,8 @@ leaves its closure FIFO or landing slot, whether it was divided, merged or
 dropped. The order of the records of a frame is given in the specification,
 sections 6 and 7.3.
 
-The fields of the two beats are listed below. A key slot is
+The fields of the two beats are defined in the specification, section 11. The
+table below repeats their positions with the record types that use each one. A key slot is
 ``{valid[13], last[12], line[11:0]}``, where line is the first line of the
 contact run. LEFT keys belong to the seam on the partition's left and RIGHT
 keys to the one on its right. The top reads sums only from CLOSURE, SEAM and
