@@ -23,7 +23,7 @@ cases-check:
 # ---------------------------------------------------------------------------
 
 function-check:
-	signoff run signoff/sce_top.toml --only lock,design,bench,mutants -j 12 --out $(SIGNOFF_OUT)/top_function
+	signoff run signoff/sce_top.toml --only lock,design,bench,coverage,mutants -j 12 --out $(SIGNOFF_OUT)/top_function
 
 bench-check:
 	signoff run signoff/sce_top.toml --only lock,design,bench -j 8 --out $(SIGNOFF_OUT)/top_bench
