@@ -55,3 +55,9 @@ equivalence = set -e; \
 	sed -e "s|@LIBS@|$(foreach lib,$(5),'in/$(notdir $(lib))',)|; s|,\]|]|" tools/$(1)_equiv.yaml > $$folder/job.yaml; \
 	cd $$folder; status=0; $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || status=$$?; \
 	tail -3 run.log; exit $$status
+
+# ---------------------------------------------------------------------------
+# Stream a DEF to GDS: $(call stream,SCRIPT,LOG); environment set by the caller
+# ---------------------------------------------------------------------------
+
+stream = klayout -zz -r $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
