@@ -77,7 +77,7 @@ $(BUILD)/stamps/stripe_floorplan.sum: $(STRIPE)/synth/sce_stripe.v
 $(BUILD)/stamps/stripe_scan.sum: $(STRIPE)/1_floorplan.odb
 $(BUILD)/stamps/stripe_pdn.sum: $(STRIPE)/2_scan.odb
 $(BUILD)/stamps/stripe_place.sum: $(STRIPE)/3_pdn.odb
-$(BUILD)/stamps/stripe_views.sum: $(STRIPE)/4_place.odb
+$(BUILD)/stamps/stripe_views.sum: $(STRIPE)/8_final.odb
 $(BUILD)/stamps/synth_top.sum: $(VIEWS)/sce_stripe_fast.lib
 
 $(STRIPE)/1_floorplan.odb: $(BUILD)/stamps/stripe_floorplan.sum
@@ -109,6 +109,69 @@ stripe-modes: $(STRIPE)/4_place.odb
 stripe-congestion: $(STRIPE)/4_place.odb
 	BUILD=$(STRIPE) $(call layout_stage,flow/sce_stripe/congestion.tcl,$(STRIPE)/logs/congestion.log)
 	grep -A9 'Final congestion report' $(STRIPE)/logs/congestion.log
+
+# ---------------------------------------------------------------------------
+# Partition back-end stages
+# ---------------------------------------------------------------------------
+
+BACK_END := flow/sce_stripe/back_end.tcl $(STRIPE_SET) $(FLOW_COMMON) tools/layout_hooks.tcl constraints/sce_stripe_func.sdc
+FINAL    := $(STRIPE)/final
+
+STAMP_INPUTS_stripe_cts    := $(STRIPE)/4_place.odb flow/sce_stripe/cts.tcl $(BACK_END)
+STAMP_INPUTS_stripe_groute := $(STRIPE)/5_cts.odb flow/sce_stripe/groute.tcl $(BACK_END)
+STAMP_INPUTS_stripe_droute := $(STRIPE)/6_groute.odb flow/sce_stripe/droute.tcl flow/sce_stripe/route_eco.tcl $(BACK_END)
+STAMP_INPUTS_stripe_finish := $(STRIPE)/7_route.odb flow/sce_stripe/finish.tcl flow/sce_top/def_vias.tcl $(BACK_END)
+STAMP_INPUTS_stripe_gds    := $(FINAL)/sce_stripe.def flow/sce_stripe/stream.py
+
+.PHONY: stripe-cts stripe-groute stripe-droute stripe-finish stripe-gds stripe-routed-picture stripe-back-end
+
+stripe-back-end: stripe-gds stripe-views stripe-routed-picture
+
+stripe-cts:            $(STRIPE)/5_cts.odb
+stripe-groute:         $(STRIPE)/6_groute.odb
+stripe-droute:         $(STRIPE)/7_route.odb
+stripe-finish:         $(STRIPE)/8_final.odb
+stripe-gds:            $(FINAL)/sce_stripe.gds
+stripe-routed-picture: doc/images/sce_stripe_routed.png
+
+$(BUILD)/stamps/stripe_cts.sum: $(STRIPE)/4_place.odb
+$(BUILD)/stamps/stripe_groute.sum: $(STRIPE)/5_cts.odb
+$(BUILD)/stamps/stripe_droute.sum: $(STRIPE)/6_groute.odb
+$(BUILD)/stamps/stripe_finish.sum: $(STRIPE)/7_route.odb
+$(BUILD)/stamps/stripe_gds.sum: $(STRIPE)/8_final.odb
+
+$(STRIPE)/5_cts.odb: $(BUILD)/stamps/stripe_cts.sum
+	$(stripe_env) $(call layout_stage,flow/sce_stripe/cts.tcl,$(STRIPE)/logs/5_cts.log)
+	grep -E '^(clock tree|hold cells|timing|check)' $(STRIPE)/logs/5_cts.log
+
+$(STRIPE)/6_groute.odb: $(BUILD)/stamps/stripe_groute.sum
+	$(stripe_env) $(call layout_stage,flow/sce_stripe/groute.tcl,$(STRIPE)/logs/6_groute.log)
+	grep -E '^(global route|antenna|timing|check)' $(STRIPE)/logs/6_groute.log
+
+$(STRIPE)/7_route.odb: $(BUILD)/stamps/stripe_droute.sum
+	$(stripe_env) $(call layout_stage,flow/sce_stripe/droute.tcl,$(STRIPE)/logs/7_route.log)
+	grep -E '^(detailed route|antenna|timing|check)' $(STRIPE)/logs/7_route.log
+	$(stripe_env) $(call layout_stage,flow/sce_stripe/route_eco.tcl,$(STRIPE)/logs/7_route_eco.log)
+	grep -E '^(eco|detailed route|wiring)' $(STRIPE)/logs/7_route_eco.log
+
+# Fill, checks, final DEF and netlist
+$(STRIPE)/8_final.odb: $(BUILD)/stamps/stripe_finish.sum
+	mkdir -p $(FINAL)
+	$(stripe_env) $(call layout_stage,flow/sce_stripe/finish.tcl,$(STRIPE)/logs/8_final.log)
+	grep -E '^(fill|wiring|drc|antenna|timing|check|def)' $(STRIPE)/logs/8_final.log
+
+$(FINAL)/sce_stripe.def: $(STRIPE)/8_final.odb
+
+# The DEF is merged with the kit's cell and SRAM layouts by KLayout
+$(FINAL)/sce_stripe.gds: $(BUILD)/stamps/stripe_gds.sum
+	DEF=$(FINAL)/sce_stripe.def GDS=$@ WORK=$(STRIPE)/stream \
+	  $(call stream,flow/sce_stripe/stream.py,$(STRIPE)/logs/9_gds.log)
+	grep -E '^gds' $(STRIPE)/logs/9_gds.log
+
+doc/images/sce_stripe_routed.png: $(FINAL)/sce_stripe.def flow/sce_stripe/routed_picture.tcl
+	mkdir -p $(@D)
+	DEF=$(FINAL)/sce_stripe.def PICTURE=$@ $(call picture,flow/sce_stripe/routed_picture.tcl,$(STRIPE)/logs/routed_picture.log)
+	test -s $@
 
 # ---------------------------------------------------------------------------
 # Top layout stages
@@ -167,6 +230,66 @@ doc/images/sce_top_placed.png: $(TOP)/4_place.odb flow/sce_top/image.tcl
 	  $(call picture,flow/sce_top/image.tcl,$(TOP)/logs/picture.log)
 	test -s $@
 
+# Back end of the top, on the routed partition's views
+TOP_FINAL    := $(TOP)/final
+TOP_BACK_END := flow/sce_top/back_end.tcl $(TOP_SET) $(FLOW_COMMON) tools/layout_hooks.tcl constraints/sce_top_func.sdc \
+	$(TOP_VIEWS) $(VIEWS)/sce_stripe_fast.lib
+
+STAMP_INPUTS_top_cts    := $(TOP)/4_place.odb flow/sce_top/cts.tcl $(STRIPE)/reports/final_tree.rpt $(TOP_BACK_END)
+STAMP_INPUTS_top_groute := $(TOP)/5_cts.odb flow/sce_top/groute.tcl $(TOP_BACK_END)
+STAMP_INPUTS_top_droute := $(TOP)/6_groute.odb flow/sce_top/droute.tcl $(TOP_BACK_END)
+STAMP_INPUTS_top_finish := $(TOP)/7_route.odb flow/sce_top/finish.tcl flow/sce_top/def_vias.tcl $(TOP_BACK_END)
+STAMP_INPUTS_top_gds    := $(TOP_FINAL)/sce_top.def $(FINAL)/sce_stripe.gds $(VIEWS)/sce_stripe.lef flow/sce_top/stream.py
+
+.PHONY: top-back-end top-cts top-groute top-droute top-finish top-gds top-routed-picture
+
+top-back-end: top-gds top-routed-picture
+
+top-cts:            $(TOP)/5_cts.odb
+top-groute:         $(TOP)/6_groute.odb
+top-droute:         $(TOP)/7_route.odb
+top-finish:         $(TOP)/8_final.odb
+top-gds:            $(TOP_FINAL)/sce_top.gds
+top-routed-picture: doc/images/sce_top_routed.png
+
+$(BUILD)/stamps/top_cts.sum: $(TOP)/4_place.odb
+$(BUILD)/stamps/top_groute.sum: $(TOP)/5_cts.odb
+$(BUILD)/stamps/top_droute.sum: $(TOP)/6_groute.odb
+$(BUILD)/stamps/top_finish.sum: $(TOP)/7_route.odb
+$(BUILD)/stamps/top_gds.sum: $(TOP)/8_final.odb
+
+$(TOP)/5_cts.odb: $(BUILD)/stamps/top_cts.sum
+	$(top_env) $(call layout_stage,flow/sce_top/cts.tcl,$(TOP)/logs/5_cts.log)
+	grep -E '^(clock tree|hold cells|timing|check)' $(TOP)/logs/5_cts.log
+
+$(TOP)/6_groute.odb: $(BUILD)/stamps/top_groute.sum
+	$(top_env) $(call layout_stage,flow/sce_top/groute.tcl,$(TOP)/logs/6_groute.log)
+	grep -E '^(global route|antenna|timing|check)' $(TOP)/logs/6_groute.log
+
+$(TOP)/7_route.odb: $(BUILD)/stamps/top_droute.sum
+	$(top_env) $(call layout_stage,flow/sce_top/droute.tcl,$(TOP)/logs/7_route.log)
+	grep -E '^(detailed route|antenna|wiring|timing|check)' $(TOP)/logs/7_route.log
+
+# Fill, checks, final DEF and netlist
+$(TOP)/8_final.odb: $(BUILD)/stamps/top_finish.sum
+	mkdir -p $(TOP_FINAL)
+	$(top_env) $(call layout_stage,flow/sce_top/finish.tcl,$(TOP)/logs/8_final.log)
+	grep -E '^(fill|wiring|antenna|timing|check|def)' $(TOP)/logs/8_final.log
+
+$(TOP_FINAL)/sce_top.def: $(TOP)/8_final.odb
+
+# The DEF is merged with the kit's cells and SRAMs and the partition's GDS
+$(TOP_FINAL)/sce_top.gds: $(BUILD)/stamps/top_gds.sum
+	DEF=$(TOP_FINAL)/sce_top.def GDS=$@ STRIPE_LEF=$(VIEWS)/sce_stripe.lef STRIPE_GDS=$(FINAL)/sce_stripe.gds \
+	  $(call stream,flow/sce_top/stream.py,$(TOP)/logs/9_gds.log)
+	grep -E '^gds' $(TOP)/logs/9_gds.log
+
+doc/images/sce_top_routed.png: $(TOP_FINAL)/sce_top.def flow/sce_top/image.tcl
+	mkdir -p $(@D)
+	$(top_env) SCE_TOP_IMAGE_DEF=$(TOP_FINAL)/sce_top.def SCE_TOP_IMAGE_PNG=$@ \
+	  $(call picture,flow/sce_top/image.tcl,$(TOP)/logs/routed_picture.log)
+	test -s $@
+
 # TopMetal2 lines wider than 5 um keep 5 um to a neighbour over 50 um (TM2.bR)
 check-tm2: $(TOP)/4_place.odb
 	python3 scripts/check_tm2_spacing.py $(TOP)/4_place.def
@@ -182,21 +305,21 @@ check-tm2-bad: $(TOP)/4_place.odb
 	! python3 scripts/check_tm2_spacing.py $(TOP)/bad_tm2.def
 
 clean-top:
-	rm -rf $(TOP)/*.odb $(TOP)/*.def $(TOP)/logs $(TOP)/reports $(BUILD)/stamps/top_*
+	rm -rf $(TOP)/*.odb $(TOP)/*.def $(TOP)/logs $(TOP)/reports $(TOP_FINAL) $(BUILD)/stamps/top_*
 
 # ---------------------------------------------------------------------------
 # Views for the top, picture, equivalence
 # ---------------------------------------------------------------------------
 
-STAMP_INPUTS_stripe_views := $(STRIPE)/4_place.odb flow/sce_stripe/views.tcl constraints/sce_stripe_func.sdc \
-	$(STRIPE_SET) $(FLOW_COMMON)
+# The views are those of the routed partition, one session a corner
+STAMP_INPUTS_stripe_views := $(STRIPE)/8_final.odb flow/sce_stripe/routed_views.tcl $(BACK_END)
 
 stripe-views: $(VIEWS)/sce_stripe_fast.lib
 
 $(VIEWS)/sce_stripe_fast.lib: $(BUILD)/stamps/stripe_views.sum
 	for corner in slow typ fast; do \
-	  BUILD=$(STRIPE) STAGE_DB=$(STRIPE)/4_place.odb CORNER=$$corner SDC=constraints/sce_stripe_func.sdc \
-	    $(call layout_stage,flow/sce_stripe/views.tcl,$(STRIPE)/logs/views_$$corner.log) || exit 1; \
+	  BUILD=$(STRIPE) STAGE_DB=$(STRIPE)/8_final.odb CORNER=$$corner SDC=constraints/sce_stripe_func.sdc \
+	    $(call layout_stage,flow/sce_stripe/routed_views.tcl,$(STRIPE)/logs/views_$$corner.log) || exit 1; \
 	done
 	ls -l $(VIEWS)
 

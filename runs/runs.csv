@@ -18,3 +18,13 @@ t06,sce_top,synthesis 23689 cells,9022.56x1341.90,global placement,0.454,0.0,-0.
 t07,sce_top,synthesis 23689 cells,9022.56x1341.90,global placement,1.325,0.0,-0.400,0,not routed,932238,t06_top_scan.rst
 t08,sce_top,synthesis 23689 cells,9022.56x1341.90,global placement,1.137,0.0,-0.399,not run,not routed,967546,t06_top_scan.rst
 t09,sce_top,synthesis 23689 cells,9022.56x1341.90,global placement,1.302,0.0,-0.395,0,not routed,929155,t06_top_scan.rst
+t10,sce_top,synthesis 23661 cells,9021.60x1341.90,clock tree,1.261,0.0,-0.022,not run,not routed,,t10_top_back_end.rst
+t11,sce_top,synthesis 23661 cells,9021.60x1341.90,clock tree,1.000,0.0,-0.152,not run,not routed,,t10_top_back_end.rst
+t12,sce_top,synthesis 23661 cells,9021.60x1341.90,clock tree,1.106,0.0,0.078,not run,not routed,,t10_top_back_end.rst
+t13,sce_top,synthesis 23661 cells,9021.60x1341.90,global route,0.915,0.0,0.055,679,not routed,,t10_top_back_end.rst
+t14,sce_top,synthesis 23661 cells,9021.60x1341.90,detailed route,1.072,0.0,0.052,11,2 rings,,t10_top_back_end.rst
+t15,sce_top,synthesis 23661 cells,9021.60x1341.90,detailed route,0.788,0.0,0.051,11,1 ring,,t10_top_back_end.rst
+t16,sce_top,synthesis 23661 cells,9021.60x1341.90,GDS,0.788,0.0,0.051,11,1 ring,,t10_top_back_end.rst
+p11,sce_stripe,synthesis 35952 cells,1898.40x1165.08,GDS and sign-off,0.934,0.0,0.054,1 (global route),0 (router after stub repair),1154341,p11_back_end.rst
+t17,sce_top,synthesis 23661 cells,9021.60x1341.90,global route,0.195,0.0,-3.352,66 edges,not routed,,t10_top_back_end.rst
+t18,sce_top,synthesis 23661 cells,9021.60x1341.90,GDS,1.064,0.0,0.035,11,22 rings,,t10_top_back_end.rst

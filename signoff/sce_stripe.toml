@@ -58,6 +58,11 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
+# The star RAM lies at the top, but the partition is simulated inside the
+# top's bench, which needs the macro's model
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

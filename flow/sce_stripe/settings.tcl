@@ -69,3 +69,29 @@ set scan_band_height  40.0
 set place_density     0.60
 set repair_design_options {}
 set dont_use_cells    {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+
+# The back-end stages each run on eight threads
+set back_end_threads  8
+
+# The kit's fanout limit of 8 binds the tree too, so a leaf drives eight sinks
+set cts_cluster_size  8
+set cts_max_slew      0.20
+set cts_max_skew      0.20
+
+set setup_margin      0.05
+set hold_margin       0.10
+set hold_area_limit   0.10
+
+# ---------------------------------------------------------------------------
+# Routing stages
+# ---------------------------------------------------------------------------
+
+set route_bottom      Metal1
+set route_top         Metal5
+set antenna_margin    30
+set antenna_rounds    5
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

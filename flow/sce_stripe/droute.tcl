@@ -1,0 +1,69 @@
+# ---------------------------------------------------------------------------
+# droute.tcl : sce_stripe detailed route and routed timing repair
+# ---------------------------------------------------------------------------
+
+set here [file dirname [info script]]
+source $here/../common/kit.tcl
+source $here/../common/checks.tcl
+source $here/settings.tcl
+source $here/back_end.tcl
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+set build     $::env(BUILD)
+set reports   $build/reports
+set stage_db  $build/7_route.odb
+set_thread_count $back_end_threads
+
+read_kit {slow fast}
+read_db $build/6_groute.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+read_wire_values
+set_dont_use $dont_use_cells
+
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set_extraction_rules_file $rcx_rules
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+
+set route_options [list -bottom_routing_layer $route_bottom -top_routing_layer $route_top]
+detailed_route {*}$route_options -output_drc $reports/route_drc.rpt -verbose 1
+
+# ---------------------------------------------------------------------------
+# Antennas on the detailed routes
+# ---------------------------------------------------------------------------
+
+# The global-route repair sees only the guides, so the long Metal3 and Metal4
+# runs of the real wires are repaired here and routed again
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set nets [check_antennas]
+  puts "antenna: round $round, $nets nets over the rule"
+  if {!$nets} break
+  repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+  detailed_route {*}$route_options -output_drc $reports/route_drc.rpt -verbose 1
+}
+
+set markers [finish_route]
+puts "detailed route: $markers markers left"
+
+global_connect
+puts "antenna: [check_antennas -report_file $reports/route_antenna.rpt] nets over the rule"
+puts "wiring: [check_wiring] faults"
+check_supplies {VDD VSS}
+
+# The database is written ahead of extraction, which drops the router's patches
+write_db $stage_db
+
+# ---------------------------------------------------------------------------
+# Timing on extracted wires
+# ---------------------------------------------------------------------------
+
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+check_constrained
+report_stage_timing route
+report_tree $reports/route_tree.rpt

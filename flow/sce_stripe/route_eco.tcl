@@ -1,0 +1,223 @@
+# ---------------------------------------------------------------------------
+# route_eco.tcl : sce_stripe Metal2 pin stub repair beside the SRAMs
+# ---------------------------------------------------------------------------
+# The rotated accumulator SRAMs have their 0.26 um Metal2 pins at a pitch of
+# 0.51 um, which the 0.42 um Metal2 tracks miss. The router leaves a stub on
+# the pin and jogs it up to the next track, and where that jog faces the stub
+# of the next pin the two are 0.20 um apart against the 0.21 um rule. It does
+# not mend these in later passes, so the jog is taken out here and the wire
+# stays at the height of its pin until its first upright turn.
+
+set here [file dirname [info script]]
+source $here/../common/kit.tcl
+source $here/../common/checks.tcl
+source $here/settings.tcl
+source $here/back_end.tcl
+
+set build     $::env(BUILD)
+set reports   $build/reports
+set stage_db  $build/7_route.odb
+if {[info exists ::env(STAGE_DB)]} {
+  set stage_db $::env(STAGE_DB)
+}
+set_thread_count $back_end_threads
+
+read_kit {slow fast}
+read_db $build/7_route.odb
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Wire segments
+# ---------------------------------------------------------------------------
+
+# A wire as a list of {wire LAYER X0 Y0 X1 Y1} and {via LAYER X Y VIA}
+proc wire_segments {net} {
+  set segments {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION} {
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      set point [$decoder getPoint]
+      set layer [[$decoder getLayer] getName]
+      if {[llength $last] && $point ne [lrange $last 1 2]} {
+        lappend segments [list wire $layer {*}[lrange $last 1 2] {*}$point]
+      }
+      set last [list $layer {*}$point]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend segments [list via [[$decoder getLayer] getName] {*}[lrange $last 1 2] [[$decoder getTechVia] getName]]
+    } else {
+      flow_fail "wire of [$net getName] holds a shape this repair does not rewrite (op $op)"
+    }
+  }
+  return $segments
+}
+
+proc write_segments {net segments} {
+  set tech [ord::get_db_tech]
+  odb::dbWire_destroy [$net getWire]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach segment $segments {
+    if {[lindex $segment 0] eq "wire"} {
+      lassign $segment kind layer x0 y0 x1 y1
+      if {$x0 == $x1 && $y0 == $y1} continue
+      $encoder newPath [$tech findLayer $layer] ROUTED
+      $encoder addPoint $x0 $y0
+      $encoder addPoint $x1 $y1
+    } else {
+      lassign $segment kind layer x y via
+      $encoder newPath [$tech findLayer $layer] ROUTED
+      $encoder addPoint $x $y
+      $encoder addTechVia [$tech findVia $via]
+    }
+  }
+  $encoder end
+}
+
+# ---------------------------------------------------------------------------
+# Jog removal
+# ---------------------------------------------------------------------------
+
+# A stub leaves a block pin on Metal2, jogs at most 0.2 um to a track and
+# runs along it to its first upright turn. That run is moved to the height
+# of the stub, provided the jog points at the marker.
+proc flatten_jog {net marker} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins [$iterm getBBox]
+    }
+  }
+  set centre [ord::microns_to_dbu [expr {([lindex $marker 1] + [lindex $marker 3]) / 2.0}]]
+  set limit [ord::microns_to_dbu 0.2]
+  set segments [wire_segments $net]
+  set metal2 {}
+  foreach segment $segments {
+    if {[lrange $segment 0 1] eq {wire Metal2}} {
+      lappend metal2 [lrange $segment 2 5]
+    }
+  }
+
+  foreach stub $metal2 {
+    lassign $stub x0 y0 x1 y1
+    if {$y0 != $y1} continue
+    set jog_x ""
+    foreach box $pins {
+      if {$y0 < [$box yMin] || $y0 > [$box yMax]} continue
+      if {$x0 >= [$box xMin] && $x0 <= [$box xMax]} {
+        set jog_x $x1
+      } elseif {$x1 >= [$box xMin] && $x1 <= [$box xMax]} {
+        set jog_x $x0
+      }
+    }
+    if {$jog_x eq ""} continue
+
+    foreach jog $metal2 {
+      lassign $jog ax ay bx by
+      if {$ax != $jog_x || $bx != $jog_x} continue
+      if {$ay == $y0} {
+        set track $by
+      } elseif {$by == $y0} {
+        set track $ay
+      } else {
+        continue
+      }
+      if {$track == $y0 || abs($track - $y0) > $limit} continue
+      if {abs($track - $centre) >= abs($y0 - $centre)} continue
+
+      set turn_x ""
+      foreach run $metal2 {
+        lassign $run ax ay bx by
+        if {$ay != $track || $by != $track} continue
+        if {$ax == $jog_x && $bx != $jog_x} {
+          set turn_x $bx
+        } elseif {$bx == $jog_x && $ax != $jog_x} {
+          set turn_x $ax
+        }
+      }
+      if {$turn_x eq ""} continue
+      set low [expr {min($jog_x, $turn_x)}]
+      set high [expr {max($jog_x, $turn_x)}]
+
+      set moved {}
+      foreach segment $segments {
+        if {[lindex $segment 0] eq "via"} {
+          lassign $segment kind layer x y
+          if {$y == $track && $x >= $low && $x <= $high} {
+            return 0
+          }
+        } elseif {[lindex $segment 1] eq "Metal2"} {
+          lassign $segment kind layer ax ay bx by
+          if {$ay == $track && $ax >= $low && $ax <= $high} {
+            set ay $y0
+          }
+          if {$by == $track && $bx >= $low && $bx <= $high} {
+            set by $y0
+          }
+          set segment [list wire Metal2 $ax $ay $bx $by]
+        }
+        lappend moved $segment
+      }
+      write_segments $net $moved
+      puts "eco: [$net getName] kept at its pin height [ord::dbu_to_microns $y0] um, jog to [ord::dbu_to_microns $track] um removed"
+      return 1
+    }
+  }
+  return 0
+}
+
+# ---------------------------------------------------------------------------
+# Markers of the route
+# ---------------------------------------------------------------------------
+
+set markers {}
+set input [open $reports/route_drc.rpt]
+set type ""
+set nets {}
+while {[gets $input line] >= 0} {
+  if {[regexp {violation type: (.*)} $line -> type]} continue
+  if {[regexp {srcs: (.*)} $line -> sources]} {
+    set nets [lmap source $sources {regsub {^net:} $source {}}]
+    continue
+  }
+  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+    lappend markers [list $type $layer [list $x0 $y0 $x1 $y1] $nets]
+  }
+}
+close $input
+puts "eco: [llength $markers] markers in the route report"
+
+set mended 0
+foreach marker $markers {
+  lassign $marker type layer box nets
+  if {$type ne "Metal Spacing" || $layer ne "Metal2"} continue
+  foreach name $nets {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} continue
+    if {[flatten_jog $net $box]} {
+      incr mended
+      break
+    }
+  }
+}
+puts "eco: $mended pin stubs mended"
+
+# ---------------------------------------------------------------------------
+# Check and save
+# ---------------------------------------------------------------------------
+
+detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $route_top -check_only \
+  -output_drc $reports/route_eco_drc.rpt
+set input [open $reports/route_eco_drc.rpt]
+set left [regexp -all {violation type} [read $input]]
+close $input
+puts "detailed route: $left markers left after the stub repair"
+puts "wiring: [check_wiring] faults"
+
+write_db $stage_db
