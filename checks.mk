@@ -58,3 +58,124 @@ ci:
 	bash scripts/run_checks.sh $(BUILD)/ci $(CI_STEPS)
 
 .PHONY: model-check cases-check function-check bench-check early-stripe early-top ci
+
+# ---------------------------------------------------------------------------
+# Own sign-off scripts
+# ---------------------------------------------------------------------------
+# Flat timing, the clock report and the layout targets that sign-off does
+# not judge. Inputs are copied into $(OWN) first, because the levels are
+# rebuilt while these run.
+
+OWN          := $(BUILD)/own
+STRIPE_RUN   ?= $(SIGNOFF_OUT)/stripe_full
+TOP_RUN      ?= $(SIGNOFF_OUT)/top_full
+STA          := sta -no_init -no_splash -threads 3 -exit
+KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CORNER_NAMES := slow_1p08V_125C fast_1p32V_m40C
+
+.PHONY: own-inputs flat-timing flat-timing-stripe flat-timing-bad clock-report clock-report-stripe clock-report-bad \
+        layout-targets layout-targets-bad signoff-own
+
+# The top's own sign-off output is used once it exists. Until then the
+# routed top is extracted here, and its corners scale the capacitance unit
+# as sign-off does with the kit's nominal rules (x1.12 slow, x0.88 fast).
+# Each corner's SPEF files are then stitched at the partition pins.
+own-inputs:
+	rm -rf $(OWN)/stripe $(OWN)/top
+	mkdir -p $(OWN)/stripe/layout $(OWN)/stripe/parasitics $(OWN)/top/layout $(OWN)/top/parasitics
+	cp $(STRIPE_RUN)/layout/final.v $(STRIPE_RUN)/layout/final.def $(OWN)/stripe/layout/
+	for corner in $(CORNER_NAMES); do cp $(STRIPE_RUN)/parasitics/$$corner.spef $(OWN)/stripe/parasitics/; done
+	if [ -s $(TOP_RUN)/layout/final.v ]; then \
+	  cp $(TOP_RUN)/layout/final.v $(TOP_RUN)/layout/final.def $(OWN)/top/layout/; \
+	  for corner in $(CORNER_NAMES); do cp $(TOP_RUN)/parasitics/$$corner.spef $(OWN)/top/parasitics/ || exit 1; done; \
+	else \
+	  cp $(BUILD)/sce_top/final/sce_top.v $(OWN)/top/layout/final.v; \
+	  cp $(BUILD)/sce_top/final/sce_top.def $(OWN)/top/layout/final.def; \
+	  cp $(VIEWS)/sce_stripe.lef $(OWN)/top/sce_stripe.lef; \
+	  SCE_DEF=$(OWN)/top/layout/final.def SCE_SPEF=$(OWN)/top/parasitics/nominal.spef SCE_LEFS=$(OWN)/top/sce_stripe.lef \
+	    openroad -no_init -no_splash -threads 3 -exit scripts/extract_parasitics.tcl > $(OWN)/top/extract.log 2>&1 \
+	    || { tail -20 $(OWN)/top/extract.log; exit 1; }; \
+	  sed '0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT 1.12 PF/' $(OWN)/top/parasitics/nominal.spef > $(OWN)/top/parasitics/slow_1p08V_125C.spef; \
+	  sed '0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT 0.88 PF/' $(OWN)/top/parasitics/nominal.spef > $(OWN)/top/parasitics/fast_1p32V_m40C.spef; \
+	fi
+	for corner in $(CORNER_NAMES); do \
+	  python3 scripts/stitch_spef.py --top $(OWN)/top/parasitics/$$corner.spef \
+	    --partition $(OWN)/stripe/parasitics/$$corner.spef --instances u_stripe0 u_stripe1 u_stripe2 u_stripe3 \
+	    --out $(OWN)/top/parasitics/flat_$$corner.spef || exit 1; \
+	done
+
+flat_env = SCE_STRIPE_RUN=$(OWN)/stripe SCE_TOP_RUN=$(2) SCE_CORNER=$(1) SCE_REPORTS=$(OWN)/$(3)/$(1)
+
+flat-timing:
+	status=0; for corner in slow fast; do \
+	  $(call flat_env,$$corner,$(OWN)/top,flat_timing) $(STA) scripts/flat_timing.tcl > $(OWN)/flat_timing_$$corner.log 2>&1; \
+	  grep -A12 '^flat timing: sce_top' $(OWN)/flat_timing_$$corner.log; \
+	  tail -1 $(OWN)/flat_timing_$$corner.log | grep -q PASS || status=1; \
+	done; exit $$status
+
+flat-timing-stripe:
+	status=0; for corner in slow fast; do \
+	  $(call flat_env,$$corner,,flat_timing_stripe) $(STA) scripts/flat_timing.tcl > $(OWN)/flat_timing_stripe_$$corner.log 2>&1; \
+	  grep -A8 '^flat timing: sce_stripe' $(OWN)/flat_timing_stripe_$$corner.log; \
+	  tail -1 $(OWN)/flat_timing_stripe_$$corner.log | grep -q PASS || status=1; \
+	done; exit $$status
+
+# The bad input is the partition's slow SPEF with its capacitance unit
+# raised fifty times, as from an extraction in the wrong unit
+flat-timing-bad:
+	rm -rf $(OWN)/bad_stripe
+	mkdir -p $(OWN)/bad_stripe/layout $(OWN)/bad_stripe/parasitics
+	cp $(OWN)/stripe/layout/final.v $(OWN)/bad_stripe/layout/
+	sed '0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT 56 PF/' $(OWN)/stripe/parasitics/slow_1p08V_125C.spef \
+	  > $(OWN)/bad_stripe/parasitics/slow_1p08V_125C.spef
+	! SCE_STRIPE_RUN=$(OWN)/bad_stripe SCE_CORNER=slow SCE_REPORTS=$(OWN)/flat_timing_bad \
+	  $(STA) scripts/flat_timing.tcl > $(OWN)/flat_timing_bad.log 2>&1
+	grep 'flat timing: FAIL' $(OWN)/flat_timing_bad.log
+
+clock-report:
+	status=0; for corner in slow fast; do \
+	  $(call flat_env,$$corner,$(OWN)/top,clock_report) $(STA) scripts/clock_report.tcl > $(OWN)/clock_report_$$corner.log 2>&1; \
+	  grep -v '^\[\|^Warning' $(OWN)/clock_report_$$corner.log | grep -A200 '^clock report:' | grep -v 'RM_IHPSG13\|^$$'; \
+	  tail -1 $(OWN)/clock_report_$$corner.log | grep -q PASS || status=1; \
+	done; exit $$status
+
+clock-report-stripe:
+	status=0; for corner in slow fast; do \
+	  $(call flat_env,$$corner,,clock_report_stripe) $(STA) scripts/clock_report.tcl > $(OWN)/clock_report_stripe_$$corner.log 2>&1; \
+	  tail -1 $(OWN)/clock_report_stripe_$$corner.log; \
+	  tail -1 $(OWN)/clock_report_stripe_$$corner.log | grep -q PASS || status=1; \
+	done; exit $$status
+
+# The bad input is an added SDC that limits clock-path slew to 50 ps
+clock-report-bad:
+	! SCE_EXTRA_SDC=tests/fixtures/clock_path_slew.sdc $(call flat_env,slow,,clock_report_bad) \
+	  $(STA) scripts/clock_report.tcl > $(OWN)/clock_report_bad.log 2>&1
+	grep 'clock report: FAIL.*clock-path slew' $(OWN)/clock_report_bad.log
+
+layout_targets = python3 scripts/check_layout_targets.py --partition-def $(OWN)/stripe/layout/final.def \
+	--top-def $(OWN)/top/layout/final.def --kit $(KIT_REF) --work $(OWN)/seam/$(1)
+
+layout-targets:
+	$(call layout_targets,good)
+
+# Bad inputs made by the script: a top cell moved into the west channel,
+# and landing flops three cycles late in a copy of the lane's RTL
+layout-targets-bad:
+	! $(call layout_targets,channel) --fault channel > $(OWN)/layout_targets_channel.log 2>&1
+	grep 'FAIL west channel holds no cells' $(OWN)/layout_targets_channel.log
+	! $(call layout_targets,seam) --fault seam > $(OWN)/layout_targets_seam.log 2>&1
+	grep 'FAIL seam records land in' $(OWN)/layout_targets_seam.log
+
+OWN_STEPS := \
+	inputs=make\ own-inputs \
+	flat_timing=make\ flat-timing \
+	flat_timing_stripe=make\ flat-timing-stripe \
+	flat_timing_bad=make\ flat-timing-bad \
+	clock_report=make\ clock-report \
+	clock_report_stripe=make\ clock-report-stripe \
+	clock_report_bad=make\ clock-report-bad \
+	layout_targets=make\ layout-targets \
+	layout_targets_bad=make\ layout-targets-bad
+
+signoff-own:
+	bash scripts/run_checks.sh $(OWN)/checks $(OWN_STEPS)
