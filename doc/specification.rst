@@ -1355,6 +1355,9 @@ frame discarded after an early marker has no entry. Its items are listed below.
        ``DROP_COUNT``.
    * - ``star FLUX Y X``
      - One record in descending flux, decimal fields of section 7.1.
+   * - ``overflow F``
+     - Frame F runs out of labels, so its list is invalid and ``ERRORS``
+       must show OVERFLOW. It follows the frame line.
    * - ``median F R C VALUE``
      - The median written for tile (R, C) after frame F, C counted over the
        image (0 to 31).
@@ -1365,6 +1368,16 @@ than N star lines. For an invalid list N and D are written as 0 and no stars are
 listed. Median lines are given for every tile row completed in the frame. The
 testbench cannot see medians at the ports, so they serve for debugging and unit
 benches.
+
+The model predicts label overflow by one sufficient rule. A foreground run that
+touches no foreground pixel of the line above opens a region of its own, and no
+region can close before its line has ended. When one line of one stripe holds
+more such runs than ``LIVE_LABELS`` (128), that stripe must report OVERFLOW and
+the list is invalid. Other causes of overflow are not modelled, so the scenes
+stay clear of them and a frame the model expects valid must not overflow. Each
+overflow scene overflows one stripe alone in a frame without an abort, so that
+the OVERFLOW bit shows which stripe reported it. The neighbours of a stripe that
+aborts may overflow while they wait for its edge bits.
 
 For each frame the flux sequence of the list must equal that of the first N
 expected records exactly. Within each run of equal flux, the (Y, X) pairs must
@@ -1414,10 +1427,11 @@ Each bench run is selected by ``+test=NAME`` and reads its own scene. All use
    * - ``seams``
      - 1
      - The three-pixel star at (1023,10), (1024,11), (1023,12), a zig-zag on
-       lines 100 to 103, a U-shape under seam 2, a U on its side across seam 1,
-       a region across three stripes, a class with three contact runs on one
-       side, a merge of two classes each holding a key, and seam stars on the
-       last lines (DR-3, R2-4).
+       lines 100 to 103, a U-shape under the seam, a U on its side, a class
+       with three contact runs on one side and a merge of two classes each
+       holding a key. Every shape is placed on all three seams and again
+       mirrored, so every stripe holds keys on both sides. Two regions across
+       three stripes and seam stars on the last lines (DR-3, R2-4).
    * - ``saturate``
      - 1
      - A region filling stripe 1 and a second saturated region of equal flux
@@ -1426,36 +1440,51 @@ Each bench run is selected by ``+test=NAME`` and reads its own scene. All use
    * - ``sky``
      - 3
      - Sky gradient and noise with ``BG_INIT`` above the sky. Frame 0 has no
-       stars and gives a valid empty list. Backgrounds settle over the frames
-       (DR-7), also from a random start state (DR-5), and each frame uses the
-       medians of the one before (R2-5).
+       stars, and a line of 200 single pixels in stripe 2 overflows the labels.
+       Backgrounds settle over the frames (DR-7), also from a random start
+       state (DR-5), and each frame uses the medians of the one before (R2-5).
+       Frames 1 and 2 have a star in every tile, so every median shows in a
+       flux.
    * - ``blanking``
-     - 1
+     - 3
      - Minimum blanking, 128 single pixels on one line, an empty line, then 64
        new regions from column 0 (DR-9). A streak absorbing 79 specks beside
-       56 open bars in one stripe (DR-12).
+       56 open bars in one stripe (DR-12). Frame 0 has them in stripes 1 and 2,
+       frame 1 in the other stripes. Label overflow in stripe 1 of frame 2.
    * - ``resets``
      - 2
-     - Identical frames, so any complete frame gives the same list around the
-       resets.
+     - Frame 0 gives the same list around the resets, and a frame cut by a
+       reset leaves no trace in the next. Label overflow in stripe 3 of frame
+       1.
    * - ``apb``
      - 2
      - Identical frames. Dots of value 30 are the only pixels with a weight
        below 100, so an ``OFFSET`` between 30 and 99 removes exactly their
-       records.
+       records. Before the frames both resets are applied with ``test_mode``
+       at 1, where the pins reach the flops directly, and the registers must
+       read their reset values.
    * - ``stall``
      - 3
-     - Identical frames of 203 stars for back-pressure. Frame 2 starts while
-       frame 0 drains and frame 1 waits, so its list is lost.
+     - Frames of 203 stars for back-pressure. Frame 2 starts while frame 0
+       drains and frame 1 waits, so its list is lost. Frame 0 also holds two
+       median probes per stripe, tiles whose cumulative count misses half the
+       tile by a few counts at the bin below the median, and frame 1 has a
+       star in each probe tile.
    * - ``errors``
      - 4
      - ALIGN and two wrong line lengths in frame 0, an early marker at line 180
        of frame 1 (frame 2 discarded), then a gap and a last frame whose
-       backgrounds show which rows each error kept (DR-2, R2-6).
+       backgrounds show which rows each error kept (DR-2, R2-6). Frame 3 has a
+       star in every tile.
    * - ``review``
      - 4
      - Frame 0 gets an early marker at line 129 and frame 1 is discarded.
-       Frame 2 has folded labels reused on the same line, 15 bright closures
-       per stripe at the end of the second-last line, a full list and
-       backgrounds that differ by row. Frame 3 holds one star in the row whose
-       background changes (R2-1, R2-2, R2-3, R2-5, R2-6).
+       Frame 2 has folded labels reused on the same line in every stripe, 15
+       bright closures per stripe at the end of the second-last line, a full
+       list and backgrounds that differ by row. Frame 3 holds one star in the
+       row whose background changes (R2-1, R2-2, R2-3, R2-5, R2-6). Label
+       overflow in stripe 0 of frame 0.
+
+The case ``neighbour_abort`` is written with the others but is not one of the
+runs. Stripe 2 aborts frame 0 with LENGTH and frame 1 is normal, so the list of
+frame 1 must be valid. It is run by hand with ``+test=neighbour_abort``.

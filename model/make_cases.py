@@ -91,6 +91,25 @@ def check_cut(name, results):
             raise SystemExit(f'{name}: frame {result.frame} has equal fluxes at the list cut')
 
 
+def label_overflow(scene, frame, stripe, line, value):
+    """200 single pixels at a pitch of five columns on one line of one stripe, more new
+    regions than the 128 live labels can hold."""
+    scene.comment(f'200 single pixels on line {line} of stripe {stripe} overflow the labels (list invalid)')
+    for index in range(200):
+        scene.dot(frame, 1024 * stripe + 12 + 5 * index, line, value)
+
+
+def tile_stars(scene, frames, first_value, step=7):
+    """One small star in the middle of every tile of both tile rows."""
+    for frame in frames:
+        for row in range(2):
+            for column in range(32):
+                index = 32 * row + column
+                x = 128 * column + 40 + (index * 37) % 48
+                y = 128 * row + 50 + (index * 23) % 30
+                scene.spot(frame, x, y, first_value + step * index, 1)
+
+
 def grid_positions(rng, columns, rows, x_pitch, y_pitch, x_first, y_first, jitter_x, jitter_y):
     positions = []
     for row in range(rows):
@@ -153,59 +172,58 @@ def first_star():
     return scene
 
 
+def seam_shape(scene, seam, mirror, first_line, items, bonus):
+    """Rects (u0, y0, u1, y1, value) with lines counted from first_line and
+    columns u from the seam, u = 0 being the right stripe's column 0. A mirrored
+    shape swaps the two sides."""
+    base = 1024 * (seam + 1)
+    for u0, y0, u1, y1, value in items:
+        if mirror:
+            u0, u1 = -1 - u1, -1 - u0
+        scene.rect(-1, base + u0, first_line + y0, base + u1, first_line + y1, value + bonus)
+
+
+# Name, shape, first line, first line of the mirrored copy
+SEAM_SHAPES = [
+    ('three pixels, two classes on one side',
+     [(-1, 0, -1, 0, 500), (0, 1, 0, 1, 510), (-1, 2, -1, 2, 520)], 10, 14),
+    ('U-shape under the seam, arms on both sides and a base across it',
+     [(-6, 0, -5, 19, 250), (4, 0, 5, 19, 260), (-6, 20, 5, 21, 270)], 18, 41),
+    ('two classes each holding a key, merged later on their side',
+     [(-1 - step, 2 + step, -1 - step, 2 + step, 360) for step in range(11)]
+     + [(-1, 8, -1, 17, 370), (-11, 13, -11, 18, 380), (-11, 18, -1, 18, 390), (0, 0, 1, 10, 400)], 64, 105),
+    ('U on its side, two arms on one side and a base with two keys on the other',
+     [(-18, 0, -1, 1, 280), (-18, 8, -1, 9, 290), (0, 0, 2, 9, 300)], 84, 189),
+    ('zig-zag of 8 pixels in one contact run',
+     [(-2, 0, -1, 0, 300), (0, 1, 1, 1, 310), (-2, 2, -1, 2, 320), (0, 3, 1, 3, 330)], 100, 95),
+    ('one class with three contact runs against three blobs',
+     [(0, 0, 1, 30, 330)] + [(-4, line, -1, line + 1, 340 + line) for line in (2, 10, 20)], 125, 157),
+    ('five classes with a key each against one bar, five key slots and holders of one side in use',
+     [(-3 * (5 - j), 3 * j, -1, 3 * j, 200 + 5 * j) for j in range(5)]
+     + [(-3 * (5 - j), 3 * j + 1, -3 * (5 - j), 15, 200 + 5 * j) for j in range(5)] + [(0, 0, 0, 15, 240)], 200, 217),
+]
+
+
 @case
 def seams():
     scene = SceneFile('seams', 'seam joins of awkward shapes on all three seams')
     scene.flat(1)
 
     scene.text()
-    scene.comment('three-pixel star on seam 0 at (1023,10), (1024,11), (1023,12), two classes on the left')
-    scene.dot(-1, 1023, 10, 500)
-    scene.dot(-1, 1024, 11, 510)
-    scene.dot(-1, 1023, 12, 520)
+    scene.comment('Every shape is placed on each seam and again mirrored on other lines, so every stripe')
+    scene.comment('holds keys on both of its sides. Columns u are counted from seam s (u = 0 is x = 1024s + 1024).')
+    for description, items, first_line, mirror_line in SEAM_SHAPES:
+        scene.text()
+        scene.comment(f'{description}, lines from {first_line}, mirrored from {mirror_line}')
+        for seam in range(3):
+            seam_shape(scene, seam, False, first_line, items, 3 * seam)
+        for seam in range(3):
+            seam_shape(scene, seam, True, mirror_line, items, 3 * seam + 1)
 
     scene.text()
-    scene.comment('zig-zag on seam 1, lines 100 to 103, 8 pixels, one contact run from line 101')
-    scene.comment('left (2046..2047, 100) and (2046..2047, 102), right (2048..2049, 101) and (2048..2049, 103)')
-    for line in range(100, 104):
-        x = 2046 if line % 2 == 0 else 2048
-        scene.rect(-1, x, line, x + 1, line, 300 + 10 * (line - 100))
-
-    scene.text()
-    scene.comment('U-shape under seam 2 with arms x 3066..3067 and 3076..3077 on lines 20 to 39')
-    scene.comment('and a base x 3066..3077 on lines 40 and 41 that crosses the seam')
-    scene.rect(-1, 3066, 20, 3067, 39, 250)
-    scene.rect(-1, 3076, 20, 3077, 39, 260)
-    scene.rect(-1, 3066, 40, 3077, 41, 270)
-
-    scene.text()
-    scene.comment('U on its side across seam 1, arms x 2030..2047 on lines 150..151 and 158..159 (two left classes)')
-    scene.comment('and base x 2048..2050 on lines 150 to 159 (one right class with the keys of lines 150 and 158)')
-    scene.rect(-1, 2030, 150, 2047, 151, 280)
-    scene.rect(-1, 2030, 158, 2047, 159, 290)
-    scene.rect(-1, 2048, 150, 2050, 159, 300)
-
-    scene.text()
-    scene.comment('region across stripes 0, 1 and 2, bar x 900..2200 on lines 200 and 201')
-    scene.rect(-1, 900, 200, 2200, 201, 150)
-
-    scene.text()
-    scene.comment('three contact runs on one side of seam 0, right bar x 1024..1025 on lines 110 to 140')
-    scene.comment('and left blobs x 1020..1023 on lines 112..113, 120..121 and 130..131 (keys 112, 120, 130)')
-    scene.rect(-1, 1024, 110, 1025, 140, 330)
-    for line in (112, 120, 130):
-        scene.rect(-1, 1020, line, 1023, line + 1, 340 + line - 112)
-
-    scene.text()
-    scene.comment('two left classes on seam 2 that each hold a key and merge later in stripe 2')
-    scene.comment('(A runs from (3071,60) down and left to (3061,70), B is x 3071 on lines 66 to 75,')
-    scene.comment('bar x 3061..3071 on line 76 joins them, right bar x 3072..3073 on lines 58 to 68)')
-    for step in range(11):
-        scene.dot(-1, 3071 - step, 60 + step, 360)
-    scene.rect(-1, 3071, 66, 3071, 75, 370)
-    scene.rect(-1, 3061, 71, 3061, 76, 380)
-    scene.rect(-1, 3061, 76, 3071, 76, 390)
-    scene.rect(-1, 3072, 58, 3073, 68, 400)
+    scene.comment('regions across three stripes, x 900..2200 on lines 1..2 and x 1900..3300 on 5..6')
+    scene.rect(-1, 900, 1, 2200, 2, 150)
+    scene.rect(-1, 1900, 5, 3300, 6, 155)
 
     scene.text()
     scene.comment('regions on the outer edges, x 0 and x 4095, close as plain closures')
@@ -272,47 +290,76 @@ def sky():
 
     scene.text()
     scene.comment('stars on an 8 x 5 grid, 512 columns and 48 lines apart, in frames 1 and 2')
-    scene.comment('Frame 0 holds sky alone, so its list is valid and empty and sends no beat.')
+    scene.comment('Frame 0 holds sky and a line of single pixels that overflows the labels.')
     for x, y in grid_positions(rng, 8, 5, 512, 48, 250, 30, 150, 12):
         amplitude = 300 + int(rng.random() * 2500)
         for frame in (1, 2):
             scene.spot(frame, x, y, amplitude, 3)
+
+    scene.text()
+    scene.comment('a faint star in every tile of frames 1 and 2, whose flux shows the tile background')
+    tile_stars(scene, (1, 2), 181)
+
+    scene.text()
+    label_overflow(scene, 0, 2, 90, 500)
     return scene
+
+
+def label_pressure(scene, frame, stripe, line, first_value):
+    """128 single pixels on one line, an empty line, then 64 new regions from column 0."""
+    left = 1024 * stripe
+    for index in range(128):
+        scene.dot(frame, left + 3 + 8 * index, line, first_value + 3 * index)
+    for index in range(64):
+        scene.rect(frame, left + 16 * index, line + 2, left + 1 + 16 * index, line + 2, 460 + first_value + 3 * index)
+
+
+def streak(scene, frame, stripe):
+    """Streak at local column 52 on lines 10 to 250 absorbing 79 specks, and 56 bars beside it."""
+    left = 1024 * stripe
+    scene.rect(frame, left + 52, 10, left + 52, 250, 200)
+    for line in range(12, 249, 3):
+        scene.dot(frame, left + 54, line, 300)
+        scene.dot(frame, left + 53, line + 1, 200)
+    for index in range(56):
+        x = left + 152 + 14 * index
+        scene.rect(frame, x, 20, x, 240, 50 + 7 * index + stripe)
 
 
 @case
 def blanking():
     scene = SceneFile('blanking', 'label pressure at minimum blanking, streak absorbing specks')
-    scene.flat(1, blank=64)
+    scene.flat(3, blank=64)
 
     scene.text()
-    scene.comment('128 single pixels on line 60 of stripe 1 at x = 1027 + 8i, value 40 + 3i, then an empty line')
-    for index in range(128):
-        scene.dot(-1, 1027 + 8 * index, 60, 40 + 3 * index)
-    scene.comment('64 new two-pixel regions on line 62 from local column 0, x = 1024 + 16i, value 500 + 3i')
-    for index in range(64):
-        scene.rect(-1, 1024 + 16 * index, 62, 1025 + 16 * index, 62, 500 + 3 * index)
+    scene.comment('frame 0, stripe 1: 128 single pixels on line 60 at x = 1027 + 8i, value 40 + 3i, an empty')
+    scene.comment('line, then 64 two-pixel regions on line 62 from local column 0, x = 1024 + 16i, value 500 + 3i')
+    label_pressure(scene, 0, 1, 60, 40)
 
     scene.text()
-    scene.comment('streak x 2100 on lines 10 to 250 in stripe 2, with a speck (2102, y) for y = 12, 15, .. 246')
-    scene.comment('is joined on line y + 1 by the pixel (2101, y + 1), 79 specks in all')
-    scene.rect(-1, 2100, 10, 2100, 250, 200)
-    for line in range(12, 249, 3):
-        scene.dot(-1, 2102, line, 300)
-        scene.dot(-1, 2101, line + 1, 200)
+    scene.comment('frame 0, stripe 2: streak x 2100 on lines 10 to 250 with a speck (2102, y) for y = 12, 15, .. 246')
+    scene.comment('joined on line y + 1 by the pixel (2101, y + 1), and 56 bars x = 2200 + 14i on lines 20 to 240')
+    streak(scene, 0, 2)
 
     scene.text()
-    scene.comment('56 bars open beside the streak, x = 2200 + 14i on lines 20 to 240, value 50 + 7i')
-    for index in range(56):
-        x = 2200 + 14 * index
-        scene.rect(-1, x, 20, x, 240, 50 + 7 * index)
-
-    scene.text()
-    scene.comment('stars in stripes 0 and 3, 256 regions in all')
+    scene.comment('stars in stripes 0 and 3 of both frames, 256 regions in all in frame 0')
     for index in range(4):
         scene.spot(-1, 3300 + 150 * index, 120 + 30 * index, 1400 + 200 * index, 3)
         if index < 3:
             scene.spot(-1, 300 + 150 * index, 100 + 30 * index, 1500 + 200 * index, 3)
+
+    scene.text()
+    scene.comment('frame 1 moves the label pressure to stripes 0 and 3 (lines 20 and 22) and stripe 2')
+    scene.comment('(lines 250 and 252, closed by the frame end), and the streak to stripe 1')
+    label_pressure(scene, 1, 0, 20, 41)
+    label_pressure(scene, 1, 3, 20, 42)
+    label_pressure(scene, 1, 2, 250, 43)
+    streak(scene, 1, 1)
+
+    scene.text()
+    scene.comment('Frame 2 overflows the labels of stripe 1 alone. A frame that follows an abort cannot')
+    scene.comment('serve, because the neighbours of an aborted stripe may overflow as well.')
+    label_overflow(scene, 2, 1, 40, 300)
     return scene
 
 
@@ -335,7 +382,7 @@ def seam_stars(scene, first_value):
 def resets():
     scene = SceneFile('resets', 'identical frames for reset checks in mid-traffic')
     scene.comment('Flat sky at BG_INIT with BIN_SHIFT 0 and no noise. Every median equals 100, so every')
-    scene.comment('complete frame gives the list of frame 0, also after a pixel reset.')
+    scene.comment('complete frame 0 gives the same list, also after a pixel reset.')
     scene.flat(2)
 
     scene.text()
@@ -343,6 +390,10 @@ def resets():
     identical_frames(scene, 40)
     scene.comment('seam stars, 4 x 3 pixels centred on each seam at lines 100, 120 and 140')
     seam_stars(scene, 700)
+
+    scene.text()
+    scene.comment('Frame 1 overflows the labels of stripe 3 alone, after every reset check.')
+    label_overflow(scene, 1, 3, 200, 300)
     return scene
 
 
@@ -367,8 +418,8 @@ def apb():
 @case
 def stall():
     scene = SceneFile('stall', 'identical frames with long lists for back-pressure')
-    scene.comment('Flat sky at BG_INIT with BIN_SHIFT 0 and no noise. Every frame gives the same list,')
-    scene.comment('so a list discarded while both banks are held leaves the others unchanged.')
+    scene.comment('Flat sky at BG_INIT with BIN_SHIFT 0 and no noise. The frames differ only in the median')
+    scene.comment('probes below, so a list discarded while both banks are held leaves the others unchanged.')
     scene.comment('Frame 0 drains, frame 1 waits complete and frame 2 is lost, the fewest frames for a loss.')
     scene.flat(3)
 
@@ -376,6 +427,23 @@ def stall():
     scene.comment('200 rects of 3 x 2 pixels, value 100 + 11i')
     identical_frames(scene, 200)
     seam_stars(scene, 3000)
+
+    scene.text()
+    scene.comment('Median probes in frame 0, two per stripe. Tile (0, 8k + 3) holds 8191 pixels at 100 and')
+    scene.comment('8193 at 101, so its median is 101 and the cumulative count misses 8192 by one at bin 32.')
+    scene.comment('Tile (1, 8k + 5) holds 8191 pixels at 101 and 8193 at 102, median 102, the near miss')
+    scene.comment('falling between two histogram words. A star in each probe tile of frame 1 shows the median.')
+    for stripe in range(4):
+        x = 1024 * stripe + 128 * 3
+        scene.rect(0, x, 0, x + 127, 63, 1)
+        scene.dot(0, x, 64, 1)
+        x = 1024 * stripe + 128 * 5
+        scene.rect(0, x, 128, x + 127, 255, 1)
+        scene.rect(0, x, 128, x + 127, 191, 1)
+        scene.dot(0, x, 192, 1)
+    for stripe in range(4):
+        scene.rect(1, 1024 * stripe + 128 * 3 + 60, 100, 1024 * stripe + 128 * 3 + 62, 102, 700 + 20 * stripe)
+        scene.rect(1, 1024 * stripe + 128 * 5 + 60, 220, 1024 * stripe + 128 * 5 + 62, 222, 710 + 20 * stripe)
     return scene
 
 
@@ -406,6 +474,11 @@ def errors():
     scene.comment('stars on an 8 x 4 grid')
     for x, y in grid_positions(rng, 8, 4, 512, 60, 250, 35, 150, 15):
         scene.spot(-1, x, y, 600 + int(rng.random() * 2500), 3)
+
+    scene.text()
+    scene.comment('a faint star in every tile of frame 3')
+    tile_stars(scene, (3,), 203)
+
     return scene
 
 
@@ -425,30 +498,34 @@ def review():
     scene.event(0, 'early', 129)
 
     scene.text()
-    scene.comment('folded member label referenced again later on the same line, frame 2, stripe 0')
-    scene.comment('(streak x 98 on lines 30 to 45, region S opens on line 39 as x 100..380 with legs')
+    scene.comment('folded member label referenced again later on the same line, frame 2, every stripe')
+    scene.comment('(in stripe 0: streak x 98 on lines 30 to 45, region S opens on line 39 as x 100..380 with legs')
     scene.comment('x 100..110 and 370..380 on line 40, line 41 joins S to the streak at x 98..99 and')
     scene.comment('touches the right leg at x 375..376; new regions x 180..182, 230..232, 280..282, 330..332')
-    scene.comment('on line 41 stay separate)')
-    scene.rect(2, 98, 30, 98, 45, 80)
-    scene.rect(2, 100, 39, 380, 39, 80)
-    scene.rect(2, 100, 40, 110, 40, 80)
-    scene.rect(2, 370, 40, 380, 40, 80)
-    scene.rect(2, 98, 41, 99, 41, 80)
-    scene.rect(2, 375, 41, 376, 41, 80)
-    for index, x in enumerate((180, 230, 280, 330)):
-        scene.rect(2, x, 41, x + 2, 41, 1800 + 10 * index)
-    scene.comment('the same with S opening first (S is x 600..880 on line 80, legs x 600..610 and 870..880')
-    scene.comment('on line 81, streak x 598 on lines 81 to 87, joins at x 598..599 and 875..876 on line 82,')
-    scene.comment('new regions x 680..682, 730..732, 780..782, 830..832 on line 82)')
-    scene.rect(2, 600, 80, 880, 80, 80)
-    scene.rect(2, 600, 81, 610, 81, 80)
-    scene.rect(2, 870, 81, 880, 81, 80)
-    scene.rect(2, 598, 81, 598, 87, 80)
-    scene.rect(2, 598, 82, 599, 82, 80)
-    scene.rect(2, 875, 82, 876, 82, 80)
-    for index, x in enumerate((680, 730, 780, 830)):
-        scene.rect(2, x, 82, x + 2, 82, 1850 + 10 * index)
+    scene.comment('on line 41 stay separate; stripe k is the same shifted by 1024k with brighter new regions)')
+    for stripe in range(4):
+        left = 1024 * stripe
+        scene.rect(2, left + 98, 30, left + 98, 45, 80)
+        scene.rect(2, left + 100, 39, left + 380, 39, 80)
+        scene.rect(2, left + 100, 40, left + 110, 40, 80)
+        scene.rect(2, left + 370, 40, left + 380, 40, 80)
+        scene.rect(2, left + 98, 41, left + 99, 41, 80)
+        scene.rect(2, left + 375, 41, left + 376, 41, 80)
+        for index, x in enumerate((180, 230, 280, 330)):
+            scene.rect(2, left + x, 41, left + x + 2, 41, 1800 + 10 * index + 2 * stripe)
+    scene.comment('the same with S opening first (in stripe 0: S is x 600..880 on line 80, legs x 600..610')
+    scene.comment('and 870..880 on line 81, streak x 598 on lines 81 to 87, joins at x 598..599 and 875..876')
+    scene.comment('on line 82, new regions x 680..682, 730..732, 780..782, 830..832 on line 82)')
+    for stripe in range(4):
+        left = 1024 * stripe
+        scene.rect(2, left + 600, 80, left + 880, 80, 80)
+        scene.rect(2, left + 600, 81, left + 610, 81, 80)
+        scene.rect(2, left + 870, 81, left + 880, 81, 80)
+        scene.rect(2, left + 598, 81, left + 598, 87, 80)
+        scene.rect(2, left + 598, 82, left + 599, 82, 80)
+        scene.rect(2, left + 875, 82, left + 876, 82, 80)
+        for index, x in enumerate((680, 730, 780, 830)):
+            scene.rect(2, left + x, 82, left + x + 2, 82, 1850 + 10 * index + 2 * stripe)
 
     scene.text()
     scene.comment('15 bright stars per stripe in frame 2 on lines 245 to 253, x = 1024k + 40 + 64j,')
@@ -465,7 +542,7 @@ def review():
     scene.text()
     scene.comment('fainter stars of frame 2 on a 20 x 11 grid over both tile rows, enough to fill the bank')
     for x, y in grid_positions(rng, 20, 11, 204, 20, 102, 14, 60, 4):
-        if 24 <= y <= 51 and x < 450 or 74 <= y <= 93 and x < 950:
+        if 24 <= y <= 51 and x % 1024 < 450 or 74 <= y <= 93 and x % 1024 < 950:
             continue
         scene.spot(2, x, y, 200 + int(rng.random() * 500), 2)
 
@@ -473,6 +550,29 @@ def review():
     scene.comment('the only star of frame 3 at (1500, 200), in row 1 whose background moves from 230')
     scene.comment('to the sky between frames 2 and 3')
     scene.spot(3, 1500, 200, 2000, 3)
+
+    scene.text()
+    label_overflow(scene, 0, 0, 60, 600)
+    return scene
+
+
+@case
+def neighbour_abort():
+    scene = SceneFile('neighbour_abort', 'a normal frame after one stripe aborts with LENGTH')
+    scene.comment('Stripe 2 aborts frame 0 at line 70. Its neighbours stall on the missing edge bits and may')
+    scene.comment('overflow in frame 0, but frame 1 is normal on every stripe and its list must be valid.')
+    scene.config(2, 2, 30, 0, 330)
+    scene.timing(99, (0, 3, 6, 9))
+    scene.sky(200, 64, 0)
+    scene.noise(4, 4242)
+    scene.event(0, 'short', 70, 2, 1000)
+
+    scene.text()
+    scene.comment('one star per stripe and one on each seam')
+    for stripe in range(4):
+        scene.spot(-1, 1024 * stripe + 500, 150, 2000 + 100 * stripe, 3)
+    for seam in range(3):
+        scene.spot(-1, 1024 * (seam + 1), 200, 1500 + 100 * seam, 3)
     return scene
 
 

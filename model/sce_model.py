@@ -31,6 +31,7 @@ FLUX_MAX = (1 << 20) - 1
 FRACTION_BITS = 10
 STAR_LIST_SIZE = 256
 ALIGN_WINDOW = 32
+LIVE_LABELS = 128
 
 # Largest sums a partition class and a top-level union may hold
 PARTITION_SUM_BITS = (34, 43, 45)
@@ -323,6 +324,38 @@ def find_regions(foreground, weight):
     return list(zip(sum_i.tolist(), sum_ix.tolist(), sum_iy.tolist()))
 
 
+def overflow_stripes(foreground):
+    """Stripes with a line of more new regions than the live labels can hold.
+
+    A run that touches no foreground pixel of the line above opens a region of
+    its own, and no region can close before its line has ended."""
+    lines = foreground.shape[0]
+    current = foreground.astype(np.int8)
+    above = np.zeros_like(current)
+    above[1:] = current[:-1]
+    reach = above.copy()
+    reach[:, 1:] |= above[:, :-1]
+    reach[:, :-1] |= above[:, 1:]
+
+    padded = np.zeros((lines, STRIPES, STRIPE_COLUMNS + 2), dtype=np.int8)
+    padded[:, :, 1:-1] = current.reshape(lines, STRIPES, STRIPE_COLUMNS)
+    touched = np.zeros((lines, STRIPES, STRIPE_COLUMNS + 2), dtype=np.int8)
+    touched[:, :, 1:-1] = (current & reach).reshape(lines, STRIPES, STRIPE_COLUMNS)
+
+    # runs per line with no pixel that touches the line above
+    run_id = np.cumsum(np.diff(padded, axis=2, prepend=0) == 1, axis=2) * padded
+    stripes = []
+    for stripe in range(STRIPES):
+        for line in np.nonzero(padded[:, stripe].any(axis=1))[0]:
+            ids = run_id[line, stripe]
+            runs = int(ids.max())
+            joined = np.unique(ids[touched[line, stripe] == 1])
+            if runs - joined[joined > 0].size > LIVE_LABELS:
+                stripes.append(stripe)
+                break
+    return stripes
+
+
 # ---------------------------------------------------------------------------
 # Star records and list
 # ---------------------------------------------------------------------------
@@ -366,6 +399,7 @@ class FrameResult:
     stars: list
     medians: list
     notes: list
+    overflow: list = field(default_factory=list)
 
 
 def frame_skew(scene, frame):
@@ -426,12 +460,16 @@ def run_scene(scene):
             table[tile_row, column] = value
 
         # regions and list
+        overflow = overflow_stripes(foreground)
+        if overflow:
+            valid = False
+            notes.append(f'label overflow in stripes {overflow}')
         if valid:
             records = [star_record(*sums) for sums in find_regions(foreground, weight)]
             stars, count, dropped = star_list(records)
         else:
             stars, count, dropped = [], 0, 0
-        results.append(FrameResult(frame, valid, count, dropped, stars, medians, notes))
+        results.append(FrameResult(frame, valid, count, dropped, stars, medians, notes, overflow))
 
     return results
 
@@ -445,6 +483,8 @@ def format_expect(results, with_medians=True):
         for note in result.notes:
             lines.append(f'# frame {result.frame}: {note}')
         lines.append(f'frame {result.frame} valid {int(result.valid)} count {result.count} dropped {result.dropped}')
+        if result.overflow:
+            lines.append(f'overflow {result.frame}')
         lines += [f'star {flux} {y_centre} {x_centre}' for flux, y_centre, x_centre in result.stars]
         if with_medians:
             lines += [f'median {result.frame} {row} {column} {value}' for row, column, value in result.medians]

@@ -404,6 +404,7 @@ package sce_tb_scene;
     bit     valid;
     int     count;
     int     dropped;
+    bit     overflow;
     longint flux[$];
     longint y[$];
     longint x[$];
@@ -450,7 +451,11 @@ package sce_tb_scene;
           current.valid = to_number(words[3]) != 0;
           current.count = int'(to_number(words[5]));
           current.dropped = int'(to_number(words[7]));
+          current.overflow = 0;
           lists.push_back(current);
+        end else if (words[0] == "overflow" && words.size() == 2 && numeric && current != null
+                     && to_number(words[1]) == current.frame) begin
+          current.overflow = 1;
         end else if (words[0] == "star" && words.size() == 4 && numeric && current != null) begin
           current.flux.push_back(to_number(words[1]));
           current.y.push_back(to_number(words[2]));

@@ -659,6 +659,7 @@ module sce_top_tb;
       allowed |= ERROR_STRAY;
     end
     if (skew_spread(f) > 32) required |= ERROR_ALIGN;
+    if (wanted.overflow) required |= ERROR_OVERFLOW;
     if (!wanted.valid) allowed |= ERROR_OVERFLOW | ERROR_SEAM;
     allowed |= required;
     if ((seen.errors & required) != required || (seen.errors & ~allowed) != 0)
@@ -866,6 +867,30 @@ module sce_top_tb;
     apb_check(REG_FRAME_ROWS, 32'd32, "FRAME_ROWS after unmapped writes");
     apb_check(REG_OFFSET, 32'hFFF, "OFFSET after unmapped writes");
     apb_check(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after unmapped writes");
+  endtask
+
+  // Test mode takes both reset pins straight to the logic, past the synchronisers
+  task automatic test_mode_resets();
+    logic [31:0] value;
+    apb_write(REG_OFFSET, 32'd99);
+    apb_write(REG_IRQ_ENABLE, 32'h5);
+    wait_config_idle("before resets in test mode");
+    @(negedge apb_clk);
+    test_mode = 1'b1;
+    #(2.3);
+    pix_rst_n = 1'b0;
+    repeat (10) @(posedge apb_clk);
+    apb_read(REG_STATUS, value);
+    if (value[STATUS_PIX_RESET] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h during a pixel reset in test mode, PIX_RESET expected", value));
+    #(3.1);
+    apb_rst_n = 1'b0;
+    #(MIN_RESET_NS);
+    apb_rst_n = 1'b1;
+    pix_rst_n = 1'b1;
+    repeat (4) @(negedge apb_clk);
+    test_mode = 1'b0;
+    check_reset_values("after resets in test mode");
   endtask
 
   // APB stays usable while the pixel domain is in reset
@@ -1364,7 +1389,10 @@ module sce_top_tb;
     // Reset and configuration
     #(13.0);
     reset_both(500.0);
-    if (test_name == "apb") register_checks();
+    if (test_name == "apb") begin
+      register_checks();
+      test_mode_resets();
+    end
     configure();
     wait_ready("after reset");
     if (test_name == "apb") access_during_pixel_reset();
