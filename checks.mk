@@ -179,3 +179,25 @@ OWN_STEPS := \
 
 signoff-own:
 	bash scripts/run_checks.sh $(OWN)/checks $(OWN_STEPS)
+
+# ---------------------------------------------------------------------------
+# Whole sign-off: every level from its sources to GDS, the command, own checks
+# ---------------------------------------------------------------------------
+# The partition's run comes first, since the top's levels check reads it.
+
+SIGNOFF_JOBS ?= 8
+
+signoff: stripe-back-end
+	signoff run signoff/sce_stripe.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/stripe_full || true
+	$(MAKE) top-back-end
+	signoff run signoff/sce_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/top_full || true
+	bash scripts/run_checks.sh $(BUILD)/signoff_own \
+	  stripe_verdict="grep -q '\"verdict\": *\"\(PASS\|OPEN\)\"' $(SIGNOFF_OUT)/stripe_full/report.json" \
+	  top_verdict="grep -q '\"verdict\": *\"\(PASS\|OPEN\)\"' $(SIGNOFF_OUT)/top_full/report.json" \
+	  scan_stripe=make\ scan-shift-stripe \
+	  scan_top=make\ scan-shift-top \
+	  tm2=make\ check-tm2 \
+	  xcheck=make\ xcheck \
+	  own=make\ signoff-own
+
+.PHONY: signoff
