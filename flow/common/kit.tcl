@@ -68,6 +68,36 @@ proc read_kit {corners} {
   }
 }
 
+# The open flow's wire values give each cut a tenth of the resistance that
+# the kit's technology LEF states (2 ohm for 20 ohm on Via1 to Via4), which
+# made long routed wires look faster than the sign-off extraction reads them.
+# The LEF's values are put back for estimates and extraction alike.
+proc read_cut_resistance {} {
+  set values {}
+  set input [open $::tech_lef]
+  set layer ""
+  set is_cut 0
+  while {[gets $input line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      LAYER      { set layer [lindex $words 1]; set is_cut 0 }
+      TYPE       { set is_cut [expr {[lindex $words 1] eq "CUT"}] }
+      RESISTANCE {
+        if {$is_cut && $layer ne "" && ![dict exists $values $layer]} {
+          dict set values $layer [lindex $words 1]
+        }
+      }
+      END        { if {[lindex $words 1] eq $layer} { set layer "" } }
+      VIA        { set layer "" }
+    }
+  }
+  close $input
+  return $values
+}
+
 proc read_wire_values {} {
   source $::kit_rc_file
+  dict for {layer ohms} [read_cut_resistance] {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
 }

@@ -39,6 +39,12 @@ set hold_area_limit    0.10
 # extraction
 set hold_margin_routed 0.03
 
+# The routed repair mends slew only where the limit itself is broken, and the
+# slow corner's extraction reads 12% more wire capacitance than the nominal
+# rules the flow extracts with. A 1.46 mm corridor wire then read 0.93 ns here
+# and 1.05 ns at sign-off, so the routed repair works to a lower limit.
+set routed_max_slew    0.85
+
 # ---------------------------------------------------------------------------
 # Routing stages
 # ---------------------------------------------------------------------------
@@ -74,10 +80,16 @@ proc read_top {db} {
 }
 
 # Constraints as sign-off reads them once the tree stands
+# The functional SDC holds scan_en at 0, which leaves its buffer tree
+# without slews, so repair never saw the 1.27 ns that sign-off reads on it.
+# The enable is freed once the tree stands, so that its tree and the hold of
+# the shift paths are repaired too. Its input delay then times the tree
+# against the functional clock, which is stricter than shift.
 proc read_built_constraints {} {
   set ::clock_tree_built 1
   read_constraints $::top_sdc
   set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
 }
 
 # ---------------------------------------------------------------------------

@@ -42,6 +42,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 # The global-route estimate misses long wires that run round the star RAM
 # or along the corridor, where a single buffer can break the slew limit once
 # the route is real
+set_max_transition $routed_max_slew [current_design]
 repair_routed_timing -hold_margin $hold_margin_routed -extract_args [list -ext_model_file $rcx_rules] \
   -design_args [list -slew_margin $slew_margin] -route_args $route_options
 

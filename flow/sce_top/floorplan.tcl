@@ -102,9 +102,12 @@ set spine_width  [snap_up [expr {($cell_area + $sram_area) / ($spine_utilization
 
 # Partition corners on the site grid, so their pins line up with the top's tracks
 set partition_x  [list $margin_x]
-lappend partition_x [snap_up [expr {[lindex $partition_x 0] + $partition_width + $channel_width}] $site_width]
+# Channels are rounded down to whole sites, since 40 um is no multiple
+# of the site and the channel must stay within it
+set channel_gap [snap_down $channel_width $site_width]
+lappend partition_x [snap_up [expr {[lindex $partition_x 0] + $partition_width + $channel_gap}] $site_width]
 lappend partition_x [snap_up [expr {[lindex $partition_x 1] + $partition_width + $spine_width}] $site_width]
-lappend partition_x [snap_up [expr {[lindex $partition_x 2] + $partition_width + $channel_width}] $site_width]
+lappend partition_x [snap_up [expr {[lindex $partition_x 2] + $partition_width + $channel_gap}] $site_width]
 set core_width   [expr {[snap_up [expr {[lindex $partition_x 3] + $partition_width}] $site_width] - $margin_x}]
 set die_width    [expr {$core_width + 2 * $margin_x}]
 set die_height   [expr {$core_height + 2 * $margin_y}]

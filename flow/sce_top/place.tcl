@@ -56,13 +56,20 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
 
-# The stripe ports sit right above their partition's pins, which have input
-# buffers of their own. The rows nearest the port lie in the corridor, 1.2 mm
-# below, so a port buffer there would add two long wires around the partition.
-set stripe_nets [get_nets -of_objects [get_ports stripe*_in*]]
-set_dont_touch $stripe_nets
+# Every input port drives one buffer before any logic. The stripe ports sit
+# right above their partition's pins and the nearest rows lie in the
+# corridor, 1.2 mm below, so setup repair would take those buffers out
+# again. They are kept, and hold repair counts their long wires.
 buffer_ports
-unset_dont_touch $stripe_nets
+set stripe_port_buffers {}
+foreach port [get_ports stripe*_in*] {
+  set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
+  foreach iterm [$net getITerms] {
+    lappend stripe_port_buffers [get_cells [[$iterm getInst] getName]]
+  }
+}
+set_dont_touch $stripe_port_buffers
+puts "place: [llength $stripe_port_buffers] stripe port buffers kept"
 
 # The scan enable and test mode are constants in this mode but switch in
 # shift, so they get their buffer trees here
