@@ -12,6 +12,7 @@ module sce_closure #(
   input  logic         frame_done_in,
   input  logic         frame_error_in,
   input  logic         overflow_in,
+  input  logic         end_overflow_in,
   input  logic         keys_final_in,
   output logic         flush_done_out,
 
@@ -90,7 +91,7 @@ module sce_closure #(
         if ((frame_error_in || overflow_in) && frame_open && !frame_start_in) begin
           error_open <= 1'b1;
         end
-        if ((frame_error_in && !frame_open) || (overflow_in && flushing)) begin
+        if ((frame_error_in && !frame_open) || (overflow_in && flushing) || end_overflow_in) begin
           error_end <= 1'b1;
         end
       end

@@ -36,21 +36,21 @@ module sce_record_port (
   // ---------------------------------------------------------------------------
   // Seam record queue
   // ---------------------------------------------------------------------------
-  logic [2:0]   queue_type   [DEPTH];
-  logic         queue_parity [DEPTH];
-  logic         queue_side   [DEPTH];
-  logic [13:0]  queue_key_a  [DEPTH];
-  logic [13:0]  queue_key_b  [DEPTH];
-  logic [DEPTH-1:0] queue_has_sums;
-  logic [1:0]   queue_rd;
-  logic [1:0]   queue_wr;
-  logic [2:0]   queue_count;
-  logic         queue_pop;
-  logic         max_pending;
+  logic [DEPTH-1:0][2:0]  queue_type;
+  logic [DEPTH-1:0]       queue_parity;
+  logic [DEPTH-1:0]       queue_side;
+  logic [DEPTH-1:0][13:0] queue_key_a;
+  logic [DEPTH-1:0][13:0] queue_key_b;
+  logic [DEPTH-1:0]       queue_has_sums;
+  logic [1:0]             queue_rd;
+  logic [1:0]             queue_wr;
+  logic [2:0]             queue_count;
+  logic                   queue_pop;
+  logic                   max_pending;
 
   // Only one queued record at a time carries sums, held in a single slot
-  logic         slot_valid;
-  logic [121:0] slot_sums;
+  logic                   slot_valid;
+  logic [121:0]           slot_sums;
 
   assign seam_space_out      = queue_count != 3'(DEPTH);
   assign seam_sums_space_out = seam_space_out & ~slot_valid;

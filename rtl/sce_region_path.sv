@@ -145,6 +145,7 @@ module sce_region_path #(
   logic         overflow_labels;
   logic         overflow_queue;
   logic         overflow_keys;
+  logic         overflow_end;
 
   // ---------------------------------------------------------------------------
   // Units
@@ -307,7 +308,8 @@ module sce_region_path #(
     .seam_sums_out       (seam_sums),
     .seam_space_in       (seam_space),
     .seam_sums_space_in  (seam_sums_space),
-    .overflow_out        (overflow_keys)
+    .overflow_out        (overflow_keys),
+    .end_overflow_out    (overflow_end)
   );
 
   sce_closure #(
@@ -319,6 +321,7 @@ module sce_region_path #(
     .frame_done_in        (frame_done),
     .frame_error_in       (frame_error_in),
     .overflow_in          (overflow_out),
+    .end_overflow_in      (overflow_end),
     .keys_final_in        (keys_final),
     .flush_done_out       (flush_done),
     .scan_label_out       (scan_label),

@@ -63,7 +63,8 @@ module sce_seam_keys #(
   input  logic         seam_space_in,
   input  logic         seam_sums_space_in,
 
-  output logic         overflow_out
+  output logic         overflow_out,
+  output logic         end_overflow_out
 );
 
   import sce_pkg::*;
@@ -75,18 +76,20 @@ module sce_seam_keys #(
   // ---------------------------------------------------------------------------
   // Key tables, one per side
   // ---------------------------------------------------------------------------
-  logic [KEY_SLOTS-1:0] key_valid [2];
-  logic [KEY_SLOTS-1:0] key_ended [2];
-  logic [11:0]          key_line  [2][KEY_SLOTS];
-  localparam int        CW = $clog2(HOLDERS + 1);
-  logic [CW-1:0]        key_count [2][KEY_SLOTS];
+  localparam int CW = $clog2(HOLDERS + 1);
+
+  logic [1:0][KEY_SLOTS-1:0]          key_valid;
+  logic [1:0][KEY_SLOTS-1:0]          key_ended;
+  logic [1:0][KEY_SLOTS-1:0][11:0]    key_line;
+  logic [1:0][KEY_SLOTS-1:0][CW-1:0]  key_count;
 
   // Classes holding a key: one entry per class and side
-  localparam int        HW = $clog2(HOLDERS);
-  logic [HOLDERS-1:0]   holder_valid;
-  logic [7:0]           holder_label [HOLDERS];
-  logic                 holder_side  [HOLDERS];
-  logic [KW-1:0]        holder_key   [HOLDERS];
+  localparam int HW = $clog2(HOLDERS);
+
+  logic [HOLDERS-1:0]          holder_valid;
+  logic [HOLDERS-1:0][7:0]     holder_label;
+  logic [HOLDERS-1:0]          holder_side;
+  logic [HOLDERS-1:0][KW-1:0]  holder_key;
 
   typedef struct packed {
     logic          found;
@@ -109,7 +112,7 @@ module sce_seam_keys #(
 
   // Contact run in progress on each side
   logic [1:0]           run_active;
-  logic [KW-1:0]        run_index [2];
+  logic [1:0][KW-1:0]   run_index;
 
   function automatic logic valid_label(input logic [7:0] label);
     return label < 8'(N);
@@ -119,25 +122,26 @@ module sce_seam_keys #(
   // ---------------------------------------------------------------------------
   // Line queue and neighbour bits
   // ---------------------------------------------------------------------------
-  logic        line_valid [2];
-  logic [11:0] line_number [2];
-  logic [1:0]  line_fg [2];
-  logic [7:0]  line_label [2][2];
-  logic        line_parity [2];
-  logic        le_parity;
-  logic        fe_parity;
+  logic [1:0]             line_valid;
+  logic [1:0][11:0]       line_number;
+  logic [1:0][1:0]        line_fg;
+  logic [1:0][1:0][7:0]   line_label;
+  logic [1:0]             line_parity;
+  logic                   le_parity;
+  logic                   fe_parity;
   assign le_parity = line_parity[0];
 
-  logic [1:0]  nbr_bits [4];
-  logic [2:0]  nbr_count;
-  logic [1:0]  nbr_rd;
-  logic [1:0]  nbr_wr;
-  logic        nbr_accept;
+  logic [3:0][1:0]        nbr_bits;
+  logic [2:0]             nbr_count;
+  logic [1:0]             nbr_rd;
+  logic [1:0]             nbr_wr;
+  logic                   nbr_accept;
+  logic                   frame_open;
 
   // Previous processed line
-  logic [1:0]  prev_fg;
-  logic [1:0]  prev_nbr;
-  logic [7:0]  prev_label [2];
+  logic [1:0]             prev_fg;
+  logic [1:0]             prev_nbr;
+  logic [1:0][7:0]        prev_label;
 
   // Frame end handling
   typedef enum logic [1:0] {FE_IDLE, FE_LINES, FE_RUNS, FE_FLUSH} fe_state_t;
@@ -213,16 +217,26 @@ module sce_seam_keys #(
       nbr_rd     <= '0;
       nbr_wr     <= '0;
       nbr_accept <= 1'b0;
+      frame_open <= 1'b0;
       for (int q = 0; q < 4; q++) begin
         nbr_bits[q] <= '0;
       end
     end else begin
       if (frame_start_in) begin
+        frame_open <= 1'b1;
+      end else if (frame_done_in) begin
+        frame_open <= 1'b0;
+      end
+
+      // A frame end that runs into its timeout can finish after the next frame
+      // has started. Acceptance then stays on for the new frame, and the queue
+      // is emptied because every line of the old frame has been processed.
+      if (frame_start_in) begin
         nbr_accept <= 1'b1;
-      end else if (keys_final_out) begin
+      end else if (keys_final_out && !frame_open) begin
         nbr_accept <= 1'b0;
       end
-      if (frame_start_in && fe_state == FE_IDLE) begin
+      if ((frame_start_in && fe_state == FE_IDLE) || keys_final_out) begin
         nbr_count <= '0;
         nbr_rd    <= '0;
         nbr_wr    <= '0;
@@ -767,13 +781,27 @@ module sce_seam_keys #(
   // ---------------------------------------------------------------------------
   // Overflow
   // ---------------------------------------------------------------------------
+  logic ending;
+  logic line_overflow;
+  logic next_open;
+
+  assign ending        = fe_state == FE_LINES || fe_state == FE_RUNS;
+  assign next_open     = frame_open | frame_start_in;
+  assign line_overflow = (le_alloc & ~free_found) | nbr_overflow | le_no_holder |
+                         (le_start & force_line & (nbr_count == 0));
+
+  // Line-end overflow after the frame end belongs to the ending frame. It is
+  // kept off the status once the next frame is open, because the top would
+  // count it against the new frame, and reaches the old list through the
+  // frame-end record instead.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      overflow_out <= 1'b0;
+      overflow_out     <= 1'b0;
+      end_overflow_out <= 1'b0;
     end else begin
-      overflow_out <= (m_link & ~seam_space_in) | (le_alloc & ~free_found) | nbr_overflow | le_no_holder |
-                      (le_start & force_line & (nbr_count == 0)) |
-                      (line_done_in & line_valid[1] & ~le_pop);
+      overflow_out     <= (m_link & ~seam_space_in) | (line_done_in & line_valid[1] & ~le_pop) |
+                          (line_overflow & ~(ending & next_open));
+      end_overflow_out <= line_overflow & ending;
     end
   end
 
