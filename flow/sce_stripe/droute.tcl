@@ -44,7 +44,13 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set nets [check_antennas]
   puts "antenna: round $round, $nets nets over the rule"
   if {!$nets} break
-  repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+  # A bridge that the router takes out again leaves the same net over the
+  # rule round after round, so rounds after the first place diodes
+  if {$round == 1} {
+    repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+  } else {
+    repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin -diode_only
+  }
   detailed_route {*}$route_options -output_drc $reports/route_drc.rpt -verbose 1
 }
 

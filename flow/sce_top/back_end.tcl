@@ -84,12 +84,15 @@ proc read_top {db} {
 # without slews, so repair never saw the 1.27 ns that sign-off reads on it.
 # The enable is freed once the tree stands, so that its tree and the hold of
 # the shift paths are repaired too. Its input delay then times the tree
-# against the functional clock, which is stricter than shift.
+# against the functional clock, which is stricter than shift. Its input delay
+# is on pix_clk, so the branch into the APB chain would be timed as a
+# pix_clk to apb_clk path that no mode has (-5.7 ns), and is left out.
 proc read_built_constraints {} {
   set ::clock_tree_built 1
   read_constraints $::top_sdc
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en] -to [get_clocks apb_clk]
 }
 
 # ---------------------------------------------------------------------------
@@ -224,17 +227,32 @@ proc report_tree {path} {
   close $out
 }
 
+# Worst slack over every path group of one corner
+proc worst_group_slack {path_delay corner} {
+  with_output_to_variable text [list report_checks -path_delay $path_delay -scenes $corner -format slack_only -digits 3]
+  set worst ""
+  foreach line [split $text "\n"] {
+    if {[regexp {\s(-?[0-9]+\.[0-9]+)\s*$} $line -> value] && ($worst eq "" || $value < $worst)} {
+      set worst $value
+    }
+  }
+  if {$worst eq ""} {
+    flow_fail "no $path_delay slack reported at the $corner corner"
+  }
+  return $worst
+}
+
 proc report_stage_timing {stage} {
   set reports $::reports
   report_worst_slack -max -digits 3 > $reports/${stage}_wns.rpt
   report_tns -digits 3 >> $reports/${stage}_wns.rpt
   report_worst_slack -min -digits 3 >> $reports/${stage}_wns.rpt
   foreach corner {slow fast} {
-    with_output_to_variable setup [list report_checks -path_delay max -scenes $corner -format slack_only -digits 3]
-    with_output_to_variable hold [list report_checks -path_delay min -scenes $corner -format slack_only -digits 3]
-    puts "timing $stage $corner: setup [lindex $setup end], hold [lindex $hold end]"
+    set setup [worst_group_slack max $corner]
+    set hold  [worst_group_slack min $corner]
+    puts "timing $stage $corner: setup $setup, hold $hold"
     set out [open $reports/${stage}_wns.rpt a]
-    puts $out "$corner setup [lindex $setup end] hold [lindex $hold end]"
+    puts $out "$corner setup $setup hold $hold"
     close $out
   }
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
