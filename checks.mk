@@ -28,6 +28,10 @@ function-check:
 bench-check:
 	signoff run signoff/sce_top.toml --only lock,design,bench -j 8 --out $(SIGNOFF_OUT)/top_bench
 
+# Cases kept out of the twelve runs, on the same bench
+bench-cases:
+	bash scripts/bench_cases.sh $(BUILD)/bench_cases neighbour_abort
+
 # ---------------------------------------------------------------------------
 # Early sign-off of each level
 # ---------------------------------------------------------------------------
@@ -47,6 +51,7 @@ CI_STEPS := \
 	cases=make\ cases-check \
 	xcheck=make\ xcheck \
 	function=make\ function-check \
+	bench_cases=make\ bench-cases \
 	stripe_place=make\ stripe-place \
 	stripe_equiv=make\ stripe-equiv \
 	floorplan=make\ check-floorplan \
@@ -57,7 +62,7 @@ CI_STEPS := \
 ci:
 	bash scripts/run_checks.sh $(BUILD)/ci $(CI_STEPS)
 
-.PHONY: model-check cases-check function-check bench-check early-stripe early-top ci
+.PHONY: model-check cases-check function-check bench-check bench-cases early-stripe early-top ci
 
 # ---------------------------------------------------------------------------
 # Own sign-off scripts

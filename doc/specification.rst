@@ -492,6 +492,11 @@ ports. At its frame end a partition waits at most 128 cycles for the neighbour
 bits of its last lines, which covers the start skew of 32 cycles and the
 exchange at the top.
 
+A frame end that waits out this timeout can finish after the next frame
+marker, as it does beside a stripe that aborted its frame. The neighbour bits
+of the new frame are then accepted from its marker, and the bits left over
+from the old frame are discarded once its last line has been processed.
+
 Each of the following raises OVERFLOW:
 
 * a new contact run finds no free key on its side;
@@ -673,7 +678,10 @@ requested again before the next frame marker is accepted.
 An early frame marker that caused an abort does not start a frame. The
 partition resynchronises, so the frame that the marker starts is discarded as
 STRAY and processing resumes at the following frame marker. STRAY pixels
-between frames do not mark the next frame's list invalid. A frame's list is
+between frames do not mark the next frame's list invalid. OVERFLOW raised by
+the last lines of a frame after the next frame has started marks the old
+frame's list invalid through its FRAME_END record. It sets no ``ERRORS`` bit
+and leaves the new frame's list valid. A frame's list is
 valid when none of LENGTH, EARLY, OVERFLOW, ALIGN and SEAM occurred in it and
 the list was not lost.
 
@@ -1486,5 +1494,6 @@ Each bench run is selected by ``+test=NAME`` and reads its own scene. All use
        overflow in stripe 0 of frame 0.
 
 The case ``neighbour_abort`` is written with the others but is not one of the
-runs. Stripe 2 aborts frame 0 with LENGTH and frame 1 is normal, so the list of
-frame 1 must be valid. It is run by hand with ``+test=neighbour_abort``.
+twelve runs, which is the most the sign-off bench check takes. Stripe 2 aborts
+frame 0 with LENGTH and frame 1 is normal, so the list of frame 1 must be
+valid. ``make bench-cases`` builds the same bench and runs it.
