@@ -966,7 +966,10 @@ column 0 on ``edge_right_nbr_in``. The outer bits of stripes 0 and 3 are 0 and
 always present. The holding registers fed by stripe k are cleared when stripe k
 reports ``sta_frame_start_out``. At its frame end a partition waits at most 128
 cycles for the neighbour bits of its last line, and then goes on without them
-and reports OVERFLOW (specification, section 6.5).
+and reports OVERFLOW (specification, section 6.5). Where that frame end
+finishes after the next frame marker, the overflow reaches only the old
+frame's FRAME_END record, and ``sta_error_out`` does not pulse for it
+(specification, section 8).
 
 9.4 Records and credits
 -----------------------
