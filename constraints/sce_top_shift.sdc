@@ -11,8 +11,11 @@ create_clock -name apb_clk -period 40.0 [get_ports apb_clk]
 set_clock_uncertainty -setup 0.26 [get_clocks {pix_clk apb_clk}]
 set_clock_uncertainty -hold  0.05 [get_clocks {pix_clk apb_clk}]
 
-# Shift holds the scan enable and the test mode high
+# Shift holds the scan enable and the test mode high, and both resets
+# inactive, because the test mode takes them past their synchronisers
+# straight to the flops' reset pins
 set_case_analysis 1 [get_ports {scan_en test_mode}]
+set_case_analysis 1 [get_ports {pix_rst_n apb_rst_n}]
 
 # ---------------------------------------------------------------------------
 # Environment
@@ -66,12 +69,9 @@ set_output_delay {*}$bus_side -min 0.0  $bus_outputs
 
 # Configuration and status cross between the clocks only inside the APB
 # synchroniser unit, by handshakes whose data is held stable for at least
-# two cycles of the receiving clock. One period of the receiving clock, 40 ns
-# in shift, bounds each crossing, so that the qualified data settles before
-# its request is seen, and such a crossing has no hold relation. The
-# pixel-active flag of the APB side is cleared by the pixel reset, so its
-# recovery crosses as well. In shift the test mode takes the reset past its
-# synchroniser, and the tester's 10 ns on pix_rst_n count into this bound.
+# two cycles of the receiving clock. One functional pixel period bounds each
+# crossing, so that the qualified data settles before its request is seen,
+# and such a crossing has no hold relation.
 set into_pixel [get_cells {
   u_apb_sync.u_cfg_request_sync.first_stage*
   u_apb_sync.u_status_acknowledge_sync.first_stage*
@@ -89,9 +89,9 @@ set into_bus [get_cells {
 }]
 
 # Configuration request, status acknowledge and configuration data
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks apb_clk] -to $into_pixel
+set_max_delay 8.70 -ignore_clock_latency -from [get_clocks apb_clk] -to $into_pixel
 # Configuration acknowledge, status request, status data and pixel-active flag
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks pix_clk] -to $into_bus
+set_max_delay 8.70 -ignore_clock_latency -from [get_clocks pix_clk] -to $into_bus
 # No hold relation on the asynchronous crossing into the pixel domain
 set_false_path -hold -from [get_clocks apb_clk] -to $into_pixel
 # No hold or removal relation on the asynchronous crossing into the APB domain

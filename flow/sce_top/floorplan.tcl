@@ -8,7 +8,21 @@ set_thread_count $threads
 # Design
 # ---------------------------------------------------------------------------
 read_kit slow
-read_lef $stripe_lef
+
+# The abstract gives each input's gate area on the layer where the partition's
+# own wiring first reaches it (Metal5). Sign-off counts that gate on every
+# layer, and so found a 1.1 mm Metal3 run along the north margin at 1,050
+# against 200 that this flow had passed. A run-time copy without the layer
+# lets the flow judge and repair the partition pins alike.
+set input [open $stripe_lef]
+set abstract [read $input]
+close $input
+regsub -all -line {^(\s*ANTENNAGATEAREA\s+\S+)\s+LAYER\s+\S+\s*;} $abstract {\1 ;} abstract
+set stripe_lef_copy $build_dir/sce_stripe_antenna.lef
+set output [open $stripe_lef_copy w]
+puts -nonewline $output $abstract
+close $output
+read_lef $stripe_lef_copy
 read_liberty $stripe_lib_slow
 
 read_verilog $top_netlist
