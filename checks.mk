@@ -2,8 +2,9 @@
 # checks.mk : model, bench, early sign-off and CI targets
 # ---------------------------------------------------------------------------
 
-PYTHON      ?= python3
-SIGNOFF_OUT := $(BUILD)/signoff_runs
+PYTHON        ?= python3
+SIGNOFF_OUT   := $(BUILD)/signoff_runs
+FUNCTION_JOBS ?= 12
 
 # ---------------------------------------------------------------------------
 # Reference model
@@ -23,7 +24,7 @@ cases-check:
 # ---------------------------------------------------------------------------
 
 function-check:
-	signoff run signoff/sce_top.toml --only lock,design,bench,coverage,mutants -j 12 --out $(SIGNOFF_OUT)/top_function
+	signoff run signoff/sce_top.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(SIGNOFF_OUT)/top_function
 
 bench-check:
 	signoff run signoff/sce_top.toml --only lock,design,bench -j 8 --out $(SIGNOFF_OUT)/top_bench
