@@ -1439,7 +1439,10 @@ Each bench run is selected by ``+test=NAME`` and reads its own scene. All use
        with three contact runs on one side and a merge of two classes each
        holding a key. Every shape is placed on all three seams and again
        mirrored, so every stripe holds keys on both sides. Two regions across
-       three stripes and seam stars on the last lines (DR-3, R2-4).
+       three stripes and seam stars on the last lines (DR-3, R2-4). Eight
+       classes fill the key table on the left side of seam 0 (lines 236 to
+       250), and a U in stripe 0 merges on line 163 while 100 bars hold
+       labels up to about 100.
    * - ``saturate``
      - 1
      - A region filling stripe 1 and a second saturated region of equal flux
@@ -1452,7 +1455,9 @@ Each bench run is selected by ``+test=NAME`` and reads its own scene. All use
        Backgrounds settle over the frames (DR-7), also from a random start
        state (DR-5), and each frame uses the medians of the one before (R2-5).
        Frames 1 and 2 have a star in every tile, so every median shows in a
-       flux.
+       flux. Line 127 of stripe 1 in frame 1 runs on to 1,030 pixels, so that
+       abort meets the median scan of tile row 0, and frame 2 shows the
+       medians it kept.
    * - ``blanking``
      - 3
      - Minimum blanking, 128 single pixels on one line, an empty line, then 64
@@ -1462,8 +1467,9 @@ Each bench run is selected by ``+test=NAME`` and reads its own scene. All use
    * - ``resets``
      - 2
      - Frame 0 gives the same list around the resets, and a frame cut by a
-       reset leaves no trace in the next. Label overflow in stripe 3 of frame
-       1.
+       reset leaves no trace in the next. A frame marker 450 cycles after a
+       pixel reset, before the histogram banks are clear, is dropped as
+       STRAY. Label overflow in stripe 3 of frame 1.
    * - ``apb``
      - 2
      - Identical frames. Dots of value 30 are the only pixels with a weight

@@ -204,6 +204,18 @@ SEAM_SHAPES = [
 ]
 
 
+def key_comb(scene, seam, mirror, first_line, value):
+    """Eight classes on one side of a seam, each holding the key of a one-line contact run
+    until line 14, the teeth on the other side closing at once."""
+    items = []
+    for index in range(8):
+        left = -2 * (8 - index)
+        items.append((left, 2 * index, 1, 2 * index, value + 10 * index))
+        if index < 7:
+            items.append((left, 2 * index + 1, left, 14, value + 10 * index))
+    seam_shape(scene, seam, mirror, first_line, items, 0)
+
+
 @case
 def seams():
     scene = SceneFile('seams', 'seam joins of awkward shapes on all three seams')
@@ -224,6 +236,19 @@ def seams():
     scene.comment('regions across three stripes, x 900..2200 on lines 1..2 and x 1900..3300 on 5..6')
     scene.rect(-1, 900, 1, 2200, 2, 150)
     scene.rect(-1, 1900, 5, 3300, 6, 155)
+
+    scene.text()
+    scene.comment('a full key table, eight keys on the left side of seam 0 on lines 236 to 250')
+    key_comb(scene, 0, False, 236, 300)
+
+    scene.text()
+    scene.comment('U of x 100..104 on lines 160 to 163 in stripe 0, merged on line 163 while 100 bars')
+    scene.comment('x = 200 + 3i on lines 162 to 164 hold labels up to about 100')
+    scene.rect(-1, 100, 160, 100, 162, 460)
+    scene.rect(-1, 104, 160, 104, 162, 460)
+    scene.rect(-1, 100, 163, 104, 163, 460)
+    for index in range(100):
+        scene.rect(-1, 200 + 3 * index, 162, 200 + 3 * index, 164, 130 + index)
 
     scene.text()
     scene.comment('regions on the outer edges, x 0 and x 4095, close as plain closures')
@@ -287,6 +312,9 @@ def sky():
     scene.timing(99, (0, 2, 4, 6))
     scene.sky(150, 64, 256)
     scene.noise(4, 7777)
+    scene.comment('Line 127 of stripe 1 in frame 1 runs on to 1030 pixels, so its abort meets the median')
+    scene.comment('scan of tile row 0, whose medians are kept. Frame 2 shows them.')
+    scene.event(1, 'short', 127, 1, 1030)
 
     scene.text()
     scene.comment('stars on an 8 x 5 grid, 512 columns and 48 lines apart, in frames 1 and 2')

@@ -14,3 +14,19 @@ sce_stripe,setup_slack_ns,1.08663
 sce_stripe,synth_cells,35605
 sce_stripe,timed_endpoints,36354
 sce_stripe,wire_length_um,2.67398e+06
+sce_top,bench_first_star_cycles,130
+sce_top,bench_pixels_per_cycle,4.068
+sce_top,bench_stars_per_frame,113
+sce_top,cell_area_um2,786680
+sce_top,core_area_um2,1.1644e+07
+sce_top,die_area_um2,1.21054e+07
+sce_top,excepted_endpoints,584
+sce_top,exceptions,11
+sce_top,hold_slack_ns,0.042936
+sce_top,max_delays_ns,8.7
+sce_top,period_ns,8.7
+sce_top,power_mw,203.046
+sce_top,setup_slack_ns,0.745118
+sce_top,synth_cells,23656
+sce_top,timed_endpoints,33471
+sce_top,wire_length_um,4.09413e+06

@@ -45,6 +45,7 @@ module sce_top_tb;
 
   localparam real    APB_PERIOD_NS     = 20.0;
   localparam real    MIN_RESET_NS      = 100.0;
+  localparam int     CLEAR_MARKER      = 450;
   localparam int     APB_WAIT_LIMIT    = 2000;
   localparam int     FIRST_STAR_LIMIT  = 2000;
   localparam longint STREAM_WAIT_LIMIT = 64'd4_000_000;
@@ -1082,6 +1083,16 @@ module sce_top_tb;
     wait_driver_idle();
     release_pixel_reset_with_marker();
     expect_stray("frame marker in the first cycle after a pixel reset");
+    wait_ready("after a pixel reset");
+
+    // Pixel reset, then a frame marker before the 512-cycle clear of the histogram banks has ended
+    #(3.3);
+    pix_rst_n = 1'b0;
+    #(MIN_RESET_NS);
+    pix_rst_n = 1'b1;
+    void'(schedule_frames(0, 0, CLEAR_MARKER, 1));
+    wait_driver_idle();
+    expect_stray($sformatf("frame marker %0d cycles after a pixel reset, banks not yet clear", CLEAR_MARKER));
     wait_ready("after a pixel reset");
 
     // Both resets together in mid-traffic, minimum length
