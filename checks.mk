@@ -204,6 +204,7 @@ signoff: stripe-back-end
 	  scan_top=make\ scan-shift-top \
 	  tm2=make\ check-tm2 \
 	  xcheck=make\ xcheck \
+	  bench_cases=make\ bench-cases \
 	  own=make\ signoff-own
 
 .PHONY: signoff
