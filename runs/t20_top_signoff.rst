@@ -59,7 +59,7 @@ sign-off bounds every max_delay at the 8.7 ns period.
    SIGNOFF OPEN sce_top (not signed off): 29 passed; open: levels
 
 Coverage was 98.4% of lines and 97.4% of branches, and the twelve runs took
-135 s. The mutant and gate-level runs used the scenes before commit
+120 s. The mutant and gate-level runs used the scenes before commit
 ``06ec969``, which later extended seams, sky and resets.
 
 Not run: DRC with the kit's extra rules (set false for a 12 mm2 die), and
