@@ -74,3 +74,7 @@ max = 2000
 [[goal]]
 figure = "bench_max_stars_per_frame"
 min = 256
+
+[[goal]]
+figure = "die_area_um2"
+max = 12600000
