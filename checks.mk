@@ -4,7 +4,7 @@
 
 PYTHON        ?= python3
 SIGNOFF_OUT   := $(BUILD)/signoff_runs
-FUNCTION_JOBS ?= 12
+FUNCTION_JOBS ?= $(shell nproc)
 
 # ---------------------------------------------------------------------------
 # Reference model
@@ -165,12 +165,18 @@ layout-targets:
 	$(call layout_targets,good)
 
 # Bad inputs made by the script: a top cell moved into the west channel,
-# and landing flops three cycles late in a copy of the lane's RTL
+# landing flops three cycles late in a copy of the lane's RTL, the top die
+# stretched by half in a copy of its DEF, and the buffer of stripe0_valid_in
+# moved 500 um from its port
 layout-targets-bad:
 	! $(call layout_targets,channel) --fault channel > $(OWN)/layout_targets_channel.log 2>&1
 	grep 'FAIL west channel holds no cells' $(OWN)/layout_targets_channel.log
 	! $(call layout_targets,seam) --fault seam > $(OWN)/layout_targets_seam.log 2>&1
 	grep 'FAIL seam records land in' $(OWN)/layout_targets_seam.log
+	! $(call layout_targets,outline) --fault outline > $(OWN)/layout_targets_outline.log 2>&1
+	grep 'FAIL top die aspect ratio' $(OWN)/layout_targets_outline.log
+	! $(call layout_targets,port_buffer) --fault port-buffer > $(OWN)/layout_targets_port_buffer.log 2>&1
+	grep 'FAIL stripe0 port buffers at most' $(OWN)/layout_targets_port_buffer.log
 
 OWN_STEPS := \
 	inputs=make\ own-inputs \

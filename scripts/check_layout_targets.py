@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# check_layout_targets.py : utilization, partition channels and seam landing latency
+# check_layout_targets.py : outline, channels, port buffers and seam landing
 # ---------------------------------------------------------------------------
 
 import argparse
@@ -8,6 +8,7 @@ import re
 import shutil
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 # ---------------------------------------------------------------------------
@@ -18,8 +19,23 @@ PARTITION_UTILIZATION = 0.54
 SPINE_UTILIZATION = 0.52
 CHANNEL_LIMIT_UM = 40.0
 SEAM_LANDING_LIMIT = 4
+ASPECT_RANGE = (4.5, 5.5)
+PORT_BUFFER_LIMIT_UM = 100.0
 PARTITION_MASTER = "sce_stripe"
 PHYSICAL_ONLY = re.compile(r"^sg13g2_(fill|decap|tap|filler)")
+ANTENNA_DIODE = re.compile(r"^sg13g2_antenna")
+STRIPE_PORT = re.compile(r"^stripe(\d)_(pixel_in\[\d+\]|valid_in|line_in|frame_in)$")
+STRIPE_GROUPS = 4
+STRIPE_GROUP_PORTS = 15
+PARTITION_PIN = {"pixel_in": "pix_data_in", "valid_in": "pix_valid_in", "line_in": "pix_line_in", "frame_in": "pix_frame_in"}
+# Hold repair names its buffers hold*, but delay cells also turn up under
+# other names, so both are taken as hold cells
+HOLD_NAME = re.compile(r"^hold\d")
+HOLD_MASTER = re.compile(r"^sg13g2_dlygate")
+# A port's path to its partition pin is a few repeaters long, so a trace
+# that grows past this has left the path
+PATH_CELL_LIMIT = 64
+FAULT_DISTANCE_UM = 500.0
 
 SEAM_RTL = ["rtl/sce_pkg.sv", "rtl/sce_clock_gate.sv", "tb/cells/sg13g2_slgcp_1.v",
             "rtl/sce_closure_queue.sv", "tests/fixtures/seam_landing_tb.sv"]
@@ -48,18 +64,25 @@ class Miss(Exception):
 # Readers
 # ---------------------------------------------------------------------------
 
-def read_text(path):
+def read_path(path):
     path = Path(path)
     if not path.is_file():
         raise Miss("missing file %s" % path)
-    return path.read_text()
+    return path
+
+
+def read_text(path):
+    return read_path(path).read_text()
+
+
+def kit_lefs(kit):
+    lefs = [Path(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
+    return lefs + sorted(Path(kit, "sg13g2_sram", "lef").glob("*.lef"))
 
 
 def read_lef_sizes(kit):
     sizes = {}
-    lefs = [Path(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
-    lefs += sorted(Path(kit, "sg13g2_sram", "lef").glob("*.lef"))
-    for lef in lefs:
+    for lef in kit_lefs(kit):
         macro = None
         for line in read_text(lef).splitlines():
             words = line.split()
@@ -72,6 +95,33 @@ def read_lef_sizes(kit):
     return sizes
 
 
+def read_lef_outputs(kit):
+    outputs = {}
+    for lef in kit_lefs(kit):
+        macro = pin = None
+        for line in read_text(lef).splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro, pin = words[1], None
+                outputs[macro] = set()
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+                outputs[macro].add(pin)
+    if not any(outputs.values()):
+        raise Miss("no output pins read from %s" % kit)
+    return outputs
+
+
+def read_goal(path, figure):
+    with open(read_path(path), "rb") as handle:
+        limits = tomllib.load(handle)
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == figure and "max" in goal:
+            return float(goal["max"])
+    raise Miss("no %s goal in %s" % (figure, path))
+
+
 def section(text, name, path):
     match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (name, name), text, re.S | re.M)
     if not match:
@@ -82,7 +132,7 @@ def section(text, name, path):
             yield statement[2:]
 
 
-def read_def(path):
+def read_def(path, connectivity=False):
     text = read_text(path)
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
@@ -108,7 +158,43 @@ def read_def(path):
         components.append({"name": words[0], "master": words[1],
                            "x": int(place.group(2)) / scale, "y": int(place.group(3)) / scale,
                            "orient": place.group(4)})
-    return {"die": [int(value) / scale for value in die.groups()], "rows": rows, "components": components}
+    layout = {"die": [int(value) / scale for value in die.groups()], "rows": rows, "components": components}
+    if connectivity:
+        layout["pins"] = read_pins(text, path, scale)
+        layout["nets"] = read_nets(text, path)
+    return layout
+
+
+def read_pins(text, path, scale):
+    # Centre of the first port's shapes, turned by the pin's orientation
+    pins = {}
+    for statement in section(text, "PINS", path):
+        words = statement.split()
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        shapes = re.findall(r"\+ (?:LAYER \S+|POLYGON \S+)((?: \( -?\d+ -?\d+ \))+)",
+                            statement.split("+ PORT")[1] if "+ PORT" in statement else statement)
+        if not place or not shapes:
+            continue
+        points = [(int(x), int(y)) for shape in shapes for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", shape)]
+        offset_x = (min(point[0] for point in points) + max(point[0] for point in points)) / 2
+        offset_y = (min(point[1] for point in points) + max(point[1] for point in points)) / 2
+        turn = {"N": (offset_x, offset_y), "S": (-offset_x, -offset_y),
+                "W": (-offset_y, offset_x), "E": (offset_y, -offset_x),
+                "FN": (-offset_x, offset_y), "FS": (offset_x, -offset_y),
+                "FW": (offset_y, offset_x), "FE": (-offset_y, -offset_x)}
+        if place.group(4) not in turn:
+            raise Miss("pin %s has orientation %s in %s" % (words[0], place.group(4), path))
+        shift_x, shift_y = turn[place.group(4)]
+        pins[words[0]] = ((int(place.group(2)) + shift_x) / scale, (int(place.group(3)) + shift_y) / scale)
+    return pins
+
+
+def read_nets(text, path):
+    nets = {}
+    for statement in section(text, "NETS", path):
+        head = statement.split(" + ")[0]
+        nets[head.split()[0]] = re.findall(r"\( (\S+) (\S+) \)", head)
+    return nets
 
 
 def core_box(layout, sizes):
@@ -222,6 +308,123 @@ def check_top(checker, layout, sizes, partition_die):
                        (name, len(intruders), ", first " + intruders[0] if intruders else ""))
 
 
+def check_outline(checker, partition, top, root):
+    for name, layout, limits in (("partition", partition, "sce_stripe.limits.toml"),
+                                 ("top", top, "sce_top.limits.toml")):
+        width = layout["die"][2] - layout["die"][0]
+        height = layout["die"][3] - layout["die"][1]
+        goal = read_goal(Path(root, "signoff", limits), "die_area_um2")
+        print("%s die %.2f x %.2f um, %.0f um2 (goal at most %.0f um2, judged by sign-off)" %
+              (name, width, height, width * height, goal))
+
+    width = top["die"][2] - top["die"][0]
+    height = top["die"][3] - top["die"][1]
+    ratio = max(width, height) / min(width, height)
+    checker.expect(ASPECT_RANGE[0] <= ratio <= ASPECT_RANGE[1],
+                   "top die aspect ratio %.2f:1 (%.1f to %.1f)" % (ratio, ASPECT_RANGE[0], ASPECT_RANGE[1]))
+
+
+def centre(component, sizes):
+    box = footprint(component, sizes)
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def trace_stripe_ports(layout, outputs):
+    # Each stripe input is followed through its repeaters to the partition pin
+    cells = {component["name"]: component for component in layout["components"]}
+    driven = {}
+    for net, connections in layout["nets"].items():
+        for instance, pin in connections:
+            if instance in cells and pin in outputs.get(cells[instance]["master"], ()):
+                driven.setdefault(instance, []).append(net)
+
+    def sinks(net):
+        found = []
+        for instance, pin in layout["nets"].get(net, []):
+            if instance == "PIN":
+                continue
+            if instance not in cells:
+                raise Miss("net %s connects unknown instance %s" % (net, instance))
+            master = cells[instance]["master"]
+            if ANTENNA_DIODE.match(master) or pin in outputs.get(master, ()):
+                continue
+            found.append((cells[instance], pin))
+        return found
+
+    paths = {}
+    for port in sorted(layout["pins"]):
+        match = STRIPE_PORT.match(port)
+        if not match:
+            continue
+        if port not in layout["nets"]:
+            raise Miss("no net on port %s" % port)
+        first = [cell for cell, pin in sinks(port)]
+        if not first:
+            raise Miss("port %s drives no cell" % port)
+        chain, ends, pending = [], [], [port]
+        while pending:
+            for cell, pin in sinks(pending.pop()):
+                if cell["master"] == PARTITION_MASTER:
+                    ends.append((cell["name"], pin))
+                elif all(cell["name"] != seen["name"] for seen in chain):
+                    chain.append(cell)
+                    pending += driven.get(cell["name"], [])
+            if len(chain) > PATH_CELL_LIMIT:
+                raise Miss("path from port %s passes more than %d cells" % (port, PATH_CELL_LIMIT))
+        name, bit = re.match(r"(\w+)(.*)", match.group(2)).groups()
+        paths[port] = {"group": int(match.group(1)), "pin": layout["pins"][port],
+                       "end": ("u_stripe" + match.group(1), PARTITION_PIN[name] + bit),
+                       "first": first, "chain": chain, "ends": ends}
+    return paths
+
+
+def farthest(ports, cells_of, sizes):
+    worst = (-1.0, None, None)
+    for port, path in ports.items():
+        for cell in cells_of(path):
+            cell_x, cell_y = centre(cell, sizes)
+            distance = abs(cell_x - path["pin"][0]) + abs(cell_y - path["pin"][1])
+            if distance > worst[0]:
+                worst = (distance, port, cell["name"])
+    return worst
+
+
+def is_hold_cell(cell):
+    return bool(HOLD_NAME.match(cell["name"]) or HOLD_MASTER.match(cell["master"]))
+
+
+def check_stripe_ports(checker, layout, sizes, outputs):
+    paths = trace_stripe_ports(layout, outputs)
+    print("stripe port distances are Manhattan, from the pin shape's centre to the cell's centre")
+    for group in range(STRIPE_GROUPS):
+        ports = {port: path for port, path in paths.items() if path["group"] == group}
+        instance = "u_stripe%d" % group
+        checker.expect(len(ports) == STRIPE_GROUP_PORTS,
+                       "stripe%d has %d input ports (%d found)" % (group, STRIPE_GROUP_PORTS, len(ports)))
+        if not ports:
+            continue
+        strays = sorted(port for port, path in ports.items() if path["ends"] != [path["end"]])
+        checker.expect(not strays, "stripe%d ports each reach only their own pin of %s (%d do not%s)" %
+                       (group, instance, len(strays), ", first " + strays[0] if strays else ""))
+
+        distance, port, cell = farthest(ports, lambda path: path["first"], sizes)
+        checker.expect(distance <= PORT_BUFFER_LIMIT_UM,
+                       "stripe%d port buffers at most %.0f um from their ports (farthest %.1f um, %s to %s)" %
+                       (group, PORT_BUFFER_LIMIT_UM, distance, port, cell))
+
+        distance, port, cell = farthest(ports, lambda path: [cell for cell in path["chain"] if is_hold_cell(cell)], sizes)
+        if port is None:
+            print("stripe%d paths hold no cell named hold* or delay cell, so no hold cell distance is checked" % group)
+        else:
+            checker.expect(distance <= PORT_BUFFER_LIMIT_UM,
+                           "stripe%d hold cells at most %.0f um from their ports (farthest %.1f um, %s to %s)" %
+                           (group, PORT_BUFFER_LIMIT_UM, distance, port, cell))
+
+        distance, port, cell = farthest(ports, lambda path: path["chain"], sizes)
+        print("stripe%d paths pass at most %d cells, the farthest %.1f um from its port (%s to %s)" %
+              (group, max(len(path["chain"]) for path in ports.values()), distance, port, cell))
+
+
 def check_seam_wiring(checker, root):
     top = read_text(Path(root, "rtl", "sce_top.sv"))
     record_path = read_text(Path(root, "rtl", "sce_record_path.sv"))
@@ -239,7 +442,8 @@ def check_seam_wiring(checker, root):
 
 def check_seam_latency(checker, root, work, late_landing):
     work = Path(work)
-    shutil.rmtree(work, ignore_errors=True)
+    shutil.rmtree(work / "rtl", ignore_errors=True)
+    shutil.rmtree(work / "obj", ignore_errors=True)
     (work / "rtl").mkdir(parents=True)
     files = []
     for name in SEAM_RTL:
@@ -255,7 +459,7 @@ def check_seam_latency(checker, root, work, late_landing):
         files.append(str(target))
 
     build = subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                            "--top-module", "seam_landing_tb", "-Mdir", str(work / "obj"), "-j", "3"] + files,
+                            "--top-module", "seam_landing_tb", "-Mdir", str(work / "obj"), "-j", "2"] + files,
                            capture_output=True, text=True)
     if build.returncode != 0:
         raise Miss("seam landing bench did not build:\n" + build.stderr[-2000:])
@@ -284,27 +488,68 @@ def move_into_channel(layout, sizes, partition_die):
     print("fault: %s moved into the west channel" % victim["name"])
 
 
+def stretch_die(path, work):
+    # The longer side grows by half in a copy of the DEF
+    text = read_text(path)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not die:
+        raise Miss("no die area in %s" % path)
+    left, bottom, right, top = (int(value) for value in die.groups())
+    if right - left >= top - bottom:
+        right = left + (right - left) * 3 // 2
+    else:
+        top = bottom + (top - bottom) * 3 // 2
+    copy = Path(work, "layout", "stretched.def")
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    copy.write_text(text[:die.start()] + "DIEAREA ( %d %d ) ( %d %d )" % (left, bottom, right, top) + text[die.end():])
+    print("fault: die stretched by half along its longer side in %s" % copy)
+    return copy
+
+
+def move_port_buffer(layout):
+    port = "stripe0_valid_in"
+    if port not in layout["pins"] or port not in layout["nets"]:
+        raise Miss("no port %s to move the buffer of" % port)
+    cells = {component["name"]: component for component in layout["components"]}
+    buffer = next((cells[instance] for instance, pin in layout["nets"][port]
+                   if instance in cells and not ANTENNA_DIODE.match(cells[instance]["master"])), None)
+    if buffer is None:
+        raise Miss("port %s drives no cell" % port)
+    pin_x, pin_y = layout["pins"][port]
+    inward = -1.0 if pin_y > (layout["die"][1] + layout["die"][3]) / 2 else 1.0
+    buffer["x"], buffer["y"] = pin_x, pin_y + inward * FAULT_DISTANCE_UM
+    print("fault: %s, the buffer of %s, moved %.0f um from the port" % (buffer["name"], port, FAULT_DISTANCE_UM))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition-def", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--kit", required=True)
-    parser.add_argument("--work", required=True, help="build folder for the seam landing bench")
+    parser.add_argument("--work", required=True, help="build folder for the seam landing bench and faulted layouts")
     parser.add_argument("--root", default=".")
-    parser.add_argument("--fault", choices=["channel", "seam"])
+    parser.add_argument("--fault", choices=["channel", "seam", "outline", "port-buffer"])
     arguments = parser.parse_args()
 
     checker = Checker()
     try:
         sizes = read_lef_sizes(arguments.kit)
+        outputs = read_lef_outputs(arguments.kit)
         partition = read_def(arguments.partition_def)
-        top = read_def(arguments.top_def)
+        top_def = arguments.top_def
+        if arguments.fault == "outline":
+            top_def = stretch_die(top_def, arguments.work)
+        top = read_def(top_def, connectivity=True)
         print("partition layout %s" % arguments.partition_def)
         check_partition(checker, partition, sizes)
-        print("top layout %s" % arguments.top_def)
+        print("top layout %s" % top_def)
         if arguments.fault == "channel":
             move_into_channel(top, sizes, partition["die"])
         check_top(checker, top, sizes, partition["die"])
+        check_outline(checker, partition, top, arguments.root)
+        if arguments.fault == "port-buffer":
+            move_port_buffer(top)
+        check_stripe_ports(checker, top, sizes, outputs)
         check_seam_wiring(checker, arguments.root)
         if arguments.fault == "seam":
             print("fault: landing flops three cycles late")
