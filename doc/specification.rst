@@ -727,62 +727,78 @@ that the top's flops and SRAM clock pins match the partitions' flops.
 ``apb_clk`` enters on the south edge at the spine and has a separate tree in
 the spine only.
 
-The insertion and skew budget of ``pix_clk`` is given below. Insertion and
-skew include the SRAM clock pins, whose internal delay the SRAM timing views
-carry. The insertion of about 3.0 ns is the sum of the root-to-pin and
-pin-to-flop targets, and the spine's tree is padded to the same figure. The
-measured figures come from the top's last placement (t09), which has the trunk
-but no tree yet, and from the first clock tree of the partition.
+The insertion and skew budget of ``pix_clk`` is given below for the outline
+of section 10.1. Insertion and skew include the SRAM clock pins, whose internal
+delay the SRAM timing views carry. The root-to-pin target of 1.6 ns is kept
+from the plan. The shorter die brings the far partitions' pins about 620 um
+nearer the root, and the trunk is balanced at placement to 1.4 ns, because its
+routed wire arrives about 0.2 ns later than the placement estimate. The
+partition's own tree reaches its flops in 1.03 to 1.17 ns, so its budget moves
+from the planned 1.4 ns to 1.2 ns, and the insertion of the partitions' flops,
+and with it the spine's target, from 3.0 ns to 2.8 ns. The spine's tree is
+padded at the tree stage to the partitions' registers as that stage sees them,
+plus 0.19 ns for what routing adds to the trunk (0.22 ns) and not to the
+spine (0.03 ns). Every SRAM clock pin has the budget of the flops of its level.
+The measured figures come from the flow's final reports of the routed layouts
+(partition run p15, top run t22) at the slow corner, with the fast corner
+beside them, which has no limit of its own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 42 18 18 22
+   :widths: 36 14 12 20 18
 
-   * - Quantity (slow corner)
+   * - Quantity
      - Target
      - Limit
-     - Measured
+     - Measured, slow
+     - Fast
    * - Root input to each partition clock pin
      - 1.60 ns
      -
-     - 1.601 to 1.605 ns
+     - 1.567 to 1.607 ns
+     - 0.682 to 0.718 ns
    * - Spread of that arrival across the four pins
      -
      - 50 ps
-     - 4 ps
+     - 40 ps
+     - 36 ps
    * - Partition clock pin to its flops and SRAM clock pins
-     - 1.40 ns
+     - 1.20 ns
      -
-     - 1.144 to 1.232 ns
-   * - Skew inside a partition
-     -
-     -
-     - 0.088 ns
+     - 1.028 to 1.173 ns
+     - 0.469 to 0.531 ns
    * - Root input to the spine's flops and SRAM clock pins
-     - 3.0 ns
+     - 2.80 ns
      -
-     - not built
+     - 2.580 to 2.887 ns
+     - 1.108 to 1.296 ns
    * - Insertion to every flop and SRAM clock pin
-     - 3.0 ns
+     - 2.80 ns
      - 5.1 ns
-     - not built
+     - 2.887 ns latest
+     - 1.296 ns latest
    * - Skew across the partitions and the top
      - 0.35 ns
      - 0.7 ns
-     - not built
+     - 0.307 ns
+     - 0.188 ns
    * - Hold buffers, share of the standard-cell area
      -
      - 10%
-     - 0.31% in the partition
+     - 0.32% partition
+     -
 
-The partition's first tree reaches its flops about 0.2 ns sooner than
-planned. The spine's tree is padded to the arrival that the partitions reach,
-not to the plan, so the hop budgets keep no latency term.
+The spine's registers spread over 0.31 ns by themselves, because the 90 gated
+branches are balanced coarsely against the free ones, and that spread sets
+the skew across the levels. The table of each partition's and SRAM's arrival
+against its budget is given in the integration notes.
 
-The trunk is built against partition views taken before the partition's
-tree, whose clock pin carries the load of all its flops. The top therefore reads
-a copy of the slow view with the pin load set to 0.016 pF, the input of the
-sg13g2_buf_16 at the root of the partition's tree.
+The trunk is built against the routed partition's views, whose clock pin
+carries the root buffer of the partition's tree and its wire from the pin
+(0.076 pF). A view taken before the partition's tree carries the load of all
+its flops on that pin, and the top then reads a copy of it with the pin load
+set to 0.016 pF, the input of the sg13g2_buf_16 at the root of the
+partition's tree.
 
 The partition port budgets of section 10.5 assume that the mean arrival of a
 partition's registers equals that of the spine's. A difference shortens one
@@ -913,14 +929,16 @@ edge of the core, under the partitions and the spine. It carries the far
 partitions' buses into the spine, their repeaters and the clock trunk, and a
 soft placement blockage keeps the top's logic out of it under the partitions.
 The stripe ports enter on the north edge above the pixel pins of their
-partition, and ``pix_clk`` enters there at the centre of the spine. The star
+partition, and ``pix_clk`` enters there at the centre of the spine. A band of
+rows between the partitions and the north edge holds the stripe port buffers
+and the hold delay of the pixel inputs, within 100 um of their ports. The star
 stream, APB, interrupt, ``pix_rst_n`` and test ports leave on the south edge
 within 300 um of the spine's centre.
 
 All sizes of the outline are derived when the floorplan is built, from the
 partition's abstract and the cell area of the top's netlist, so the outline
 follows the size of the RTL. The rules are given below, with the values of
-the top's last placement (t09).
+the top's floorplan on the present partition (run t22).
 
 .. list-table::
    :header-rows: 1
@@ -931,46 +949,54 @@ the top's last placement (t09).
      - Value (um)
    * - Partition
      - outline of the partition's abstract (section 10.2)
-     - 1898.40 x 1165.08
+     - 1637.76 x 1350.72
    * - Channel
-     - 40 um, on the site grid
-     - 40.32
+     - 40 um, rounded down to whole sites
+     - 39.84
    * - Corridor height
      - 2 x 187 south pins / (4.76 tracks per um x 0.6), at least 90 um,
-       completed to whole rows with the partition
-     - 131.46
+       completed to whole rows with the partition and the port band
+     - 132.62
+   * - Port band
+     - 40 um from the partitions' north edge to the core's, of which the
+       partitions' 12 um halo leaves seven rows
+     - 40.00
    * - Spine width
      - (standard cells with scan flops + SRAMs) / (0.52 x core height)
-     - 1308.00
+     - 1113.12
    * - Core margin (x, y)
      - 20 um for the supply ring, on the site and row grid
      - 20.16, 22.68
    * - Die
      - four partitions, two channels, the spine and the margins
-     - 9022.56 x 1341.90
+     - 7784.16 x 1568.70
 
 The corridor is sized for the place where it is fullest. Beside the spine the
 187 south pins of ``u_stripe1`` drop into it while the 187 of ``u_stripe0``
 pass on their way into the spine. Metal3 and Metal5 are the horizontal layers
 above the rails, with 2 / 0.42 = 4.76 tracks per um together, and the buses
 may take 0.6 of them, which leaves the rest to the corridor's repeaters, the
-trunk and the supply vias. That gives 374 / 2.86 = 130.9 um, and the core of
-343 rows of 3.78 um (1296.54 um) holds the partition and a corridor of
-131.46 um. The spine's area is that of the top's standard cells, counted with
-the scan twins that replace their flops after the floorplan (638,437 um2),
-and the 243,283 um2 of the two SRAMs, at 52% of the core height. The die is
-about 6.7 times as wide as it is high, against about 5 planned, because the
-partitions are wider than the first estimate (section 10.4). With the
-partitions of 2500.32 um that the first synthesis gave, the same rules made a
-die of 11428.80 x 1341.90 um.
+trunk and the supply vias. That gives 374 / 2.86 = 130.9 um. The figure
+depends on the pin count and not on the die's length, so the shorter die keeps
+it, and the core of 403 rows of 3.78 um (1523.34 um) holds the partition, the
+port band and a corridor of 132.62 um. The spine's area is that of the top's
+standard cells, counted with the scan twins that replace their flops after the
+floorplan (638,339 um2), and the 243,283 um2 of the two SRAMs, at 52% of the
+core height.
+
+The die is 4.96 times as wide as it is high, against about 5 required, and
+its area of 12.21 mm2 lies under the 12.6 mm2 goal. The ratio follows from the
+partition's height, since the top adds the corridor, the band and the margins
+to it and the spine narrows as the core grows taller. With the partition's area
+held at 2.21 mm2, a height of 1350.72 um gives 4.96:1, where 1165.08 um gave
+6.72:1 and 1450 um would give about 4.4:1.
 
 10.2 Partition
 --------------
 
-The partition's height is fixed at 1165.08 um by the top, whose die was planned
-at about 1290 um high with a corridor of about 90 um. The corridor has since
-grown to 131.46 um, which makes the die 1341.90 um high. The partition's width
-follows from 54%
+The partition's height sets the die's aspect ratio (section 10.1) and is
+chosen for a die of about 5:1. The width was taken to keep the area of the
+previous outline, 6.24 um wider than the rule gives. The partition's width then follows from 54%
 utilization of the core, counting the standard cells after the scan flops are
 swapped in and the four SRAMs. The derivation from the synthesis that set the
 present outline is given below.
@@ -985,14 +1011,18 @@ present outline is given below.
      - 1,157,612 um2
    * - Of which SRAMs
      - 425,493 um2
-   * - Core height, 302 rows of 3.78 um
-     - 1141.56 um
+   * - Core height, 352 rows of 3.78 um
+     - 1330.56 um
    * - Core area at 54%
      - 2,143,726 um2
-   * - Core width, 3913 sites of 0.48 um
-     - 1878.24 um
+   * - Core width at 54%, rounded up to whole sites
+     - 1611.36 um
+   * - Core width taken, 3370 sites of 0.48 um (53.8%)
+     - 1617.60 um
    * - Die, with 10.08 um of core margin at each side
-     - 1898.40 x 1165.08 um
+     - 1637.76 x 1350.72 um
+   * - Die area, against the goal of 2,280,000 um2
+     - 2,212,155 um2
 
 A change of the cell area moves the width by the same rule, and the top's
 outline follows it.

@@ -15,8 +15,8 @@ set skew_limit        0.7
 set pin_spread_limit  0.050
 set hold_share_limit  0.10
 set root_to_pin       1.6
-set pin_to_flops      1.4
-set spine_target      3.0
+set pin_to_flops      1.2
+set spine_target      2.8
 
 # The plan's limits hold at the slow corner, so other corners are reported
 # without a verdict on insertion, skew and pin spread

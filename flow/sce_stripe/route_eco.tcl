@@ -218,6 +218,38 @@ set input [open $reports/route_eco_drc.rpt]
 set left [regexp -all {violation type} [read $input]]
 close $input
 puts "detailed route: $left markers left after the stub repair"
+
+# ---------------------------------------------------------------------------
+# Reroute of what the stub repair leaves
+# ---------------------------------------------------------------------------
+
+# A stub whose track run ends in a via cannot be moved, so the nets of each
+# marker left lose their wires and the router takes them again on their guides
+if {$left} {
+  set input [open $reports/route_eco_drc.rpt]
+  set rerouted {}
+  while {[gets $input line] >= 0} {
+    if {[regexp {srcs: (.*)} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.*)$} $source -> name]} {
+          set net [$block findNet [string map {\\ {}} $name]]
+          if {$net ne "NULL" && [$net getName] ni $rerouted && ![$net isSpecial]} {
+            odb::dbWire_destroy [$net getWire]
+            lappend rerouted [$net getName]
+          }
+        }
+      }
+    }
+  }
+  close $input
+  puts "eco: [llength $rerouted] nets rerouted: $rerouted"
+  detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $route_top \
+    -output_drc $reports/route_eco_drc.rpt
+  set input [open $reports/route_eco_drc.rpt]
+  set left [regexp -all {violation type} [read $input]]
+  close $input
+  puts "detailed route: $left markers left after the reroute"
+}
 puts "wiring: [check_wiring] faults"
 
 write_db $stage_db

@@ -9,12 +9,11 @@ set threads       4
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# The height is held by the top (1290 um die less the 90 um corridor and
-# margins), so only the width follows the cell area. The width puts the
-# synthesis with scan flops (1,157,612 um2 of cells and SRAMs) at 54% of
-# the core.
-set die_height        1165.08
-set die_width         1898.40
+# The outline is sized for a die of about 5:1 (specification, section 10.1).
+# Its area puts the synthesis with scan flops (1,157,612 um2 of cells and
+# SRAMs) at 54% of the core, as before, on 352 rows.
+set die_height        1350.72
+set die_width         1637.76
 set target_util       0.54
 set core_margin       10.08
 set site_width        0.48

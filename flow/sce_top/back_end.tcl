@@ -17,13 +17,12 @@ set cts_max_skew       0.20
 set partition_tree_report [setting_from_env SCE_STRIPE_TREE \
   $repo_root/build/sce_stripe/reports/final_tree.rpt]
 
-# The pixel inputs run from their ports straight to the partition's port
-# flops, whose hold was closed for inputs 0.2 ns or more after the partition's
-# mean clock. The top's budget lets them come right at the spine's mean clock,
-# so the spine is clocked this much after the partition's registers. At 0.0
-# those inputs missed hold by 0.15 ns slow and 0.10 ns fast, and a delay cell
-# on them would sit 1.2 mm away in the corridor.
-set spine_clock_offset_ns 0.35
+# The spine's tree is padded to the partitions' registers as the tree stage
+# sees them. Routing then adds about 0.22 ns to the trunk and 0.03 ns to the
+# spine's tree, so the spine aims that much later. The pixel inputs, whose
+# hold the partition closed for arrivals 0.2 ns or more after its mean clock,
+# get their delay from hold repair in the port band beside their ports.
+set spine_clock_offset_ns 0.19
 
 # Sign-off extraction gave a 1.46 mm corridor wire from one buf_2 a slew of
 # 1.365 ns where this flow's gave under 1.0 ns, so a wide slew margin is

@@ -110,7 +110,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 set corridor_height [expr {max($corridor_min, 2 * $south_pins / ($tracks_per_um * $corridor_share))}]
-set row_count    [expr {int(ceil(($partition_height + $corridor_height) / $row_height))}]
+set row_count    [expr {int(ceil(($partition_height + $corridor_height + $port_band_height) / $row_height))}]
 set core_height  [expr {$row_count * $row_height}]
 set spine_width  [snap_up [expr {($cell_area + $sram_area) / ($spine_utilization * $core_height)}] $site_width]
 
@@ -126,9 +126,9 @@ set core_width   [expr {[snap_up [expr {[lindex $partition_x 3] + $partition_wid
 set die_width    [expr {$core_width + 2 * $margin_x}]
 set die_height   [expr {$core_height + 2 * $margin_y}]
 
-puts [format "floorplan: partition %.2f x %.2f, spine %.2f x %.2f, corridor %.2f, die %.2f x %.2f" \
+puts [format "floorplan: partition %.2f x %.2f, spine %.2f x %.2f, corridor %.2f, port band %.2f, die %.2f x %.2f" \
   $partition_width $partition_height $spine_width $core_height \
-  [expr {$core_height - $partition_height}] $die_width $die_height]
+  [expr {$core_height - $partition_height - $port_band_height}] $port_band_height $die_width $die_height]
 puts [format "floorplan: spine cells %.0f um2 with scan flops, SRAMs %.0f um2, corridor for 2 x %d pins at %.2f tracks/um" \
   $cell_area $sram_area $south_pins $tracks_per_um]
 
@@ -153,7 +153,7 @@ set core_lx     $margin_x
 set core_ly     $margin_y
 set core_ux     [expr {$margin_x + $core_width}]
 set core_uy     [expr {$margin_y + $core_height}]
-set partition_y [snap_down [expr {$core_uy - $partition_height}] 0.42]
+set partition_y [snap_down [expr {$core_uy - $port_band_height - $partition_height}] 0.42]
 set partition_orient {MY MY R0 R0}
 
 foreach inst $partitions x $partition_x orient $partition_orient {

@@ -16,16 +16,23 @@ foreach lib [kit_liberty slow] {
 }
 
 # Views taken before the partition's own tree put every flop's load on its
-# clock pin (tens of pF). A run-time copy gives the pin the load of one tree
-# root instead, so the trunk is sized and balanced against what it will drive.
+# clock pin (tens of pF). Such a pin gets the load of one tree root in a
+# run-time copy, so the trunk is sized and balanced against what it will
+# drive. A routed partition's view keeps its own load, since the wire from
+# the pin to the partition's root (0.076 pF) slowed the near taps by 0.23 ns.
 set view [open $stripe_lib_slow]
 set text [read $view]
 close $view
 set pin_start [string first {pin("pix_clk")} $text]
 set pin_end   [string first {timing()} $text $pin_start]
 set pin_text  [string range $text $pin_start $pin_end]
-regsub -all {(capacitance\s*:\s*)[0-9.]+} $pin_text "\\1$partition_clock_pin_load" pin_text
-regsub -all {(capacitance_range\s*\()[0-9., ]+} $pin_text "\\1$partition_clock_pin_load, $partition_clock_pin_load" pin_text
+regexp {capacitance\s*:\s*([0-9.]+)} $pin_text -> view_clock_load
+if {$view_clock_load > 1.0} {
+  set view_clock_load $partition_clock_pin_load
+}
+puts [format "place: partition clock pin load %.4f pF" $view_clock_load]
+regsub -all {(capacitance\s*:\s*)[0-9.]+} $pin_text "\\1$view_clock_load" pin_text
+regsub -all {(capacitance_range\s*\()[0-9., ]+} $pin_text "\\1$view_clock_load, $view_clock_load" pin_text
 set text [string replace $text $pin_start $pin_end $pin_text]
 file mkdir $build_dir
 set view [open $build_dir/sce_stripe_slow_clock_pin.lib w]
@@ -56,10 +63,9 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
 
-# Every input port drives one buffer before any logic. The stripe ports sit
-# right above their partition's pins and the nearest rows lie in the
-# corridor, 1.2 mm below, so setup repair would take those buffers out
-# again. They are kept, and hold repair counts their long wires.
+# Every input port drives one buffer before any logic. The stripe port
+# buffers stay in the port band between their port and the partition pin,
+# and setup repair would merge them into the pin's long wire again.
 buffer_ports
 set stripe_port_buffers {}
 foreach port [get_ports stripe*_in*] {

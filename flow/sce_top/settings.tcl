@@ -32,6 +32,9 @@ set core_margin        20.0
 set channel_width      40.0
 set corridor_min       90.0
 set corridor_share     0.6
+# Rows between the partitions and the north edge take the stripe port
+# buffers and the hold delay of the pixel inputs beside their ports
+set port_band_height   40.0
 set spine_utilization  0.52
 set partition_halo     10.0
 set sram_halo          12.0
@@ -77,11 +80,13 @@ set sram_m5_pitch        40.0
 # ---------------------------------------------------------------------------
 # Clock trunk
 # ---------------------------------------------------------------------------
-# Targets at the slow corner
-set clock_root_to_pin_ns      1.60
+# Targets at the slow corner. The trunk is balanced on placement estimates,
+# and its routed wire arrives about 0.2 ns later, so it aims 0.2 ns under
+# the 1.6 ns that the partition pins are budgeted.
+set clock_root_to_pin_ns      1.40
 set clock_pin_spread_ns       0.05
-set clock_partition_inner_ns  1.40
-set clock_insertion_ns        3.00
+set clock_partition_inner_ns  1.20
+set clock_insertion_ns        2.80
 set clock_insertion_limit_ns  5.10
 set clock_skew_target_ns      0.35
 set clock_skew_limit_ns       0.70
