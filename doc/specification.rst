@@ -553,25 +553,38 @@ the frame's last line on the latest stripe, when the previous list has finished
 and ``star_ready_in`` is high.
 
 Each partition holds back its brightest closed class without keys in a
-register. Every other class without keys is compared with it when it closes,
-and the fainter of the two goes to the record ring. At the frame end the
-partition sends its seam records first and then the register as one FRAME_MAX
-record, which is therefore the brightest class without keys of the lane's frame.
-A frame maximum cannot overtake a brighter class that is still on its way. The
-top divides FRAME_MAX records and seam unions ahead of the closure FIFOs. The
-register outside the heap holds the brightest star, and it is sent first once
-all of the following hold:
+register. Every other class without keys is compared with it on the full sum I
+when it closes, and the fainter of the two goes to the record ring, the closing
+class on a tie. At the frame end the partition sends its seam records first and
+then the register as one FRAME_MAX record, which is therefore the brightest
+class without keys of the lane's frame. The comparison does not depend on frame
+errors or OVERFLOW, and records of two frames are kept apart by their parity.
+Because the flux saturates monotonically (section 7.1), no CLOSURE record of a
+lane has a higher flux than that lane's FRAME_MAX record, whether it lands
+before or after it. The top relies on this rule of the partition. It divides
+FRAME_MAX records, seam records sent around a full merge table and completed
+unions ahead of the closure FIFOs, and chooses the first star among them
+without waiting for the closures still queued.
 
-* every lane's FRAME_MAX record has arrived, and every record that arrived on
-  that lane before it has been divided and compared;
-* the merge table is empty and its unions are divided;
-* another star is held in the heap (``star_last_out`` = 0), or every FRAME_END
-  record has arrived and every record of the frame is inserted
-  (``star_last_out`` = 1 when the heap is empty).
+The register outside the heap holds the brightest star, and it is sent first
+once all of the following hold:
 
-The first star is therefore never sent while the top cannot yet tell whether it
-is the last. The remaining stars follow in descending flux once every record of
-the frame is inserted.
+* every lane's FRAME_MAX record has been divided and compared;
+* no completed union or seam record sent around the merge table waits for the
+  divider or is in it;
+* another star is held in the heap or its insert queue (``star_last_out`` = 0),
+  or every FRAME_END record has arrived and every record of the frame is
+  inserted (``star_last_out`` = 1 when the heap is empty).
+
+Records compared after the first beat go to the heap, and none of them is
+brighter than the first star. The first star is never sent while the top cannot
+yet tell whether it is the last. While the heap is empty and closures are still
+queued, it waits for the first of them to be divided, because a closure with
+zero flux is dropped and does not become a star. The remaining stars follow in
+descending flux once every record of the frame is inserted. A union that is
+still incomplete when the frame maxima have arrived is flushed with the error
+flag after the FRAME_END records (section 6.3). Its list is then invalid, and
+its place in the order is not guaranteed.
 
 7.4 List latencies
 ------------------
@@ -603,28 +616,61 @@ testbench.
    * - Drop at a full heap
      - 2
    * - Sort of 255 stars in place
-     - 8,788, measured
+     - 8,818, measured
    * - Stream
      - 2 per beat, 512 for 256 stars
 
-The first star waits only for the records that must be compared before it.
-After the last FRAME_MAX record those are at most the 16 closures in the four
-FIFOs, the 4 FRAME_MAX records, the 8 unions and the record in the divider.
-Each takes 25 cycles, or at most 40 when the heap is full and the insert queue
-backs up, so 725 to 1,200 cycles in all. The partition's flush comes before
-that and reaches its FRAME_MAX record after about 7.6 cycles per open class
-(section 5.5), up to about 1,000 cycles with all 128 labels open. The sum stays
-under the bound of 2,000 cycles (section 7.3) while the heap is not full. With
-a full heap, 16 brighter closures waiting in the FIFOs and more than about 100
-classes open at the last line of one stripe, it can reach about 2,200 cycles.
-No bench run covers that case. The ``first_star`` run (DR-1, 256 regions open
-at the last line in ascending flux, a seam star on the last lines) measures
-1,045 cycles from the last pixel of the latest stripe to the first beat, and
-the ``workload`` run 130 cycles.
+The worst case for the first star has all 128 labels of one stripe open on the
+last line, a full heap whose root is fainter than every record still to come,
+and the four closure FIFOs full of closures. The partition's flush reaches its
+FRAME_MAX record about 7.6 cycles per open class after the last pixel
+(section 5.5), so about 1,000 cycles. The record lands 2 cycles later. The
+first star then waits for the records compared ahead of it, which are the
+record in the divider, the 4 FRAME_MAX records and at most 8 unions, one for
+each union slot of the merge table. The closures in the FIFOs are not among
+them (section 7.3). Each record takes 25 cycles in the divider, but with a full
+heap every comparison waits for a free entry of the two-entry insert queue, so
+the records follow each other at the pace of the root replacements, at most
+40 cycles each. The budget is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles
+   * - Flush of 128 open classes to the FRAME_MAX record
+     - about 1,000
+   * - Landing of the FRAME_MAX record
+     - 2
+   * - 13 records compared, at most 40 cycles each
+     - 520
+   * - First star to the output register
+     - 2
+   * - Total
+     - about 1,525
+
+This leaves about 475 cycles of the 2,000-cycle bound. The figure assumes that
+the record ring has room for the flushed classes. A ring still full of an
+earlier burst makes the gathering wait for the closure credits (section 5.3),
+and the frame maximum then follows one record per divider slot later.
+
+The unit testbench builds this case (``worst_first_star``). It fills the heap,
+holds 16 closures brighter than its root in the FIFOs, completes 8 unions
+during the flush and lets the four FRAME_MAX records leave 1,000 cycles after
+the modelled last pixel. The first beat follows the last FRAME_MAX record after
+366 cycles, with 10 records compared in between, and 1,367 cycles after the
+modelled last pixel. The testbench fails the case above 525 cycles after the
+last FRAME_MAX record. The previous rule, which also waited for every closure
+that landed before its lane's FRAME_MAX record, measured 974 cycles there with
+26 records compared. In the top's bench, the ``first_star`` run (DR-1, 256
+regions open at the last line in ascending flux, a seam star on the last lines)
+measures 670 cycles from the last pixel of the latest stripe to the first beat,
+against 1,045 under the previous rule, and the ``workload`` run 130 cycles.
 
 The rest of a list follows when every record of the frame is inserted and the
 bank is sorted. With 256 regions open at the last line, the records pass the
-divider in about 6,400 cycles, the sort takes 8,788 cycles and the stream
+divider in about 6,400 cycles, the sort takes 8,818 cycles and the stream
 512 cycles more, so the last beat of a full list leaves about 16,000 cycles
 after the last pixel with ready held high. That is a small part of the
 shortest frame (256 lines, 278,528 cycles at minimum blanking), so a list is

@@ -18,7 +18,6 @@ module sce_closure_queue (
   output logic                 head_end_out,
   output logic                 head_parity_out,
   output logic                 head_error_out,
-  output logic                 head_early_out,
   output logic [33:0]          head_sum_i_out,
   output logic [42:0]          head_sum_ix_out,
   output logic [44:0]          head_sum_iy_out,
@@ -33,11 +32,7 @@ module sce_closure_queue (
   output logic [42:0]          slot_sum_ix_out,
   output logic [44:0]          slot_sum_iy_out,
   output logic [3:0][13:0]     slot_keys_out,
-  input  logic                 slot_release_in,
-
-  // Closure that arrived before the lane's frame maximum
-  output logic                 early_push_out,
-  output logic                 early_parity_out
+  input  logic                 slot_release_in
 );
 
   import sce_pkg::*;
@@ -81,33 +76,15 @@ module sce_closure_queue (
   assign land_sum_i   = land_data[B0_SUM_I_MSB:B0_SUM_I_LSB];
 
   logic        route_fifo;
-  logic        route_early;
   logic [2:0]  route_type;
-  logic        route_parity;
-  logic        max_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       route_fifo   <= 1'b0;
-      route_early  <= 1'b0;
       route_type   <= 3'd0;
-      route_parity <= 1'b0;
     end else if (beat0) begin
       route_fifo   <= land_to_fifo;
-      route_early  <= ~max_seen;
       route_type   <= land_type;
-      route_parity <= land_data[B0_PARITY];
-    end
-  end
-
-  // Frame maximum seen on this lane, until its frame end
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      max_seen <= 1'b0;
-    end else if (beat1 && route_type == REC_FRAME_MAX) begin
-      max_seen <= 1'b1;
-    end else if (beat1 && route_type == REC_FRAME_END) begin
-      max_seen <= 1'b0;
     end
   end
 
@@ -116,16 +93,6 @@ module sce_closure_queue (
 
   assign fifo_push = beat1 & route_fifo;
   assign slot_fill = beat1 & ~route_fifo;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      early_push_out   <= 1'b0;
-      early_parity_out <= 1'b0;
-    end else begin
-      early_push_out   <= fifo_push & route_early & (route_type == REC_CLOSURE);
-      early_parity_out <= route_parity;
-    end
-  end
 
   // =========================================================================
   // Closure FIFO
@@ -137,7 +104,6 @@ module sce_closure_queue (
   logic [DEPTH-1:0]      entry_end;
   logic [DEPTH-1:0]      entry_parity;
   logic [DEPTH-1:0]      entry_error;
-  logic [DEPTH-1:0]      entry_early;
   logic [DEPTH-1:0][33:0] entry_sum_i;
   logic [DEPTH-1:0][42:0] entry_sum_ix;
   logic [DEPTH-1:0][44:0] entry_sum_iy;
@@ -186,7 +152,6 @@ module sce_closure_queue (
     logic        end_flag;
     logic        parity;
     logic        error;
-    logic        early;
     logic [33:0] sum_i;
     logic [42:0] sum_ix;
     logic [44:0] sum_iy;
@@ -195,7 +160,6 @@ module sce_closure_queue (
       end_flag <= (land_type == REC_FRAME_END);
       parity   <= land_data[B0_PARITY];
       error    <= land_data[B0_ERROR];
-      early    <= ~max_seen;
       sum_i    <= land_sum_i;
       sum_ix   <= land_data[B0_SUM_IX_MSB:B0_SUM_IX_LSB];
     end
@@ -207,7 +171,6 @@ module sce_closure_queue (
     assign entry_end[entry]    = end_flag;
     assign entry_parity[entry] = parity;
     assign entry_error[entry]  = error;
-    assign entry_early[entry]  = early;
     assign entry_sum_i[entry]  = sum_i;
     assign entry_sum_ix[entry] = sum_ix;
     assign entry_sum_iy[entry] = sum_iy;
@@ -217,7 +180,6 @@ module sce_closure_queue (
   assign head_end_out    = entry_end[read_pointer];
   assign head_parity_out = entry_parity[read_pointer];
   assign head_error_out  = entry_error[read_pointer];
-  assign head_early_out  = entry_early[read_pointer];
   assign head_sum_i_out  = entry_sum_i[read_pointer];
   assign head_sum_ix_out = entry_sum_ix[read_pointer];
   assign head_sum_iy_out = entry_sum_iy[read_pointer];

@@ -10,13 +10,10 @@ module sce_record_dispatch (
   input  logic [3:0]           head_end_in,
   input  logic [3:0]           head_parity_in,
   input  logic [3:0]           head_error_in,
-  input  logic [3:0]           head_early_in,
   input  logic [3:0][33:0]     head_sum_i_in,
   input  logic [3:0][42:0]     head_sum_ix_in,
   input  logic [3:0][44:0]     head_sum_iy_in,
   output logic [3:0]           head_pop_out,
-  input  logic [3:0]           early_push_in,
-  input  logic [3:0]           early_parity_in,
 
   // Landing slots
   input  logic [3:0]           slot_valid_in,
@@ -154,7 +151,7 @@ module sce_record_dispatch (
       urgent_pointer <= urgent_pick;
     end else if (divider_idle_in && closure_any) begin
       grant_valid     <= 1'b1;
-      grant_urgent    <= head_early_in[closure_pick];
+      grant_urgent    <= 1'b0;
       grant_closure   <= 1'b1;
       grant_source    <= {1'b0, closure_pick};
       closure_pointer <= closure_pick;
@@ -207,25 +204,6 @@ module sce_record_dispatch (
   logic [3:0]  end_taken;
   logic        flushed;
   logic [1:0]  urgent_in_flight;
-  logic [4:0]  early_queued [2];
-  logic [2:0]  early_popped;
-  logic [2:0]  early_pushed [2];
-
-  always_comb begin
-    early_pushed[0] = '0;
-    early_pushed[1] = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (early_push_in[k]) begin
-        early_pushed[early_parity_in[k]] = early_pushed[early_parity_in[k]] + 3'd1;
-      end
-    end
-    early_popped = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (head_pop_out[k] && head_early_in[k] && !head_end_in[k]) begin
-        early_popped = early_popped + 3'd1;
-      end
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -235,8 +213,6 @@ module sce_record_dispatch (
       flush_out        <= 1'b0;
       frame_error_out    <= 1'b0;
       urgent_in_flight <= '0;
-      early_queued[0]  <= '0;
-      early_queued[1]  <= '0;
     end else begin
       if (frame_advance_in) begin
         max_taken <= '0;
@@ -259,21 +235,16 @@ module sce_record_dispatch (
       frame_error_out <= (|(end_ready & head_error_in)) | (union_take_out & union_error_in);
 
       urgent_in_flight <= urgent_in_flight + 2'(grant_valid & grant_urgent) - 2'(urgent_done_in);
-
-      for (int parity = 0; parity < 2; parity++) begin
-        if (cur_parity_in == 1'(parity)) begin
-          early_queued[parity] <= early_queued[parity] + 5'(early_pushed[parity]) - 5'(early_popped);
-        end else begin
-          early_queued[parity] <= early_queued[parity] + 5'(early_pushed[parity]);
-        end
-      end
     end
   end
 
   // Flush is applied in the cycle flush_out is high
   assign ends_done_out   = cur_valid_in & flushed & ~flush_out;
-  assign first_clear_out = cur_valid_in & (&max_taken) & (early_queued[cur_parity_in] == '0)
-                         & (urgent_in_flight == '0) & ~(grant_valid & grant_urgent);
+  // No closure of a lane is brighter than its frame maximum, because the
+  // partition keeps the brighter of the two. The first star therefore waits
+  // for the frame maxima and unions only, and never for queued closures.
+  assign first_clear_out = cur_valid_in & (&max_taken) & ~urgent_any & (urgent_in_flight == '0)
+                         & ~(grant_valid & grant_urgent);
   assign idle_out        = ~grant_valid;
 
 endmodule

@@ -38,13 +38,10 @@ module sce_record_path (
   logic [3:0]             head_end;
   logic [3:0]             head_parity;
   logic [3:0]             head_error;
-  logic [3:0]             head_early;
   logic [3:0][33:0]       head_sum_i;
   logic [3:0][42:0]       head_sum_ix;
   logic [3:0][44:0]       head_sum_iy;
   logic [3:0]             head_pop;
-  logic [3:0]             early_push;
-  logic [3:0]             early_parity;
 
   logic [3:0]             slot_valid;
   logic [3:0][2:0]        slot_type;
@@ -72,7 +69,6 @@ module sce_record_path (
       .head_end_out        (head_end[k]),
       .head_parity_out     (head_parity[k]),
       .head_error_out      (head_error[k]),
-      .head_early_out      (head_early[k]),
       .head_sum_i_out      (head_sum_i[k]),
       .head_sum_ix_out     (head_sum_ix[k]),
       .head_sum_iy_out     (head_sum_iy[k]),
@@ -85,9 +81,7 @@ module sce_record_path (
       .slot_sum_ix_out     (slot_sum_ix[k]),
       .slot_sum_iy_out     (slot_sum_iy[k]),
       .slot_keys_out       (slot_keys[k]),
-      .slot_release_in     (slot_release[k] | slot_take[k]),
-      .early_push_out      (early_push[k]),
-      .early_parity_out    (early_parity[k])
+      .slot_release_in     (slot_release[k] | slot_take[k])
     );
   end
 
@@ -164,13 +158,10 @@ module sce_record_path (
     .head_end_in        (head_end),
     .head_parity_in     (head_parity),
     .head_error_in      (head_error),
-    .head_early_in      (head_early),
     .head_sum_i_in      (head_sum_i),
     .head_sum_ix_in     (head_sum_ix),
     .head_sum_iy_in     (head_sum_iy),
     .head_pop_out       (head_pop),
-    .early_push_in      (early_push),
-    .early_parity_in    (early_parity),
     .slot_valid_in      (slot_valid),
     .slot_type_in       (slot_type),
     .slot_parity_in     (slot_parity),

@@ -66,6 +66,8 @@ module record_path_tb;
     bit          closure_credit;
     int          frame;
     bit          frame_max;
+    bit          ahead;
+    longint      send_after;
   } record_t;
 
   typedef struct {
@@ -90,6 +92,8 @@ module record_path_tb;
     record.closure_credit = (kind == REC_CLOSURE) || (kind == REC_FRAME_END);
     record.frame = frame;
     record.frame_max = (kind == REC_FRAME_MAX);
+    record.ahead = 1'b0;
+    record.send_after = 0;
     return record;
   endfunction
 
@@ -121,11 +125,20 @@ module record_path_tb;
   logic [3:0] seam_beat;
   bit  frame_started [64];
   int  beat_gap = 0;
+  record_t sending [4];
   longint cycle = 0;
   longint frame_max_cycle [64];
+  int     fifo_at_frame_max;
+  longint compare_cycles [$];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && dut.star_take) begin
+      compare_cycles.push_back(cycle);
+    end
   end
 
   always @(posedge clk) begin
@@ -142,6 +155,32 @@ module record_path_tb;
     end
   end
 
+  // Seam-credit records marked ahead leave from their own queue in the
+  // partition, so once released they pass the closures queued before them.
+  function automatic int pick_record(input int k);
+    if (lane_queue[k].size() == 0 || !frame_started[lane_queue[k][0].frame]) begin
+      return -1;
+    end
+    if (seam_credits[k] > 0) begin
+      foreach (lane_queue[k][i]) begin
+        if (!lane_queue[k][i].closure_credit) begin
+          if (lane_queue[k][i].ahead && lane_queue[k][i].send_after <= cycle
+              && frame_started[lane_queue[k][i].frame]) begin
+            return i;
+          end
+          break;
+        end
+      end
+    end
+    if (lane_queue[k][0].ahead && lane_queue[k][0].send_after > cycle) begin
+      return -1;
+    end
+    if (lane_queue[k][0].closure_credit ? closure_credits[k] > 0 : seam_credits[k] > 0) begin
+      return 0;
+    end
+    return -1;
+  endfunction
+
   always @(posedge clk) begin
     if (!rst_n) begin
       rec_valid <= '0;
@@ -153,30 +192,35 @@ module record_path_tb;
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
+        int pick;
         rec_valid[k] <= 1'b0;
         rec_last[k]  <= 1'b0;
         if (beat_pending[k]) begin
           if (beat_gap == 0 || $urandom_range(0, beat_gap) == 0) begin
             rec_valid[k]    <= 1'b1;
             rec_last[k]     <= 1'b1;
-            rec_data[k]     <= lane_queue[k][0].beat1;
-            seam_beat[k]    <= ~lane_queue[k][0].closure_credit;
+            rec_data[k]     <= sending[k].beat1;
+            seam_beat[k]    <= ~sending[k].closure_credit;
             beat_pending[k] = 1'b0;
-            if (lane_queue[k][0].frame_max) begin
-              frame_max_cycle[lane_queue[k][0].frame] = cycle;
+            if (sending[k].frame_max) begin
+              frame_max_cycle[sending[k].frame] = cycle;
+              fifo_at_frame_max = dut.g_lane[0].u_lane.fill + dut.g_lane[1].u_lane.fill
+                                + dut.g_lane[2].u_lane.fill + dut.g_lane[3].u_lane.fill;
             end
-            void'(lane_queue[k].pop_front());
           end
-        end else if (lane_queue[k].size() != 0 && frame_started[lane_queue[k][0].frame]) begin
-          if (lane_queue[k][0].closure_credit ? closure_credits[k] > 0 : seam_credits[k] > 0) begin
-            if (lane_queue[k][0].closure_credit) begin
+        end else begin
+          pick = pick_record(k);
+          if (pick >= 0) begin
+            sending[k] = lane_queue[k][pick];
+            lane_queue[k].delete(pick);
+            if (sending[k].closure_credit) begin
               closure_credits[k]--;
             end else begin
               seam_credits[k]--;
             end
             rec_valid[k]    <= 1'b1;
             rec_last[k]     <= 1'b0;
-            rec_data[k]     <= lane_queue[k][0].beat0;
+            rec_data[k]     <= sending[k].beat0;
             beat_pending[k] = 1'b1;
           end
         end
@@ -290,37 +334,66 @@ module record_path_tb;
     expected_regions.push_back(total);
   endtask
 
+  function automatic record_t retype(input record_t record, input int kind);
+    record_t result;
+    result = record;
+    result.beat0[B0_TYPE_MSB:B0_TYPE_LSB] = 3'(kind);
+    result.closure_credit = (kind == REC_CLOSURE) || (kind == REC_FRAME_END);
+    result.frame_max      = (kind == REC_FRAME_MAX);
+    return result;
+  endfunction
+
+  // Frame maximum register of the partition. A closing class without keys is
+  // compared with it on I, and the fainter of the two is sent.
+  function automatic bit hold_brighter(inout record_t held, inout bit held_valid, inout record_t record);
+    record_t fainter;
+    if (!held_valid) begin
+      held       = record;
+      held_valid = 1'b1;
+      return 1'b0;
+    end
+    if (record.beat0[B0_SUM_I_MSB:B0_SUM_I_LSB] > held.beat0[B0_SUM_I_MSB:B0_SUM_I_LSB]) begin
+      fainter = held;
+      held    = record;
+      record  = fainter;
+    end
+    return 1'b1;
+  endfunction
+
   // Lane streams: shuffled units, frame maximum, flush closures, frame end
   task automatic emit_frame(input int frame, input bit error, input bit shuffle);
     for (int k = 0; k < 4; k++) begin
-      sums_t maximum;
-      int    pick;
+      record_t held;
+      bit      held_valid;
+      record_t ring [$];
+      held_valid = 1'b0;
       if (shuffle) begin
         early_units[k].shuffle();
+        flush_closures[k].shuffle();
       end
       foreach (early_units[k][u]) begin
         foreach (early_units[k][u].records[r]) begin
-          lane_queue[k].push_back(early_units[k][u].records[r]);
+          record_t record;
+          record = early_units[k][u].records[r];
+          if (!record.closure_credit || hold_brighter(held, held_valid, record)) begin
+            lane_queue[k].push_back(record);
+          end
         end
       end
-      maximum = '{0, 0, 0};
-      pick    = -1;
       foreach (flush_closures[k][c]) begin
-        if (pick < 0 || flush_closures[k][c].flux > maximum.sum_i) begin
-          maximum = flush_closures[k][c].sums;
-          pick    = c;
+        record_t record;
+        record = make_record(REC_CLOSURE, frame, 1'b0, flush_closures[k][c].sums, '0, '0, '0, '0);
+        if (hold_brighter(held, held_valid, record)) begin
+          ring.push_back(record);
         end
       end
-      lane_queue[k].push_back(make_record(REC_FRAME_MAX, frame, 1'b0, maximum, '0, '0, '0, '0));
-      if (pick >= 0) begin
-        flush_closures[k].delete(pick);
+      if (held_valid) begin
+        lane_queue[k].push_back(retype(held, REC_FRAME_MAX));
+      end else begin
+        lane_queue[k].push_back(make_record(REC_FRAME_MAX, frame, 1'b0, '{0, 0, 0}, '0, '0, '0, '0));
       end
-      if (shuffle) begin
-        flush_closures[k].shuffle();
-      end
-      foreach (flush_closures[k][c]) begin
-        lane_queue[k].push_back(make_record(REC_CLOSURE, frame, 1'b0, flush_closures[k][c].sums,
-                                            '0, '0, '0, '0));
+      foreach (ring[c]) begin
+        lane_queue[k].push_back(ring[c]);
       end
       lane_queue[k].push_back(make_record(REC_FRAME_END, frame, error && k == 2, '{0, 0, 0},
                                           '0, '0, '0, '0));
@@ -690,7 +763,9 @@ module record_path_tb;
     end
   endtask
 
-  // Frame maxima must not overtake brighter closures still in the FIFOs
+  // Closures brighter than the heap root wait in the FIFOs behind the frame
+  // maxima and must follow the first star in order. Each frame maximum is the
+  // brightest record of its lane, as the partition guarantees.
   task automatic test_overtake();
     reset_unit();
     clear_frame();
@@ -699,8 +774,10 @@ module record_path_tb;
     end
     emit_frame(0, 1'b0, 1'b0);
     for (int k = 0; k < 4; k++) begin
+      record_t held;
       void'(lane_queue[k].pop_back());
-      void'(lane_queue[k].pop_back());
+      held = lane_queue[k].pop_back();
+      lane_queue[k].push_back(retype(held, REC_CLOSURE));
     end
     for (int r = 0; r < 16; r++) begin
       sums_t sums;
@@ -710,7 +787,7 @@ module record_path_tb;
     end
     for (int k = 0; k < 4; k++) begin
       sums_t sums;
-      sums = make_sums(64'(9000 + k), $urandom_range(0, 1022), 126);
+      sums = make_sums(64'(40000 + k), $urandom_range(0, 1022), 126);
       lane_queue[k].push_back(make_record(REC_FRAME_MAX, 0, 1'b0, sums, '0, '0, '0, '0));
       expected_regions.push_back(add_part('{0, 0, 0}, sums, k));
       lane_queue[k].push_back(make_record(REC_FRAME_END, 0, 1'b0, '{0, 0, 0}, '0, '0, '0, '0));
@@ -725,6 +802,88 @@ module record_path_tb;
     check_list(0, 0);
     check_status(0, 0);
     $display("FIGURE overtake_first_star_cycles_after_frame_max %0d", first_beat_cycle[0] - frame_max_cycle[0]);
+  endtask
+
+  // First star in the worst case: a full heap, the four closure FIFOs full of
+  // closures brighter than its root, 8 unions, and all four frame maxima
+  // arriving together at the end of a 128-class flush
+  localparam int FLUSH_CYCLES     = 1000;
+  localparam int TOP_SHARE_CYCLES = 525;
+
+  task automatic test_worst_first_star();
+    longint last_pixel;
+    longint latency;
+    longint top_share;
+    int     seam_lead;
+    int     compared;
+    if (!$value$plusargs("seam_lead=%d", seam_lead)) begin
+      seam_lead = 150;
+    end
+    reset_unit();
+    compare_cycles.delete();
+    clear_frame();
+    for (int r = 0; r < 280; r++) begin
+      add_closure(0, r % 4, make_sums(64'(1000 + r), $urandom_range(0, 1022), $urandom_range(0, 3000)), 1'b0);
+    end
+    for (int r = 0; r < 96; r++) begin
+      add_closure(0, r % 4, make_sums(64'(20000 + 10 * r), $urandom_range(0, 1022), 3500), 1'b0);
+    end
+    for (int u = 0; u < 8; u++) begin
+      add_seam_region(0, u % 3, u % 3 + 1, 0, 64'(8000 + 100 * u));
+    end
+    for (int k = 0; k < 4; k++) begin
+      add_closure(0, k, make_sums(64'(90000 + 1000 * k), $urandom_range(0, 1022), 4090), 1'b1);
+    end
+    emit_frame(0, 1'b0, 1'b0);
+
+    for (int k = 0; k < 4; k++) begin
+      foreach (lane_queue[k][i]) begin
+        if (!lane_queue[k][i].closure_credit) begin
+          lane_queue[k][i].ahead      = 1'b1;
+          lane_queue[k][i].send_after = 64'hFFFF_FFFF;
+        end
+      end
+    end
+    start_frame(0);
+
+    // The frame ends once the heap is full and the FIFOs hold bright closures
+    while (dut.u_star_list.heap_count[dut.u_star_list.cur_bank] != 8'd255 || dut.head_valid != 4'hF
+           || dut.head_sum_i[0] < 20000) begin
+      @(posedge clk);
+    end
+    last_pixel = cycle;
+    for (int k = 0; k < 4; k++) begin
+      foreach (lane_queue[k][i]) begin
+        if (lane_queue[k][i].ahead) begin
+          lane_queue[k][i].send_after = last_pixel + FLUSH_CYCLES
+                                      - (lane_queue[k][i].frame_max ? 0 : seam_lead);
+        end
+      end
+    end
+
+    wait_lists(1, 400000);
+    wait_done(1, 100);
+    check_list(0, 0);
+    check_status(0, 0);
+    latency   = first_beat_cycle[0] - last_pixel;
+    top_share = first_beat_cycle[0] - frame_max_cycle[0];
+    compared  = 0;
+    foreach (compare_cycles[i]) begin
+      if (compare_cycles[i] >= frame_max_cycle[0] && compare_cycles[i] < first_beat_cycle[0]) begin
+        compared++;
+      end
+    end
+    $display("FIGURE worst_first_star_fifo_records_at_frame_max %0d", fifo_at_frame_max);
+    $display("FIGURE worst_first_star_compares_after_frame_max %0d", compared);
+    $display("FIGURE worst_first_star_cycles_after_frame_max %0d", top_share);
+    $display("FIGURE worst_first_star_cycles %0d", latency);
+    if (top_share > TOP_SHARE_CYCLES) begin
+      fail($sformatf("first star %0d cycles after the last frame maximum, bound %0d", top_share,
+                     TOP_SHARE_CYCLES));
+    end
+    if (latency > 2000) begin
+      fail($sformatf("first star %0d cycles after the last pixel", latency));
+    end
   endtask
 
   // No region, then a single region
@@ -1049,6 +1208,7 @@ module record_path_tb;
     if (test == "many" || test == "all") test_many();
     if (test == "first_star" || test == "all") test_first_star();
     if (test == "overtake" || test == "all") test_overtake();
+    if (test == "worst_first_star" || test == "all") test_worst_first_star();
     if (test == "small" || test == "all") test_small();
     if (test == "lost" || test == "all") test_lost();
     if (test == "seam_errors" || test == "all") test_seam_errors();

@@ -7,6 +7,39 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/record_path/unit}
 rtl=${RTL_DIR:-$root/rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+# Bad input: the dispatch of the previous first-star rule, which waited for
+# every closure that landed before its lane's frame maximum. The worst case
+# must fail on it.
+if [ "$1" = "previous" ]; then
+  previous=daa7fab
+  mkdir -p "$build/previous/rtl"
+  cp "$rtl"/*.sv "$build/previous/rtl/"
+  for file in sce_record_dispatch.sv sce_record_path.sv; do
+    git -C "$root" show "$previous:rtl/$file" > "$build/previous/rtl/$file"
+  done
+  if BUILD_DIR="$build/previous" RTL_DIR="$build/previous/rtl" TESTS=worst_first_star "$0"; then
+    echo "previous rule passed the worst case, expected a failure"
+    exit 1
+  fi
+  echo "previous rule fails the worst case, as expected"
+
+  # Bad input: the present rule without its wait for pending unions
+  mkdir -p "$build/no_union_wait/rtl"
+  cp "$rtl"/*.sv "$build/no_union_wait/rtl/"
+  sed -i 's/ & ~urgent_any//' "$build/no_union_wait/rtl/sce_record_dispatch.sv"
+  if cmp -s "$rtl/sce_record_dispatch.sv" "$build/no_union_wait/rtl/sce_record_dispatch.sv"; then
+    echo "union wait not found in the dispatch"
+    exit 1
+  fi
+  if BUILD_DIR="$build/no_union_wait" RTL_DIR="$build/no_union_wait/rtl" TESTS=dr3 "$0"; then
+    echo "first star without the union wait passed dr3, expected a failure"
+    exit 1
+  fi
+  echo "first star without the union wait fails dr3, as expected"
+  exit 0
+fi
+
 mkdir -p "$build"
 
 verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
@@ -19,7 +52,7 @@ verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
   "$root/tb/unit/record_path/record_path_tb.sv" > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
 status=0
-for test in ${TESTS:-basic seams dr3 many first_star overtake small lost seam_errors wide overlap random}; do
+for test in ${TESTS:-basic seams dr3 many first_star overtake worst_first_star small lost seam_errors wide overlap random}; do
   "$build/obj/record_path_tb" +test=$test +verilator+rand+reset+2 +verilator+seed+${SEED:-1} > "$build/$test.log" 2>&1 || true
   result=$(grep -E "^UNIT (PASS|FAIL)" "$build/$test.log" || echo "UNIT FAIL (no result)")
   printf "%-12s %s\n" "$test" "$result"
