@@ -196,6 +196,43 @@ def sum_widths():
 
 
 # ---------------------------------------------------------------------------
+# Partition records
+# ---------------------------------------------------------------------------
+@check
+def seam_records():
+    # the two-stripe region above: contact run from line 50, a SEAM record in each stripe
+    result = only_list(flat_scene('rect 0 1022 50 1025 51 100\ndot 0 1026 51 300\n'))
+    left, right = result.lanes[0], result.lanes[1]
+    expect('stripe 0', (left.closures, left.seams, left.keys), ([], [(400, 409000, 20200, -1, 50)], ([], [50])))
+    expect('stripe 1', (right.closures, right.seams, right.keys), ([], [(700, 800, 35500, 50, -1)], ([50], [])))
+    expect('stripes 2 and 3', [result.lanes[k].closures + result.lanes[k].seams for k in (2, 3)], [[], []])
+
+
+@check
+def merged_keys():
+    # A touches the seam on line 10 and B on lines 14 to 16, against a bar x 1024 on lines
+    # 10 to 16, so seam 0 has contact runs from lines 10 and 14. A and B join on line 18,
+    # away from the seam, and the class keeps the newer key 14.
+    pixels = [(1023, 10), (1022, 11), (1021, 12)] + [(1020, y) for y in range(13, 19)]
+    pixels += [(1023, y) for y in range(14, 18)] + [(x, 18) for x in range(1021, 1024)]
+    objects = ''.join(f'dot 0 {x} {y} 100\n' for x, y in pixels) + 'rect 0 1024 10 1024 16 100\n'
+    result = only_list(flat_scene(objects))
+    sums = (100 * len(pixels), sum(100 * x for x, y in pixels), sum(100 * y for x, y in pixels))
+    left, right = result.lanes[0], result.lanes[1]
+    expect('stripe 0 keys', (left.keys, left.groups), (([], [10, 14]), ([], [[10, 14]])))
+    expect('stripe 0 record', left.seams, [sums + (-1, 14)])
+    expect('stripe 1 keys', (right.keys, right.groups), (([10, 14], []), ([[10, 14]], [])))
+    expect('stripe 1 record', right.seams, [(700, 0, 700 * 13, 14, -1)])
+
+
+@check
+def frame_maximum_among_closures():
+    # classes without keys are listed with their stripe-local x
+    result = only_list(flat_scene('dot 0 2050 7 300\ndot 0 2900 9 500\n'))
+    expect('stripe 2', result.lanes[2].closures, [(300, 300 * 2, 300 * 7), (500, 500 * 852, 500 * 9)])
+
+
+# ---------------------------------------------------------------------------
 # Frame sequence
 # ---------------------------------------------------------------------------
 @check

@@ -277,13 +277,8 @@ def union_find(size, first, second):
     return np.array([root(node) for node in range(size)], dtype=np.int64)
 
 
-def find_regions(foreground, weight):
-    """Sums (I, Ix, Iy) of every 8-connected region, in no particular order."""
-    run_line, run_start, run_end = find_runs(foreground)
-    if run_line.size == 0:
-        return []
-
-    # run sums from prefix sums along each line
+def run_sums(weight, run_line, run_start, run_end):
+    """Sums (I, Ix, Iy) of each run from prefix sums along its line, global x."""
     lines = weight.shape[0]
     columns = np.arange(IMAGE_COLUMNS, dtype=np.int64)
     prefix_i = np.zeros((lines, IMAGE_COLUMNS + 1), dtype=np.int64)
@@ -292,8 +287,16 @@ def find_regions(foreground, weight):
     prefix_ix[:, 1:] = np.cumsum(weight * columns, axis=1)
     run_i = prefix_i[run_line, run_end + 1] - prefix_i[run_line, run_start]
     run_ix = prefix_ix[run_line, run_end + 1] - prefix_ix[run_line, run_start]
-    run_iy = run_i * run_line
+    return run_i, run_ix, run_i * run_line
 
+
+def find_regions(foreground, weight):
+    """Sums (I, Ix, Iy) of every 8-connected region, in no particular order."""
+    run_line, run_start, run_end = find_runs(foreground)
+    if run_line.size == 0:
+        return []
+
+    run_i, run_ix, run_iy = run_sums(weight, run_line, run_start, run_end)
     first, second = run_edges(run_line, run_start, run_end)
     roots = union_find(run_line.size, first, second)
     region_ids, region_of_run = np.unique(roots, return_inverse=True)
@@ -357,6 +360,143 @@ def overflow_stripes(foreground):
 
 
 # ---------------------------------------------------------------------------
+# Partition records
+# ---------------------------------------------------------------------------
+LEFT, RIGHT = 0, 1
+
+
+@dataclass
+class LaneRecords:
+    """What one partition sends for a frame, apart from order and timing.
+
+    closures holds the sums of every class without keys (CLOSURE records and the
+    FRAME_MAX record). seams holds (I, Ix, Iy, left line, right line) of every
+    class with keys, -1 for a side without a key. keys lists the first lines of the
+    contact runs of each side, and groups the sets of keys joined by LINK records."""
+    closures: list = field(default_factory=list)
+    seams: list = field(default_factory=list)
+    keys: tuple = field(default_factory=lambda: ([], []))
+    groups: tuple = field(default_factory=lambda: ([], []))
+
+
+def contact_keys(left, right):
+    """Key line of the contact run holding each line, -1 off a contact run."""
+    left_before = np.concatenate([[False], left[:-1]])
+    right_before = np.concatenate([[False], right[:-1]])
+    contact = (left & right) | (left & right_before) | (left_before & right)
+    key = np.full(left.size, -1, dtype=np.int64)
+    first = -1
+    for line in np.nonzero(contact)[0].tolist():
+        if line == 0 or not contact[line - 1]:
+            first = line
+        key[line] = first
+    return key, left_before, right_before
+
+
+def seam_holders(left, right):
+    """(line, key) pairs of the pixels of each side that take part in a contact.
+
+    A pixel on line y takes part when the other side has a pixel on line y or
+    y - 1, and a pixel on line y - 1 when the other side has one on line y."""
+    key, left_before, right_before = contact_keys(left, right)
+    lines = np.arange(left.size)
+    holders = []
+    for own, other, other_before in ((left, right, right_before), (right, left, left_before)):
+        same = np.nonzero((key >= 0) & own & (other | other_before))[0]
+        below = np.nonzero((key >= 0) & np.concatenate([[False], own[:-1]]) & other)[0]
+        pairs = set(zip(lines[same].tolist(), key[same].tolist()))
+        pairs |= set(zip((lines[below] - 1).tolist(), key[below].tolist()))
+        holders.append(sorted(pairs))
+    return sorted(set(key[key >= 0].tolist())), holders
+
+
+def key_groups(class_keys):
+    """Keys of one side joined through the classes that hold more than one."""
+    parent = {}
+
+    def root(node):
+        while parent[node] != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+
+    for keys in class_keys:
+        for key in keys:
+            parent.setdefault(key, key)
+        for key in keys[1:]:
+            parent[root(key)] = root(keys[0])
+    groups = {}
+    for key in parent:
+        groups.setdefault(root(key), []).append(key)
+    return sorted(sorted(group) for group in groups.values() if len(group) > 1)
+
+
+def partition_records(foreground, weight):
+    """Records of each lane for a frame without errors.
+
+    Classes are the regions of one stripe alone. A class holds a key on a side
+    when one of its pixels takes part in that contact run, and its SEAM record
+    carries the newest of them, because a merge keeps the newer key."""
+    lanes = [LaneRecords() for _ in range(STRIPES)]
+    run_line, run_start, run_end = find_runs(foreground)
+    if run_line.size == 0:
+        return lanes
+
+    run_i, run_ix, run_iy = run_sums(weight, run_line, run_start, run_end)
+    run_stripe = run_start // STRIPE_COLUMNS
+    first, second = run_edges(run_line, run_start, run_end)
+    inside = run_stripe[first] == run_stripe[second]
+    roots = union_find(run_line.size, first[inside], second[inside])
+    _, class_of_run = np.unique(roots, return_inverse=True)
+    classes = int(class_of_run.max()) + 1
+
+    class_i = np.zeros(classes, dtype=np.int64)
+    class_ix = np.zeros(classes, dtype=np.int64)
+    class_iy = np.zeros(classes, dtype=np.int64)
+    np.add.at(class_i, class_of_run, run_i)
+    np.add.at(class_ix, class_of_run, run_ix - run_i * run_stripe * STRIPE_COLUMNS)
+    np.add.at(class_iy, class_of_run, run_iy)
+    for total, bits in zip((class_i, class_ix, class_iy), PARTITION_SUM_BITS):
+        assert total.max() < (1 << bits), f'partition sum exceeds {bits} bits'
+    class_stripe = np.zeros(classes, dtype=np.int64)
+    class_stripe[class_of_run] = run_stripe
+
+    # keys held by each class, from the runs that end or start at a seam column
+    class_keys = [([], []) for _ in range(classes)]
+    run_at = {}
+    for index in np.nonzero(run_end % STRIPE_COLUMNS == STRIPE_COLUMNS - 1)[0].tolist():
+        run_at[(RIGHT, int(run_line[index]), int(run_end[index]))] = index
+    for index in np.nonzero(run_start % STRIPE_COLUMNS == 0)[0].tolist():
+        run_at[(LEFT, int(run_line[index]), int(run_start[index]))] = index
+    for seam in range(STRIPES - 1):
+        column = STRIPE_COLUMNS * (seam + 1)
+        keys, holders = seam_holders(foreground[:, column - 1], foreground[:, column])
+        for side, stripe, edge_column, pairs in ((RIGHT, seam, column - 1, holders[0]),
+                                                 (LEFT, seam + 1, column, holders[1])):
+            lanes[stripe].keys[side].extend(keys)
+            for line, key in pairs:
+                held = class_keys[class_of_run[run_at[(side, line, edge_column)]]][side]
+                if key not in held:
+                    held.append(key)
+
+    for index in range(classes):
+        lane = lanes[class_stripe[index]]
+        sums = (int(class_i[index]), int(class_ix[index]), int(class_iy[index]))
+        left, right = class_keys[index]
+        if left or right:
+            lane.seams.append(sums + (max(left, default=-1), max(right, default=-1)))
+        else:
+            lane.closures.append(sums)
+    for stripe, lane in enumerate(lanes):
+        lane.closures.sort()
+        lane.seams.sort()
+        for side in (LEFT, RIGHT):
+            held = [class_keys[index][side] for index in range(classes) if class_stripe[index] == stripe]
+            lane.groups[side].extend(key_groups([keys for keys in held if keys]))
+    return lanes
+
+
+# ---------------------------------------------------------------------------
 # Star records and list
 # ---------------------------------------------------------------------------
 def star_record(sum_i, sum_ix, sum_iy):
@@ -400,6 +540,7 @@ class FrameResult:
     medians: list
     notes: list
     overflow: list = field(default_factory=list)
+    lanes: list = field(default_factory=list)
 
 
 def frame_skew(scene, frame):
@@ -464,12 +605,14 @@ def run_scene(scene):
         if overflow:
             valid = False
             notes.append(f'label overflow in stripes {overflow}')
+        lanes = []
         if valid:
             records = [star_record(*sums) for sums in find_regions(foreground, weight)]
             stars, count, dropped = star_list(records)
+            lanes = partition_records(foreground, weight)
         else:
             stars, count, dropped = [], 0, 0
-        results.append(FrameResult(frame, valid, count, dropped, stars, medians, notes, overflow))
+        results.append(FrameResult(frame, valid, count, dropped, stars, medians, notes, overflow, lanes))
 
     return results
 
@@ -488,6 +631,24 @@ def format_expect(results, with_medians=True):
         lines += [f'star {flux} {y_centre} {x_centre}' for flux, y_centre, x_centre in result.stars]
         if with_medians:
             lines += [f'median {result.frame} {row} {column} {value}' for row, column, value in result.medians]
+    return '\n'.join(lines) + '\n'
+
+
+def format_records(results):
+    """Partition records of every frame with a valid list, in no particular order."""
+    lines = []
+    for result in results:
+        if not result.valid:
+            continue
+        lines.append(f'frame {result.frame}')
+        for stripe, lane in enumerate(result.lanes):
+            for side in (LEFT, RIGHT):
+                if lane.keys[side]:
+                    lines.append(f'keys {stripe} {side} ' + ' '.join(str(key) for key in lane.keys[side]))
+                for group in lane.groups[side]:
+                    lines.append(f'group {stripe} {side} ' + ' '.join(str(key) for key in group))
+            lines += [f'closure {stripe} {i} {ix} {iy}' for i, ix, iy in lane.closures]
+            lines += [f'seam {stripe} {i} {ix} {iy} {left} {right}' for i, ix, iy, left, right in lane.seams]
     return '\n'.join(lines) + '\n'
 
 

@@ -34,3 +34,4 @@ p13,sce_stripe,synthesis 35605 cells,1898.40x1165.08,GDS and whole sign-off,1.08
 t20,sce_top,synthesis 23656 cells,9021.12x1341.90,GDS and whole sign-off,0.745 (sign-off),0.0,0.043 (sign-off),29 edges,0,,t20_top_signoff.rst
 p14,sce_stripe,synthesis 35605 cells,1898.40x1165.08,whole sign-off again (p13 layout; extended bench),1.087 (sign-off),0.0,0.042 (sign-off),4 (global route),0,728772,p14_partition_signoff.rst
 t21,sce_top,synthesis 23656 cells,9021.12x1341.90,whole sign-off again (t20 layout; passing partition),0.745 (sign-off),0.0,0.043 (sign-off),29 edges,0,,t21_top_signoff.rst
+b01,sce_top,RTL (bench cases),,two full-size frames on the RTL,,,,,,,b01_full_frame.rst

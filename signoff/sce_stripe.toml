@@ -63,6 +63,13 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Partition bench, whose records and medians are compared at the partition's
+# own ports, which the top's bench cannot see
+[[extra_bench]]
+top      = "sce_stripe_tb"
+files    = ["tb/sce_tb_scene.sv", "tb/sce_stripe_tb.sv"]
+plusargs = ["+test=seams +stripe=0", "+test=seams +stripe=3", "+test=workload +stripe=1"]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -415,6 +415,7 @@ package sce_tb_scene;
     string        problem;
     expected_list lists[$];
     int           medians;
+    int           median_value[string];
 
     function automatic bit load(string file_name);
       int           handle;
@@ -461,6 +462,7 @@ package sce_tb_scene;
           current.y.push_back(to_number(words[2]));
           current.x.push_back(to_number(words[3]));
         end else if (words[0] == "median" && words.size() == 5 && numeric) begin
+          median_value[$sformatf("%s %s %s", words[1], words[2], words[3])] = int'(to_number(words[4]));
           medians++;
         end else begin
           problem = $sformatf("%s:%0d: cannot read '%s'", file_name, line_number, text);
@@ -480,5 +482,272 @@ package sce_tb_scene;
       return 1;
     endfunction
   endclass
+
+  // =========================================================================
+  // Expected partition records
+  // =========================================================================
+
+  class lane_records;
+    int     closures[string];
+    int     seams[string];
+    longint brightest;
+    int     keys[2][$];
+    int     group_of[2][int];
+    int     entries;
+
+    function new();
+      brightest = 0;
+      entries = 0;
+    endfunction
+  endclass
+
+  class frame_records;
+    lane_records lanes[4];
+
+    function new();
+      foreach (lanes[k]) lanes[k] = new();
+    endfunction
+  endclass
+
+  class records_file;
+    string        path;
+    string        problem;
+    frame_records frames[int];
+
+    function automatic bit load(string file_name);
+      int           handle;
+      int           line_number;
+      string        text;
+      string        words[$];
+      longint       values[$];
+      frame_records current;
+
+      path = file_name;
+      handle = $fopen(file_name, "r");
+      if (handle == 0) begin
+        problem = $sformatf("cannot open %s", file_name);
+        return 0;
+      end
+      line_number = 0;
+      current = null;
+      while (!$feof(handle)) begin
+        bit          good;
+        lane_records lane;
+        text = "";
+        if ($fgets(text, handle) == 0) break;
+        line_number++;
+        split_words(text, words);
+        if (words.size() == 0) continue;
+        values.delete();
+        good = 1;
+        for (int i = 1; i < words.size(); i++) begin
+          if (is_number(words[i])) values.push_back(to_number(words[i]));
+          else good = 0;
+        end
+        lane = null;
+        if (good && words[0] != "frame" && current != null && values.size() >= 1 && values[0] >= 0
+            && values[0] < 4)
+          lane = current.lanes[values[0]];
+
+        if (good && words[0] == "frame" && values.size() == 1) begin
+          current = new();
+          frames[int'(values[0])] = current;
+        end else if (lane != null && (words[0] == "keys" || words[0] == "group") && values.size() >= 3
+                     && values[1] >= 0 && values[1] < 2) begin
+          int side;
+          side = int'(values[1]);
+          for (int i = 2; i < values.size(); i++) begin
+            if (words[0] == "keys") lane.keys[side].push_back(int'(values[i]));
+            else lane.group_of[side][int'(values[i])] = int'(values[2]);
+          end
+        end else if (lane != null && words[0] == "closure" && values.size() == 4) begin
+          string item;
+          item = $sformatf("%0d %0d %0d", values[1], values[2], values[3]);
+          lane.closures[item] = lane.closures.exists(item) ? lane.closures[item] + 1 : 1;
+          if (values[1] > lane.brightest) lane.brightest = values[1];
+          lane.entries++;
+        end else if (lane != null && words[0] == "seam" && values.size() == 6) begin
+          string item;
+          item = $sformatf("%0d %0d %0d %0d %0d", values[1], values[2], values[3], values[4], values[5]);
+          lane.seams[item] = lane.seams.exists(item) ? lane.seams[item] + 1 : 1;
+          lane.entries++;
+        end else begin
+          problem = $sformatf("%s:%0d: cannot read '%s'", file_name, line_number, text);
+          $fclose(handle);
+          return 0;
+        end
+      end
+      $fclose(handle);
+      return 1;
+    endfunction
+  endclass
+
+  // =========================================================================
+  // Partition record comparison
+  // =========================================================================
+
+  localparam int REC_CLOSURE   = 0;
+  localparam int REC_SEAM      = 1;
+  localparam int REC_LINK      = 2;
+  localparam int REC_KEY_END   = 3;
+  localparam int REC_FRAME_MAX = 4;
+  localparam int REC_FRAME_END = 5;
+
+  typedef struct {
+    int          kind;
+    bit          parity;
+    bit          error;
+    longint      sum_i;
+    longint      sum_ix;
+    longint      sum_iy;
+    logic [13:0] slot[4];
+  } lane_record_t;
+
+  function automatic lane_record_t unpack_record(logic [95:0] beat0, logic [95:0] beat1);
+    lane_record_t item;
+    item.kind = int'(beat0[95:93]);
+    item.parity = beat0[92];
+    item.error = beat0[91];
+    item.sum_i = longint'(beat0[90:57]);
+    item.sum_ix = longint'(beat0[56:14]);
+    item.sum_iy = longint'(beat1[95:51]);
+    item.slot[0] = beat0[13:0];
+    item.slot[1] = beat1[50:37];
+    item.slot[2] = beat1[36:23];
+    item.slot[3] = beat1[22:9];
+    return item;
+  endfunction
+
+  function automatic int slot_line(logic [13:0] slot);
+    return slot[13] ? int'(slot[11:0]) : -1;
+  endfunction
+
+  function automatic int group_root(ref int parent[int], input int key);
+    while (parent.exists(key) && parent[key] != key) key = parent[key];
+    return key;
+  endfunction
+
+  function automatic bit report_more(ref int reported);
+    reported++;
+    return reported <= 4;
+  endfunction
+
+  function automatic void count_in(ref int counts[string], input string entry);
+    counts[entry] = counts.exists(entry) ? counts[entry] + 1 : 1;
+  endfunction
+
+  // The records of one lane and frame, up to its FRAME_END, are compared as
+  // sets, because their order depends on the credits and on the order in
+  // which classes close. Keys, their last flags and the key groups formed by
+  // LINK records are exact. Each problem found is appended to problems.
+  function automatic void compare_records(lane_records wanted, lane_record_t seen[$], ref string problems[$]);
+    int closures[string];
+    int seams[string];
+    int last_count[2][int];
+    int parent[2][int];
+    int maxima;
+    int reported;
+    bit max_seen;
+
+    maxima = 0;
+    max_seen = 0;
+    foreach (seen[r]) begin
+      lane_record_t item;
+      item = seen[r];
+      if (item.error) problems.push_back($sformatf("error bit set in a record of type %0d", item.kind));
+      if (max_seen && item.kind inside {REC_SEAM, REC_LINK, REC_KEY_END})
+        problems.push_back($sformatf("record of type %0d after the FRAME_MAX record", item.kind));
+      for (int s = 0; s < 4; s++) begin
+        int side;
+        int line;
+        side = s / 2;
+        line = slot_line(item.slot[s]);
+        if (line < 0) continue;
+        if (!(line inside {wanted.keys[side]})) begin
+          problems.push_back($sformatf("type %0d record names key line %0d on side %0d, not a contact run",
+                                       item.kind, line, side));
+          continue;
+        end
+        if (item.slot[s][12]) last_count[side][line] = last_count[side].exists(line) ? last_count[side][line] + 1 : 1;
+      end
+      case (item.kind)
+        REC_CLOSURE: count_in(closures, $sformatf("%0d %0d %0d", item.sum_i, item.sum_ix, item.sum_iy));
+        REC_FRAME_MAX: begin
+          maxima++;
+          max_seen = 1;
+          if (item.sum_i != wanted.brightest)
+            problems.push_back($sformatf("FRAME_MAX I %0d, brightest class without keys has I %0d", item.sum_i,
+                                         wanted.brightest));
+          if (item.sum_i != 0) count_in(closures, $sformatf("%0d %0d %0d", item.sum_i, item.sum_ix, item.sum_iy));
+        end
+        REC_SEAM: count_in(seams, $sformatf("%0d %0d %0d %0d %0d", item.sum_i, item.sum_ix, item.sum_iy,
+                                            slot_line(item.slot[0]), slot_line(item.slot[2])));
+        REC_LINK: begin
+          for (int side = 0; side < 2; side++) begin
+            int first;
+            int second;
+            first = slot_line(item.slot[2 * side]);
+            second = slot_line(item.slot[2 * side + 1]);
+            if (first < 0 && second < 0) continue;
+            if (first < 0 || second < 0 || first == second) begin
+              problems.push_back($sformatf("LINK with key lines %0d and %0d on side %0d", first, second, side));
+              continue;
+            end
+            if (!parent[side].exists(first)) parent[side][first] = first;
+            if (!parent[side].exists(second)) parent[side][second] = second;
+            first = group_root(parent[side], first);
+            second = group_root(parent[side], second);
+            if (first < second) parent[side][second] = first;
+            else parent[side][first] = second;
+          end
+        end
+        REC_KEY_END: ;
+        default: problems.push_back($sformatf("record of type %0d", item.kind));
+      endcase
+    end
+    if (maxima != 1) problems.push_back($sformatf("%0d FRAME_MAX records", maxima));
+
+    // Sums of every class
+    reported = 0;
+    foreach (wanted.closures[entry]) begin
+      int count;
+      count = closures.exists(entry) ? closures[entry] : 0;
+      if (count != wanted.closures[entry] && report_more(reported))
+        problems.push_back($sformatf("class without keys (I Ix Iy) %s sent %0d times, expected %0d", entry, count,
+                                     wanted.closures[entry]));
+    end
+    foreach (closures[entry]) begin
+      if (!wanted.closures.exists(entry) && report_more(reported))
+        problems.push_back($sformatf("unexpected CLOSURE or FRAME_MAX (I Ix Iy) %s", entry));
+    end
+    foreach (wanted.seams[entry]) begin
+      int count;
+      count = seams.exists(entry) ? seams[entry] : 0;
+      if (count != wanted.seams[entry] && report_more(reported))
+        problems.push_back($sformatf("SEAM (I Ix Iy left right) %s sent %0d times, expected %0d", entry, count,
+                                     wanted.seams[entry]));
+    end
+    foreach (seams[entry]) begin
+      if (!wanted.seams.exists(entry) && report_more(reported))
+        problems.push_back($sformatf("unexpected SEAM (I Ix Iy left right) %s", entry));
+    end
+
+    // Every key finished once, and grouped as the classes join them
+    for (int side = 0; side < 2; side++) begin
+      foreach (wanted.keys[side][i]) begin
+        int line;
+        int count;
+        int group;
+        line = wanted.keys[side][i];
+        count = last_count[side].exists(line) ? last_count[side][line] : 0;
+        if (count != 1)
+          problems.push_back($sformatf("key line %0d on side %0d carries last %0d times", line, side, count));
+        group = wanted.group_of[side].exists(line) ? wanted.group_of[side][line] : line;
+        if (group_root(parent[side], line) != group)
+          problems.push_back($sformatf("key line %0d on side %0d joined to %0d by LINK records, expected %0d", line,
+                                       side, group_root(parent[side], line), group));
+      end
+    end
+  endfunction
 
 endpackage

@@ -729,7 +729,7 @@ module sce_top_tb;
       longint latency;
       latency = beats.first_cycle - frame_last_pixel[wanted.frame];
       if (latency > first_star_cycles) first_star_cycles = latency;
-      if ((test_name == "workload" || test_name == "first_star") && latency > FIRST_STAR_LIMIT)
+      if (test_name inside {"workload", "first_star", "full_frame"} && latency > FIRST_STAR_LIMIT)
         fail($sformatf("frame %0d: first star %0d cycles after the last pixel (limit %0d)", wanted.frame, latency,
                        FIRST_STAR_LIMIT));
     end
@@ -1309,7 +1309,7 @@ module sce_top_tb;
     pixels = 4 * LINE_PIXELS * accepted_lines;
     if (!scene.has_events() && value != 32'(pixels))
       fail($sformatf("PIXEL_COUNT %0d, expected %0d", value, pixels));
-    if (test_name == "workload")
+    if (test_name inside {"workload", "full_frame"})
       $display("FIGURE pixels_per_cycle %0.3f", (all_valid_cycles > 0) ? real'(value) / real'(all_valid_cycles) : 0.0);
   endtask
 
@@ -1456,7 +1456,7 @@ module sce_top_tb;
     end
     final_checks(accepted_frames, accepted_lines, all_valid);
 
-    if (test_name == "workload" || test_name == "first_star")
+    if (test_name inside {"workload", "first_star", "full_frame"})
       $display("FIGURE first_star_cycles %0d", first_star_cycles);
     if (test_name == "workload" || test_name == "many_stars")
       $display("FIGURE stars_per_frame %0d", stars_per_frame);

@@ -1,0 +1,515 @@
+// ---------------------------------------------------------------------------
+// sce_stripe_tb.sv : partition testbench of records and medians
+// ---------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module sce_stripe_tb;
+  import sce_tb_scene::*;
+
+  // =========================================================================
+  // Top-side timing
+  // =========================================================================
+
+  // A lane's closure FIFO gives a credit back when the divider takes its head,
+  // one record in 25 cycles shared by four lanes
+  localparam int DIVIDER_CYCLES    = 100;
+  localparam int SEAM_CREDIT_DELAY = 6;
+  localparam int NEIGHBOUR_DELAY   = 4;
+  localparam int BG_ANSWER_DELAY   = 3;
+  localparam int CLOSURE_CREDITS   = 4;
+  localparam int SETTLE_CYCLES     = 2500;
+  localparam int DRAIN_LIMIT       = 400000;
+
+  // =========================================================================
+  // Clock and ports
+  // =========================================================================
+
+  logic        pix_clk;
+  logic        pix_rst_n;
+  logic [11:0] pix_data;
+  logic        pix_valid;
+  logic        pix_line;
+  logic        pix_frame;
+
+  logic        cfg_enable;
+  logic [11:0] cfg_offset;
+  logic [4:0]  cfg_rows;
+  logic [2:0]  cfg_bin_shift;
+
+  logic        bg_req;
+  logic [4:0]  bg_req_row;
+  logic        bg_valid;
+  logic [2:0]  bg_tile;
+  logic [11:0] bg_value;
+
+  logic        med_valid;
+  logic [4:0]  med_row;
+  logic [2:0]  med_tile;
+  logic [11:0] med_value;
+
+  logic        edge_valid;
+  logic        edge_left_fg;
+  logic        edge_right_fg;
+  logic        edge_nbr_valid;
+  logic        edge_left_nbr;
+  logic        edge_right_nbr;
+
+  logic        rec_valid;
+  logic        rec_last;
+  logic [95:0] rec_data;
+  logic        rec_credit;
+  logic        rec_seam_credit;
+
+  logic        sta_frame_start;
+  logic        sta_frame_end;
+  logic [3:0]  sta_error;
+
+  logic        scan_en;
+  logic        test_mode;
+  logic [3:0]  scan_in;
+  logic [3:0]  scan_out;
+
+  real         pix_half_ns;
+
+  initial begin
+    pix_clk = 1'b0;
+    #1.0;
+    forever #(pix_half_ns) pix_clk = ~pix_clk;
+  end
+
+  sce_stripe dut (
+    .pix_clk             (pix_clk),
+    .pix_rst_n           (pix_rst_n),
+    .pix_data_in         (pix_data),
+    .pix_valid_in        (pix_valid),
+    .pix_line_in         (pix_line),
+    .pix_frame_in        (pix_frame),
+    .cfg_enable_in       (cfg_enable),
+    .cfg_offset_in       (cfg_offset),
+    .cfg_rows_in         (cfg_rows),
+    .cfg_bin_shift_in    (cfg_bin_shift),
+    .bg_req_out          (bg_req),
+    .bg_req_row_out      (bg_req_row),
+    .bg_valid_in         (bg_valid),
+    .bg_tile_in          (bg_tile),
+    .bg_value_in         (bg_value),
+    .med_valid_out       (med_valid),
+    .med_row_out         (med_row),
+    .med_tile_out        (med_tile),
+    .med_value_out       (med_value),
+    .edge_valid_out      (edge_valid),
+    .edge_left_fg_out    (edge_left_fg),
+    .edge_right_fg_out   (edge_right_fg),
+    .edge_nbr_valid_in   (edge_nbr_valid),
+    .edge_left_nbr_in    (edge_left_nbr),
+    .edge_right_nbr_in   (edge_right_nbr),
+    .rec_valid_out       (rec_valid),
+    .rec_last_out        (rec_last),
+    .rec_data_out        (rec_data),
+    .rec_credit_in       (rec_credit),
+    .rec_seam_credit_in  (rec_seam_credit),
+    .sta_frame_start_out (sta_frame_start),
+    .sta_frame_end_out   (sta_frame_end),
+    .sta_error_out       (sta_error),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  // =========================================================================
+  // Run state and error reporting
+  // =========================================================================
+
+  string       test_name;
+  int          stripe;
+  scene_file   scene;
+  expect_file  expected;
+  records_file records;
+
+  int          error_count;
+  string       first_error;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count == 1) first_error = message;
+    if (error_count <= 40) $display("[%0t] MISMATCH %s stripe %0d: %s", $time, test_name, stripe, message);
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches in run %s", error_count, test_name);
+      $display("BENCH FAIL");
+      $error("first mismatch: %s", first_error);
+    end
+    $finish;
+  endtask
+
+  // =========================================================================
+  // Backgrounds as the top holds them
+  // =========================================================================
+
+  int background_table [32][8];
+
+  // Background of any tile of the image in frame f, from the medians the model
+  // expects, for the neighbour columns
+  function automatic int image_background(int f, int x, int y);
+    for (int earlier = f - 1; earlier >= 0; earlier--) begin
+      string key;
+      key = $sformatf("%0d %0d %0d", earlier, y / 128, x / 128);
+      if (expected.median_value.exists(key)) return expected.median_value[key];
+    end
+    return scene.bg_init;
+  endfunction
+
+  function automatic bit neighbour_foreground(int f, int y, int neighbour, int column);
+    int x;
+    if (neighbour < 0 || neighbour > 3) return 0;
+    x = 1024 * neighbour + column;
+    scene.render(f, y, neighbour, LINE_PIXELS);
+    return int'(scene.line_pixels[neighbour][column]) > image_background(f, x, y) + scene.offset;
+  endfunction
+
+  // =========================================================================
+  // Stimulus and top-side answers
+  // =========================================================================
+
+  typedef struct {
+    longint start;
+    int     frame;
+    int     line;
+  } line_slot_t;
+
+  typedef struct {
+    longint due;
+    bit     left;
+    bit     right;
+  } neighbour_t;
+
+  longint     cycle;
+  line_slot_t line_schedule[$];
+  int         pixels_left;
+  int         pixel_column;
+  bit         pixel_first;
+  bit         pixel_marker;
+  longint     last_pixel_cycle;
+
+  bit         neighbour_bits[$][2];
+  neighbour_t neighbour_pulses[$];
+  longint     bg_answer_at;
+  int         bg_answer_row;
+  int         bg_answer_tile;
+  int         fifo_records;
+  longint     next_divider;
+  longint     seam_credit_at[$];
+
+  always @(posedge pix_clk) begin
+    cycle = cycle + 1;
+
+    // Pixels of the next line
+    if (pixels_left == 0 && line_schedule.size() != 0 && line_schedule[0].start <= cycle) begin
+      line_slot_t slot;
+      bit         bits[2];
+      slot = line_schedule.pop_front();
+      bits[0] = neighbour_foreground(slot.frame, slot.line, stripe - 1, LINE_PIXELS - 1);
+      bits[1] = neighbour_foreground(slot.frame, slot.line, stripe + 1, 0);
+      neighbour_bits.push_back(bits);
+      scene.render(slot.frame, slot.line, stripe, LINE_PIXELS);
+      pixels_left = LINE_PIXELS;
+      pixel_column = 0;
+      pixel_first = 1;
+      pixel_marker = (slot.line == 0);
+    end
+    if (pixels_left != 0) begin
+      pix_valid <= 1'b1;
+      pix_data <= scene.line_pixels[stripe][pixel_column];
+      pix_line <= pixel_first;
+      pix_frame <= pixel_first & pixel_marker;
+      pixel_first = 0;
+      pixel_column++;
+      pixels_left--;
+      last_pixel_cycle = cycle;
+    end else begin
+      pix_valid <= 1'b0;
+      pix_line <= 1'b0;
+      pix_frame <= 1'b0;
+    end
+
+    // Neighbour bits, a few cycles after the partition's own line end
+    edge_nbr_valid <= 1'b0;
+    if (neighbour_pulses.size() != 0 && neighbour_pulses[0].due <= cycle) begin
+      neighbour_t pulse;
+      pulse = neighbour_pulses.pop_front();
+      edge_nbr_valid <= 1'b1;
+      edge_left_nbr <= pulse.left;
+      edge_right_nbr <= pulse.right;
+    end
+
+    // Background answers in tile order on eight cycles
+    bg_valid <= 1'b0;
+    if (bg_answer_tile < 8 && bg_answer_at <= cycle) begin
+      bg_valid <= 1'b1;
+      bg_tile <= 3'(bg_answer_tile);
+      bg_value <= 12'(background_table[bg_answer_row][bg_answer_tile]);
+      bg_answer_tile++;
+    end
+
+    // Closure credits at the divider's pace, seam credits after the merge
+    rec_credit <= 1'b0;
+    if (fifo_records != 0 && cycle >= next_divider) begin
+      fifo_records--;
+      rec_credit <= 1'b1;
+      next_divider = cycle + DIVIDER_CYCLES;
+    end
+    rec_seam_credit <= 1'b0;
+    if (seam_credit_at.size() != 0 && seam_credit_at[0] <= cycle) begin
+      void'(seam_credit_at.pop_front());
+      rec_seam_credit <= 1'b1;
+    end
+  end
+
+  // =========================================================================
+  // Partition outputs
+  // =========================================================================
+
+  lane_record_t lane_bucket [2][$];
+  logic [95:0]  beat0;
+  bit           beat0_seen;
+  int           lane_frames;
+  int           frames_compared;
+  int           frame_starts;
+  int           medians_seen;
+  int           median_count [string];
+
+  function automatic void end_of_frame(lane_record_t item);
+    int    f;
+    string problems[$];
+    if (lane_frames >= expected.lists.size()) begin
+      fail($sformatf("FRAME_END of accepted frame %0d, only %0d expected", lane_frames, expected.lists.size()));
+      return;
+    end
+    f = expected.lists[lane_frames].frame;
+    if (item.parity != lane_frames[0])
+      fail($sformatf("frame %0d: parity %0d, expected %0d", f, item.parity, lane_frames[0]));
+    if (item.error) fail($sformatf("frame %0d: FRAME_END reports an error", f));
+    if (!records.frames.exists(f)) begin
+      fail($sformatf("frame %0d: no expected records", f));
+      return;
+    end
+    compare_records(records.frames[f].lanes[stripe], lane_bucket[item.parity], problems);
+    foreach (problems[i]) fail($sformatf("frame %0d: %s", f, problems[i]));
+    frames_compared++;
+  endfunction
+
+  always @(negedge pix_clk) begin
+    if (pix_rst_n === 1'b1) begin
+
+      // Records and credits
+      if (rec_valid === 1'b1 && rec_last !== 1'b1) begin
+        if (beat0_seen) fail("two beats 0 in a row");
+        beat0 = rec_data;
+        beat0_seen = 1;
+      end else if (rec_valid === 1'b1) begin
+        lane_record_t item;
+        if (!beat0_seen) fail("beat 1 without beat 0");
+        beat0_seen = 0;
+        item = unpack_record(beat0, rec_data);
+        if (item.kind inside {REC_CLOSURE, REC_FRAME_END}) begin
+          if (fifo_records == CLOSURE_CREDITS) fail("closure record sent without a credit");
+          fifo_records++;
+        end else begin
+          if (seam_credit_at.size() != 0) fail("seam record sent without the seam credit");
+          seam_credit_at.push_back(cycle + SEAM_CREDIT_DELAY);
+        end
+        if (item.kind == REC_FRAME_END) begin
+          end_of_frame(item);
+          lane_frames++;
+          lane_bucket[item.parity].delete();
+        end else begin
+          lane_bucket[item.parity].push_back(item);
+        end
+      end
+
+      // Medians, the n-th of a tile belonging to the n-th frame
+      if (med_valid === 1'b1) begin
+        string tile;
+        int    column;
+        int    n;
+        column = 8 * stripe + int'(med_tile);
+        tile = $sformatf("%0d %0d", med_row, column);
+        n = median_count.exists(tile) ? median_count[tile] : 0;
+        median_count[tile] = n + 1;
+        medians_seen++;
+        background_table[med_row][med_tile] = int'(med_value);
+        if (n >= expected.lists.size()) begin
+          fail($sformatf("median of tile (%0d, %0d) from a frame after the last", med_row, column));
+        end else begin
+          string key;
+          key = $sformatf("%0d %s", expected.lists[n].frame, tile);
+          if (!expected.median_value.exists(key))
+            fail($sformatf("frame %0d: median of tile (%0d, %0d) not expected", expected.lists[n].frame, med_row,
+                           column));
+          else if (expected.median_value[key] != int'(med_value))
+            fail($sformatf("frame %0d: median %0d of tile (%0d, %0d), expected %0d", expected.lists[n].frame,
+                           med_value, med_row, column, expected.median_value[key]));
+        end
+      end
+
+      // Line ends, background requests and status
+      if (edge_valid === 1'b1) begin
+        neighbour_t pulse;
+        if (neighbour_bits.size() == 0) begin
+          fail("line end with no line sent");
+        end else begin
+          pulse.due = cycle + NEIGHBOUR_DELAY;
+          pulse.left = neighbour_bits[0][0];
+          pulse.right = neighbour_bits[0][1];
+          void'(neighbour_bits.pop_front());
+          neighbour_pulses.push_back(pulse);
+        end
+      end
+      if (bg_req === 1'b1) begin
+        if (bg_answer_tile < 8) fail("background request while one is answered");
+        bg_answer_row = int'(bg_req_row);
+        bg_answer_tile = 0;
+        bg_answer_at = cycle + BG_ANSWER_DELAY;
+      end
+      if (sta_frame_start === 1'b1) frame_starts++;
+      if (sta_error !== 4'b0000) fail($sformatf("status error pulse 0x%h", sta_error));
+    end
+  end
+
+  // =========================================================================
+  // Watchdog
+  // =========================================================================
+
+  longint deadline;
+
+  initial begin
+    deadline = 64'd3_000_000;
+    forever begin
+      #(100000.0 * pix_half_ns);
+      if (cycle > deadline) begin
+        fail($sformatf("watchdog: run not finished after %0d cycles (%0d of %0d frames ended)", cycle, lane_frames,
+                       expected.lists.size()));
+        finish_run();
+      end
+    end
+  end
+
+  // =========================================================================
+  // Main sequence
+  // =========================================================================
+
+  task automatic wait_until_cycle(longint target);
+    while (cycle < target) @(posedge pix_clk);
+  endtask
+
+  initial begin
+    real    period_ns;
+    string  base;
+    longint start;
+    int     wanted_medians;
+
+    pix_rst_n = 1'b0;
+    pix_data = '0;
+    pix_valid = 1'b0;
+    pix_line = 1'b0;
+    pix_frame = 1'b0;
+    bg_valid = 1'b0;
+    bg_tile = '0;
+    bg_value = '0;
+    edge_nbr_valid = 1'b0;
+    edge_left_nbr = 1'b0;
+    edge_right_nbr = 1'b0;
+    rec_credit = 1'b0;
+    rec_seam_credit = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    cycle = 0;
+    pixels_left = 0;
+    pixel_column = 0;
+    pixel_first = 0;
+    pixel_marker = 0;
+    last_pixel_cycle = 0;
+    bg_answer_at = 0;
+    bg_answer_row = 0;
+    bg_answer_tile = 8;
+    fifo_records = 0;
+    next_divider = 0;
+    beat0_seen = 0;
+    lane_frames = 0;
+    frames_compared = 0;
+    frame_starts = 0;
+    medians_seen = 0;
+    error_count = 0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "seams";
+    if (!$value$plusargs("stripe=%d", stripe)) stripe = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.7;
+    pix_half_ns = period_ns / 2.0;
+    $display("run %s on stripe %0d, pix_clk period %0.3f ns", test_name, stripe, period_ns);
+
+    base = {"tests/cases/", test_name};
+    scene = new();
+    expected = new();
+    records = new();
+    if (!scene.load({base, ".scene"})) fail(scene.problem);
+    else if (!expected.load({base, ".expect"})) fail(expected.problem);
+    else if (!records.load({base, ".records"})) fail(records.problem);
+    else if (scene.has_events()) fail("the partition bench takes only scenes without input errors");
+    else if (stripe < 0 || stripe > 3) fail($sformatf("no stripe %0d", stripe));
+    foreach (expected.lists[i]) if (!expected.lists[i].valid) fail("the partition bench takes only valid frames");
+    if (error_count != 0) finish_run();
+    scene.prepare(scene.frames + 1);
+    foreach (background_table[r, t]) background_table[r][t] = scene.bg_init;
+
+    // Configuration held from reset on, as the top holds it between frames
+    cfg_enable = 1'b1;
+    cfg_offset = 12'(scene.offset);
+    cfg_rows = 5'(scene.rows - 1);
+    cfg_bin_shift = 3'(scene.bin_shift);
+    #(500.0);
+    pix_rst_n = 1'b1;
+    wait_until_cycle(cycle + SETTLE_CYCLES);
+
+    // Lines of every frame back to back at the scene's blanking
+    start = cycle + 10;
+    for (int f = 0; f < scene.frames; f++) begin
+      start += scene.idle_before(f);
+      for (int y = 0; y < scene.lines_per_frame(); y++) begin
+        line_slot_t slot;
+        slot.start = start;
+        slot.frame = f;
+        slot.line = y;
+        line_schedule.push_back(slot);
+        start += LINE_PIXELS + ((y == scene.lines_per_frame() - 1) ? 0 : scene.blank);
+      end
+    end
+    deadline = start + DRAIN_LIMIT;
+
+    while (lane_frames < expected.lists.size() && cycle < deadline - 20000) wait_until_cycle(cycle + 1000);
+    wait_until_cycle(cycle + 2000);
+
+    wanted_medians = 0;
+    foreach (expected.median_value[key]) begin
+      int f;
+      int row;
+      int column;
+      void'($sscanf(key, "%d %d %d", f, row, column));
+      if (column / 8 == stripe) wanted_medians++;
+    end
+    if (lane_frames != expected.lists.size())
+      fail($sformatf("%0d FRAME_END records, expected %0d", lane_frames, expected.lists.size()));
+    if (frame_starts != expected.lists.size())
+      fail($sformatf("%0d frame starts, expected %0d", frame_starts, expected.lists.size()));
+    if (medians_seen != wanted_medians) fail($sformatf("%0d medians, expected %0d", medians_seen, wanted_medians));
+    if (fifo_records != 0) fail("closure credits not all returned");
+    $display("%0d frames of records and %0d medians compared over %0d cycles", frames_compared, medians_seen, cycle);
+    finish_run();
+  end
+
+endmodule
