@@ -264,7 +264,7 @@ $(TOP)/5_cts.odb: $(BUILD)/stamps/top_cts.sum
 
 $(TOP)/6_groute.odb: $(BUILD)/stamps/top_groute.sum
 	$(top_env) $(call layout_stage,flow/sce_top/groute.tcl,$(TOP)/logs/6_groute.log)
-	grep -E '^(global route|antenna|timing|check)' $(TOP)/logs/6_groute.log
+	grep -E '^(global route|antenna|clock trunk|timing|check)' $(TOP)/logs/6_groute.log
 
 $(TOP)/7_route.odb: $(BUILD)/stamps/top_droute.sum
 	$(top_env) $(call layout_stage,flow/sce_top/droute.tcl,$(TOP)/logs/7_route.log)
@@ -355,6 +355,103 @@ check-floorplan-bad: $(STRIPE)/4_place.odb
 
 clean-stripe:
 	rm -rf $(STRIPE)/*.odb $(STRIPE)/logs $(STRIPE)/reports $(BUILD)/stamps/stripe_*
+
+# ---------------------------------------------------------------------------
+# Hand-off views of both levels
+# ---------------------------------------------------------------------------
+# Every view is written from the routed databases and the sign-off runs
+# named below, so that an integration copy can point them elsewhere.
+
+HANDOFF            ?= $(BUILD)/handoff
+HANDOFF_STRIPE_DB  ?= $(STRIPE)/8_final.odb
+HANDOFF_TOP_DB     ?= $(TOP)/8_final.odb
+HANDOFF_STRIPE_GDS ?= $(FINAL)/sce_stripe.gds
+HANDOFF_TOP_GDS    ?= $(TOP_FINAL)/sce_top.gds
+HANDOFF_STRIPE_RUN ?= $(BUILD)/signoff_runs/stripe_full
+HANDOFF_TOP_RUN    ?= $(BUILD)/signoff_runs/top_full
+HANDOFF_CORNERS    := slow typ fast
+HANDOFF_STA        := sta -no_init -no_splash -threads 4 -exit
+SPEF_CORNERS       := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+.PHONY: handoff handoff-views handoff-spef handoff-sdc handoff-gds handoff-check handoff-check-bad
+
+handoff: handoff-gds handoff-check
+
+# The views read an SDC without driving cells, which the timing model would
+# count into every arc from the clock port
+handoff-views:
+	mkdir -p $(HANDOFF)/sce_stripe $(HANDOFF)/sce_top
+	cp constraints/sce_stripe_func.sdc $(HANDOFF)/sce_stripe/view_func.sdc
+	sed '/set_driving_cell/d' constraints/sce_top_func.sdc > $(HANDOFF)/sce_top/view_func.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_DESIGN=sce_stripe HANDOFF_CORNER=$$corner HANDOFF_DB=$(HANDOFF_STRIPE_DB) \
+	    HANDOFF_SDC=$(HANDOFF)/sce_stripe/view_func.sdc HANDOFF_OUT=$(HANDOFF)/sce_stripe \
+	    $(call layout_stage,scripts/handoff_views.tcl,$(HANDOFF)/sce_stripe/views_$$corner.log) || exit 1; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_DESIGN=sce_top HANDOFF_CORNER=$$corner HANDOFF_DB=$(HANDOFF_TOP_DB) \
+	    HANDOFF_SDC=$(HANDOFF)/sce_top/view_func.sdc HANDOFF_OUT=$(HANDOFF)/sce_top \
+	    HANDOFF_PARTITION_LIB=$(HANDOFF)/sce_stripe/sce_stripe_$$corner.lib \
+	    $(call layout_stage,scripts/handoff_views.tcl,$(HANDOFF)/sce_top/views_$$corner.log) || exit 1; \
+	done
+
+# Each level's own SPEF, as the sign-off runs extracted it
+handoff-spef:
+	mkdir -p $(HANDOFF)/sce_stripe $(HANDOFF)/sce_top
+	for pair in $(SPEF_CORNERS); do \
+	  corner=$${pair%%:*}; name=$${pair#*:}; \
+	  cp $(HANDOFF_STRIPE_RUN)/parasitics/$$name.spef $(HANDOFF)/sce_stripe/sce_stripe_$$corner.spef || exit 1; \
+	  cp $(HANDOFF_TOP_RUN)/parasitics/$$name.spef $(HANDOFF)/sce_top/sce_top_$$corner.spef || exit 1; \
+	done
+
+# Port constraints of each mode, with the delays moved onto the clock pin
+handoff-sdc: handoff-views handoff-spef
+	for level in sce_stripe sce_top; do for mode in func shift; do for corner in slow fast; do \
+	  partition_lib=; [ $$level = sce_top ] && partition_lib=$(HANDOFF)/sce_stripe/sce_stripe_$$corner.lib; \
+	  HANDOFF_DESIGN=$$level HANDOFF_CORNER=$$corner HANDOFF_SDC=constraints/$${level}_$$mode.sdc \
+	    HANDOFF_NETLIST=$(HANDOFF)/$$level/$$level.v HANDOFF_SPEF=$(HANDOFF)/$$level/$${level}_$$corner.spef \
+	    HANDOFF_OUT_SDC=$(HANDOFF)/$$level/$${level}_$${mode}_$$corner.sdc \
+	    HANDOFF_PARTITION_LIB=$$partition_lib \
+	    $(HANDOFF_STA) scripts/handoff_sdc.tcl > $(HANDOFF)/$$level/sdc_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF)/$$level/sdc_$${mode}_$$corner.log; exit 1; }; \
+	  grep '^handoff sdc' $(HANDOFF)/$$level/sdc_$${mode}_$$corner.log; \
+	done; done; done
+
+handoff-gds: handoff-views
+	$(or $(PYTHON_EXE),python3) scripts/handoff_gds.py --partition-gds $(HANDOFF_STRIPE_GDS) --top-gds $(HANDOFF_TOP_GDS) \
+	  --partition-lef $(HANDOFF)/sce_stripe/sce_stripe.lef --top-lef $(HANDOFF)/sce_top/sce_top.lef --out $(HANDOFF)
+
+# ---------------------------------------------------------------------------
+# Hand-off check
+# ---------------------------------------------------------------------------
+# $(call handoff_check,VIEWS): both levels in the timer and both abstracts
+# in the layout tool, then their pin lists side by side
+
+handoff_check = set -e; \
+	for level in sce_stripe sce_top; do \
+	  HANDOFF_DIR=$(1) HANDOFF_LEVEL=$$level HANDOFF_PINS=$(1)/pins_$$level.tsv \
+	    $(HANDOFF_STA) scripts/handoff_check.tcl > $(1)/check_$$level.log 2>&1 \
+	    || { tail -5 $(1)/check_$$level.log; exit 1; }; \
+	  grep '^handoff check' $(1)/check_$$level.log; \
+	done; \
+	HANDOFF_DIR=$(1) HANDOFF_PINS=$(1)/pins_lef.tsv $(call layout_stage,scripts/handoff_lef_pins.tcl,$(1)/check_lef.log); \
+	grep '^handoff lef' $(1)/check_lef.log; \
+	python3 scripts/handoff_compare.py --views $(1) $(1)/pins_lef.tsv $(1)/pins_sce_stripe.tsv $(1)/pins_sce_top.tsv
+
+handoff-check: handoff-sdc
+	$(call handoff_check,$(HANDOFF))
+
+# The bad input is a linked copy of the views whose partition abstract has
+# lost its scan_en pin; the edit replaces the link by a file of its own
+handoff-check-bad:
+	rm -rf $(HANDOFF)_bad
+	mkdir -p $(HANDOFF)_bad
+	cp -rs $(abspath $(HANDOFF))/sce_stripe $(abspath $(HANDOFF))/sce_top $(HANDOFF)_bad/
+	perl -0pi -e 's/  PIN scan_en\n.*?  END scan_en\n//s' $(HANDOFF)_bad/sce_stripe/sce_stripe.lef
+	! cmp -s $(HANDOFF)/sce_stripe/sce_stripe.lef $(HANDOFF)_bad/sce_stripe/sce_stripe.lef
+	! ( $(call handoff_check,$(HANDOFF)_bad) ) > $(HANDOFF)_bad/check.log 2>&1
+	cat $(HANDOFF)_bad/check.log
+	grep -q 'handoff check: FAIL sce_stripe: 1 pins in the liberty_slow, not in the LEF: scan_en' $(HANDOFF)_bad/check.log
 
 include tools/xcheck.mk
 include tools/scan_shift.mk

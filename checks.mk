@@ -29,9 +29,14 @@ function-check:
 bench-check:
 	signoff run signoff/sce_top.toml --only lock,design,bench -j 8 --out $(SIGNOFF_OUT)/top_bench
 
-# Cases kept out of the twelve runs, on the same bench
+# Cases kept out of the sign-off runs, on the top's bench and on the partition's
 bench-cases:
-	bash scripts/bench_cases.sh $(BUILD)/bench_cases neighbour_abort
+	bash scripts/bench_cases.sh $(BUILD)/bench_cases neighbour_abort full_frame
+	bash scripts/bench_stripe.sh $(BUILD)/bench_stripe full_frame:0 full_frame:1 full_frame:2 full_frame:3
+
+# The record check must fail where a merge of two classes keeps the older key
+bench-cases-bad:
+	bash scripts/bench_mutant.sh $(BUILD)/bench_mutants keep_newer fail seams:0
 
 # ---------------------------------------------------------------------------
 # Early sign-off of each level
@@ -53,6 +58,7 @@ CI_STEPS := \
 	xcheck=make\ xcheck \
 	function=make\ function-check \
 	bench_cases=make\ bench-cases \
+	bench_bad=make\ bench-cases-bad \
 	stripe_place=make\ stripe-place \
 	stripe_equiv=make\ stripe-equiv \
 	floorplan=make\ check-floorplan \
@@ -63,7 +69,7 @@ CI_STEPS := \
 ci:
 	bash scripts/run_checks.sh $(BUILD)/ci $(CI_STEPS)
 
-.PHONY: model-check cases-check function-check bench-check bench-cases early-stripe early-top ci
+.PHONY: model-check cases-check function-check bench-check bench-cases bench-cases-bad early-stripe early-top ci
 
 # ---------------------------------------------------------------------------
 # Own sign-off scripts
@@ -178,6 +184,70 @@ layout-targets-bad:
 	! $(call layout_targets,port_buffer) --fault port-buffer > $(OWN)/layout_targets_port_buffer.log 2>&1
 	grep 'FAIL stripe0 port buffers at most' $(OWN)/layout_targets_port_buffer.log
 
+# ---------------------------------------------------------------------------
+# Clock arrival, crossings and budgets for the integration notes
+# ---------------------------------------------------------------------------
+# The generated tables are committed under doc/generated. Each names the
+# script and the sign-off runs it was made from.
+
+GENERATED ?= doc/generated
+RUN_LABEL ?=
+generated_doc = python3 scripts/generated_doc.py --runs $(STRIPE_RUN) $(TOP_RUN) --label "$(RUN_LABEL)"
+
+.PHONY: clock-arrival clock-arrival-bad clock-arrival-doc crossing-tables crossing-tables-doc pin-table-doc integration-docs
+
+clock-arrival:
+	rm -rf $(OWN)/clock_arrival
+	status=0; for corner in slow fast; do \
+	  $(call flat_env,$$corner,$(OWN)/top,clock_arrival) $(STA) scripts/clock_arrival.tcl > $(OWN)/clock_arrival_$$corner.log 2>&1; \
+	  grep -E '^(clock arrival|pix_clk skew)' $(OWN)/clock_arrival_$$corner.log; \
+	  tail -1 $(OWN)/clock_arrival_$$corner.log | grep -q PASS || status=1; \
+	done; exit $$status
+
+# The table is written whatever its verdict, since a missed budget is shown
+# in it, and clock-arrival keeps the verdict
+clock-arrival-doc:
+	$(MAKE) clock-arrival || true
+	$(generated_doc) --out $(GENERATED)/clock_arrival.rst --target clock-arrival-doc --script scripts/clock_arrival.tcl \
+	  $(OWN)/clock_arrival/slow/clock_arrival.rst $(OWN)/clock_arrival/fast/clock_arrival.rst
+
+# The bad input is a budget window of 50 ps around the mean register arrival
+# in place of the 0.35 ns that the skew limit gives
+clock-arrival-bad:
+	! SCE_ARRIVAL_WINDOW=0.05 $(call flat_env,slow,$(OWN)/top,clock_arrival_bad) \
+	  $(STA) scripts/clock_arrival.tcl > $(OWN)/clock_arrival_bad.log 2>&1
+	grep 'clock arrival: FAIL.*outside its budget' $(OWN)/clock_arrival_bad.log | cut -c1-300
+
+# Worst crossing of each port group and the partition's port budgets, from
+# the flat timing of both corners and the slow corner's register arrivals
+crossing-tables:
+	python3 scripts/crossing_tables.py --sdc constraints/sce_stripe_func.sdc --lef $(HANDOFF)/sce_stripe/sce_stripe.lef \
+	  --crossings slow=$(OWN)/flat_timing/slow/crossings.tsv fast=$(OWN)/flat_timing/fast/crossings.tsv \
+	  --arrivals slow=$(OWN)/clock_arrival/slow/register_groups.tsv fast=$(OWN)/clock_arrival/fast/register_groups.tsv \
+	  --summaries slow=$(OWN)/flat_timing/slow/summary.rpt fast=$(OWN)/flat_timing/fast/summary.rpt \
+	  --out $(OWN)/tables
+
+crossing-tables-doc:
+	rm -rf $(OWN)/flat_timing
+	$(MAKE) flat-timing || true
+	$(MAKE) crossing-tables
+	$(generated_doc) --out $(GENERATED)/crossings.rst --target crossing-tables-doc --script scripts/crossing_tables.py \
+	  $(OWN)/tables/crossings.rst
+	$(generated_doc) --out $(GENERATED)/port_budgets.rst --target crossing-tables-doc --script scripts/crossing_tables.py \
+	  $(OWN)/tables/port_budgets.rst
+
+pin-table-doc:
+	mkdir -p $(OWN)/tables
+	python3 scripts/pin_table.py --lef $(HANDOFF)/sce_top/sce_top.lef --macro sce_top --out $(OWN)/tables/pins.rst
+	$(generated_doc) --out $(GENERATED)/pins.rst --target pin-table-doc --script scripts/pin_table.py $(OWN)/tables/pins.rst
+
+# Needs own-inputs and handoff first; the crossing tables read the register
+# arrivals that the clock arrival writes
+integration-docs:
+	$(MAKE) clock-arrival-doc
+	$(MAKE) crossing-tables-doc
+	$(MAKE) pin-table-doc
+
 OWN_STEPS := \
 	inputs=make\ own-inputs \
 	flat_timing=make\ flat-timing \
@@ -196,13 +266,17 @@ signoff-own:
 # Whole sign-off: every level from its sources to GDS, the command, own checks
 # ---------------------------------------------------------------------------
 # The partition's run comes first, since the top's levels check reads it.
+# Both runs are release runs, so the run that signs the design off is also
+# the release, and the hand-off views and the integration notes' tables are
+# made from the same layouts.
 
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS  ?= 12
+SIGNOFF_FLAGS ?= --release
 
 signoff: stripe-back-end
-	signoff run signoff/sce_stripe.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/stripe_full || true
+	signoff run signoff/sce_stripe.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/stripe_full || true
 	$(MAKE) top-back-end
-	signoff run signoff/sce_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/top_full || true
+	signoff run signoff/sce_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/top_full || true
 	bash scripts/run_checks.sh $(BUILD)/signoff_own \
 	  stripe_verdict="grep -q '\"verdict\": *\"\(PASS\|OPEN\)\"' $(SIGNOFF_OUT)/stripe_full/report.json" \
 	  top_verdict="grep -q '\"verdict\": *\"\(PASS\|OPEN\)\"' $(SIGNOFF_OUT)/top_full/report.json" \
@@ -211,6 +285,12 @@ signoff: stripe-back-end
 	  tm2=make\ check-tm2 \
 	  xcheck=make\ xcheck \
 	  bench_cases=make\ bench-cases \
-	  own=make\ signoff-own
+	  bench_bad=make\ bench-cases-bad \
+	  own=make\ signoff-own \
+	  handoff=make\ handoff \
+	  handoff_bad=make\ handoff-check-bad \
+	  clock_arrival=make\ clock-arrival \
+	  clock_arrival_bad=make\ clock-arrival-bad \
+	  integration_docs=make\ integration-docs
 
 .PHONY: signoff

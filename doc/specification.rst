@@ -663,10 +663,17 @@ the modelled last pixel. The first beat follows the last FRAME_MAX record after
 modelled last pixel. The testbench fails the case above 525 cycles after the
 last FRAME_MAX record. The previous rule, which also waited for every closure
 that landed before its lane's FRAME_MAX record, measured 974 cycles there with
-26 records compared. In the top's bench, the ``first_star`` run (DR-1, 256
-regions open at the last line in ascending flux, a seam star on the last lines)
-measures 670 cycles from the last pixel of the latest stripe to the first beat,
-against 1,045 under the previous rule, and the ``workload`` run 130 cycles.
+26 records compared.
+
+In the top's bench, frame 1 of the ``first_star`` run builds the worst case at
+minimum blanking, with all 128 labels open in every stripe, 24 bright closures
+per stripe on the second-last line, a full heap and eight unions open at the
+frame end. Its four FRAME_MAX records arrive about 930 cycles after the last
+pixel. The first beat leaves 1,306 cycles after the last pixel of the latest
+stripe, against 1,914 under the previous rule, where the heap replaced its root
+about every 38 cycles for every queued closure. Frame 0 of the same run (DR-1,
+256 regions open at the last line in ascending flux, a seam star on the last
+lines) and the ``workload`` run (130 cycles) stay well below.
 
 The rest of a list follows when every record of the frame is inserted and the
 bank is sorted. With 256 regions open at the last line, the records pass the
@@ -784,8 +791,7 @@ from the planned 1.4 ns to 1.2 ns, and the insertion of the partitions' flops,
 and with it the spine's target, from 3.0 ns to 2.8 ns. The spine's tree is
 padded at the tree stage to the partitions' registers as that stage sees them,
 plus 0.19 ns for what routing adds to the trunk (0.22 ns) and not to the
-spine (0.03 ns). Every SRAM clock pin has the budget of the flops of its level.
-The measured figures come from the flow's final reports of the routed layouts
+spine (0.03 ns). The measured figures come from the flow's final reports of the routed layouts
 (partition run p15, top run t22) at the slow corner, with the fast corner
 beside them, which has no limit of its own.
 
@@ -836,8 +842,18 @@ beside them, which has no limit of its own.
 
 The spine's registers spread over 0.31 ns by themselves, because the 90 gated
 branches are balanced coarsely against the free ones, and that spread sets
-the skew across the levels. The table of each partition's and SRAM's arrival
-against its budget is given in the integration notes.
+the skew across the levels.
+
+Each partition clock pin and each SRAM clock pin has an arrival budget taken
+from these limits. The four partition pins must lie within 25 ps of the middle
+of their earliest and latest arrival, which is the 50 ps spread. Each SRAM
+clock pin, like every register, must lie within 0.35 ns of the mean arrival
+of all ``pix_clk`` registers, so that any two sinks keep to the skew limit of
+0.7 ns, and must be reached within the insertion limit of 5.1 ns. The targets
+of 1.60, 1.20 and 2.80 ns split the insertion between the levels for planning
+and are not budgets. The budgets hold at the slow corner and are reported at
+the fast corner without a verdict. The table of each partition's and SRAM's
+arrival against its budget is given in the integration notes.
 
 The trunk is built against the routed partition's views, whose clock pin
 carries the root buffer of the partition's tree and its wire from the pin
@@ -1258,6 +1274,120 @@ and the top's last placement (t09) meets every hop with at least 1.232 ns to
 spare on global-route wires. Both margins are taken with ideal clocks inside the
 levels, so the skew of section 9.2 comes out of them.
 
+10.6 Budgets by port group
+--------------------------
+
+The budgets of section 10.5 are given below for each port group of the
+partition, with the unit at the top that drives or takes the group. Every
+delay counts from the mean clock arrival of the partition's registers, and
+the inside share is 8.70 - 0.26 ns less the outside maximum. The minimum
+outside delay is the earliest the top may change an input after that
+arrival, and the hold of the partition's port flops is closed against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 26 14 10 18
+
+   * - Port group
+     - Direction
+     - Far end at the top
+     - Outside max / min (ns)
+     - Inside (ns)
+     - Reason for the outside share
+   * - ``pix_data_in``, ``pix_valid_in``, ``pix_line_in``, ``pix_frame_in``
+     - in
+     - the block's stripe ports
+     - 6.00 / 0.20
+     - 2.44
+     - 3.5 ns of the chip and the wire from the north edge
+   * - ``pix_rst_n``
+     - in
+     - ``u_resets``
+     - 5.00 / 0.20
+     - 3.44
+     - corridor wire, the rest kept for the reset tree
+   * - ``cfg_*``
+     - in
+     - ``u_control``
+     - 6.00 / 0.20
+     - 2.44
+     - corridor wire to the far partitions
+   * - ``bg_tile_in``, ``bg_valid_in``, ``bg_value_in``
+     - in
+     - ``u_median_table``
+     - 6.00 / 0.20
+     - 2.44
+     - corridor wire
+   * - ``bg_req_out``, ``bg_req_row_out``
+     - out
+     - ``u_median_table``
+     - 6.00 / 0
+     - 2.44
+     - corridor wire
+   * - ``med_*``
+     - out
+     - ``u_median_table``
+     - 6.00 / 0
+     - 2.44
+     - corridor wire
+   * - ``edge_*_nbr_in``, ``edge_nbr_valid_in``
+     - in
+     - ``u_edge_exchange``
+     - 6.00 / 0.20
+     - 2.44
+     - corridor wire
+   * - ``edge_*_out``
+     - out
+     - ``u_edge_exchange``
+     - 6.00 / 0
+     - 2.44
+     - corridor wire
+   * - ``rec_data_out``, ``rec_valid_out``, ``rec_last_out``
+     - out
+     - ``u_record_path`` landing slots and closure FIFOs
+     - 6.00 / 0
+     - 2.44
+     - corridor wire
+   * - ``rec_credit_in``, ``rec_seam_credit_in``
+     - in
+     - ``u_record_path``
+     - 6.00 / 0.20
+     - 2.44
+     - corridor wire
+   * - ``sta_*``
+     - out
+     - ``u_control``
+     - 6.00 / 0
+     - 2.44
+     - corridor wire
+   * - ``scan_in``, ``scan_out``
+     - both
+     - the block's scan ports
+     - 2.175 / 0
+     - 6.265
+     - a quarter of the period, as at the top
+
+The corridor share covers the launching flop's clock-to-output, the repeated
+wire of 2.1 to 2.5 mm along the corridor to the far partition's port group,
+and the landing flop's setup. Inside, an input passes one buffer and the wire
+to its port flop, and an output one flop and the wire to its pin. The reset
+keeps 1 ns more inside, because its tree reaches every register of the
+partition.
+
+The pixel inputs are no hop. They come from the block's stripe ports, which
+lie on the north edge straight above the partition's pixel pins, with 3.5 ns
+of input delay counted from the spine's mean arrival (section 9.1). The 6.00 ns
+outside covers those 3.5 ns and the top's short wire with about 2 ns to spare.
+Their minimum is the chip's, 0 ns after the spine's mean arrival, while the
+partition closes hold for 0.20 ns after its own mean arrival. The two budgets
+therefore meet only while the two arrivals are close and the partition's
+port flops keep some hold margin of their own, so the hold of these paths is
+judged in flat timing.
+
+The partition's functional SDC (``constraints/sce_stripe_func.sdc``) applies
+these figures by port group, and the flat slack of each group in its placed
+context is given in the integration notes, section 6.
+
 11. Partition record format
 ===========================
 
@@ -1468,6 +1598,40 @@ expected records exactly. Within each run of equal flux, the (Y, X) pairs must
 be a subset of the expected records of that flux, and equal to them when all of
 them fit in the list. An invalid list is compared only by its valid bit.
 
+``NAME.records`` holds the records that each partition sends for every frame
+with a valid list, as the model predicts them. A class is a region of one stripe
+alone, with stripe-local x in its sums. A class holds a key on a side when one
+of its pixels takes part in that contact run (section 6.1). Because a merge
+keeps the newer key, its SEAM record carries the contact run with the latest
+first line that the class touched on each side. The items are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Line
+     - Meaning
+   * - ``frame F``
+     - The records of frame F follow.
+   * - ``keys K S LINE ...``
+     - First lines of the contact runs on side S (0 left, 1 right) of stripe K.
+   * - ``group K S LINE ...``
+     - Keys of that side that LINK records must join, because one class
+       touches them all.
+   * - ``closure K I IX IY``
+     - A class without keys, sent as a CLOSURE or the FRAME_MAX record.
+   * - ``seam K I IX IY LEFT RIGHT``
+     - A class with keys and the key line of each side, -1 for none.
+
+The partition bench compares the records of a frame as sets when the FRAME_END
+record arrives, because their order depends on the closure credits. Every class
+must be sent exactly once with its sums and keys, FRAME_MAX must carry the
+largest I among the classes without keys (0 when there is none) and follow every
+SEAM, LINK and KEY_END record, every key of a side must carry ``last`` exactly
+once, and the keys joined by LINK records must form the listed groups. Which
+record carries a key's ``last`` flag, and how many LINK records a group takes,
+depend on the order in which classes merge and close, and are not compared.
+
 12.3 Reference model
 --------------------
 
@@ -1478,7 +1642,7 @@ one.
 
 .. code-block:: text
 
-   python3 model/make_cases.py [NAME ...]            # tests/cases/NAME.scene, NAME.expect
+   python3 model/make_cases.py [NAME ...]            # tests/cases/NAME.scene, .expect, .records
    python3 model/sce_model.py tests/cases/NAME.scene  # expected results to standard output
    python3 model/check_model.py                       # hand-computed checks of the model
 
@@ -1486,7 +1650,8 @@ one.
 ---------------
 
 Each bench run is selected by ``+test=NAME`` and reads its own scene. All use
-``FRAME_ROWS`` 2, so a frame is 256 lines. The runs are listed below.
+``FRAME_ROWS`` 2, so a frame is 256 lines. The runs of the top's testbench are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1501,9 +1666,13 @@ Each bench run is selected by ``+test=NAME`` and reads its own scene. All use
        seam stars. Measures pixels per cycle, first-star latency and stars per
        frame.
    * - ``first_star``
-     - 1
-     - 256 bars open at the last line in ascending flux (DR-1) and a brighter
-       star on seam 1 on the last lines (DR-6). The faintest bar is dropped.
+     - 2
+     - Minimum blanking. Frame 0 has 256 bars open at the last line in
+       ascending flux (DR-1) and a brighter star on seam 1 on the last lines
+       (DR-6), and the faintest bar is dropped. Frame 1 is the slowest first
+       star of section 7.4: 300 regions fill the heap, 24 brighter closures per
+       stripe close on the second-last line, every stripe has 128 classes open
+       at the frame end, and eight unions are still open.
    * - ``many_stars``
      - 1
      - 300 regions closing in raster order with the brightest last, 44 dropped
@@ -1575,7 +1744,42 @@ Each bench run is selected by ``+test=NAME`` and reads its own scene. All use
        row whose background changes (R2-1, R2-2, R2-3, R2-5, R2-6). Label
        overflow in stripe 0 of frame 0.
 
-The case ``neighbour_abort`` is written with the others but is not one of the
-twelve runs, which is the most the sign-off bench check takes. Stripe 2 aborts
-frame 0 with LENGTH and frame 1 is normal, so the list of frame 1 must be
-valid. ``make bench-cases`` builds the same bench and runs it.
+Two cases are written with the others but are not among the twelve runs,
+which is the most the sign-off bench check takes. ``make bench-cases`` runs
+them on the same testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Case
+     - Frames
+     - Content
+   * - ``neighbour_abort``
+     - 2
+     - Stripe 2 aborts frame 0 with LENGTH and frame 1 is normal, so the list
+       of frame 1 must be valid.
+   * - ``full_frame``
+     - 2
+     - ``FRAME_ROWS`` 32 at nominal blanking (99 cycles, from 115 MHz over
+       25 frames/s of 4096 lines). The sky rises by 20 DN per tile row, a star
+       sits in each of the 1,024 tiles and eight on each seam, and frame 1
+       thresholds against the medians of frame 0. Measures pixels per cycle and
+       first-star latency at full size.
+
+12.5 Partition bench
+--------------------
+
+The top's testbench cannot see a partition's record port. The partition's
+testbench takes ``sce_stripe`` alone and one stripe of a scene
+(``+test=NAME +stripe=K``), and acts as the top. It answers background requests
+from the medians that the partition sends, sends the neighbour bits of each
+line four cycles after the partition's own line end, thresholded against the
+model's medians of the neighbour tiles, returns the seam credit after 6 cycles
+and one closure credit every 100 cycles, the pace of a lane whose neighbours
+are busy. It compares every record with ``NAME.records`` (section 12.2) and
+every median with ``NAME.expect``, and fails on any status error, so it takes
+only scenes without input errors. It runs ``seams`` on stripes 0 and 3 and
+``workload`` on stripe 1 in the partition's sign-off, and ``full_frame`` on all
+four stripes in ``make bench-cases``, where the records of frame 1 check the
+background of every tile.
