@@ -41,16 +41,14 @@ set hold_margin_routed 0.03
 # The routed repair mends slew only where the limit itself is broken, and the
 # slow corner's extraction reads 12% more wire capacitance than the nominal
 # rules the flow extracts with. A 1.46 mm corridor wire then read 0.93 ns here
-# and 1.05 ns at sign-off, so the routed repair works to a lower limit.
-set routed_max_slew    0.85
+# and 1.05 ns at sign-off, so the routed repair works to a lower limit. On
+# the 5:1 outline the wires that detour round the star RAM read up to 1.29 ns
+# at sign-off against 0.85 here, so the limit is 0.65 ns.
+set routed_max_slew    0.65
 
 # ---------------------------------------------------------------------------
 # Routing stages
 # ---------------------------------------------------------------------------
-# The partition's heavier Metal2 and Metal3 adjustments (0.65 and 0.5) left
-# 679 overflowed edges in the spine's south-east corner, where the star RAM
-# and the east partitions' buses meet
-set route_adjustment   {Metal2 0.35 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set route_bottom       Metal1
 set route_top          TopMetal1
 set antenna_cell       sg13g2_antennanp

@@ -114,6 +114,22 @@ set row_count    [expr {int(ceil(($partition_height + $corridor_height + $port_b
 set core_height  [expr {$row_count * $row_height}]
 set spine_width  [snap_up [expr {($cell_area + $sram_area) / ($spine_utilization * $core_height)}] $site_width]
 
+# The buses of a pair turn north into the spine beside the star RAM, which
+# stands on the corridor. Each gap takes them on the upright layers with the
+# corridor's share of the tracks left after the global-route adjustment.
+set upright_tracks_per_um 0.0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "VERTICAL" && [$layer getRoutingLevel] > 1 \
+      && [$layer getRoutingLevel] <= [[[ord::get_db_tech] findLayer TopMetal1] getRoutingLevel]} {
+    set adjustment [expr {[dict exists $route_adjustment [$layer getName]] ? [dict get $route_adjustment [$layer getName]] : 0.0}]
+    set upright_tracks_per_um [expr {$upright_tracks_per_um + (1.0 - $adjustment) * $dbu / [$layer getPitch]}]
+  }
+}
+set star_ram_width [expr {double([[$star_ram getMaster] getWidth]) / $dbu}]
+set bus_gap        [expr {2 * $south_pins / ($upright_tracks_per_um * $corridor_share) + $sram_halo}]
+set spine_width    [snap_up [expr {max($spine_width, $star_ram_width + 2 * $bus_gap)}] $site_width]
+puts [format "floorplan: bus gap %.2f um beside the star RAM at %.2f upright tracks/um" $bus_gap $upright_tracks_per_um]
+
 # Partition corners on the site grid, so their pins line up with the top's tracks
 set partition_x  [list $margin_x]
 # Channels are rounded down to whole sites, since 40 um is no multiple
@@ -204,10 +220,11 @@ blockage_box [expr {double([$p0 xMax]) / $dbu}] $partition_y [expr {double([$p1 
 blockage_box [expr {double([$p2 xMax]) / $dbu}] $partition_y [expr {double([$p3 xMin]) / $dbu}] $core_uy
 blockage_box [expr {double([$p3 xMax]) / $dbu}] $core_ly $core_ux $core_uy
 
-# The corridor under the partitions is kept for buses, repeaters and the clock
-# trunk. A soft blockage keeps logic out and still lets repair buffers in.
-create_blockage -region [list $core_lx $core_ly [expr {double([$p1 xMax]) / $dbu}] $partition_y] -soft
-create_blockage -region [list [expr {double([$p2 xMin]) / $dbu}] $core_ly $core_ux $partition_y] -soft
+# The corridor is kept for buses, repeaters and the clock trunk. A soft
+# blockage keeps logic out and still lets repair buffers in. It runs under
+# the star RAM too, because flops left there shared tree branches with the
+# flops above the RAM, and one such branch ran 1.5 mm round it (0.8 ns late).
+create_blockage -region [list $core_lx $core_ly $core_ux $partition_y] -soft
 
 # ---------------------------------------------------------------------------
 # Pins

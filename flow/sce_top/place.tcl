@@ -95,6 +95,39 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 
+# Setup repair buffers a few tie nets, which the timer sees as constants and
+# never repairs for slew, while sign-off found 1.87 ns at the far end of one
+# such chain. The buffers go, and every tie pin gets a tie cell of its own.
+set tie_buffers {}
+set nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+}
+while {[llength $nets]} {
+  set net  [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]] && [$load getName] ni $tie_buffers} {
+      lappend tie_buffers [$load getName]
+      lappend nets [[$load findITerm X] getNet]
+    }
+  }
+}
+puts "place: [llength $tie_buffers] buffers on tie nets removed"
+if {[llength $tie_buffers]} {
+  remove_buffers {*}$tie_buffers
+  repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+  repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+  detailed_placement
+}
+
 # ---------------------------------------------------------------------------
 # Trunk balance
 # ---------------------------------------------------------------------------

@@ -118,6 +118,11 @@ set scan_sync_pattern {*first_stage*}
 # Placement and routing
 # ---------------------------------------------------------------------------
 set routing_layers        Metal2-TopMetal1
+
+# The partition's heavier Metal2 and Metal3 adjustments (0.65 and 0.5) left
+# 679 overflowed edges in the spine's south-east corner, where the star RAM
+# and the east partitions' buses meet
+set route_adjustment      {Metal2 0.35 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set place_density         0.60
 set repair_design_options {}
 set placed_wns_target_ns  -0.435
