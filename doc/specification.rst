@@ -792,7 +792,7 @@ and with it the spine's target, from 3.0 ns to 2.8 ns. The spine's tree is
 padded at the tree stage to the partitions' registers as that stage sees them,
 plus 0.19 ns for what routing adds to the trunk (0.22 ns) and not to the
 spine (0.03 ns). The measured figures come from the flow's final reports of the routed layouts
-(partition run p15, top run t22) at the slow corner, with the fast corner
+(partition run p15, top run t27) at the slow corner, with the fast corner
 beside them, which has no limit of its own.
 
 .. list-table::
@@ -807,13 +807,13 @@ beside them, which has no limit of its own.
    * - Root input to each partition clock pin
      - 1.60 ns
      -
-     - 1.567 to 1.607 ns
-     - 0.682 to 0.718 ns
+     - 1.648 to 1.687 ns
+     - 0.729 to 0.762 ns
    * - Spread of that arrival across the four pins
      -
      - 50 ps
-     - 40 ps
-     - 36 ps
+     - 39 ps
+     - 33 ps
    * - Partition clock pin to its flops and SRAM clock pins
      - 1.20 ns
      -
@@ -822,27 +822,28 @@ beside them, which has no limit of its own.
    * - Root input to the spine's flops and SRAM clock pins
      - 2.80 ns
      -
-     - 2.580 to 2.887 ns
-     - 1.108 to 1.296 ns
+     - 2.629 to 2.808 ns
+     - 1.125 to 1.227 ns
    * - Insertion to every flop and SRAM clock pin
      - 2.80 ns
      - 5.1 ns
-     - 2.887 ns latest
-     - 1.296 ns latest
+     - 2.860 ns latest
+     - 1.293 ns latest
    * - Skew across the partitions and the top
      - 0.35 ns
      - 0.7 ns
-     - 0.307 ns
-     - 0.188 ns
+     - 0.231 ns
+     - 0.168 ns
    * - Hold buffers, share of the standard-cell area
      -
      - 10%
-     - 0.32% partition
+     - 0.32% partition, 0.78% top
      -
 
-The spine's registers spread over 0.31 ns by themselves, because the 90 gated
-branches are balanced coarsely against the free ones, and that spread sets
-the skew across the levels.
+The trunk's routed arrival lies 0.05 to 0.09 ns over its target, which is a
+planning split and not a budget. The spine's registers spread over 0.18 ns by
+themselves, because the 90 gated branches are balanced coarsely against the
+free ones.
 
 Each partition clock pin and each SRAM clock pin has an arrival budget taken
 from these limits. The four partition pins must lie within 25 ps of the middle
@@ -989,7 +990,9 @@ against its north edge (R0, pins facing south) and the star RAM standing on
 the corridor (MX, pins facing north). The corridor runs along the whole south
 edge of the core, under the partitions and the spine. It carries the far
 partitions' buses into the spine, their repeaters and the clock trunk, and a
-soft placement blockage keeps the top's logic out of it under the partitions.
+soft placement blockage keeps the top's logic out of all of it. Flops left in
+the corridor under the star RAM shared clock branches with the flops above
+the RAM, and one such branch ran round the RAM (t23, 0.8 ns of skew).
 The stripe ports enter on the north edge above the pixel pins of their
 partition, and ``pix_clk`` enters there at the centre of the spine. A band of
 rows between the partitions and the north edge holds the stripe port buffers
@@ -1000,7 +1003,7 @@ within 300 um of the spine's centre.
 All sizes of the outline are derived when the floorplan is built, from the
 partition's abstract and the cell area of the top's netlist, so the outline
 follows the size of the RTL. The rules are given below, with the values of
-the top's floorplan on the present partition (run t22).
+the top's floorplan on the present partition (run t27).
 
 .. list-table::
    :header-rows: 1
@@ -1024,14 +1027,19 @@ the top's floorplan on the present partition (run t22).
        partitions' 12 um halo leaves seven rows
      - 40.00
    * - Spine width
-     - (standard cells with scan flops + SRAMs) / (0.52 x core height)
-     - 1113.12
+     - (standard cells with scan flops + SRAMs) / (0.52 x core height), and
+       at least the star RAM's width and two bus gaps
+     - 1176.96
+   * - Bus gap
+     - 2 x 187 south pins / (3.38 upright tracks per um x 0.6), plus the
+       12 um SRAM halo
+     - 196.19
    * - Core margin (x, y)
      - 20 um for the supply ring, on the site and row grid
      - 20.16, 22.68
    * - Die
      - four partitions, two channels, the spine and the margins
-     - 7784.16 x 1568.70
+     - 7848.00 x 1568.70
 
 The corridor is sized for the place where it is fullest. Beside the spine the
 187 south pins of ``u_stripe1`` drop into it while the 187 of ``u_stripe0``
@@ -1043,14 +1051,20 @@ depends on the pin count and not on the die's length, so the shorter die keeps
 it, and the core of 403 rows of 3.78 um (1523.34 um) holds the partition, the
 port band and a corridor of 132.62 um. The spine's area is that of the top's
 standard cells, counted with the scan twins that replace their flops after the
-floorplan (638,339 um2), and the 243,283 um2 of the two SRAMs, at 52% of the
-core height.
+floorplan (631,614 um2), and the 243,283 um2 of the two SRAMs, at 52% of the
+core height, which gives 1104.48 um. The star RAM (784.48 um wide) stands on
+the corridor, and a pair's buses turn north into the spine in the gap beside
+it, on Metal2, Metal4 and TopMetal1. After the global-route adjustments these
+give 3.38 tracks per um, and the buses take 0.6 of them as in the corridor,
+so each gap is 196.19 um with the halo. The spine is therefore 1176.96 um
+wide. With gaps of 164 um (t22, t24, t25) global routing left 1,138 to 2,726
+tracks over its adjusted capacity there, and 20 with the wider spine (t27).
 
-The die is 4.96 times as wide as it is high, against about 5 required, and
-its area of 12.21 mm2 lies under the 12.6 mm2 goal. The ratio follows from the
+The die is 5.00 times as wide as it is high, against about 5 required, and
+its area of 12.31 mm2 lies under the 12.6 mm2 goal. The ratio follows from the
 partition's height, since the top adds the corridor, the band and the margins
 to it and the spine narrows as the core grows taller. With the partition's area
-held at 2.21 mm2, a height of 1350.72 um gives 4.96:1, where 1165.08 um gave
+held at 2.21 mm2, a height of 1350.72 um gives 5.00:1, where 1165.08 um gave
 6.72:1 and 1450 um would give about 4.4:1.
 
 10.2 Partition
@@ -1233,7 +1247,7 @@ derived from run p09 (39,318 cells) and follows the count by its rule.
 Each hop between a partition and the spine takes one cycle of ``pix_clk`` from
 port flop to port flop. Each budget counts from the mean clock arrival of the
 partition's registers, and the clock plan gives the partition's flops and the
-spine's flops the same arrival of about 3.0 ns (section 9.2), so the budgets
+spine's flops the same arrival of about 2.8 ns (section 9.2), so the budgets
 hold in both directions without a latency term. A hop has 8.70 - 0.26 =
 8.44 ns. The top needs most of it, because the port group of a far partition
 lies about 2.1 to 2.5 mm from the spine, and its share covers the launching
@@ -1269,10 +1283,8 @@ the wire to the pin. The split is given below.
 
 The reset reaches all registers of the partition, so its tree gets 1 ns more
 inside. The scan ports have a quarter of the period, as at the top. The
-partition's last placement meets its inside budgets with 1.056 ns to spare,
-and the top's last placement (t09) meets every hop with at least 1.232 ns to
-spare on global-route wires. Both margins are taken with ideal clocks inside the
-levels, so the skew of section 9.2 comes out of them.
+slack that the placed context leaves on each group, from flat timing of both
+levels with propagated clocks, is given in the integration notes.
 
 10.6 Budgets by port group
 --------------------------
