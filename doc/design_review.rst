@@ -13,6 +13,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below was shown with a concrete failing
 case. The plan was then corrected, and the specification carries the fix. A
 second review of the plan, made by reading alone, added the cases R2-1 to R2-6.
+The review of the changed floorplan (section 3) added F3-1 to F3-9.
 
 2. Findings
 ===========
@@ -164,3 +165,158 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
        discarded, both banks are cleared, rows 0 and 1 are loaded again, and
        processing resumes at the next frame marker.
      - ``review``, ``errors``
+
+3. Floorplan review at 5:1
+==========================
+
+The outline was changed from 9021 x 1342 um to 7784.16 x 1568.70 um, with
+partitions of 1637.76 x 1350.72 um and a port band of 40 um along the north
+edge. The review read the specification (sections 9.2, 10.1 to 10.3 and 10.5)
+and the floorplan settings of both levels, and measured the top's routed layout
+of run t22 and the routed partition that it reads. The findings below are
+shown on those layouts. Each gives the figure that shows it and the report or
+check that covers it. The fixes were laid out in runs t23 to t27 (runs/t22_top_5to1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F3-1
+     - The spine narrowed from 1308.00 to 1113.12 um while the star RAM
+       (784.48 um) still stands on the corridor, so the mouths beside it
+       shrank from 261.76 to 163.68 um (west) and 164.96 um (east). The macro
+       blocks Metal1 to Metal4, so apart from the sparse TopMetal1 tracks over
+       it, the 374 bus wires of each pair and half of the 196 south ports
+       turn north inside a mouth. Global route ends with 1,138 tracks over
+       on 987 edges (t20: 29 edges), and 540 of the 793 congested gcells lie
+       in the two mouths. Detailed routing starts
+       from 14,927 violations.
+     - serious
+     - The spine is at least the star RAM's width and two bus gaps, each
+       374 wires / (3.38 upright tracks per um after the global-route
+       adjustments x 0.6) plus the 12 um halo, 196.19 um (specification,
+       section 10.1). The spine is 1176.96 um and the die 7848.00 x
+       1568.70 um (5.00:1, 12.31 mm2). Global route then leaves 20 tracks
+       over the adjusted capacity, against 2,726 on t25.
+     - t23 to t27 global route reports (runs t22 to t27); sign-off
+       ``routing``
+   * - F3-2
+     - The top's 25 TopMetal2 straps per net are its supply pins and span the
+       full 7,780 um. TopMetal2 is the top layer, so the chip can feed them
+       only at the west and east edges. The top's drop estimate takes the
+       whole strap as a source and the partition views carry no power, so no
+       estimate of the project counts the drop along a strap. A line model
+       of end-fed straps (0.0145 ohm per square, 11.3 ohm a strap) with four
+       partitions at 63 mW and the top at 82.5 mW (typical, 1.2 V) gives
+       17.4 mV at the spine's centre, 1.45% against the top's locked 1.0%.
+       The partitions' current alone gives 10.2 mV.
+     - serious
+     - The integration notes require the chip to feed the block along its
+       north and south edges, where the TopMetal2 ring runs the block's
+       full length, as well as at the strap ends. Sign-off's drop check was
+       run with feed points every 250 um along those two ring segments
+       only: 0.767% (9.2 mV) with each partition drawing 47 mW, against
+       the top's 1%. The top's sign-off configuration now judges the drop so.
+     - line model of the straps; sign-off ``ir`` with ring feed points
+       (runs t25 and t27)
+   * - F3-3
+     - Routing adds 0.125 ns to the spine's own skew, from 0.182 ns at the
+       clock tree to 0.307 ns (2.580 to 2.887 ns), against a tree target of
+       0.20 ns. That is the whole skew across the levels, 43 ps under the
+       0.35 ns target. The latest sinks are the star RAM's read registers and
+       11 top flops (``u_median_table`` and ``u_edge_exchange`` port flops)
+       that the soft blockage let into the corridor 1.0 to 1.4 mm west of the
+       spine. The partition pins spread 40 ps (1.567 to 1.607 ns) against the
+       50 ps limit.
+     - minor
+     - The corridor's soft blockage now runs under the spine too, so no
+       flop is left below the star RAM, and the near taps are sized again on
+       the global routes. Skew is 0.231 ns routed (t27), the partition pins
+       spread 39 ps.
+     - t27 final tree report; ``make clock-report`` and
+       ``make clock-arrival``
+   * - F3-4
+     - Section 9.2 still gives the t09 figures. It states an insertion of
+       about 3.0 ns (measured 2.700 ns mean in the spine), a pin arrival of
+       1.601 to 1.605 ns (1.567 to 1.607 ns), a partition tree of 1.144 to
+       1.232 ns (1.028 to 1.173 ns), a view pin load of 0.016 pF (the flow now
+       keeps the routed view's 0.0759 pF) and "not built" for rows that are
+       built. The trunk aims at 1.40 ns while the table gives 1.60 ns.
+       Section 10.5 repeats the 3.0 ns and the 1.232 ns hop margin.
+     - minor
+     - Both sections were rewritten from the t27 tree report. The trunk's
+       aim of 1.40 ns and the routed arrival are given apart, and the
+       per-group slack now comes from flat timing in the integration notes.
+     - t27 final tree report
+   * - F3-5
+     - The routed top keeps a Metal1 loop on net ``_00305_`` at
+       (3160.32, 112.56) um, in the corridor beside the west mouth. The
+       wiring check counts one fault in the final stage, while the router's
+       marker report is empty.
+     - minor
+     - None taken. A loop is a closed path of one net's own metal, with no
+       open and no short, and sign-off's ``routing`` check, which traces
+       every wire, passes on t25 with 11 such loops.
+     - wiring check of each final stage; sign-off ``routing``
+   * - F3-6
+     - Hold into the accumulator SRAMs is 0.022 ns (``u_accum_ram1``
+       ``A_DIN[28]``) and 0.053 ns (``u_accum_ram0``) at the fast corner
+       after detailed routing, where the worst hold at global route was
+       0.100 ns. The macro's hold time is 0.379 ns and its clock arrives
+       55 ps after the launching flop's, so the path keeps less than a
+       quarter of the partition's own hold margin of 0.10 ns.
+     - minor
+     - Open. Sign-off reads +0.015 ns of hold at the fast corner on p15
+       (+0.042 ns on p14), so the path holds, with less margin than the
+       flow's target. Repair on the extracted layout with the SRAM margin is
+       the fix, and it was not taken before the release.
+     - partition final hold report; sign-off ``slack`` on p15
+   * - F3-7
+     - The first detailed route of the partition left two Metal2 spacing
+       markers at x = 129.02 um (y = 320.58 and 982.06 um), 0.16 um from the
+       pin edge of the rotated ``u_accum_ram0``. The stub repair could not
+       move them.
+     - minor
+     - Nets of a marker left by the stub repair are rerouted in the route
+       ECO (0 markers left).
+     - partition route and route ECO marker reports
+   * - F3-8
+     - The die areas are 2,212,155 um2 (97.0% of 2,280,000) and
+       12,211,012 um2 (96.9% of 12,600,000). The partition's width follows
+       its cell area, and the partition is over its cell limit. A growth of
+       3.1% in its cell and SRAM area (50 um of width) breaks the partition's
+       goal, and 62 um of width breaks the top's.
+     - minor
+     - None needed now. The outline rule must be rerun with every netlist.
+     - layout targets check (die areas)
+   * - F3-9
+     - The port band holds 129 cells (93 ``sg13g2_buf_1``, 28 delay cells,
+       8 ``sg13g2_buf_4``) in seven rows over each partition, under 1% of
+       their area, and costs 40.32 x 7784.16 = 313,857 um2 (2.6% of the
+       die). The farthest cell is 50.7 um from its port.
+     - minor
+     - Optional. The halo and two rows (about 20 um) hold the same cells
+       within the 100 um rule and give about 7798 x 1550 um (5.03:1,
+       126,000 um2 less).
+     - layout targets check (port distances); cell count of the band
+
+The rest of the floorplan was measured on the same layouts and found in
+order. The channels are 39.84 um wide and hold no cells. The die is 4.96:1.
+The farthest port buffer is 29.0 um and the farthest hold cell 50.7 um from its
+port, and a seam record lands 2 cycles after the partition's port flop. Each
+partition has seven rows in the port band, joined to the ring by 32 or 33
+TopMetal1 segments per net, and the band's worst drop in the top's estimate is
+0.13 mV on VDD and 0.20 mV on VSS. The closest wide TopMetal2 pair is the ring
+at 5.000 um. The trunk stops are at most 763 um apart. Outside the spine the
+corridor has 13 congested gcells. Both final layouts have no antenna faults and
+no router markers. Setup slack is 1.215 ns at the top and 0.766 ns in the
+partition, and hold buffers take 0.84% of the top's cell area.
+
+Flat timing across both levels, sign-off (DRC, LVS and static IR drop) on
+either layout, scan-shift timing at the top and a new drop estimate of the
+partition on its new outline were not run in this review.

@@ -9,8 +9,9 @@ Radville-SCE integration notes
 1. Block
 ========
 
-``sce_top`` is a hard block of 9021.12 x 1341.90 um that contains the spine
-and four instances of the partition ``sce_stripe`` (1898.40 x 1165.08 um each).
+``sce_top`` is a hard block of 7848.00 x 1568.70 um (5.0:1) that contains the
+spine and four instances of the partition ``sce_stripe`` (1637.76 x 1350.72 um
+each).
 It is placed in R0 between the detector receiver to the north and the attitude
 processor to the south, so that the stripe inputs face the receiver and the
 star stream, APB and test ports face the processor. The partitions stand in a
@@ -72,16 +73,23 @@ the south edge within 300 um of the spine's centre.
 =========
 
 The block's supply pins are the TopMetal2 straps of its grid, 10 um wide at a
-pitch of 60 um, running east to west across the whole block, and the two
-lines of its ring (6 um). ``VDD`` and ``VSS`` alternate, 23 shapes of each.
-The chip's grid joins these straps at their ends on the west and east edges.
-The block's abstract obstructs every layer over its whole outline, so no chip
-wire crosses it.
+pitch of 60 um, running east to west across the whole block, and the north
+and south lines of its ring (6 um). ``VDD`` and ``VSS`` alternate, 25 straps
+of each and one ring line of each on each edge. TopMetal2 is the kit's top
+layer, so the chip can reach the block only at its edges. The chip's grid
+must join the ring's north and south lines along their whole length, with a
+feed at least every 250 um, and may join the straps' ends on the west and
+east edges as well. The ring's lines lie at y = 1561.52 and 7.18 um
+(``VDD``) and 1550.52 and 18.18 um (``VSS``). The block's abstract obstructs
+every layer over its whole outline, so no chip wire crosses it.
 
 Static IR drop is limited to 3% of the supply per rail, of which the partition
-takes 2% and the top 1% (specification, section 10.3). The sign-off runs
-measured the drops below, with ideal supplies on every pin shape, so the drop
-along the chip's own straps to these pins is the chip's share.
+takes 2% and the top 1% (specification, section 10.3). The partition's
+sign-off run measured its drop with ideal supplies on its TopMetal1 pins. The
+top's run fed the ring's north and south lines every 250 um and loaded each
+partition with its own sign-off power (47 mW), so its figure holds the drop
+along the straps to the partitions. The drop from the chip's pads to the ring
+is the chip's share.
 
 .. list-table::
    :header-rows: 1
@@ -107,9 +115,6 @@ along the chip's own straps to these pins is the chip's share.
      - 0.073%
      - 3%
      -
-
-The top's figure treats each partition as a black box, so the partitions'
-current through the top's grid is not in it.
 
 4. Clocks
 =========
@@ -285,10 +290,12 @@ chip, with its reason.
      - The layouts carry no metal fill, so the density rules cannot pass on
        the block alone. Fill is inserted and checked at the chip.
    * - The kit's extra DRC rules
-     - The top's sign-off runs the kit's main rules in full and leaves out the
-       extra rules, which take well over an hour on a die of 12 mm2 with four
-       partitions inside. The partition's sign-off runs them.
+     - A release of a block over 10,000 cells runs the kit's main rules in
+       full and leaves out the extra ones, at both levels. The partition's
+       own run on the same layout (p15) ran the extra rules too and passed.
+       The top's runs set them aside, since they take well over an hour on a
+       die of 12 mm2 with four partitions inside.
    * - DRC inside the SRAMs
      - The kit's SRAMs are checked as black boxes, as delivered.
-   * - IR drop with the partitions' current in the top's grid
-     - The top is analysed with the partitions as black boxes (section 3).
+   * - IR drop from the chip's pads to the block's ring
+     - The chip's grid and pads are not known to the block (section 3).
