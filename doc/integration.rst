@@ -101,18 +101,18 @@ is the chip's share.
      - Share
      - Run
    * - ``sce_stripe``
-     - 0.052%
-     - 0.050%
+     - 0.055%
+     - 0.048%
      - 2%
-     - sign-off run ``stripe_full``
+     - release run f01, partition
    * - ``sce_top``
-     - 0.020%
-     - 0.024%
+     - 0.538%
+     - 0.807%
      - 1%
-     - sign-off run ``top_full``
+     - release run f01, top
    * - Sum
-     - 0.072%
-     - 0.073%
+     - 0.593%
+     - 0.855%
      - 3%
      -
 
@@ -193,9 +193,9 @@ The block has 21 scan chains, each between ``scan_in[k]`` and
 ``scan_out[k]``. Chains 0 to 15 run through the partitions, four in each
 (``scan_in[4k + j]`` is chain j of ``u_stripe<k>``), chains 16 to 19 through
 the top's pixel domain and chain 20 through its APB domain. No chain crosses a
-clock domain. The lengths below are those of the present placements, from
-their stitching logs, which the scan shift simulation (``make
-scan-shift-top``) also reads.
+clock domain. The lengths below are those of the release run's placements
+(f01), from their stitching logs, which the scan shift simulation (``make
+scan-shift-top``) also reads and confirms.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +211,7 @@ scan-shift-top``) also reads.
      - partitions, chains 0 and 2 of each 1565, 1 and 3 1566
    * - 16 to 19
      - ``pix_clk``
-     - 1845 to 1848
+     - 1831 to 1833
      - top, pixel domain
    * - 20
      - ``apb_clk``
@@ -223,7 +223,7 @@ Shift runs at 25 MHz (40 ns) on both clocks with ``scan_en`` and
 both reset pins reach their flops directly, without the synchronisers, so the
 tester releases a reset with recovery and removal time to its clock. While
 ``scan_en`` is 1 every SRAM enable is held off, so shifting never writes a
-memory. A load of the longest chain takes 1848 cycles, 73.9 us. The scan ports
+memory. A load of the longest chain takes 1833 cycles, 73.3 us. The scan ports
 have 10 ns of the 40 ns period in ``shift`` and a quarter of the period in
 ``func`` (interface description, section 7).
 

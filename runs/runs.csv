@@ -35,3 +35,11 @@ t20,sce_top,synthesis 23656 cells,9021.12x1341.90,GDS and whole sign-off,0.745 (
 p14,sce_stripe,synthesis 35605 cells,1898.40x1165.08,whole sign-off again (p13 layout; extended bench),1.087 (sign-off),0.0,0.042 (sign-off),4 (global route),0,728772,p14_partition_signoff.rst
 t21,sce_top,synthesis 23656 cells,9021.12x1341.90,whole sign-off again (t20 layout; passing partition),0.745 (sign-off),0.0,0.043 (sign-off),29 edges,0,,t21_top_signoff.rst
 b01,sce_top,RTL (bench cases),,two full-size frames on the RTL,,,,,,,b01_full_frame.rst
+p15,sce_stripe,synthesis 35605 cells,1637.76x1350.72,GDS and sign-off without the function checks,0.835 (sign-off),0.0,0.015 (sign-off),4 (global route),0,729184,p15_partition_5to1.rst
+t22,sce_top,synthesis 23662 cells,7784.16x1568.70,GDS and sign-off without the function checks,1.215 (flow),0.0,0.062 (flow),1138 tracks,not run,,t22_top_5to1.rst
+t23,sce_top,synthesis 23387 cells,7848.00x1568.70,GDS,0.547 (flow),0.0,0.059 (flow),779 tracks,not run,,t22_top_5to1.rst
+t24,sce_top,synthesis 23387 cells,7775.52x1568.70,GDS,0.931 (flow),0.0,0.066 (flow),2485 tracks,not run,,t22_top_5to1.rst
+t25,sce_top,synthesis 23387 cells,7775.52x1568.70,GDS and sign-off without the function checks,0.354 (sign-off),0.0,0.060 (sign-off),2726 tracks,not valid (partition report missing),,t22_top_5to1.rst
+t26,sce_top,synthesis 23381 cells,7848.00x1568.70,GDS,1.227 (flow),0.0,0.071 (flow),20 tracks,not run,,t22_top_5to1.rst
+t27,sce_top,synthesis 23381 cells,7848.00x1568.70,GDS and recorded sign-off figures,1.274 (sign-off),0.0,0.049 (sign-off),17 tracks,0 (f01),796130,t22_top_5to1.rst
+f01,both,synthesis 35605 and 23381 cells,7848.00x1568.70,make signoff from a clean checkout (release),0.835 and 1.274 (sign-off),0.0,0.015 and 0.049 (sign-off); -0.011 flat,17 tracks,0,,f01_release.rst

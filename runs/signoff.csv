@@ -25,7 +25,7 @@ sce_top,exceptions,11
 sce_top,hold_slack_ns,0.049321
 sce_top,max_delays_ns,8.7
 sce_top,period_ns,8.7
-sce_top,power_mw,203.046
+sce_top,power_mw,203.906
 sce_top,setup_slack_ns,1.27406
 sce_top,synth_cells,23381
 sce_top,timed_endpoints,33197
