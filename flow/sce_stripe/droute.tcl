@@ -54,6 +54,16 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   detailed_route {*}$route_options -output_drc $reports/route_drc.rpt -verbose 1
 }
 
+# ---------------------------------------------------------------------------
+# Hold on extracted wires
+# ---------------------------------------------------------------------------
+
+# The detailed routes took the accumulator SRAMs' data inputs from 0.100 ns
+# of hold at global route to 0.022 ns, and the flat top then read -0.011 ns
+# there, so hold is repaired again on the extracted wires
+repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules] \
+  -route_args $route_options
+
 set markers [finish_route]
 puts "detailed route: $markers markers left"
 
