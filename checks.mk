@@ -118,19 +118,23 @@ own-inputs:
 
 flat_env = SCE_STRIPE_RUN=$(OWN)/stripe SCE_TOP_RUN=$(2) SCE_CORNER=$(1) SCE_REPORTS=$(OWN)/$(3)/$(1)
 
+# Each corner is timed with the kit's cell library and again with the flow
+# platform's copy that sign-off reads (reports with the suffix _flow)
 flat-timing:
-	status=0; for corner in slow fast; do \
-	  $(call flat_env,$$corner,$(OWN)/top,flat_timing) $(STA) scripts/flat_timing.tcl > $(OWN)/flat_timing_$$corner.log 2>&1; \
-	  grep -A12 '^flat timing: sce_top' $(OWN)/flat_timing_$$corner.log; \
-	  tail -1 $(OWN)/flat_timing_$$corner.log | grep -q PASS || status=1; \
-	done; exit $$status
+	status=0; for corner in slow fast; do for source in kit flow; do \
+	  name=flat_timing$$([ $$source = kit ] || echo _$$source); \
+	  SCE_CELL_SOURCE=$$source $(call flat_env,$$corner,$(OWN)/top,$$name) $(STA) scripts/flat_timing.tcl > $(OWN)/$${name}_$$corner.log 2>&1; \
+	  grep -A13 '^flat timing: sce_top' $(OWN)/$${name}_$$corner.log; \
+	  tail -1 $(OWN)/$${name}_$$corner.log | grep -q PASS || status=1; \
+	done; done; exit $$status
 
 flat-timing-stripe:
-	status=0; for corner in slow fast; do \
-	  $(call flat_env,$$corner,,flat_timing_stripe) $(STA) scripts/flat_timing.tcl > $(OWN)/flat_timing_stripe_$$corner.log 2>&1; \
-	  grep -A8 '^flat timing: sce_stripe' $(OWN)/flat_timing_stripe_$$corner.log; \
-	  tail -1 $(OWN)/flat_timing_stripe_$$corner.log | grep -q PASS || status=1; \
-	done; exit $$status
+	status=0; for corner in slow fast; do for source in kit flow; do \
+	  name=flat_timing_stripe$$([ $$source = kit ] || echo _$$source); \
+	  SCE_CELL_SOURCE=$$source $(call flat_env,$$corner,,$$name) $(STA) scripts/flat_timing.tcl > $(OWN)/$${name}_$$corner.log 2>&1; \
+	  grep -A9 '^flat timing: sce_stripe' $(OWN)/$${name}_$$corner.log; \
+	  tail -1 $(OWN)/$${name}_$$corner.log | grep -q PASS || status=1; \
+	done; done; exit $$status
 
 # The bad input is the partition's slow SPEF with its capacitance unit
 # raised fifty times, as from an extraction in the wrong unit
@@ -273,9 +277,9 @@ signoff-own:
 SIGNOFF_JOBS  ?= 12
 SIGNOFF_FLAGS ?= --release
 
-signoff: stripe-back-end
+signoff: stripe-back-end stripe-picture
 	signoff run signoff/sce_stripe.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/stripe_full || true
-	$(MAKE) top-back-end
+	$(MAKE) top-back-end top-picture
 	signoff run signoff/sce_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/top_full || true
 	bash scripts/run_checks.sh $(BUILD)/signoff_own \
 	  stripe_verdict="grep -q '\"verdict\": *\"\(PASS\|OPEN\)\"' $(SIGNOFF_OUT)/stripe_full/report.json" \
@@ -294,3 +298,12 @@ signoff: stripe-back-end
 	  integration_docs=make\ integration-docs
 
 .PHONY: signoff
+
+# The kit's extra DRC rules on the top, which a release of this size leaves
+# out. It reads the partition's sign-off run for its clean GDS.
+DRC_JOBS ?= 4
+
+signoff-drc-extra:
+	signoff run signoff/sce_top_drc.toml --only drc -j $(DRC_JOBS) --out $(SIGNOFF_OUT)/top_drc_extra
+
+.PHONY: signoff-drc-extra

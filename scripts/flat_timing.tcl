@@ -37,8 +37,17 @@ switch -- $corner {
   default { fail "unknown corner $corner" }
 }
 
+# Two revisions of the cell library are read in turn: the kit's own, which
+# the flow and the hand-off views use, and the flow platform's earlier copy,
+# which sign-off reads. Their pin capacitances and some tables differ.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty [need $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+set cell_source [setting SCE_CELL_SOURCE kit]
+switch -- $cell_source {
+  kit     { set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib }
+  flow    { set cell_lib [setting FLOW_HOME]/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib }
+  default { fail "unknown cell library source $cell_source" }
+}
+read_liberty [need $cell_lib]
 foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
                RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
   read_liberty [need $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib]
@@ -233,6 +242,7 @@ proc say {text} {
 }
 
 say "flat timing: $design, corner $corner ($cell_corner, SRAM $sram_corner), [expr {$top_run eq "none" ? "partition alone" : "top with four partitions"}]"
+say "cell library: $cell_lib"
 say [format "%-22s %10s %10s" "whole design" "WNS (ns)" "TNS (ns)"]
 say [format "%-22s %10s %10s" setup $setup_wns $setup_tns]
 say [format "%-22s %10s %10s" hold $hold_wns $hold_tns]
