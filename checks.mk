@@ -31,12 +31,57 @@ bench-check:
 
 # Cases kept out of the sign-off runs, on the top's bench and on the partition's
 bench-cases:
-	bash scripts/bench_cases.sh $(BUILD)/bench_cases neighbour_abort full_frame
-	bash scripts/bench_stripe.sh $(BUILD)/bench_stripe full_frame:0 full_frame:1 full_frame:2 full_frame:3
+	bash scripts/bench_cases.sh $(BUILD)/bench_cases neighbour_abort full_frame flush_wait
+	bash scripts/bench_stripe.sh $(BUILD)/bench_stripe full_frame:0 full_frame:1 full_frame:2 full_frame:3 partition_abort:1 \
+	  seams:1:36 flush_wait:1
 
-# The record check must fail where a merge of two classes keeps the older key
+# Each record check of the partition bench must fail on a mutant of its own,
+# with its own message: $(call bench_bad,MUTANT,CASE:STRIPE[:DELAY],MESSAGE).
+# The record rules' monitor is silenced so that it does not end a run first.
+MUTANTS  := $(BUILD)/bench_mutants
+bench_bad = BENCH_PLUSARGS=+no_record_rules bash scripts/bench_mutant.sh $(MUTANTS) $(1) fail $(2) && \
+	grep -m1 -E '$(3)' $(MUTANTS)/$(1)/build/$(subst :,_,$(2)).log
+
 bench-cases-bad:
-	bash scripts/bench_mutant.sh $(BUILD)/bench_mutants keep_newer fail seams:0
+	$(call bench_bad,keep_newer,seams:0,carries last on LINK. not on the record the model gives)
+	$(call bench_bad,gather_odd_late,many_stars:1,CLOSURE .* of close line [0-9]+ sent after)
+	$(call bench_bad,frame_max_sums,seams:0,FRAME_MAX \(I Ix Iy\) .* expected)
+	$(call bench_bad,key_end_slots,seams:0,KEY_END with 1 last flags)
+	$(call bench_bad,frame_end_overtakes,seams:0,records after the last FRAME_END)
+	$(call bench_bad,frame_max_pending,partition_abort:1,FRAME_END not sent within)
+	$(call bench_bad,frame_end_error,partition_abort:1,FRAME_END error bit 0. expected 1)
+	$(call bench_bad,length_silent,partition_abort:1,[0-9]+ LENGTH pulses. expected [0-9]+)
+	$(call bench_bad,snap_early,seams:1:36,MISMATCH seams stripe 1)
+
+# The record rules must fail where a fainter closing class is kept as the frame
+# maximum, where the frame maximum leaves with the other parity, and where the
+# early closures of frame 1 are released during the flush of frame 0. The
+# partition's testbench shows its port monitor failing, with the error limit
+# raised so that the RTL assertions do not end the run first, and the frame
+# parity assertion on the early closures. The top's testbench has no monitor
+# and shows both RTL assertions failing, the frame parity one on new labels
+# tagged with the other parity, since the top's credits end the flush before
+# any early closure of the next frame.
+RULES_BAD := $(BUILD)/record_rules_bad
+
+rules_stripe = BENCH_PLUSARGS=+verilator+error+limit+1000000 \
+	bash scripts/bench_mutant.sh $(RULES_BAD)/stripe $(1) fail $(2) && \
+	grep -m1 'MISMATCH RECORD RULE $(3)' $(RULES_BAD)/stripe/$(1)/build/$(subst :,_,$(2)).log
+rules_top = MUTANT_BENCH=top MUTANT_STRIPE=$(2) bash scripts/bench_mutant.sh $(RULES_BAD)/top $(1) fail $(3) && \
+	grep -m1 'Assertion failed.*RECORD RULE $(4)' $(RULES_BAD)/top/$(1)/build/$(3).log
+
+record-rules-bad:
+	$(call rules_stripe,max_swap,seams:0,frame maximum)
+	$(call rules_stripe,max_parity,seams:0,frame parity)
+	$(call rules_stripe,early_release,flush_wait:1,frame)
+	grep -m1 'Assertion failed.*RECORD RULE frame parity' $(RULES_BAD)/stripe/early_release/build/flush_wait_1.log
+	$(call rules_top,max_swap,0,seams,frame maximum)
+	$(call rules_top,frame_tag,1,seams,frame parity)
+
+# Flush of 128 open classes behind a full ring. Frame 1 overflows its line
+# queue during the flush, which also marks frame 0 invalid, so this run fails.
+bench-ring-full:
+	bash scripts/bench_stripe.sh $(BUILD)/bench_ring_full ring_full:1
 
 # ---------------------------------------------------------------------------
 # Early sign-off of each level
@@ -59,6 +104,7 @@ CI_STEPS := \
 	function=make\ function-check \
 	bench_cases=make\ bench-cases \
 	bench_bad=make\ bench-cases-bad \
+	rules_bad=make\ record-rules-bad \
 	stripe_place=make\ stripe-place \
 	stripe_equiv=make\ stripe-equiv \
 	floorplan=make\ check-floorplan \
@@ -69,7 +115,8 @@ CI_STEPS := \
 ci:
 	bash scripts/run_checks.sh $(BUILD)/ci $(CI_STEPS)
 
-.PHONY: model-check cases-check function-check bench-check bench-cases bench-cases-bad early-stripe early-top ci
+.PHONY: model-check cases-check function-check bench-check bench-cases bench-cases-bad record-rules-bad bench-ring-full \
+        early-stripe early-top ci
 
 # ---------------------------------------------------------------------------
 # Own sign-off scripts
@@ -290,6 +337,7 @@ signoff: stripe-back-end stripe-picture
 	  xcheck=make\ xcheck \
 	  bench_cases=make\ bench-cases \
 	  bench_bad=make\ bench-cases-bad \
+	  rules_bad=make\ record-rules-bad \
 	  own=make\ signoff-own \
 	  handoff=make\ handoff \
 	  handoff_bad=make\ handoff-check-bad \

@@ -347,9 +347,14 @@ last lines and ends the open contact runs (section 6.5). Then each live class
 of the frame is marked as closing and gathered in label order, as during
 the frame. Classes holding keys leave as SEAM records. Each class
 without keys is compared with the lane's frame maximum (section 7.3), and the
-fainter of the two goes to the ring. After the last gather the frame maximum
-leaves as the FRAME_MAX record, and a FRAME_END record is written to the ring
-behind the last closure record, so it leaves the partition last.
+fainter of the two goes to the ring. While the ring is full, the fainter record
+is left in the class's own word of the accumulator memory instead, and the
+class keeps its label. When the class is the brighter one, this costs one write
+of the old maximum into that word. After one pass over all labels every class
+of the frame has been compared, and the frame maximum leaves as the FRAME_MAX
+record. The classes left in their words are then gathered into the ring as it
+drains, and a FRAME_END record is written to the ring behind the last closure
+record, so it leaves the partition last.
 
 The flush takes about 7.6 cycles per open class. The region path's unit
 testbench measures 909 cycles from the last pixel to the FRAME_MAX record with
@@ -357,6 +362,99 @@ testbench measures 909 cycles from the last pixel to the FRAME_MAX record with
 open the flush reaches the FRAME_MAX record after about 1,000 cycles. The
 FRAME_END record follows when the ring has drained, which depends on the
 closure credits.
+
+5.6 Frame order at the flush
+----------------------------
+
+The next frame does not wait for the flush. At minimum blanking its marker is
+accepted 65 cycles after the last pixel, and its labels carry the new parity
+from its first pixel, while the flush still gathers the classes of the ending
+frame. The closure unit gathers every class marked as closing and gives each
+record the parity of the frame it is flushing. That parity changes only after
+the FRAME_END record has been written to the ring. The flush marks only the
+classes of its own parity, so a class of the new frame can only be marked by
+the seam keys unit, as an early closure or at the line-end step of a line that
+passed without its pixels (section 5.2). The seam keys unit starts no line-end
+step from the start of the flush to its end, and it releases early closures
+only while no line waits for its step. Lines of the new frame that end during
+the flush wait in the two-line queue of section 6.5. No class of the new frame
+is therefore gathered with the old parity, however long the flush waits for
+ring room.
+
+Before the flush starts the order rests on timing. The earliest class of the
+new frame that can close is an early closure on its line 1, and the flush has
+started long before. The events are listed below in cycles after the last pixel
+of the ending frame, at minimum blanking.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Cycles
+   * - Flush start, after the neighbour bits and line-end step of the last line
+     - 32 measured, about 200 at the 128-cycle timeout
+   * - First pixel of the next frame
+     - 65
+   * - Earliest early closure of a class of the next frame, on its line 1
+     - about 1,160
+   * - Margin before the flush start, at the timeout
+     - about 960
+
+After the flush the order is held by logic. The steps from the FRAME_END write
+to the first gather of a class of the new frame are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - FRAME_END written to the end of the flush
+     - 2
+   * - Parity change, line-end steps allowed again
+     - 1
+   * - Line-end step of each waiting line without keys
+     - 16
+   * - Release, scan of the closure unit to the label, gather request
+     - 2, and up to 127 for the scan
+   * - Least total, one line waiting
+     - about 21
+
+The ``flush_wait`` case of the partition's testbench measures 157 cycles, with
+two lines waiting and the ring full when FRAME_END is written. The early
+closures are released 35 cycles after the write, and the scan takes the rest.
+
+The flush must end before the new frame's third line has finished, about
+3,270 cycles after the last pixel at minimum blanking, because a line that
+finishes while two lines wait raises OVERFLOW (section 6.5). That OVERFLOW is
+reported for the new frame, and the closure unit also counts it against the
+ending frame, whose FRAME_END record then carries the error. With all 128
+labels open the gathers alone take about 970 cycles, and each record that
+finds the ring full waits for a closure credit. At one credit every 100
+cycles the flush therefore absorbs about (3,270 - 32 - 970) / 100 = 22 such
+waits. A ring that is full at the frame end makes every ring write wait, so
+the flush takes 129 credits. That is 12,900 cycles at 100 cycles each, and
+both lists are invalid. Even at the 25 cycles of an idle divider it is about
+3,260 cycles, which leaves no margin. The two partition testbench cases below
+show both sides of the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 42
+
+   * - Case
+     - Ring at flush start
+     - FRAME_END written
+     - Result
+   * - ``flush_wait``
+     - 27 of 128
+     - 2,737 cycles
+     - both lists valid, early closures of frame 1 held from 1,261 cycles
+   * - ``ring_full``
+     - 101 of 128
+     - 10,161 cycles
+     - OVERFLOW in frame 1 from its line 2, both lists invalid
 
 6. Seam join
 ============
@@ -650,10 +748,88 @@ the records follow each other at the pace of the root replacements, at most
    * - Total
      - about 1,525
 
-This leaves about 475 cycles of the 2,000-cycle bound. The figure assumes that
-the record ring has room for the flushed classes. A ring still full of an
-earlier burst makes the gathering wait for the closure credits (section 5.3),
-and the frame maximum then follows one record per divider slot later.
+This leaves about 475 cycles of the 2,000-cycle bound, because the FRAME_MAX
+record does not wait for room in the record ring (section 5.5). The load that
+fills the ring of one stripe is derived from the terms listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - Value
+   * - Closure records a lane holds before its gathering waits: the ring
+       (section 5.3), the record port's staging register and the closure FIFO
+       (section 6.4)
+     - 128 + 1 + 4 = 133
+   * - Closure credit pace with b lanes holding closures (section 6.4)
+     - one record per 25b cycles
+   * - Flush pace (section 5.5)
+     - about 7.6 cycles per class
+   * - Line at minimum blanking (section 2.1)
+     - 1,088 cycles
+
+Let C classes without keys close in the last lines of a stripe and O classes be
+open at the frame end. All of them but the frame maximum become ring records,
+and the lane drains one record per credit from the first closure on. When the
+first closure comes n lines before the frame end (n = 1 for classes that close
+while the last line is labelled, n = 2 for the line before), the flush ends
+about T = 1,088 n + 7.6 O cycles after it. The ring has room for the whole
+flush when
+
+.. code-block:: text
+
+   C + O - 1 - T / (25 b)  <=  133
+
+A lane with at most 144 classes at its frame end keeps room even at b = 4.
+Because the divider takes one record every 25 cycles for all lanes together,
+each record of another lane that closes in the same window takes a slot from
+the lane's own. A frame of 256 regions (section 7.2) can therefore fill a ring
+no more than when all of its regions sit in one stripe (b = 1), which gives the
+figures below. With all 128 labels of that stripe open at the frame end
+(O = 128), the limit is as follows:
+
+* 128 classes that close while line 254 is labelled (n = 2, T about 3,150,
+  126 records drained) are at the limit. The estimate leaves about 4 records
+  of room, and frame 2 of the ``first_star`` run overfills the ring by about
+  4 records;
+* of the classes that close while the last line is labelled (n = 1, T about
+  2,060, 82 records drained) only about 88 fit.
+
+A flush that waited for ring room made the frame maximum follow one record per
+divider slot later. A frame with 128 classes closing while the last line of
+stripe 2 is labelled and 128 open behind them, about 40 records over the limit,
+gave its first star 2,099 cycles after the last pixel. The flush therefore
+leaves classes in their own words while the ring is full (section 5.5). The
+FRAME_MAX record then keeps the flush pace of 7.6 cycles per class whatever the
+ring holds, and the bound holds for every load that the labels accept
+(section 5.2).
+
+That frame also sits at the edge of the labels. The closure scan may reach the
+first class that closes on a line up to one lap of 128 cycles late, so behind
+128 classes closing on the last line only about 105 new regions, starting after
+them at a pitch of 4 columns, are sure to find a label. The frame above passed
+without OVERFLOW in the top's testbench, where the scan happened to be early,
+and lost labels in the partition's. The scenes keep clear of that edge
+(section 12.2).
+
+The region path's unit testbench checks the flush in its ``ring`` case, with
+one closure credit every 100 cycles. In its first frame 128 classes close while
+the last line is labelled and 100 stay open behind them. In its second frame
+the ring is full before the flush, and every open class is brighter than the
+held maximum, so the first class left in its word swaps with it. The FRAME_MAX
+records leave 790 and 656 cycles after the frame end (8,590 and 8,479 with a
+flush that waits for ring room), and the testbench fails the case above
+1,100 cycles.
+
+Only the end of the flush still waits for ring room. The seam keys unit starts
+the line-end steps of the next frame after the flush, and a line that finishes
+while two lines wait raises OVERFLOW (section 6.5), so the flush must end within
+about 3,270 cycles of the last pixel. With the 256 regions of a frame in one
+stripe, 122 of its 255 records wait for a credit, and the flush ends about
+2,100 cycles after the last pixel. A frame with more regions closing at its end
+in two or more stripes can make the flush outlast that queue, and both frames
+then report OVERFLOW (section 5.6).
 
 The unit testbench builds this case (``worst_first_star``). It fills the heap,
 holds 16 closures brighter than its root in the FIFOs, completes 8 unions
@@ -674,6 +850,15 @@ stripe, against 1,914 under the previous rule, where the heap replaced its root
 about every 38 cycles for every queued closure. Frame 0 of the same run (DR-1,
 256 regions open at the last line in ascending flux, a seam star on the last
 lines) and the ``workload`` run (130 cycles) stay well below.
+
+Frames 2 and 3 of the same run hold the 256 regions of a frame at its end. In
+frame 2, 128 single pixels on line 253 of stripe 2 close while the empty
+line 254 is labelled, and 128 pixels on line 255 stay open, which is the limit
+derived above. The ring fills during the flush, and its first beat leaves
+975 cycles after the last pixel, against 1,075 with a flush that waits for ring
+room. Frame 3 spreads the same regions over the four stripes, 32 on each line
+of each stripe, so the divider is shared and no ring fills. Its first beat
+leaves after 418 cycles.
 
 The rest of a list follows when every record of the frame is inserted and the
 bank is sorted. With 256 regions open at the last line, the records pass the
@@ -1615,11 +1800,25 @@ with a valid list, as the model predicts them. A class is a region of one stripe
 alone, with stripe-local x in its sums. A class holds a key on a side when one
 of its pixels takes part in that contact run (section 6.1). Because a merge
 keeps the newer key, its SEAM record carries the contact run with the latest
-first line that the class touched on each side. The items are listed below.
+first line that the class touched on each side. A class closes at the end of
+the line after its last line, which is its close line. The classes of the last
+two lines close in the frame-end flush and take the line count as close line.
+
+A class without keys is compared with the lane's frame maximum when it is
+gathered, and the fainter of the two is written to the ring (section 5.5), so a
+CLOSURE record can carry the sums of a class that closed earlier. The model
+follows the classes in the order of their close lines. Classes of one close line
+are gathered in label order, which the model does not follow, and a class that
+closes early on the next line can be gathered among them (section 12.5). The
+records they leave and the maximum after them depend on that order only where
+the brightest tie in I. ``make_cases.py`` stops on such a scene, except for a
+tie with the maximum of the line before that a brighter class replaces later.
+The two records of such a tie are listed with ORDER -1. The items are listed
+below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 40 60
 
    * - Line
      - Meaning
@@ -1630,19 +1829,19 @@ first line that the class touched on each side. The items are listed below.
    * - ``group K S LINE ...``
      - Keys of that side that LINK records must join, because one class
        touches them all.
-   * - ``closure K I IX IY``
-     - A class without keys, sent as a CLOSURE or the FRAME_MAX record.
-   * - ``seam K I IX IY LEFT RIGHT``
-     - A class with keys and the key line of each side, -1 for none.
-
-The partition bench compares the records of a frame as sets when the FRAME_END
-record arrives, because their order depends on the closure credits. Every class
-must be sent exactly once with its sums and keys, FRAME_MAX must carry the
-largest I among the classes without keys (0 when there is none) and follow every
-SEAM, LINK and KEY_END record, every key of a side must carry ``last`` exactly
-once, and the keys joined by LINK records must form the listed groups. Which
-record carries a key's ``last`` flag, and how many LINK records a group takes,
-depend on the order in which classes merge and close, and are not compared.
+   * - ``closure K ORDER I IX IY``
+     - A CLOSURE record, in the order the records leave. ORDER is the close
+       line of the class gathered when it was written (section 12.5).
+   * - ``frame_max K I IX IY``
+     - The FRAME_MAX record, 0 0 0 when the lane has no class without keys.
+   * - ``seam K ORDER I IX IY LEFT RIGHT``
+     - A SEAM record in the order the records leave, with the key line of
+       each side, -1 for none.
+   * - ``last K S LINE I IX IY``
+     - The SEAM record with these sums may carry the ``last`` flag of key LINE
+       on side S.
+   * - ``key_end K S LINE``
+     - A KEY_END record may carry the ``last`` flag of key LINE on side S.
 
 12.3 Reference model
 --------------------
@@ -1678,13 +1877,16 @@ listed below.
        seam stars. Measures pixels per cycle, first-star latency and stars per
        frame.
    * - ``first_star``
-     - 2
+     - 4
      - Minimum blanking. Frame 0 has 256 bars open at the last line in
        ascending flux (DR-1) and a brighter star on seam 1 on the last lines
        (DR-6), and the faintest bar is dropped. Frame 1 is the slowest first
        star of section 7.4: 300 regions fill the heap, 24 brighter closures per
        stripe close on the second-last line, every stripe has 128 classes open
-       at the frame end, and eight unions are still open.
+       at the frame end, and eight unions are still open. Frames 2 and 3 hold
+       256 single pixels, half on line 253 and half on the last line, in
+       stripe 2 alone, which fills its record ring during the flush, and then
+       spread over the four stripes (section 7.4).
    * - ``many_stars``
      - 1
      - 300 regions closing in raster order with the brightest last, 44 dropped
@@ -1756,9 +1958,10 @@ listed below.
        row whose background changes (R2-1, R2-2, R2-3, R2-5, R2-6). Label
        overflow in stripe 0 of frame 0.
 
-Two cases are written with the others but are not among the twelve runs,
-which is the most the sign-off bench check takes. ``make bench-cases`` runs
-them on the same testbench.
+Four cases are written with the others but are not among the twelve runs,
+which is the most the sign-off bench check takes. ``make bench-cases`` runs the
+first three on the same testbench. ``ring_full`` lies beyond the load of
+section 5.6 and runs only on the partition's testbench.
 
 .. list-table::
    :header-rows: 1
@@ -1778,6 +1981,18 @@ them on the same testbench.
        sits in each of the 1,024 tiles and eight on each seam, and frame 1
        thresholds against the medians of frame 0. Measures pixels per cycle and
        first-star latency at full size.
+   * - ``flush_wait``
+     - 2
+     - Minimum blanking. In stripe 1, 64 closures fill the record ring before
+       the last line of frame 0, which opens 128 more, so the flush waits for
+       closure credits. Frame 1 closes four classes on its line 1 during that
+       flush (section 5.6).
+   * - ``ring_full``
+     - 2
+     - As ``flush_wait`` with 128 closures two lines before the frame end, so
+       the ring is nearly full when the flush starts. Frame 1 overflows its
+       line queue and both lists are invalid, which the model does not
+       predict, so ``make bench-ring-full`` fails.
 
 12.5 Partition bench
 --------------------
@@ -1789,9 +2004,201 @@ from the medians that the partition sends, sends the neighbour bits of each
 line four cycles after the partition's own line end, thresholded against the
 model's medians of the neighbour tiles, returns the seam credit after 6 cycles
 and one closure credit every 100 cycles, the pace of a lane whose neighbours
-are busy. It compares every record with ``NAME.records`` (section 12.2) and
-every median with ``NAME.expect``, and fails on any status error, so it takes
-only scenes without input errors. It runs ``seams`` on stripes 0 and 3 and
-``workload`` on stripe 1 in the partition's sign-off, and ``full_frame`` on all
-four stripes in ``make bench-cases``, where the records of frame 1 check the
-background of every tile.
+are busy. ``+neighbour_delay=N`` moves the neighbour bits to N cycles after the
+line end, and 36 stands for neighbours that start 32 cycles later (section 6.5).
+It compares every median with ``NAME.expect`` and the records of each frame with
+``NAME.records`` (section 12.2) when the frame's FRAME_END record arrives.
+
+The record checks are listed below.
+
+* Every CLOSURE and SEAM record is sent exactly once with its sums and keys,
+  and FRAME_MAX carries the listed sums.
+* The CLOSURE records leave in the order of their ORDER lines, and so do the
+  SEAM records.
+* FRAME_MAX follows every SEAM, LINK and KEY_END record of its frame.
+* FRAME_END follows every record of its frame, and leaves within 200 cycles
+  (two closure credit periods) of the frame's FRAME_MAX and last CLOSURE record.
+* KEY_END names exactly one key, in LEFT0 or RIGHT0, with ``last`` set.
+* Every key carries ``last`` exactly once, on a record that ``NAME.records``
+  lists for it where it lists any.
+* The keys joined by LINK records form the listed groups, and no record is
+  left over after the last FRAME_END.
+
+Records of one frame in the two credit streams interleave as the credits allow,
+so CLOSURE records are not ordered against SEAM, LINK and KEY_END records. LINK
+and KEY_END records are written at the key step of a line, while SEAM records
+wait for their class to be gathered, so they are not ordered against SEAM
+records either. How many LINK records a group takes depends on the order of the
+merges and is not compared.
+
+The gather scan visits the labels in turn and takes each closing class it
+passes, so classes of one close line leave in label order. A class that waits
+for the line end is gathered after the key step of its close line. A class with
+a single run on its last line, away from the seam columns and without a merge,
+closes early, while the labelling passes that run, and is gathered after the key
+step of the line before. Classes of consecutive close lines can therefore be
+gathered between the same two steps, and a record may follow one whose ORDER is
+one greater. A record of ORDER -1 may leave anywhere.
+
+The order between close lines holds while the scan keeps up. The model
+estimates the ring at the bench's pace and takes the scan to fall behind where
+the ring comes within 32 records of its 128, or where a line closes more classes
+than half its cycles gather at 8 cycles each. From such a line until a line that
+clears, every close line takes the ORDER of the first, so their records may
+leave in any order.
+
+The ``last`` flag goes with the SEAM record of the holder gathered last when the
+contact run has ended by then, and otherwise with a KEY_END record at the end of
+the run. The model gives each holder the steps between which it can be gathered,
+from the step of its close line for a class that waits for the line end, and
+from the step before for one that may close early. It lists the SEAM record of
+every holder that can be gathered last after the run's end, and a KEY_END
+record when every holder can be gathered before it. The span of a holder that
+closes at the end of the last line reaches the flush, which ends a run reaching
+the frame end, and the span of a holder where the scan may fall behind reaches
+the frame end.
+
+A key that a holder gave up for a newer one is released by a LINK record, whose
+place among the merges the model does not follow. Such a key has no ``last`` or
+``key_end`` line and is checked only for carrying the flag once.
+
+The bench takes short lines (``event F short``) on the stripe under test. The
+partition aborts the frame with LENGTH and flushes it, and the neighbour bits of
+the lines it no longer processes still arrive at the neighbours' line ends. The
+bench expects one LENGTH pulse in such a frame, STRAY pulses until the next frame
+start and the FRAME_END record with ``error`` set, and fails on any other status
+error. The records of an aborted frame are not compared, because its list is
+invalid and the classes it flushes depend on where the abort meets the line. An
+early frame marker resynchronises the whole source, and ALIGN and a neighbour's
+abort need the other partitions, so scenes with these are left to the top's
+testbench and refused here.
+
+The runs of the partition bench are listed below. Each takes a few seconds, and
+``full_frame`` about 30 seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 24 48
+
+   * - Scene
+     - Stripes
+     - Run by
+     - Content
+   * - ``seams``
+     - 0, 3
+     - sign-off
+     - Section 12.4.
+   * - ``workload``
+     - 1
+     - sign-off
+     - Section 12.4.
+   * - ``seams``, delay 36
+     - 1
+     - sign-off, ``make bench-cases``
+     - Neighbour bits 36 cycles after the line end, so classes wait for them.
+   * - ``partition_abort``
+     - 1
+     - sign-off, ``make bench-cases``
+     - Frame 0 ends with 79 CLOSURE records in stripe 1's ring, about 8,000
+       cycles at the bench's pace, and frame 1 sends a SEAM record on line 2
+       meanwhile, so a FRAME_END held back by the next frame's records fails.
+       Line 150 of frame 1 carries 700 pixels and the stripe aborts with classes
+       open. Line 127 of frame 3 runs on to 1,030 pixels, so the stripe completes
+       tile row 0 and aborts during its median scan. Frames 2 and 4 must follow
+       cleanly.
+   * - ``full_frame``
+     - 0 to 3
+     - ``make bench-cases``
+     - Section 12.4. The records of frame 1 check the background of every tile.
+
+``make bench-cases-bad`` runs the bench on copies of the RTL with one mutation
+each, listed below, and passes only when the run fails with the message of the
+check named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Mutant
+     - Run
+     - Failing check
+   * - ``keep_newer``
+     - ``seams`` 0
+     - The record that carries ``last`` (a merge keeps the older key).
+   * - ``gather_odd_late``
+     - ``many_stars`` 1
+     - CLOSURE order (closing classes of odd labels wait for the flush).
+   * - ``frame_max_sums``
+     - ``seams`` 0
+     - FRAME_MAX sums (bit 44 of Iy inverted).
+   * - ``key_end_slots``
+     - ``seams`` 0
+     - KEY_END slots (its key named again in the second slot).
+   * - ``frame_end_overtakes``
+     - ``seams`` 0
+     - Records after the last FRAME_END (FRAME_END does not wait for FRAME_MAX).
+   * - ``frame_max_pending``
+     - ``partition_abort`` 1
+     - FRAME_END latency (any seam record sets ``max_pending``).
+   * - ``frame_end_error``
+     - ``partition_abort`` 1
+     - FRAME_END ``error`` of an aborted frame (stuck at 0).
+   * - ``length_silent``
+     - ``partition_abort`` 1
+     - LENGTH pulses (a short line aborts without LENGTH).
+   * - ``snap_early``
+     - ``seams`` 1, delay 36
+     - Any record check (classes that wait for the line end close before its
+       neighbour bits are applied). The run with a delay of 4 cycles passes.
+
+``make bench-cases`` also runs ``flush_wait`` on stripe 1 (section 5.6), and
+``make bench-ring-full`` runs ``ring_full`` on stripe 1, which fails (section
+5.6).
+
+12.6 Record rules
+-----------------
+
+Two rules of the partition are checked in every run of both testbenches by
+assertions in the RTL, which synthesis leaves out. A failed assertion ends the
+run. The rules are armed by the first reset, because a run may start the flops
+in a random state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Rule
+     - Assertion
+   * - frame maximum
+     - At the record port, no CLOSURE record has a larger ``sum_i`` than the
+       FRAME_MAX record of its parity, whichever leaves first, and a parity
+       sends one FRAME_MAX record until its FRAME_END record. Ties are allowed.
+   * - frame parity
+     - In the labeller, no class is marked as closing while its frame parity
+       differs from the record parity of the closure unit. A class of the next
+       frame can therefore not be gathered, and none of its records can leave,
+       with the parity of the frame being flushed.
+
+The partition's testbench adds a monitor on the partition's ports. It keeps
+the frame maximum rule per parity from the records, and checks the frame
+parity rule from outside: no record of a parity arrives between that parity's
+FRAME_END record and the next accepted frame of that parity, each FRAME_END
+record matches the next accepted frame that has ended, and the ``sum_i`` of the
+CLOSURE, SEAM and FRAME_MAX records of a frame without errors equals the
+foreground weight of that frame, which the monitor adds up from the pixel,
+configuration and background ports. A class gathered with the other frame's
+parity moves ``sum_i`` from one frame to the other.
+
+``make record-rules-bad`` plants faults in a copy of the RTL and passes only
+when each run fails with the rule's message. On the partition's testbench,
+with the simulator's error limit raised so that the assertions do not end the
+run first, the monitor fails on a fainter closing class kept as the frame
+maximum and on a FRAME_MAX record with the other parity (``seams``), and both
+the monitor and the frame parity assertion fail on early closures released
+during the flush (``flush_wait``). On the top's testbench the frame maximum
+assertion fails on the first fault in stripe 0, and the frame parity assertion
+on new labels tagged with the other parity in stripe 1 (``seams``). Early
+closures released during the flush do not show there, because the top's
+closure credits end the flush before the next frame has a class to close. A
+FRAME_MAX record with the other parity breaks neither assertion within one
+frame and is caught by the monitor alone.

@@ -17,6 +17,9 @@ CASES = {}
 LATE_CLOSURES = 24
 LAST_LINE_LABELS = 128
 
+# Stripe that carries the whole frame-end load of the ring case
+RING_STRIPE = 2
+
 # Flat sky that every frame reproduces exactly, so each flux is a plain sum of object values
 FLAT_SKY = 100
 FLAT_OFFSET = 20
@@ -93,10 +96,15 @@ class SceneFile:
 
 
 def check_cut(name, results):
-    """Keep the bench scenes free of equal fluxes at the 256 cut."""
+    """Keep the bench scenes free of equal fluxes at the 256 cut, and of classes whose
+    gathering order would change a lane's CLOSURE records."""
     for result in results:
         if len(result.stars) != result.count:
             raise SystemExit(f'{name}: frame {result.frame} has equal fluxes at the list cut')
+        for stripe, lane in enumerate(result.lanes):
+            if lane.ties:
+                raise SystemExit(f'{name}: frame {result.frame} stripe {stripe} has classes of equal I '
+                                 f'closing on line {lane.ties[0]}')
 
 
 def label_overflow(scene, frame, stripe, line, value):
@@ -165,9 +173,9 @@ def workload():
 
 @case
 def first_star():
-    scene = SceneFile('first_star', 'regions open at the last line, then the slowest first star')
+    scene = SceneFile('first_star', 'regions open at the last line, the slowest first star and a full ring')
     scene.comment('Minimum line blanking leaves the rings the least time to drain before the frame end.')
-    scene.flat(2, blank=64)
+    scene.flat(4, blank=64)
 
     scene.text()
     scene.comment('one-pixel-wide bars on lines 250 to 255 at x = 16i + 8, value 40 + 12i, so flux rises with x')
@@ -182,7 +190,27 @@ def first_star():
     scene.text()
     scene.comment('Frame 1 is the slowest first star (specification, section 7.4).')
     worst_first_star(scene, 1)
+
+    scene.text()
+    scene.comment('Frames 2 and 3 hold 256 regions at the frame end, in one stripe and then in all four.')
+    ring_load(scene, 2, (RING_STRIPE,))
+    ring_load(scene, 3, range(4))
     return scene
+
+
+def ring_load(scene, frame, stripes):
+    """256 single pixels shared by the given stripes, half on line 253 and half on the last line.
+    The first half closes while the empty line 254 is labelled, so its records fill the ring
+    just before the flush of the second half needs it."""
+    count = 128 // len(stripes)
+    pitch = 1024 // count
+    scene.comment(f'{count} pixels per stripe on lines 253 and 255 at x = 1024k + 4 + {pitch}i,')
+    scene.comment(f'values 200 + 3j and 700 + 3j with j = {count}k + i')
+    for order, stripe in enumerate(stripes):
+        for index in range(count):
+            rank = count * order + index
+            scene.dot(frame, 1024 * stripe + 4 + pitch * index, 253, 200 + 3 * rank)
+            scene.dot(frame, 1024 * stripe + 4 + pitch * index, 255, 700 + 3 * rank)
 
 
 def worst_first_star(scene, frame):
@@ -689,6 +717,100 @@ def full_frame():
             x = 1024 * (seam + 1) - 1 + index % 2
             y = 100 + 500 * index + 37 * seam
             scene.spot(-1, x, y, 2800 + 20 * index + 7 * seam, 3)
+    return scene
+
+
+@case
+def partition_abort():
+    scene = SceneFile('partition_abort', 'frame end behind a closure backlog, then aborts in stripe 1')
+    scene.flat(5)
+    scene.comment('Written for the partition bench on stripe 1 (+test=partition_abort +stripe=1).')
+
+    scene.text()
+    scene.comment('stars in stripe 1 and on both of its seams in frames 0, 2 and 4, at x = 1024 + 100 + 120i')
+    for frame in (0, 2, 4):
+        for index in range(7):
+            scene.spot(frame, 1124 + 120 * index, 20 + 30 * index + 5 * frame, 600 + 40 * index + frame, 2)
+        scene.rect(frame, 1023, 60 + frame, 1024, 62 + frame, 700 + frame)
+        scene.rect(frame, 2046, 90 + frame, 2047, 92 + frame, 710 + frame)
+        scene.rect(frame, 2048, 93 + frame, 2049, 93 + frame, 720 + frame)
+        scene.rect(frame, 1024, 200, 1026, 210 + frame, 730 + frame)
+        scene.rect(frame, 1023, 211 + frame, 1023, 211 + frame, 740 + frame)
+
+    scene.text()
+    scene.comment('80 single pixels on the last line of frame 0, x = 1044 + 12i, value 40 + 3i, leave a backlog')
+    scene.comment('of 79 CLOSURE records, about 8,000 cycles at one record per 100 cycles, ahead of its FRAME_END')
+    for index in range(80):
+        scene.dot(0, 1044 + 12 * index, 255, 40 + 3 * index)
+
+    scene.text()
+    scene.comment('frame 1: a star on seam 1 on lines 0 to 1 sends its SEAM record while that FRAME_END')
+    scene.comment('waits, then line 150 of stripe 1 carries 700 pixels and the stripe aborts the frame')
+    scene.comment('with a class and a seam class open')
+    scene.rect(1, 2046, 0, 2049, 1, 650)
+    scene.rect(1, 1500, 140, 1510, 170, 300)
+    scene.rect(1, 2040, 145, 2047, 160, 310)
+    scene.rect(1, 2048, 145, 2050, 160, 320)
+    scene.event(1, 'short', 150, 1, 700)
+
+    scene.text()
+    scene.comment('frame 3: line 127 of stripe 1 runs on to 1030 pixels, so the stripe completes tile row 0')
+    scene.comment('and aborts during its median scan, with a class open across the line')
+    scene.rect(3, 1300, 120, 1310, 135, 330)
+    scene.event(3, 'short', 127, 1, 1030)
+    return scene
+
+
+@case
+def ring_full():
+    scene = SceneFile('ring_full', 'frame-end flush behind a full record ring, minimum blanking')
+    scene.comment('Stripe 1 of frame 0 closes 128 single pixels on line 253, and the empty line 254 gathers')
+    scene.comment('them into the record ring ahead of the closure credits. The last line holds 128 more, so')
+    scene.comment('every label is open at the frame end and the flush waits for ring room class by class.')
+    scene.comment('Frame 1 opens four single pixels on its line 0 while that flush is still running. The')
+    scene.comment('flush outlasts two lines of frame 1, whose line queue overflows, and the partition marks')
+    scene.comment('both lists invalid, which the model does not predict.')
+    scene.flat(2, blank=64)
+
+    scene.text()
+    scene.comment('frame 0, stripe 1: 128 single pixels on line 253 at x = 1027 + 8i, value 40 + 3i, and')
+    scene.comment('128 on line 255 at x = 1027 + 8i, value 600 + 3i')
+    for index in range(128):
+        scene.dot(0, 1027 + 8 * index, 253, 40 + 3 * index)
+        scene.dot(0, 1027 + 8 * index, 255, 600 + 3 * index)
+
+    scene.text()
+    scene.comment('frame 1, stripe 1: four single pixels on line 0 at x = 1624 + 50i, late enough on the line')
+    scene.comment('for the flush to have returned labels, and four stars further down')
+    for index in range(4):
+        scene.dot(1, 1624 + 50 * index, 0, 1000 + 10 * index)
+        scene.spot(1, 1200 + 150 * index, 120 + 20 * index, 1500 + 100 * index, 2)
+    return scene
+
+
+@case
+def flush_wait():
+    scene = SceneFile('flush_wait', 'frame-end flush waiting for ring room, minimum blanking')
+    scene.comment('Stripe 1 of frame 0 closes 64 single pixels on line 252 into the record ring, and the')
+    scene.comment('last line holds 128 more, so every label is open at the frame end and the last classes')
+    scene.comment('of the flush wait for closure credits. Frame 1 opens four single pixels on its line 0')
+    scene.comment('that close on line 1 while that flush still runs, so they are held until the FRAME_END')
+    scene.comment('record of frame 0 is written. The flush ends before frame 1 has three lines waiting.')
+    scene.flat(2, blank=64)
+
+    scene.text()
+    scene.comment('frame 0, stripe 1: 64 single pixels on line 252 at x = 1027 + 16i, value 40 + 3i, and')
+    scene.comment('128 on line 255 at x = 1027 + 8i, value 600 + 3i')
+    for index in range(64):
+        scene.dot(0, 1027 + 16 * index, 252, 40 + 3 * index)
+    for index in range(128):
+        scene.dot(0, 1027 + 8 * index, 255, 600 + 3 * index)
+
+    scene.text()
+    scene.comment('frame 1, stripe 1: four single pixels on line 0 at x = 1124 + 50i and four stars further down')
+    for index in range(4):
+        scene.dot(1, 1124 + 50 * index, 0, 1000 + 10 * index)
+        scene.spot(1, 1200 + 150 * index, 120 + 20 * index, 1500 + 100 * index, 2)
     return scene
 
 

@@ -33,6 +33,13 @@ STAR_LIST_SIZE = 256
 ALIGN_WINDOW = 32
 LIVE_LABELS = 128
 
+# Partition bench pace of closure records, and the ring room below which the
+# gathering is taken to keep up with the closing classes
+BENCH_RECORD_CYCLES = 100
+RING_RECORDS = 256 - LIVE_LABELS
+RING_MARGIN = 32
+GATHER_CYCLES = 8
+
 # Largest sums a partition class and a top-level union may hold
 PARTITION_SUM_BITS = (34, 43, 45)
 UNION_SUM_BITS = (36, 47, 47)
@@ -367,16 +374,26 @@ LEFT, RIGHT = 0, 1
 
 @dataclass
 class LaneRecords:
-    """What one partition sends for a frame, apart from order and timing.
+    """What one partition sends for a frame, apart from timing.
 
-    closures holds the sums of every class without keys (CLOSURE records and the
-    FRAME_MAX record). seams holds (I, Ix, Iy, left line, right line) of every
-    class with keys, -1 for a side without a key. keys lists the first lines of the
-    contact runs of each side, and groups the sets of keys joined by LINK records."""
+    closures holds the sums of every class without keys and seams (I, Ix, Iy,
+    left line, right line) of every class with keys, -1 for a side without a key.
+    keys lists the first lines of the contact runs of each side, and groups the
+    sets of keys joined by LINK records. ring holds the CLOSURE records as
+    (close line, I, Ix, Iy) in the order they leave, frame_max the sums of the
+    FRAME_MAX record, and seam_order the SEAM records as (close line, I, Ix, Iy,
+    left, right). lasts holds (side, key, carrier) for every record that may
+    carry a key's last flag, carrier being the sums of a SEAM record or None
+    for a KEY_END record."""
     closures: list = field(default_factory=list)
     seams: list = field(default_factory=list)
     keys: tuple = field(default_factory=lambda: ([], []))
     groups: tuple = field(default_factory=lambda: ([], []))
+    ring: list = field(default_factory=list)
+    frame_max: tuple = (0, 0, 0)
+    seam_order: list = field(default_factory=list)
+    lasts: list = field(default_factory=list)
+    ties: list = field(default_factory=list)
 
 
 def contact_keys(left, right):
@@ -393,6 +410,14 @@ def contact_keys(left, right):
     return key, left_before, right_before
 
 
+def contact_ends(key):
+    """First line after each contact run, the line count for a run that reaches the frame end."""
+    ends = {}
+    for line in np.nonzero(key >= 0)[0].tolist():
+        ends[int(key[line])] = line + 1
+    return ends
+
+
 def seam_holders(left, right):
     """(line, key) pairs of the pixels of each side that take part in a contact.
 
@@ -407,7 +432,7 @@ def seam_holders(left, right):
         pairs = set(zip(lines[same].tolist(), key[same].tolist()))
         pairs |= set(zip((lines[below] - 1).tolist(), key[below].tolist()))
         holders.append(sorted(pairs))
-    return sorted(set(key[key >= 0].tolist())), holders
+    return sorted(set(key[key >= 0].tolist())), holders, contact_ends(key)
 
 
 def key_groups(class_keys):
@@ -431,16 +456,113 @@ def key_groups(class_keys):
     return sorted(sorted(group) for group in groups.values() if len(group) > 1)
 
 
-def partition_records(foreground, weight):
+def gather_lines(closing, lines, line_cycles):
+    """Line by which each close line's classes are ordered, from (close line, ...) items.
+
+    The scan gathers closing classes in label order. It keeps up with each line
+    unless the ring nears full at the partition bench's record pace, or a line
+    closes more classes than its cycles can gather. From such a line on, the
+    classes of every line until the backlog has cleared share one order line."""
+    counts = {}
+    for item in closing:
+        counts[item[0]] = counts.get(item[0], 0) + 1
+    order = {}
+    backlog = 0
+    stretch = None
+    previous = 0
+    for line in sorted(counts):
+        backlog = max(0, backlog - (line - previous) * line_cycles // BENCH_RECORD_CYCLES) + counts[line]
+        previous = line
+        order[line] = line if stretch is None else stretch
+        crowded = backlog > RING_RECORDS - RING_MARGIN or counts[line] * GATHER_CYCLES > line_cycles // 2
+        if crowded and stretch is None:
+            stretch = line
+        elif not crowded:
+            stretch = None
+    return order
+
+
+def lane_ring(closing):
+    """CLOSURE records and the FRAME_MAX sums of one lane, from (close line, I, Ix, Iy)
+    of its classes without keys.
+
+    Each class gathered is compared with the lane's frame maximum and the fainter
+    goes to the ring, the maximum being replaced only by a strictly larger I.
+    Classes of one close line are gathered in label order, which the model does not
+    follow, and early closures of the next line can come among them. The records
+    they leave and the maximum after them depend on that only where the brightest
+    tie in I. Such lines are returned in ties, unless the tie is with the maximum
+    of the line before and a brighter class replaces both later. Those two then
+    leave in either order, and their records take -1 as close line. The close
+    line of a class open on the last two lines is the frame end, because the
+    flush gathers alongside them."""
+    ring = []
+    ties = []
+    loose = set()
+    maximum = None
+    maximum_line = None
+    for line in sorted({item[0] for item in closing}):
+        batch = sorted(item[1:] for item in closing if item[0] == line)
+        if maximum is not None:
+            batch.append(maximum)
+        brightest = max(sums[0] for sums in batch)
+        tied = {sums for sums in batch if sums[0] == brightest}
+        if len(tied) > 1 and maximum not in tied:
+            ties.append(line)
+        elif len(tied) > 1 and maximum_line == line - 1:
+            loose |= tied
+        if maximum not in tied:
+            maximum = min(tied)
+            maximum_line = line
+        batch.remove(maximum)
+        ring += [(-1 if sums in loose else line,) + sums for sums in sorted(batch)]
+    if maximum in loose:
+        ties.append(maximum_line)
+    return ring, maximum if maximum is not None else (0, 0, 0), ties
+
+
+def last_carriers(end, holders, lines):
+    """Records that may carry a key's last flag, from (close line, waits, sums) of its holders.
+
+    None stands for a KEY_END record. The flag goes with the holder gathered last
+    when the contact run has ended by then, and otherwise with a KEY_END record at
+    the end of the run. A class that waits for the line end is gathered after the
+    key step of its close line, and one with a single run on its last line away
+    from the seam columns may close early, after the step of the line before.
+    Holders gathered between the same two steps can come in any order. A holder
+    closing at the end of the last line races the flush, which ends a run that
+    reaches the frame end, and a holder in a backlog (waits None) can be gathered
+    after any later step."""
+    spans = []
+    for close, waits, sums in holders:
+        if waits is None:
+            first, last = close - 1, lines
+        elif waits:
+            first, last = close, close
+        else:
+            first, last = close - 1, close
+        if close == lines - 1:
+            last = lines
+        spans.append((first, last, sums))
+    latest = max(first for first, last, sums in spans)
+    carriers = [sums for first, last, sums in spans if last >= latest and last >= end]
+    if latest < end:
+        carriers.append(None)
+    return carriers
+
+
+def partition_records(foreground, weight, line_cycles):
     """Records of each lane for a frame without errors.
 
     Classes are the regions of one stripe alone. A class holds a key on a side
     when one of its pixels takes part in that contact run, and its SEAM record
-    carries the newest of them, because a merge keeps the newer key."""
+    carries the newest of them, because a merge keeps the newer key. A class
+    closes at the end of the line after its last one."""
     lanes = [LaneRecords() for _ in range(STRIPES)]
     run_line, run_start, run_end = find_runs(foreground)
     if run_line.size == 0:
         return lanes
+    lines = foreground.shape[0]
 
     run_i, run_ix, run_iy = run_sums(weight, run_line, run_start, run_end)
     run_stripe = run_start // STRIPE_COLUMNS
@@ -460,39 +582,75 @@ def partition_records(foreground, weight):
         assert total.max() < (1 << bits), f'partition sum exceeds {bits} bits'
     class_stripe = np.zeros(classes, dtype=np.int64)
     class_stripe[class_of_run] = run_stripe
+    class_close = np.zeros(classes, dtype=np.int64)
+    np.maximum.at(class_close, class_of_run, run_line + 1)
+
+    # A class waits for the line end when its last line holds several runs or one at a seam column
+    final_runs = np.nonzero(run_line + 1 == class_close[class_of_run])[0]
+    class_final_runs = np.bincount(class_of_run[final_runs], minlength=classes)
+    at_column = (run_start % STRIPE_COLUMNS == 0) | (run_end % STRIPE_COLUMNS == STRIPE_COLUMNS - 1)
+    class_waits = (class_final_runs > 1) | (np.bincount(class_of_run[final_runs], weights=at_column[final_runs],
+                                                        minlength=classes) > 0)
 
     # keys held by each class, from the runs that end or start at a seam column
     class_keys = [([], []) for _ in range(classes)]
     run_at = {}
+    key_end = [({}, {}) for _ in range(STRIPES)]
     for index in np.nonzero(run_end % STRIPE_COLUMNS == STRIPE_COLUMNS - 1)[0].tolist():
         run_at[(RIGHT, int(run_line[index]), int(run_end[index]))] = index
     for index in np.nonzero(run_start % STRIPE_COLUMNS == 0)[0].tolist():
         run_at[(LEFT, int(run_line[index]), int(run_start[index]))] = index
     for seam in range(STRIPES - 1):
         column = STRIPE_COLUMNS * (seam + 1)
-        keys, holders = seam_holders(foreground[:, column - 1], foreground[:, column])
+        keys, holders, ends = seam_holders(foreground[:, column - 1], foreground[:, column])
         for side, stripe, edge_column, pairs in ((RIGHT, seam, column - 1, holders[0]),
                                                  (LEFT, seam + 1, column, holders[1])):
             lanes[stripe].keys[side].extend(keys)
+            key_end[stripe][side].update(ends)
             for line, key in pairs:
                 held = class_keys[class_of_run[run_at[(side, line, edge_column)]]][side]
                 if key not in held:
                     held.append(key)
 
-    for index in range(classes):
-        lane = lanes[class_stripe[index]]
-        sums = (int(class_i[index]), int(class_ix[index]), int(class_iy[index]))
-        left, right = class_keys[index]
-        if left or right:
-            lane.seams.append(sums + (max(left, default=-1), max(right, default=-1)))
-        else:
-            lane.closures.append(sums)
+    # close lines, the flush gathering the classes of the last two lines together
+    order_close = np.where(class_close < lines - 1, class_close, lines)
     for stripe, lane in enumerate(lanes):
+        members = [index for index in range(classes) if class_stripe[index] == stripe]
+        order = gather_lines([(int(order_close[index]),) for index in members], lines, line_cycles)
+        closing = []
+        for index in members:
+            sums = (int(class_i[index]), int(class_ix[index]), int(class_iy[index]))
+            line = order[int(order_close[index])]
+            left, right = class_keys[index]
+            if left or right:
+                record = sums + (max(left, default=-1), max(right, default=-1))
+                lane.seams.append(record)
+                lane.seam_order.append((line,) + record)
+            else:
+                lane.closures.append(sums)
+                closing.append((line,) + sums)
         lane.closures.sort()
         lane.seams.sort()
+        lane.seam_order.sort()
+        lane.ring, lane.frame_max, lane.ties = lane_ring(closing)
         for side in (LEFT, RIGHT):
-            held = [class_keys[index][side] for index in range(classes) if class_stripe[index] == stripe]
+            held = [class_keys[index][side] for index in members]
             lane.groups[side].extend(key_groups([keys for keys in held if keys]))
+
+            # A key that some holder gave up for a newer one is released by a LINK
+            # record whose place among the merges the model does not follow
+            for key in lane.keys[side]:
+                holders = [index for index in members if key in class_keys[index][side]]
+                if any(max(class_keys[index][side]) != key for index in holders):
+                    continue
+                sums = []
+                for index in holders:
+                    close = int(order_close[index])
+                    waits = None if order[close] != close else bool(class_waits[index])
+                    sums.append((int(class_close[index]), waits,
+                                 (int(class_i[index]), int(class_ix[index]), int(class_iy[index]))))
+                for carrier in last_carriers(key_end[stripe][side][key], sums, lines):
+                    lane.lasts.append((side, key, carrier))
     return lanes
 
 
@@ -609,7 +767,7 @@ def run_scene(scene):
         if valid:
             records = [star_record(*sums) for sums in find_regions(foreground, weight)]
             stars, count, dropped = star_list(records)
-            lanes = partition_records(foreground, weight)
+            lanes = partition_records(foreground, weight, STRIPE_COLUMNS + scene.blank)
         else:
             stars, count, dropped = [], 0, 0
         results.append(FrameResult(frame, valid, count, dropped, stars, medians, notes, overflow, lanes))
@@ -635,7 +793,8 @@ def format_expect(results, with_medians=True):
 
 
 def format_records(results):
-    """Partition records of every frame with a valid list, in no particular order."""
+    """Partition records of every frame with a valid list, CLOSURE and SEAM records in
+    the order they leave."""
     lines = []
     for result in results:
         if not result.valid:
@@ -647,8 +806,15 @@ def format_records(results):
                     lines.append(f'keys {stripe} {side} ' + ' '.join(str(key) for key in lane.keys[side]))
                 for group in lane.groups[side]:
                     lines.append(f'group {stripe} {side} ' + ' '.join(str(key) for key in group))
-            lines += [f'closure {stripe} {i} {ix} {iy}' for i, ix, iy in lane.closures]
-            lines += [f'seam {stripe} {i} {ix} {iy} {left} {right}' for i, ix, iy, left, right in lane.seams]
+            lines += [f'closure {stripe} {line} {i} {ix} {iy}' for line, i, ix, iy in lane.ring]
+            lines.append(f'frame_max {stripe} ' + ' '.join(str(value) for value in lane.frame_max))
+            lines += [f'seam {stripe} {line} {i} {ix} {iy} {left} {right}'
+                      for line, i, ix, iy, left, right in lane.seam_order]
+            for side, key, carrier in sorted(lane.lasts, key=lambda item: (item[0], item[1], item[2] or ())):
+                if carrier is None:
+                    lines.append(f'key_end {stripe} {side} {key}')
+                else:
+                    lines.append(f'last {stripe} {side} {key} ' + ' '.join(str(value) for value in carrier))
     return '\n'.join(lines) + '\n'
 
 

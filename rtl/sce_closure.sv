@@ -73,6 +73,11 @@ module sce_closure #(
   logic error_end;
   logic flushing;
 
+  typedef enum logic [2:0] {F_IDLE, F_MARK, F_GATHER, F_MAX, F_REST, F_LAST, F_DONE} f_state_t;
+  f_state_t   f_state;
+  logic [7:0] lap;
+  logic       lap_done;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parity     <= 1'b0;
@@ -117,8 +122,12 @@ module sce_closure #(
   logic         read_step;
   logic         ring_full;
   logic         ring_push;
+  logic         label_push;
   logic [127:0] ring_entry;
   logic         new_is_max;
+  logic         defer;
+  logic         rest;
+  logic         scan_step;
 
   // A class is a single label once every fold is done, so one read gathers it
   assign scan_label_out   = scan;
@@ -134,11 +143,20 @@ module sce_closure #(
 
   assign new_is_max = !max_valid || (g_sums[33:0] > max_sums[33:0]);
 
+  // While the ring is full in the first pass of a flush, a class without keys
+  // stays in its own label word and keeps its label, so the frame maximum
+  // does not wait for closure credits. A class brighter than the held maximum
+  // swaps with it first, so every deferred record is fainter than FRAME_MAX.
+  assign defer = g_state == G_RING && f_state == F_GATHER && ring_full;
+
   // The root returns to the free vector once its record is placed
   logic g_done;
   assign g_done = (g_state == G_CLOSE && close_ack_in && close_keyed_in) ||
-                  (g_state == G_CLOSE && close_ack_in && !close_keyed_in && !max_valid) ||
-                  (g_state == G_RING && ring_wr_grant_in);
+                  (g_state == G_CLOSE && close_ack_in && !close_keyed_in && !max_valid && !rest) ||
+                  (g_state == G_RING && ring_wr_grant_in && !defer);
+
+  assign scan_step = (g_state == G_SCAN && !scan_closing_in) || g_done ||
+                     (defer && (!new_is_max || ring_wr_grant_in));
 
   assign free_out       = g_done;
   assign free_label_out = g_root;
@@ -157,14 +175,15 @@ module sce_closure #(
       if (gather_data_valid_in) begin
         g_sums <= mem_data_in[121:0];
       end
+      if (scan_step) begin
+        scan <= (scan == 8'(N - 1)) ? 8'd0 : scan + 8'd1;
+      end
       case (g_state)
         G_SCAN: begin
           if (scan_closing_in) begin
             g_state <= G_READ;
             g_root  <= scan;
             g_sums  <= '0;
-          end else begin
-            scan <= (scan == 8'(N - 1)) ? 8'd0 : scan + 8'd1;
           end
         end
         G_READ: begin
@@ -181,22 +200,19 @@ module sce_closure #(
           if (close_ack_in) begin
             if (close_keyed_in) begin
               g_state <= G_SCAN;
-              scan    <= (scan == 8'(N - 1)) ? 8'd0 : scan + 8'd1;
-            end else if (!max_valid) begin
+            end else if (!max_valid && !rest) begin
               max_valid <= 1'b1;
               max_sums  <= g_sums;
               g_state   <= G_SCAN;
-              scan      <= (scan == 8'(N - 1)) ? 8'd0 : scan + 8'd1;
             end else begin
               g_state <= G_RING;
             end
           end
         end
         G_RING: begin
-          if (ring_wr_grant_in) begin
+          if (scan_step) begin
             g_state <= G_SCAN;
-            scan    <= (scan == 8'(N - 1)) ? 8'd0 : scan + 8'd1;
-            if (new_is_max) begin
+            if (new_is_max && !rest) begin
               max_sums <= g_sums;
             end
           end
@@ -212,8 +228,10 @@ module sce_closure #(
   // ---------------------------------------------------------------------------
   // Frame-end flush
   // ---------------------------------------------------------------------------
-  typedef enum logic [2:0] {F_IDLE, F_MARK, F_GATHER, F_MAX, F_LAST, F_DONE} f_state_t;
-  f_state_t f_state;
+  // After one lap of the scan every class of the frame has been compared, and
+  // the deferred classes are gathered behind the FRAME_MAX record
+  assign lap_done = lap == 8'(N);
+  assign rest     = f_state == F_MAX || f_state == F_REST;
 
   assign flushing         = f_state != F_IDLE;
   assign flush_mark_out   = f_state == F_MARK;
@@ -226,13 +244,20 @@ module sce_closure #(
     if (!rst_n) begin
       f_state        <= F_IDLE;
       flush_done_out <= 1'b0;
+      lap            <= '0;
     end else begin
       flush_done_out <= 1'b0;
+      if (f_state == F_MARK) begin
+        lap <= '0;
+      end else if (f_state == F_GATHER && scan_step && !lap_done) begin
+        lap <= lap + 8'd1;
+      end
       case (f_state)
         F_IDLE:   if (keys_final_in) f_state <= F_MARK;
         F_MARK:   f_state <= F_GATHER;
-        F_GATHER: if (!any_closing_in && g_state == G_SCAN) f_state <= F_MAX;
-        F_MAX:    if (max_ack_in) f_state <= F_LAST;
+        F_GATHER: if ((!any_closing_in || lap_done) && g_state == G_SCAN) f_state <= F_MAX;
+        F_MAX:    if (max_ack_in) f_state <= F_REST;
+        F_REST:   if (!any_closing_in && g_state == G_SCAN) f_state <= F_LAST;
         F_LAST:   if (ring_wr_grant_in && !(g_state == G_RING)) f_state <= F_DONE;
         F_DONE: begin
           flush_done_out <= 1'b1;
@@ -257,18 +282,24 @@ module sce_closure #(
   // Entry: {3'b0, error, parity, frame end, sums}
   always_comb begin
     ring_push  = 1'b0;
+    label_push = 1'b0;
     ring_entry = '0;
-    if (g_state == G_RING) begin
+    if (defer) begin
+      label_push = new_is_max;
+      ring_entry = {6'd0, max_sums};
+    end else if (g_state == G_RING) begin
       ring_push  = !ring_full;
-      ring_entry = {3'd0, 1'b0, parity, 1'b0, new_is_max ? max_sums : g_sums};
+      ring_entry = {3'd0, 1'b0, parity, 1'b0, (new_is_max && !rest) ? max_sums : g_sums};
     end else if (f_state == F_LAST) begin
       ring_push  = !ring_full;
       ring_entry = {3'd0, error_end, parity, 1'b1, 122'd0};
     end
   end
 
-  assign ring_wr_req_out  = ring_push;
-  assign ring_wr_addr_out = ring_tail;
+  // The ring address is taken relative to the ring base, which sits
+  // LIVE_LABELS words above word 0, so a label word is reached modulo 256
+  assign ring_wr_req_out  = ring_push | label_push;
+  assign ring_wr_addr_out = label_push ? g_root - 8'(N) : ring_tail;
   assign ring_wr_data_out = ring_entry;
 
   assign ring_rd_req_out  = record_req_in && !ring_reading && ring_count != 0 &&

@@ -908,4 +908,32 @@ module sce_labeller #(
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Frame parity rule
+  // ---------------------------------------------------------------------------
+  // A class closes only under the record parity of the frame it opened in.
+  // Otherwise a class of the next frame, gathered before the flush ends,
+  // would leave with the parity of the frame still being flushed.
+  // The rule is armed by the first reset, since the bench may start the
+  // flops in a random state before it
+  logic         rule_armed = 1'b0;
+  logic [N-1:0] wrong_parity;
+  assign wrong_parity = closing & (frame_of ^ {N{flush_parity_in}});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rule_armed <= 1'b1;
+    end else begin
+      rule_armed <= rule_armed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && rule_armed) begin
+      assert (wrong_parity == '0)
+        else $error("RECORD RULE frame parity: labels %h closing under record parity %0d",
+                    wrong_parity, flush_parity_in);
+    end
+  end
+
 endmodule

@@ -216,4 +216,55 @@ module sce_record_port (
   assign queue_pop = busy & beat_seam;
   assign stage_pop = busy & ~beat_seam;
 
+  // ---------------------------------------------------------------------------
+  // Frame maximum rule
+  // ---------------------------------------------------------------------------
+  // The top sends the first star without waiting for queued closures, so no
+  // CLOSURE record may be brighter than the FRAME_MAX record of its parity,
+  // whichever leaves first. These registers feed only the assertions, and
+  // synthesis removes them. The first reset arms the rule, since the bench
+  // may start the flops in a random state before it.
+  logic             rule_armed = 1'b0;
+  logic             first_beat;
+  logic [2:0]       beat_type;
+  logic             beat_parity;
+  logic [33:0]      beat_sum;
+  logic [1:0]       rule_max_sent;
+  logic [1:0][33:0] rule_max_sum;
+  logic [1:0][33:0] rule_closure_sum;
+
+  assign first_beat  = rule_armed && rec_valid_out && !rec_last_out;
+  assign beat_type   = rec_data_out[95:93];
+  assign beat_parity = rec_data_out[92];
+  assign beat_sum    = rec_data_out[90:57];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rule_armed       <= 1'b1;
+      rule_max_sent    <= '0;
+      rule_max_sum     <= '0;
+      rule_closure_sum <= '0;
+    end else if (first_beat) begin
+      if (beat_type == REC_CLOSURE) begin
+        assert (!rule_max_sent[beat_parity] || beat_sum <= rule_max_sum[beat_parity])
+          else $error("RECORD RULE frame maximum: CLOSURE sum_i %0d above FRAME_MAX %0d, parity %0d",
+                      beat_sum, rule_max_sum[beat_parity], beat_parity);
+        if (beat_sum > rule_closure_sum[beat_parity]) begin
+          rule_closure_sum[beat_parity] <= beat_sum;
+        end
+      end
+      if (beat_type == REC_FRAME_MAX) begin
+        assert (!rule_max_sent[beat_parity] && beat_sum >= rule_closure_sum[beat_parity])
+          else $error("RECORD RULE frame maximum: FRAME_MAX sum_i %0d below CLOSURE %0d or repeated, parity %0d",
+                      beat_sum, rule_closure_sum[beat_parity], beat_parity);
+        rule_max_sent[beat_parity] <= 1'b1;
+        rule_max_sum[beat_parity]  <= beat_sum;
+      end
+      if (beat_type == REC_FRAME_END) begin
+        rule_max_sent[beat_parity]    <= 1'b0;
+        rule_closure_sum[beat_parity] <= '0;
+      end
+    end
+  end
+
 endmodule

@@ -43,3 +43,5 @@ t25,sce_top,synthesis 23387 cells,7775.52x1568.70,GDS and sign-off without the f
 t26,sce_top,synthesis 23381 cells,7848.00x1568.70,GDS,1.227 (flow),0.0,0.071 (flow),20 tracks,not run,,t22_top_5to1.rst
 t27,sce_top,synthesis 23381 cells,7848.00x1568.70,GDS and recorded sign-off figures,1.274 (sign-off),0.0,0.049 (sign-off),17 tracks,0 (f01),796130,t22_top_5to1.rst
 f01,both,synthesis 35605 and 23381 cells,7848.00x1568.70,make signoff from a clean checkout (release),0.835 and 1.274 (sign-off),0.0,0.015 and 0.049 (sign-off); -0.011 flat,17 tracks,0,,f01_release.rst
+b02,sce_stripe,RTL (bench cases),,record rules and frame order at the flush,,,,,,,b02_flush_order.rst
+b03,sce_top,RTL (bench),,first_star with a full record ring,,,,,,,b03_first_star_ring.rst

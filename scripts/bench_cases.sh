@@ -26,7 +26,7 @@ verilator --binary --timing -j 4 --threads 1 --timescale 1ns/1ps -Wno-fatal -Wno
 status=0
 for name in "$@"; do
   start=$SECONDS
-  "$build/obj/bench" +test=$name +period_ns=8.7 > "$build/$name.log" 2>&1 || true
+  "$build/obj/bench" +test=$name +period_ns=8.7 $BENCH_PLUSARGS > "$build/$name.log" 2>&1 || true
   # The simulator's closing report follows the bench's last line
   if grep -qx "BENCH PASS" "$build/$name.log" && ! grep -qE "BENCH FAIL|^%Error" "$build/$name.log"; then
     printf "%-16s PASS %5d s\n" "$name" $((SECONDS - start))

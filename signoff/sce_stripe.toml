@@ -67,8 +67,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # own ports, which the top's bench cannot see
 [[extra_bench]]
 top      = "sce_stripe_tb"
-files    = ["tb/sce_tb_scene.sv", "tb/sce_stripe_tb.sv"]
-plusargs = ["+test=seams +stripe=0", "+test=seams +stripe=3", "+test=workload +stripe=1"]
+files    = ["tb/sce_tb_scene.sv", "tb/sce_record_rules.sv", "tb/sce_stripe_tb.sv"]
+plusargs = ["+test=seams +stripe=0", "+test=seams +stripe=3", "+test=workload +stripe=1",
+            "+test=seams +stripe=1 +neighbour_delay=36", "+test=partition_abort +stripe=1"]
 
 # Scan
 [[inserted]]

@@ -14,11 +14,14 @@ module sce_stripe_tb;
   // one record in 25 cycles shared by four lanes
   localparam int DIVIDER_CYCLES    = 100;
   localparam int SEAM_CREDIT_DELAY = 6;
-  localparam int NEIGHBOUR_DELAY   = 4;
   localparam int BG_ANSWER_DELAY   = 3;
   localparam int CLOSURE_CREDITS   = 4;
   localparam int SETTLE_CYCLES     = 2500;
   localparam int DRAIN_LIMIT       = 400000;
+
+  // Once a frame's FRAME_MAX and last CLOSURE records are out, its FRAME_END
+  // waits at most for the next closure credit
+  localparam int FRAME_END_WAIT    = 2 * DIVIDER_CYCLES;
 
   // =========================================================================
   // Clock and ports
@@ -71,6 +74,9 @@ module sce_stripe_tb;
 
   real         pix_half_ns;
 
+  // Cycles from the partition's line end to the neighbour bits of that line
+  int          neighbour_delay;
+
   initial begin
     pix_clk = 1'b0;
     #1.0;
@@ -115,6 +121,26 @@ module sce_stripe_tb;
     .test_mode           (test_mode),
     .scan_in             (scan_in),
     .scan_out            (scan_out)
+  );
+
+  // Frame maximum and frame parity rules, from the partition's ports
+  sce_record_rules u_record_rules (
+    .clk         (pix_clk),
+    .rst_n       (pix_rst_n),
+    .pix_data    (pix_data),
+    .pix_valid   (pix_valid),
+    .pix_line    (pix_line),
+    .cfg_offset  (cfg_offset),
+    .bg_req      (bg_req),
+    .bg_req_row  (bg_req_row),
+    .bg_valid    (bg_valid),
+    .bg_tile     (bg_tile),
+    .bg_value    (bg_value),
+    .rec_valid   (rec_valid),
+    .rec_last    (rec_last),
+    .rec_data    (rec_data),
+    .frame_start (sta_frame_start),
+    .frame_end   (sta_frame_end)
   );
 
   // =========================================================================
@@ -173,6 +199,24 @@ module sce_stripe_tb;
   endfunction
 
   // =========================================================================
+  // Frames the stripe under test aborts
+  // =========================================================================
+
+  // Lines of frame f that the partition processes. A short line ends the frame
+  // before it, and a long line after it.
+  function automatic int processed_lines(int f);
+    foreach (scene.shorts[i]) begin
+      if (scene.shorts[i].stripe != stripe || (scene.shorts[i].frame != f && scene.shorts[i].frame != -1)) continue;
+      return scene.shorts[i].line + ((scene.shorts[i].count > LINE_PIXELS) ? 1 : 0);
+    end
+    return scene.lines_per_frame();
+  endfunction
+
+  function automatic bit aborted(int f);
+    return processed_lines(f) != scene.lines_per_frame();
+  endfunction
+
+  // =========================================================================
   // Stimulus and top-side answers
   // =========================================================================
 
@@ -189,6 +233,7 @@ module sce_stripe_tb;
   } neighbour_t;
 
   longint     cycle;
+  int         input_frame;
   line_slot_t line_schedule[$];
   int         pixels_left;
   int         pixel_column;
@@ -205,6 +250,13 @@ module sce_stripe_tb;
   longint     next_divider;
   longint     seam_credit_at[$];
 
+  function automatic void add_pulse(neighbour_t pulse);
+    int place;
+    place = neighbour_pulses.size();
+    while (place > 0 && neighbour_pulses[place - 1].due > pulse.due) place--;
+    neighbour_pulses.insert(place, pulse);
+  endfunction
+
   always @(posedge pix_clk) begin
     cycle = cycle + 1;
 
@@ -213,11 +265,22 @@ module sce_stripe_tb;
       line_slot_t slot;
       bit         bits[2];
       slot = line_schedule.pop_front();
+      input_frame = slot.frame;
       bits[0] = neighbour_foreground(slot.frame, slot.line, stripe - 1, LINE_PIXELS - 1);
       bits[1] = neighbour_foreground(slot.frame, slot.line, stripe + 1, 0);
-      neighbour_bits.push_back(bits);
-      scene.render(slot.frame, slot.line, stripe, LINE_PIXELS);
-      pixels_left = LINE_PIXELS;
+
+      // The neighbours go on past an abort, so their bits keep coming at their own line ends
+      if (slot.line < processed_lines(slot.frame)) begin
+        neighbour_bits.push_back(bits);
+      end else begin
+        neighbour_t pulse;
+        pulse.due = cycle + LINE_PIXELS + neighbour_delay;
+        pulse.left = bits[0];
+        pulse.right = bits[1];
+        add_pulse(pulse);
+      end
+      pixels_left = scene.short_count(slot.frame, slot.line, stripe);
+      scene.render(slot.frame, slot.line, stripe, pixels_left);
       pixel_column = 0;
       pixel_first = 1;
       pixel_marker = (slot.line == 0);
@@ -282,6 +345,11 @@ module sce_stripe_tb;
   int           frame_starts;
   int           medians_seen;
   int           median_count [string];
+  longint       frame_end_due;
+  int           length_pulses;
+  int           stray_pulses;
+  int           unexpected_pulses;
+  bit           stray_allowed;
 
   function automatic void end_of_frame(lane_record_t item);
     int    f;
@@ -293,7 +361,9 @@ module sce_stripe_tb;
     f = expected.lists[lane_frames].frame;
     if (item.parity != lane_frames[0])
       fail($sformatf("frame %0d: parity %0d, expected %0d", f, item.parity, lane_frames[0]));
-    if (item.error) fail($sformatf("frame %0d: FRAME_END reports an error", f));
+    if (item.error != aborted(f))
+      fail($sformatf("frame %0d: FRAME_END error bit %0d, expected %0d", f, item.error, aborted(f)));
+    if (aborted(f)) return;
     if (!records.frames.exists(f)) begin
       fail($sformatf("frame %0d: no expected records", f));
       return;
@@ -301,6 +371,36 @@ module sce_stripe_tb;
     compare_records(records.frames[f].lanes[stripe], lane_bucket[item.parity], problems);
     foreach (problems[i]) fail($sformatf("frame %0d: %s", f, problems[i]));
     frames_compared++;
+  endfunction
+
+  // Whether the open frame's FRAME_MAX and every CLOSURE record the model gives
+  // for it have been sent
+  function automatic bit frame_records_out();
+    int           f;
+    int           closures;
+    bit           maximum;
+    lane_record_t bucket[$];
+    if (lane_frames >= expected.lists.size()) return 0;
+    f = expected.lists[lane_frames].frame;
+    if (!records.frames.exists(f)) return 0;
+    bucket = lane_bucket[lane_frames[0]];
+    closures = 0;
+    maximum = 0;
+    foreach (bucket[r]) begin
+      if (bucket[r].kind == REC_CLOSURE) closures++;
+      if (bucket[r].kind == REC_FRAME_MAX) maximum = 1;
+    end
+    return maximum && closures >= records.frames[f].lanes[stripe].closure_count;
+  endfunction
+
+  // Frame of the n-th median of a tile, -1 when no frame is left for it
+  function automatic int median_frame(string tile, int n);
+    foreach (expected.lists[i]) begin
+      if (!expected.median_value.exists($sformatf("%0d %s", expected.lists[i].frame, tile))) continue;
+      if (n == 0) return expected.lists[i].frame;
+      n--;
+    end
+    return -1;
   endfunction
 
   always @(negedge pix_clk) begin
@@ -327,33 +427,39 @@ module sce_stripe_tb;
           end_of_frame(item);
           lane_frames++;
           lane_bucket[item.parity].delete();
+          frame_end_due = 0;
         end else begin
           lane_bucket[item.parity].push_back(item);
+          if (frame_end_due == 0 && frame_records_out()) frame_end_due = cycle + FRAME_END_WAIT;
         end
       end
+      if (frame_end_due != 0 && cycle > frame_end_due) begin
+        fail($sformatf("frame %0d: FRAME_END not sent within %0d cycles of its last CLOSURE and FRAME_MAX records",
+                       expected.lists[lane_frames].frame, FRAME_END_WAIT));
+        frame_end_due = 0;
+      end
 
-      // Medians, the n-th of a tile belonging to the n-th frame
+      // Medians, the n-th of a tile belonging to the n-th frame that completes its row
       if (med_valid === 1'b1) begin
         string tile;
         int    column;
         int    n;
+        int    f;
         column = 8 * stripe + int'(med_tile);
         tile = $sformatf("%0d %0d", med_row, column);
         n = median_count.exists(tile) ? median_count[tile] : 0;
         median_count[tile] = n + 1;
         medians_seen++;
         background_table[med_row][med_tile] = int'(med_value);
-        if (n >= expected.lists.size()) begin
+        f = median_frame(tile, n);
+        if (f < 0) begin
           fail($sformatf("median of tile (%0d, %0d) from a frame after the last", med_row, column));
         end else begin
           string key;
-          key = $sformatf("%0d %s", expected.lists[n].frame, tile);
-          if (!expected.median_value.exists(key))
-            fail($sformatf("frame %0d: median of tile (%0d, %0d) not expected", expected.lists[n].frame, med_row,
-                           column));
-          else if (expected.median_value[key] != int'(med_value))
-            fail($sformatf("frame %0d: median %0d of tile (%0d, %0d), expected %0d", expected.lists[n].frame,
-                           med_value, med_row, column, expected.median_value[key]));
+          key = $sformatf("%0d %s", f, tile);
+          if (expected.median_value[key] != int'(med_value))
+            fail($sformatf("frame %0d: median %0d of tile (%0d, %0d), expected %0d", f, med_value, med_row, column,
+                           expected.median_value[key]));
         end
       end
 
@@ -363,11 +469,11 @@ module sce_stripe_tb;
         if (neighbour_bits.size() == 0) begin
           fail("line end with no line sent");
         end else begin
-          pulse.due = cycle + NEIGHBOUR_DELAY;
+          pulse.due = cycle + neighbour_delay;
           pulse.left = neighbour_bits[0][0];
           pulse.right = neighbour_bits[0][1];
           void'(neighbour_bits.pop_front());
-          neighbour_pulses.push_back(pulse);
+          add_pulse(pulse);
         end
       end
       if (bg_req === 1'b1) begin
@@ -377,7 +483,18 @@ module sce_stripe_tb;
         bg_answer_at = cycle + BG_ANSWER_DELAY;
       end
       if (sta_frame_start === 1'b1) frame_starts++;
-      if (sta_error !== 4'b0000) fail($sformatf("status error pulse 0x%h", sta_error));
+
+      // LENGTH once in a frame the stripe aborts, then STRAY until the next frame
+      if (sta_frame_start === 1'b1) stray_allowed = 0;
+      if (sta_error === 4'b0001 && aborted(input_frame) && !stray_allowed) begin
+        length_pulses++;
+        stray_allowed = 1;
+      end else if (sta_error === 4'b0100 && stray_allowed) begin
+        stray_pulses++;
+      end else if (sta_error !== 4'b0000) begin
+        if (unexpected_pulses == 0) fail($sformatf("status error pulse 0x%h", sta_error));
+        unexpected_pulses++;
+      end
     end
   end
 
@@ -412,6 +529,7 @@ module sce_stripe_tb;
     string  base;
     longint start;
     int     wanted_medians;
+    int     aborted_frames;
 
     pix_rst_n = 1'b0;
     pix_data = '0;
@@ -445,11 +563,18 @@ module sce_stripe_tb;
     frames_compared = 0;
     frame_starts = 0;
     medians_seen = 0;
+    frame_end_due = 0;
+    length_pulses = 0;
+    stray_pulses = 0;
+    unexpected_pulses = 0;
+    stray_allowed = 0;
+    input_frame = 0;
     error_count = 0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "seams";
     if (!$value$plusargs("stripe=%d", stripe)) stripe = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.7;
+    if (!$value$plusargs("neighbour_delay=%d", neighbour_delay)) neighbour_delay = 4;
     pix_half_ns = period_ns / 2.0;
     $display("run %s on stripe %0d, pix_clk period %0.3f ns", test_name, stripe, period_ns);
 
@@ -460,9 +585,14 @@ module sce_stripe_tb;
     if (!scene.load({base, ".scene"})) fail(scene.problem);
     else if (!expected.load({base, ".expect"})) fail(expected.problem);
     else if (!records.load({base, ".records"})) fail(records.problem);
-    else if (scene.has_events()) fail("the partition bench takes only scenes without input errors");
+    else if (scene.early_line.size() != 0 || scene.skew_start.size() != 0)
+      fail("the partition bench takes no early frame markers or start skews");
     else if (stripe < 0 || stripe > 3) fail($sformatf("no stripe %0d", stripe));
-    foreach (expected.lists[i]) if (!expected.lists[i].valid) fail("the partition bench takes only valid frames");
+    foreach (scene.shorts[i])
+      if (scene.shorts[i].stripe != stripe) fail("the partition bench takes short lines on the stripe under test only");
+    foreach (expected.lists[i])
+      if (!expected.lists[i].valid && !aborted(expected.lists[i].frame))
+        fail("the partition bench takes only valid frames and frames that the stripe under test aborts");
     if (error_count != 0) finish_run();
     scene.prepare(scene.frames + 1);
     foreach (background_table[r, t]) background_table[r][t] = scene.bg_init;
@@ -494,6 +624,8 @@ module sce_stripe_tb;
     while (lane_frames < expected.lists.size() && cycle < deadline - 20000) wait_until_cycle(cycle + 1000);
     wait_until_cycle(cycle + 2000);
 
+    aborted_frames = 0;
+    for (int f = 0; f < scene.frames; f++) aborted_frames += aborted(f);
     wanted_medians = 0;
     foreach (expected.median_value[key]) begin
       int f;
@@ -508,7 +640,13 @@ module sce_stripe_tb;
       fail($sformatf("%0d frame starts, expected %0d", frame_starts, expected.lists.size()));
     if (medians_seen != wanted_medians) fail($sformatf("%0d medians, expected %0d", medians_seen, wanted_medians));
     if (fifo_records != 0) fail("closure credits not all returned");
-    $display("%0d frames of records and %0d medians compared over %0d cycles", frames_compared, medians_seen, cycle);
+    if (unexpected_pulses > 1) fail($sformatf("%0d status error pulses in all", unexpected_pulses));
+    if (length_pulses != aborted_frames)
+      fail($sformatf("%0d LENGTH pulses, expected %0d", length_pulses, aborted_frames));
+    if (lane_bucket[0].size() + lane_bucket[1].size() != 0)
+      fail($sformatf("%0d records after the last FRAME_END", lane_bucket[0].size() + lane_bucket[1].size()));
+    $display("%0d frames of records and %0d medians compared over %0d cycles, %0d frames aborted with %0d STRAY pulses",
+             frames_compared, medians_seen, cycle, aborted_frames, stray_pulses);
     finish_run();
   end
 

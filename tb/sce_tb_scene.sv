@@ -489,15 +489,21 @@ package sce_tb_scene;
 
   class lane_records;
     int     closures[string];
+    int     closure_lines[string][$];
+    int     closure_count;
     int     seams[string];
+    int     seam_lines[string][$];
     longint brightest;
+    string  frame_max;
     int     keys[2][$];
     int     group_of[2][int];
-    int     entries;
+    bit     last_fixed[string];
+    bit     last_allowed[string];
 
     function new();
       brightest = 0;
-      entries = 0;
+      frame_max = "0 0 0";
+      closure_count = 0;
     endfunction
   endclass
 
@@ -560,17 +566,28 @@ package sce_tb_scene;
             if (words[0] == "keys") lane.keys[side].push_back(int'(values[i]));
             else lane.group_of[side][int'(values[i])] = int'(values[2]);
           end
-        end else if (lane != null && words[0] == "closure" && values.size() == 4) begin
+        end else if (lane != null && words[0] == "closure" && values.size() == 5) begin
           string item;
-          item = $sformatf("%0d %0d %0d", values[1], values[2], values[3]);
+          item = $sformatf("%0d %0d %0d", values[2], values[3], values[4]);
           lane.closures[item] = lane.closures.exists(item) ? lane.closures[item] + 1 : 1;
-          if (values[1] > lane.brightest) lane.brightest = values[1];
-          lane.entries++;
-        end else if (lane != null && words[0] == "seam" && values.size() == 6) begin
+          lane.closure_lines[item].push_back(int'(values[1]));
+          lane.closure_count++;
+        end else if (lane != null && words[0] == "frame_max" && values.size() == 4) begin
+          lane.frame_max = $sformatf("%0d %0d %0d", values[1], values[2], values[3]);
+          lane.brightest = values[1];
+        end else if (lane != null && words[0] == "seam" && values.size() == 7) begin
           string item;
-          item = $sformatf("%0d %0d %0d %0d %0d", values[1], values[2], values[3], values[4], values[5]);
+          item = $sformatf("%0d %0d %0d %0d %0d", values[2], values[3], values[4], values[5], values[6]);
           lane.seams[item] = lane.seams.exists(item) ? lane.seams[item] + 1 : 1;
-          lane.entries++;
+          lane.seam_lines[item].push_back(int'(values[1]));
+        end else if (lane != null && words[0] == "last" && values.size() == 6 && values[1] >= 0 && values[1] < 2) begin
+          lane.last_fixed[$sformatf("%0d %0d", values[1], values[2])] = 1;
+          lane.last_allowed[$sformatf("%0d %0d SEAM %0d %0d %0d", values[1], values[2], values[3], values[4],
+                                      values[5])] = 1;
+        end else if (lane != null && words[0] == "key_end" && values.size() == 3 && values[1] >= 0
+                     && values[1] < 2) begin
+          lane.last_fixed[$sformatf("%0d %0d", values[1], values[2])] = 1;
+          lane.last_allowed[$sformatf("%0d %0d KEY_END", values[1], values[2])] = 1;
         end else begin
           problem = $sformatf("%s:%0d: cannot read '%s'", file_name, line_number, text);
           $fclose(handle);
@@ -636,27 +653,76 @@ package sce_tb_scene;
     counts[entry] = counts.exists(entry) ? counts[entry] + 1 : 1;
   endfunction
 
-  // The records of one lane and frame, up to its FRAME_END, are compared as
-  // sets, because their order depends on the credits and on the order in
-  // which classes close. Keys, their last flags and the key groups formed by
-  // LINK records are exact. Each problem found is appended to problems.
+  function automatic string record_name(int kind);
+    case (kind)
+      REC_CLOSURE:   return "CLOSURE";
+      REC_SEAM:      return "SEAM";
+      REC_LINK:      return "LINK";
+      REC_KEY_END:   return "KEY_END";
+      REC_FRAME_MAX: return "FRAME_MAX";
+      REC_FRAME_END: return "FRAME_END";
+      default:       return $sformatf("type %0d", kind);
+    endcase
+  endfunction
+
+  // Records of one kind must leave in the order of their close lines. Classes of
+  // one close line are gathered in label order, and a class closing early on the
+  // next line can be gathered among them, so a record may follow one whose close
+  // line is one greater. A record listed with close line -1 may leave anywhere.
+  function automatic void check_order(string kind, string sent[$], int lines[string][$], ref string problems[$]);
+    int    left[string][$];
+    int    latest;
+    string latest_entry;
+    left = lines;
+    latest = -1;
+    foreach (sent[r]) begin
+      int line;
+      if (!left.exists(sent[r]) || left[sent[r]].size() == 0) return;
+      line = left[sent[r]].pop_front();
+      if (line < 0) continue;
+      if (line < latest - 1) begin
+        problems.push_back($sformatf("%s %s of close line %0d sent after %s of close line %0d", kind, sent[r], line,
+                                     latest_entry, latest));
+        return;
+      end
+      if (line > latest) begin
+        latest = line;
+        latest_entry = sent[r];
+      end
+    end
+  endfunction
+
+  // The records of one lane and frame, up to its FRAME_END, are compared with
+  // the model's. CLOSURE and SEAM records are compared as sets and then for
+  // their order, FRAME_MAX for its sums. Keys, the record that carries each
+  // last flag where the model fixes it, and the key groups formed by LINK
+  // records are exact. Each problem found is appended to problems.
   function automatic void compare_records(lane_records wanted, lane_record_t seen[$], ref string problems[$]);
-    int closures[string];
-    int seams[string];
-    int last_count[2][int];
-    int parent[2][int];
-    int maxima;
-    int reported;
-    bit max_seen;
+    int    closures[string];
+    int    seams[string];
+    string closure_order[$];
+    string seam_order[$];
+    int    last_count[2][int];
+    string last_carrier[2][int];
+    int    parent[2][int];
+    int    maxima;
+    int    reported;
+    bit    max_seen;
+    bit    sets_differ;
 
     maxima = 0;
     max_seen = 0;
     foreach (seen[r]) begin
       lane_record_t item;
+      string        carrier;
+      int           finished;
       item = seen[r];
-      if (item.error) problems.push_back($sformatf("error bit set in a record of type %0d", item.kind));
+      if (item.error) problems.push_back($sformatf("error bit set in a %s record", record_name(item.kind)));
       if (max_seen && item.kind inside {REC_SEAM, REC_LINK, REC_KEY_END})
-        problems.push_back($sformatf("record of type %0d after the FRAME_MAX record", item.kind));
+        problems.push_back($sformatf("%s record after the FRAME_MAX record", record_name(item.kind)));
+      carrier = (item.kind == REC_SEAM) ? $sformatf("SEAM %0d %0d %0d", item.sum_i, item.sum_ix, item.sum_iy)
+                                        : record_name(item.kind);
+      finished = 0;
       for (int s = 0; s < 4; s++) begin
         int side;
         int line;
@@ -664,24 +730,41 @@ package sce_tb_scene;
         line = slot_line(item.slot[s]);
         if (line < 0) continue;
         if (!(line inside {wanted.keys[side]})) begin
-          problems.push_back($sformatf("type %0d record names key line %0d on side %0d, not a contact run",
-                                       item.kind, line, side));
+          problems.push_back($sformatf("%s record names key line %0d on side %0d, not a contact run",
+                                       record_name(item.kind), line, side));
           continue;
         end
-        if (item.slot[s][12]) last_count[side][line] = last_count[side].exists(line) ? last_count[side][line] + 1 : 1;
+        if (item.slot[s][12]) begin
+          last_count[side][line] = last_count[side].exists(line) ? last_count[side][line] + 1 : 1;
+          last_carrier[side][line] = carrier;
+          finished++;
+        end
       end
       case (item.kind)
-        REC_CLOSURE: count_in(closures, $sformatf("%0d %0d %0d", item.sum_i, item.sum_ix, item.sum_iy));
+        REC_CLOSURE: begin
+          string entry;
+          entry = $sformatf("%0d %0d %0d", item.sum_i, item.sum_ix, item.sum_iy);
+          count_in(closures, entry);
+          closure_order.push_back(entry);
+        end
         REC_FRAME_MAX: begin
+          string entry;
           maxima++;
           max_seen = 1;
+          entry = $sformatf("%0d %0d %0d", item.sum_i, item.sum_ix, item.sum_iy);
           if (item.sum_i != wanted.brightest)
             problems.push_back($sformatf("FRAME_MAX I %0d, brightest class without keys has I %0d", item.sum_i,
                                          wanted.brightest));
-          if (item.sum_i != 0) count_in(closures, $sformatf("%0d %0d %0d", item.sum_i, item.sum_ix, item.sum_iy));
+          else if (entry != wanted.frame_max)
+            problems.push_back($sformatf("FRAME_MAX (I Ix Iy) %s, expected %s", entry, wanted.frame_max));
         end
-        REC_SEAM: count_in(seams, $sformatf("%0d %0d %0d %0d %0d", item.sum_i, item.sum_ix, item.sum_iy,
-                                            slot_line(item.slot[0]), slot_line(item.slot[2])));
+        REC_SEAM: begin
+          string entry;
+          entry = $sformatf("%0d %0d %0d %0d %0d", item.sum_i, item.sum_ix, item.sum_iy, slot_line(item.slot[0]),
+                            slot_line(item.slot[2]));
+          count_in(seams, entry);
+          seam_order.push_back(entry);
+        end
         REC_LINK: begin
           for (int side = 0; side < 2; side++) begin
             int first;
@@ -701,47 +784,73 @@ package sce_tb_scene;
             else parent[side][first] = second;
           end
         end
-        REC_KEY_END: ;
+        REC_KEY_END: begin
+          if (finished != 1 || slot_line(item.slot[1]) >= 0 || slot_line(item.slot[3]) >= 0)
+            problems.push_back($sformatf("KEY_END with %0d last flags, LEFT1 %0d, RIGHT1 %0d", finished,
+                                         slot_line(item.slot[1]), slot_line(item.slot[3])));
+        end
         default: problems.push_back($sformatf("record of type %0d", item.kind));
       endcase
     end
     if (maxima != 1) problems.push_back($sformatf("%0d FRAME_MAX records", maxima));
 
-    // Sums of every class
+    // Sums of every record
     reported = 0;
+    sets_differ = 0;
     foreach (wanted.closures[entry]) begin
       int count;
       count = closures.exists(entry) ? closures[entry] : 0;
-      if (count != wanted.closures[entry] && report_more(reported))
-        problems.push_back($sformatf("class without keys (I Ix Iy) %s sent %0d times, expected %0d", entry, count,
-                                     wanted.closures[entry]));
+      if (count != wanted.closures[entry]) begin
+        sets_differ = 1;
+        if (report_more(reported))
+          problems.push_back($sformatf("CLOSURE (I Ix Iy) %s sent %0d times, expected %0d", entry, count,
+                                       wanted.closures[entry]));
+      end
     end
     foreach (closures[entry]) begin
-      if (!wanted.closures.exists(entry) && report_more(reported))
-        problems.push_back($sformatf("unexpected CLOSURE or FRAME_MAX (I Ix Iy) %s", entry));
+      if (!wanted.closures.exists(entry)) begin
+        sets_differ = 1;
+        if (report_more(reported)) problems.push_back($sformatf("unexpected CLOSURE (I Ix Iy) %s", entry));
+      end
     end
     foreach (wanted.seams[entry]) begin
       int count;
       count = seams.exists(entry) ? seams[entry] : 0;
-      if (count != wanted.seams[entry] && report_more(reported))
-        problems.push_back($sformatf("SEAM (I Ix Iy left right) %s sent %0d times, expected %0d", entry, count,
-                                     wanted.seams[entry]));
+      if (count != wanted.seams[entry]) begin
+        sets_differ = 1;
+        if (report_more(reported))
+          problems.push_back($sformatf("SEAM (I Ix Iy left right) %s sent %0d times, expected %0d", entry, count,
+                                       wanted.seams[entry]));
+      end
     end
     foreach (seams[entry]) begin
-      if (!wanted.seams.exists(entry) && report_more(reported))
-        problems.push_back($sformatf("unexpected SEAM (I Ix Iy left right) %s", entry));
+      if (!wanted.seams.exists(entry)) begin
+        sets_differ = 1;
+        if (report_more(reported)) problems.push_back($sformatf("unexpected SEAM (I Ix Iy left right) %s", entry));
+      end
     end
 
-    // Every key finished once, and grouped as the classes join them
+    // Order of each kind, once the sets agree
+    if (!sets_differ) begin
+      check_order("CLOSURE", closure_order, wanted.closure_lines, problems);
+      check_order("SEAM", seam_order, wanted.seam_lines, problems);
+    end
+
+    // Every key finished once by the expected record, and grouped as the classes join them
     for (int side = 0; side < 2; side++) begin
       foreach (wanted.keys[side][i]) begin
-        int line;
-        int count;
-        int group;
+        int    line;
+        int    count;
+        int    group;
+        string key;
         line = wanted.keys[side][i];
+        key = $sformatf("%0d %0d", side, line);
         count = last_count[side].exists(line) ? last_count[side][line] : 0;
         if (count != 1)
           problems.push_back($sformatf("key line %0d on side %0d carries last %0d times", line, side, count));
+        else if (wanted.last_fixed.exists(key) && !wanted.last_allowed.exists({key, " ", last_carrier[side][line]}))
+          problems.push_back($sformatf("key line %0d on side %0d carries last on %s, not on the record the model gives",
+                                       line, side, last_carrier[side][line]));
         group = wanted.group_of[side].exists(line) ? wanted.group_of[side][line] : line;
         if (group_root(parent[side], line) != group)
           problems.push_back($sformatf("key line %0d on side %0d joined to %0d by LINK records, expected %0d", line,

@@ -728,6 +728,7 @@ module sce_top_tb;
     if (frame_last_pixel.exists(wanted.frame)) begin
       longint latency;
       latency = beats.first_cycle - frame_last_pixel[wanted.frame];
+      $display("frame %0d: first star %0d cycles after the last pixel", wanted.frame, latency);
       if (latency > first_star_cycles) first_star_cycles = latency;
       if (test_name inside {"workload", "first_star", "full_frame"} && latency > FIRST_STAR_LIMIT)
         fail($sformatf("frame %0d: first star %0d cycles after the last pixel (limit %0d)", wanted.frame, latency,

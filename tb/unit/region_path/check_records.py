@@ -17,7 +17,7 @@ def slot(value):
 
 
 def parse_log(path):
-    records, edges, overflows, labels = [], [], [], None
+    records, edges, overflows, labels, ends = [], [], [], None, []
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -28,6 +28,8 @@ def parse_log(path):
                 records.append({"type": v[0], "parity": v[1], "error": v[2], "i": v[3], "ix": v[4],
                                 "iy": v[5], "left0": slot(v[6]), "left1": slot(v[7]),
                                 "right0": slot(v[8]), "right1": slot(v[9]), "cycle": v[10]})
+            elif words[0] == "FRAME":
+                ends.append(int(words[2]))
             elif words[0] == "EDGE":
                 edges.append([int(words[1]), int(words[2])])
             elif words[0] == "OVF":
@@ -36,7 +38,7 @@ def parse_log(path):
                 overflows.append(-int(words[1]))
             elif words[0] == "LABELS":
                 labels = (int(words[2]), int(words[4]), int(words[6]), int(words[7]))
-    return records, edges, overflows, labels
+    return records, edges, overflows, labels, ends
 
 
 class Checker:
@@ -188,9 +190,11 @@ def main():
     parser.add_argument("log")
     parser.add_argument("--overflow-frames", default="")
     parser.add_argument("--labels", type=int, default=LABELS)
+    parser.add_argument("--frame-max-cycles", type=int, default=0,
+                        help="latest FRAME_MAX record after the frame end, 0 for no limit")
     args = parser.parse_args()
     expect = json.load(open(args.expect))["frames"]
-    records, edges, overflows, labels = parse_log(args.log)
+    records, edges, overflows, labels, ends = parse_log(args.log)
     overflow_frames = {int(f) for f in args.overflow_frames.split(",") if f}
     checker = Checker()
 
@@ -205,6 +209,16 @@ def main():
     per_frame = checker.split(records, len(expect))
     for index, (frame_expect, frame_records) in enumerate(zip(expect, per_frame)):
         checker.frame(index, frame_expect, frame_records, index in overflow_frames)
+
+    # The frame maximum leaves whatever the ring holds
+    if args.frame_max_cycles:
+        for index, frame_records in enumerate(per_frame):
+            fmax = [r for r in frame_records if r["type"] == FRAME_MAX]
+            if fmax and index < len(ends):
+                delay = fmax[0]["cycle"] - ends[index]
+                print(f"frame {index}: FRAME_MAX {delay} cycles after the frame end")
+                if delay > args.frame_max_cycles:
+                    checker.fail(index, f"FRAME_MAX {delay} cycles after the frame end, limit {args.frame_max_cycles}")
 
     if labels is None:
         checker.fail(-1, "no label count")

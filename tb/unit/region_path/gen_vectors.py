@@ -308,6 +308,36 @@ def flush_frame(rng, count):
     return frame
 
 
+def ring_frame(rng):
+    """128 classes close early on the last line while 100 new ones open behind
+    them, so the ring is full when the flush starts. The closure scan may reach
+    the first of them up to a lap late, and 100 new runs still find labels."""
+    frame = Frame(12)
+    for k in range(128):
+        frame.put(4 * k + 2, 10, 200 + 3 * k)
+    for k in range(100):
+        frame.put(4 * k + 514, 11, 700 + 3 * k)
+    random_timing(frame, rng, minimum=True)
+    return frame
+
+
+def swap_frame(rng):
+    """The ring is full before the flush, and every class open at the frame end
+    is brighter than the held maximum, so the first one left in its word swaps
+    with it. Line 11 takes free labels only, and the frame starts after the
+    previous flush has ended."""
+    frame = Frame(12)
+    for k in range(128):
+        frame.put(8 * k + 4, 8, 100 + k)
+    for k in range(60):
+        frame.put(8 * k + 2, 10, 300 + k)
+    for k in range(60):
+        frame.put(8 * k + 6 + 512, 11, 700 + 3 * k)
+    random_timing(frame, rng, minimum=True)
+    frame.gap = 16000
+    return frame
+
+
 def overflow_frame(rng):
     frame = Frame(8)
     for k in range(200):
@@ -346,6 +376,9 @@ def scenario(name, seed):
     elif name == "flush":
         frames.append(flush_frame(rng, 120))
         frames.append(flush_frame(rng, 60))
+    elif name == "ring":
+        frames.append(ring_frame(rng))
+        frames.append(swap_frame(rng))
     elif name == "overflow":
         frames.append(overflow_frame(rng))
         frames.append(random_frame(rng, 40, 40, 5))

@@ -55,7 +55,18 @@ MUTANTS = [
     ("no_wait_last_line", "sce_seam_keys.sv",
      "parameter int TIMEOUT     = 128",
      "parameter int TIMEOUT     = 0", "seams"),
+    ("flush_waits_for_ring", "sce_closure.sv",
+     "assign defer = g_state == G_RING && f_state == F_GATHER && ring_full;",
+     "assign defer = 1'b0;", "ring"),
+    ("deferred_class_kept", "sce_closure.sv",
+     "ring_entry = {6'd0, max_sums};",
+     "ring_entry = {6'd0, g_sums};", "ring"),
 ]
+
+# Bench and check options of a case, as run.sh gives them
+OPTIONS = {
+    "ring": (["+credit_min=100", "+credit=0"], ["--frame-max-cycles", "1100"]),
+}
 
 
 def run(command, cwd):
@@ -90,10 +101,11 @@ def main():
                 print(f"{name}: build failed")
                 survivors.append(name)
                 continue
+            pace, limits = OPTIONS.get(case, ([], []))
             run([sys.executable, os.path.join(UNIT, "gen_vectors.py"), case, "--out", work], work)
-            run(["./obj/tb_region_path", f"+vectors={case}.vec", f"+log={case}.log"], work)
+            run(["./obj/tb_region_path", f"+vectors={case}.vec", f"+log={case}.log"] + pace, work)
             check = run([sys.executable, os.path.join(UNIT, "check_records.py"),
-                         f"{case}.json", f"{case}.log"], work)
+                         f"{case}.json", f"{case}.log"] + limits, work)
             verdict = check.stdout.strip().splitlines()[-1]
             first = [line.strip() for line in check.stdout.splitlines() if "ERROR" in line][:1]
             print(f"{name:22s} {case:9s} {'killed' if check.returncode else 'SURVIVED'}  {first[0] if first else verdict}")

@@ -19,11 +19,16 @@ verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wn
   "$UNIT/tb_region_path.sv" > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
 
 status=0
-for case in ${CASES:-random seams dense dense128 refill streak reuse abort overflow flush}; do
-  overflow=""
-  [ "$case" = overflow ] && overflow="--overflow-frames 0"
+for case in ${CASES:-random seams dense dense128 refill streak reuse abort overflow flush ring}; do
+  limits=""
+  pace=""
+  [ "$case" = overflow ] && limits="--overflow-frames 0"
+
+  # One closure credit every 100 cycles, the pace of a lane whose neighbours are busy
+  [ "$case" = ring ] && pace="+credit_min=100 +credit=0" && limits="--frame-max-cycles 1100"
+
   python3 "$UNIT/gen_vectors.py" "$case" --seed "${SEED:-1}" --out "$BUILD"
-  (cd "$BUILD" && ./obj/tb_region_path +vectors=$case.vec +log=$case.log +seed=${SEED:-1} > $case.sim 2>&1)
-  python3 "$UNIT/check_records.py" "$BUILD/$case.json" "$BUILD/$case.log" $overflow || status=1
+  (cd "$BUILD" && ./obj/tb_region_path +vectors=$case.vec +log=$case.log +seed=${SEED:-1} $pace > $case.sim 2>&1)
+  python3 "$UNIT/check_records.py" "$BUILD/$case.json" "$BUILD/$case.log" $limits || status=1
 done
 exit $status

@@ -91,11 +91,12 @@ module tb_region_path;
   int closure_wait[$];
   int seam_wait[$];
   int credit_max;
+  int credit_min;
 
   always @(posedge clk) begin
     if (rst_n && rec_valid && rec_last) begin
       if (beat0[95:93] == 3'd0 || beat0[95:93] == 3'd5) begin
-        closure_wait.push_back(4 + int'($urandom_range(credit_max)));
+        closure_wait.push_back(credit_min + int'($urandom_range(credit_max)));
       end else begin
         seam_wait.push_back(2 + int'($urandom_range(4)));
       end
@@ -231,6 +232,7 @@ module tb_region_path;
     if (!$value$plusargs("log=%s", log_name)) log_name = "random.log";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("credit=%d", credit_max)) credit_max = 60;
+    if (!$value$plusargs("credit_min=%d", credit_min)) credit_min = 4;
     void'($urandom(seed));
     vec_fd = $fopen(vec_name, "r");
     log_fd = $fopen(log_name, "w");
