@@ -224,31 +224,125 @@ puts "detailed route: $left markers left after the stub repair"
 # ---------------------------------------------------------------------------
 
 # A stub whose track run ends in a via cannot be moved, so the nets of each
-# marker left lose their wires and the router takes them again on their guides
-if {$left} {
-  set input [open $reports/route_eco_drc.rpt]
-  set rerouted {}
+# marker left lose their wires and the router takes them again on their guides.
+# Beside the SRAM pins a marker can need more tracks than its own nets leave
+# free, so from the second round the nets with a pin within a widening window
+# round the marker are taken up too, with another router seed and wires
+# allowed off the tracks, since the SRAM's pins miss the Metal2 tracks. The
+# stage fails on any marker left after three rounds.
+proc marker_nets {report window} {
+  set nets {}
+  set input [open $report]
   while {[gets $input line] >= 0} {
     if {[regexp {srcs: (.*)} $line -> sources]} {
       foreach source $sources {
         if {[regexp {^net:(.*)$} $source -> name]} {
-          set net [$block findNet [string map {\\ {}} $name]]
-          if {$net ne "NULL" && [$net getName] ni $rerouted && ![$net isSpecial]} {
-            odb::dbWire_destroy [$net getWire]
-            lappend rerouted [$net getName]
-          }
+          lappend nets [$::block findNet [string map {\\ {}} $name]]
+        }
+      }
+    }
+    if {$window > 0 && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      set lx [ord::microns_to_dbu [expr {$x0 - $window}]]
+      set ly [ord::microns_to_dbu [expr {$y0 - $window}]]
+      set hx [ord::microns_to_dbu [expr {$x1 + $window}]]
+      set hy [ord::microns_to_dbu [expr {$y1 + $window}]]
+      foreach inst [$::block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] < $lx || [$box xMin] > $hx || [$box yMax] < $ly || [$box yMin] > $hy} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL"} continue
+          set pin [$iterm getBBox]
+          if {[$pin xMax] < $lx || [$pin xMin] > $hx || [$pin yMax] < $ly || [$pin yMin] > $hy} continue
+          lappend nets $net
         }
       }
     }
   }
   close $input
-  puts "eco: [llength $rerouted] nets rerouted: $rerouted"
-  detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $route_top \
+  return $nets
+}
+
+set round 0
+while {$left && $round < 3} {
+  incr round
+  set rerouted {}
+  foreach net [marker_nets $reports/route_eco_drc.rpt [expr {3.0 * ($round - 1)}]] {
+    if {$net eq "NULL" || [$net isSpecial] || [$net getName] in $rerouted} continue
+    odb::dbWire_destroy [$net getWire]
+    lappend rerouted [$net getName]
+  }
+  puts "eco: round $round, [llength $rerouted] nets rerouted: $rerouted"
+  set options [list -or_seed $round]
+  if {$round > 1} {
+    lappend options -spread_off_track
+  }
+  detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $route_top {*}$options \
     -output_drc $reports/route_eco_drc.rpt
   set input [open $reports/route_eco_drc.rpt]
   set left [regexp -all {violation type} [read $input]]
   close $input
-  puts "detailed route: $left markers left after the reroute"
+  puts "detailed route: $left markers left after reroute round $round"
+}
+# Last step beside the SRAMs: where a marker lies between two tie nets that
+# each hold one macro pin at the same constant, the second pin joins the first
+# net and its tie cell is removed, which frees the track between the pins
+proc tie_pin {net} {
+  set driver ""
+  set load ""
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      set load $iterm
+    } elseif {[$master getName] in {sg13g2_tielo sg13g2_tiehi}} {
+      set driver $iterm
+    }
+  }
+  if {[llength [$net getITerms]] != 2 || $driver eq "" || $load eq ""} {
+    return {}
+  }
+  return [list $driver $load]
+}
+
+if {$left} {
+  set input [open $reports/route_eco_drc.rpt]
+  set joined 0
+  while {[gets $input line] >= 0} {
+    if {![regexp {srcs: net:(\S+) net:(\S+)} $line -> first second]} continue
+    set keep [$block findNet [string map {\\ {}} $first]]
+    set drop [$block findNet [string map {\\ {}} $second]]
+    if {$keep eq "NULL" || $drop eq "NULL"} continue
+    set kept [tie_pin $keep]
+    set dropped [tie_pin $drop]
+    if {![llength $kept] || ![llength $dropped]} continue
+    lassign $kept keep_driver keep_load
+    lassign $dropped drop_driver drop_load
+    if {[[[$keep_driver getInst] getMaster] getName] ne [[[$drop_driver getInst] getMaster] getName]} continue
+    set tie [$drop_driver getInst]
+    set tie_name [$tie getName]
+    set pin [$drop_load getMTerm]
+    odb::dbWire_destroy [$drop getWire]
+    odb::dbWire_destroy [$keep getWire]
+    $drop_load disconnect
+    $drop_driver disconnect
+    $drop_load connect $keep
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $drop
+    incr joined
+    puts "eco: [$pin getName] joined tie net [$keep getName], tie cell $tie_name removed"
+  }
+  close $input
+  if {$joined} {
+    detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $route_top \
+      -output_drc $reports/route_eco_drc.rpt
+    set input [open $reports/route_eco_drc.rpt]
+    set left [regexp -all {violation type} [read $input]]
+    close $input
+    puts "detailed route: $left markers left after $joined tie pins joined"
+  }
+}
+if {$left} {
+  flow_fail "$left route markers left after $round reroute rounds"
 }
 puts "wiring: [check_wiring] faults"
 

@@ -34,9 +34,10 @@ set setup_margin       0.05
 set hold_margin        0.10
 set hold_area_limit    0.10
 
-# After detailed routing only a plain margin is kept, for the sign-off
-# extraction
-set hold_margin_routed 0.03
+# After detailed routing the same margin is kept as in the partition, since a
+# plain 0.03 ns left the star RAM's data inputs at 0.026 ns in sign-off (run
+# t28), which reads the flow platform's earlier cell library
+set hold_margin_routed 0.10
 
 # The routed repair mends slew only where the limit itself is broken, and the
 # slow corner's extraction reads 12% more wire capacitance than the nominal
