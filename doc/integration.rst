@@ -154,6 +154,16 @@ a crossing, named by the pin it crosses. The edge bits at the outer side of
 the image (``u_stripe0/edge_left_fg_out`` and ``u_stripe3/edge_right_fg_out``)
 drive nothing at the top and are not timed.
 
+The kit holds two revisions of the standard-cell Liberty: its own (0.1.4),
+which the flow and the hand-off views read, and the layout flow platform's
+copy (0.1.3), which the sign-off command reads. They differ in pin
+capacitance and in some delay tables, and with identical parasitics they read
+the same hold path up to 0.026 ns apart. The hand-off views and the block's
+timing for the chip rest on the kit's own revision, since that is the kit's
+current library and the one the chip's tools will read. Flat timing is run
+in both readings at both corners, and the block is closed only where both
+pass.
+
 .. include:: generated/crossings.rst
 
 5.2 Port timing of the block
@@ -237,9 +247,10 @@ spans two periods of either clock in every mode. The two resets can be
 asserted and released in any order, alone or together, and the block needs no
 order between them or against the clocks. A domain is released at the second
 rising edge of its clock after its pin rises. The behaviour of each port
-during and after each reset is given in the interface description, section
-10. After the release of ``pix_rst_n`` the histogram banks are cleared in 512
-cycles and the background table in 256 cycles before a frame is accepted.
+during and after each reset is given in the interface description,
+section 10. After the release of ``pix_rst_n`` the histogram banks are cleared
+in 512 cycles and the background table in 256 cycles before a frame is
+accepted.
 
 9. Keep-outs and halos
 ======================

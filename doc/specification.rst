@@ -1395,36 +1395,44 @@ the region path cannot come near the estimate while the root table and the
 label flags are held in flops (section 5.4). ``LIVE_LABELS`` stays at 128,
 because the ``blanking`` bench run needs 128 labels on one line (DR-9), and no
 logic is added or removed to reach a size. The estimate is therefore corrected
-to the measured figures below, taken from the project's run records, with the
-locked limit of each level.
+to the counts of the release run f01 below. Synthesis cells include the
+buffers and ties of synthesis, and the logic cells leave them out, as the
+sign-off size check counts them against the planned limit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 18 16 32
+   :widths: 22 13 15 13 15 22
 
    * - Level
      - Estimate
-     - Measured
-     - Limit
-     - Run
+     - Synthesis cells
+     - Logic cells
+     - Registers
+     - Planned limit
    * - ``sce_stripe``
      - 16,000
-     - 38,043
+     - 35,605
+     - 34,297
+     - 6,262
      - 32,000
-     - p10, synthesis, 6,659 registers
    * - ``sce_top``
      - 14,000
-     - 23,689
+     - 23,381
+     - 22,576
+     - 7,564
      - 28,000
-     - t09, synthesis, 7,622 registers
    * - Block, four partitions and the top
      - 78,000
-     - 175,861
-     -
+     - 165,801
+     - 159,764
+     - 32,612
      -
 
-The partition's count is over its limit. The outline of section 10.2 was
-derived from run p09 (39,318 cells) and follows the count by its rule.
+The corrected estimate of the block is about 166,000 cells after synthesis,
+2.1 times the plan. The partition's logic count is 7% over its planned limit
+and within the sign-off bar of 48,000, and the top's is under its limit. The
+outline of section 10.2 was derived from run p09 (39,318 cells) and follows
+the count by its rule.
 
 10.5 Partition port budgets
 ---------------------------

@@ -45,3 +45,7 @@ t27,sce_top,synthesis 23381 cells,7848.00x1568.70,GDS and recorded sign-off figu
 f01,both,synthesis 35605 and 23381 cells,7848.00x1568.70,make signoff from a clean checkout (release),0.835 and 1.274 (sign-off),0.0,0.015 and 0.049 (sign-off); -0.011 flat,17 tracks,0,,f01_release.rst
 b02,sce_stripe,RTL (bench cases),,record rules and frame order at the flush,,,,,,,b02_flush_order.rst
 b03,sce_top,RTL (bench),,first_star with a full record ring,,,,,,,b03_first_star_ring.rst
+p17,sce_stripe,synthesis 35817 cells,1637.76x1350.72,GDS and recorded sign-off figures,1.023 (sign-off),0.0,0.042 (sign-off),,1 short,730666,p17_closure_layouts.rst
+t28,sce_top,synthesis 23327 cells,7848.00x1568.70,GDS and recorded sign-off figures,1.319 (sign-off),0.0,0.026 (sign-off),,,791202,p17_closure_layouts.rst
+p18,sce_stripe,synthesis 35817 cells,1637.76x1350.72,GDS (route ECO in rounds and tie join),0.977 (flow),0.0,0.102 (flow),,0 (flow),,p17_closure_layouts.rst
+t29,sce_top,synthesis 23327 cells,7848.00x1568.70,GDS (routed hold margin 0.10 ns),1.298 (flow),0.0,0.100 (flow),,,,p17_closure_layouts.rst
