@@ -31,6 +31,20 @@ set_extraction_rules_file $rcx_rules
 # Detailed route
 # ---------------------------------------------------------------------------
 
+# The SRAMs carry wide Metal1 at their outline, where the kit's rule M1.e
+# wants 0.22 um and the LEF only the plain 0.18 um, so a wire on the first
+# Metal1 track beside an SRAM broke M1.e. A Metal1 obstruction 0.10 um
+# round each SRAM keeps that track free.
+set sram_keep_out [ord::microns_to_dbu 0.10]
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create [ord::get_db_block] $metal1 \
+    [expr {[$box xMin] - $sram_keep_out}] [expr {[$box yMin] - $sram_keep_out}] \
+    [expr {[$box xMax] + $sram_keep_out}] [expr {[$box yMax] + $sram_keep_out}]
+}
+
 set route_options [list -bottom_routing_layer $route_bottom -top_routing_layer $route_top]
 detailed_route {*}$route_options -output_drc $reports/route_drc.rpt -verbose 1
 
