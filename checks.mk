@@ -347,11 +347,14 @@ signoff: stripe-back-end stripe-picture
 
 .PHONY: signoff
 
-# The kit's extra DRC rules on the top, which a release of this size leaves
-# out. It reads the partition's sign-off run for its clean GDS.
-DRC_JOBS ?= 4
+# The kit's extra DRC rules on both levels, which a release of this size
+# leaves out. A run that is no release takes them on the partition by
+# default, and the top's run reads the partition's sign-off run for its
+# clean GDS.
+DRC_JOBS ?= 6
 
 signoff-drc-extra:
+	signoff run signoff/sce_stripe.toml --only drc -j $(DRC_JOBS) --out $(SIGNOFF_OUT)/stripe_drc_extra
 	signoff run signoff/sce_top_drc.toml --only drc -j $(DRC_JOBS) --out $(SIGNOFF_OUT)/top_drc_extra
 
 .PHONY: signoff-drc-extra
