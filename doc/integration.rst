@@ -102,17 +102,17 @@ is the chip's share.
      - Run
    * - ``sce_stripe``
      - 0.055%
-     - 0.048%
+     - 0.055%
      - 2%
-     - release run f01, partition
+     - release run f02, partition
    * - ``sce_top``
-     - 0.538%
-     - 0.807%
+     - 0.535%
+     - 0.803%
      - 1%
-     - release run f01, top
+     - release run f02, top
    * - Sum
-     - 0.593%
-     - 0.855%
+     - 0.590%
+     - 0.858%
      - 3%
      -
 
@@ -204,7 +204,7 @@ The block has 21 scan chains, each between ``scan_in[k]`` and
 (``scan_in[4k + j]`` is chain j of ``u_stripe<k>``), chains 16 to 19 through
 the top's pixel domain and chain 20 through its APB domain. No chain crosses a
 clock domain. The lengths below are those of the release run's placements
-(f01), from their stitching logs, which the scan shift simulation (``make
+(f02), from their stitching logs, which the scan shift simulation (``make
 scan-shift-top``) also reads and confirms.
 
 .. list-table::
@@ -217,11 +217,11 @@ scan-shift-top``) also reads and confirms.
      - Domain
    * - 0 to 15
      - ``pix_clk``
-     - 1565 or 1566
-     - partitions, chains 0 and 2 of each 1565, 1 and 3 1566
+     - 1567 or 1568
+     - partitions, chains 0 and 2 of each 1567, 1 and 3 1568
    * - 16 to 19
      - ``pix_clk``
-     - 1831 to 1833
+     - 1831 to 1834
      - top, pixel domain
    * - 20
      - ``apb_clk``
@@ -233,7 +233,7 @@ Shift runs at 25 MHz (40 ns) on both clocks with ``scan_en`` and
 both reset pins reach their flops directly, without the synchronisers, so the
 tester releases a reset with recovery and removal time to its clock. While
 ``scan_en`` is 1 every SRAM enable is held off, so shifting never writes a
-memory. A load of the longest chain takes 1833 cycles, 73.3 us. The scan ports
+memory. A load of the longest chain takes 1834 cycles, 73.4 us. The scan ports
 have 10 ns of the 40 ns period in ``shift`` and a quarter of the period in
 ``func`` (interface description, section 7).
 
@@ -300,12 +300,12 @@ chip, with its reason.
    * - Metal density
      - The layouts carry no metal fill, so the density rules cannot pass on
        the block alone. Fill is inserted and checked at the chip.
-   * - The kit's extra DRC rules
+   * - The kit's extra DRC rules in the release runs
      - A release of a block over 10,000 cells runs the kit's main rules in
-       full and leaves out the extra ones, at both levels. The partition's
-       own run on the same layout (p15) ran the extra rules too and passed.
-       The top's runs set them aside, since they take well over an hour on a
-       die of 12 mm2 with four partitions inside.
+       full and leaves out the extra ones, at both levels. They ran on the
+       same layouts in runs of their own after release run f02: at the top
+       (partitions as checked black boxes) they passed in 50 minutes, and in
+       the partition in 21 minutes (``make signoff-drc-extra``).
    * - DRC inside the SRAMs
      - The kit's SRAMs are checked as black boxes, as delivered.
    * - IR drop from the chip's pads to the block's ring

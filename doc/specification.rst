@@ -1395,7 +1395,7 @@ the region path cannot come near the estimate while the root table and the
 label flags are held in flops (section 5.4). ``LIVE_LABELS`` stays at 128,
 because the ``blanking`` bench run needs 128 labels on one line (DR-9), and no
 logic is added or removed to reach a size. The estimate is therefore corrected
-to the counts of the release run f01 below. Synthesis cells include the
+to the counts of the release run f02 below. Synthesis cells include the
 buffers and ties of synthesis, and the logic cells leave them out, as the
 sign-off size check counts them against the planned limit.
 
@@ -1411,25 +1411,25 @@ sign-off size check counts them against the planned limit.
      - Planned limit
    * - ``sce_stripe``
      - 16,000
-     - 35,605
-     - 34,297
-     - 6,262
+     - 35,813
+     - 34,641
+     - 6,270
      - 32,000
    * - ``sce_top``
      - 14,000
-     - 23,381
-     - 22,576
+     - 23,327
+     - 22,331
      - 7,564
      - 28,000
    * - Block, four partitions and the top
      - 78,000
-     - 165,801
-     - 159,764
-     - 32,612
+     - 166,579
+     - 160,895
+     - 32,644
      -
 
-The corrected estimate of the block is about 166,000 cells after synthesis,
-2.1 times the plan. The partition's logic count is 7% over its planned limit
+The corrected estimate of the block is about 167,000 cells after synthesis,
+2.1 times the plan. The partition's logic count is 8% over its planned limit
 and within the sign-off bar of 48,000, and the top's is under its limit. The
 outline of section 10.2 was derived from run p09 (39,318 cells) and follows
 the count by its rule.

@@ -49,3 +49,4 @@ p17,sce_stripe,synthesis 35817 cells,1637.76x1350.72,GDS and recorded sign-off f
 t28,sce_top,synthesis 23327 cells,7848.00x1568.70,GDS and recorded sign-off figures,1.319 (sign-off),0.0,0.026 (sign-off),,,791202,p17_closure_layouts.rst
 p18,sce_stripe,synthesis 35817 cells,1637.76x1350.72,GDS (route ECO in rounds and tie join),0.977 (flow),0.0,0.102 (flow),,0 (flow),,p17_closure_layouts.rst
 t29,sce_top,synthesis 23327 cells,7848.00x1568.70,GDS (routed hold margin 0.10 ns),1.298 (flow),0.0,0.100 (flow),,,,p17_closure_layouts.rst
+f02,both,synthesis 35813 and 23327 cells,7848.00x1568.70,make signoff from a clean checkout (release),1.023 and 1.319 (sign-off),0.0,0.042 and 0.103 (sign-off); 0.080 flat,,0,,f02_release.rst
