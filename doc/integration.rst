@@ -303,7 +303,7 @@ chip, with its reason.
    * - The kit's extra DRC rules in the release runs
      - A release of a block over 10,000 cells runs the kit's main rules in
        full and leaves out the extra ones, at both levels. They ran on the
-       same layouts in runs of their own after release run f02: at the top
+       same layouts as release run f02, in runs of their own: at the top
        (partitions as checked black boxes) they passed in 50 minutes, and in
        the partition in 21 minutes (``make signoff-drc-extra``).
    * - DRC inside the SRAMs

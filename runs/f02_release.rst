@@ -115,9 +115,9 @@ integration notes' generated table.
 
 Every crossing meets both checks.
 
-After the release run, the kit's extra DRC rules ran on the same layouts with
-``--only drc`` and their own output folders, since a release of this size
-leaves them out: at the top (``make signoff-drc-extra``, six jobs, partitions
+The kit's extra DRC rules ran on the same layouts with ``--only drc`` and
+their own output folders, since a release of this size leaves them out: at
+the top, beside the release run's own sign-off of the top (``make signoff-drc-extra``, six jobs, partitions
 as black boxes checked by their own run) they passed in 50 minutes, and in
 the partition (a run that is no release takes them by default) they passed in
 21 minutes. ``make signoff-drc-extra`` now runs both.
