@@ -48,11 +48,16 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Modules below the top are found by name in rtl/, one module a file
+# Modules below the top are found by name in the RTL folder, one module a
+# file. SCE_RTL names another folder, such as a release's RTL taken from git.
+set rtl rtl
+if {[info exists env(SCE_RTL)] && $env(SCE_RTL) ne ""} {
+  set rtl $env(SCE_RTL)
+}
 if {$top eq "sce_top"} {
-  read_rtl -top $top -blackbox sce_stripe -library_dir rtl rtl/sce_pkg.sv rtl/$top.sv
+  read_rtl -top $top -blackbox sce_stripe -library_dir $rtl $rtl/sce_pkg.sv $rtl/$top.sv
 } else {
-  read_rtl -top $top -library_dir rtl rtl/sce_pkg.sv rtl/$top.sv
+  read_rtl -top $top -library_dir $rtl $rtl/sce_pkg.sv $rtl/$top.sv
 }
 
 read_sdc -read_dir /opt/signoff constraints/${top}_func.sdc
