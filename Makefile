@@ -65,7 +65,7 @@ STAMP_INPUTS_stripe_floorplan := $(STRIPE)/synth/sce_stripe.v constraints/sce_st
 	flow/sce_stripe/floorplan.tcl $(STRIPE_SET) $(FLOW_COMMON)
 STAMP_INPUTS_stripe_scan      := $(STRIPE)/1_floorplan.odb flow/sce_stripe/scan_swap.tcl $(STRIPE_SET) $(FLOW_COMMON)
 STAMP_INPUTS_stripe_pdn       := $(STRIPE)/2_scan.odb flow/sce_stripe/pdn.tcl $(STRIPE_SET) $(FLOW_COMMON)
-STAMP_INPUTS_stripe_place     := $(STRIPE)/3_pdn.odb flow/sce_stripe/place.tcl flow/sce_stripe/scan_stitch.tcl flow/sce_top/def_vias.tcl tools/layout_hooks.tcl \
+STAMP_INPUTS_stripe_place     := $(STRIPE)/3_pdn.odb flow/sce_stripe/place.tcl flow/common/spares.tcl flow/sce_stripe/scan_stitch.tcl flow/sce_top/def_vias.tcl tools/layout_hooks.tcl \
 	constraints/sce_stripe_func.sdc $(STRIPE_SET) $(FLOW_COMMON)
 
 stripe-floorplan: $(STRIPE)/1_floorplan.odb
@@ -188,7 +188,7 @@ STAMP_INPUTS_top_floorplan := $(TOP)/synth/sce_top.v constraints/sce_top_func.sd
 	$(TOP_VIEWS) $(TOP_SET) $(FLOW_COMMON)
 STAMP_INPUTS_top_scan      := $(TOP)/1_floorplan.odb flow/sce_top/scan_swap.tcl $(TOP_SET) $(FLOW_COMMON)
 STAMP_INPUTS_top_power     := $(TOP)/2_scan.odb flow/sce_top/power.tcl $(TOP_SET) $(FLOW_COMMON)
-STAMP_INPUTS_top_placement := $(TOP)/3_power.odb flow/sce_top/place.tcl flow/sce_top/clock_trunk.tcl \
+STAMP_INPUTS_top_placement := $(TOP)/3_power.odb flow/sce_top/place.tcl flow/sce_top/clock_trunk.tcl flow/common/spares.tcl \
 	flow/sce_top/scan_stitch.tcl flow/sce_top/def_vias.tcl tools/layout_hooks.tcl constraints/sce_top_func.sdc \
 	$(TOP_VIEWS) $(TOP_SET) $(FLOW_COMMON)
 

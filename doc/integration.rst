@@ -285,7 +285,19 @@ wires outside the block's outline.
      - whole outline
      - Metal1 to TopMetal2, every layer that the block uses
 
-10. Checks not run
+10. Spare cells
+===============
+
+Both levels hold clusters of spare cells for a metal-only fix (specification,
+section 10.7). Their instances are named ``spare_NNN_KIND`` (for example
+``spare_012_nand2_1``), and each cluster's tie cells drive the nets
+``spare_NNN_lo`` and ``spare_NNN_hi``. The chip's flow must keep them: the
+gates have open outputs and inputs on tie nets, and a tool that sweeps
+unloaded cells would take them out. The spare flops are sinks of the block's
+own clock trees and lie outside the scan chains. Their outputs are open, so
+they add no timing path, and the hand-off netlists, LEF and GDS contain them.
+
+11. Checks not run
 ==================
 
 The checks below were not run on the hand-off layouts. Each is left to the

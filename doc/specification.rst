@@ -1593,6 +1593,72 @@ The partition's functional SDC (``constraints/sce_stripe_func.sdc``) applies
 these figures by port group, and the flat slack of each group in its placed
 context is given in the integration notes, section 6.
 
+10.7 Spare cells
+----------------
+
+Both levels carry spare cells, so that a late logic fix can be made as a
+metal-only change on the routed layouts. The spares are kit cells of a
+general mix, grouped in clusters that lie on a square grid of 125 um over each
+partition's core and over the spine. The mix was chosen for the general case,
+before any fix was known. It is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Kit cell
+     - In a cluster
+     - Use
+   * - ``sg13g2_inv_2``
+     - 1
+     - inversion, a small repeater
+   * - ``sg13g2_buf_4``
+     - 1
+     - repeater, hold delay, a strong driver for a rerouted net
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - any two-input function with the inverter
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an added term in a sum of products or a product of sums
+   * - ``sg13g2_xor2_1``
+     - 1
+     - parity, compare and conditional inversion
+   * - ``sg13g2_mux2_1``
+     - 1
+     - select, and a hold path for a register without an enable
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a register with an asynchronous reset, like the design's own
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - the constants on every spare input
+
+Every input of a spare is tied low through its cluster's ``sg13g2_tielo``,
+the flop's ``RESET_B`` high through its ``sg13g2_tiehi``, and every output is
+left open. A fix reconnects the pins it needs on metal and leaves the tie
+cells in place. Spare gates and tie cells are kept from repair, and the flops
+are left free for the tree builder, which connects their clock pins: in the
+partition to ``pix_clk``, at the top to the spine tap's net. The spare flops
+are therefore clock sinks, and the clock reports count them. They are not in
+the scan chains, because the chains are stitched by location before the
+spares are placed, and a spare in a chain would have to be cut out of it on
+metal before it could be used. A flop taken by a fix is thus not scanned.
+
+The clusters are placed after the timing-driven global placement. Every grid
+square that holds placeable rows gets a cluster at its centre. No cluster
+lies within 40 um of an SRAM's halo in the partition, or 30 um at the top,
+because the SRAMs' pin edges carry the most crowded wiring of each layout, so
+a square whose centre falls there takes the middle of its rows beyond that
+margin. A cluster is then added at the farthest point of any row that is
+still more than 90 um from a cluster. A cluster takes two rows, its gates in one and the flop
+with its ties in the next, so its cells lie within about 12 um of the
+cluster's site. Every logic cell of either level therefore has each kind of
+spare within 110 um, centre to centre, which an own check measures on the
+routed layouts. The bands above and below the partitions at the top hold only
+port repeaters, so their clusters hold one inverter, one buffer and one tie
+cell. The outlines and die areas are unchanged.
+
 11. Partition record format
 ===========================
 

@@ -53,6 +53,13 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
 detailed_placement
 check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+set spare_clock_net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_ports $clock_pin]]]]
+source $here/../common/spares.tcl
 estimate_parasitics -placement
 
 # Pin swaps stay allowed: the misses are deep logic in the region path, where

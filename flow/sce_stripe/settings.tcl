@@ -94,3 +94,19 @@ set route_top         Metal5
 set antenna_margin    30
 set antenna_rounds    5
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# A grid of 125 um leaves every placeable point within 90 um of a cluster's
+# site, and a cluster's cells lie within about 12 um of the site, inside the
+# reach of 110 um of specification section 10.7.
+set spare_pitch       125.0
+set spare_reach       90.0
+set spare_step        10.0
+set spare_macro_halo  $macro_halo
+set spare_macro_margin 40.0
+set spare_mix         {sg13g2_inv_2 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+                       sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1}
+set spare_band_mix    {}
+set spare_band_masters {}

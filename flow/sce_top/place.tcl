@@ -129,6 +129,13 @@ if {[llength $tie_buffers]} {
 }
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Spare flops join the spine tap's net, so the spine's tree reaches them.
+set spare_clock_net [[$spine_tap findITerm X] getNet]
+source $repo_root/flow/common/spares.tcl
+
+# ---------------------------------------------------------------------------
 # Trunk balance
 # ---------------------------------------------------------------------------
 # The far partitions are brought to the target arrival by the size of the

@@ -126,3 +126,19 @@ set route_adjustment      {Metal2 0.35 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMet
 set place_density         0.60
 set repair_design_options {}
 set placed_wns_target_ns  -0.435
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# The pitch and reach are the partition's (specification section 10.7). The
+# bands above and below the partitions hold only port repeaters, and take
+# inverters and buffers alone.
+set spare_pitch        125.0
+set spare_reach        90.0
+set spare_step         10.0
+set spare_macro_halo   $sram_halo
+set spare_macro_margin  30.0
+set spare_mix          {sg13g2_inv_2 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+                        sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1}
+set spare_band_mix     {sg13g2_inv_2 sg13g2_buf_4}
+set spare_band_masters {sce_stripe}
