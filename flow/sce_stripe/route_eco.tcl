@@ -51,7 +51,7 @@ proc wire_segments {net} {
     } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
       lappend segments [list via [[$decoder getLayer] getName] {*}[lrange $last 1 2] [[$decoder getTechVia] getName]]
     } else {
-      flow_fail "wire of [$net getName] holds a shape this repair does not rewrite (op $op)"
+      return -code error "wire of [$net getName] holds a shape this repair does not rewrite (op $op)"
     }
   }
   return $segments
@@ -96,7 +96,11 @@ proc flatten_jog {net marker} {
   }
   set centre [ord::microns_to_dbu [expr {([lindex $marker 1] + [lindex $marker 3]) / 2.0}]]
   set limit [ord::microns_to_dbu 0.2]
-  set segments [wire_segments $net]
+  # A wire with patches or rectangles is left to the reroute rounds below
+  if {[catch {wire_segments $net} segments]} {
+    puts "eco: [$net getName] left to the reroute, $segments"
+    return 0
+  }
   set metal2 {}
   foreach segment $segments {
     if {[lrange $segment 0 1] eq {wire Metal2}} {
@@ -284,9 +288,10 @@ while {$left && $round < 3} {
   close $input
   puts "detailed route: $left markers left after reroute round $round"
 }
-# Last step beside the SRAMs: where a marker lies between two tie nets that
-# each hold one macro pin at the same constant, the second pin joins the first
-# net and its tie cell is removed, which frees the track between the pins
+# Last step beside the SRAMs: where a marker holds a tie net with one macro
+# pin, that pin joins the tie net of the nearest other pin of the same macro
+# at the same constant, and its tie cell is removed, which frees the track
+# beside the pin. The other net of the marker may be a tie net or a signal.
 proc tie_pin {net} {
   set driver ""
   set load ""
@@ -304,32 +309,63 @@ proc tie_pin {net} {
   return [list $driver $load]
 }
 
+proc tie_partner {drop driver load} {
+  set tie_master [[[$driver getInst] getMaster] getName]
+  set box [$load getBBox]
+  set best ""
+  set best_distance 0
+  foreach iterm [[$load getInst] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq $drop} continue
+    set pair [tie_pin $net]
+    if {![llength $pair]} {
+      set pair {}
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] eq $tie_master} {
+          set pair [list $other $iterm]
+        }
+      }
+      if {![llength $pair]} continue
+    }
+    if {[[[[lindex $pair 0] getInst] getMaster] getName] ne $tie_master} continue
+    set other [$iterm getBBox]
+    set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 if {$left} {
   set input [open $reports/route_eco_drc.rpt]
   set joined 0
   while {[gets $input line] >= 0} {
-    if {![regexp {srcs: net:(\S+) net:(\S+)} $line -> first second]} continue
-    set keep [$block findNet [string map {\\ {}} $first]]
-    set drop [$block findNet [string map {\\ {}} $second]]
-    if {$keep eq "NULL" || $drop eq "NULL"} continue
-    set kept [tie_pin $keep]
-    set dropped [tie_pin $drop]
-    if {![llength $kept] || ![llength $dropped]} continue
-    lassign $kept keep_driver keep_load
-    lassign $dropped drop_driver drop_load
-    if {[[[$keep_driver getInst] getMaster] getName] ne [[[$drop_driver getInst] getMaster] getName]} continue
-    set tie [$drop_driver getInst]
-    set tie_name [$tie getName]
-    set pin [$drop_load getMTerm]
-    odb::dbWire_destroy [$drop getWire]
-    odb::dbWire_destroy [$keep getWire]
-    $drop_load disconnect
-    $drop_driver disconnect
-    $drop_load connect $keep
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $drop
-    incr joined
-    puts "eco: [$pin getName] joined tie net [$keep getName], tie cell $tie_name removed"
+    if {![regexp {srcs: (.*)} $line -> sources]} continue
+    foreach source $sources {
+      if {![regexp {^net:(\S+)$} $source -> name]} continue
+      set drop [$block findNet [string map {\\ {}} $name]]
+      if {$drop eq "NULL"} continue
+      set dropped [tie_pin $drop]
+      if {![llength $dropped]} continue
+      lassign $dropped drop_driver drop_load
+      set keep [tie_partner $drop $drop_driver $drop_load]
+      if {$keep eq ""} continue
+      set tie [$drop_driver getInst]
+      set tie_name [$tie getName]
+      set pin [$drop_load getMTerm]
+      odb::dbWire_destroy [$drop getWire]
+      odb::dbWire_destroy [$keep getWire]
+      $drop_load disconnect
+      $drop_driver disconnect
+      $drop_load connect $keep
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $drop
+      incr joined
+      puts "eco: [$pin getName] joined tie net [$keep getName], tie cell $tie_name removed"
+      break
+    }
   }
   close $input
   if {$joined} {

@@ -41,10 +41,11 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 # ---------------------------------------------------------------------------
 # The global-route estimate misses long wires that run round the star RAM
 # or along the corridor, where a single buffer can break the slew limit once
-# the route is real
+# the route is real. The placement's repair options apply here too, since
+# without them a 1,750 um corridor wire of the test_mode tree kept 1.41 ns.
 set_max_transition $routed_max_slew [current_design]
 repair_routed_timing -hold_margin $hold_margin_routed -extract_args [list -ext_model_file $rcx_rules] \
-  -design_args [list -slew_margin $slew_margin] -route_args $route_options
+  -design_args [list {*}$repair_design_options -slew_margin $slew_margin] -route_args $route_options
 
 set markers [finish_route]
 puts "detailed route: $markers markers left"
