@@ -223,8 +223,8 @@ layout-targets:
 
 # Bad inputs made by the script: a top cell moved into the west channel,
 # landing flops three cycles late in a copy of the lane's RTL, the top die
-# stretched by half in a copy of its DEF, and the buffer of stripe0_valid_in
-# moved 500 um from its port
+# stretched by half in a copy of its DEF, the buffer of stripe0_valid_in
+# moved 500 um from its port, and the partition's middle spare cluster taken out
 layout-targets-bad:
 	! $(call layout_targets,channel) --fault channel > $(OWN)/layout_targets_channel.log 2>&1
 	grep 'FAIL west channel holds no cells' $(OWN)/layout_targets_channel.log
@@ -234,6 +234,8 @@ layout-targets-bad:
 	grep 'FAIL top die aspect ratio' $(OWN)/layout_targets_outline.log
 	! $(call layout_targets,port_buffer) --fault port-buffer > $(OWN)/layout_targets_port_buffer.log 2>&1
 	grep 'FAIL stripe0 port buffers at most' $(OWN)/layout_targets_port_buffer.log
+	! $(call layout_targets,spare_cluster) --fault spare-cluster > $(OWN)/layout_targets_spare_cluster.log 2>&1
+	grep 'FAIL partition sg13g2_nand2_1: .* every logic cell within' $(OWN)/layout_targets_spare_cluster.log
 
 # ---------------------------------------------------------------------------
 # Clock arrival, crossings and budgets for the integration notes

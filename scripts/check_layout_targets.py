@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# check_layout_targets.py : outline, channels, port buffers and seam landing
+# check_layout_targets.py : outline, channels, ports, spares and seam landing
 # ---------------------------------------------------------------------------
 
 import argparse
+import math
 import re
 import shutil
 import subprocess
 import sys
 import tomllib
+
+import numpy
 from pathlib import Path
 
 # ---------------------------------------------------------------------------
@@ -36,6 +39,17 @@ HOLD_MASTER = re.compile(r"^sg13g2_dlygate")
 # that grows past this has left the path
 PATH_CELL_LIMIT = 64
 FAULT_DISTANCE_UM = 500.0
+
+# Spare cells (specification section 10.7): every logic cell has each kind
+# within the reach, centre to centre. The bands above and below the
+# partitions hold only port repeaters and need only the band's kinds.
+SPARE_REACH_UM = 110.0
+SPARE_NAME = re.compile(r"^spare_(\d+)_")
+SPARE_MIX = ["sg13g2_inv_2", "sg13g2_buf_4", "sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_a21oi_1",
+             "sg13g2_o21ai_1", "sg13g2_xor2_1", "sg13g2_mux2_1", "sg13g2_sdfrbpq_1"]
+SPARE_BAND_MIX = ["sg13g2_inv_2", "sg13g2_buf_4"]
+SPARE_TIES = re.compile(r"^sg13g2_tie(lo|hi)$")
+SETTING = r"^set\s+%s\s+([0-9.]+)"
 
 SEAM_RTL = ["rtl/sce_pkg.sv", "rtl/sce_clock_gate.sv", "tb/cells/sg13g2_slgcp_1.v",
             "rtl/sce_closure_queue.sv", "tests/fixtures/seam_landing_tb.sv"]
@@ -252,15 +266,45 @@ def partition_utilization(layout, sizes):
     return core, cells, macros, (cells + macros) / core_area
 
 
-def check_partition(checker, layout, sizes):
+def read_setting(root, level, name):
+    path = Path(root, "flow", level, "settings.tcl")
+    match = re.search(SETTING % name, read_text(path), re.M)
+    if not match:
+        raise Miss("no setting %s in %s" % (name, path))
+    return float(match.group(1))
+
+
+def placeable_utilization(layout, sizes, area, halo):
+    # Standard cells over the area that the SRAMs and their halos leave free
+    lx, ly, ux, uy = area
+    free = (ux - lx) * (uy - ly)
+    cells = 0.0
+    for component in layout["components"]:
+        if component["master"] == PARTITION_MASTER or PHYSICAL_ONLY.match(component["master"]):
+            continue
+        box = footprint(component, sizes)
+        if component["master"].startswith("RM_IHPSG13"):
+            box = (max(box[0] - halo, lx), max(box[1] - halo, ly), min(box[2] + halo, ux), min(box[3] + halo, uy))
+            if box[0] < box[2] and box[1] < box[3]:
+                free -= (box[2] - box[0]) * (box[3] - box[1])
+        elif lx <= (box[0] + box[2]) / 2 <= ux:
+            cells += (box[2] - box[0]) * (box[3] - box[1])
+    return cells, free
+
+
+def check_partition(checker, layout, sizes, root):
     core, cells, macros, utilization = partition_utilization(layout, sizes)
     print("partition core %.2f x %.2f um, cells %.0f um2, SRAMs %.0f um2" %
           (core[2] - core[0], core[3] - core[1], cells, macros))
     print("partition utilization %.1f%% (target %.0f%% at the floorplan)" % (100 * utilization, 100 * PARTITION_UTILIZATION))
     checker.expect(cells > 0 and macros > 0, "partition holds standard cells and SRAMs")
+    halo = read_setting(root, "sce_stripe", "macro_halo")
+    cells, free = placeable_utilization(layout, sizes, core, halo)
+    print("partition standard cells %.0f um2 over %.0f um2 placeable (SRAMs and %.0f um halos out): %.1f%%" %
+          (cells, free, halo, 100 * cells / free))
 
 
-def check_top(checker, layout, sizes, partition_die):
+def check_top(checker, layout, sizes, partition_die, root):
     width = partition_die[2] - partition_die[0]
     height = partition_die[3] - partition_die[1]
     sizes = dict(sizes)
@@ -293,6 +337,11 @@ def check_top(checker, layout, sizes, partition_die):
     print("spine %.2f x %.2f um, cells %.0f um2, SRAMs %.0f um2, cells outside the spine %.0f um2" %
           (spine[2] - spine[0], spine[3] - spine[1], inside, macros, outside))
     print("spine utilization %.1f%% (target %.0f%% at the floorplan)" % (100 * utilization, 100 * SPINE_UTILIZATION))
+    halo = read_setting(root, "sce_top", "sram_halo")
+    cells, free = placeable_utilization(layout, sizes, spine, halo)
+    checker.expect(0 < free and 0 < cells < free,
+                   "spine standard cells %.0f um2 over %.0f um2 placeable (SRAMs and %.0f um halos out): %.1f%%" %
+                   (cells, free, halo, 100 * cells / free if free > 0 else 0.0))
 
     # Channels of the west and east pairs, over the partitions' height
     for left, right, name in ((0, 1, "west"), (2, 3, "east")):
@@ -425,6 +474,93 @@ def check_stripe_ports(checker, layout, sizes, outputs):
               (group, max(len(path["chain"]) for path in ports.values()), distance, port, cell))
 
 
+def spare_use(layout, outputs):
+    # A spare is in use once an input leaves its tie net or an output gains a load
+    cells = {component["name"]: component for component in layout["components"]}
+    tie_nets = set()
+    pins_of = {}
+    for net, connections in layout["nets"].items():
+        for instance, pin in connections:
+            if instance in cells and SPARE_TIES.match(cells[instance]["master"]):
+                tie_nets.add(net)
+            pins_of.setdefault(instance, []).append((pin, net, len(connections)))
+    used = set()
+    for name, component in cells.items():
+        if not SPARE_NAME.match(name) or SPARE_TIES.match(component["master"]):
+            continue
+        for pin, net, count in pins_of.get(name, []):
+            if pin in outputs.get(component["master"], ()):
+                if count > 1:
+                    used.add(name)
+            elif pin != "CLK" and net not in tie_nets:
+                used.add(name)
+    return used
+
+
+def check_spares(checker, level, layout, sizes, outputs, bands):
+    spares = [component for component in layout["components"]
+              if SPARE_NAME.match(component["name"]) and not SPARE_TIES.match(component["master"])]
+    logic = [component for component in layout["components"]
+             if component["master"].startswith("sg13g2_") and not SPARE_NAME.match(component["name"])
+             and not PHYSICAL_ONLY.match(component["master"]) and not ANTENNA_DIODE.match(component["master"])
+             and not SPARE_TIES.match(component["master"])]
+    clusters = {SPARE_NAME.match(component["name"]).group(1) for component in spares}
+    area = sum((footprint(component, sizes)[2] - component["x"]) * (footprint(component, sizes)[3] - component["y"])
+               for component in layout["components"] if SPARE_NAME.match(component["name"]))
+    used = spare_use(layout, outputs)
+    print("%s spares: %d clusters, %d spare cells (%.1f%% of %d logic cells), %.0f um2 with their ties, %d in use" %
+          (level, len(clusters), len(spares), 100.0 * len(spares) / max(len(logic), 1), len(logic), area, len(used)))
+    checker.expect(len(spares) > 0 and len(logic) > 0, "%s holds spare cells and logic cells" % level)
+    if not spares or not logic:
+        return
+
+    centres = numpy.array([centre(component, sizes) for component in logic])
+    in_band = numpy.zeros(len(logic), dtype=bool)
+    for low, high in bands:
+        in_band |= (centres[:, 0] >= low) & (centres[:, 0] <= high)
+    print("%s spare reach is the distance between cell centres; %d cells lie in the port bands" % (level, in_band.sum()))
+    for kind in SPARE_MIX:
+        needed = centres if kind in SPARE_BAND_MIX else centres[~in_band]
+        names = [component["name"] for component in logic]
+        if kind not in SPARE_BAND_MIX:
+            names = [name for name, band in zip(names, in_band) if not band]
+        if len(needed) == 0:
+            continue
+        figures = []
+        for pool in (spares, [component for component in spares if component["name"] not in used]):
+            places = numpy.array([centre(component, sizes) for component in pool if component["master"] == kind])
+            if len(places) == 0:
+                figures.append((float("inf"), None))
+                continue
+            nearest = numpy.full(len(needed), numpy.inf)
+            for start in range(0, len(places), 64):
+                block = places[start:start + 64]
+                distance = numpy.hypot(needed[:, None, 0] - block[None, :, 0], needed[:, None, 1] - block[None, :, 1])
+                nearest = numpy.minimum(nearest, distance.min(axis=1))
+            worst = int(nearest.argmax())
+            figures.append((float(nearest[worst]), names[worst]))
+        (distance, name), (free_distance, _) = figures
+        count = sum(1 for component in spares if component["master"] == kind)
+        checker.expect(distance <= SPARE_REACH_UM,
+                       "%s %s: %d spares, every logic cell within %.0f um (farthest %.1f um, %s; %.1f um to a free one)" %
+                       (level, kind, count, SPARE_REACH_UM, distance, name, free_distance))
+
+
+def remove_spare_cluster(layout, sizes):
+    # The cluster nearest the core's middle goes, with its ties
+    core = core_box(layout, sizes)
+    middle = ((core[0] + core[2]) / 2, (core[1] + core[3]) / 2)
+    spares = [component for component in layout["components"] if SPARE_NAME.match(component["name"])]
+    if not spares:
+        raise Miss("no spare cluster to take out")
+    nearest = min(spares, key=lambda component: math.dist(centre(component, sizes), middle))
+    cluster = SPARE_NAME.match(nearest["name"]).group(1)
+    layout["components"] = [component for component in layout["components"]
+                            if not (SPARE_NAME.match(component["name"]) and
+                                    SPARE_NAME.match(component["name"]).group(1) == cluster)]
+    print("fault: spare cluster %s taken out of the partition" % cluster)
+
+
 def check_seam_wiring(checker, root):
     top = read_text(Path(root, "rtl", "sce_top.sv"))
     record_path = read_text(Path(root, "rtl", "sce_record_path.sv"))
@@ -528,24 +664,31 @@ def main():
     parser.add_argument("--kit", required=True)
     parser.add_argument("--work", required=True, help="build folder for the seam landing bench and faulted layouts")
     parser.add_argument("--root", default=".")
-    parser.add_argument("--fault", choices=["channel", "seam", "outline", "port-buffer"])
+    parser.add_argument("--fault", choices=["channel", "seam", "outline", "port-buffer", "spare-cluster"])
     arguments = parser.parse_args()
 
     checker = Checker()
     try:
         sizes = read_lef_sizes(arguments.kit)
         outputs = read_lef_outputs(arguments.kit)
-        partition = read_def(arguments.partition_def)
+        partition = read_def(arguments.partition_def, connectivity=True)
         top_def = arguments.top_def
         if arguments.fault == "outline":
             top_def = stretch_die(top_def, arguments.work)
         top = read_def(top_def, connectivity=True)
         print("partition layout %s" % arguments.partition_def)
-        check_partition(checker, partition, sizes)
+        check_partition(checker, partition, sizes, arguments.root)
+        if arguments.fault == "spare-cluster":
+            remove_spare_cluster(partition, sizes)
+        check_spares(checker, "partition", partition, sizes, outputs, [])
         print("top layout %s" % top_def)
         if arguments.fault == "channel":
             move_into_channel(top, sizes, partition["die"])
-        check_top(checker, top, sizes, partition["die"])
+        check_top(checker, top, sizes, partition["die"], arguments.root)
+        width = partition["die"][2] - partition["die"][0]
+        bands = [(component["x"], component["x"] + width) for component in top["components"]
+                 if component["master"] == PARTITION_MASTER]
+        check_spares(checker, "top", top, sizes, outputs, bands)
         check_outline(checker, partition, top, arguments.root)
         if arguments.fault == "port-buffer":
             move_port_buffer(top)
