@@ -13,7 +13,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below was shown with a concrete failing
 case. The plan was then corrected, and the specification carries the fix. A
 second review of the plan, made by reading alone, added the cases R2-1 to R2-6.
-The review of the changed floorplan (section 3) added F3-1 to F3-9.
+The review of the changed floorplan (section 3) added F3-1 to F3-9. A reading
+of release 1.0.1 for its use in a chip added R5-1 to R5-3.
 
 2. Findings
 ===========
@@ -165,6 +166,21 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
        discarded, both banks are cleared, rows 0 and 1 are loaded again, and
        processing resumes at the next frame marker.
      - ``review``, ``errors``
+   * - R5-1
+     - Neither level has a spare cell, so a late logic fix needs a new
+       placement and a full re-spin of both levels.
+     - serious
+     - Clusters of spare gates and flops on a 125 um grid over each
+       partition and the spine, with every logic cell within 110 um of each
+       kind (specification, section 10.7).
+     - release run f03, own layout targets (spare reach)
+   * - R5-3
+     - The spine's utilization after routing is not measured, so the
+       margin left for repair and spares at the top is unknown.
+     - minor
+     - The own layout targets give the standard-cell area over the spine's
+       placeable area, SRAMs and their halos out, as for the partition.
+     - release run f03, own layout targets (spine utilization)
 
 3. Floorplan review at 5:1
 ==========================
