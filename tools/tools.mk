@@ -40,7 +40,7 @@ simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 # ---------------------------------------------------------------------------
 # Equivalence of a placed partition against its RTL
 # ---------------------------------------------------------------------------
-# $(call equivalence,TOP,NETLIST,STAGES,FOLDER,LIBS)
+# $(call equivalence,TOP,NETLIST,STAGES,FOLDER,LIBS[,RTL_FOLDER])
 # The checker refuses inputs in its working folder and paths through links,
 # so it runs in the real folder with its inputs one level below.
 
@@ -50,7 +50,8 @@ equivalence = set -e; \
 	cp -r $(3) $$folder/in/stages; \
 	python3 tools/strip_ports.py $(2) $$folder/in/net.v scan_out; \
 	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(5)) --remove-port scan_out \
-	  -o $$folder/in/ref.v --findings $$folder/in/findings.txt -y rtl rtl/sce_pkg.sv rtl/$(1).sv \
+	  -o $$folder/in/ref.v --findings $$folder/in/findings.txt \
+	  -y $(or $(6),rtl) $(or $(6),rtl)/sce_pkg.sv $(or $(6),rtl)/$(1).sv \
 	  > $$folder/ref.log 2>&1; \
 	sed -e "s|@LIBS@|$(foreach lib,$(5),'in/$(notdir $(lib))',)|; s|,\]|]|" tools/$(1)_equiv.yaml > $$folder/job.yaml; \
 	cd $$folder; status=0; $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || status=$$?; \
