@@ -33,7 +33,7 @@ bench-check:
 bench-cases:
 	bash scripts/bench_cases.sh $(BUILD)/bench_cases neighbour_abort full_frame flush_wait
 	bash scripts/bench_stripe.sh $(BUILD)/bench_stripe full_frame:0 full_frame:1 full_frame:2 full_frame:3 partition_abort:1 \
-	  seams:1:36 flush_wait:1
+	  seams:1:36 flush_wait:1 flush_overflow:1
 
 # Each record check of the partition bench must fail on a mutant of its own,
 # with its own message: $(call bench_bad,MUTANT,CASE:STRIPE[:DELAY],MESSAGE).
@@ -50,6 +50,7 @@ bench-cases-bad:
 	$(call bench_bad,frame_end_overtakes,seams:0,records after the last FRAME_END)
 	$(call bench_bad,frame_max_pending,partition_abort:1,FRAME_END not sent within)
 	$(call bench_bad,frame_end_error,partition_abort:1,FRAME_END error bit 0. expected 1)
+	$(call bench_bad,frame_end_error,flush_overflow:1,frame 1: FRAME_END error bit 0. expected 1)
 	$(call bench_bad,length_silent,partition_abort:1,[0-9]+ LENGTH pulses. expected [0-9]+)
 	$(call bench_bad,snap_early,seams:1:36,MISMATCH seams stripe 1)
 
@@ -79,7 +80,8 @@ record-rules-bad:
 	$(call rules_top,frame_tag,1,seams,frame parity)
 
 # Flush of 128 open classes behind a full ring. Frame 1 overflows its line
-# queue during the flush, which also marks frame 0 invalid, so this run fails.
+# queue during the flush and its list is marked invalid, which the model does
+# not predict, so this run fails. Frame 0 stays valid.
 bench-ring-full:
 	bash scripts/bench_stripe.sh $(BUILD)/bench_ring_full ring_full:1
 

@@ -1013,8 +1013,10 @@ RIGHT keys of stripe 3.
    * - 0
      - [91]
      - error
-     - FRAME_END, set when the partition saw any error in the frame. 0 in
-       the other types.
+     - FRAME_END, set when the partition saw an error of the frame, including
+       line-end overflow after the frame end. An OVERFLOW raised during the
+       frame's flush belongs to the next frame and does not set it. 0 in the
+       other types.
    * - 0
      - [90:57]
      - ``sum_i[33:0]``
@@ -1053,7 +1055,11 @@ RIGHT keys of stripe 3.
 
 ``sta_frame_start_out``, ``sta_frame_end_out`` and ``sta_error_out`` are
 one-cycle pulses. The top lands them in flops, counts the frame, and sets the
-sticky ``ERRORS`` bits through the status transfer (section 5.5).
+sticky ``ERRORS`` bits through the status transfer (section 5.5). An error
+pulse counts against the frame that the stripe started last, and only while
+that frame is open at the top. An OVERFLOW pulse during a frame-end flush
+therefore counts against the next frame, and the FRAME_END record of the
+flushed frame does not carry it (section 11).
 
 10. Resets
 ==========
@@ -1195,6 +1201,13 @@ case in which two requests meet on one address or resource.
    * - A frame starts before the previous frame's records have all arrived
      - Normal operation. Its list takes a bank when the previous list
        completes.
+   * - A partition raises OVERFLOW while it flushes the previous frame
+     - The OVERFLOW belongs to the new frame, because the previous frame's
+       pixels, runs and lines have all been taken when its flush starts.
+       ``sta_error_out`` pulses, ``ERRORS.OVERFLOW`` is set and the new
+       frame's list is invalid. The previous frame's FRAME_END record carries
+       no error for it, so that list can still complete as valid, with
+       ``ERRORS.OVERFLOW`` already set (specification, sections 5.6 and 8).
    * - A frame's list needs a bank while both banks are held, one draining and
        one complete and waiting
      - The list is discarded, ``LIST_LOST`` is set and ``LOST_COUNT`` is

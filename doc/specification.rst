@@ -427,21 +427,50 @@ closures are released 35 cycles after the write, and the scan takes the rest.
 
 The flush must end before the new frame's third line has finished, about
 3,270 cycles after the last pixel at minimum blanking, because a line that
-finishes while two lines wait raises OVERFLOW (section 6.5). That OVERFLOW is
-reported for the new frame, and the closure unit also counts it against the
-ending frame, whose FRAME_END record then carries the error. With all 128
-labels open the gathers alone take about 970 cycles, and each record that
-finds the ring full waits for a closure credit. At one credit every 100
-cycles the flush therefore absorbs about (3,270 - 32 - 970) / 100 = 22 such
-waits. A ring that is full at the frame end makes every ring write wait, so
-the flush takes 129 credits. That is 12,900 cycles at 100 cycles each, and
-both lists are invalid. Even at the 25 cycles of an idle divider it is about
-3,260 cycles, which leaves no margin. The two partition testbench cases below
-show both sides of the limit.
+finishes while two lines wait raises OVERFLOW (section 6.5). That OVERFLOW
+marks the new frame's list invalid. With all 128 labels open the gathers alone
+take about 970 cycles, and each record that finds the ring full waits for a
+closure credit. At one credit every 100 cycles the flush therefore absorbs
+about (3,270 - 32 - 970) / 100 = 22 such waits. A ring that is full at the
+frame end makes every ring write wait, so the flush takes 129 credits. That is
+12,900 cycles at 100 cycles each, and the new frame's list is invalid. Even at
+the 25 cycles of an idle divider it is about 3,260 cycles, which leaves no
+margin.
+
+An OVERFLOW raised during the flush never loses data of the ending frame. The
+flush starts only after the seam keys unit has taken the frame's last line-end
+step and ended its contact runs, so every pixel, run, merge and line of that
+frame has passed the units that can overflow. The closure unit therefore keeps
+such an OVERFLOW off the ending frame's FRAME_END record, and it counts against
+the new frame alone. Line-end overflow of the ending frame between its end and
+the flush start still reaches that record (section 8). The sources of OVERFLOW
+and what each can lose once the flush has started are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 42
+   :widths: 34 66
+
+   * - Source
+     - Data lost during the flush
+   * - Labels
+     - A region of the new frame whose run finds no spare label, often
+       because the flush has not yet returned the ending frame's labels.
+   * - Run update queue
+     - Run sums of the new frame.
+   * - Seam record queue
+     - A LINK record of two classes of the new frame.
+   * - Line queue (two lines)
+     - The line-end step of a line of the new frame.
+   * - Neighbour bit queue, key and holder tables
+     - Neighbour bits or keys of a line of the new frame.
+
+The partition testbench cases below show both sides of the time limit, and an
+OVERFLOW of the new frame during the flush. The cycles are counted from the
+last pixel of frame 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 20 42
 
    * - Case
      - Ring at flush start
@@ -454,7 +483,13 @@ show both sides of the limit.
    * - ``ring_full``
      - 101 of 128
      - 10,161 cycles
-     - OVERFLOW in frame 1 from its line 2, both lists invalid
+     - OVERFLOW in frame 1 from its line 2 (3,273 cycles), frame 0 valid,
+       frame 1 invalid
+   * - ``flush_overflow``
+     - 0 of 128
+     - 995 cycles
+     - frame 1 out of labels on its line 0 from 175 cycles, frame 0 valid,
+       frame 1 invalid
 
 6. Seam join
 ============
@@ -916,12 +951,19 @@ requested again before the next frame marker is accepted.
 An early frame marker that caused an abort does not start a frame. The
 partition resynchronises, so the frame that the marker starts is discarded as
 STRAY and processing resumes at the following frame marker. STRAY pixels
-between frames do not mark the next frame's list invalid. OVERFLOW raised by
-the last lines of a frame after the next frame has started marks the old
-frame's list invalid through its FRAME_END record. It sets no ``ERRORS`` bit
-and leaves the new frame's list valid. A frame's list is
-valid when none of LENGTH, EARLY, OVERFLOW, ALIGN and SEAM occurred in it and
-the list was not lost.
+between frames do not mark the next frame's list invalid.
+
+OVERFLOW counts against the frame whose data it loses. OVERFLOW raised by the
+last lines of a frame after the next frame has started marks the old frame's
+list invalid through its FRAME_END record. It sets no ``ERRORS`` bit and
+leaves the new frame's list valid. OVERFLOW raised while a partition flushes a
+frame can lose only data of the next frame (section 5.6). It pulses
+``sta_error_out``, sets ``ERRORS.OVERFLOW`` and marks the next frame's list
+invalid, and the flushed frame's FRAME_END record does not carry it. Because
+``ERRORS`` is not kept per frame, its OVERFLOW bit can already be set when the
+flushed frame's list completes as valid. A frame's list is valid when none of
+LENGTH, EARLY, OVERFLOW, ALIGN and SEAM occurred in it and the list was not
+lost.
 
 9. Clocks, resets and modes
 ===========================
@@ -2032,10 +2074,11 @@ listed below.
        row whose background changes (R2-1, R2-2, R2-3, R2-5, R2-6). Label
        overflow in stripe 0 of frame 0.
 
-Four cases are written with the others but are not among the twelve runs,
+Five cases are written with the others but are not among the twelve runs,
 which is the most the sign-off bench check takes. ``make bench-cases`` runs the
 first three on the same testbench. ``ring_full`` lies beyond the load of
-section 5.6 and runs only on the partition's testbench.
+section 5.6, and ``flush_overflow`` sets ``ERRORS.OVERFLOW`` before the valid
+list of frame 0 completes, so both run only on the partition's testbench.
 
 .. list-table::
    :header-rows: 1
@@ -2065,8 +2108,13 @@ section 5.6 and runs only on the partition's testbench.
      - 2
      - As ``flush_wait`` with 128 closures two lines before the frame end, so
        the ring is nearly full when the flush starts. Frame 1 overflows its
-       line queue and both lists are invalid, which the model does not
-       predict, so ``make bench-ring-full`` fails.
+       line queue and its list is invalid, which the model does not predict,
+       so ``make bench-ring-full`` fails. The list of frame 0 is valid.
+   * - ``flush_overflow``
+     - 2
+     - Minimum blanking. Stripe 1 opens 128 classes on the last line of
+       frame 0, and line 0 of frame 1 asks for 200 new labels during that
+       flush, so frame 1 overflows while frame 0 stays valid (section 5.6).
 
 12.5 Partition bench
 --------------------
@@ -2142,7 +2190,12 @@ the lines it no longer processes still arrive at the neighbours' line ends. The
 bench expects one LENGTH pulse in such a frame, STRAY pulses until the next frame
 start and the FRAME_END record with ``error`` set, and fails on any other status
 error. The records of an aborted frame are not compared, because its list is
-invalid and the classes it flushes depend on where the abort meets the line. An
+invalid and the classes it flushes depend on where the abort meets the line.
+In a frame that ``NAME.expect`` gives as overflowing, the bench takes OVERFLOW
+pulses, and expects the FRAME_END record with ``error`` set once one has
+arrived. Without a pulse it takes either value, because line-end overflow
+after the next frame start reaches the FRAME_END record alone. The records of
+such a frame are not compared either. An
 early frame marker resynchronises the whole source, and ALIGN and a neighbour's
 abort need the other partitions, so scenes with these are left to the top's
 testbench and refused here.
@@ -2217,6 +2270,9 @@ check named.
    * - ``frame_end_error``
      - ``partition_abort`` 1
      - FRAME_END ``error`` of an aborted frame (stuck at 0).
+   * - ``frame_end_error``
+     - ``flush_overflow`` 1
+     - FRAME_END ``error`` of a frame that pulsed OVERFLOW (stuck at 0).
    * - ``length_silent``
      - ``partition_abort`` 1
      - LENGTH pulses (a short line aborts without LENGTH).
@@ -2225,9 +2281,9 @@ check named.
      - Any record check (classes that wait for the line end close before its
        neighbour bits are applied). The run with a delay of 4 cycles passes.
 
-``make bench-cases`` also runs ``flush_wait`` on stripe 1 (section 5.6), and
-``make bench-ring-full`` runs ``ring_full`` on stripe 1, which fails (section
-5.6).
+``make bench-cases`` also runs ``flush_wait`` and ``flush_overflow`` on
+stripe 1 (section 5.6), and ``make bench-ring-full`` runs ``ring_full`` on
+stripe 1, which fails (section 5.6).
 
 12.6 Record rules
 -----------------

@@ -266,6 +266,16 @@ def alignment():
     expect('valid', [result.valid for result in model.run_scene(scene)], [False, True])
 
 
+@check
+def overflow_of_next_frame():
+    # frame 1 asks for 200 labels on its line 0, while the partition still flushes frame 0
+    objects = 'dot 0 2000 100 500\n' + ''.join(f'dot 1 {1036 + 5 * index} 0 300\n' for index in range(200))
+    results = model.run_scene(flat_scene(objects, frames=2))
+    expect('lists', [(result.frame, result.valid, result.overflow) for result in results],
+           [(0, True, []), (1, False, [1])])
+    expect('frame 0', results[0].stars, [(500, 100 * 1024, 2000 * 1024)])
+
+
 def main():
     failures = 0
     for function in CHECKS:

@@ -768,8 +768,8 @@ def ring_full():
     scene.comment('them into the record ring ahead of the closure credits. The last line holds 128 more, so')
     scene.comment('every label is open at the frame end and the flush waits for ring room class by class.')
     scene.comment('Frame 1 opens four single pixels on its line 0 while that flush is still running. The')
-    scene.comment('flush outlasts two lines of frame 1, whose line queue overflows, and the partition marks')
-    scene.comment('both lists invalid, which the model does not predict.')
+    scene.comment('flush outlasts two lines of frame 1, whose line queue overflows. The partition marks the')
+    scene.comment('list of frame 1 invalid, which the model does not predict, and frame 0 stays valid.')
     scene.flat(2, blank=64)
 
     scene.text()
@@ -811,6 +811,28 @@ def flush_wait():
     for index in range(4):
         scene.dot(1, 1124 + 50 * index, 0, 1000 + 10 * index)
         scene.spot(1, 1200 + 150 * index, 120 + 20 * index, 1500 + 100 * index, 2)
+    return scene
+
+
+@case
+def flush_overflow():
+    scene = SceneFile('flush_overflow', 'next frame out of labels during the frame-end flush, minimum blanking')
+    scene.comment('Stripe 1 of frame 0 holds 128 single pixels on its last line, so every label is open at')
+    scene.comment('the frame end and returns only as the flush gathers it. Line 0 of frame 1 starts while')
+    scene.comment('that flush runs and asks for 200 new labels, so frame 1 overflows. No data of frame 0 is')
+    scene.comment('lost, and its FRAME_END record carries no error.')
+    scene.flat(2, blank=64)
+
+    scene.text()
+    scene.comment('frame 0, stripe 1: a star on lines 100 to 104, and 128 single pixels on line 255 at')
+    scene.comment('x = 1027 + 8i, value 600 + 3i')
+    scene.spot(0, 1500, 102, 2000, 2)
+    for index in range(128):
+        scene.dot(0, 1027 + 8 * index, 255, 600 + 3 * index)
+
+    scene.text()
+    scene.comment('frame 1, stripe 1')
+    label_overflow(scene, 1, 1, 0, 500)
     return scene
 
 

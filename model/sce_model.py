@@ -758,7 +758,8 @@ def run_scene(scene):
         for tile_row, column, value in medians:
             table[tile_row, column] = value
 
-        # regions and list
+        # regions and list. An overflow marks only the frame whose pixels it
+        # loses, even when it is raised during the previous frame's flush.
         overflow = overflow_stripes(foreground)
         if overflow:
             valid = False

@@ -71,7 +71,6 @@ module sce_closure #(
   logic frame_open;
   logic error_open;
   logic error_end;
-  logic flushing;
 
   typedef enum logic [2:0] {F_IDLE, F_MARK, F_GATHER, F_MAX, F_REST, F_LAST, F_DONE} f_state_t;
   f_state_t   f_state;
@@ -96,7 +95,11 @@ module sce_closure #(
         if ((frame_error_in || overflow_in) && frame_open && !frame_start_in) begin
           error_open <= 1'b1;
         end
-        if ((frame_error_in && !frame_open) || (overflow_in && flushing) || end_overflow_in) begin
+        // An OVERFLOW raised during the flush can lose only the next frame's
+        // pixels, runs or lines, so it stays off this frame's FRAME_END record.
+        // Line-end overflow of this frame after its end arrives on
+        // end_overflow_in instead.
+        if ((frame_error_in && !frame_open) || end_overflow_in) begin
           error_end <= 1'b1;
         end
       end
@@ -233,7 +236,6 @@ module sce_closure #(
   assign lap_done = lap == 8'(N);
   assign rest     = f_state == F_MAX || f_state == F_REST;
 
-  assign flushing         = f_state != F_IDLE;
   assign flush_mark_out   = f_state == F_MARK;
   assign flush_parity_out = parity;
   assign max_req_out      = f_state == F_MAX;

@@ -187,8 +187,8 @@ module sce_control (
         flag_align[tail] <= 1'b1;
       end
 
-      // LENGTH, EARLY and OVERFLOW of an open frame; overflow during the
-      // flush reaches the list through the frame-end record instead
+      // LENGTH, EARLY and OVERFLOW of an open frame; line-end overflow after
+      // the frame end reaches the list through the frame-end record instead
       for (int k = 0; k < 4; k++) begin
         if (open[k] & (stripe_error[k][ERR_LENGTH] | stripe_error[k][ERR_EARLY] |
                        stripe_error[k][ERR_OVERFLOW])) begin

@@ -65,7 +65,7 @@ edits = {
     # closing classes of odd labels passed over by the gather scan until the frame-end flush
     'gather_odd_late': ('sce_closure.sv', 'u_region_path.u_closure',
                         '        G_SCAN: begin\n          if (scan_closing_in) begin\n',
-                        '        G_SCAN: begin\n          if (scan_closing_in && !(mutated && scan[0] && !flushing)) begin\n',
+                        '        G_SCAN: begin\n          if (scan_closing_in && !(mutated && scan[0] && f_state == F_IDLE)) begin\n',
                         '  typedef enum logic [2:0] {G_SCAN, G_READ, G_WAIT, G_CLOSE, G_RING} g_state_t;\n'),
     # error bit of the FRAME_END record stuck at 0
     'frame_end_error': ('sce_closure.sv', 'u_region_path.u_closure',

@@ -350,9 +350,19 @@ module sce_stripe_tb;
   int           stray_pulses;
   int           unexpected_pulses;
   bit           stray_allowed;
+  int           overflow_pulses [int];
+
+  // Whether the model gives the frame opened last as overflowing
+  function automatic bit overflow_open();
+    int index;
+    index = frame_starts - 1;
+    return index >= 0 && index < expected.lists.size() && expected.lists[index].overflow;
+  endfunction
 
   function automatic void end_of_frame(lane_record_t item);
     int    f;
+    bit    overflowed;
+    bit    wanted_error;
     string problems[$];
     if (lane_frames >= expected.lists.size()) begin
       fail($sformatf("FRAME_END of accepted frame %0d, only %0d expected", lane_frames, expected.lists.size()));
@@ -361,9 +371,16 @@ module sce_stripe_tb;
     f = expected.lists[lane_frames].frame;
     if (item.parity != lane_frames[0])
       fail($sformatf("frame %0d: parity %0d, expected %0d", f, item.parity, lane_frames[0]));
-    if (item.error != aborted(f))
-      fail($sformatf("frame %0d: FRAME_END error bit %0d, expected %0d", f, item.error, aborted(f)));
-    if (aborted(f)) return;
+
+    // A frame that the model gives as overflowing must carry the error bit once the
+    // stripe has pulsed OVERFLOW in it. Line-end overflow after the next frame has
+    // started reaches the FRAME_END record alone, so without a pulse either value holds.
+    overflowed = expected.lists[lane_frames].overflow;
+    wanted_error = aborted(f) || overflow_pulses.exists(lane_frames);
+    if (overflowed && !wanted_error) wanted_error = item.error;
+    if (item.error != wanted_error)
+      fail($sformatf("frame %0d: FRAME_END error bit %0d, expected %0d", f, item.error, wanted_error));
+    if (aborted(f) || overflowed) return;
     if (!records.frames.exists(f)) begin
       fail($sformatf("frame %0d: no expected records", f));
       return;
@@ -491,6 +508,8 @@ module sce_stripe_tb;
         stray_allowed = 1;
       end else if (sta_error === 4'b0100 && stray_allowed) begin
         stray_pulses++;
+      end else if (sta_error === 4'b1000 && overflow_open()) begin
+        overflow_pulses[frame_starts - 1]++;
       end else if (sta_error !== 4'b0000) begin
         if (unexpected_pulses == 0) fail($sformatf("status error pulse 0x%h", sta_error));
         unexpected_pulses++;
@@ -591,8 +610,8 @@ module sce_stripe_tb;
     foreach (scene.shorts[i])
       if (scene.shorts[i].stripe != stripe) fail("the partition bench takes short lines on the stripe under test only");
     foreach (expected.lists[i])
-      if (!expected.lists[i].valid && !aborted(expected.lists[i].frame))
-        fail("the partition bench takes only valid frames and frames that the stripe under test aborts");
+      if (!expected.lists[i].valid && !aborted(expected.lists[i].frame) && !expected.lists[i].overflow)
+        fail("the partition bench takes only valid frames, overflowing frames and frames that the stripe under test aborts");
     if (error_count != 0) finish_run();
     scene.prepare(scene.frames + 1);
     foreach (background_table[r, t]) background_table[r][t] = scene.bg_init;
@@ -647,6 +666,9 @@ module sce_stripe_tb;
       fail($sformatf("%0d records after the last FRAME_END", lane_bucket[0].size() + lane_bucket[1].size()));
     $display("%0d frames of records and %0d medians compared over %0d cycles, %0d frames aborted with %0d STRAY pulses",
              frames_compared, medians_seen, cycle, aborted_frames, stray_pulses);
+    foreach (overflow_pulses[index])
+      $display("frame %0d: %0d OVERFLOW pulses, FRAME_END error expected", expected.lists[index].frame,
+               overflow_pulses[index]);
     finish_run();
   end
 
