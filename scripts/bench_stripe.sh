@@ -9,8 +9,9 @@ build=$(mkdir -p "$1" && cd "$1" && pwd)
 shift
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-# Partition files as its design file lists them
-read -r -a rtl <<< "$(python3 -c "import json; print(' '.join(json.load(open('$root/designs/sce_stripe.json'))['files']))")"
+# Partition files as its design file lists them, from BENCH_RTL_ROOT if set
+rtl_root=${BENCH_RTL_ROOT:-$root}
+read -r -a rtl <<< "$(python3 -c "import json; print(' '.join('$rtl_root/' + name for name in json.load(open('$root/designs/sce_stripe.json'))['files']))")"
 
 cd "$root"
 verilator --binary --timing -j "${BENCH_JOBS:-4}" --threads 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

@@ -5,10 +5,19 @@ include  = "signoff/sce_top.limits.toml"
 design   = "design.json"
 patience = 4
 
+# Release 1.2 fixes the partition alone. The base's routed top, laid out
+# again from release 1.1's inputs, is read with the fixed partition's views
+# and written again, and must not differ from the base in anything.
 [files]
 synth = "build/sce_top/synth/sce_top.v"
-def   = "build/sce_top/final/sce_top.def"
-gds   = "build/sce_top/final/sce_top.gds"
+def   = "build/sce_top/fixed/sce_top.def"
+gds   = "build/sce_top/fixed/sce_top.gds"
+
+[frozen]
+start  = "build/sce_top/final/sce_top.def"
+keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
+          "TopVia2", "TopMetal2"]
 
 # Modes
 [[mode]]
@@ -75,12 +84,12 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
-# Hardened partition
+# Hardened partition, fixed in release 1.2 with its abstract unchanged
 [[macro]]
 name   = "sce_stripe"
-lef    = "build/sce_stripe/views/sce_stripe.lef"
-gds    = "build/sce_stripe/final/sce_stripe.gds"
-lib    = { slow = "build/sce_stripe/views/sce_stripe_slow.lib", typical = "build/sce_stripe/views/sce_stripe_typ.lib", fast = "build/sce_stripe/views/sce_stripe_fast.lib" }
+lef    = "build/sce_stripe/views_fixed/sce_stripe.lef"
+gds    = "build/sce_stripe/fixed/sce_stripe.gds"
+lib    = { slow = "build/sce_stripe/views_fixed/sce_stripe_slow.lib", typical = "build/sce_stripe/views_fixed/sce_stripe_typ.lib", fast = "build/sce_stripe/views_fixed/sce_stripe_fast.lib" }
 report = "build/signoff_runs/stripe_full/report.json"
 
 # Scan

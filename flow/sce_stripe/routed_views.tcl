@@ -9,6 +9,9 @@ source $here/settings.tcl
 
 set build    $::env(BUILD)
 set views    $build/views
+if {[info exists ::env(VIEWS)]} {
+  set views $::env(VIEWS)
+}
 set corner   $::env(CORNER)
 set stage_db $::env(STAGE_DB)
 file mkdir $views
