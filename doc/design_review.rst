@@ -174,6 +174,17 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
        partition and the spine, with every logic cell within 110 um of each
        kind (specification, section 10.7).
      - release run f03, own layout targets (spare reach)
+   * - R5-2
+     - An OVERFLOW raised during frame n's flush by frame n+1's line queue is
+       also counted against frame n, whose FRAME_END record then marks its
+       list invalid, though none of its data was lost (``ring_full``,
+       frame 0).
+     - minor
+     - The closure unit no longer counts an OVERFLOW raised during the flush
+       against the flushed frame (specification, section 5.6). Release 1.2
+       makes the change on metal alone, with one spare NOR2.
+     - ``flush_overflow`` (``make bench-cases``, and ``make bench-fix-base``
+       on release 1.1's RTL), run e01, release run f04
    * - R5-3
      - The spine's utilization after routing is not measured, so the
        margin left for repair and spares at the top is unknown.

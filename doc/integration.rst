@@ -296,6 +296,8 @@ gates have open outputs and inputs on tie nets, and a tool that sweeps
 unloaded cells would take them out. The spare flops are sinks of the block's
 own clock trees and lie outside the scan chains. Their outputs are open, so
 they add no timing path, and the hand-off netlists, LEF and GDS contain them.
+In release 1.2 the partition's ``spare_071_nor2_1`` carries the fix of the
+frame-end error (specification, section 5.6) and is no longer free.
 
 11. Checks not run
 ==================

@@ -1699,7 +1699,8 @@ cluster's site. Every logic cell of either level therefore has each kind of
 spare within 110 um, centre to centre, which an own check measures on the
 routed layouts. The bands above and below the partitions at the top hold only
 port repeaters, so their clusters hold one inverter, one buffer and one tie
-cell. The outlines and die areas are unchanged.
+cell. The outlines and die areas are unchanged. Release 1.2 takes one spare
+NOR2 of the partition for the fix of section 5.6, on Metal1 to Metal4.
 
 11. Partition record format
 ===========================
