@@ -8,6 +8,8 @@ import re
 import sys
 from pathlib import Path
 
+SPARE_NAME = re.compile(r"^spare_\d+_")
+
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
@@ -272,7 +274,11 @@ def check_chains(check, design, settings):
                     return True
         return False
 
-    flops = {name for name, c in components.items() if c["master"].startswith("sg13g2_sdf")}
+    # Spare flops (specification, section 10.7) are placed after the chains
+    # are stitched and stay out of them
+    scan = {name for name, c in components.items() if c["master"].startswith("sg13g2_sdf")}
+    spares = {name for name in scan if SPARE_NAME.match(name)}
+    flops = scan - spares
     chains = int(settings["scan_chains"])
     seen = set()
     lengths = []
@@ -296,7 +302,8 @@ def check_chains(check, design, settings):
         check.expect(closed and inverted % 2 == 0,
                      "chain %d runs from scan_in[%d] to scan_out[%d] (%d flops)" % (chain, chain, chain, length))
         lengths.append(length)
-    check.expect(seen == flops, "every scan flop sits on exactly one chain (%d of %d)" % (len(seen), len(flops)))
+    check.expect(seen == flops, "every scan flop but the spares sits on exactly one chain (%d of %d)" % (len(seen), len(flops)))
+    check.expect(not (seen & spares), "no spare flop sits on a chain (%d spares, %d on chains)" % (len(spares), len(seen & spares)))
     if lengths and min(lengths) > 0:
         check.expect((max(lengths) - min(lengths)) <= max(1, CHAIN_SPREAD * max(lengths)),
                      "chains balanced (%s)" % " ".join(str(length) for length in lengths))
