@@ -1700,7 +1700,37 @@ spare within 110 um, centre to centre, which an own check measures on the
 routed layouts. The bands above and below the partitions at the top hold only
 port repeaters, so their clusters hold one inverter, one buffer and one tie
 cell. The outlines and die areas are unchanged. Release 1.2 takes one spare
-NOR2 of the partition for the fix of section 5.6, on Metal1 to Metal4.
+NOR2 of the partition for the fix of section 5.6, on Metal1 to Metal4. The
+spares of release run f03 are counted below, the utilization added being
+their area with ties over the partition's core, and at the top over the
+spine's placeable area, band clusters included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 18 16 16 16
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Of logic cells
+     - Area with ties
+     - Utilization added
+   * - ``sce_stripe``
+     - 114
+     - 1,026
+     - 2.4%
+     - 18,823 um2
+     - 0.9%
+   * - ``sce_top``
+     - 282, 133 of them in the bands
+     - 1,607
+     - 5.0%
+     - 28,462 um2
+     - 1.9%
+
+The top's share is larger because its bands are 7.8 mm long on both sides of
+the partitions and hold repeaters that need a spare within the same reach,
+while the spine alone takes 149 full clusters.
 
 11. Partition record format
 ===========================
