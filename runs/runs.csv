@@ -54,3 +54,4 @@ p19,sce_stripe,synthesis 35813 cells,1637.76x1350.72,GDS with spare cells and re
 t30,sce_top,synthesis 23370 cells,7848.00x1568.70,GDS with spare cells and recorded sign-off figures,1.217 (sign-off),0.0,0.097 (sign-off),,0,825997,p19_spare_cells.rst
 e01,sce_stripe,release 1.1 routed partition with one spare NOR2,1637.76x1350.72,metal-only fix (4 nets on Metal1 to Metal4),0.931 (flow),0.0,0.101 (flow),,0,,e01_metal_fix.rst
 f03,both,synthesis 35813 and 23370 cells,7848.00x1568.70,make signoff from a clean checkout (release 1.1),1.031 and 1.217 (sign-off),0.0,0.046 and 0.097 (sign-off); 0.080 flat,,0,,f03_release.rst
+f04,both,synthesis 35813 (base) and 23370 cells; fixed RTL 35743,7848.00x1568.70,make signoff from a clean checkout (release 1.2; metal-only fix),1.031 and 1.217 (sign-off),0.0,0.046 and 0.097 (sign-off); 0.080 flat,,0,,f04_release.rst
