@@ -316,7 +316,7 @@ STAMP_INPUTS_top_gds    := $(TOP_FINAL)/sce_top.def $(FINAL)/sce_stripe.gds $(VI
 
 .PHONY: top-back-end top-cts top-groute top-droute top-finish top-gds top-routed-picture
 
-top-back-end: top-gds top-fix-gds top-routed-picture
+top-back-end: top-gds top-fix-gds top-trunk-gds top-routed-picture
 
 top-cts:            $(TOP)/5_cts.odb
 top-groute:         $(TOP)/6_groute.odb
@@ -382,9 +382,85 @@ $(TOP_FIXED)/sce_top.gds: $(BUILD)/stamps/top_fix_gds.sum
 	  $(call stream,flow/sce_top/stream.py,$(TOP)/logs/9_gds_fixed.log)
 	grep -E '^gds' $(TOP)/logs/9_gds_fixed.log
 
-doc/images/sce_top_routed.png: $(TOP_FINAL)/sce_top.def flow/sce_top/image.tcl
+# Release 1.3: the clock trunk balanced at the partition pins on release
+# 1.2's routed top by a metal-only stage. The top is read as sign-off reads
+# it (scripts/trunk_check.sh, with the partition's sign-off parasitics)
+# before the stage, which takes the pin and the gap from that reading, and
+# again after it, which judges the change (top-trunk-check).
+TOP_TRUNK        := $(TOP)/trunk
+TRUNK_STRIPE_RUN ?= $(BUILD)/signoff_runs/stripe_full
+TRUNK_READING    := scripts/trunk_check.sh scripts/trunk_report.tcl scripts/flat_timing.tcl scripts/extract_parasitics.tcl \
+	scripts/stitch_spef.py $(VIEWS_FIXED)/sce_stripe.lef $(TRUNK_STRIPE_RUN)/report.json
+
+STAMP_INPUTS_top_trunk_before := $(TOP_FIXED)/sce_top.def $(TOP_FIXED)/sce_top.v $(TRUNK_READING)
+STAMP_INPUTS_top_trunk        := $(TOP_FIXED)/sce_top.def flow/sce_top/trunk_eco.tcl $(TOP_TRUNK)/before/slow_func/trunk.tsv \
+	$(VIEWS_FIXED)/sce_stripe.lef $(VIEWS_FIXED)/sce_stripe_slow.lib $(VIEWS_FIXED)/sce_stripe_fast.lib $(TOP_BACK_END)
+STAMP_INPUTS_top_trunk_gds    := $(TOP_TRUNK)/sce_top.def $(FIXED)/sce_stripe.gds $(VIEWS_FIXED)/sce_stripe.lef flow/sce_top/stream.py
+
+.PHONY: top-trunk top-trunk-gds top-trunk-before top-trunk-check top-trunk-check-bad
+
+top-trunk:        $(TOP_TRUNK)/sce_top.def
+top-trunk-gds:    $(TOP_TRUNK)/sce_top.gds
+top-trunk-before: $(TOP_TRUNK)/before/slow_func/trunk.tsv
+
+$(BUILD)/stamps/top_trunk_before.sum: $(TOP_FIXED)/sce_top.def
+$(BUILD)/stamps/top_trunk.sum: $(TOP_TRUNK)/before/slow_func/trunk.tsv
+$(BUILD)/stamps/top_trunk_gds.sum: $(TOP_TRUNK)/sce_top.def $(FIXED)/sce_stripe.gds
+
+$(TOP_TRUNK)/before/slow_func/trunk.tsv: $(BUILD)/stamps/top_trunk_before.sum
+	bash scripts/trunk_check.sh $(TOP_TRUNK)/before $(TOP_FIXED)/sce_top.def $(TOP_FIXED)/sce_top.v \
+	  $(VIEWS_FIXED)/sce_stripe.lef $(TRUNK_STRIPE_RUN)
+
+$(TOP_TRUNK)/sce_top.def: $(BUILD)/stamps/top_trunk.sum
+	mkdir -p $(TOP_TRUNK)
+	$(top_env) SCE_STRIPE_VIEWS=$(VIEWS_FIXED) SCE_TRUNK_BEFORE=$(TOP_TRUNK)/before SCE_TRUNK_OUT=$(TOP_TRUNK) \
+	  $(call layout_stage,flow/sce_top/trunk_eco.tcl,$(TOP)/logs/10_trunk.log)
+	grep -E '^(trunk eco|detailed route|wiring|antenna|timing|  (slow|fast) )' $(TOP)/logs/10_trunk.log
+
+$(TOP_TRUNK)/sce_top.gds: $(BUILD)/stamps/top_trunk_gds.sum
+	DEF=$(TOP_TRUNK)/sce_top.def GDS=$@ STRIPE_LEF=$(VIEWS_FIXED)/sce_stripe.lef STRIPE_GDS=$(FIXED)/sce_stripe.gds \
+	  $(call stream,flow/sce_top/stream.py,$(TOP)/logs/10_gds_trunk.log)
+	grep -E '^gds' $(TOP)/logs/10_gds_trunk.log
+
+# The sign-off reading of the changed top: slow spread within 50 ps, fast
+# spread no wider than before the stage
+top-trunk-check: $(TOP_TRUNK)/sce_top.def
+	bash scripts/trunk_check.sh $(TOP_TRUNK)/after $(TOP_TRUNK)/sce_top.def $(TOP_TRUNK)/sce_top.v \
+	  $(VIEWS_FIXED)/sce_stripe.lef $(TRUNK_STRIPE_RUN) $(TOP_TRUNK)/before
+
+# The bad input is release 1.2's top itself, judged as if it were the
+# changed one: its 82 ps slow spread must fail
+top-trunk-check-bad: $(TOP_TRUNK)/before/slow_func/trunk.tsv
+	! bash scripts/trunk_check.sh $(TOP_TRUNK)/bad $(TOP_FIXED)/sce_top.def $(TOP_FIXED)/sce_top.v \
+	  $(VIEWS_FIXED)/sce_stripe.lef $(TRUNK_STRIPE_RUN) $(TOP_TRUNK)/before > $(TOP)/logs/trunk_check_bad.log 2>&1
+	grep 'trunk report: FAIL partition pin spread .* at the slow corner' $(TOP)/logs/trunk_check_bad.log | head -1
+
+# Every candidate of the stage on the same top, each in a folder of its
+# own, read as sign-off reads it; run with -j2 or -j3. The stage's choice in
+# flow/sce_top/trunk_eco.tcl comes from this table.
+TRUNK_CANDIDATES := buffer_tap buffer_mid buffer_head inverter_pair_tap inverter_pair_mid tap_swap tap_swap_pair node \
+	buffer_tap_bypass tap_swap_bypass node_bypass
+CANDIDATES_DIR   := $(TOP)/trunk_candidates
+
+.PHONY: top-trunk-candidates
+
+top-trunk-candidates: $(foreach candidate,$(TRUNK_CANDIDATES),$(CANDIDATES_DIR)/$(candidate)/reading/fast_func/trunk.tsv)
+	python3 scripts/trunk_candidates.py --before $(TOP_TRUNK)/before --folder $(CANDIDATES_DIR) $(TRUNK_CANDIDATES) \
+	  | tee $(CANDIDATES_DIR)/table.rst
+
+$(CANDIDATES_DIR)/%/reading/fast_func/trunk.tsv: $(TOP_TRUNK)/before/slow_func/trunk.tsv flow/sce_top/trunk_eco.tcl
+	rm -rf $(CANDIDATES_DIR)/$*
+	mkdir -p $(CANDIDATES_DIR)/$*
+	$(top_env) SCE_STRIPE_VIEWS=$(VIEWS_FIXED) SCE_TRUNK_BEFORE=$(TOP_TRUNK)/before SCE_TRUNK_ECO=$* \
+	  SCE_TRUNK_OUT=$(CANDIDATES_DIR)/$* $(LAYOUT_TOOL) -exit flow/sce_top/trunk_eco.tcl > $(CANDIDATES_DIR)/$*/stage.log 2>&1 || true
+	if grep -q '^trunk eco: done' $(CANDIDATES_DIR)/$*/stage.log; then \
+	  bash scripts/trunk_check.sh $(CANDIDATES_DIR)/$*/reading $(CANDIDATES_DIR)/$*/sce_top.def $(CANDIDATES_DIR)/$*/sce_top.v \
+	    $(VIEWS_FIXED)/sce_stripe.lef $(TRUNK_STRIPE_RUN) > $(CANDIDATES_DIR)/$*/reading.log 2>&1 || { tail -5 $(CANDIDATES_DIR)/$*/reading.log; exit 1; }; \
+	else mkdir -p $(@D); touch $@; fi
+
+doc/images/sce_top_routed.png: $(TOP_TRUNK)/sce_top.def flow/sce_top/image.tcl
 	mkdir -p $(@D)
-	$(top_env) SCE_TOP_IMAGE_DEF=$(TOP_FINAL)/sce_top.def SCE_TOP_IMAGE_PNG=$@ \
+	$(top_env) SCE_TOP_IMAGE_DEF=$(TOP_TRUNK)/sce_top.def SCE_TOP_IMAGE_PNG=$@ \
 	  $(call picture,flow/sce_top/image.tcl,$(TOP)/logs/routed_picture.log)
 	test -s $@
 
@@ -482,9 +558,9 @@ clean-stripe:
 
 HANDOFF            ?= $(BUILD)/handoff
 HANDOFF_STRIPE_DB  ?= $(STRIPE)/9_eco.odb
-HANDOFF_TOP_DB     ?= $(TOP)/8_final.odb
+HANDOFF_TOP_DB     ?= $(TOP_TRUNK)/10_trunk.odb
 HANDOFF_STRIPE_GDS ?= $(FIXED)/sce_stripe.gds
-HANDOFF_TOP_GDS    ?= $(TOP_FIXED)/sce_top.gds
+HANDOFF_TOP_GDS    ?= $(TOP_TRUNK)/sce_top.gds
 HANDOFF_STRIPE_RUN ?= $(BUILD)/signoff_runs/stripe_full
 HANDOFF_TOP_RUN    ?= $(BUILD)/signoff_runs/top_full
 HANDOFF_CORNERS    := slow typ fast

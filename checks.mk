@@ -157,9 +157,9 @@ own-inputs:
 	  cp $(TOP_RUN)/layout/final.v $(TOP_RUN)/layout/final.def $(OWN)/top/layout/; \
 	  for corner in $(CORNER_NAMES); do cp $(TOP_RUN)/parasitics/$$corner.spef $(OWN)/top/parasitics/ || exit 1; done; \
 	else \
-	  cp $(BUILD)/sce_top/final/sce_top.v $(OWN)/top/layout/final.v; \
-	  cp $(BUILD)/sce_top/final/sce_top.def $(OWN)/top/layout/final.def; \
-	  cp $(VIEWS)/sce_stripe.lef $(OWN)/top/sce_stripe.lef; \
+	  cp $(BUILD)/sce_top/trunk/sce_top.v $(OWN)/top/layout/final.v; \
+	  cp $(BUILD)/sce_top/trunk/sce_top.def $(OWN)/top/layout/final.def; \
+	  cp $(VIEWS_FIXED)/sce_stripe.lef $(OWN)/top/sce_stripe.lef; \
 	  SCE_DEF=$(OWN)/top/layout/final.def SCE_SPEF=$(OWN)/top/parasitics/nominal.spef SCE_LEFS=$(OWN)/top/sce_stripe.lef \
 	    openroad -no_init -no_splash -threads 3 -exit scripts/extract_parasitics.tcl > $(OWN)/top/extract.log 2>&1 \
 	    || { tail -20 $(OWN)/top/extract.log; exit 1; }; \
@@ -175,22 +175,25 @@ own-inputs:
 flat_env = SCE_STRIPE_RUN=$(OWN)/stripe SCE_TOP_RUN=$(2) SCE_CORNER=$(1) SCE_REPORTS=$(OWN)/$(3)/$(1)
 
 # Each corner is timed with the kit's cell library and again with the flow
-# platform's copy that sign-off reads (reports with the suffix _flow)
+# platform's copy that sign-off reads (reports with the suffix _flow), in the
+# functional mode and in scan shift (suffix _shift)
 flat-timing:
-	status=0; for corner in slow fast; do for source in kit flow; do \
-	  name=flat_timing$$([ $$source = kit ] || echo _$$source); \
-	  SCE_CELL_SOURCE=$$source $(call flat_env,$$corner,$(OWN)/top,$$name) $(STA) scripts/flat_timing.tcl > $(OWN)/$${name}_$$corner.log 2>&1; \
-	  grep -A13 '^flat timing: sce_top' $(OWN)/$${name}_$$corner.log; \
+	status=0; for mode in func shift; do for corner in slow fast; do for source in kit flow; do \
+	  name=flat_timing$$([ $$source = kit ] || echo _$$source)$$([ $$mode = func ] || echo _$$mode); \
+	  SCE_MODE=$$mode SCE_CELL_SOURCE=$$source $(call flat_env,$$corner,$(OWN)/top,$$name) $(STA) scripts/flat_timing.tcl \
+	    > $(OWN)/$${name}_$$corner.log 2>&1; \
+	  echo "mode $$mode, cells $$source:"; grep -A13 '^flat timing: sce_top' $(OWN)/$${name}_$$corner.log; \
 	  tail -1 $(OWN)/$${name}_$$corner.log | grep -q PASS || status=1; \
-	done; done; exit $$status
+	done; done; done; exit $$status
 
 flat-timing-stripe:
-	status=0; for corner in slow fast; do for source in kit flow; do \
-	  name=flat_timing_stripe$$([ $$source = kit ] || echo _$$source); \
-	  SCE_CELL_SOURCE=$$source $(call flat_env,$$corner,,$$name) $(STA) scripts/flat_timing.tcl > $(OWN)/$${name}_$$corner.log 2>&1; \
-	  grep -A9 '^flat timing: sce_stripe' $(OWN)/$${name}_$$corner.log; \
+	status=0; for mode in func shift; do for corner in slow fast; do for source in kit flow; do \
+	  name=flat_timing_stripe$$([ $$source = kit ] || echo _$$source)$$([ $$mode = func ] || echo _$$mode); \
+	  SCE_MODE=$$mode SCE_CELL_SOURCE=$$source $(call flat_env,$$corner,,$$name) $(STA) scripts/flat_timing.tcl \
+	    > $(OWN)/$${name}_$$corner.log 2>&1; \
+	  echo "mode $$mode, cells $$source:"; grep -A9 '^flat timing: sce_stripe' $(OWN)/$${name}_$$corner.log; \
 	  tail -1 $(OWN)/$${name}_$$corner.log | grep -q PASS || status=1; \
-	done; done; exit $$status
+	done; done; done; exit $$status
 
 # The bad input is the partition's slow SPEF with its capacitance unit
 # raised fifty times, as from an extraction in the wrong unit
@@ -342,6 +345,8 @@ signoff: stripe-back-end stripe-picture synth-stripe-fix
 	bash scripts/run_checks.sh $(BUILD)/signoff_own \
 	  stripe_verdict="grep -q '\"verdict\": *\"\(PASS\|OPEN\)\"' $(SIGNOFF_OUT)/stripe_full/report.json" \
 	  top_verdict="grep -q '\"verdict\": *\"\(PASS\|OPEN\)\"' $(SIGNOFF_OUT)/top_full/report.json" \
+	  trunk_check=make\ top-trunk-check \
+	  trunk_check_bad=make\ top-trunk-check-bad \
 	  scan_stripe=make\ scan-shift-stripe \
 	  scan_top=make\ scan-shift-top \
 	  tm2=make\ check-tm2 \

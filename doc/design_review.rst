@@ -14,7 +14,8 @@ requirements and the plan. Each finding below was shown with a concrete failing
 case. The plan was then corrected, and the specification carries the fix. A
 second review of the plan, made by reading alone, added the cases R2-1 to R2-6.
 The review of the changed floorplan (section 3) added F3-1 to F3-9. A reading
-of release 1.0.1 for its use in a chip added R5-1 to R5-3.
+of release 1.0.1 for its use in a chip added R5-1 to R5-3, and the own clock
+checks of releases 1.1 and 1.2 added R6-1.
 
 2. Findings
 ===========
@@ -192,6 +193,18 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
      - The own layout targets give the standard-cell area over the spine's
        placeable area, SRAMs and their halos out, as for the partition.
      - release run f03, own layout targets (spine utilization)
+   * - R6-1
+     - After the spares went in, the trunk's arrival at the four partition
+       clock pins spread over 81 ps at the slow corner against the plan's
+       50 ps, since the near taps are sized on global-route estimates and
+       nothing balances the routed, extracted trunk.
+     - serious
+     - A metal-only stage on the routed top (``flow/sce_top/trunk_eco.tcl``)
+       reads the trunk as sign-off does and delays the earliest pin's
+       branch: in release 1.3 a free spare buffer ahead of ``u_stripe2``'s
+       tap, with the pad ahead of it taken out of the branch and tied off
+       as a spare (specification, section 9.2).
+     - run e02, release run f05, own clock report and clock arrival
 
 3. Floorplan review at 5:1
 ==========================

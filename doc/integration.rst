@@ -297,7 +297,12 @@ unloaded cells would take them out. The spare flops are sinks of the block's
 own clock trees and lie outside the scan chains. Their outputs are open, so
 they add no timing path, and the hand-off netlists, LEF and GDS contain them.
 In release 1.2 the partition's ``spare_071_nor2_1`` carries the fix of the
-frame-end error (specification, section 5.6) and is no longer free.
+frame-end error (specification, section 5.6) and is no longer free. In
+release 1.3 the top's ``spare_227_buf_4`` is in the clock trunk ahead of
+``u_stripe2``'s tap (specification, section 9.2) and is no longer free, and
+the pad ``clock_pad_u_stripe2_218511`` (an sg13g2_buf_2) has left the trunk:
+its input is on the tie net ``spare_175_lo`` and its output is open, so it
+serves as a spare buffer. A flow that sweeps unloaded cells must keep it too.
 
 11. Checks not run
 ==================

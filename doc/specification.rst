@@ -1068,7 +1068,21 @@ beside them, which has no limit of its own.
      -
 
 The trunk's routed arrival lies 0.05 to 0.09 ns over its target, which is a
-planning split and not a budget. The spine's registers spread over 0.18 ns by
+planning split and not a budget.
+
+The near taps are sized on global-route estimates, and once the spares were
+placed (release 1.1) the routed pins spread over 81 ps at the slow corner,
+with ``u_stripe2`` earliest. From release 1.3 a metal-only stage on the routed
+top (``flow/sce_top/trunk_eco.tcl``) balances the trunk. It reads the
+partition pins' arrivals as sign-off does (the routed top extracted, scaled
+to each corner and joined to the partition's sign-off parasitics), and where
+their slow spread is over 40 ps it delays the earliest pin's branch with
+placed spare cells: in release 1.3 a free spare sg13g2_buf_4 goes in series
+ahead of ``u_stripe2``'s tap, and the pad buffer ahead of it leaves the branch
+and is tied off as a spare. That adds about 60 ps at the slow corner and
+20 ps at the fast one, and brings the spread to 36 ps (slow) and 53 ps
+(fast), from 81 and 66 ps (run e02). No cell is added, removed, moved or
+resized, and only the four changed nets are routed again. The spine's registers spread over 0.18 ns by
 themselves, because the 90 gated branches are balanced coarsely against the
 free ones.
 

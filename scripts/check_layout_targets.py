@@ -510,6 +510,8 @@ def check_spares(checker, level, layout, sizes, outputs, bands):
     used = spare_use(layout, outputs)
     print("%s spares: %d clusters, %d spare cells (%.1f%% of %d logic cells), %.0f um2 with their ties, %d in use" %
           (level, len(clusters), len(spares), 100.0 * len(spares) / max(len(logic), 1), len(logic), area, len(used)))
+    if used:
+        print("%s spares in use: %s" % (level, ", ".join(sorted(used))))
     checker.expect(len(spares) > 0 and len(logic) > 0, "%s holds spare cells and logic cells" % level)
     if not spares or not logic:
         return

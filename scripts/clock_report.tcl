@@ -196,35 +196,9 @@ foreach {level cells} $levels {
 # Clock tree slew
 # ---------------------------------------------------------------------------
 
-# The tree is walked from each clock port through every cell whose output
-# carries the clock, across partition pins.
+# The tree is walked from each clock port (clock_walk, flat_timing.tcl)
 proc tree_pins {port} {
-  set found [list $port]
-  set queue [list [get_nets [get_full_name $port]]]
-  set visited {}
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set net_name [get_full_name $net]
-    if {[dict exists $visited $net_name]} continue
-    dict set visited $net_name 1
-    foreach load [get_pins -quiet -of_objects $net] {
-      if {[get_property $load direction] ne "input"} continue
-      if {[get_property $load is_hierarchical]} {
-        set inner [get_nets -quiet [get_full_name $load]]
-        if {$inner ne ""} { lappend queue $inner }
-        continue
-      }
-      lappend found $load
-      foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
-        if {![sta::is_clock $output]} continue
-        lappend found $output
-        set next [get_nets -quiet -of_objects $output]
-        if {$next ne ""} { lappend queue $next }
-      }
-    }
-  }
-  return $found
+  return [clock_walk $port]
 }
 
 # Limits given with -clock_path in any mode's SDC of either level

@@ -58,17 +58,19 @@ foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
 # ---------------------------------------------------------------------------
 
 set partitions {u_stripe0 u_stripe1 u_stripe2 u_stripe3}
+# Mode: func unless SCE_MODE names another of the levels' SDC files
+set mode [setting SCE_MODE func]
 
 read_verilog [need $stripe_run/layout/final.v]
 if {$top_run eq "none"} {
   set design     sce_stripe
-  set sdc        constraints/sce_stripe_func.sdc
+  set sdc        constraints/sce_stripe_$mode.sdc
   set partitions {}
   link_design sce_stripe
   read_spef [need $stripe_run/parasitics/$cell_corner.spef]
 } else {
   set design sce_top
-  set sdc    constraints/sce_top_func.sdc
+  set sdc    constraints/sce_top_$mode.sdc
   read_verilog [need $top_run/layout/final.v]
   link_design sce_top
   foreach instance $partitions {
@@ -108,6 +110,42 @@ if {$top_run eq "none"} {
   read_spef $flat_spef
 } else {
   read_spef [need $top_run/parasitics/$cell_corner.spef]
+}
+
+# The clock tree is walked from a clock port through every cell whose output
+# carries the clock, across partition pins, and the pins it passes are
+# returned. Each leaf input reached records what drives it in clock_driver,
+# as {port PORT} or {pin OUTPUT}. The walk does not go on past a cell whose
+# name matches stop_at.
+proc clock_walk {port {stop_at ""}} {
+  set found [list $port]
+  set queue [list [list [get_nets [get_full_name $port]] [list port $port]]]
+  set visited {}
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net driver
+    set queue [lrange $queue 1 end]
+    set net_name [get_full_name $net]
+    if {[dict exists $visited $net_name]} continue
+    dict set visited $net_name 1
+    foreach load [get_pins -quiet -of_objects $net] {
+      if {[get_property $load direction] ne "input"} continue
+      if {[get_property $load is_hierarchical]} {
+        set inner [get_nets -quiet [get_full_name $load]]
+        if {$inner ne ""} { lappend queue [list $inner $driver] }
+        continue
+      }
+      lappend found $load
+      set ::clock_driver([get_full_name $load]) $driver
+      if {$stop_at ne "" && [regexp $stop_at [get_full_name $load]]} continue
+      foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+        if {![sta::is_clock $output]} continue
+        lappend found $output
+        set next [get_nets -quiet -of_objects $output]
+        if {$next ne ""} { lappend queue [list $next [list pin $output]] }
+      }
+    }
+  }
+  return $found
 }
 
 # The clock report reads the same design and stops here
@@ -241,7 +279,7 @@ proc say {text} {
   puts $text
 }
 
-say "flat timing: $design, corner $corner ($cell_corner, SRAM $sram_corner), [expr {$top_run eq "none" ? "partition alone" : "top with four partitions"}]"
+say "flat timing: $design, mode $mode, corner $corner ($cell_corner, SRAM $sram_corner), [expr {$top_run eq "none" ? "partition alone" : "top with four partitions"}]"
 say "cell library: $cell_lib"
 say [format "%-22s %10s %10s" "whole design" "WNS (ns)" "TNS (ns)"]
 say [format "%-22s %10s %10s" setup $setup_wns $setup_tns]
@@ -256,7 +294,7 @@ dict for {level directions} $summary {
     foreach {check worst} [list setup $setup_worst hold $hold_worst] {
       if {$worst ne "" && $worst < 0} { lappend failures "$check slack $worst ns on $level ${direction}s" }
     }
-    if {$setup_count == 0} { lappend failures "no constrained crossing on $level ${direction}s" }
+    if {$setup_count == 0 && $mode eq "func"} { lappend failures "no constrained crossing on $level ${direction}s" }
   }
 }
 foreach name $unloaded { say "not timed, no load outside: $name" }
@@ -264,8 +302,13 @@ foreach name $unconstrained { say "no timed path through $name" }
 
 if {$setup_wns < 0} { lappend failures "setup WNS $setup_wns ns" }
 if {$hold_wns < 0}  { lappend failures "hold WNS $hold_wns ns" }
-if {[llength $unconstrained]} { lappend failures "[llength $unconstrained] crossing pins carry no timed path" }
+# In scan shift the scan enable holds the functional D inputs out of every
+# path, so crossing pins without a timed path are listed there, not judged
+if {[llength $unconstrained] && $mode eq "func"} { lappend failures "[llength $unconstrained] crossing pins carry no timed path" }
+if {[llength $unconstrained] && $mode ne "func"} {
+  say "mode $mode: [llength $unconstrained] crossing pins without a timed path are listed above and not judged"
+}
 close $log
 
 if {[llength $failures]} { fail [join $failures "; "] }
-puts "flat timing: PASS $design $corner"
+puts "flat timing: PASS $design $mode $corner"

@@ -5,19 +5,22 @@ include  = "signoff/sce_top.limits.toml"
 design   = "design.json"
 patience = 4
 
-# Release 1.2 fixes the partition alone. The base's routed top, laid out
-# again from release 1.1's inputs, is read with the fixed partition's views
-# and written again, and must not differ from the base in anything.
+# Release 1.3 balances the clock trunk at the partition pins on release
+# 1.2's routed top, which is release 1.1's top read on the fixed partition's
+# views: a free spare buffer goes in series ahead of u_stripe2's tap, and the
+# pad ahead of it leaves the branch and is tied off as a spare. The change is
+# judged against release 1.1's routed top. The clock tree and the netlist
+# are left out of keep, because the trunk's cells and connections are what
+# the change alters; the layers that it does not touch are kept whole.
 [files]
 synth = "build/sce_top/synth/sce_top.v"
-def   = "build/sce_top/fixed/sce_top.def"
-gds   = "build/sce_top/fixed/sce_top.gds"
+def   = "build/sce_top/trunk/sce_top.def"
+gds   = "build/sce_top/trunk/sce_top.gds"
 
 [frozen]
 start  = "build/sce_top/final/sce_top.def"
-keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
-          "TopVia2", "TopMetal2"]
+keep   = ["ports", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["TopVia2", "TopMetal2"]
 
 # Modes
 [[mode]]

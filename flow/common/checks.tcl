@@ -97,3 +97,52 @@ proc check_supplies {nets} {
   }
   puts "check: every supply pin reaches the grid"
 }
+
+# Detailed routing of the nets an ECO stage left without wires; no route
+# marker may stay. The report goes to REPORTS/LABEL_drc.rpt.
+proc route_changed_nets {label reports bottom top} {
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc $reports/${label}_drc.rpt -verbose 1
+  set input [open $reports/${label}_drc.rpt]
+  set markers [regexp -all {violation type} [read $input]]
+  close $input
+  puts "detailed route: $markers markers left"
+  if {$markers} {
+    flow_fail "$label: $markers route markers left"
+  }
+}
+
+# Supplies joined again, then no wiring fault and no net over the antenna
+# rule (REPORTS/LABEL_antenna.rpt)
+proc check_routed_wiring {label reports} {
+  global_connect
+  set faults   [check_wiring]
+  set antennas [check_antennas -report_file $reports/${label}_antenna.rpt]
+  puts "wiring: $faults faults"
+  puts "antenna: $antennas nets over the rule"
+  if {$antennas} {
+    flow_fail "$label: $antennas nets over the antenna rule"
+  }
+}
+
+# A spare cell is free while its output is open and each connected input
+# is on a tie cell's net
+proc spare_is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+    if {[$iterm isOutputSignal]} {
+      return 0
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      return 0
+    }
+  }
+  return 1
+}

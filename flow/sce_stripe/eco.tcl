@@ -102,26 +102,6 @@ proc eco_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc eco_free {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
-    if {[$iterm isOutputSignal]} {
-      return 0
-    }
-    set tied 0
-    foreach other [$net getITerms] {
-      if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
-        set tied 1
-      }
-    }
-    if {!$tied} {
-      return 0
-    }
-  }
-  return 1
-}
-
 lassign [eco_centre $aoi] ax ay
 lassign [eco_centre $register] rx ry
 set mx [expr {($ax + $rx) / 2}]
@@ -129,7 +109,7 @@ set my [expr {($ay + $ry) / 2}]
 set spare ""
 set best 0
 foreach inst [$block getInsts] {
-  if {![string match spare_*_nor2_* [$inst getName]] || ![eco_free $inst]} continue
+  if {![string match spare_*_nor2_* [$inst getName]] || ![spare_is_free $inst]} continue
   lassign [eco_centre $inst] x y
   set distance [expr {abs($x - $mx) + abs($y - $my)}]
   if {$spare eq "" || $distance < $best} {
@@ -171,27 +151,12 @@ global_route -end_incremental
 puts "eco: pins [$spare getName]/A B Y and [$aoi getName]/Y changed; nets rerouted:\
   [lmap net $touched {$net getName}]"
 
-detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $route_top \
-  -output_drc $reports/eco_drc.rpt -verbose 1
-set input [open $reports/eco_drc.rpt]
-set markers [regexp -all {violation type} [read $input]]
-close $input
-puts "detailed route: $markers markers left"
-if {$markers} {
-  flow_fail "eco: $markers route markers left"
-}
+route_changed_nets eco $reports $route_bottom $route_top
 
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
-global_connect
-set faults [check_wiring]
-set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
-puts "wiring: $faults faults"
-puts "antenna: $antennas nets over the rule"
-if {$antennas} {
-  flow_fail "eco: $antennas nets over the antenna rule"
-}
+check_routed_wiring eco $reports
 check_macros $macro_halo
 check_supplies {VDD VSS}
 
