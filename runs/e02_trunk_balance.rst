@@ -232,9 +232,13 @@ output net). Sign-off's ``frozen`` counts 9 nets rerouted: those five and
 four corridor nets beside ``spare_227_buf_4`` (``net10549``, ``net18742``,
 ``net18872``, ``net8718``), whose wires the router moved by a few
 micrometres on Metal2 to Metal5 to reach the spare's pins. The stage
-prints only the nets it routed, and does not yet report neighbours that the
-router moved (listed in the README). The layers changed are Metal1 to
-TopMetal1 with their vias; TopVia2 and TopMetal2 are unchanged. The stage took 7.2 s of wall time in release run f05 (1.4 s of it in
+of release 1.3 prints only the nets it routed; after that release it also
+compares every net's wiring before and after the change and prints the net
+taken out and the neighbours that the router moved, which gave the same
+nine nets on the development build. The layers changed are Metal1 to
+TopMetal1 with their vias; TopVia2 and TopMetal2 are unchanged.
+
+The stage took 7.2 s of wall time in release run f05 (1.4 s of it in
 detailed routing), and each sign-off reading of the trunk about 3.5
 minutes. The top's layout from its floorplan to its final DEF took 77 s in
 the same run, after its synthesis; a full re-spin would also lay out and

@@ -329,6 +329,21 @@ set gap [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]
 puts [format "trunk eco: candidate %s, earliest pin %s, slow spread %.3f ns (%s) against the stage's %.3f ns" \
   $candidate $early_label $gap $source $clock_trunk_eco_target_ns]
 
+# Every net's wiring before the change, so that nets which the router moves
+# beside the changed ones are reported too
+proc wire_signatures {} {
+  set signatures {}
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set box [$wire getBBox]
+    dict set signatures [$net getName] [list [$wire length] [$wire count] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $signatures
+}
+set wires_before [wire_signatures]
+
 set used {}
 set freed {}
 set rerouted {}
@@ -557,6 +572,22 @@ puts "trunk eco: cells used: [expr {[llength $used] ? [join [lmap {kind count} $
   ([join [lmap spare $used {$spare getName}] {, }])"
 puts "trunk eco: cells freed as spares: [expr {[llength $freed] ? [join [lmap cell $freed {format "%s (%s)" [$cell getName] [[$cell getMaster] getName]}] {, }] : "none"}]"
 puts "trunk eco: nets rerouted: [llength [concat $rerouted $new_nets]] ([join [lmap net [concat $rerouted $new_nets] {$net getName}] {, }])"
+# Nets whose wiring differs from before although the stage did not route
+# them: the router moved them to reach the changed pins
+set wires_after [wire_signatures]
+set changed_names [lmap net [concat $rerouted $new_nets] {$net getName}]
+set moved {}
+set gone {}
+dict for {name signature} $wires_before {
+  if {![dict exists $wires_after $name]} {
+    lappend gone $name
+  } elseif {[dict get $wires_after $name] ne $signature && $name ni $changed_names} {
+    lappend moved $name
+  }
+}
+puts "trunk eco: nets taken out: [expr {[llength $gone] ? [join $gone {, }] : "none"}]"
+puts "trunk eco: neighbour nets moved by the router: [llength $moved][expr {[llength $moved] ? " ([join $moved {, }])" : ""}]"
+puts "trunk eco: nets whose wiring changed: [expr {[llength $changed_names] + [llength $gone] + [llength $moved]}]"
 puts "trunk eco: layers changed: [join $layer_order {, }]"
 
 set summary [open $reports/trunk_eco.tsv w]
