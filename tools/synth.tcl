@@ -60,6 +60,12 @@ if {$top eq "sce_top"} {
   read_rtl -top $top -library_dir $rtl $rtl/sce_pkg.sv $rtl/$top.sv
 }
 
+# The unit-size report keeps each module as a unit of its own, optimised
+# across its borders, so that its totals stay close to the flat netlist's
+if {[info exists ::sce_keep_units]} {
+  set_keep_hierarchy -all -across
+}
+
 read_sdc -read_dir /opt/signoff constraints/${top}_func.sdc
 
 # Clock gates stay even where their enable is constant. Each is the cell

@@ -22,6 +22,9 @@ export LAYOUT_HOOKS    := $(CURDIR)/tools/layout_hooks.tcl
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 \
 	|| { tail -20 $(2)/synth.log; exit 1; }
 
+synthesize_units = $(SYNTH_TOOL) tools/synth_units.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 \
+	|| { tail -20 $(2)/synth.log; exit 1; }
+
 # ---------------------------------------------------------------------------
 # Layout stage: $(call layout_stage,SCRIPT,LOG); environment set by the caller
 # ---------------------------------------------------------------------------
