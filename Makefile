@@ -16,7 +16,7 @@ RTL          := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON  := flow/common/kit.tcl flow/common/checks.tcl
 STRIPE_SET   := flow/sce_stripe/settings.tcl
 
-.PHONY: all stripe synth-stripe synth-top stripe-floorplan stripe-scan stripe-pdn stripe-place stripe-modes stripe-congestion \
+.PHONY: all stripe synth-stripe synth-top unit-sizes stripe-floorplan stripe-scan stripe-pdn stripe-place stripe-modes stripe-congestion \
         stripe-views stripe-picture stripe-equiv check-floorplan check-floorplan-bad clean-stripe FORCE
 
 all: stripe
@@ -103,6 +103,18 @@ $(BUILD)/sce_top/synth/sce_top.v: $(BUILD)/stamps/synth_top.sum
 	mkdir -p $(@D)
 	SCE_RTL=$(BASE)/rtl $(call synthesize,sce_top,$(@D),$(VIEWS)/sce_stripe_slow.lib)
 	grep -E '^(cells|registers|area|worst)' $(@D)/results.txt
+
+# Size of each unit at both levels, from rtl/ (or SCE_RTL), with every module
+# kept. The top reads the partition's timing view only as a black box.
+UNITS     := $(BUILD)/units
+UNITS_LIB ?= $(VIEWS)/sce_stripe_slow.lib
+
+unit-sizes:
+	mkdir -p $(UNITS)/sce_stripe $(UNITS)/sce_top
+	$(call synthesize_units,sce_stripe,$(UNITS)/sce_stripe)
+	$(call synthesize_units,sce_top,$(UNITS)/sce_top,$(UNITS_LIB))
+	$(PYTHON) scripts/unit_sizes.py $(UNITS)/sce_stripe/cells.txt sce_stripe --tsv $(UNITS)/sce_stripe.tsv
+	$(PYTHON) scripts/unit_sizes.py $(UNITS)/sce_top/cells.txt sce_top --tsv $(UNITS)/sce_top.tsv
 
 # ---------------------------------------------------------------------------
 # Partition layout stages
