@@ -79,12 +79,6 @@ record-rules-bad:
 	$(call rules_top,max_swap,0,seams,frame maximum)
 	$(call rules_top,frame_tag,1,seams,frame parity)
 
-# The flush_overflow case must fail on release 1.1's RTL, whose closure unit
-# also counted the next frame's OVERFLOW against the frame being flushed
-bench-fix-base: $(BASE_MARK)
-	! BENCH_RTL_ROOT=$(abspath $(BASE)) bash scripts/bench_stripe.sh $(BUILD)/bench_fix_base flush_overflow:1
-	grep -m1 'frame 0: FRAME_END error bit 1, expected 0' $(BUILD)/bench_fix_base/flush_overflow_1.log
-
 # Flush of 128 open classes behind a full ring. Frame 1 overflows its line
 # queue during the flush and its list is marked invalid, which the model does
 # not predict, so this run fails. Frame 0 stays valid.
@@ -113,7 +107,6 @@ CI_STEPS := \
 	bench_cases=make\ bench-cases \
 	bench_bad=make\ bench-cases-bad \
 	rules_bad=make\ record-rules-bad \
-	fix_base=make\ bench-fix-base \
 	stripe_place=make\ stripe-place \
 	stripe_equiv=make\ stripe-equiv \
 	floorplan=make\ check-floorplan \
@@ -124,7 +117,7 @@ CI_STEPS := \
 ci:
 	bash scripts/run_checks.sh $(BUILD)/ci $(CI_STEPS)
 
-.PHONY: model-check cases-check function-check bench-check bench-cases bench-cases-bad record-rules-bad bench-ring-full bench-fix-base \
+.PHONY: model-check cases-check function-check bench-check bench-cases bench-cases-bad record-rules-bad bench-ring-full \
         early-stripe early-top ci
 
 # ---------------------------------------------------------------------------
@@ -159,7 +152,7 @@ own-inputs:
 	else \
 	  cp $(BUILD)/sce_top/trunk/sce_top.v $(OWN)/top/layout/final.v; \
 	  cp $(BUILD)/sce_top/trunk/sce_top.def $(OWN)/top/layout/final.def; \
-	  cp $(VIEWS_FIXED)/sce_stripe.lef $(OWN)/top/sce_stripe.lef; \
+	  cp $(VIEWS)/sce_stripe.lef $(OWN)/top/sce_stripe.lef; \
 	  SCE_DEF=$(OWN)/top/layout/final.def SCE_SPEF=$(OWN)/top/parasitics/nominal.spef SCE_LEFS=$(OWN)/top/sce_stripe.lef \
 	    openroad -no_init -no_splash -threads 3 -exit scripts/extract_parasitics.tcl > $(OWN)/top/extract.log 2>&1 \
 	    || { tail -20 $(OWN)/top/extract.log; exit 1; }; \
@@ -338,7 +331,7 @@ signoff-own:
 SIGNOFF_JOBS  ?= 12
 SIGNOFF_FLAGS ?= --release
 
-signoff: stripe-back-end stripe-picture synth-stripe-fix
+signoff: stripe-back-end stripe-picture
 	signoff run signoff/sce_stripe.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/stripe_full || true
 	$(MAKE) top-back-end top-picture
 	signoff run signoff/sce_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/top_full || true
@@ -354,8 +347,6 @@ signoff: stripe-back-end stripe-picture synth-stripe-fix
 	  bench_cases=make\ bench-cases \
 	  bench_bad=make\ bench-cases-bad \
 	  rules_bad=make\ record-rules-bad \
-	  fix_base=make\ bench-fix-base \
-	  base_check=make\ base-check \
 	  own=make\ signoff-own \
 	  handoff=make\ handoff \
 	  handoff_bad=make\ handoff-check-bad \

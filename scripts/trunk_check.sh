@@ -40,7 +40,7 @@ done
 # Limits: 50 ps at the slow corner, the earlier spread at the fast corner
 slow_limit="" fast_limit=""
 if [ -n "$before" ]; then
-  slow_limit=0.050
+  slow_limit=${TRUNK_SLOW_LIMIT:-0.050}
   fast_limit=$(python3 - "$before/fast_func/trunk.tsv" <<'EOF'
 import sys
 rows = [line.split("\t") for line in open(sys.argv[1]).read().splitlines()[1:]]

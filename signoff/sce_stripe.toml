@@ -4,18 +4,10 @@
 include = "signoff/sce_stripe.limits.toml"
 design  = "designs/sce_stripe.json"
 
-# Release 1.2: release 1.1's routed partition with a metal-only fix, which
-# equivalence compares with the fixed RTL's synthesis
 [files]
-synth = "build/sce_stripe/synth_fix/sce_stripe.v"
-def   = "build/sce_stripe/fixed/sce_stripe.def"
-gds   = "build/sce_stripe/fixed/sce_stripe.gds"
-
-[frozen]
-start  = "build/sce_stripe/final/sce_stripe.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-# The fix's wires lie on Metal1 to Metal4, so the layers above stay as they were
-layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+synth = "build/sce_stripe/synth/sce_stripe.v"
+def   = "build/sce_stripe/final/sce_stripe.def"
+gds   = "build/sce_stripe/final/sce_stripe.gds"
 
 # Port budgets of the partition, counted from the mean clock arrival; each
 # hop to the top is one cycle, port flop to port flop

@@ -5,13 +5,10 @@ include  = "signoff/sce_top.limits.toml"
 design   = "design.json"
 patience = 4
 
-# Release 1.3 balances the clock trunk at the partition pins on release
-# 1.2's routed top, which is release 1.1's top read on the fixed partition's
-# views: a free spare buffer goes in series ahead of u_stripe2's tap, and the
-# pad ahead of it leaves the branch and is tied off as a spare. The change is
-# judged against release 1.1's routed top. The clock tree and the netlist
-# are left out of keep, because the trunk's cells and connections are what
-# the change alters; the layers that it does not touch are kept whole.
+# The routed top passes through the metal-only trunk stage, which acts only
+# where the sign-off reading of the trunk spreads over its target. The flow
+# balances the trunk before signal routing, so the stage must change nothing,
+# and every kind of frozen item and every layer is kept against the routed top.
 [files]
 synth = "build/sce_top/synth/sce_top.v"
 def   = "build/sce_top/trunk/sce_top.def"
@@ -19,8 +16,9 @@ gds   = "build/sce_top/trunk/sce_top.gds"
 
 [frozen]
 start  = "build/sce_top/final/sce_top.def"
-keep   = ["ports", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["TopVia2", "TopMetal2"]
+keep   = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
+          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # Modes
 [[mode]]
@@ -87,12 +85,12 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
-# Hardened partition, fixed in release 1.2 with its abstract unchanged
+# Hardened partition
 [[macro]]
 name   = "sce_stripe"
-lef    = "build/sce_stripe/views_fixed/sce_stripe.lef"
-gds    = "build/sce_stripe/fixed/sce_stripe.gds"
-lib    = { slow = "build/sce_stripe/views_fixed/sce_stripe_slow.lib", typical = "build/sce_stripe/views_fixed/sce_stripe_typ.lib", fast = "build/sce_stripe/views_fixed/sce_stripe_fast.lib" }
+lef    = "build/sce_stripe/views/sce_stripe.lef"
+gds    = "build/sce_stripe/final/sce_stripe.gds"
+lib    = { slow = "build/sce_stripe/views/sce_stripe_slow.lib", typical = "build/sce_stripe/views/sce_stripe_typ.lib", fast = "build/sce_stripe/views/sce_stripe_fast.lib" }
 report = "build/signoff_runs/stripe_full/report.json"
 
 # Scan

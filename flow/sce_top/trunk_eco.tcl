@@ -45,7 +45,7 @@ if {![regexp {^((buffer|inverter_pair)_(tap|mid|head)|tap_swap|tap_swap_pair|nod
   flow_fail "trunk eco: unknown candidate $candidate"
 }
 
-read_top $build_dir/9_fix.odb
+read_top $build_dir/8_final.odb
 read_built_constraints
 set block [ord::get_db_block]
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
