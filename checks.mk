@@ -306,6 +306,23 @@ integration-docs:
 	$(MAKE) crossing-tables-doc
 	$(MAKE) pin-table-doc
 
+# The top's sign-off feed points must lie on the ring of its routed DEF;
+# power-sources writes them after a change of the outline. The bad input is
+# the DEF with the ring's north lines moved 1 um up.
+power-sources:
+	python3 scripts/power_sources.py $(TOP_FINAL)/sce_top.def signoff/sce_top_base.toml
+
+power-sources-check:
+	python3 scripts/power_sources.py $(TOP_FINAL)/sce_top.def signoff/sce_top_base.toml --check
+
+power-sources-check-bad:
+	perl -pe 's/(TopMetal2 6000 \+ SHAPE RING \( \d+ )(\d+)( \) \( \d+ )(\d+)/$$2 > 100000 ? $$1 . ($$2 + 1000) . $$3 . ($$4 + 1000) : $$&/e' \
+	  $(TOP_FINAL)/sce_top.def > $(OWN)/bad_ring.def
+	! python3 scripts/power_sources.py $(OWN)/bad_ring.def signoff/sce_top_base.toml --check > $(OWN)/power_sources_bad.log 2>&1
+	grep 'power sources: FAIL the feed points' $(OWN)/power_sources_bad.log
+
+.PHONY: power-sources power-sources-check power-sources-check-bad
+
 OWN_STEPS := \
 	inputs=make\ own-inputs \
 	flat_timing=make\ flat-timing \
@@ -340,6 +357,8 @@ signoff: stripe-back-end stripe-picture
 	  top_verdict="grep -q '\"verdict\": *\"\(PASS\|OPEN\)\"' $(SIGNOFF_OUT)/top_full/report.json" \
 	  trunk_check=make\ top-trunk-check \
 	  trunk_check_bad=make\ top-trunk-check-bad \
+	  power_sources=make\ power-sources-check \
+	  power_sources_bad=make\ power-sources-check-bad \
 	  scan_stripe=make\ scan-shift-stripe \
 	  scan_top=make\ scan-shift-top \
 	  tm2=make\ check-tm2 \

@@ -35,6 +35,7 @@ sdc  = ["constraints/sce_top_shift.sdc"]
 # each partition drawing its own sign-off power (p15, 46.9 mW typical).
 [power]
 macro_mw.sce_stripe = 47.0
+# Begin of the generated feed points (scripts/power_sources.py)
 sources.VDD = [
   ["TopMetal2", 20.00, 1561.52], ["TopMetal2", 270.00, 1561.52], ["TopMetal2", 520.00, 1561.52], ["TopMetal2", 770.00, 1561.52],
   ["TopMetal2", 1020.00, 1561.52], ["TopMetal2", 1270.00, 1561.52], ["TopMetal2", 1520.00, 1561.52], ["TopMetal2", 1770.00, 1561.52],
@@ -71,6 +72,7 @@ sources.VSS = [
   ["TopMetal2", 6020.00, 18.18], ["TopMetal2", 6270.00, 18.18], ["TopMetal2", 6520.00, 18.18], ["TopMetal2", 6770.00, 18.18],
   ["TopMetal2", 7020.00, 18.18], ["TopMetal2", 7270.00, 18.18], ["TopMetal2", 7520.00, 18.18], ["TopMetal2", 7770.00, 18.18],
 ]
+# End of the generated feed points
 
 # Memories of both levels
 [[macro]]
