@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $repo_root/flow/common/checks.tcl
 source $repo_root/flow/sce_top/back_end.tcl
+source $repo_root/flow/sce_top/def_vias.tcl
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
@@ -34,6 +35,44 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   if {!$nets} break
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
   detailed_route {*}$route_options -output_drc $reports/route_drc.rpt -verbose 1
+}
+
+# ---------------------------------------------------------------------------
+# Clock trunk on the routed wires
+# ---------------------------------------------------------------------------
+# The router moves some trunk wires to make way for the signals, and the
+# trial route ahead of it does not foresee every neighbour, so the trunk is
+# read again here. Where its slow spread is over the aim, the taps and delay
+# cells take sizes that fit where they stand, and their nets are routed again.
+source $repo_root/flow/sce_top/trunk_reading.tcl
+proc routed_trunk_state {label} {
+  set def $::trunk_dir/$label.def
+  write_def_with_via_shapes $def
+  extract_trunk $def $label
+  file delete $def
+  return [trunk_state]
+}
+set state [routed_trunk_state routed]
+set routed_state $state
+print_state "routed top" $state
+if {[dict get $state slow_spread] > $clock_trunk_balance_aim_ns} {
+  lassign [size_branches $state 1] changed predicted
+  if {[dict size $changed]} {
+    puts "trunk balance: routed top, [join [lmap {name cell} $changed {format "%s %s" $name $cell}] {, }]"
+    print_state "routed top, on the wires before the change" $predicted
+    unroute_cells [dict keys $changed]
+    detailed_route {*}$route_options -output_drc $reports/route_drc.rpt -verbose 1
+    set state [routed_trunk_state trimmed]
+    print_state "routed top, trimmed and routed again" $state
+  }
+}
+foreach {corner scale} $clock_trunk_corner_scale {
+  file delete $trunk_dir/trunk_${corner}.spef
+}
+write_trunk_table $reports/trunk_routed.tsv {routed_ns trimmed_ns} $routed_state $state
+if {[dict get $state slow_spread] > $clock_pin_spread_ns} {
+  flow_fail [format "trunk balance: slow spread %.3f ns on the routed top, over %.3f ns" \
+    [dict get $state slow_spread] $clock_pin_spread_ns]
 }
 
 # ---------------------------------------------------------------------------

@@ -1,9 +1,10 @@
 # ---------------------------------------------------------------------------
-# groute.tcl : sce_top partition antennas, global route and repair
+# groute.tcl : sce_top partition antennas, trunk, global route and repair
 # ---------------------------------------------------------------------------
 source [file join [file dirname [info script]] settings.tcl]
 source $repo_root/flow/common/checks.tcl
 source $repo_root/flow/sce_top/back_end.tcl
+source $repo_root/flow/sce_top/def_vias.tcl
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
@@ -65,6 +66,11 @@ global_connect
 puts "antenna: $diodes diodes beside the partition pins"
 
 # ---------------------------------------------------------------------------
+# Clock trunk
+# ---------------------------------------------------------------------------
+source $repo_root/flow/sce_top/trunk_balance.tcl
+
+# ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
@@ -75,44 +81,6 @@ report_stage_timing groute_first
 # Repair on global routes
 # ---------------------------------------------------------------------------
 global_route -start_incremental
-
-# Near partition taps
-# The trunk is balanced on placement estimates, and routing moved the near
-# pins 36 to 72 ps off the far ones, against a spread of 50 ps. Each near
-# tap takes the size that brings its pin closest to the far pins' mean on
-# the global routes.
-proc partition_pin_arrival {label} {
-  return [clock_pin_latency $label/pix_clk pix_clk slow]
-}
-proc near_gap {label} {
-  estimate_parasitics -global_routing
-  set far [expr {([partition_pin_arrival u_stripe0] + [partition_pin_arrival u_stripe3]) / 2.0}]
-  return [expr {[partition_pin_arrival $label] - $far}]
-}
-foreach label {u_stripe1 u_stripe2} {
-  set pin_net [[$block findInst $label] findITerm pix_clk]
-  set tap {}
-  foreach iterm [[$pin_net getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set tap [$iterm getInst]
-    }
-  }
-  set best_cell [[$tap getMaster] getName]
-  set best_gap  [near_gap $label]
-  set first_gap $best_gap
-  unset_dont_touch [get_cells [$tap getName]]
-  foreach cell $clock_tap_sizes {
-    replace_cell [$tap getName] $cell
-    set gap [near_gap $label]
-    if {abs($gap) < abs($best_gap)} {
-      set best_cell $cell
-      set best_gap  $gap
-    }
-  }
-  replace_cell [$tap getName] $best_cell
-  set_dont_touch [get_cells [$tap getName]]
-  puts [format "clock trunk: %s tap %s, %.3f ns from the far pins (was %.3f ns)" $label $best_cell $best_gap $first_gap]
-}
 
 repair_design {*}$repair_design_options -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
