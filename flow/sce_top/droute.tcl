@@ -66,9 +66,6 @@ if {[dict get $state slow_spread] > $clock_trunk_balance_aim_ns} {
     print_state "routed top, trimmed and routed again" $state
   }
 }
-foreach {corner scale} $clock_trunk_corner_scale {
-  file delete $trunk_dir/trunk_${corner}.spef
-}
 write_trunk_table $reports/trunk_routed.tsv {routed_ns trimmed_ns} $routed_state $state
 if {[dict get $state slow_spread] > $clock_pin_spread_ns} {
   flow_fail [format "trunk balance: slow spread %.3f ns on the routed top, over %.3f ns" \

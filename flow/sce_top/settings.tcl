@@ -102,16 +102,18 @@ set clock_trunk_layers    Metal5-TopMetal1
 # Input load of one sg13g2_buf_16, the root of a partition's own tree (pF)
 set partition_clock_pin_load  0.016
 
-# The routed trunk is balanced before the signals are routed, on its own
-# wires as sign-off reads them. Sign-off scales the kit's nominal
-# capacitance by these factors at each corner. The aim leaves room for the
-# neighbours that signal routing brings beside the trunk.
+# The trunk is routed first and balanced on its wires as sign-off reads
+# them, with neighbours from a trial signal route, and trimmed in place once
+# the signals are routed. Sign-off scales the kit's nominal capacitance by
+# these factors at each corner. One round is enough before the signals,
+# because two trial routes of the same top read an arm up to 20 ps apart.
 set clock_trunk_corner_scale     {slow 1.12 fast 0.88}
 set clock_trunk_balance_aim_ns   0.010
-set clock_trunk_balance_rounds   3
+set clock_trunk_balance_rounds   1
 set clock_trunk_max_slew_ns      0.20
 set clock_balance_pad_cells      {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
                                   sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set clock_balance_stop_cells     {sg13g2_buf_16 sg13g2_buf_8}
 
 # ---------------------------------------------------------------------------
 # Scan

@@ -78,11 +78,6 @@ while {[dict get $state slow_spread] > $clock_trunk_balance_aim_ns && $round < $
   print_state "round $round, routed again" $state
 }
 
-# The trunk's own values are not kept, so that the later steps time every
-# net alike
-foreach {corner scale} $clock_trunk_corner_scale {
-  file delete $trunk_dir/trunk_${corner}.spef
-}
 check_placement -verbose
 
 write_trunk_table $reports/trunk_balance.tsv {before_ns after_ns} $first_state $state

@@ -66,7 +66,9 @@ if {[llength $partitions] < 2} {
 
 # Every net from a partition clock pin back to the port is trunk. A cell
 # whose output serves one partition alone belongs to that partition's
-# branch, and of those the tap and the delay cells are sized here.
+# branch, and every cell of a branch is sized here: the tap, the delay cells
+# and the stops of a far arm. A stop's size moves its pin in steps of a few
+# picoseconds, where the tap's steps are 30 to 100 ps.
 set trunk_nets {}
 set adjustable {}
 foreach label $partitions {
@@ -87,8 +89,15 @@ foreach label $partitions {
     if {[net_loads $net] > 1} {
       set own 0
     }
-    if {$own && ($tap || [[$inst getMaster] getName] in [concat $clock_pad_cells $clock_balance_pad_cells])} {
-      dict set adjustable [$inst getName] [list [expr {$tap ? "tap" : "pad"}] $label]
+    if {$own} {
+      if {$tap} {
+        set role tap
+      } elseif {[[$inst getMaster] getName] in [concat $clock_pad_cells $clock_balance_pad_cells]} {
+        set role pad
+      } else {
+        set role stop
+      }
+      dict set adjustable [$inst getName] [list $role $label]
     }
     set tap 0
     set net [[cell_input $inst] getNet]
@@ -151,22 +160,19 @@ proc extract_trunk {def round} {
     append text "\n"
   }
   foreach {corner scale} $::clock_trunk_corner_scale {
-    set output [open $::trunk_dir/trunk_${corner}.spef w]
+    set path $::trunk_dir/trunk_${corner}.spef
+    set output [open $path w]
     puts -nonewline $output [regsub -line {^\*C_UNIT .*$} $text "*C_UNIT $scale PF"]
     close $output
+    read_spef -corner $corner $path
+    file delete $path
   }
 }
 
-proc read_trunk {} {
-  foreach {corner scale} $::clock_trunk_corner_scale {
-    read_spef -corner $corner $::trunk_dir/trunk_${corner}.spef
-  }
-}
 
 # Arrivals at the partition pins, spreads, worst slew on the trunk's branches
 # and the cost that the sizing lowers
 proc trunk_state {} {
-  read_trunk
   set state {}
   foreach {corner scale} $::clock_trunk_corner_scale {
     set values {}
@@ -188,8 +194,9 @@ proc trunk_state {} {
     set slew [expr {max($slew, [get_property [get_pins $name/A] slew_max])}]
   }
   dict set state slew $slew
-  # The spreads decide. The pins' distance from their mean breaks ties, so
-  # that a pin between the earliest and the latest can move too.
+  # The spreads decide, the slow one first, since only it has a limit. The
+  # pins' distance from their mean breaks ties, so that a pin between the
+  # earliest and the latest can move too.
   set distance 0.0
   foreach {corner scale} $::clock_trunk_corner_scale {
     set values [dict values [dict get $state $corner]]
@@ -198,7 +205,7 @@ proc trunk_state {} {
       set distance [expr {$distance + abs($value - $mean)}]
     }
   }
-  dict set state cost [expr {[dict get $state slow_spread] + [dict get $state fast_spread] + 0.1 * $distance}]
+  dict set state cost [expr {[dict get $state slow_spread] + 0.5 * [dict get $state fast_spread] + 0.1 * $distance}]
   return $state
 }
 
@@ -218,10 +225,11 @@ proc print_state {title state} {
 # Sizing
 # ---------------------------------------------------------------------------
 # Every combination of sizes of one branch's taps and delay cells is timed
-# on the extracted wires, one branch after another, and the one that lowers
+# on the extracted wires, one branch after another (a resized cell keeps the
+# wire values that were read), and the one that lowers
 # the cost most is kept, provided it leaves every branch pin within the slew
 # aim. Passes repeat while one gains. On a routed top (in_place) a cell takes
-# only sizes that fit where it stands.
+# only sizes that fit where it stands, into free sites to its right.
 proc resize {name cell} {
   if {[[[$::block findInst $name] getMaster] getName] eq $cell} return
   unset_dont_touch [get_cells $name]
@@ -229,9 +237,31 @@ proc resize {name cell} {
   set_dont_touch [get_cells $name]
 }
 
+# Width free for a cell on a routed top: up to the next cell or block to its
+# right in its row, or the row's end
+proc room_of {inst} {
+  set box [$inst getBBox]
+  set right [[$::block getCoreArea] xMax]
+  foreach row [$::block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] <= [$box yMin] && [$box yMin] < [$row_box yMax]
+        && [$row_box xMin] <= [$box xMin] && [$box xMin] < [$row_box xMax]} {
+      set right [$row_box xMax]
+    }
+  }
+  foreach other [$::block getInsts] {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} continue
+    if {[$other_box xMin] < [$box xMin] || [$other_box xMin] >= $right} continue
+    set right [$other_box xMin]
+  }
+  return [expr {$right - [$box xMin]}]
+}
+
 proc cell_options {name in_place width} {
   lassign [dict get $::adjustable $name] role
-  set options [expr {$role eq "tap" ? $::clock_tap_sizes : $::clock_balance_pad_cells}]
+  set options [dict get [list tap $::clock_tap_sizes pad $::clock_balance_pad_cells stop $::clock_balance_stop_cells] $role]
   if {!$in_place} {
     return $options
   }
@@ -242,12 +272,12 @@ proc size_branches {state {in_place 0}} {
   set start {}
   set widths {}
   dict for {name entry} $::adjustable {
-    set master [[$::block findInst $name] getMaster]
-    dict set start $name [$master getName]
-    dict set widths $name [$master getWidth]
+    set inst [$::block findInst $name]
+    dict set start $name [[$inst getMaster] getName]
+    dict set widths $name [expr {$in_place ? [room_of $inst] : 0}]
   }
   set tries 0
-  for {set pass 1} {$pass <= 3} {incr pass} {
+  for {set pass 1} {$pass <= 2} {incr pass} {
     set gained 0
     foreach label $::partitions {
       set names [dict keys [dict filter $::adjustable script {name entry} {expr {[lindex $entry 1] eq $label}}]]
