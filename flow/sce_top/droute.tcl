@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# droute.tcl : sce_top detailed route and antenna rounds
+# droute.tcl : sce_top detailed route, antenna rounds and trunk trim
 # ---------------------------------------------------------------------------
 source [file join [file dirname [info script]] settings.tcl]
 source $repo_root/flow/common/checks.tcl

@@ -106,7 +106,7 @@ set partition_clock_pin_load  0.016
 # them, with neighbours from a trial signal route, and trimmed in place once
 # the signals are routed. Sign-off scales the kit's nominal capacitance by
 # these factors at each corner. One round is enough before the signals,
-# because two trial routes of the same top read an arm up to 20 ps apart.
+# because two trial routes of the same top read an arm up to 40 ps apart.
 set clock_trunk_corner_scale     {slow 1.12 fast 0.88}
 set clock_trunk_balance_aim_ns   0.010
 set clock_trunk_balance_rounds   1

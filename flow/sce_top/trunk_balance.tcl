@@ -13,7 +13,6 @@ source $repo_root/flow/sce_top/trunk_reading.tcl
 # so that the router takes the trunk alone and the trunk's wires stand when
 # the signals are routed around them.
 set route_options [list -bottom_routing_layer $route_bottom -top_routing_layer $route_top]
-suppress_message DRT 9828
 
 proc route_trunk {} {
   set held {}
@@ -34,8 +33,8 @@ proc route_trunk {} {
 # ---------------------------------------------------------------------------
 # The signals are routed on trial around the trunk, in a second process of
 # this program on a saved copy, and the trunk is read with the neighbours
-# found there. The trunk alone read 130 to 166 ps early at the slow corner,
-# and 36 ps apart between the arms.
+# found there. Read alone, the trunk of release 1.3's top arrived 130 to
+# 166 ps early at the slow corner, with its arms 36 ps apart.
 proc trial_reading {round} {
   set db  $::trunk_dir/trial_$round.odb
   set def $::trunk_dir/trial_$round.def

@@ -169,7 +169,6 @@ proc extract_trunk {def round} {
   }
 }
 
-
 # Arrivals at the partition pins, spreads, worst slew on the trunk's branches
 # and the cost that the sizing lowers
 proc trunk_state {} {
