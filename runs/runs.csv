@@ -57,3 +57,4 @@ f03,both,synthesis 35813 and 23370 cells,7848.00x1568.70,make signoff from a cle
 f04,both,synthesis 35813 (base) and 23370 cells; fixed RTL 35743,7848.00x1568.70,make signoff from a clean checkout (release 1.2; metal-only fix),1.031 and 1.217 (sign-off),0.0,0.046 and 0.097 (sign-off); 0.080 flat,,0,,f04_release.rst
 e02,sce_top,release 1.2 routed top with one spare buf_4 in the trunk,7848.00x1568.70,metal-only trunk balance (4 nets routed; 9 rerouted by sign-off's count),1.218 (flow),0.0,0.094 (flow),,0,,e02_trunk_balance.rst
 f05,both,synthesis 35813 (base) and 23370 cells; fixed RTL 35743,7848.00x1568.70,make signoff from a clean checkout (release 1.3; trunk balance),1.031 and 1.217 (sign-off),0.0,0.046 and 0.097 (sign-off); 0.080 flat,,0,,f05_release.rst
+e03,sce_top,release 1.3 placed top (synthesis 23370 cells),7848.00x1568.70,routed and read as sign-off does (trunk routed first and trimmed; 5 ps slow spread),1.225 (flow),0.0,0.100 (flow),33 gcell edges (global route),,,e03_trunk_routed_first.rst
