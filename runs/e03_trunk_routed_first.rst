@@ -145,6 +145,17 @@ against its 40 ps and changed nothing:
 
 Release 1.3 reached 36 ps (slow) and 53 ps (fast) only after that stage.
 
+The figures above come from the first commit of the in-place trim. The
+flow with this record's commits gave the same fixed DEF, byte for byte.
+On it, ``scripts/trunk_check.sh`` judged the metal-only stage's output
+against the reading before that stage, as ``make top-trunk-check`` does:
+
+.. code-block:: text
+
+   trunk report: PASS spread 0.005 ns within 0.050 ns at the slow corner
+   trunk report: PASS spread 0.027 ns within 0.027 ns at the fast corner
+   trunk check: PASS
+
 4. Cost
 =======
 
