@@ -246,19 +246,40 @@ The flow's own figures of the routed top are given below.
 
 The partition pins now arrive 90 ps earlier at the slow corner and 51 ps
 earlier at the fast corner, on the mean, than in release 1.3's flow, while
-the spine's tree is padded at the tree stage as before. The spread of the
-registers across both levels narrows, and the paths from the partitions
-into the top lose hold by up to that amount, which the hold repair of the
-routing stages covers in the flow's own reading.
+the spine's tree is padded at the tree stage as before, and the spread of
+the registers across both levels narrows. The flat timing of the top with
+its partitions (``scripts/flat_timing.tcl``, fast corner, functional mode,
+the kit's cell library, on the stitched parasitics of the trunk reading)
+gave the worst hold below, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.3 flow
+     - Routed first
+   * - Whole design (an SRAM data pin)
+     - 0.081
+     - 0.037
+   * - Into ``u_stripe0`` to ``u_stripe3``
+     - 0.128, 0.139, 0.141, 0.112
+     - 0.115, 0.101, 0.102, 0.103
+   * - Out of ``u_stripe0`` to ``u_stripe3``
+     - 0.573, 0.195, 0.233, 0.605
+     - 0.535, 0.208, 0.208, 0.559
+
+Every crossing keeps at least 0.10 ns of hold. The worst path of the whole
+design ends on the star RAM's data pins in the new layout and on the median
+RAM's before, both inside the top, and moves with the hold repair of the
+routing stages.
 
 6. Not run
 ==========
 
 These runs bypassed make and read the stages with the development build's
-inputs copied into a folder of their own. Sign-off, the flat timing of the
-top with its partitions, its crossing tables, DRC and equivalence were not
-run on the new layout, so the hold of the crossings in sign-off's reading
-is unchecked. A wider space for the trunk (six times the minimum) was
+inputs copied into a folder of their own. Sign-off, the flat timing at the
+slow corner and in scan shift, the flow platform's Liberty reading, DRC and
+equivalence were not run on the new layout. A wider space for the trunk (six times the minimum) was
 tried before sizing and made the arms 64 ps apart by detours, so it was
 left out. Three rounds of the balance before routing chased the
 difference between trial routes and were cut to one.
