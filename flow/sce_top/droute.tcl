@@ -42,8 +42,8 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 # ---------------------------------------------------------------------------
 # The router moves some trunk wires to make way for the signals, and the
 # trial route ahead of it does not foresee every neighbour, so the trunk is
-# read again here. Where its slow spread is over the aim, the taps and delay
-# cells take sizes that fit where they stand, and their nets are routed again.
+# read again here. Where its slow spread is over the aim, the cells of each
+# branch take sizes that fit where they stand, and their nets are routed again.
 source $repo_root/flow/sce_top/trunk_reading.tcl
 proc routed_trunk_state {label} {
   set def $::trunk_dir/$label.def
