@@ -247,9 +247,14 @@ TOP_FINAL    := $(TOP)/final
 TOP_BACK_END := flow/sce_top/back_end.tcl $(TOP_SET) $(FLOW_COMMON) tools/layout_hooks.tcl constraints/sce_top_func.sdc \
 	$(TOP_VIEWS) $(VIEWS)/sce_stripe_fast.lib
 
+# The trunk is balanced on its routed wires before signal routing and trimmed
+# after it, each time read as sign-off reads it
+TRUNK_FLOW := flow/sce_top/trunk_reading.tcl flow/sce_top/def_vias.tcl scripts/extract_parasitics.tcl
+
 STAMP_INPUTS_top_cts    := $(TOP)/4_place.odb flow/sce_top/cts.tcl $(STRIPE)/reports/final_tree.rpt $(TOP_BACK_END)
-STAMP_INPUTS_top_groute := $(TOP)/5_cts.odb flow/sce_top/groute.tcl $(TOP_BACK_END)
-STAMP_INPUTS_top_droute := $(TOP)/6_groute.odb flow/sce_top/droute.tcl $(TOP_BACK_END)
+STAMP_INPUTS_top_groute := $(TOP)/5_cts.odb flow/sce_top/groute.tcl $(TRUNK_FLOW) flow/sce_top/trunk_balance.tcl \
+	flow/sce_top/trunk_trial.tcl $(TOP_BACK_END)
+STAMP_INPUTS_top_droute := $(TOP)/6_groute.odb flow/sce_top/droute.tcl $(TRUNK_FLOW) $(TOP_BACK_END)
 STAMP_INPUTS_top_finish := $(TOP)/7_route.odb flow/sce_top/finish.tcl flow/sce_top/def_vias.tcl $(TOP_BACK_END)
 STAMP_INPUTS_top_gds    := $(TOP_FINAL)/sce_top.def $(FINAL)/sce_stripe.gds $(VIEWS)/sce_stripe.lef flow/sce_top/stream.py
 
@@ -276,11 +281,11 @@ $(TOP)/5_cts.odb: $(BUILD)/stamps/top_cts.sum
 
 $(TOP)/6_groute.odb: $(BUILD)/stamps/top_groute.sum
 	$(top_env) $(call layout_stage,flow/sce_top/groute.tcl,$(TOP)/logs/6_groute.log)
-	grep -E '^(global route|antenna|clock trunk|timing|check)' $(TOP)/logs/6_groute.log
+	grep -E '^(global route|antenna|clock trunk|trunk balance|  (slow|fast) |timing|check)' $(TOP)/logs/6_groute.log
 
 $(TOP)/7_route.odb: $(BUILD)/stamps/top_droute.sum
 	$(top_env) $(call layout_stage,flow/sce_top/droute.tcl,$(TOP)/logs/7_route.log)
-	grep -E '^(detailed route|antenna|wiring|timing|check)' $(TOP)/logs/7_route.log
+	grep -E '^(detailed route|antenna|wiring|trunk balance|  (slow|fast) |timing|check)' $(TOP)/logs/7_route.log
 
 # Fill, checks, final DEF and netlist
 $(TOP)/8_final.odb: $(BUILD)/stamps/top_finish.sum
