@@ -6,6 +6,7 @@ module sce_labeller #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Pixel stream
   input  logic        px_valid_in,
@@ -861,21 +862,30 @@ module sce_labeller #(
   end
 
   // Root table: one-cycle merge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < N; i++) begin
-        root[i] <= $clog2(N)'(i);
-      end
-    end else begin
-      if (merge_now) begin
-        for (int i = 0; i < N; i++) begin
-          if (8'(root[i]) == merge_lose) begin
-            root[i] <= lidx(merge_keep);
-          end
-        end
-      end
-      if (alloc_now && valid_label(spare_label)) begin
-        root[lidx(spare_label)] <= lidx(spare_label);
+  // Each entry loads under its own clock gate, so no entry needs a hold
+  // multiplexer. A merge and an allocation never fall in one cycle, so one
+  // write value serves both.
+  logic [$clog2(N)-1:0] root_write;
+  assign root_write = alloc_now ? lidx(spare_label) : lidx(merge_keep);
+
+  for (genvar entry = 0; entry < N; entry++) begin : g_root
+    logic root_load;
+    logic root_clk;
+
+    assign root_load = (merge_now & (root[entry] == lidx(merge_lose))) | alloc_hot[entry];
+
+    sce_clock_gate u_root_gate (
+      .clk       (clk),
+      .enable_in (root_load),
+      .test_mode (test_mode),
+      .clk_out   (root_clk)
+    );
+
+    always_ff @(posedge root_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        root[entry] <= $clog2(N)'(entry);
+      end else begin
+        root[entry] <= root_write;
       end
     end
   end

@@ -155,6 +155,7 @@ module sce_region_path #(
   ) u_labeller (
     .clk                      (clk),
     .rst_n                    (rst_n),
+    .test_mode                (test_mode),
     .px_valid_in              (px_valid_in),
     .px_fg_in                 (px_fg_in),
     .px_weight_in             (px_weight_in),

@@ -11,7 +11,7 @@ mkdir -p "$BUILD"
 
 verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --top-module tb_region_path -Mdir "$BUILD/obj" -o tb_region_path \
-  "$ROOT/rtl/sce_pkg.sv" "$ROOT/rtl/sce_sram_2p512x16.sv" "$ROOT/rtl/sce_sram_1p256x64.sv" \
+  "$ROOT/rtl/sce_pkg.sv" "$ROOT/rtl/sce_clock_gate.sv" "$ROOT/tb/cells/sg13g2_slgcp_1.v" "$ROOT/rtl/sce_sram_2p512x16.sv" "$ROOT/rtl/sce_sram_1p256x64.sv" \
   "$ROOT/rtl/sce_labeller.sv" "$ROOT/rtl/sce_run_accum.sv" "$ROOT/rtl/sce_seam_keys.sv" \
   "$ROOT/rtl/sce_closure.sv" "$ROOT/rtl/sce_record_port.sv" "$ROOT/rtl/sce_region_path.sv" \
   "$SRAM/RM_IHPSG13_2P_512x16_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
