@@ -592,8 +592,19 @@ module sce_labeller #(
     end
   end
 
-  assign spare_load = (~spare_valid | alloc_now) & pick_valid & bit_of(free_vec, pick_label) &
-                      ~(spare_valid & alloc_now & (pick_label == spare_label));
+  // A label leaves the free vector only when it is loaded as the spare, so a
+  // stale pick is wrong only when it repeats the load of the previous cycle.
+  logic spare_fresh;
+  assign spare_load = (~spare_valid | alloc_now) & pick_valid &
+                      ~(spare_fresh & (pick_label == spare_label));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_fresh <= 1'b0;
+    end else begin
+      spare_fresh <= spare_load;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -759,10 +770,12 @@ module sce_labeller #(
   logic [N-1:0] fold_hot;
 
   assign lose_hot    = one_hot(merge_now, merge_lose);
-  assign keep_hot    = one_hot(merge_now, merge_keep);
   assign pick_hot    = one_hot(spare_load, pick_label);
-  assign alloc_hot   = one_hot(alloc_now, spare_label);
   assign label_hot   = one_hot(1'b1, label3);
+
+  // The kept label of a merge and an allocated label are both this pixel's label
+  assign keep_hot    = merge_now ? label_hot : '0;
+  assign alloc_hot   = alloc_now ? label_hot : '0;
   assign passed_hot  = one_hot(1'b1, passed_class);
   assign written_hot = one_hot(sums_written_in, sums_label_in);
   assign free_hot    = one_hot(free_in, free_label_in);
