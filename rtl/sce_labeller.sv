@@ -105,9 +105,12 @@ module sce_labeller #(
   logic [N-1:0] several;
   logic [N-1:0] single_prev;
 
+  // Free state of each label as a two-bit code: 00 in use, 01 withheld for
+  // two more line ends, 10 for one more, 11 free. A line end counts the
+  // withheld codes up.
+  logic [N-1:0] free_high;
+  logic [N-1:0] free_low;
   logic [N-1:0] free_vec;
-  logic [N-1:0] pend_a;
-  logic [N-1:0] pend_b;
   logic [N-1:0] needs_fold;
   logic         spare_valid;
   logic [7:0]   spare_label;
@@ -561,6 +564,7 @@ module sce_labeller #(
     endcase
   endfunction
 
+  assign free_vec    = free_high & free_low;
   assign free_padded = (GROUPS*8)'(free_vec);
 
   always_comb begin
@@ -792,18 +796,17 @@ module sce_labeller #(
   assign written_member = sums_written_in & ~bit_of(is_root, sums_label_in);
 
   // Next state of every flag; a later term overrides an earlier one
-  logic [N-1:0] free_next, pend_a_next, pend_b_next;
+  logic [N-1:0] free_high_next, free_low_next;
   logic [N-1:0] is_root_next, fold_next, sums_next, frame_next;
   logic [N-1:0] several_next, single_next;
   logic [N-1:0] early_next, closing_next, snap_next, touched_next;
   logic [N-1:0] runs_several, runs_single;
 
   always_comb begin
-    free_next   = rotate ? (free_vec | pend_b) : free_vec;
-    pend_b_next = rotate ? pend_a : pend_b;
-    pend_a_next = rotate ? '0 : pend_a;
-    free_next   = (free_next & ~pick_hot) | free_hot | (fold_withhold ? '0 : fold_hot);
-    pend_a_next = pend_a_next | (fold_withhold ? fold_hot : '0);
+    free_high_next = rotate ? (free_high | free_low) : free_high;
+    free_low_next  = rotate ? free_high : free_low;
+    free_high_next = (free_high_next & ~pick_hot) | free_hot | (fold_withhold ? '0 : fold_hot);
+    free_low_next  = (free_low_next & ~pick_hot) | free_hot | fold_hot;
 
     is_root_next = ((is_root & ~lose_hot) | alloc_hot) & ~free_hot;
     fold_next    = (((needs_fold | lose_hot) & ~alloc_hot) | (written_member ? written_hot : '0)) & ~fold_hot;
@@ -851,9 +854,8 @@ module sce_labeller #(
       closing      <= '0;
       snap         <= '0;
       early        <= '0;
-      free_vec     <= '1;
-      pend_a       <= '0;
-      pend_b       <= '0;
+      free_high    <= '1;
+      free_low     <= '1;
       needs_fold   <= '0;
       pool_changed <= 1'b1;
     end else begin
@@ -866,9 +868,8 @@ module sce_labeller #(
       closing      <= closing_next;
       snap         <= snap_next;
       early        <= early_next;
-      free_vec     <= free_next;
-      pend_a       <= pend_a_next;
-      pend_b       <= pend_b_next;
+      free_high    <= free_high_next;
+      free_low     <= free_low_next;
       needs_fold   <= fold_next;
       pool_changed <= spare_load | free_in | fold_commit | rotate;
     end

@@ -26,8 +26,8 @@ MODELS = ["RM_IHPSG13_2P_512x16_c2_bm_bist.v", "RM_IHPSG13_1P_256x64_c2_bm_bist.
 # name, file, text, replacement, case that must fail
 MUTANTS = [
     ("withhold_one_line", "sce_labeller.sv",
-     "free_next   = rotate ? (free_vec | pend_b) : free_vec;",
-     "free_next   = rotate ? (free_vec | pend_b | pend_a) : free_vec;", "reuse"),
+     "free_low_next  = rotate ? free_high : free_low;",
+     "free_low_next  = rotate ? (free_high | free_low) : free_low;", "reuse"),
     ("withhold_none", "sce_labeller.sv",
      "| free_hot | (fold_withhold ? '0 : fold_hot);",
      "| free_hot | fold_hot;", "reuse"),
