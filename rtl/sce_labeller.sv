@@ -796,6 +796,11 @@ module sce_labeller #(
   assign written_member = sums_written_in & ~bit_of(is_root, sums_label_in);
 
   // Next state of every flag; a later term overrides an earlier one
+  // Allocation clears only the run count of the line. The closing, fold and
+  // sums flags are clear on every free label (checked below), and single_prev
+  // of a new label is not read before the line end rewrites it, because the
+  // label is touched on its first line. A frame that is cut short leaves its
+  // run counts behind, so several is still cleared.
   logic [N-1:0] free_high_next, free_low_next;
   logic [N-1:0] is_root_next, fold_next, sums_next, frame_next;
   logic [N-1:0] several_next, single_next;
@@ -809,21 +814,21 @@ module sce_labeller #(
     free_low_next  = (free_low_next & ~pick_hot) | free_hot | fold_hot;
 
     is_root_next = ((is_root & ~lose_hot) | alloc_hot) & ~free_hot;
-    fold_next    = (((needs_fold | lose_hot) & ~alloc_hot) | (written_member ? written_hot : '0)) & ~fold_hot;
-    sums_next    = ((has_sums & ~alloc_hot) | written_hot) & ~free_hot & ~fold_hot;
+    fold_next    = (needs_fold | lose_hot | (written_member ? written_hot : '0)) & ~fold_hot;
+    sums_next    = (has_sums | written_hot) & ~free_hot & ~fold_hot;
     frame_next   = (frame_of & ~alloc_hot) | (parity_now ? alloc_hot : '0);
 
     // Runs per class on this line and the previous one; a merged class counts
     // as several runs and waits for the line end
     runs_several = (several | (run_start ? (label_hot & touched) : '0) | keep_hot) & ~alloc_hot;
-    runs_single  = single_prev & ~(passed ? passed_hot : '0) & ~keep_hot & ~alloc_hot;
+    runs_single  = single_prev & ~(passed ? passed_hot : '0) & ~keep_hot;
     several_next = line_end4 ? '0 : runs_several;
     single_next  = line_end4 ? (touched & ~several) : runs_single;
 
     // Closing classes
-    early_next   = (early & ~alloc_hot) | (passed_final ? passed_hot : '0);
-    closing_next = closing & ~alloc_hot;
-    snap_next    = snap & ~alloc_hot;
+    early_next   = early | (passed_final ? passed_hot : '0);
+    closing_next = closing;
+    snap_next    = snap;
     if (release_early) begin
       closing_next = closing_next | early;
       early_next   = early_next & ~early;
@@ -957,6 +962,19 @@ module sce_labeller #(
       assert (wrong_parity == '0)
         else $error("RECORD RULE frame parity: labels %h closing under record parity %0d",
                     wrong_parity, flush_parity_in);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Allocation rule
+  // ---------------------------------------------------------------------------
+  logic [N-1:0] stale_flags;
+  assign stale_flags = alloc_hot & (needs_fold | has_sums | early | closing | snap);
+
+  always_ff @(posedge clk) begin
+    if (rst_n && rule_armed) begin
+      assert (stale_flags == '0)
+        else $error("LABEL RULE allocation: labels %h allocated with flags set", stale_flags);
     end
   end
 
