@@ -180,13 +180,12 @@ module sce_labeller #(
   assign lram_rd_addr_out = (col0 == 10'd1023) ? 9'd0 : 9'((col0 + 10'd1) >> 1);
 
   // ---------------------------------------------------------------------------
-  // Stage 1: weight times column
+  // Stage 1: label memory read
   // ---------------------------------------------------------------------------
   logic        v1, fg1, first1, last1, fs1, fe1;
   logic [11:0] w1;
   logic [9:0]  col1;
   logic [11:0] line1;
-  logic [21:0] product1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -199,7 +198,6 @@ module sce_labeller #(
       w1       <= '0;
       col1     <= '0;
       line1    <= '0;
-      product1 <= '0;
     end else begin
       v1       <= v0;
       fg1      <= fg0;
@@ -210,7 +208,6 @@ module sce_labeller #(
       w1       <= w0;
       col1     <= col0;
       line1    <= line0;
-      product1 <= w0 * col0;
     end
   end
 
@@ -221,7 +218,6 @@ module sce_labeller #(
   logic [11:0] w2;
   logic [9:0]  col2;
   logic [11:0] line2;
-  logic [21:0] product2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -234,7 +230,6 @@ module sce_labeller #(
       w2       <= '0;
       col2     <= '0;
       line2    <= '0;
-      product2 <= '0;
     end else begin
       v2       <= v1;
       fg2      <= fg1;
@@ -245,7 +240,6 @@ module sce_labeller #(
       w2       <= w1;
       col2     <= col1;
       line2    <= line1;
-      product2 <= product1;
     end
   end
 
@@ -302,7 +296,7 @@ module sce_labeller #(
       w3       <= w2;
       col3     <= col2;
       line3    <= line2;
-      product3 <= product2;
+      product3 <= w2 * col2;
     end
   end
 
