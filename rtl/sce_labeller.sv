@@ -99,6 +99,11 @@ module sce_labeller #(
   logic [N-1:0] touched;
   logic [N-1:0] has_sums;
   logic [N-1:0] frame_of;
+  // Closing state of each root as a two-bit code: 00 open, 01 closed early
+  // and waiting for the seam keys, 10 closed at the line end and waiting for
+  // the neighbour bits of that line, 11 closing
+  logic [N-1:0] close_high;
+  logic [N-1:0] close_low;
   logic [N-1:0] closing;
   logic [N-1:0] snap;
   logic [N-1:0] early;
@@ -785,6 +790,10 @@ module sce_labeller #(
   assign snap_new  = is_root & ~touched & ~(frame_of ^ {N{frame_parity}}) & ~closing & ~early &
                      ~(passed_final ? passed_hot : '0);
 
+  assign early   = ~close_high & close_low;
+  assign snap    = close_high & ~close_low;
+  assign closing = close_high & close_low;
+
   // Sums written into a label that lost a merge meanwhile must be folded too
   logic written_member;
   assign written_member = sums_written_in & ~bit_of(is_root, sums_label_in);
@@ -798,7 +807,7 @@ module sce_labeller #(
   logic [N-1:0] free_high_next, free_low_next;
   logic [N-1:0] is_root_next, fold_next, sums_next, frame_next;
   logic [N-1:0] several_next, single_next;
-  logic [N-1:0] early_next, closing_next, snap_next, touched_next;
+  logic [N-1:0] close_high_next, close_low_next, touched_next;
   logic [N-1:0] runs_several, runs_single;
 
   always_comb begin
@@ -820,26 +829,22 @@ module sce_labeller #(
     single_next  = line_end4 ? (touched & ~several) : runs_single;
 
     // Closing classes
-    early_next   = early | (passed_final ? passed_hot : '0);
-    closing_next = closing;
-    snap_next    = snap;
+    close_high_next = close_high;
+    close_low_next  = close_low | (passed_final ? passed_hot : '0);
     if (release_early) begin
-      closing_next = closing_next | early;
-      early_next   = early_next & ~early;
+      close_high_next = close_high_next | early;
     end
     if (line_end4) begin
-      snap_next    = snap_next | snap_new;
-      touched_next = '0;
+      close_high_next = close_high_next | snap_new;
+      touched_next    = '0;
     end else begin
-      touched_next = touched | (pixel_fg ? label_hot : '0);
+      touched_next    = touched | (pixel_fg ? label_hot : '0);
     end
     if (snap_release_in) begin
-      closing_next = closing_next | snap;
-      snap_next    = line_end4 ? snap_new : '0;
+      close_low_next = close_low_next | snap;
     end
-    closing_next = (closing_next | mark_mask) & ~free_hot;
-    snap_next    = snap_next & ~mark_mask;
-    early_next   = early_next & ~mark_mask;
+    close_high_next = (close_high_next | mark_mask) & ~free_hot;
+    close_low_next  = (close_low_next | mark_mask) & ~free_hot;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -850,9 +855,8 @@ module sce_labeller #(
       touched      <= '0;
       has_sums     <= '0;
       frame_of     <= '0;
-      closing      <= '0;
-      snap         <= '0;
-      early        <= '0;
+      close_high   <= '0;
+      close_low    <= '0;
       free_high    <= '1;
       free_low     <= '1;
       needs_fold   <= '0;
@@ -864,9 +868,8 @@ module sce_labeller #(
       touched      <= touched_next;
       has_sums     <= sums_next;
       frame_of     <= frame_next;
-      closing      <= closing_next;
-      snap         <= snap_next;
-      early        <= early_next;
+      close_high   <= close_high_next;
+      close_low    <= close_low_next;
       free_high    <= free_high_next;
       free_low     <= free_low_next;
       needs_fold   <= fold_next;
