@@ -117,8 +117,6 @@ module sce_labeller #(
   logic [N-1:0] free_low;
   logic [N-1:0] free_vec;
   logic [N-1:0] needs_fold;
-  logic         spare_valid;
-  logic [7:0]   spare_label;
 
   function automatic logic valid_label(input logic [7:0] label);
     return label < 8'(N);
@@ -374,9 +372,9 @@ module sce_labeller #(
         other = win_right;
       end
       if (candidate == NONE) begin
-        alloc_now  = spare_valid;
-        alloc_fail = ~spare_valid;
-        label3     = spare_valid ? spare_label : NONE;
+        alloc_now  = pick_ready;
+        alloc_fail = ~pick_ready;
+        label3     = pick_ready ? pick_label : NONE;
       end else begin
         label3 = candidate;
         if (other != NONE) begin
@@ -534,10 +532,9 @@ module sce_labeller #(
   // ---------------------------------------------------------------------------
   // Free labels
   // ---------------------------------------------------------------------------
-  // The spare register holds the next label to allocate. A two-stage search
-  // finds it: the first stage keeps the lowest free label of each group of
-  // eight, the second picks the lowest group. The pick may be one cycle stale,
-  // so it is checked against the free vector before it is taken.
+  // A two-stage search gives the label to allocate: the first stage keeps the
+  // lowest free label of each group of eight, the second picks the lowest
+  // group.
   localparam int GROUPS = (N + 7) / 8;
 
   logic [GROUPS*8-1:0] free_padded;
@@ -548,7 +545,7 @@ module sce_labeller #(
   logic                pool_changed;
   logic                pick_valid;
   logic [7:0]          pick_label;
-  logic                spare_load;
+  logic                pick_ready;
 
   function automatic logic [2:0] lowest(input logic [7:0] bits);
     casez (bits)
@@ -564,6 +561,9 @@ module sce_labeller #(
   endfunction
 
   assign free_vec    = free_high & free_low;
+
+  // A label in use is a root until it loses a merge
+  assign is_root     = ~free_high & ~free_low & ~needs_fold;
   assign free_padded = (GROUPS*8)'(free_vec);
 
   always_comb begin
@@ -595,29 +595,19 @@ module sce_labeller #(
     end
   end
 
-  // A label leaves the free vector only when it is loaded as the spare, so a
-  // stale pick is wrong only when it repeats the load of the previous cycle.
-  logic spare_fresh;
-  assign spare_load = (~spare_valid | alloc_now) & pick_valid &
-                      ~(spare_fresh & (pick_label == spare_label));
+  // The first stage lags the free vector by one cycle, and a label leaves the
+  // vector only when it is allocated, so the pick is stale only when it
+  // repeats an allocation of the previous cycle. Runs start at least two
+  // cycles apart within a line and 64 cycles apart across a line end, so
+  // that case takes the input out of its rules and counts as OVERFLOW.
+  logic alloc_last;
+  assign pick_ready = pick_valid & ~(alloc_last & (pick_label == run_label));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      spare_fresh <= 1'b0;
+      alloc_last <= 1'b0;
     end else begin
-      spare_fresh <= spare_load;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      spare_valid <= 1'b0;
-      spare_label <= NONE;
-    end else if (spare_load) begin
-      spare_valid <= 1'b1;
-      spare_label <= pick_label;
-    end else if (alloc_now) begin
-      spare_valid <= 1'b0;
+      alloc_last <= alloc_now;
     end
   end
 
@@ -764,7 +754,6 @@ module sce_labeller #(
 
   logic [N-1:0] lose_hot;
   logic [N-1:0] keep_hot;
-  logic [N-1:0] pick_hot;
   logic [N-1:0] alloc_hot;
   logic [N-1:0] label_hot;
   logic [N-1:0] passed_hot;
@@ -773,7 +762,6 @@ module sce_labeller #(
   logic [N-1:0] fold_hot;
 
   assign lose_hot    = one_hot(merge_now, merge_lose);
-  assign pick_hot    = one_hot(spare_load, pick_label);
   assign label_hot   = one_hot(1'b1, label3);
 
   // The kept label of a merge and an allocated label are both this pixel's label
@@ -805,7 +793,7 @@ module sce_labeller #(
   // label is touched on its first line. A frame that is cut short leaves its
   // run counts behind, so several is still cleared.
   logic [N-1:0] free_high_next, free_low_next;
-  logic [N-1:0] is_root_next, fold_next, sums_next, frame_next;
+  logic [N-1:0] fold_next, sums_next, frame_next;
   logic [N-1:0] several_next, single_next;
   logic [N-1:0] close_high_next, close_low_next, touched_next;
   logic [N-1:0] runs_several, runs_single;
@@ -813,10 +801,9 @@ module sce_labeller #(
   always_comb begin
     free_high_next = rotate ? (free_high | free_low) : free_high;
     free_low_next  = rotate ? free_high : free_low;
-    free_high_next = (free_high_next & ~pick_hot) | free_hot | (fold_withhold ? '0 : fold_hot);
-    free_low_next  = (free_low_next & ~pick_hot) | free_hot | fold_hot;
+    free_high_next = (free_high_next & ~alloc_hot) | free_hot | (fold_withhold ? '0 : fold_hot);
+    free_low_next  = (free_low_next & ~alloc_hot) | free_hot | fold_hot;
 
-    is_root_next = ((is_root & ~lose_hot) | alloc_hot) & ~free_hot;
     fold_next    = (needs_fold | lose_hot | (written_member ? written_hot : '0)) & ~fold_hot;
     sums_next    = (has_sums | written_hot) & ~free_hot & ~fold_hot;
     frame_next   = (frame_of & ~alloc_hot) | (parity_now ? alloc_hot : '0);
@@ -851,7 +838,6 @@ module sce_labeller #(
     if (!rst_n) begin
       several      <= '0;
       single_prev  <= '0;
-      is_root      <= '0;
       touched      <= '0;
       has_sums     <= '0;
       frame_of     <= '0;
@@ -864,7 +850,6 @@ module sce_labeller #(
     end else begin
       several      <= several_next;
       single_prev  <= single_next;
-      is_root      <= is_root_next;
       touched      <= touched_next;
       has_sums     <= sums_next;
       frame_of     <= frame_next;
@@ -873,7 +858,7 @@ module sce_labeller #(
       free_high    <= free_high_next;
       free_low     <= free_low_next;
       needs_fold   <= fold_next;
-      pool_changed <= spare_load | free_in | fold_commit | rotate;
+      pool_changed <= alloc_now | free_in | fold_commit | rotate;
     end
   end
 
@@ -882,7 +867,7 @@ module sce_labeller #(
   // multiplexer. A merge and an allocation never fall in one cycle, so one
   // write value serves both.
   logic [$clog2(N)-1:0] root_write;
-  assign root_write = alloc_now ? lidx(spare_label) : lidx(merge_keep);
+  assign root_write = lidx(label3);
 
   for (genvar entry = 0; entry < N; entry++) begin : g_root
     logic root_load;

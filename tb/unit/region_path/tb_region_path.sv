@@ -291,7 +291,7 @@ module tb_region_path;
   // Every label is free once the run is over
   // ---------------------------------------------------------------------------
   task automatic check_labels();
-    $fdisplay(log_fd, "LABELS free %0d alive %0d pend %0d %0d", $countones(dut.u_labeller.free_vec) + int'(dut.u_labeller.spare_valid),
+    $fdisplay(log_fd, "LABELS free %0d alive %0d pend %0d %0d", $countones(dut.u_labeller.free_vec),
               $countones(dut.u_labeller.is_root | dut.u_labeller.needs_fold), $countones(~dut.u_labeller.free_high & dut.u_labeller.free_low),
               $countones(dut.u_labeller.free_high & ~dut.u_labeller.free_low) + $countones(dut.u_labeller.needs_fold));
   endtask
@@ -325,7 +325,7 @@ module tb_region_path;
     if (trace_label >= 0 && rst_n) begin
       if (dut.u_labeller.merge_now && (dut.u_labeller.merge_lose == 8'(trace_label) || dut.u_labeller.merge_keep == 8'(trace_label)))
         $display("TRACE %0d merge keep %0d lose %0d", cycle, dut.u_labeller.merge_keep, dut.u_labeller.merge_lose);
-      if (dut.u_labeller.alloc_now && dut.u_labeller.spare_label == 8'(trace_label))
+      if (dut.u_labeller.alloc_now && dut.u_labeller.label3 == 8'(trace_label))
         $display("TRACE %0d alloc line %0d col %0d", cycle, dut.u_labeller.line3, dut.u_labeller.col3);
       if (dut.u_labeller.passed_final && dut.u_labeller.passed_class == 8'(trace_label))
         $display("TRACE %0d early line %0d col %0d", cycle, dut.u_labeller.line3, dut.u_labeller.col3);
@@ -343,8 +343,8 @@ module tb_region_path;
         $display("TRACE %0d free", cycle);
       if (dut.u_labeller.fold_commit && dut.u_labeller.fold_member == 8'(trace_label))
         $display("TRACE %0d folded into %0d", cycle, dut.u_labeller.fold_root);
-      if (dut.u_labeller.spare_valid && dut.u_labeller.free_vec[dut.u_labeller.spare_label])
-        $display("ERROR %0d: spare label %0d still marked free", cycle, dut.u_labeller.spare_label);
+      if (dut.u_labeller.alloc_now && !dut.u_labeller.free_vec[dut.u_labeller.label3])
+        $display("ERROR %0d: label %0d allocated while not free", cycle, dut.u_labeller.label3);
       if (dut.u_labeller.frame_end3)
         $display("TRACE %0d frame end", cycle);
     end
@@ -352,9 +352,9 @@ module tb_region_path;
 
   // Table consistency
   always @(posedge clk) begin
-    if (rst_n && dut.u_labeller.alloc_now && (dut.u_labeller.is_root[dut.u_labeller.spare_label] | dut.u_labeller.needs_fold[dut.u_labeller.spare_label])) begin
-      $display("ERROR %0d: label %0d allocated while alive", cycle, dut.u_labeller.spare_label);
-      $fdisplay(log_fd, "BADFREE %0d %0d", cycle, dut.u_labeller.spare_label);
+    if (rst_n && dut.u_labeller.alloc_now && (dut.u_labeller.is_root[dut.u_labeller.label3] | dut.u_labeller.needs_fold[dut.u_labeller.label3])) begin
+      $display("ERROR %0d: label %0d allocated while alive", cycle, dut.u_labeller.label3);
+      $fdisplay(log_fd, "BADFREE %0d %0d", cycle, dut.u_labeller.label3);
     end
     if (rst_n && dut.u_closure.free_out &&
         !dut.u_labeller.is_root[dut.u_closure.free_label_out]) begin
