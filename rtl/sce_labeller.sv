@@ -372,9 +372,9 @@ module sce_labeller #(
         other = win_right;
       end
       if (candidate == NONE) begin
-        alloc_now  = pick_ready;
-        alloc_fail = ~pick_ready;
-        label3     = pick_ready ? pick_label : NONE;
+        alloc_now  = pick_valid;
+        alloc_fail = ~pick_valid;
+        label3     = pick_valid ? pick_label : NONE;
       end else begin
         label3 = candidate;
         if (other != NONE) begin
@@ -532,20 +532,15 @@ module sce_labeller #(
   // ---------------------------------------------------------------------------
   // Free labels
   // ---------------------------------------------------------------------------
-  // A two-stage search gives the label to allocate: the first stage keeps the
-  // lowest free label of each group of eight, the second picks the lowest
-  // group.
+  // The search gives the lowest free label: the lowest of each group of
+  // eight, then the lowest group
   localparam int GROUPS = (N + 7) / 8;
 
   logic [GROUPS*8-1:0] free_padded;
   logic [GROUPS-1:0]   group_any;
   logic [GROUPS*3-1:0] group_first;
-  logic [GROUPS-1:0]   any_next;
-  logic [GROUPS*3-1:0] first_next;
-  logic                pool_changed;
   logic                pick_valid;
   logic [7:0]          pick_label;
-  logic                pick_ready;
 
   function automatic logic [2:0] lowest(input logic [7:0] bits);
     casez (bits)
@@ -560,27 +555,15 @@ module sce_labeller #(
     endcase
   endfunction
 
-  assign free_vec    = free_high & free_low;
-
   // A label in use is a root until it loses a merge
+  assign free_vec    = free_high & free_low;
   assign is_root     = ~free_high & ~free_low & ~needs_fold;
   assign free_padded = (GROUPS*8)'(free_vec);
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      any_next[g]          = |free_padded[g*8 +: 8];
-      first_next[g*3 +: 3] = lowest(free_padded[g*8 +: 8]);
-    end
-  end
-
-  // The first stage only reloads after the free vector has changed
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      group_any   <= '0;
-      group_first <= '0;
-    end else if (pool_changed) begin
-      group_any   <= any_next;
-      group_first <= first_next;
+      group_any[g]          = |free_padded[g*8 +: 8];
+      group_first[g*3 +: 3] = lowest(free_padded[g*8 +: 8]);
     end
   end
 
@@ -592,22 +575,6 @@ module sce_labeller #(
         pick_valid = 1'b1;
         pick_label = 8'(g * 8) + {5'd0, group_first[g*3 +: 3]};
       end
-    end
-  end
-
-  // The first stage lags the free vector by one cycle, and a label leaves the
-  // vector only when it is allocated, so the pick is stale only when it
-  // repeats an allocation of the previous cycle. Runs start at least two
-  // cycles apart within a line and 64 cycles apart across a line end, so
-  // that case takes the input out of its rules and counts as OVERFLOW.
-  logic alloc_last;
-  assign pick_ready = pick_valid & ~(alloc_last & (pick_label == run_label));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      alloc_last <= 1'b0;
-    end else begin
-      alloc_last <= alloc_now;
     end
   end
 
@@ -846,7 +813,6 @@ module sce_labeller #(
       free_high    <= '1;
       free_low     <= '1;
       needs_fold   <= '0;
-      pool_changed <= 1'b1;
     end else begin
       several      <= several_next;
       single_prev  <= single_next;
@@ -858,7 +824,6 @@ module sce_labeller #(
       free_high    <= free_high_next;
       free_low     <= free_low_next;
       needs_fold   <= fold_next;
-      pool_changed <= alloc_now | free_in | fold_commit | rotate;
     end
   end
 
