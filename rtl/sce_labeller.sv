@@ -110,11 +110,11 @@ module sce_labeller #(
   logic [N-1:0] several;
   logic [N-1:0] single_prev;
 
-  // Free state of each label as a two-bit code: 00 in use, 01 withheld for
-  // two more line ends, 10 for one more, 11 free. A line end counts the
-  // withheld codes up.
-  logic [N-1:0] free_high;
-  logic [N-1:0] free_low;
+  // Use state of each label as a two-bit code: 11 in use, 10 withheld for
+  // two more line ends, 01 for one more, 00 free. A line end counts the
+  // withheld codes down.
+  logic [N-1:0] use_high;
+  logic [N-1:0] use_low;
   logic [N-1:0] free_vec;
   logic [N-1:0] needs_fold;
 
@@ -556,8 +556,8 @@ module sce_labeller #(
   endfunction
 
   // A label in use is a root until it loses a merge
-  assign free_vec    = free_high & free_low;
-  assign is_root     = ~free_high & ~free_low & ~needs_fold;
+  assign free_vec    = ~use_high & ~use_low;
+  assign is_root     = use_high & use_low & ~needs_fold;
   assign free_padded = (GROUPS*8)'(free_vec);
 
   always_comb begin
@@ -759,17 +759,17 @@ module sce_labeller #(
   // of a new label is not read before the line end rewrites it, because the
   // label is touched on its first line. A frame that is cut short leaves its
   // run counts behind, so several is still cleared.
-  logic [N-1:0] free_high_next, free_low_next;
+  logic [N-1:0] use_high_next, use_low_next;
   logic [N-1:0] fold_next, sums_next, frame_next;
   logic [N-1:0] several_next, single_next;
   logic [N-1:0] close_high_next, close_low_next, touched_next;
   logic [N-1:0] runs_several, runs_single;
 
   always_comb begin
-    free_high_next = rotate ? (free_high | free_low) : free_high;
-    free_low_next  = rotate ? free_high : free_low;
-    free_high_next = (free_high_next & ~alloc_hot) | free_hot | (fold_withhold ? '0 : fold_hot);
-    free_low_next  = (free_low_next & ~alloc_hot) | free_hot | fold_hot;
+    use_high_next = rotate ? (use_high & use_low) : use_high;
+    use_low_next  = rotate ? use_high : use_low;
+    use_high_next = (use_high_next | alloc_hot) & ~free_hot & ~(fold_withhold ? '0 : fold_hot);
+    use_low_next  = (use_low_next | alloc_hot) & ~free_hot & ~fold_hot;
 
     fold_next    = (needs_fold | lose_hot | (written_member ? written_hot : '0)) & ~fold_hot;
     sums_next    = (has_sums | written_hot) & ~free_hot & ~fold_hot;
@@ -810,8 +810,8 @@ module sce_labeller #(
       frame_of     <= '0;
       close_high   <= '0;
       close_low    <= '0;
-      free_high    <= '1;
-      free_low     <= '1;
+      use_high     <= '0;
+      use_low      <= '0;
       needs_fold   <= '0;
     end else begin
       several      <= several_next;
@@ -821,8 +821,8 @@ module sce_labeller #(
       frame_of     <= frame_next;
       close_high   <= close_high_next;
       close_low    <= close_low_next;
-      free_high    <= free_high_next;
-      free_low     <= free_low_next;
+      use_high     <= use_high_next;
+      use_low      <= use_low_next;
       needs_fold   <= fold_next;
     end
   end

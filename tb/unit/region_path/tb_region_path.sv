@@ -292,8 +292,8 @@ module tb_region_path;
   // ---------------------------------------------------------------------------
   task automatic check_labels();
     $fdisplay(log_fd, "LABELS free %0d alive %0d pend %0d %0d", $countones(dut.u_labeller.free_vec),
-              $countones(dut.u_labeller.is_root | dut.u_labeller.needs_fold), $countones(~dut.u_labeller.free_high & dut.u_labeller.free_low),
-              $countones(dut.u_labeller.free_high & ~dut.u_labeller.free_low) + $countones(dut.u_labeller.needs_fold));
+              $countones(dut.u_labeller.is_root | dut.u_labeller.needs_fold), $countones(dut.u_labeller.use_high & ~dut.u_labeller.use_low),
+              $countones(~dut.u_labeller.use_high & dut.u_labeller.use_low) + $countones(dut.u_labeller.needs_fold));
   endtask
 
   // ---------------------------------------------------------------------------
