@@ -760,7 +760,7 @@ module sce_labeller #(
   // label is touched on its first line. A frame that is cut short leaves its
   // run counts behind, so several is still cleared.
   logic [N-1:0] use_high_next, use_low_next;
-  logic [N-1:0] fold_next, sums_next, frame_next;
+  logic [N-1:0] fold_next, sums_next;
   logic [N-1:0] several_next, single_next;
   logic [N-1:0] close_high_next, close_low_next, touched_next;
   logic [N-1:0] runs_several, runs_single;
@@ -773,7 +773,6 @@ module sce_labeller #(
 
     fold_next    = (needs_fold | lose_hot | (written_member ? written_hot : '0)) & ~fold_hot;
     sums_next    = (has_sums | written_hot) & ~free_hot & ~fold_hot;
-    frame_next   = (frame_of & ~alloc_hot) | (parity_now ? alloc_hot : '0);
 
     // Runs per class on this line and the previous one; a merged class counts
     // as several runs and waits for the line end
@@ -807,7 +806,6 @@ module sce_labeller #(
       single_prev  <= '0;
       touched      <= '0;
       has_sums     <= '0;
-      frame_of     <= '0;
       close_high   <= '0;
       close_low    <= '0;
       use_high     <= '0;
@@ -818,7 +816,6 @@ module sce_labeller #(
       single_prev  <= single_next;
       touched      <= touched_next;
       has_sums     <= sums_next;
-      frame_of     <= frame_next;
       close_high   <= close_high_next;
       close_low    <= close_low_next;
       use_high     <= use_high_next;
@@ -829,9 +826,11 @@ module sce_labeller #(
 
   // Root table: one-cycle merge
   // Each entry loads under its own clock gate, so no entry needs a hold
-  // multiplexer. A merge and an allocation never fall in one cycle, so one
-  // write value serves both.
+  // multiplexer. Both a merge and an allocation write the pixel's label.
+  // The frame parity of a label loads with its root. A merge joins two
+  // classes of the same frame, so it rewrites the parity with its own value.
   logic [$clog2(N)-1:0] root_write;
+  logic                 frame_entry [N];
   assign root_write = lidx(label3);
 
   for (genvar entry = 0; entry < N; entry++) begin : g_root
@@ -849,11 +848,15 @@ module sce_labeller #(
 
     always_ff @(posedge root_clk or negedge rst_n) begin
       if (!rst_n) begin
-        root[entry] <= $clog2(N)'(entry);
+        root[entry]        <= $clog2(N)'(entry);
+        frame_entry[entry] <= 1'b0;
       end else begin
-        root[entry] <= root_write;
+        root[entry]        <= root_write;
+        frame_entry[entry] <= parity_now;
       end
     end
+
+    assign frame_of[entry] = frame_entry[entry];
   end
 
   // ---------------------------------------------------------------------------
