@@ -692,8 +692,10 @@ module sce_labeller #(
 
   assign passed       = v3 & ~first3 & (win_left != NONE) & (win_middle == NONE);
   assign passed_class = win_left;
+  // The window holds roots of the previous line's runs, and the passed class
+  // cannot be closing or closed at a line end (checked below)
   logic [N-1:0] final_ok;
-  assign final_ok = is_root & ~touched & ~closing & ~snap & single_prev;
+  assign final_ok = ~touched & single_prev;
 
   assign passed_final = passed && !edge_run && bit_of(final_ok, passed_class) &&
                         label3 != passed_class &&
@@ -925,6 +927,19 @@ module sce_labeller #(
     if (rst_n && rule_armed) begin
       assert (stale_flags == '0)
         else $error("LABEL RULE allocation: labels %h allocated with flags set", stale_flags);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Passed class rule
+  // ---------------------------------------------------------------------------
+  logic passed_stale;
+  assign passed_stale = passed && (!bit_of(is_root, passed_class) || bit_of(closing | snap, passed_class));
+
+  always_ff @(posedge clk) begin
+    if (rst_n && rule_armed) begin
+      assert (!passed_stale)
+        else $error("LABEL RULE window: passed class %0d is not an open root", passed_class);
     end
   end
 
