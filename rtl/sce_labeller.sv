@@ -659,8 +659,10 @@ module sce_labeller #(
   assign fold_commit              = fold_req_out & fold_ack_in;
 
   // A member of the open frame may still sit in the label memory, so it waits
-  // for two line ends before it returns to the free vector.
-  assign fold_withhold = frame_open & (bit_of(frame_of, cand_member) == frame_parity);
+  // for two line ends before it returns to the free vector. The test counts
+  // only at the commit, so the member's parity is read through the fold
+  // decoder.
+  assign fold_withhold = frame_open & ((|(frame_of & fold_hot)) == frame_parity);
 
   // ---------------------------------------------------------------------------
   // Withheld labels
@@ -697,7 +699,7 @@ module sce_labeller #(
   logic [N-1:0] final_ok;
   assign final_ok = ~touched & single_prev;
 
-  assign passed_final = passed && !edge_run && bit_of(final_ok, passed_class) &&
+  assign passed_final = passed && !edge_run && (|(final_ok & passed_hot)) &&
                         label3 != passed_class &&
                         !(merge_now && (merge_keep == passed_class || merge_lose == passed_class));
   assign release_early = keys_idle_in & ~line_end4;
@@ -753,7 +755,7 @@ module sce_labeller #(
 
   // Sums written into a label that lost a merge meanwhile must be folded too
   logic written_member;
-  assign written_member = sums_written_in & ~bit_of(is_root, sums_label_in);
+  assign written_member = sums_written_in & ~(|(is_root & written_hot));
 
   // Next state of every flag; a later term overrides an earlier one
   // Allocation clears only the run count of the line. The closing, fold and
