@@ -758,11 +758,14 @@ module sce_labeller #(
   assign written_member = sums_written_in & ~(|(is_root & written_hot));
 
   // Next state of every flag; a later term overrides an earlier one
-  // Allocation clears only the run count of the line. The closing, fold and
-  // sums flags are clear on every free label (checked below), and single_prev
-  // of a new label is not read before the line end rewrites it, because the
-  // label is touched on its first line. A frame that is cut short leaves its
-  // run counts behind, so several is still cleared.
+  // Allocation clears no flag. The closing, fold, sums and run count flags
+  // are clear on every free label (checked below), and single_prev of a new
+  // label is not read before the line end rewrites it, because the label is
+  // touched on its first line. A frame that is cut short leaves its run
+  // counts behind, so the first pixel of a frame clears them.
+  logic frame_first;
+  assign frame_first = v3 & fs3;
+
   logic [N-1:0] use_high_next, use_low_next;
   logic [N-1:0] fold_next, sums_next;
   logic [N-1:0] several_next, single_next;
@@ -780,9 +783,9 @@ module sce_labeller #(
 
     // Runs per class on this line and the previous one; a merged class counts
     // as several runs and waits for the line end
-    runs_several = (several | (run_start ? (label_hot & touched) : '0) | keep_hot) & ~alloc_hot;
+    runs_several = several | (run_start ? (label_hot & touched) : '0) | keep_hot;
     runs_single  = single_prev & ~(passed ? passed_hot : '0) & ~keep_hot;
-    several_next = line_end4 ? '0 : runs_several;
+    several_next = (line_end4 | frame_first) ? '0 : runs_several;
     single_next  = line_end4 ? (touched & ~several) : runs_single;
 
     // Closing classes
@@ -795,7 +798,7 @@ module sce_labeller #(
       close_high_next = close_high_next | snap_new;
       touched_next    = '0;
     end else begin
-      touched_next    = touched | (pixel_fg ? label_hot : '0);
+      touched_next    = (frame_first ? '0 : touched) | (pixel_fg ? label_hot : '0);
     end
     if (snap_release_in) begin
       close_low_next = close_low_next | snap;
@@ -923,7 +926,8 @@ module sce_labeller #(
   // Allocation rule
   // ---------------------------------------------------------------------------
   logic [N-1:0] stale_flags;
-  assign stale_flags = alloc_hot & (needs_fold | has_sums | early | closing | snap);
+  assign stale_flags = alloc_hot & (needs_fold | has_sums | early | closing | snap |
+                                    (frame_first ? '0 : (touched | several)));
 
   always_ff @(posedge clk) begin
     if (rst_n && rule_armed) begin
