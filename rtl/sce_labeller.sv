@@ -735,9 +735,11 @@ module sce_labeller #(
   assign lose_hot    = one_hot(merge_now, merge_lose);
   assign label_hot   = one_hot(1'b1, label3);
 
-  // The kept label of a merge and an allocated label are both this pixel's label
+  // The kept label of a merge is this pixel's label. The allocated label is
+  // decoded from the search, away from the pixel label's multiplexer, to keep
+  // the allocation's wide fan-out off that path.
   assign keep_hot    = merge_now ? label_hot : '0;
-  assign alloc_hot   = alloc_now ? label_hot : '0;
+  assign alloc_hot   = one_hot(alloc_now, pick_label);
   assign passed_hot  = one_hot(1'b1, passed_class);
   assign written_hot = one_hot(sums_written_in, sums_label_in);
   assign free_hot    = one_hot(free_in, free_label_in);
