@@ -748,8 +748,9 @@ module sce_labeller #(
   logic [N-1:0] mark_mask;
   logic [N-1:0] snap_new;
   assign mark_mask = flush_mark_in ? (is_root & ~(frame_of ^ {N{flush_parity_in}})) : '0;
-  assign snap_new  = is_root & ~touched & ~(frame_of ^ {N{frame_parity}}) & ~closing & ~early &
-                     ~(passed_final ? passed_hot : '0);
+  // The pixel after a line's last pixel is always the first of a line, so no
+  // class is passed in the cycle of a line end
+  assign snap_new  = is_root & ~touched & ~(frame_of ^ {N{frame_parity}}) & ~closing & ~early;
 
   assign early   = ~close_high & close_low;
   assign snap    = close_high & ~close_low;
