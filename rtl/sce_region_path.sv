@@ -432,8 +432,8 @@ module sce_region_path #(
     .data_out (mem_rdata[127:64])
   );
 
-  // Test mode reaches no logic here; the wrappers gate the macros with scan_en
+  // The write port of the label memory returns no data
   logic unused;
-  assign unused = test_mode ^ (^lram_unused_b);
+  assign unused = ^lram_unused_b;
 
 endmodule
