@@ -836,12 +836,17 @@ module sce_labeller #(
 
   // Root table: one-cycle merge
   // Each entry loads under its own clock gate, so no entry needs a hold
-  // multiplexer. Both a merge and an allocation write the pixel's label.
+  // multiplexer. Both a merge and an allocation write the pixel's label, which
+  // is taken here straight from its sources, ahead of the label decision,
+  // because the value fans out to every entry: the run's label within a run,
+  // the left neighbour when a run starts with a merge, and the search's pick
+  // when a run starts without neighbours.
   // The frame parity of a label loads with its root. A merge joins two
   // classes of the same frame, so it rewrites the parity with its own value.
   logic [$clog2(N)-1:0] root_write;
   logic                 frame_entry [N];
-  assign root_write = lidx(label3);
+  assign root_write = !run_start         ? lidx(run_label) :
+                      (win_left != NONE) ? lidx(win_left)  : lidx(pick_label);
 
   for (genvar entry = 0; entry < N; entry++) begin : g_root
     logic root_load;
