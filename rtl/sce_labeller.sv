@@ -95,10 +95,14 @@ module sce_labeller #(
   // Label tables
   // ---------------------------------------------------------------------------
   logic [$clog2(N)-1:0] root [N];
+  logic [N-1:0] frame_of;
   logic [N-1:0] is_root;
   logic [N-1:0] touched;
+  logic [N-1:0] several;
+  logic [N-1:0] single_prev;
   logic [N-1:0] has_sums;
-  logic [N-1:0] frame_of;
+  logic [N-1:0] needs_fold;
+
   // Closing state of each root as a two-bit code: 00 open, 01 closed early
   // and waiting for the seam keys, 10 closed at the line end and waiting for
   // the neighbour bits of that line, 11 closing
@@ -107,8 +111,6 @@ module sce_labeller #(
   logic [N-1:0] closing;
   logic [N-1:0] snap;
   logic [N-1:0] early;
-  logic [N-1:0] several;
-  logic [N-1:0] single_prev;
 
   // Use state of each label as a two-bit code: 11 in use, 10 withheld for
   // two more line ends, 01 for one more, 00 free. A line end counts the
@@ -116,7 +118,18 @@ module sce_labeller #(
   logic [N-1:0] use_high;
   logic [N-1:0] use_low;
   logic [N-1:0] free_vec;
-  logic [N-1:0] needs_fold;
+  logic         pick_valid;
+  logic [7:0]   pick_label;
+
+  // Label events, one-hot
+  logic [N-1:0] lose_hot;
+  logic [N-1:0] keep_hot;
+  logic [N-1:0] alloc_hot;
+  logic [N-1:0] label_hot;
+  logic [N-1:0] passed_hot;
+  logic [N-1:0] written_hot;
+  logic [N-1:0] free_hot;
+  logic [N-1:0] fold_hot;
 
   function automatic logic valid_label(input logic [7:0] label);
     return label < 8'(N);
@@ -539,8 +552,6 @@ module sce_labeller #(
   logic [GROUPS*8-1:0] free_padded;
   logic [GROUPS-1:0]   group_any;
   logic [GROUPS*3-1:0] group_first;
-  logic                pick_valid;
-  logic [7:0]          pick_label;
 
   function automatic logic [2:0] lowest(input logic [7:0] bits);
     casez (bits)
@@ -722,15 +733,6 @@ module sce_labeller #(
   function automatic logic [N-1:0] one_hot(input logic enable, input logic [7:0] label);
     return (enable && valid_label(label)) ? (N'(1) << lidx(label)) : '0;
   endfunction
-
-  logic [N-1:0] lose_hot;
-  logic [N-1:0] keep_hot;
-  logic [N-1:0] alloc_hot;
-  logic [N-1:0] label_hot;
-  logic [N-1:0] passed_hot;
-  logic [N-1:0] written_hot;
-  logic [N-1:0] free_hot;
-  logic [N-1:0] fold_hot;
 
   assign lose_hot    = one_hot(merge_now, merge_lose);
   assign label_hot   = one_hot(1'b1, label3);
