@@ -6,6 +6,7 @@ module sce_labeller #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Pixel stream
   input  logic        px_valid_in,
@@ -94,22 +95,41 @@ module sce_labeller #(
   // Label tables
   // ---------------------------------------------------------------------------
   logic [$clog2(N)-1:0] root [N];
+  logic [N-1:0] frame_of;
   logic [N-1:0] is_root;
   logic [N-1:0] touched;
+  logic [N-1:0] several;
+  logic [N-1:0] single_prev;
   logic [N-1:0] has_sums;
-  logic [N-1:0] frame_of;
+  logic [N-1:0] needs_fold;
+
+  // Closing state of each root as a two-bit code: 00 open, 01 closed early
+  // and waiting for the seam keys, 10 closed at the line end and waiting for
+  // the neighbour bits of that line, 11 closing
+  logic [N-1:0] close_high;
+  logic [N-1:0] close_low;
   logic [N-1:0] closing;
   logic [N-1:0] snap;
   logic [N-1:0] early;
-  logic [N-1:0] several;
-  logic [N-1:0] single_prev;
 
+  // Use state of each label as a two-bit code: 11 in use, 10 withheld for
+  // two more line ends, 01 for one more, 00 free. A line end counts the
+  // withheld codes down.
+  logic [N-1:0] use_high;
+  logic [N-1:0] use_low;
   logic [N-1:0] free_vec;
-  logic [N-1:0] pend_a;
-  logic [N-1:0] pend_b;
-  logic [N-1:0] needs_fold;
-  logic         spare_valid;
-  logic [7:0]   spare_label;
+  logic         pick_valid;
+  logic [7:0]   pick_label;
+
+  // Label events, one-hot
+  logic [N-1:0] lose_hot;
+  logic [N-1:0] keep_hot;
+  logic [N-1:0] alloc_hot;
+  logic [N-1:0] label_hot;
+  logic [N-1:0] passed_hot;
+  logic [N-1:0] written_hot;
+  logic [N-1:0] free_hot;
+  logic [N-1:0] fold_hot;
 
   function automatic logic valid_label(input logic [7:0] label);
     return label < 8'(N);
@@ -176,13 +196,12 @@ module sce_labeller #(
   assign lram_rd_addr_out = (col0 == 10'd1023) ? 9'd0 : 9'((col0 + 10'd1) >> 1);
 
   // ---------------------------------------------------------------------------
-  // Stage 1: weight times column
+  // Stage 1: label memory read
   // ---------------------------------------------------------------------------
   logic        v1, fg1, first1, last1, fs1, fe1;
   logic [11:0] w1;
   logic [9:0]  col1;
   logic [11:0] line1;
-  logic [21:0] product1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,7 +214,6 @@ module sce_labeller #(
       w1       <= '0;
       col1     <= '0;
       line1    <= '0;
-      product1 <= '0;
     end else begin
       v1       <= v0;
       fg1      <= fg0;
@@ -206,7 +224,6 @@ module sce_labeller #(
       w1       <= w0;
       col1     <= col0;
       line1    <= line0;
-      product1 <= w0 * col0;
     end
   end
 
@@ -217,7 +234,6 @@ module sce_labeller #(
   logic [11:0] w2;
   logic [9:0]  col2;
   logic [11:0] line2;
-  logic [21:0] product2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -230,7 +246,6 @@ module sce_labeller #(
       w2       <= '0;
       col2     <= '0;
       line2    <= '0;
-      product2 <= '0;
     end else begin
       v2       <= v1;
       fg2      <= fg1;
@@ -241,7 +256,6 @@ module sce_labeller #(
       w2       <= w1;
       col2     <= col1;
       line2    <= line1;
-      product2 <= product1;
     end
   end
 
@@ -298,7 +312,7 @@ module sce_labeller #(
       w3       <= w2;
       col3     <= col2;
       line3    <= line2;
-      product3 <= product2;
+      product3 <= w2 * col2;
     end
   end
 
@@ -371,9 +385,9 @@ module sce_labeller #(
         other = win_right;
       end
       if (candidate == NONE) begin
-        alloc_now  = spare_valid;
-        alloc_fail = ~spare_valid;
-        label3     = spare_valid ? spare_label : NONE;
+        alloc_now  = pick_valid;
+        alloc_fail = ~pick_valid;
+        label3     = pick_valid ? pick_label : NONE;
       end else begin
         label3 = candidate;
         if (other != NONE) begin
@@ -531,21 +545,13 @@ module sce_labeller #(
   // ---------------------------------------------------------------------------
   // Free labels
   // ---------------------------------------------------------------------------
-  // The spare register holds the next label to allocate. A two-stage search
-  // finds it: the first stage keeps the lowest free label of each group of
-  // eight, the second picks the lowest group. The pick may be one cycle stale,
-  // so it is checked against the free vector before it is taken.
+  // The search gives the lowest free label: the lowest of each group of
+  // eight, then the lowest group
   localparam int GROUPS = (N + 7) / 8;
 
   logic [GROUPS*8-1:0] free_padded;
   logic [GROUPS-1:0]   group_any;
   logic [GROUPS*3-1:0] group_first;
-  logic [GROUPS-1:0]   any_next;
-  logic [GROUPS*3-1:0] first_next;
-  logic                pool_changed;
-  logic                pick_valid;
-  logic [7:0]          pick_label;
-  logic                spare_load;
 
   function automatic logic [2:0] lowest(input logic [7:0] bits);
     casez (bits)
@@ -560,23 +566,15 @@ module sce_labeller #(
     endcase
   endfunction
 
+  // A label in use is a root until it loses a merge
+  assign free_vec    = ~use_high & ~use_low;
+  assign is_root     = use_high & use_low & ~needs_fold;
   assign free_padded = (GROUPS*8)'(free_vec);
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      any_next[g]          = |free_padded[g*8 +: 8];
-      first_next[g*3 +: 3] = lowest(free_padded[g*8 +: 8]);
-    end
-  end
-
-  // The first stage only reloads after the free vector has changed
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      group_any   <= '0;
-      group_first <= '0;
-    end else if (pool_changed) begin
-      group_any   <= any_next;
-      group_first <= first_next;
+      group_any[g]          = |free_padded[g*8 +: 8];
+      group_first[g*3 +: 3] = lowest(free_padded[g*8 +: 8]);
     end
   end
 
@@ -588,21 +586,6 @@ module sce_labeller #(
         pick_valid = 1'b1;
         pick_label = 8'(g * 8) + {5'd0, group_first[g*3 +: 3]};
       end
-    end
-  end
-
-  assign spare_load = (~spare_valid | alloc_now) & pick_valid & bit_of(free_vec, pick_label) &
-                      ~(spare_valid & alloc_now & (pick_label == spare_label));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      spare_valid <= 1'b0;
-      spare_label <= NONE;
-    end else if (spare_load) begin
-      spare_valid <= 1'b1;
-      spare_label <= pick_label;
-    end else if (alloc_now) begin
-      spare_valid <= 1'b0;
     end
   end
 
@@ -687,8 +670,10 @@ module sce_labeller #(
   assign fold_commit              = fold_req_out & fold_ack_in;
 
   // A member of the open frame may still sit in the label memory, so it waits
-  // for two line ends before it returns to the free vector.
-  assign fold_withhold = frame_open & (bit_of(frame_of, cand_member) == frame_parity);
+  // for two line ends before it returns to the free vector. The test counts
+  // only at the commit, so the member's parity is read through the fold
+  // decoder.
+  assign fold_withhold = frame_open & ((|(frame_of & fold_hot)) == frame_parity);
 
   // ---------------------------------------------------------------------------
   // Withheld labels
@@ -720,10 +705,12 @@ module sce_labeller #(
 
   assign passed       = v3 & ~first3 & (win_left != NONE) & (win_middle == NONE);
   assign passed_class = win_left;
+  // The window holds roots of the previous line's runs, and the passed class
+  // cannot be closing or closed at a line end (checked below)
   logic [N-1:0] final_ok;
-  assign final_ok = is_root & ~touched & ~closing & ~snap & single_prev;
+  assign final_ok = ~touched & single_prev;
 
-  assign passed_final = passed && !edge_run && bit_of(final_ok, passed_class) &&
+  assign passed_final = passed && !edge_run && (|(final_ok & passed_hot)) &&
                         label3 != passed_class &&
                         !(merge_now && (merge_keep == passed_class || merge_lose == passed_class));
   assign release_early = keys_idle_in & ~line_end4;
@@ -747,21 +734,14 @@ module sce_labeller #(
     return (enable && valid_label(label)) ? (N'(1) << lidx(label)) : '0;
   endfunction
 
-  logic [N-1:0] lose_hot;
-  logic [N-1:0] keep_hot;
-  logic [N-1:0] pick_hot;
-  logic [N-1:0] alloc_hot;
-  logic [N-1:0] label_hot;
-  logic [N-1:0] passed_hot;
-  logic [N-1:0] written_hot;
-  logic [N-1:0] free_hot;
-  logic [N-1:0] fold_hot;
-
   assign lose_hot    = one_hot(merge_now, merge_lose);
-  assign keep_hot    = one_hot(merge_now, merge_keep);
-  assign pick_hot    = one_hot(spare_load, pick_label);
-  assign alloc_hot   = one_hot(alloc_now, spare_label);
   assign label_hot   = one_hot(1'b1, label3);
+
+  // The kept label of a merge is this pixel's label. The allocated label is
+  // decoded from the search, away from the pixel label's multiplexer, to keep
+  // the allocation's wide fan-out off that path.
+  assign keep_hot    = merge_now ? label_hot : '0;
+  assign alloc_hot   = one_hot(alloc_now, pick_label);
   assign passed_hot  = one_hot(1'b1, passed_class);
   assign written_hot = one_hot(sums_written_in, sums_label_in);
   assign free_hot    = one_hot(free_in, free_label_in);
@@ -770,114 +750,130 @@ module sce_labeller #(
   logic [N-1:0] mark_mask;
   logic [N-1:0] snap_new;
   assign mark_mask = flush_mark_in ? (is_root & ~(frame_of ^ {N{flush_parity_in}})) : '0;
-  assign snap_new  = is_root & ~touched & ~(frame_of ^ {N{frame_parity}}) & ~closing & ~early &
-                     ~(passed_final ? passed_hot : '0);
+  // The pixel after a line's last pixel is always the first of a line, so no
+  // class is passed in the cycle of a line end
+  assign snap_new  = is_root & ~touched & ~(frame_of ^ {N{frame_parity}}) & ~closing & ~early;
+
+  assign early   = ~close_high & close_low;
+  assign snap    = close_high & ~close_low;
+  assign closing = close_high & close_low;
 
   // Sums written into a label that lost a merge meanwhile must be folded too
   logic written_member;
-  assign written_member = sums_written_in & ~bit_of(is_root, sums_label_in);
+  assign written_member = sums_written_in & ~(|(is_root & written_hot));
 
   // Next state of every flag; a later term overrides an earlier one
-  logic [N-1:0] free_next, pend_a_next, pend_b_next;
-  logic [N-1:0] is_root_next, fold_next, sums_next, frame_next;
+  // Allocation clears no flag. The closing, fold, sums and run count flags
+  // are clear on every free label (checked below), and single_prev of a new
+  // label is not read before the line end rewrites it, because the label is
+  // touched on its first line. A frame that is cut short leaves its run
+  // counts behind, so the first pixel of a frame clears them.
+  logic frame_first;
+  assign frame_first = v3 & fs3;
+
+  logic [N-1:0] use_high_next, use_low_next;
+  logic [N-1:0] fold_next, sums_next;
   logic [N-1:0] several_next, single_next;
-  logic [N-1:0] early_next, closing_next, snap_next, touched_next;
+  logic [N-1:0] close_high_next, close_low_next, touched_next;
   logic [N-1:0] runs_several, runs_single;
 
   always_comb begin
-    free_next   = rotate ? (free_vec | pend_b) : free_vec;
-    pend_b_next = rotate ? pend_a : pend_b;
-    pend_a_next = rotate ? '0 : pend_a;
-    free_next   = (free_next & ~pick_hot) | free_hot | (fold_withhold ? '0 : fold_hot);
-    pend_a_next = pend_a_next | (fold_withhold ? fold_hot : '0);
+    use_high_next = rotate ? (use_high & use_low) : use_high;
+    use_low_next  = rotate ? use_high : use_low;
+    use_high_next = (use_high_next | alloc_hot) & ~free_hot & ~(fold_withhold ? '0 : fold_hot);
+    use_low_next  = (use_low_next | alloc_hot) & ~free_hot & ~fold_hot;
 
-    is_root_next = ((is_root & ~lose_hot) | alloc_hot) & ~free_hot;
-    fold_next    = (((needs_fold | lose_hot) & ~alloc_hot) | (written_member ? written_hot : '0)) & ~fold_hot;
-    sums_next    = ((has_sums & ~alloc_hot) | written_hot) & ~free_hot & ~fold_hot;
-    frame_next   = (frame_of & ~alloc_hot) | (parity_now ? alloc_hot : '0);
+    fold_next    = (needs_fold | lose_hot | (written_member ? written_hot : '0)) & ~fold_hot;
+    sums_next    = (has_sums | written_hot) & ~free_hot & ~fold_hot;
 
     // Runs per class on this line and the previous one; a merged class counts
     // as several runs and waits for the line end
-    runs_several = (several | (run_start ? (label_hot & touched) : '0) | keep_hot) & ~alloc_hot;
-    runs_single  = single_prev & ~(passed ? passed_hot : '0) & ~keep_hot & ~alloc_hot;
-    several_next = line_end4 ? '0 : runs_several;
+    runs_several = several | (run_start ? (label_hot & touched) : '0) | keep_hot;
+    runs_single  = single_prev & ~(passed ? passed_hot : '0) & ~keep_hot;
+    several_next = (line_end4 | frame_first) ? '0 : runs_several;
     single_next  = line_end4 ? (touched & ~several) : runs_single;
 
     // Closing classes
-    early_next   = (early & ~alloc_hot) | (passed_final ? passed_hot : '0);
-    closing_next = closing & ~alloc_hot;
-    snap_next    = snap & ~alloc_hot;
+    close_high_next = close_high;
+    close_low_next  = close_low | (passed_final ? passed_hot : '0);
     if (release_early) begin
-      closing_next = closing_next | early;
-      early_next   = early_next & ~early;
+      close_high_next = close_high_next | early;
     end
     if (line_end4) begin
-      snap_next    = snap_next | snap_new;
-      touched_next = '0;
+      close_high_next = close_high_next | snap_new;
+      touched_next    = '0;
     end else begin
-      touched_next = touched | (pixel_fg ? label_hot : '0);
+      touched_next    = (frame_first ? '0 : touched) | (pixel_fg ? label_hot : '0);
     end
     if (snap_release_in) begin
-      closing_next = closing_next | snap;
-      snap_next    = line_end4 ? snap_new : '0;
+      close_low_next = close_low_next | snap;
     end
-    closing_next = (closing_next | mark_mask) & ~free_hot;
-    snap_next    = snap_next & ~mark_mask;
-    early_next   = early_next & ~mark_mask;
+    close_high_next = (close_high_next | mark_mask) & ~free_hot;
+    close_low_next  = (close_low_next | mark_mask) & ~free_hot;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       several      <= '0;
       single_prev  <= '0;
-      is_root      <= '0;
       touched      <= '0;
       has_sums     <= '0;
-      frame_of     <= '0;
-      closing      <= '0;
-      snap         <= '0;
-      early        <= '0;
-      free_vec     <= '1;
-      pend_a       <= '0;
-      pend_b       <= '0;
+      close_high   <= '0;
+      close_low    <= '0;
+      use_high     <= '0;
+      use_low      <= '0;
       needs_fold   <= '0;
-      pool_changed <= 1'b1;
     end else begin
       several      <= several_next;
       single_prev  <= single_next;
-      is_root      <= is_root_next;
       touched      <= touched_next;
       has_sums     <= sums_next;
-      frame_of     <= frame_next;
-      closing      <= closing_next;
-      snap         <= snap_next;
-      early        <= early_next;
-      free_vec     <= free_next;
-      pend_a       <= pend_a_next;
-      pend_b       <= pend_b_next;
+      close_high   <= close_high_next;
+      close_low    <= close_low_next;
+      use_high     <= use_high_next;
+      use_low      <= use_low_next;
       needs_fold   <= fold_next;
-      pool_changed <= spare_load | free_in | fold_commit | rotate;
     end
   end
 
   // Root table: one-cycle merge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < N; i++) begin
-        root[i] <= $clog2(N)'(i);
-      end
-    end else begin
-      if (merge_now) begin
-        for (int i = 0; i < N; i++) begin
-          if (8'(root[i]) == merge_lose) begin
-            root[i] <= lidx(merge_keep);
-          end
-        end
-      end
-      if (alloc_now && valid_label(spare_label)) begin
-        root[lidx(spare_label)] <= lidx(spare_label);
+  // Each entry loads under its own clock gate, so no entry needs a hold
+  // multiplexer. Both a merge and an allocation write the pixel's label, which
+  // is taken here straight from its sources, ahead of the label decision,
+  // because the value fans out to every entry: the run's label within a run,
+  // the left neighbour when a run starts with a merge, and the search's pick
+  // when a run starts without neighbours.
+  // The frame parity of a label loads with its root. A merge joins two
+  // classes of the same frame, so it rewrites the parity with its own value.
+  logic [$clog2(N)-1:0] root_write;
+  logic                 frame_entry [N];
+  assign root_write = !run_start         ? lidx(run_label) :
+                      (win_left != NONE) ? lidx(win_left)  : lidx(pick_label);
+
+  for (genvar entry = 0; entry < N; entry++) begin : g_root
+    logic root_load;
+    logic root_clk;
+
+    assign root_load = (merge_now & (root[entry] == lidx(merge_lose))) | alloc_hot[entry];
+
+    sce_clock_gate u_root_gate (
+      .clk       (clk),
+      .enable_in (root_load),
+      .test_mode (test_mode),
+      .clk_out   (root_clk)
+    );
+
+    always_ff @(posedge root_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        root[entry]        <= $clog2(N)'(entry);
+        frame_entry[entry] <= 1'b0;
+      end else begin
+        root[entry]        <= root_write;
+        frame_entry[entry] <= parity_now;
       end
     end
+
+    assign frame_of[entry] = frame_entry[entry];
   end
 
   // ---------------------------------------------------------------------------
@@ -933,6 +929,33 @@ module sce_labeller #(
       assert (wrong_parity == '0)
         else $error("RECORD RULE frame parity: labels %h closing under record parity %0d",
                     wrong_parity, flush_parity_in);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Allocation rule
+  // ---------------------------------------------------------------------------
+  logic [N-1:0] stale_flags;
+  assign stale_flags = alloc_hot & (needs_fold | has_sums | early | closing | snap |
+                                    (frame_first ? '0 : (touched | several)));
+
+  always_ff @(posedge clk) begin
+    if (rst_n && rule_armed) begin
+      assert (stale_flags == '0)
+        else $error("LABEL RULE allocation: labels %h allocated with flags set", stale_flags);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Passed class rule
+  // ---------------------------------------------------------------------------
+  logic passed_stale;
+  assign passed_stale = passed && (!bit_of(is_root, passed_class) || bit_of(closing | snap, passed_class));
+
+  always_ff @(posedge clk) begin
+    if (rst_n && rule_armed) begin
+      assert (!passed_stale)
+        else $error("LABEL RULE window: passed class %0d is not an open root", passed_class);
     end
   end
 

@@ -16,7 +16,7 @@ UNIT = os.path.join(ROOT, "tb", "unit", "region_path")
 BUILD = os.path.join(ROOT, "build", "region_path", "mutants")
 SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
 
-SOURCES = ["sce_pkg.sv", "sce_sram_2p512x16.sv", "sce_sram_1p256x64.sv", "sce_labeller.sv",
+SOURCES = ["sce_pkg.sv", "sce_clock_gate.sv", "sce_sram_2p512x16.sv", "sce_sram_1p256x64.sv", "sce_labeller.sv",
            "sce_run_accum.sv", "sce_seam_keys.sv", "sce_closure.sv", "sce_record_port.sv",
            "sce_region_path.sv"]
 
@@ -26,14 +26,14 @@ MODELS = ["RM_IHPSG13_2P_512x16_c2_bm_bist.v", "RM_IHPSG13_1P_256x64_c2_bm_bist.
 # name, file, text, replacement, case that must fail
 MUTANTS = [
     ("withhold_one_line", "sce_labeller.sv",
-     "free_next   = rotate ? (free_vec | pend_b) : free_vec;",
-     "free_next   = rotate ? (free_vec | pend_b | pend_a) : free_vec;", "reuse"),
+     "use_low_next  = rotate ? use_high : use_low;",
+     "use_low_next  = rotate ? (use_high & use_low) : use_low;", "reuse"),
     ("withhold_none", "sce_labeller.sv",
-     "| free_hot | (fold_withhold ? '0 : fold_hot);",
-     "| free_hot | fold_hot;", "reuse"),
+     "& ~free_hot & ~(fold_withhold ? '0 : fold_hot);",
+     "& ~free_hot & ~fold_hot;", "reuse"),
     ("search_misses_gathered", "sce_labeller.sv",
-     "pool_changed <= spare_load | free_in | fold_commit | rotate;",
-     "pool_changed <= spare_load | fold_commit | rotate;", "refill"),
+     "use_high_next = (use_high_next | alloc_hot) & ~free_hot & ~(fold_withhold ? '0 : fold_hot);",
+     "use_high_next = (use_high_next | alloc_hot) & ~(fold_withhold ? '0 : fold_hot);", "refill"),
     ("line_tag_stuck", "sce_run_accum.sv",
      "assign push_tag = (acc_line == tag_line[tag_now]) ? tag_now : ~tag_now;",
      "assign push_tag = tag_now;", "random"),
@@ -93,6 +93,7 @@ def main():
             files.append(path)
         else:
             files += [os.path.join(SRAM, m) for m in MODELS]
+            files.append(os.path.join(ROOT, "tb", "cells", "sg13g2_slgcp_1.v"))
             files.append(os.path.join(UNIT, "tb_region_path.sv"))
             build = run(["verilator", "--binary", "--timing", "-j", "2", "--threads", "1", "-Wno-fatal",
                          "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "--top-module", "tb_region_path",
