@@ -101,9 +101,15 @@ module sce_run_accum #(
   logic        queue_pop;
   logic        queue_full;
 
+  // The head leaves the queue a cycle after its read is issued, and a push in
+  // that cycle may take its entry because the head is read before the edge
   logic        queue_empty;
-  assign queue_full  = queue_count == 3'(DEPTH);
+  assign queue_full  = queue_count == 3'(DEPTH) && !queue_pop;
   assign queue_empty = queue_count == 3'd0;
+
+  // A gather may take the cycle in which the last entry leaves
+  logic        queue_drained;
+  assign queue_drained = queue_count == {2'b00, queue_pop};
 
   // Queued runs come from at most two lines, so an entry keeps a one-bit tag
   // into a pair of line registers instead of its line number.
@@ -159,14 +165,12 @@ module sce_run_accum #(
   logic        p1_valid, p2_valid, p3_valid;
   logic [7:0]  p1_addr, p2_addr, p3_addr;
   logic        p1_sums;
-  logic [21:0] p1_i;
-  logic [30:0] p1_ix;
-  logic [11:0] p1_line;
+  logic [27:0] p1_low;
   logic [33:0] p2_i;
   logic [42:0] p2_ix;
   logic [44:0] p2_iy;
   logic [33:0] run_iy;
-  logic [127:0] p3_data;
+  logic [121:0] p3_data;
   logic         fold_add;
   logic         add_keep;
 
@@ -190,29 +194,39 @@ module sce_run_accum #(
   assign update_hazard = (p1_valid && p1_addr == update_label_out) || (p2_valid && p2_addr == update_label_out);
   assign gather_hazard = (p1_valid && p1_addr == gather_label_in) || (p2_valid && p2_addr == gather_label_in);
 
-  assign issue_update      = !write_due && !fold_busy && !queue_empty && !update_hazard;
+  // An update issues at most every other cycle, so one multiplier of half
+  // the line width forms the low product in the issue cycle and the high
+  // product from the same queue head a cycle later
+  assign issue_update      = !write_due && !fold_busy && !queue_empty && !update_hazard && !p1_valid;
   // Fold only takes an idle memory, so no other grant depends on it
   assign fold_ack_out      = fold_req_in && !write_due && !fold_busy && queue_empty && pipe_empty &&
                              !gather_req_in && !ring_wr_req_in && !ring_rd_req_in;
   assign issue_fold        = fold_ack_out && fold_member_has_sums_in;
-  assign gather_grant_out  = gather_req_in && !write_due && !fold_busy && queue_empty &&
+  assign gather_grant_out  = gather_req_in && !write_due && !fold_busy && queue_drained &&
                              !gather_hazard;
   assign ring_wr_grant_out = ring_wr_req_in && !write_due && !fold_busy && !issue_update &&
                              !gather_grant_out;
   assign ring_rd_grant_out = ring_rd_req_in && !write_due && !fold_busy && !issue_update &&
                              !gather_grant_out && !ring_wr_req_in;
 
-  assign queue_pop = issue_update;
-  assign run_iy    = p1_i * p1_line;
+  assign queue_pop = p1_valid;
+
+  // Run Iy in two halves of the line
+  logic [11:0] head_line;
+  logic [5:0]  product_line;
+  logic [27:0] product;
+
+  assign head_line    = tag_line[queue_tag[queue_rd]];
+  assign product_line = p1_valid ? head_line[11:6] : head_line[5:0];
+  assign product      = queue_i[queue_rd] * product_line;
+  assign run_iy       = {product, 6'd0} + 34'(p1_low);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p1_valid <= 1'b0;
       p1_addr  <= NONE;
       p1_sums  <= 1'b0;
-      p1_i     <= '0;
-      p1_ix    <= '0;
-      p1_line  <= '0;
+      p1_low   <= '0;
       p2_valid <= 1'b0;
       p2_addr  <= NONE;
       p2_i     <= '0;
@@ -227,9 +241,7 @@ module sce_run_accum #(
       p1_valid <= issue_update;
       p1_addr  <= update_label_out;
       p1_sums  <= update_has_sums_in;
-      p1_i     <= queue_i[queue_rd];
-      p1_ix    <= queue_ix[queue_rd];
-      p1_line  <= tag_line[queue_tag[queue_rd]];
+      p1_low   <= product;
 
       p2_valid <= p1_valid;
       p2_addr  <= p1_addr;
@@ -240,8 +252,8 @@ module sce_run_accum #(
         p2_ix <= mem_rdata_in[76:34];
         p2_iy <= mem_rdata_in[121:77];
       end else begin
-        p2_i  <= 34'(p1_i);
-        p2_ix <= 43'(p1_ix);
+        p2_i  <= 34'(queue_i[queue_rd]);
+        p2_ix <= 43'(queue_ix[queue_rd]);
         p2_iy <= 45'(run_iy);
       end
 
@@ -255,14 +267,14 @@ module sce_run_accum #(
     end
   end
 
-  function automatic logic [127:0] add_sums(input logic [121:0] a, input logic [121:0] b);
+  function automatic logic [121:0] add_sums(input logic [121:0] a, input logic [121:0] b);
     logic [33:0] sum_i;
     logic [42:0] sum_ix;
     logic [44:0] sum_iy;
     sum_i  = a[33:0] + b[33:0];
     sum_ix = a[76:34] + b[76:34];
     sum_iy = a[121:77] + b[121:77];
-    return {6'd0, sum_iy, sum_ix, sum_i};
+    return {sum_iy, sum_ix, sum_i};
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -299,7 +311,7 @@ module sce_run_accum #(
       mem_en_out    = 1'b1;
       mem_write_out = 1'b1;
       mem_addr_out  = p3_addr;
-      mem_wdata_out = p3_data;
+      mem_wdata_out = {6'd0, p3_data};
     end else if (issue_fold) begin
       mem_en_out    = 1'b1;
       mem_addr_out  = fold_member_in;
