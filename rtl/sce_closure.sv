@@ -52,7 +52,9 @@ module sce_closure #(
   output logic         max_req_out,
   output logic         max_parity_out,
   output logic [121:0] max_sums_out,
+  output logic         max_valid_out,
   input  logic         max_ack_in,
+  input  logic         sums_held_in,
 
   // Record port
   input  logic         record_req_in,
@@ -132,11 +134,14 @@ module sce_closure #(
   logic         rest;
   logic         scan_step;
 
-  // A class is a single label once every fold is done, so one read gathers it
+  // A class is a single label once every fold is done, so one read gathers it.
+  // The sums of a queued SEAM or FRAME_MAX record stay in g_sums or max_sums
+  // until the record port has sent it, so no gather starts meanwhile.
   assign scan_label_out   = scan;
   assign gather_label_out = g_root;
-  assign gather_req_out   = g_state == G_READ && scan_has_sums_in && !folds_pending_in;
-  assign read_step        = g_state == G_READ && !folds_pending_in && (!scan_has_sums_in || gather_grant_in);
+  assign gather_req_out   = g_state == G_READ && scan_has_sums_in && !folds_pending_in && !sums_held_in;
+  assign read_step        = g_state == G_READ && !folds_pending_in && !sums_held_in &&
+                            (!scan_has_sums_in || gather_grant_in);
 
 
   assign close_req_out    = g_state == G_CLOSE;
@@ -186,12 +191,14 @@ module sce_closure #(
           if (scan_closing_in) begin
             g_state <= G_READ;
             g_root  <= scan;
-            g_sums  <= '0;
           end
         end
         G_READ: begin
           if (read_step) begin
             g_state <= G_WAIT;
+            if (!scan_has_sums_in) begin
+              g_sums <= '0;
+            end
           end
         end
         G_WAIT: begin
@@ -240,7 +247,8 @@ module sce_closure #(
   assign flush_parity_out = parity;
   assign max_req_out      = f_state == F_MAX;
   assign max_parity_out   = parity;
-  assign max_sums_out     = max_valid ? max_sums : '0;
+  assign max_sums_out     = max_sums;
+  assign max_valid_out    = max_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

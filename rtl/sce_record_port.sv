@@ -12,9 +12,14 @@ module sce_record_port (
   input  logic         seam_side_in,
   input  logic [13:0]  seam_key_a_in,
   input  logic [13:0]  seam_key_b_in,
-  input  logic [121:0] seam_sums_in,
   output logic         seam_space_out,
   output logic         seam_sums_space_out,
+
+  // Sums of a SEAM or FRAME_MAX record, held by the closure unit until sent
+  input  logic [121:0] class_sums_in,
+  input  logic [121:0] max_sums_in,
+  input  logic         max_valid_in,
+  output logic         sums_held_out,
 
   // Closure records from the ring
   output logic         record_req_out,
@@ -48,12 +53,13 @@ module sce_record_port (
   logic                   queue_pop;
   logic                   max_pending;
 
-  // Only one queued record at a time carries sums, held in a single slot
-  logic                   slot_valid;
-  logic [121:0]           slot_sums;
+  // Only one queued record at a time carries sums. They stay in the closure
+  // unit's registers, which it leaves alone until the record has been sent.
+  logic                   push_sums;
 
   assign seam_space_out      = queue_count != 3'(DEPTH);
-  assign seam_sums_space_out = seam_space_out & ~slot_valid;
+  assign seam_sums_space_out = seam_space_out & ~sums_held_out;
+  assign push_sums           = seam_type_in == REC_SEAM || (seam_type_in == REC_FRAME_MAX && max_valid_in);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,7 +81,7 @@ module sce_record_port (
         queue_side[queue_wr]   <= seam_side_in;
         queue_key_a[queue_wr]  <= seam_key_a_in;
         queue_key_b[queue_wr]  <= seam_key_b_in;
-        queue_has_sums[queue_wr] <= seam_type_in == REC_SEAM || seam_type_in == REC_FRAME_MAX;
+        queue_has_sums[queue_wr] <= push_sums;
         queue_wr               <= queue_wr + 2'd1;
       end
       if (queue_pop) begin
@@ -142,18 +148,21 @@ module sce_record_port (
   logic [121:0] head_sums;
 
   assign head_type = queue_type[queue_rd];
-  assign head_sums = queue_has_sums[queue_rd] ? slot_sums : '0;
+
+  always_comb begin
+    head_sums = '0;
+    if (queue_has_sums[queue_rd]) begin
+      head_sums = (head_type == REC_FRAME_MAX) ? max_sums_in : class_sums_in;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_valid <= 1'b0;
-      slot_sums  <= '0;
-    end else if (seam_push_in && seam_sums_space_out &&
-                 (seam_type_in == REC_SEAM || seam_type_in == REC_FRAME_MAX)) begin
-      slot_valid <= 1'b1;
-      slot_sums  <= seam_sums_in;
+      sums_held_out <= 1'b0;
+    end else if (seam_push_in && seam_sums_space_out && push_sums) begin
+      sums_held_out <= 1'b1;
     end else if (queue_pop && queue_has_sums[queue_rd]) begin
-      slot_valid <= 1'b0;
+      sums_held_out <= 1'b0;
     end
   end
 

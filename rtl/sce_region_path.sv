@@ -126,7 +126,9 @@ module sce_region_path #(
   logic         max_req;
   logic         max_parity;
   logic [121:0] max_sums;
+  logic         max_valid;
   logic         max_ack;
+  logic         sums_held;
 
   logic         seam_push;
   logic [2:0]   seam_type;
@@ -134,7 +136,6 @@ module sce_region_path #(
   logic         seam_side;
   logic [13:0]  seam_key_a;
   logic [13:0]  seam_key_b;
-  logic [121:0] seam_sums;
   logic         seam_space;
   logic         seam_sums_space;
 
@@ -292,12 +293,10 @@ module sce_region_path #(
     .close_req_in        (close_req),
     .close_root_in       (close_root),
     .close_parity_in     (close_parity),
-    .close_sums_in       (close_sums),
     .close_ack_out       (close_ack),
     .close_keyed_out     (close_keyed),
     .max_req_in          (max_req),
     .max_parity_in       (max_parity),
-    .max_sums_in         (max_sums),
     .max_ack_out         (max_ack),
     .seam_push_out       (seam_push),
     .seam_type_out       (seam_type),
@@ -305,7 +304,6 @@ module sce_region_path #(
     .seam_side_out       (seam_side),
     .seam_key_a_out      (seam_key_a),
     .seam_key_b_out      (seam_key_b),
-    .seam_sums_out       (seam_sums),
     .seam_space_in       (seam_space),
     .seam_sums_space_in  (seam_sums_space),
     .overflow_out        (overflow_keys),
@@ -355,7 +353,9 @@ module sce_region_path #(
     .max_req_out          (max_req),
     .max_parity_out       (max_parity),
     .max_sums_out         (max_sums),
+    .max_valid_out        (max_valid),
     .max_ack_in           (max_ack),
+    .sums_held_in         (sums_held),
     .record_req_in        (record_req),
     .record_valid_out     (record_valid),
     .record_data_out      (record_data)
@@ -370,9 +370,12 @@ module sce_region_path #(
     .seam_side_in       (seam_side),
     .seam_key_a_in      (seam_key_a),
     .seam_key_b_in      (seam_key_b),
-    .seam_sums_in       (seam_sums),
     .seam_space_out     (seam_space),
     .seam_sums_space_out (seam_sums_space),
+    .class_sums_in      (close_sums),
+    .max_sums_in        (max_sums),
+    .max_valid_in       (max_valid),
+    .sums_held_out      (sums_held),
     .record_req_out     (record_req),
     .record_valid_in    (record_valid),
     .record_data_in     (record_data),

@@ -44,12 +44,10 @@ module sce_seam_keys #(
   input  logic         close_req_in,
   input  logic [7:0]   close_root_in,
   input  logic         close_parity_in,
-  input  logic [121:0] close_sums_in,
   output logic         close_ack_out,
   output logic         close_keyed_out,
   input  logic         max_req_in,
   input  logic         max_parity_in,
-  input  logic [121:0] max_sums_in,
   output logic         max_ack_out,
 
   // Seam record queue
@@ -59,7 +57,6 @@ module sce_seam_keys #(
   output logic         seam_side_out,
   output logic [13:0]  seam_key_a_out,
   output logic [13:0]  seam_key_b_out,
-  output logic [121:0] seam_sums_out,
   input  logic         seam_space_in,
   input  logic         seam_sums_space_in,
 
@@ -502,7 +499,6 @@ module sce_seam_keys #(
     seam_side_out   = 1'b0;
     seam_key_a_out  = '0;
     seam_key_b_out  = '0;
-    seam_sums_out   = '0;
     if (m_link) begin
       seam_push_out  = 1'b1;
       seam_side_out  = m_side;
@@ -532,12 +528,10 @@ module sce_seam_keys #(
       seam_parity_out = close_parity_in;
       seam_key_a_out  = close_left ? slot(close_left_last, a_line) : 14'd0;
       seam_key_b_out  = close_right ? slot(close_right_last, b_line) : 14'd0;
-      seam_sums_out   = close_sums_in;
     end else if (max_ack_out) begin
       seam_push_out   = 1'b1;
       seam_type_out   = REC_FRAME_MAX;
       seam_parity_out = max_parity_in;
-      seam_sums_out   = max_sums_in;
     end
   end
 
