@@ -37,7 +37,6 @@ module sce_median_scan (
   // Row latch
   // -------------------------------------------------------------------------
   logic        latch_clk;
-  logic [95:0] row_bg;
   logic [2:0]  row_shift;
   logic [4:0]  row_number;
   logic [5:0]  row_after_next;
@@ -54,7 +53,6 @@ module sce_median_scan (
   // The freed threshold bank is reloaded with the row after next, which wraps
   // into the next frame for the last two rows
   always_ff @(posedge latch_clk) begin
-    row_bg     <= row_bg_in;
     row_shift  <= bin_shift_in;
     row_number <= row_number_in;
     if (row_after_next > {1'b0, rows_in}) begin
@@ -221,7 +219,7 @@ module sce_median_scan (
 
   always_ff @(posedge clk) begin
     convert_tile <= tile_index;
-    convert_bg   <= row_bg[12*tile_index +: 12];
+    convert_bg   <= row_bg_in[12*tile_index +: 12];
     convert_step <= centre_offset;
   end
 

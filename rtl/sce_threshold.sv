@@ -222,9 +222,10 @@ module sce_threshold (
     end
   end
 
-  // Row backgrounds handed to the median scan at the row end
+  // Backgrounds of the finished row for the median scan. Its bank is reloaded
+  // only after the scan has sent its medians, so the scan reads it in place.
   for (genvar tile = 0; tile < 8; tile++) begin : g_row_bg
-    assign row_bg_out[12*tile +: 12] = bank_value[current_bank][tile];
+    assign row_bg_out[12*tile +: 12] = bank_value[~current_bank][tile];
   end
 
   assign row_end_out = boundary;
@@ -301,9 +302,11 @@ module sce_threshold (
   // The region path sees the error one cycle ahead of the frame end
   assign frame_error_out = abort_token_out;
 
+  // The weight is the difference, which is positive for a foreground pixel
+  assign px_weight_out = px_diff_out[11:0];
+
   always_ff @(posedge clk) begin
     px_fg_out     <= ({1'b0, s1_data} > threshold);
-    px_weight_out <= difference[11:0];
     px_diff_out   <= difference;
     px_column_out <= s1_column;
     px_line_out   <= s1_line;
