@@ -58,6 +58,7 @@ module sce_closure #(
 
   // Record port
   input  logic         record_req_in,
+  output logic         record_fetch_out,
   output logic         record_valid_out,
   output logic [124:0] record_data_out
 );
@@ -337,6 +338,7 @@ module sce_closure #(
     end
   end
 
+  assign record_fetch_out = ring_pop;
   assign record_valid_out = ring_data_valid_in;
   assign record_data_out  = mem_data_in;
 

@@ -23,6 +23,7 @@ module sce_record_port (
 
   // Closure records from the ring
   output logic         record_req_out,
+  input  logic         record_fetch_in,
   input  logic         record_valid_in,
   input  logic [124:0] record_data_in,
 
@@ -92,30 +93,51 @@ module sce_record_port (
   end
 
   // ---------------------------------------------------------------------------
-  // Closure record staging
+  // Closure records from the ring
   // ---------------------------------------------------------------------------
-  logic         stage_valid;
-  logic [124:0] stage_data;
-  logic         stage_pop;
+  // A ring word is read only with a closure credit in hand, and its first beat
+  // leaves in the cycle it arrives, two cycles after the read. No seam record
+  // may start in the cycle between, so the port is free on arrival. Only Iy
+  // is kept for the second beat, and a FRAME_END that finds its frame's
+  // FRAME_MAX still queued keeps its two flags until that record has left.
+  logic [2:0]   closure_credits;
+  logic         fetch_wait;
+  logic         word_is_end;
+  logic         word_send;
+  logic         end_valid;
+  logic         end_parity;
+  logic         end_error;
+  logic         send_end;
+  logic [44:0]  stage_iy;
 
-  assign record_req_out = ~stage_valid;
+  assign record_req_out = (closure_credits != 0) & ~end_valid;
+  assign word_is_end    = record_data_in[122];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= 1'b0;
-      stage_data  <= '0;
-    end else if (record_valid_in) begin
-      stage_valid <= 1'b1;
-      stage_data  <= record_data_in;
-    end else if (stage_pop) begin
-      stage_valid <= 1'b0;
+      fetch_wait <= 1'b0;
+      end_valid  <= 1'b0;
+      end_parity <= 1'b0;
+      end_error  <= 1'b0;
+    end else begin
+      fetch_wait <= record_fetch_in;
+      if (record_valid_in && !word_send) begin
+        end_valid  <= 1'b1;
+        end_parity <= record_data_in[123];
+        end_error  <= record_data_in[124];
+      end else if (send_end) begin
+        end_valid  <= 1'b0;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_iy <= record_data_in[121:77];
   end
 
   // ---------------------------------------------------------------------------
   // Credits
   // ---------------------------------------------------------------------------
-  logic [2:0] closure_credits;
   logic       seam_credit;
   logic       send_seam;
   logic       send_closure;
@@ -134,14 +156,15 @@ module sce_record_port (
   // Beats
   // ---------------------------------------------------------------------------
   // A frame-end record waits for the frame maximum of its frame to leave first
-  logic stage_is_end;
   logic busy;
   logic beat_seam;
+  logic beat_end;
 
-  assign stage_is_end = stage_data[122];
-  assign send_seam    = ~busy & (queue_count != 0) & seam_credit;
-  assign send_closure = ~busy & ~send_seam & stage_valid & (closure_credits != 0) &
-                        ~(stage_is_end & max_pending);
+  assign word_send    = record_valid_in &
+                        ~(word_is_end & max_pending);
+  assign send_seam    = ~busy & (queue_count != 0) & seam_credit & ~fetch_wait & ~record_valid_in;
+  assign send_end     = ~busy & ~send_seam & end_valid & ~max_pending & (closure_credits != 0);
+  assign send_closure = word_send | send_end;
 
   logic [2:0]   head_type;
   logic [13:0]  left0, left1, right0, right1;
@@ -187,6 +210,7 @@ module sce_record_port (
     if (!rst_n) begin
       busy          <= 1'b0;
       beat_seam     <= 1'b0;
+      beat_end      <= 1'b0;
       max_pending   <= 1'b0;
       rec_valid_out <= 1'b0;
       rec_last_out  <= 1'b0;
@@ -206,24 +230,31 @@ module sce_record_port (
         if (head_type == REC_FRAME_MAX) begin
           max_pending <= 1'b0;
         end
-      end else if (send_closure) begin
+      end else if (word_send) begin
         busy          <= 1'b1;
         beat_seam     <= 1'b0;
+        beat_end      <= 1'b0;
         rec_valid_out <= 1'b1;
-        rec_data_out  <= {stage_is_end ? REC_FRAME_END : REC_CLOSURE, stage_data[123], stage_data[124],
-                          stage_data[33:0], stage_data[76:34], 14'd0};
+        rec_data_out  <= {word_is_end ? REC_FRAME_END : REC_CLOSURE, record_data_in[123], record_data_in[124],
+                          record_data_in[33:0], record_data_in[76:34], 14'd0};
+      end else if (send_end) begin
+        busy          <= 1'b1;
+        beat_seam     <= 1'b0;
+        beat_end      <= 1'b1;
+        rec_valid_out <= 1'b1;
+        rec_data_out  <= {REC_FRAME_END, end_parity, end_error, 91'd0};
       end else if (busy) begin
         busy          <= 1'b0;
         rec_valid_out <= 1'b1;
         rec_last_out  <= 1'b1;
         rec_data_out  <= beat_seam ? {head_sums[121:77], left1, right0, right1, 9'd0} :
-                                     {stage_data[121:77], 51'd0};
+                         beat_end  ? 96'd0 :
+                                     {stage_iy, 51'd0};
       end
     end
   end
 
   assign queue_pop = busy & beat_seam;
-  assign stage_pop = busy & ~beat_seam;
 
   // ---------------------------------------------------------------------------
   // Frame maximum rule

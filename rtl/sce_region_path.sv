@@ -140,6 +140,7 @@ module sce_region_path #(
   logic         seam_sums_space;
 
   logic         record_req;
+  logic         record_fetch;
   logic         record_valid;
   logic [124:0] record_data;
 
@@ -357,6 +358,7 @@ module sce_region_path #(
     .max_ack_in           (max_ack),
     .sums_held_in         (sums_held),
     .record_req_in        (record_req),
+    .record_fetch_out     (record_fetch),
     .record_valid_out     (record_valid),
     .record_data_out      (record_data)
   );
@@ -377,6 +379,7 @@ module sce_region_path #(
     .max_valid_in       (max_valid),
     .sums_held_out      (sums_held),
     .record_req_out     (record_req),
+    .record_fetch_in    (record_fetch),
     .record_valid_in    (record_valid),
     .record_data_in     (record_data),
     .rec_valid_out      (rec_valid_out),

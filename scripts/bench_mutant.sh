@@ -89,9 +89,9 @@ edits = {
                       "  function automatic logic [13:0] slot(input logic last, input logic [11:0] line);\n"),
     # FRAME_END no longer waits for the FRAME_MAX record of its frame
     'frame_end_overtakes': ('sce_record_port.sv', 'u_region_path.u_record_port',
-                            "                        ~(stage_is_end & max_pending);\n",
-                            "                        ~(stage_is_end & max_pending & ~mutated);\n",
-                            "  logic [2:0]   head_type;\n"),
+                            "                        ~(word_is_end & max_pending);\n",
+                            "                        ~(word_is_end & max_pending & ~mutated);\n",
+                            "  // A frame-end record waits for the frame maximum of its frame to leave first\n"),
     # closing class kept as the frame maximum when it is the fainter one
     'max_swap': ('sce_closure.sv', 'u_region_path.u_closure',
                  '  assign new_is_max = !max_valid || (g_sums[33:0] > max_sums[33:0]);\n',
