@@ -212,10 +212,13 @@ module sce_pixel_front (
 
   assign sta_frame_start_out = px_frame_start_out;
 
+  // The line counter takes the line of every pixel that leaves, so it serves
+  // as the line of the pixel stage
+  assign px_line_out = line_count;
+
   always_ff @(posedge clk) begin
     px_data_out   <= data_q;
     px_column_out <= column;
-    px_line_out   <= line;
     px_first_out  <= (column == 10'd0);
     px_last_out   <= (&column);
   end
