@@ -555,6 +555,13 @@ module sce_seam_keys #(
                         (close_go && close_right && close_right_last);
   assign end_b        = le_end || fe_end;
 
+  // One decrement on port a and one step on port b, written to the entry
+  // each port reads
+  logic [CW-1:0] a_count_next;
+  logic [CW-1:0] b_count_next;
+  assign a_count_next = a_count - CW'(1);
+  assign b_count_next = count_b_up ? b_count + CW'(1) : b_count - CW'(1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 2; s++) begin
@@ -578,10 +585,10 @@ module sce_seam_keys #(
       for (int s = 0; s < 2; s++) begin
         for (int e = 0; e < KEY_SLOTS; e++) begin
           if (count_a_down && port_a_side == s[0] && port_a_index == KW'(e)) begin
-            key_count[s][e] <= key_count[s][e] - CW'(1);
+            key_count[s][e] <= a_count_next;
           end
           if ((count_b_down || count_b_up) && port_b_side == s[0] && port_b_index == KW'(e)) begin
-            key_count[s][e] <= count_b_up ? key_count[s][e] + CW'(1) : key_count[s][e] - CW'(1);
+            key_count[s][e] <= b_count_next;
           end
           if (clear_a && port_a_side == s[0] && port_a_index == KW'(e)) begin
             key_valid[s][e] <= 1'b0;
