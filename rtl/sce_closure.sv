@@ -291,21 +291,30 @@ module sce_closure #(
   assign ring_full = ring_count == 9'(RING_SIZE);
 
   // Entry: {3'b0, error, parity, frame end, sums}
+  // The record port sends a FRAME_END from its flags alone, so its entry
+  // carries whatever g_sums holds.
+  logic [2:0] ring_flags;
+  logic       ring_max;
+
   always_comb begin
     ring_push  = 1'b0;
     label_push = 1'b0;
-    ring_entry = '0;
+    ring_flags = 3'b000;
+    ring_max   = 1'b0;
     if (defer) begin
       label_push = new_is_max;
-      ring_entry = {6'd0, max_sums};
+      ring_max   = 1'b1;
     end else if (g_state == G_RING) begin
       ring_push  = !ring_full;
-      ring_entry = {3'd0, 1'b0, parity, 1'b0, (new_is_max && !rest) ? max_sums : g_sums};
+      ring_flags = {1'b0, parity, 1'b0};
+      ring_max   = new_is_max && !rest;
     end else if (f_state == F_LAST) begin
       ring_push  = !ring_full;
-      ring_entry = {3'd0, error_end, parity, 1'b1, 122'd0};
+      ring_flags = {error_end, parity, 1'b1};
     end
   end
+
+  assign ring_entry = {3'd0, ring_flags, ring_max ? max_sums : g_sums};
 
   // The ring address is taken relative to the ring base, which sits
   // LIVE_LABELS words above word 0, so a label word is reached modulo 256

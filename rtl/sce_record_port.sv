@@ -98,8 +98,8 @@ module sce_record_port (
   // A ring word is read only with a closure credit in hand, and its first beat
   // leaves in the cycle it arrives, two cycles after the read. No seam record
   // may start in the cycle between, so the port is free on arrival. Only Iy
-  // is kept for the second beat, and a FRAME_END that finds its frame's
-  // FRAME_MAX still queued keeps its two flags until that record has left.
+  // is kept for the second beat. A FRAME_END keeps only its two flags and
+  // leaves from them once its frame's FRAME_MAX record has left.
   logic [2:0]   closure_credits;
   logic         fetch_wait;
   logic         word_is_end;
@@ -121,7 +121,7 @@ module sce_record_port (
       end_error  <= 1'b0;
     end else begin
       fetch_wait <= record_fetch_in;
-      if (record_valid_in && !word_send) begin
+      if (record_valid_in && word_is_end) begin
         end_valid  <= 1'b1;
         end_parity <= record_data_in[123];
         end_error  <= record_data_in[124];
@@ -160,10 +160,10 @@ module sce_record_port (
   logic beat_seam;
   logic beat_end;
 
-  assign word_send    = record_valid_in &
-                        ~(word_is_end & max_pending);
+  assign word_send    = record_valid_in & ~word_is_end;
   assign send_seam    = ~busy & (queue_count != 0) & seam_credit & ~fetch_wait & ~record_valid_in;
-  assign send_end     = ~busy & ~send_seam & end_valid & ~max_pending & (closure_credits != 0);
+  assign send_end     = ~busy & ~send_seam & end_valid & (closure_credits != 0) &
+                        ~max_pending;
   assign send_closure = word_send | send_end;
 
   logic [2:0]   head_type;
@@ -235,7 +235,7 @@ module sce_record_port (
         beat_seam     <= 1'b0;
         beat_end      <= 1'b0;
         rec_valid_out <= 1'b1;
-        rec_data_out  <= {word_is_end ? REC_FRAME_END : REC_CLOSURE, record_data_in[123], record_data_in[124],
+        rec_data_out  <= {REC_CLOSURE, record_data_in[123], record_data_in[124],
                           record_data_in[33:0], record_data_in[76:34], 14'd0};
       end else if (send_end) begin
         busy          <= 1'b1;

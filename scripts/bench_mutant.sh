@@ -69,8 +69,8 @@ edits = {
                         '  typedef enum logic [2:0] {G_SCAN, G_READ, G_WAIT, G_CLOSE, G_RING} g_state_t;\n'),
     # error bit of the FRAME_END record stuck at 0
     'frame_end_error': ('sce_closure.sv', 'u_region_path.u_closure',
-                        "      ring_entry = {3'd0, error_end, parity, 1'b1, 122'd0};\n",
-                        "      ring_entry = {3'd0, error_end & ~mutated, parity, 1'b1, 122'd0};\n",
+                        "      ring_flags = {error_end, parity, 1'b1};\n",
+                        "      ring_flags = {error_end & ~mutated, parity, 1'b1};\n",
                         "  // Entry: {3'b0, error, parity, frame end, sums}\n"),
     # no LENGTH pulse for a line marker before the 1024th pixel
     'length_silent': ('sce_pixel_front.sv', 'u_pixel_front',
@@ -89,8 +89,8 @@ edits = {
                       "  function automatic logic [13:0] slot(input logic last, input logic [11:0] line);\n"),
     # FRAME_END no longer waits for the FRAME_MAX record of its frame
     'frame_end_overtakes': ('sce_record_port.sv', 'u_region_path.u_record_port',
-                            "                        ~(word_is_end & max_pending);\n",
-                            "                        ~(word_is_end & max_pending & ~mutated);\n",
+                            "                        ~max_pending;\n",
+                            "                        ~(max_pending & ~mutated);\n",
                             "  // A frame-end record waits for the frame maximum of its frame to leave first\n"),
     # closing class kept as the frame maximum when it is the fainter one
     'max_swap': ('sce_closure.sv', 'u_region_path.u_closure',
