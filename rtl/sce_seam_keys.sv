@@ -73,12 +73,9 @@ module sce_seam_keys #(
   // ---------------------------------------------------------------------------
   // Key tables, one per side
   // ---------------------------------------------------------------------------
-  localparam int CW = $clog2(HOLDERS + 1);
-
   logic [1:0][KEY_SLOTS-1:0]          key_valid;
   logic [1:0][KEY_SLOTS-1:0]          key_ended;
   logic [1:0][KEY_SLOTS-1:0][11:0]    key_line;
-  logic [1:0][KEY_SLOTS-1:0][CW-1:0]  key_count;
 
   // Classes holding a key: one entry per class and side
   localparam int HW = $clog2(HOLDERS);
@@ -363,7 +360,7 @@ module sce_seam_keys #(
   logic           port_b_side;
   logic [KW-1:0]  port_b_index;
   logic [11:0]    a_line, b_line;
-  logic [CW-1:0]  a_count, b_count;
+  logic           a_one, b_one, b_none;
   logic           a_ended, b_ended;
 
   always_comb begin
@@ -386,11 +383,36 @@ module sce_seam_keys #(
   end
 
   assign a_line  = key_line[port_a_side][port_a_index];
-  assign a_count = key_count[port_a_side][port_a_index];
   assign a_ended = key_ended[port_a_side][port_a_index];
   assign b_line  = key_line[port_b_side][port_b_index];
-  assign b_count = key_count[port_b_side][port_b_index];
   assign b_ended = key_ended[port_b_side][port_b_index];
+
+  // Key holder counts are not stored. Each port counts the valid holders that
+  // name its key, which the holder updates keep exact in every cycle.
+  logic [HOLDERS-1:0] a_holders;
+  logic [HOLDERS-1:0] b_holders;
+  always_comb begin
+    for (int h = 0; h < HOLDERS; h++) begin
+      a_holders[h] = holder_valid[h] && holder_side[h] == port_a_side && holder_key[h] == port_a_index;
+      b_holders[h] = holder_valid[h] && holder_side[h] == port_b_side && holder_key[h] == port_b_index;
+    end
+  end
+
+  function automatic logic just_one(input logic [HOLDERS-1:0] hits);
+    logic seen;
+    logic more;
+    seen = 1'b0;
+    more = 1'b0;
+    for (int h = 0; h < HOLDERS; h++) begin
+      more = more | (seen & hits[h]);
+      seen = seen | hits[h];
+    end
+    return seen & ~more;
+  endfunction
+
+  assign a_one  = just_one(a_holders);
+  assign b_one  = just_one(b_holders);
+  assign b_none = ~|b_holders;
 
   // ---------------------------------------------------------------------------
   // Merge of two classes' keys
@@ -405,7 +427,7 @@ module sce_seam_keys #(
   assign m_link       = merge_active && hold_x.found && hold_y.found && hold_x.key != hold_y.key;
   assign m_take       = merge_active && !hold_x.found && hold_y.found;
   assign m_keep_newer = a_line > b_line;
-  assign m_last       = m_keep_newer ? (b_count == CW'(1) && b_ended) : (a_count == CW'(1) && a_ended);
+  assign m_last       = m_keep_newer ? (b_one && b_ended) : (a_one && a_ended);
 
   // ---------------------------------------------------------------------------
   // Line-end step on one side
@@ -450,14 +472,14 @@ module sce_seam_keys #(
                                       le_state == LE_PREV || le_state == LE_RELEASE);
   assign le_alloc       = le_go && le_state == LE_RUN && contact && !run_active[le_side];
   assign le_end         = le_go && le_state == LE_RUN && !contact && run_active[le_side];
-  assign le_end_last    = le_end && b_count == CW'(0);
+  assign le_end_last    = le_end && b_none;
   assign le_assign      = le_go && !le_no_key && run_active[le_side] && valid_label(le_class) &&
                           ((le_state == LE_NOW  && cur_fg && (cur_nbr | old_nbr)) ||
                            (le_state == LE_PREV && old_fg && cur_nbr));
   assign le_take        = le_assign && !le_hold.found && holder_free_found;
   assign le_link        = le_assign && le_hold.found && le_hold.key != run_index[le_side];
   assign le_no_holder   = le_assign && !le_hold.found && !holder_free_found;
-  assign le_link_last   = a_count == CW'(1) && a_ended;
+  assign le_link_last   = a_one && a_ended;
 
   // Frame end: contact runs still open end here
   logic fe_go;
@@ -465,7 +487,7 @@ module sce_seam_keys #(
   logic fe_end_last;
   assign fe_go       = fe_owner && step_ok;
   assign fe_end      = fe_go && run_active[fe_side];
-  assign fe_end_last = fe_end && b_count == CW'(0);
+  assign fe_end_last = fe_end && b_none;
 
   // Closing class with keys
   logic          close_left;
@@ -476,8 +498,8 @@ module sce_seam_keys #(
 
   assign close_left        = hold_x.found;
   assign close_right       = hold_y.found;
-  assign close_left_last   = a_count == CW'(1) && a_ended;
-  assign close_right_last  = b_count == CW'(1) && b_ended;
+  assign close_left_last   = a_one && a_ended;
+  assign close_right_last  = b_one && b_ended;
   assign close_go          = close_req_in && close_owner && (close_left || close_right) && step_ok &&
                              seam_sums_space_in;
   assign close_ack_out     = close_req_in && close_owner && (!(close_left || close_right) || close_go);
@@ -538,29 +560,15 @@ module sce_seam_keys #(
   // ---------------------------------------------------------------------------
   // Table updates
   // ---------------------------------------------------------------------------
-  // Counts change through the two ports only, at most once each per cycle
-  logic       count_a_down;
-  logic       count_b_down;
-  logic       count_b_up;
   logic       clear_a;
   logic       clear_b;
   logic       end_b;
 
-  assign count_a_down = m_same || (m_link && !m_keep_newer) || le_link || (close_go && close_left);
-  assign count_b_down = (m_link && m_keep_newer) || (close_go && close_right);
-  assign count_b_up   = le_take || le_link;
   assign clear_a      = (m_link && m_last && !m_keep_newer) || (le_link && le_link_last) ||
                         (close_go && close_left && close_left_last);
   assign clear_b      = (m_link && m_last && m_keep_newer) || le_end_last || fe_end_last ||
                         (close_go && close_right && close_right_last);
   assign end_b        = le_end || fe_end;
-
-  // One decrement on port a and one step on port b, written to the entry
-  // each port reads
-  logic [CW-1:0] a_count_next;
-  logic [CW-1:0] b_count_next;
-  assign a_count_next = a_count - CW'(1);
-  assign b_count_next = count_b_up ? b_count + CW'(1) : b_count - CW'(1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -570,7 +578,6 @@ module sce_seam_keys #(
         run_index[s]  <= '0;
         for (int e = 0; e < KEY_SLOTS; e++) begin
           key_line[s][e]  <= '0;
-          key_count[s][e] <= '0;
         end
       end
       holder_valid <= '0;
@@ -584,12 +591,6 @@ module sce_seam_keys #(
       // Key table entries
       for (int s = 0; s < 2; s++) begin
         for (int e = 0; e < KEY_SLOTS; e++) begin
-          if (count_a_down && port_a_side == s[0] && port_a_index == KW'(e)) begin
-            key_count[s][e] <= a_count_next;
-          end
-          if ((count_b_down || count_b_up) && port_b_side == s[0] && port_b_index == KW'(e)) begin
-            key_count[s][e] <= b_count_next;
-          end
           if (clear_a && port_a_side == s[0] && port_a_index == KW'(e)) begin
             key_valid[s][e] <= 1'b0;
           end
@@ -603,7 +604,6 @@ module sce_seam_keys #(
             key_valid[s][e] <= 1'b1;
             key_ended[s][e] <= 1'b0;
             key_line[s][e]  <= line_number[0];
-            key_count[s][e] <= '0;
           end
         end
       end
