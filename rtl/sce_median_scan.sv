@@ -7,7 +7,8 @@ module sce_median_scan (
   input  logic        test_mode,
 
   input  logic        row_end_in,
-  input  logic [95:0] row_bg_in,
+  output logic [2:0]  row_tile_out,
+  input  logic [11:0] row_bg_in,
   input  logic [4:0]  row_number_in,
   input  logic [4:0]  rows_in,
   input  logic [2:0]  bin_shift_in,
@@ -219,9 +220,11 @@ module sce_median_scan (
 
   always_ff @(posedge clk) begin
     convert_tile <= tile_index;
-    convert_bg   <= row_bg_in[12*tile_index +: 12];
+    convert_bg   <= row_bg_in;
     convert_step <= centre_offset;
   end
+
+  assign row_tile_out = tile_index;
 
   assign median_sum = signed'({2'b00, convert_bg}) + {convert_step[12], convert_step};
 

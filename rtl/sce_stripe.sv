@@ -140,7 +140,8 @@ module sce_stripe #(
   logic        scan_done;
   logic [4:0]  scan_next_row;
   logic        row_end;
-  logic [95:0] row_bg;
+  logic [2:0]  row_tile;
+  logic [11:0] row_bg;
   logic        px_valid;
   logic        px_fg;
   logic [11:0] px_weight;
@@ -182,6 +183,7 @@ module sce_stripe #(
     .scan_next_row_in   (scan_next_row),
     .bg_ready_out       (bg_ready),
     .row_end_out        (row_end),
+    .row_tile_in        (row_tile),
     .row_bg_out         (row_bg),
     .px_valid_out       (px_valid),
     .px_fg_out          (px_fg),
@@ -240,6 +242,7 @@ module sce_stripe #(
     .rst_n          (pix_rst_n),
     .test_mode      (test_mode),
     .row_end_in     (row_end),
+    .row_tile_out   (row_tile),
     .row_bg_in      (row_bg),
     .row_number_in  (front_line[11:7]),
     .rows_in        (rows),

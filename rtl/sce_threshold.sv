@@ -33,7 +33,8 @@ module sce_threshold (
 
   output logic        bg_ready_out,
   output logic        row_end_out,
-  output logic [95:0] row_bg_out,
+  input  logic [2:0]  row_tile_in,
+  output logic [11:0] row_bg_out,
 
   output logic        px_valid_out,
   output logic        px_fg_out,
@@ -222,11 +223,19 @@ module sce_threshold (
     end
   end
 
-  // Backgrounds of the finished row for the median scan. Its bank is reloaded
-  // only after the scan has sent its medians, so the scan reads it in place.
-  for (genvar tile = 0; tile < 8; tile++) begin : g_row_bg
-    assign row_bg_out[12*tile +: 12] = bank_value[~current_bank][tile];
+  // Each bank has one read port, which serves the pixel stage in the current
+  // bank and the median scan in the finished one. The finished bank is
+  // reloaded only after the scan has sent its medians, so the scan reads it
+  // in place.
+  logic [2:0]  bank_tile [2];
+  logic [11:0] bank_read [2];
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_read
+    assign bank_tile[bank] = (current_bank == bank[0]) ? px_column_in[9:7] : row_tile_in;
+    assign bank_read[bank] = bank_value[bank][bank_tile[bank]];
   end
+
+  assign row_bg_out = bank_read[~current_bank];
 
   assign row_end_out = boundary;
 
@@ -263,7 +272,7 @@ module sce_threshold (
 
   always_ff @(posedge clk) begin
     s1_data       <= px_data_in;
-    s1_background <= bank_value[current_bank][px_column_in[9:7]];
+    s1_background <= bank_read[current_bank];
     s1_column     <= px_column_in;
     s1_line       <= px_line_in;
     s1_first      <= px_first_in;
