@@ -46,15 +46,14 @@ module sce_closure #(
   output logic         close_req_out,
   output logic [7:0]   close_root_out,
   output logic         close_parity_out,
-  output logic [121:0] close_sums_out,
   input  logic         close_ack_in,
   input  logic         close_keyed_in,
   output logic         max_req_out,
   output logic         max_parity_out,
-  output logic [121:0] max_sums_out,
   output logic         max_valid_out,
   input  logic         max_ack_in,
   input  logic         sums_held_in,
+  output logic [121:0] held_sums_out,
 
   // Record port
   input  logic         record_req_in,
@@ -148,7 +147,6 @@ module sce_closure #(
   assign close_req_out    = g_state == G_CLOSE;
   assign close_root_out   = g_root;
   assign close_parity_out = parity;
-  assign close_sums_out   = g_sums;
 
   assign new_is_max = !max_valid || (g_sums[33:0] > max_sums[33:0]);
 
@@ -236,6 +234,19 @@ module sce_closure #(
     end
   end
 
+  // A queued FRAME_MAX record with sums
+  logic max_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_held <= 1'b0;
+    end else if (max_ack_in) begin
+      max_held <= max_valid;
+    end else if (!sums_held_in) begin
+      max_held <= 1'b0;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Frame-end flush
   // ---------------------------------------------------------------------------
@@ -248,7 +259,6 @@ module sce_closure #(
   assign flush_parity_out = parity;
   assign max_req_out      = f_state == F_MAX;
   assign max_parity_out   = parity;
-  assign max_sums_out     = max_sums;
   assign max_valid_out    = max_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -314,7 +324,13 @@ module sce_closure #(
     end
   end
 
-  assign ring_entry = {3'd0, ring_flags, ring_max ? max_sums : g_sums};
+  // The record port reads a queued SEAM or FRAME_MAX record's sums through
+  // the ring word's select. No class is gathered while such a record is
+  // queued, so no ring write needs the select meanwhile.
+  logic [121:0] word_sums;
+  assign word_sums     = (ring_max | max_held) ? max_sums : g_sums;
+  assign ring_entry    = {3'd0, ring_flags, word_sums};
+  assign held_sums_out = word_sums;
 
   // The ring address is taken relative to the ring base, which sits
   // LIVE_LABELS words above word 0, so a label word is reached modulo 256

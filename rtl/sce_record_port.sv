@@ -16,8 +16,7 @@ module sce_record_port (
   output logic         seam_sums_space_out,
 
   // Sums of a SEAM or FRAME_MAX record, held by the closure unit until sent
-  input  logic [121:0] class_sums_in,
-  input  logic [121:0] max_sums_in,
+  input  logic [121:0] held_sums_in,
   input  logic         max_valid_in,
   output logic         sums_held_out,
 
@@ -171,13 +170,7 @@ module sce_record_port (
   logic [121:0] head_sums;
 
   assign head_type = queue_type[queue_rd];
-
-  always_comb begin
-    head_sums = '0;
-    if (queue_has_sums[queue_rd]) begin
-      head_sums = (head_type == REC_FRAME_MAX) ? max_sums_in : class_sums_in;
-    end
-  end
+  assign head_sums = queue_has_sums[queue_rd] ? held_sums_in : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -120,12 +120,11 @@ module sce_region_path #(
   logic         close_req;
   logic [7:0]   close_root;
   logic         close_parity;
-  logic [121:0] close_sums;
+  logic [121:0] held_sums;
   logic         close_ack;
   logic         close_keyed;
   logic         max_req;
   logic         max_parity;
-  logic [121:0] max_sums;
   logic         max_valid;
   logic         max_ack;
   logic         sums_held;
@@ -348,15 +347,14 @@ module sce_region_path #(
     .close_req_out        (close_req),
     .close_root_out       (close_root),
     .close_parity_out     (close_parity),
-    .close_sums_out       (close_sums),
     .close_ack_in         (close_ack),
     .close_keyed_in       (close_keyed),
     .max_req_out          (max_req),
     .max_parity_out       (max_parity),
-    .max_sums_out         (max_sums),
     .max_valid_out        (max_valid),
     .max_ack_in           (max_ack),
     .sums_held_in         (sums_held),
+    .held_sums_out        (held_sums),
     .record_req_in        (record_req),
     .record_fetch_out     (record_fetch),
     .record_valid_out     (record_valid),
@@ -374,8 +372,7 @@ module sce_region_path #(
     .seam_key_b_in      (seam_key_b),
     .seam_space_out     (seam_space),
     .seam_sums_space_out (seam_sums_space),
-    .class_sums_in      (close_sums),
-    .max_sums_in        (max_sums),
+    .held_sums_in       (held_sums),
     .max_valid_in       (max_valid),
     .sums_held_out      (sums_held),
     .record_req_out     (record_req),

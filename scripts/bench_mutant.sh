@@ -79,8 +79,8 @@ edits = {
                       "  always_comb begin\n    take         = 1'b0;\n"),
     # FRAME_MAX sums with bit 44 of Iy inverted
     'frame_max_sums': ('sce_closure.sv', 'u_region_path.u_closure',
-                       "  assign max_sums_out     = max_sums;\n",
-                       "  assign max_sums_out     = max_sums ^ {mutated, 121'd0};\n", None),
+                       "  assign held_sums_out = word_sums;\n",
+                       "  assign held_sums_out = word_sums ^ {mutated & max_held, 121'd0};\n", None),
     # KEY_END at the end of a contact run names its key again in the second slot
     'key_end_slots': ('sce_seam_keys.sv', 'u_region_path.u_seam_keys',
                       "      seam_key_a_out  = slot(1'b1, b_line);\n    end else if (fe_end_last) begin\n",
