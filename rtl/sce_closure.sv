@@ -6,6 +6,7 @@ module sce_closure #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // Frame events
   input  logic         frame_start_in,
@@ -174,14 +175,9 @@ module sce_closure #(
       scan      <= '0;
       g_root    <= NONE;
       g_pending <= '0;
-      g_sums    <= '0;
       max_valid <= 1'b0;
-      max_sums  <= '0;
     end else begin
       g_pending <= g_pending + {1'b0, read_step & scan_has_sums_in} - {1'b0, gather_data_valid_in};
-      if (gather_data_valid_in) begin
-        g_sums <= mem_data_in[121:0];
-      end
       if (scan_step) begin
         scan <= (scan == 8'(N - 1)) ? 8'd0 : scan + 8'd1;
       end
@@ -195,9 +191,6 @@ module sce_closure #(
         G_READ: begin
           if (read_step) begin
             g_state <= G_WAIT;
-            if (!scan_has_sums_in) begin
-              g_sums <= '0;
-            end
           end
         end
         G_WAIT: begin
@@ -211,7 +204,6 @@ module sce_closure #(
               g_state <= G_SCAN;
             end else if (!max_valid && !rest) begin
               max_valid <= 1'b1;
-              max_sums  <= g_sums;
               g_state   <= G_SCAN;
             end else begin
               g_state <= G_RING;
@@ -221,9 +213,6 @@ module sce_closure #(
         G_RING: begin
           if (scan_step) begin
             g_state <= G_SCAN;
-            if (new_is_max && !rest) begin
-              max_sums <= g_sums;
-            end
           end
         end
         default: g_state <= G_SCAN;
@@ -231,6 +220,47 @@ module sce_closure #(
       if (max_ack_in) begin
         max_valid <= 1'b0;
       end
+    end
+  end
+
+  // Class and maximum sums
+  // A class without sums in memory is gathered as zero.
+  logic g_load;
+  logic max_load;
+  logic g_clk;
+  logic max_clk;
+
+  assign g_load   = gather_data_valid_in | (read_step & ~scan_has_sums_in);
+  assign max_load = (g_state == G_CLOSE && close_ack_in && !close_keyed_in && !max_valid && !rest) ||
+                    (g_state == G_RING && scan_step && new_is_max && !rest);
+
+  sce_clock_gate u_g_gate (
+    .clk       (clk),
+    .enable_in (g_load),
+    .test_mode (test_mode),
+    .clk_out   (g_clk)
+  );
+
+  sce_clock_gate u_max_gate (
+    .clk       (clk),
+    .enable_in (max_load),
+    .test_mode (test_mode),
+    .clk_out   (max_clk)
+  );
+
+  always_ff @(posedge g_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      g_sums <= '0;
+    end else begin
+      g_sums <= gather_data_valid_in ? mem_data_in[121:0] : '0;
+    end
+  end
+
+  always_ff @(posedge max_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_sums <= '0;
+    end else begin
+      max_sums <= g_sums;
     end
   end
 

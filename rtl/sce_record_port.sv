@@ -4,6 +4,7 @@
 module sce_record_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // Seam records
   input  logic         seam_push_in,
@@ -66,28 +67,43 @@ module sce_record_port (
       queue_rd    <= '0;
       queue_wr    <= '0;
       queue_count <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        queue_type[i]   <= '0;
-        queue_parity[i] <= 1'b0;
-        queue_side[i]   <= 1'b0;
-        queue_key_a[i]  <= '0;
-        queue_key_b[i]  <= '0;
-      end
-      queue_has_sums <= '0;
     end else begin
       if (seam_push_in && seam_space_out) begin
-        queue_type[queue_wr]   <= seam_type_in;
-        queue_parity[queue_wr] <= seam_parity_in;
-        queue_side[queue_wr]   <= seam_side_in;
-        queue_key_a[queue_wr]  <= seam_key_a_in;
-        queue_key_b[queue_wr]  <= seam_key_b_in;
-        queue_has_sums[queue_wr] <= push_sums;
-        queue_wr               <= queue_wr + 2'd1;
+        queue_wr <= queue_wr + 2'd1;
       end
       if (queue_pop) begin
         queue_rd <= queue_rd + 2'd1;
       end
       queue_count <= queue_count + {2'b00, seam_push_in & seam_space_out} - {2'b00, queue_pop};
+    end
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue_entry
+    logic entry_clk;
+
+    sce_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable_in (seam_push_in & seam_space_out & (queue_wr == 2'(entry))),
+      .test_mode (test_mode),
+      .clk_out   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_type[entry]     <= '0;
+        queue_parity[entry]   <= 1'b0;
+        queue_side[entry]     <= 1'b0;
+        queue_key_a[entry]    <= '0;
+        queue_key_b[entry]    <= '0;
+        queue_has_sums[entry] <= 1'b0;
+      end else begin
+        queue_type[entry]     <= seam_type_in;
+        queue_parity[entry]   <= seam_parity_in;
+        queue_side[entry]     <= seam_side_in;
+        queue_key_a[entry]    <= seam_key_a_in;
+        queue_key_b[entry]    <= seam_key_b_in;
+        queue_has_sums[entry] <= push_sums;
+      end
     end
   end
 
@@ -207,7 +223,6 @@ module sce_record_port (
       max_pending   <= 1'b0;
       rec_valid_out <= 1'b0;
       rec_last_out  <= 1'b0;
-      rec_data_out  <= '0;
     end else begin
       rec_valid_out <= 1'b0;
       rec_last_out  <= 1'b0;
@@ -218,8 +233,6 @@ module sce_record_port (
         busy          <= 1'b1;
         beat_seam     <= 1'b1;
         rec_valid_out <= 1'b1;
-        rec_data_out  <= {head_type, queue_parity[queue_rd], 1'b0,
-                          head_sums[33:0], head_sums[76:34], left0};
         if (head_type == REC_FRAME_MAX) begin
           max_pending <= 1'b0;
         end
@@ -228,22 +241,44 @@ module sce_record_port (
         beat_seam     <= 1'b0;
         beat_end      <= 1'b0;
         rec_valid_out <= 1'b1;
-        rec_data_out  <= {REC_CLOSURE, record_data_in[123], record_data_in[124],
-                          record_data_in[33:0], record_data_in[76:34], 14'd0};
       end else if (send_end) begin
         busy          <= 1'b1;
         beat_seam     <= 1'b0;
         beat_end      <= 1'b1;
         rec_valid_out <= 1'b1;
-        rec_data_out  <= {REC_FRAME_END, end_parity, end_error, 91'd0};
       end else if (busy) begin
         busy          <= 1'b0;
         rec_valid_out <= 1'b1;
         rec_last_out  <= 1'b1;
-        rec_data_out  <= beat_seam ? {head_sums[121:77], left1, right0, right1, 9'd0} :
-                         beat_end  ? 96'd0 :
-                                     {stage_iy, 51'd0};
       end
+    end
+  end
+
+  // Beat data
+  logic beat_clk;
+
+  sce_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable_in (send_seam | word_send | send_end | busy),
+    .test_mode (test_mode),
+    .clk_out   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_data_out <= '0;
+    end else if (send_seam) begin
+      rec_data_out <= {head_type, queue_parity[queue_rd], 1'b0,
+                       head_sums[33:0], head_sums[76:34], left0};
+    end else if (word_send) begin
+      rec_data_out <= {REC_CLOSURE, record_data_in[123], record_data_in[124],
+                       record_data_in[33:0], record_data_in[76:34], 14'd0};
+    end else if (send_end) begin
+      rec_data_out <= {REC_FRAME_END, end_parity, end_error, 91'd0};
+    end else begin
+      rec_data_out <= beat_seam ? {head_sums[121:77], left1, right0, right1, 9'd0} :
+                      beat_end  ? 96'd0 :
+                                  {stage_iy, 51'd0};
     end
   end
 

@@ -225,6 +225,7 @@ module sce_region_path #(
   ) u_run_accum (
     .clk                     (clk),
     .rst_n                   (rst_n),
+    .test_mode               (test_mode),
     .acc_add_in              (acc_add),
     .acc_restart_in          (acc_restart),
     .acc_flush_in            (acc_flush),
@@ -268,6 +269,7 @@ module sce_region_path #(
   ) u_seam_keys (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_mode           (test_mode),
     .merge_valid_in      (merge_valid),
     .merge_keep_in       (merge_keep),
     .merge_lose_in       (merge_lose),
@@ -315,6 +317,7 @@ module sce_region_path #(
   ) u_closure (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .test_mode            (test_mode),
     .frame_start_in       (frame_started),
     .frame_done_in        (frame_done),
     .frame_error_in       (frame_error_in),
@@ -364,6 +367,7 @@ module sce_region_path #(
   sce_record_port u_record_port (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_mode          (test_mode),
     .seam_push_in       (seam_push),
     .seam_type_in       (seam_type),
     .seam_parity_in     (seam_parity),
@@ -434,8 +438,7 @@ module sce_region_path #(
     .data_out (mem_rdata[127:64])
   );
 
-  // Test mode reaches no logic here; the wrappers gate the macros with scan_en
   logic unused;
-  assign unused = test_mode ^ (^lram_unused_b);
+  assign unused = ^lram_unused_b;
 
 endmodule

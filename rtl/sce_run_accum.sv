@@ -6,6 +6,7 @@ module sce_run_accum #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // Run accumulation control from the labeller
   input  logic         acc_add_in,
@@ -72,19 +73,34 @@ module sce_run_accum #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_valid <= 1'b0;
-      acc_i     <= '0;
-      acc_ix    <= '0;
       acc_line  <= '0;
     end else if (acc_restart_in) begin
       acc_valid <= 1'b1;
-      acc_i     <= 22'(acc_weight_in);
-      acc_ix    <= 31'(acc_product_in);
       acc_line  <= acc_line_in;
-    end else if (acc_add_in) begin
-      acc_i     <= acc_i + 22'(acc_weight_in);
-      acc_ix    <= acc_ix + 31'(acc_product_in);
-    end else if (acc_flush_in) begin
+    end else if (acc_flush_in && !acc_add_in) begin
       acc_valid <= 1'b0;
+    end
+  end
+
+  logic acc_clk;
+
+  sce_clock_gate u_acc_gate (
+    .clk       (clk),
+    .enable_in (acc_restart_in | acc_add_in),
+    .test_mode (test_mode),
+    .clk_out   (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_i  <= '0;
+      acc_ix <= '0;
+    end else if (acc_restart_in) begin
+      acc_i  <= 22'(acc_weight_in);
+      acc_ix <= 31'(acc_product_in);
+    end else begin
+      acc_i  <= acc_i + 22'(acc_weight_in);
+      acc_ix <= acc_ix + 31'(acc_product_in);
     end
   end
 
@@ -135,25 +151,40 @@ module sce_run_accum #(
       queue_wr     <= '0;
       queue_count  <= '0;
       overflow_out <= 1'b0;
-      for (int i = 0; i < DEPTH; i++) begin
-        queue_label[i] <= NONE;
-        queue_i[i]     <= '0;
-        queue_ix[i]    <= '0;
-        queue_tag[i]   <= 1'b0;
-      end
     end else begin
       overflow_out <= push & queue_full;
       if (push && !queue_full) begin
-        queue_label[queue_wr] <= acc_root_in;
-        queue_i[queue_wr]     <= acc_i;
-        queue_ix[queue_wr]    <= acc_ix;
-        queue_tag[queue_wr]   <= push_tag;
-        queue_wr              <= queue_wr + 2'd1;
+        queue_wr <= queue_wr + 2'd1;
       end
       if (queue_pop) begin
         queue_rd <= queue_rd + 2'd1;
       end
       queue_count <= queue_count + {2'b00, push & ~queue_full} - {2'b00, queue_pop};
+    end
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue_entry
+    logic entry_clk;
+
+    sce_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable_in (push & ~queue_full & (queue_wr == 2'(entry))),
+      .test_mode (test_mode),
+      .clk_out   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_label[entry] <= NONE;
+        queue_i[entry]     <= '0;
+        queue_ix[entry]    <= '0;
+        queue_tag[entry]   <= 1'b0;
+      end else begin
+        queue_label[entry] <= acc_root_in;
+        queue_i[entry]     <= acc_i;
+        queue_ix[entry]    <= acc_ix;
+        queue_tag[entry]   <= push_tag;
+      end
     end
   end
 

@@ -9,6 +9,7 @@ module sce_seam_keys #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // Class events
   input  logic         merge_valid_in,
@@ -576,17 +577,9 @@ module sce_seam_keys #(
         key_valid[s]  <= '0;
         key_ended[s]  <= '0;
         run_index[s]  <= '0;
-        for (int e = 0; e < KEY_SLOTS; e++) begin
-          key_line[s][e]  <= '0;
-        end
       end
       holder_valid <= '0;
-      for (int h = 0; h < HOLDERS; h++) begin
-        holder_label[h] <= NONE;
-        holder_side[h]  <= 1'b0;
-        holder_key[h]   <= '0;
-      end
-      run_active <= '0;
+      run_active   <= '0;
     end else begin
       // Key table entries
       for (int s = 0; s < 2; s++) begin
@@ -603,7 +596,6 @@ module sce_seam_keys #(
           if (le_alloc && free_found && le_side == s[0] && free_slot == KW'(e)) begin
             key_valid[s][e] <= 1'b1;
             key_ended[s][e] <= 1'b0;
-            key_line[s][e]  <= line_number[0];
           end
         end
       end
@@ -625,20 +617,10 @@ module sce_seam_keys #(
         holder_valid[hold_y.entry] <= 1'b0;
       end
       if (m_link) begin
-        holder_key[hold_x.entry]   <= m_keep_newer ? hold_x.key : hold_y.key;
         holder_valid[hold_y.entry] <= 1'b0;
-      end
-      if (m_take) begin
-        holder_label[hold_y.entry] <= m_keep;
       end
       if (le_take) begin
         holder_valid[holder_free] <= 1'b1;
-        holder_label[holder_free] <= le_class;
-        holder_side[holder_free]  <= le_side;
-        holder_key[holder_free]   <= run_index[le_side];
-      end
-      if (le_link) begin
-        holder_key[le_hold.entry] <= run_index[le_side];
       end
       if (close_go && close_left) begin
         holder_valid[hold_x.entry] <= 1'b0;
@@ -653,6 +635,79 @@ module sce_seam_keys #(
         key_valid[1] <= '0;
         run_active   <= '0;
         holder_valid <= '0;
+      end
+    end
+  end
+
+  // Key lines, written when a contact run starts
+  for (genvar s = 0; s < 2; s++) begin : g_key_side
+    for (genvar e = 0; e < KEY_SLOTS; e++) begin : g_key_line
+      logic line_clk;
+
+      sce_clock_gate u_line_gate (
+        .clk       (clk),
+        .enable_in (le_alloc & free_found & (le_side == s[0]) & (free_slot == KW'(e))),
+        .test_mode (test_mode),
+        .clk_out   (line_clk)
+      );
+
+      always_ff @(posedge line_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          key_line[s][e] <= '0;
+        end else begin
+          key_line[s][e] <= line_number[0];
+        end
+      end
+    end
+  end
+
+  // Holder labels and keys
+  // A merge renames the losing class's holder on the merge side, and a
+  // line-end step fills a free holder. The merge and the step never act in
+  // the same cycle. A linking merge writes the kept holder's key only when
+  // the losing class's key is the older one.
+  logic [7:0]    name_label;
+  logic          name_side;
+  logic [KW-1:0] name_key;
+
+  assign name_label = m_take ? m_keep : le_class;
+  assign name_side  = m_take ? m_side : le_side;
+  assign name_key   = merge_active ? hold_y.key : run_index[le_side];
+
+  for (genvar h = 0; h < HOLDERS; h++) begin : g_holder
+    logic name_clk;
+    logic key_clk;
+
+    sce_clock_gate u_name_gate (
+      .clk       (clk),
+      .enable_in ((m_take & (hold_y.entry == HW'(h))) | (le_take & (holder_free == HW'(h)))),
+      .test_mode (test_mode),
+      .clk_out   (name_clk)
+    );
+
+    sce_clock_gate u_key_gate (
+      .clk       (clk),
+      .enable_in ((m_link & ~m_keep_newer & (hold_x.entry == HW'(h))) | (le_take & (holder_free == HW'(h))) |
+                  (le_link & (le_hold.entry == HW'(h)))),
+      .test_mode (test_mode),
+      .clk_out   (key_clk)
+    );
+
+    always_ff @(posedge name_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        holder_label[h] <= NONE;
+        holder_side[h]  <= 1'b0;
+      end else begin
+        holder_label[h] <= name_label;
+        holder_side[h]  <= name_side;
+      end
+    end
+
+    always_ff @(posedge key_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        holder_key[h] <= '0;
+      end else begin
+        holder_key[h] <= name_key;
       end
     end
   end

@@ -16,7 +16,7 @@ UNIT = os.path.join(ROOT, "tb", "unit", "region_path")
 BUILD = os.path.join(ROOT, "build", "region_path", "mutants")
 SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
 
-SOURCES = ["sce_pkg.sv", "sce_sram_2p512x16.sv", "sce_sram_1p256x64.sv", "sce_labeller.sv",
+SOURCES = ["sce_pkg.sv", "sce_clock_gate.sv", "sce_sram_2p512x16.sv", "sce_sram_1p256x64.sv", "sce_labeller.sv",
            "sce_run_accum.sv", "sce_seam_keys.sv", "sce_closure.sv", "sce_record_port.sv",
            "sce_region_path.sv"]
 
@@ -93,6 +93,7 @@ def main():
             files.append(path)
         else:
             files += [os.path.join(SRAM, m) for m in MODELS]
+            files.append(os.path.join(ROOT, "tb", "cells", "sg13g2_slgcp_1.v"))
             files.append(os.path.join(UNIT, "tb_region_path.sv"))
             build = run(["verilator", "--binary", "--timing", "-j", "2", "--threads", "1", "-Wno-fatal",
                          "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "--top-module", "tb_region_path",

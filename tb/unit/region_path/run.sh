@@ -4,16 +4,18 @@
 # ---------------------------------------------------------------------------
 set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=$ROOT/build/region_path
+BUILD=${BUILD:-$ROOT/build/region_path}
+RTL=${RTL:-$ROOT/rtl}
 UNIT=$ROOT/tb/unit/region_path
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$BUILD"
 
 verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --top-module tb_region_path -Mdir "$BUILD/obj" -o tb_region_path \
-  "$ROOT/rtl/sce_pkg.sv" "$ROOT/rtl/sce_sram_2p512x16.sv" "$ROOT/rtl/sce_sram_1p256x64.sv" \
-  "$ROOT/rtl/sce_labeller.sv" "$ROOT/rtl/sce_run_accum.sv" "$ROOT/rtl/sce_seam_keys.sv" \
-  "$ROOT/rtl/sce_closure.sv" "$ROOT/rtl/sce_record_port.sv" "$ROOT/rtl/sce_region_path.sv" \
+  "$RTL/sce_pkg.sv" "$RTL/sce_clock_gate.sv" "$RTL/sce_sram_2p512x16.sv" "$RTL/sce_sram_1p256x64.sv" \
+  "$RTL/sce_labeller.sv" "$RTL/sce_run_accum.sv" "$RTL/sce_seam_keys.sv" \
+  "$RTL/sce_closure.sv" "$RTL/sce_record_port.sv" "$RTL/sce_region_path.sv" \
+  "$ROOT/tb/cells/sg13g2_slgcp_1.v" \
   "$SRAM/RM_IHPSG13_2P_512x16_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$UNIT/tb_region_path.sv" > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
