@@ -59,8 +59,8 @@ MUTANTS = [
      "assign defer = g_state == G_RING && f_state == F_GATHER && ring_full;",
      "assign defer = 1'b0;", "ring"),
     ("deferred_class_kept", "sce_closure.sv",
-     "ring_entry = {6'd0, max_sums};",
-     "ring_entry = {6'd0, g_sums};", "ring"),
+     "      label_push = new_is_max;\n      ring_max   = 1'b1;",
+     "      label_push = new_is_max;\n      ring_max   = 1'b0;", "ring"),
 ]
 
 # Bench and check options of a case, as run.sh gives them
