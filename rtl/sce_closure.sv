@@ -224,7 +224,9 @@ module sce_closure #(
   end
 
   // Class and maximum sums
-  // A class without sums in memory is gathered as zero.
+  // A class without sums in memory is gathered as zero. The gates stay open
+  // during reset, so that the sums clear in simulation even when the reset
+  // net starts low and never falls.
   logic g_load;
   logic max_load;
   logic g_clk;
@@ -236,14 +238,14 @@ module sce_closure #(
 
   sce_clock_gate u_g_gate (
     .clk       (clk),
-    .enable_in (g_load),
+    .enable_in (g_load | ~rst_n),
     .test_mode (test_mode),
     .clk_out   (g_clk)
   );
 
   sce_clock_gate u_max_gate (
     .clk       (clk),
-    .enable_in (max_load),
+    .enable_in (max_load | ~rst_n),
     .test_mode (test_mode),
     .clk_out   (max_clk)
   );

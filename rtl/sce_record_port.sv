@@ -78,12 +78,15 @@ module sce_record_port (
     end
   end
 
+  // Gates of the queue entries and the beat data stay open during reset, so
+  // that they clear in simulation even when the reset net starts low and
+  // never falls
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue_entry
     logic entry_clk;
 
     sce_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable_in (seam_push_in & seam_space_out & (queue_wr == 2'(entry))),
+      .enable_in ((seam_push_in & seam_space_out & (queue_wr == 2'(entry))) | ~rst_n),
       .test_mode (test_mode),
       .clk_out   (entry_clk)
     );
@@ -259,7 +262,7 @@ module sce_record_port (
 
   sce_clock_gate u_beat_gate (
     .clk       (clk),
-    .enable_in (send_seam | word_send | send_end | busy),
+    .enable_in (send_seam | word_send | send_end | busy | ~rst_n),
     .test_mode (test_mode),
     .clk_out   (beat_clk)
   );

@@ -82,11 +82,13 @@ module sce_run_accum #(
     end
   end
 
+  // Gates of the run sums and queue entries stay open during reset, so that
+  // they clear in simulation even when the reset net starts low and never falls
   logic acc_clk;
 
   sce_clock_gate u_acc_gate (
     .clk       (clk),
-    .enable_in (acc_restart_in | acc_add_in),
+    .enable_in (acc_restart_in | acc_add_in | ~rst_n),
     .test_mode (test_mode),
     .clk_out   (acc_clk)
   );
@@ -168,7 +170,7 @@ module sce_run_accum #(
 
     sce_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable_in (push & ~queue_full & (queue_wr == 2'(entry))),
+      .enable_in ((push & ~queue_full & (queue_wr == 2'(entry))) | ~rst_n),
       .test_mode (test_mode),
       .clk_out   (entry_clk)
     );

@@ -640,13 +640,15 @@ module sce_seam_keys #(
   end
 
   // Key lines, written when a contact run starts
+  // Gates of the key lines and holders stay open during reset, so that they
+  // clear in simulation even when the reset net starts low and never falls
   for (genvar s = 0; s < 2; s++) begin : g_key_side
     for (genvar e = 0; e < KEY_SLOTS; e++) begin : g_key_line
       logic line_clk;
 
       sce_clock_gate u_line_gate (
         .clk       (clk),
-        .enable_in (le_alloc & free_found & (le_side == s[0]) & (free_slot == KW'(e))),
+        .enable_in ((le_alloc & free_found & (le_side == s[0]) & (free_slot == KW'(e))) | ~rst_n),
         .test_mode (test_mode),
         .clk_out   (line_clk)
       );
@@ -680,7 +682,7 @@ module sce_seam_keys #(
 
     sce_clock_gate u_name_gate (
       .clk       (clk),
-      .enable_in ((m_take & (hold_y.entry == HW'(h))) | (le_take & (holder_free == HW'(h)))),
+      .enable_in ((m_take & (hold_y.entry == HW'(h))) | (le_take & (holder_free == HW'(h))) | ~rst_n),
       .test_mode (test_mode),
       .clk_out   (name_clk)
     );
@@ -688,7 +690,7 @@ module sce_seam_keys #(
     sce_clock_gate u_key_gate (
       .clk       (clk),
       .enable_in ((m_link & ~m_keep_newer & (hold_x.entry == HW'(h))) | (le_take & (holder_free == HW'(h))) |
-                  (le_link & (le_hold.entry == HW'(h)))),
+                  (le_link & (le_hold.entry == HW'(h))) | ~rst_n),
       .test_mode (test_mode),
       .clk_out   (key_clk)
     );
