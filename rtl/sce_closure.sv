@@ -6,6 +6,7 @@ module sce_closure #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // Frame events
   input  logic         frame_start_in,
@@ -46,16 +47,18 @@ module sce_closure #(
   output logic         close_req_out,
   output logic [7:0]   close_root_out,
   output logic         close_parity_out,
-  output logic [121:0] close_sums_out,
   input  logic         close_ack_in,
   input  logic         close_keyed_in,
   output logic         max_req_out,
   output logic         max_parity_out,
-  output logic [121:0] max_sums_out,
+  output logic         max_valid_out,
   input  logic         max_ack_in,
+  input  logic         sums_held_in,
+  output logic [121:0] held_sums_out,
 
   // Record port
   input  logic         record_req_in,
+  output logic         record_fetch_out,
   output logic         record_valid_out,
   output logic [124:0] record_data_out
 );
@@ -132,17 +135,19 @@ module sce_closure #(
   logic         rest;
   logic         scan_step;
 
-  // A class is a single label once every fold is done, so one read gathers it
+  // A class is a single label once every fold is done, so one read gathers it.
+  // The sums of a queued SEAM or FRAME_MAX record stay in g_sums or max_sums
+  // until the record port has sent it, so no gather starts meanwhile.
   assign scan_label_out   = scan;
   assign gather_label_out = g_root;
-  assign gather_req_out   = g_state == G_READ && scan_has_sums_in && !folds_pending_in;
-  assign read_step        = g_state == G_READ && !folds_pending_in && (!scan_has_sums_in || gather_grant_in);
+  assign gather_req_out   = g_state == G_READ && scan_has_sums_in && !folds_pending_in && !sums_held_in;
+  assign read_step        = g_state == G_READ && !folds_pending_in && !sums_held_in &&
+                            (!scan_has_sums_in || gather_grant_in);
 
 
   assign close_req_out    = g_state == G_CLOSE;
   assign close_root_out   = g_root;
   assign close_parity_out = parity;
-  assign close_sums_out   = g_sums;
 
   assign new_is_max = !max_valid || (g_sums[33:0] > max_sums[33:0]);
 
@@ -170,14 +175,9 @@ module sce_closure #(
       scan      <= '0;
       g_root    <= NONE;
       g_pending <= '0;
-      g_sums    <= '0;
       max_valid <= 1'b0;
-      max_sums  <= '0;
     end else begin
       g_pending <= g_pending + {1'b0, read_step & scan_has_sums_in} - {1'b0, gather_data_valid_in};
-      if (gather_data_valid_in) begin
-        g_sums <= mem_data_in[121:0];
-      end
       if (scan_step) begin
         scan <= (scan == 8'(N - 1)) ? 8'd0 : scan + 8'd1;
       end
@@ -186,7 +186,6 @@ module sce_closure #(
           if (scan_closing_in) begin
             g_state <= G_READ;
             g_root  <= scan;
-            g_sums  <= '0;
           end
         end
         G_READ: begin
@@ -205,7 +204,6 @@ module sce_closure #(
               g_state <= G_SCAN;
             end else if (!max_valid && !rest) begin
               max_valid <= 1'b1;
-              max_sums  <= g_sums;
               g_state   <= G_SCAN;
             end else begin
               g_state <= G_RING;
@@ -215,9 +213,6 @@ module sce_closure #(
         G_RING: begin
           if (scan_step) begin
             g_state <= G_SCAN;
-            if (new_is_max && !rest) begin
-              max_sums <= g_sums;
-            end
           end
         end
         default: g_state <= G_SCAN;
@@ -225,6 +220,62 @@ module sce_closure #(
       if (max_ack_in) begin
         max_valid <= 1'b0;
       end
+    end
+  end
+
+  // Class and maximum sums
+  // A class without sums in memory is gathered as zero. The gates stay open
+  // during reset, so that the sums clear in simulation even when the reset
+  // net starts low and never falls.
+  logic g_load;
+  logic max_load;
+  logic g_clk;
+  logic max_clk;
+
+  assign g_load   = gather_data_valid_in | (read_step & ~scan_has_sums_in);
+  assign max_load = (g_state == G_CLOSE && close_ack_in && !close_keyed_in && !max_valid && !rest) ||
+                    (g_state == G_RING && scan_step && new_is_max && !rest);
+
+  sce_clock_gate u_g_gate (
+    .clk       (clk),
+    .enable_in (g_load | ~rst_n),
+    .test_mode (test_mode),
+    .clk_out   (g_clk)
+  );
+
+  sce_clock_gate u_max_gate (
+    .clk       (clk),
+    .enable_in (max_load | ~rst_n),
+    .test_mode (test_mode),
+    .clk_out   (max_clk)
+  );
+
+  always_ff @(posedge g_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      g_sums <= '0;
+    end else begin
+      g_sums <= gather_data_valid_in ? mem_data_in[121:0] : '0;
+    end
+  end
+
+  always_ff @(posedge max_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_sums <= '0;
+    end else begin
+      max_sums <= g_sums;
+    end
+  end
+
+  // A queued FRAME_MAX record with sums
+  logic max_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_held <= 1'b0;
+    end else if (max_ack_in) begin
+      max_held <= max_valid;
+    end else if (!sums_held_in) begin
+      max_held <= 1'b0;
     end
   end
 
@@ -240,7 +291,7 @@ module sce_closure #(
   assign flush_parity_out = parity;
   assign max_req_out      = f_state == F_MAX;
   assign max_parity_out   = parity;
-  assign max_sums_out     = max_valid ? max_sums : '0;
+  assign max_valid_out    = max_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -282,21 +333,36 @@ module sce_closure #(
   assign ring_full = ring_count == 9'(RING_SIZE);
 
   // Entry: {3'b0, error, parity, frame end, sums}
+  // The record port sends a FRAME_END from its flags alone, so its entry
+  // carries whatever g_sums holds.
+  logic [2:0] ring_flags;
+  logic       ring_max;
+
   always_comb begin
     ring_push  = 1'b0;
     label_push = 1'b0;
-    ring_entry = '0;
+    ring_flags = 3'b000;
+    ring_max   = 1'b0;
     if (defer) begin
       label_push = new_is_max;
-      ring_entry = {6'd0, max_sums};
+      ring_max   = 1'b1;
     end else if (g_state == G_RING) begin
       ring_push  = !ring_full;
-      ring_entry = {3'd0, 1'b0, parity, 1'b0, (new_is_max && !rest) ? max_sums : g_sums};
+      ring_flags = {1'b0, parity, 1'b0};
+      ring_max   = new_is_max && !rest;
     end else if (f_state == F_LAST) begin
       ring_push  = !ring_full;
-      ring_entry = {3'd0, error_end, parity, 1'b1, 122'd0};
+      ring_flags = {error_end, parity, 1'b1};
     end
   end
+
+  // The record port reads a queued SEAM or FRAME_MAX record's sums through
+  // the ring word's select. No class is gathered while such a record is
+  // queued, so no ring write needs the select meanwhile.
+  logic [121:0] word_sums;
+  assign word_sums     = (ring_max | max_held) ? max_sums : g_sums;
+  assign ring_entry    = {3'd0, ring_flags, word_sums};
+  assign held_sums_out = word_sums;
 
   // The ring address is taken relative to the ring base, which sits
   // LIVE_LABELS words above word 0, so a label word is reached modulo 256
@@ -329,6 +395,7 @@ module sce_closure #(
     end
   end
 
+  assign record_fetch_out = ring_pop;
   assign record_valid_out = ring_data_valid_in;
   assign record_data_out  = mem_data_in;
 

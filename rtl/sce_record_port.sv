@@ -4,6 +4,7 @@
 module sce_record_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // Seam records
   input  logic         seam_push_in,
@@ -12,12 +13,17 @@ module sce_record_port (
   input  logic         seam_side_in,
   input  logic [13:0]  seam_key_a_in,
   input  logic [13:0]  seam_key_b_in,
-  input  logic [121:0] seam_sums_in,
   output logic         seam_space_out,
   output logic         seam_sums_space_out,
 
+  // Sums of a SEAM or FRAME_MAX record, held by the closure unit until sent
+  input  logic [121:0] held_sums_in,
+  input  logic         max_valid_in,
+  output logic         sums_held_out,
+
   // Closure records from the ring
   output logic         record_req_out,
+  input  logic         record_fetch_in,
   input  logic         record_valid_in,
   input  logic [124:0] record_data_in,
 
@@ -48,35 +54,22 @@ module sce_record_port (
   logic                   queue_pop;
   logic                   max_pending;
 
-  // Only one queued record at a time carries sums, held in a single slot
-  logic                   slot_valid;
-  logic [121:0]           slot_sums;
+  // Only one queued record at a time carries sums. They stay in the closure
+  // unit's registers, which it leaves alone until the record has been sent.
+  logic                   push_sums;
 
   assign seam_space_out      = queue_count != 3'(DEPTH);
-  assign seam_sums_space_out = seam_space_out & ~slot_valid;
+  assign seam_sums_space_out = seam_space_out & ~sums_held_out;
+  assign push_sums           = seam_type_in == REC_SEAM || (seam_type_in == REC_FRAME_MAX && max_valid_in);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_rd    <= '0;
       queue_wr    <= '0;
       queue_count <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        queue_type[i]   <= '0;
-        queue_parity[i] <= 1'b0;
-        queue_side[i]   <= 1'b0;
-        queue_key_a[i]  <= '0;
-        queue_key_b[i]  <= '0;
-      end
-      queue_has_sums <= '0;
     end else begin
       if (seam_push_in && seam_space_out) begin
-        queue_type[queue_wr]   <= seam_type_in;
-        queue_parity[queue_wr] <= seam_parity_in;
-        queue_side[queue_wr]   <= seam_side_in;
-        queue_key_a[queue_wr]  <= seam_key_a_in;
-        queue_key_b[queue_wr]  <= seam_key_b_in;
-        queue_has_sums[queue_wr] <= seam_type_in == REC_SEAM || seam_type_in == REC_FRAME_MAX;
-        queue_wr               <= queue_wr + 2'd1;
+        queue_wr <= queue_wr + 2'd1;
       end
       if (queue_pop) begin
         queue_rd <= queue_rd + 2'd1;
@@ -85,31 +78,84 @@ module sce_record_port (
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Closure record staging
-  // ---------------------------------------------------------------------------
-  logic         stage_valid;
-  logic [124:0] stage_data;
-  logic         stage_pop;
+  // Gates of the queue entries and the beat data stay open during reset, so
+  // that they clear in simulation even when the reset net starts low and
+  // never falls
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue_entry
+    logic entry_clk;
 
-  assign record_req_out = ~stage_valid;
+    sce_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable_in ((seam_push_in & seam_space_out & (queue_wr == 2'(entry))) | ~rst_n),
+      .test_mode (test_mode),
+      .clk_out   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_type[entry]     <= '0;
+        queue_parity[entry]   <= 1'b0;
+        queue_side[entry]     <= 1'b0;
+        queue_key_a[entry]    <= '0;
+        queue_key_b[entry]    <= '0;
+        queue_has_sums[entry] <= 1'b0;
+      end else begin
+        queue_type[entry]     <= seam_type_in;
+        queue_parity[entry]   <= seam_parity_in;
+        queue_side[entry]     <= seam_side_in;
+        queue_key_a[entry]    <= seam_key_a_in;
+        queue_key_b[entry]    <= seam_key_b_in;
+        queue_has_sums[entry] <= push_sums;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Closure records from the ring
+  // ---------------------------------------------------------------------------
+  // A ring word is read only with a closure credit in hand, and its first beat
+  // leaves in the cycle it arrives, two cycles after the read. No seam record
+  // may start in the cycle between, so the port is free on arrival. Only Iy
+  // is kept for the second beat. A FRAME_END keeps only its two flags and
+  // leaves from them once its frame's FRAME_MAX record has left.
+  logic [2:0]   closure_credits;
+  logic         fetch_wait;
+  logic         word_is_end;
+  logic         word_send;
+  logic         end_valid;
+  logic         end_parity;
+  logic         end_error;
+  logic         send_end;
+  logic [44:0]  stage_iy;
+
+  assign record_req_out = (closure_credits != 0) & ~end_valid;
+  assign word_is_end    = record_data_in[122];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= 1'b0;
-      stage_data  <= '0;
-    end else if (record_valid_in) begin
-      stage_valid <= 1'b1;
-      stage_data  <= record_data_in;
-    end else if (stage_pop) begin
-      stage_valid <= 1'b0;
+      fetch_wait <= 1'b0;
+      end_valid  <= 1'b0;
+      end_parity <= 1'b0;
+      end_error  <= 1'b0;
+    end else begin
+      fetch_wait <= record_fetch_in;
+      if (record_valid_in && word_is_end) begin
+        end_valid  <= 1'b1;
+        end_parity <= record_data_in[123];
+        end_error  <= record_data_in[124];
+      end else if (send_end) begin
+        end_valid  <= 1'b0;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_iy <= record_data_in[121:77];
   end
 
   // ---------------------------------------------------------------------------
   // Credits
   // ---------------------------------------------------------------------------
-  logic [2:0] closure_credits;
   logic       seam_credit;
   logic       send_seam;
   logic       send_closure;
@@ -128,32 +174,30 @@ module sce_record_port (
   // Beats
   // ---------------------------------------------------------------------------
   // A frame-end record waits for the frame maximum of its frame to leave first
-  logic stage_is_end;
   logic busy;
   logic beat_seam;
+  logic beat_end;
 
-  assign stage_is_end = stage_data[122];
-  assign send_seam    = ~busy & (queue_count != 0) & seam_credit;
-  assign send_closure = ~busy & ~send_seam & stage_valid & (closure_credits != 0) &
-                        ~(stage_is_end & max_pending);
+  assign word_send    = record_valid_in & ~word_is_end;
+  assign send_seam    = ~busy & (queue_count != 0) & seam_credit & ~fetch_wait & ~record_valid_in;
+  assign send_end     = ~busy & ~send_seam & end_valid & (closure_credits != 0) &
+                        ~max_pending;
+  assign send_closure = word_send | send_end;
 
   logic [2:0]   head_type;
   logic [13:0]  left0, left1, right0, right1;
   logic [121:0] head_sums;
 
   assign head_type = queue_type[queue_rd];
-  assign head_sums = queue_has_sums[queue_rd] ? slot_sums : '0;
+  assign head_sums = queue_has_sums[queue_rd] ? held_sums_in : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_valid <= 1'b0;
-      slot_sums  <= '0;
-    end else if (seam_push_in && seam_sums_space_out &&
-                 (seam_type_in == REC_SEAM || seam_type_in == REC_FRAME_MAX)) begin
-      slot_valid <= 1'b1;
-      slot_sums  <= seam_sums_in;
+      sums_held_out <= 1'b0;
+    end else if (seam_push_in && seam_sums_space_out && push_sums) begin
+      sums_held_out <= 1'b1;
     end else if (queue_pop && queue_has_sums[queue_rd]) begin
-      slot_valid <= 1'b0;
+      sums_held_out <= 1'b0;
     end
   end
 
@@ -178,10 +222,10 @@ module sce_record_port (
     if (!rst_n) begin
       busy          <= 1'b0;
       beat_seam     <= 1'b0;
+      beat_end      <= 1'b0;
       max_pending   <= 1'b0;
       rec_valid_out <= 1'b0;
       rec_last_out  <= 1'b0;
-      rec_data_out  <= '0;
     end else begin
       rec_valid_out <= 1'b0;
       rec_last_out  <= 1'b0;
@@ -192,29 +236,56 @@ module sce_record_port (
         busy          <= 1'b1;
         beat_seam     <= 1'b1;
         rec_valid_out <= 1'b1;
-        rec_data_out  <= {head_type, queue_parity[queue_rd], 1'b0,
-                          head_sums[33:0], head_sums[76:34], left0};
         if (head_type == REC_FRAME_MAX) begin
           max_pending <= 1'b0;
         end
-      end else if (send_closure) begin
+      end else if (word_send) begin
         busy          <= 1'b1;
         beat_seam     <= 1'b0;
+        beat_end      <= 1'b0;
         rec_valid_out <= 1'b1;
-        rec_data_out  <= {stage_is_end ? REC_FRAME_END : REC_CLOSURE, stage_data[123], stage_data[124],
-                          stage_data[33:0], stage_data[76:34], 14'd0};
+      end else if (send_end) begin
+        busy          <= 1'b1;
+        beat_seam     <= 1'b0;
+        beat_end      <= 1'b1;
+        rec_valid_out <= 1'b1;
       end else if (busy) begin
         busy          <= 1'b0;
         rec_valid_out <= 1'b1;
         rec_last_out  <= 1'b1;
-        rec_data_out  <= beat_seam ? {head_sums[121:77], left1, right0, right1, 9'd0} :
-                                     {stage_data[121:77], 51'd0};
       end
     end
   end
 
+  // Beat data
+  logic beat_clk;
+
+  sce_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable_in (send_seam | word_send | send_end | busy | ~rst_n),
+    .test_mode (test_mode),
+    .clk_out   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_data_out <= '0;
+    end else if (send_seam) begin
+      rec_data_out <= {head_type, queue_parity[queue_rd], 1'b0,
+                       head_sums[33:0], head_sums[76:34], left0};
+    end else if (word_send) begin
+      rec_data_out <= {REC_CLOSURE, record_data_in[123], record_data_in[124],
+                       record_data_in[33:0], record_data_in[76:34], 14'd0};
+    end else if (send_end) begin
+      rec_data_out <= {REC_FRAME_END, end_parity, end_error, 91'd0};
+    end else begin
+      rec_data_out <= beat_seam ? {head_sums[121:77], left1, right0, right1, 9'd0} :
+                      beat_end  ? 96'd0 :
+                                  {stage_iy, 51'd0};
+    end
+  end
+
   assign queue_pop = busy & beat_seam;
-  assign stage_pop = busy & ~beat_seam;
 
   // ---------------------------------------------------------------------------
   // Frame maximum rule

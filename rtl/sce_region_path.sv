@@ -120,13 +120,14 @@ module sce_region_path #(
   logic         close_req;
   logic [7:0]   close_root;
   logic         close_parity;
-  logic [121:0] close_sums;
+  logic [121:0] held_sums;
   logic         close_ack;
   logic         close_keyed;
   logic         max_req;
   logic         max_parity;
-  logic [121:0] max_sums;
+  logic         max_valid;
   logic         max_ack;
+  logic         sums_held;
 
   logic         seam_push;
   logic [2:0]   seam_type;
@@ -134,11 +135,11 @@ module sce_region_path #(
   logic         seam_side;
   logic [13:0]  seam_key_a;
   logic [13:0]  seam_key_b;
-  logic [121:0] seam_sums;
   logic         seam_space;
   logic         seam_sums_space;
 
   logic         record_req;
+  logic         record_fetch;
   logic         record_valid;
   logic [124:0] record_data;
 
@@ -225,6 +226,7 @@ module sce_region_path #(
   ) u_run_accum (
     .clk                     (clk),
     .rst_n                   (rst_n),
+    .test_mode               (test_mode),
     .acc_add_in              (acc_add),
     .acc_restart_in          (acc_restart),
     .acc_flush_in            (acc_flush),
@@ -268,6 +270,7 @@ module sce_region_path #(
   ) u_seam_keys (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_mode           (test_mode),
     .merge_valid_in      (merge_valid),
     .merge_keep_in       (merge_keep),
     .merge_lose_in       (merge_lose),
@@ -293,12 +296,10 @@ module sce_region_path #(
     .close_req_in        (close_req),
     .close_root_in       (close_root),
     .close_parity_in     (close_parity),
-    .close_sums_in       (close_sums),
     .close_ack_out       (close_ack),
     .close_keyed_out     (close_keyed),
     .max_req_in          (max_req),
     .max_parity_in       (max_parity),
-    .max_sums_in         (max_sums),
     .max_ack_out         (max_ack),
     .seam_push_out       (seam_push),
     .seam_type_out       (seam_type),
@@ -306,7 +307,6 @@ module sce_region_path #(
     .seam_side_out       (seam_side),
     .seam_key_a_out      (seam_key_a),
     .seam_key_b_out      (seam_key_b),
-    .seam_sums_out       (seam_sums),
     .seam_space_in       (seam_space),
     .seam_sums_space_in  (seam_sums_space),
     .overflow_out        (overflow_keys),
@@ -318,6 +318,7 @@ module sce_region_path #(
   ) u_closure (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .test_mode            (test_mode),
     .frame_start_in       (frame_started),
     .frame_done_in        (frame_done),
     .frame_error_in       (frame_error_in),
@@ -350,14 +351,16 @@ module sce_region_path #(
     .close_req_out        (close_req),
     .close_root_out       (close_root),
     .close_parity_out     (close_parity),
-    .close_sums_out       (close_sums),
     .close_ack_in         (close_ack),
     .close_keyed_in       (close_keyed),
     .max_req_out          (max_req),
     .max_parity_out       (max_parity),
-    .max_sums_out         (max_sums),
+    .max_valid_out        (max_valid),
     .max_ack_in           (max_ack),
+    .sums_held_in         (sums_held),
+    .held_sums_out        (held_sums),
     .record_req_in        (record_req),
+    .record_fetch_out     (record_fetch),
     .record_valid_out     (record_valid),
     .record_data_out      (record_data)
   );
@@ -365,16 +368,20 @@ module sce_region_path #(
   sce_record_port u_record_port (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_mode          (test_mode),
     .seam_push_in       (seam_push),
     .seam_type_in       (seam_type),
     .seam_parity_in     (seam_parity),
     .seam_side_in       (seam_side),
     .seam_key_a_in      (seam_key_a),
     .seam_key_b_in      (seam_key_b),
-    .seam_sums_in       (seam_sums),
     .seam_space_out     (seam_space),
     .seam_sums_space_out (seam_sums_space),
+    .held_sums_in       (held_sums),
+    .max_valid_in       (max_valid),
+    .sums_held_out      (sums_held),
     .record_req_out     (record_req),
+    .record_fetch_in    (record_fetch),
     .record_valid_in    (record_valid),
     .record_data_in     (record_data),
     .rec_valid_out      (rec_valid_out),

@@ -9,6 +9,7 @@ module sce_seam_keys #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // Class events
   input  logic         merge_valid_in,
@@ -44,12 +45,10 @@ module sce_seam_keys #(
   input  logic         close_req_in,
   input  logic [7:0]   close_root_in,
   input  logic         close_parity_in,
-  input  logic [121:0] close_sums_in,
   output logic         close_ack_out,
   output logic         close_keyed_out,
   input  logic         max_req_in,
   input  logic         max_parity_in,
-  input  logic [121:0] max_sums_in,
   output logic         max_ack_out,
 
   // Seam record queue
@@ -59,7 +58,6 @@ module sce_seam_keys #(
   output logic         seam_side_out,
   output logic [13:0]  seam_key_a_out,
   output logic [13:0]  seam_key_b_out,
-  output logic [121:0] seam_sums_out,
   input  logic         seam_space_in,
   input  logic         seam_sums_space_in,
 
@@ -76,12 +74,9 @@ module sce_seam_keys #(
   // ---------------------------------------------------------------------------
   // Key tables, one per side
   // ---------------------------------------------------------------------------
-  localparam int CW = $clog2(HOLDERS + 1);
-
   logic [1:0][KEY_SLOTS-1:0]          key_valid;
   logic [1:0][KEY_SLOTS-1:0]          key_ended;
   logic [1:0][KEY_SLOTS-1:0][11:0]    key_line;
-  logic [1:0][KEY_SLOTS-1:0][CW-1:0]  key_count;
 
   // Classes holding a key: one entry per class and side
   localparam int HW = $clog2(HOLDERS);
@@ -366,7 +361,7 @@ module sce_seam_keys #(
   logic           port_b_side;
   logic [KW-1:0]  port_b_index;
   logic [11:0]    a_line, b_line;
-  logic [CW-1:0]  a_count, b_count;
+  logic           a_one, b_one, b_none;
   logic           a_ended, b_ended;
 
   always_comb begin
@@ -389,11 +384,36 @@ module sce_seam_keys #(
   end
 
   assign a_line  = key_line[port_a_side][port_a_index];
-  assign a_count = key_count[port_a_side][port_a_index];
   assign a_ended = key_ended[port_a_side][port_a_index];
   assign b_line  = key_line[port_b_side][port_b_index];
-  assign b_count = key_count[port_b_side][port_b_index];
   assign b_ended = key_ended[port_b_side][port_b_index];
+
+  // Key holder counts are not stored. Each port counts the valid holders that
+  // name its key, which the holder updates keep exact in every cycle.
+  logic [HOLDERS-1:0] a_holders;
+  logic [HOLDERS-1:0] b_holders;
+  always_comb begin
+    for (int h = 0; h < HOLDERS; h++) begin
+      a_holders[h] = holder_valid[h] && holder_side[h] == port_a_side && holder_key[h] == port_a_index;
+      b_holders[h] = holder_valid[h] && holder_side[h] == port_b_side && holder_key[h] == port_b_index;
+    end
+  end
+
+  function automatic logic just_one(input logic [HOLDERS-1:0] hits);
+    logic seen;
+    logic more;
+    seen = 1'b0;
+    more = 1'b0;
+    for (int h = 0; h < HOLDERS; h++) begin
+      more = more | (seen & hits[h]);
+      seen = seen | hits[h];
+    end
+    return seen & ~more;
+  endfunction
+
+  assign a_one  = just_one(a_holders);
+  assign b_one  = just_one(b_holders);
+  assign b_none = ~|b_holders;
 
   // ---------------------------------------------------------------------------
   // Merge of two classes' keys
@@ -408,7 +428,7 @@ module sce_seam_keys #(
   assign m_link       = merge_active && hold_x.found && hold_y.found && hold_x.key != hold_y.key;
   assign m_take       = merge_active && !hold_x.found && hold_y.found;
   assign m_keep_newer = a_line > b_line;
-  assign m_last       = m_keep_newer ? (b_count == CW'(1) && b_ended) : (a_count == CW'(1) && a_ended);
+  assign m_last       = m_keep_newer ? (b_one && b_ended) : (a_one && a_ended);
 
   // ---------------------------------------------------------------------------
   // Line-end step on one side
@@ -453,14 +473,14 @@ module sce_seam_keys #(
                                       le_state == LE_PREV || le_state == LE_RELEASE);
   assign le_alloc       = le_go && le_state == LE_RUN && contact && !run_active[le_side];
   assign le_end         = le_go && le_state == LE_RUN && !contact && run_active[le_side];
-  assign le_end_last    = le_end && b_count == CW'(0);
+  assign le_end_last    = le_end && b_none;
   assign le_assign      = le_go && !le_no_key && run_active[le_side] && valid_label(le_class) &&
                           ((le_state == LE_NOW  && cur_fg && (cur_nbr | old_nbr)) ||
                            (le_state == LE_PREV && old_fg && cur_nbr));
   assign le_take        = le_assign && !le_hold.found && holder_free_found;
   assign le_link        = le_assign && le_hold.found && le_hold.key != run_index[le_side];
   assign le_no_holder   = le_assign && !le_hold.found && !holder_free_found;
-  assign le_link_last   = a_count == CW'(1) && a_ended;
+  assign le_link_last   = a_one && a_ended;
 
   // Frame end: contact runs still open end here
   logic fe_go;
@@ -468,7 +488,7 @@ module sce_seam_keys #(
   logic fe_end_last;
   assign fe_go       = fe_owner && step_ok;
   assign fe_end      = fe_go && run_active[fe_side];
-  assign fe_end_last = fe_end && b_count == CW'(0);
+  assign fe_end_last = fe_end && b_none;
 
   // Closing class with keys
   logic          close_left;
@@ -479,8 +499,8 @@ module sce_seam_keys #(
 
   assign close_left        = hold_x.found;
   assign close_right       = hold_y.found;
-  assign close_left_last   = a_count == CW'(1) && a_ended;
-  assign close_right_last  = b_count == CW'(1) && b_ended;
+  assign close_left_last   = a_one && a_ended;
+  assign close_right_last  = b_one && b_ended;
   assign close_go          = close_req_in && close_owner && (close_left || close_right) && step_ok &&
                              seam_sums_space_in;
   assign close_ack_out     = close_req_in && close_owner && (!(close_left || close_right) || close_go);
@@ -502,7 +522,6 @@ module sce_seam_keys #(
     seam_side_out   = 1'b0;
     seam_key_a_out  = '0;
     seam_key_b_out  = '0;
-    seam_sums_out   = '0;
     if (m_link) begin
       seam_push_out  = 1'b1;
       seam_side_out  = m_side;
@@ -532,29 +551,20 @@ module sce_seam_keys #(
       seam_parity_out = close_parity_in;
       seam_key_a_out  = close_left ? slot(close_left_last, a_line) : 14'd0;
       seam_key_b_out  = close_right ? slot(close_right_last, b_line) : 14'd0;
-      seam_sums_out   = close_sums_in;
     end else if (max_ack_out) begin
       seam_push_out   = 1'b1;
       seam_type_out   = REC_FRAME_MAX;
       seam_parity_out = max_parity_in;
-      seam_sums_out   = max_sums_in;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Table updates
   // ---------------------------------------------------------------------------
-  // Counts change through the two ports only, at most once each per cycle
-  logic       count_a_down;
-  logic       count_b_down;
-  logic       count_b_up;
   logic       clear_a;
   logic       clear_b;
   logic       end_b;
 
-  assign count_a_down = m_same || (m_link && !m_keep_newer) || le_link || (close_go && close_left);
-  assign count_b_down = (m_link && m_keep_newer) || (close_go && close_right);
-  assign count_b_up   = le_take || le_link;
   assign clear_a      = (m_link && m_last && !m_keep_newer) || (le_link && le_link_last) ||
                         (close_go && close_left && close_left_last);
   assign clear_b      = (m_link && m_last && m_keep_newer) || le_end_last || fe_end_last ||
@@ -567,28 +577,13 @@ module sce_seam_keys #(
         key_valid[s]  <= '0;
         key_ended[s]  <= '0;
         run_index[s]  <= '0;
-        for (int e = 0; e < KEY_SLOTS; e++) begin
-          key_line[s][e]  <= '0;
-          key_count[s][e] <= '0;
-        end
       end
       holder_valid <= '0;
-      for (int h = 0; h < HOLDERS; h++) begin
-        holder_label[h] <= NONE;
-        holder_side[h]  <= 1'b0;
-        holder_key[h]   <= '0;
-      end
-      run_active <= '0;
+      run_active   <= '0;
     end else begin
       // Key table entries
       for (int s = 0; s < 2; s++) begin
         for (int e = 0; e < KEY_SLOTS; e++) begin
-          if (count_a_down && port_a_side == s[0] && port_a_index == KW'(e)) begin
-            key_count[s][e] <= key_count[s][e] - CW'(1);
-          end
-          if ((count_b_down || count_b_up) && port_b_side == s[0] && port_b_index == KW'(e)) begin
-            key_count[s][e] <= count_b_up ? key_count[s][e] + CW'(1) : key_count[s][e] - CW'(1);
-          end
           if (clear_a && port_a_side == s[0] && port_a_index == KW'(e)) begin
             key_valid[s][e] <= 1'b0;
           end
@@ -601,8 +596,6 @@ module sce_seam_keys #(
           if (le_alloc && free_found && le_side == s[0] && free_slot == KW'(e)) begin
             key_valid[s][e] <= 1'b1;
             key_ended[s][e] <= 1'b0;
-            key_line[s][e]  <= line_number[0];
-            key_count[s][e] <= '0;
           end
         end
       end
@@ -624,20 +617,10 @@ module sce_seam_keys #(
         holder_valid[hold_y.entry] <= 1'b0;
       end
       if (m_link) begin
-        holder_key[hold_x.entry]   <= m_keep_newer ? hold_x.key : hold_y.key;
         holder_valid[hold_y.entry] <= 1'b0;
-      end
-      if (m_take) begin
-        holder_label[hold_y.entry] <= m_keep;
       end
       if (le_take) begin
         holder_valid[holder_free] <= 1'b1;
-        holder_label[holder_free] <= le_class;
-        holder_side[holder_free]  <= le_side;
-        holder_key[holder_free]   <= run_index[le_side];
-      end
-      if (le_link) begin
-        holder_key[le_hold.entry] <= run_index[le_side];
       end
       if (close_go && close_left) begin
         holder_valid[hold_x.entry] <= 1'b0;
@@ -652,6 +635,81 @@ module sce_seam_keys #(
         key_valid[1] <= '0;
         run_active   <= '0;
         holder_valid <= '0;
+      end
+    end
+  end
+
+  // Key lines, written when a contact run starts
+  // Gates of the key lines and holders stay open during reset, so that they
+  // clear in simulation even when the reset net starts low and never falls
+  for (genvar s = 0; s < 2; s++) begin : g_key_side
+    for (genvar e = 0; e < KEY_SLOTS; e++) begin : g_key_line
+      logic line_clk;
+
+      sce_clock_gate u_line_gate (
+        .clk       (clk),
+        .enable_in ((le_alloc & free_found & (le_side == s[0]) & (free_slot == KW'(e))) | ~rst_n),
+        .test_mode (test_mode),
+        .clk_out   (line_clk)
+      );
+
+      always_ff @(posedge line_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          key_line[s][e] <= '0;
+        end else begin
+          key_line[s][e] <= line_number[0];
+        end
+      end
+    end
+  end
+
+  // Holder labels and keys
+  // A merge renames the losing class's holder on the merge side, and a
+  // line-end step fills a free holder. The merge and the step never act in
+  // the same cycle. A linking merge writes the kept holder's key only when
+  // the losing class's key is the older one.
+  logic [7:0]    name_label;
+  logic          name_side;
+  logic [KW-1:0] name_key;
+
+  assign name_label = m_take ? m_keep : le_class;
+  assign name_side  = m_take ? m_side : le_side;
+  assign name_key   = merge_active ? hold_y.key : run_index[le_side];
+
+  for (genvar h = 0; h < HOLDERS; h++) begin : g_holder
+    logic name_clk;
+    logic key_clk;
+
+    sce_clock_gate u_name_gate (
+      .clk       (clk),
+      .enable_in ((m_take & (hold_y.entry == HW'(h))) | (le_take & (holder_free == HW'(h))) | ~rst_n),
+      .test_mode (test_mode),
+      .clk_out   (name_clk)
+    );
+
+    sce_clock_gate u_key_gate (
+      .clk       (clk),
+      .enable_in ((m_link & ~m_keep_newer & (hold_x.entry == HW'(h))) | (le_take & (holder_free == HW'(h))) |
+                  (le_link & (le_hold.entry == HW'(h))) | ~rst_n),
+      .test_mode (test_mode),
+      .clk_out   (key_clk)
+    );
+
+    always_ff @(posedge name_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        holder_label[h] <= NONE;
+        holder_side[h]  <= 1'b0;
+      end else begin
+        holder_label[h] <= name_label;
+        holder_side[h]  <= name_side;
+      end
+    end
+
+    always_ff @(posedge key_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        holder_key[h] <= '0;
+      end else begin
+        holder_key[h] <= name_key;
       end
     end
   end

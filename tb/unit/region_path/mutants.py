@@ -47,8 +47,8 @@ MUTANTS = [
      "assign m_link       = merge_active &&",
      "assign m_link       = 1'b0 && merge_active &&", "seams"),
     ("last_before_run_end", "sce_seam_keys.sv",
-     "assign close_right_last  = b_count == CW'(1) && b_ended;",
-     "assign close_right_last  = b_count == CW'(1);", "seams"),
+     "assign close_right_last  = b_one && b_ended;",
+     "assign close_right_last  = b_one;", "seams"),
     ("no_early_closure", "sce_labeller.sv",
      "assign passed_final = passed && !edge_run &&",
      "assign passed_final = 1'b0 && passed && !edge_run &&", "dense128"),
@@ -59,8 +59,8 @@ MUTANTS = [
      "assign defer = g_state == G_RING && f_state == F_GATHER && ring_full;",
      "assign defer = 1'b0;", "ring"),
     ("deferred_class_kept", "sce_closure.sv",
-     "ring_entry = {6'd0, max_sums};",
-     "ring_entry = {6'd0, g_sums};", "ring"),
+     "      label_push = new_is_max;\n      ring_max   = 1'b1;",
+     "      label_push = new_is_max;\n      ring_max   = 1'b0;", "ring"),
 ]
 
 # Bench and check options of a case, as run.sh gives them
