@@ -76,15 +76,12 @@ module sce_closure_queue (
   assign land_sum_i   = land_data[B0_SUM_I_MSB:B0_SUM_I_LSB];
 
   logic        route_fifo;
-  logic [2:0]  route_type;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       route_fifo   <= 1'b0;
-      route_type   <= 3'd0;
     end else if (beat0) begin
       route_fifo   <= land_to_fifo;
-      route_type   <= land_type;
     end
   end
 
@@ -97,58 +94,54 @@ module sce_closure_queue (
   // =========================================================================
   // Closure FIFO
   // =========================================================================
-  logic [1:0]            write_pointer;
-  logic [1:0]            read_pointer;
-  logic [2:0]            fill;
+  // Records enter at the tail and move one entry towards the head in every
+  // cycle that the entry below is free or emptying. The head is then always
+  // entry 0, so no read multiplexer is needed.
+  localparam int TAIL = DEPTH - 1;
 
-  logic [DEPTH-1:0]      entry_end;
-  logic [DEPTH-1:0]      entry_parity;
-  logic [DEPTH-1:0]      entry_error;
+  logic [DEPTH-1:0]       entry_valid;
+  logic [DEPTH-1:0]       entry_leave;
+  logic [DEPTH-1:0]       entry_space;
+  logic [DEPTH-1:0]       entry_move;
+
+  logic [DEPTH-1:0]       entry_end;
+  logic [DEPTH-1:0]       entry_parity;
+  logic [DEPTH-1:0]       entry_error;
   logic [DEPTH-1:0][33:0] entry_sum_i;
   logic [DEPTH-1:0][42:0] entry_sum_ix;
   logic [DEPTH-1:0][44:0] entry_sum_iy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      fill          <= '0;
-    end else begin
-      if (fifo_push) begin
-        write_pointer <= write_pointer + 2'd1;
+  always_comb begin
+    entry_leave[0] = head_pop_in;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (entry > 0) begin
+        entry_leave[entry] = entry_move[entry-1];
       end
-      if (head_pop_in) begin
-        read_pointer <= read_pointer + 2'd1;
+      entry_space[entry] = ~entry_valid[entry] | entry_leave[entry];
+      if (entry < TAIL) begin
+        entry_move[entry] = entry_space[entry] & entry_valid[entry+1];
+      end else begin
+        entry_move[entry] = fifo_push;
       end
-      fill <= fill + 3'(fifo_push) - 3'(head_pop_in);
     end
   end
 
-  // Each beat loads its own fields under its own clock gate, so no field
-  // needs a hold multiplexer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
+      entry_valid <= entry_move | (entry_valid & ~entry_leave);
+    end
+  end
+
+  // The tail loads from the landing flops beat by beat, every other entry
+  // from the entry behind it
+  logic tail_header_load;
+
+  assign tail_header_load = beat0 & land_to_fifo;
+
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic header_load;
-    logic tail_load;
-    logic header_clk;
-    logic tail_clk;
-
-    assign header_load = (write_pointer == 2'(entry)) & beat0 & land_to_fifo;
-    assign tail_load   = (write_pointer == 2'(entry)) & fifo_push;
-
-    sce_clock_gate u_header_gate (
-      .clk       (clk),
-      .enable_in (header_load),
-      .test_mode (test_mode),
-      .clk_out   (header_clk)
-    );
-
-    sce_clock_gate u_tail_gate (
-      .clk       (clk),
-      .enable_in (tail_load),
-      .test_mode (test_mode),
-      .clk_out   (tail_clk)
-    );
-
+    logic        header_clk;
     logic        end_flag;
     logic        parity;
     logic        error;
@@ -156,16 +149,50 @@ module sce_closure_queue (
     logic [42:0] sum_ix;
     logic [44:0] sum_iy;
 
-    always_ff @(posedge header_clk) begin
-      end_flag <= (land_type == REC_FRAME_END);
-      parity   <= land_data[B0_PARITY];
-      error    <= land_data[B0_ERROR];
-      sum_i    <= land_sum_i;
-      sum_ix   <= land_data[B0_SUM_IX_MSB:B0_SUM_IX_LSB];
-    end
+    if (entry == TAIL) begin : g_tail
+      logic sum_clk;
 
-    always_ff @(posedge tail_clk) begin
-      sum_iy <= land_data[B1_SUM_IY_MSB:B1_SUM_IY_LSB];
+      sce_clock_gate u_header_gate (
+        .clk       (clk),
+        .enable_in (tail_header_load),
+        .test_mode (test_mode),
+        .clk_out   (header_clk)
+      );
+
+      sce_clock_gate u_sum_gate (
+        .clk       (clk),
+        .enable_in (fifo_push),
+        .test_mode (test_mode),
+        .clk_out   (sum_clk)
+      );
+
+      always_ff @(posedge header_clk) begin
+        end_flag <= (land_type == REC_FRAME_END);
+        parity   <= land_data[B0_PARITY];
+        error    <= land_data[B0_ERROR];
+        sum_i    <= land_sum_i;
+        sum_ix   <= land_data[B0_SUM_IX_MSB:B0_SUM_IX_LSB];
+      end
+
+      always_ff @(posedge sum_clk) begin
+        sum_iy <= land_data[B1_SUM_IY_MSB:B1_SUM_IY_LSB];
+      end
+    end else begin : g_body
+      sce_clock_gate u_move_gate (
+        .clk       (clk),
+        .enable_in (entry_move[entry]),
+        .test_mode (test_mode),
+        .clk_out   (header_clk)
+      );
+
+      always_ff @(posedge header_clk) begin
+        end_flag <= entry_end[entry+1];
+        parity   <= entry_parity[entry+1];
+        error    <= entry_error[entry+1];
+        sum_i    <= entry_sum_i[entry+1];
+        sum_ix   <= entry_sum_ix[entry+1];
+        sum_iy   <= entry_sum_iy[entry+1];
+      end
     end
 
     assign entry_end[entry]    = end_flag;
@@ -176,13 +203,13 @@ module sce_closure_queue (
     assign entry_sum_iy[entry] = sum_iy;
   end
 
-  assign head_valid_out  = (fill != 3'd0);
-  assign head_end_out    = entry_end[read_pointer];
-  assign head_parity_out = entry_parity[read_pointer];
-  assign head_error_out  = entry_error[read_pointer];
-  assign head_sum_i_out  = entry_sum_i[read_pointer];
-  assign head_sum_ix_out = entry_sum_ix[read_pointer];
-  assign head_sum_iy_out = entry_sum_iy[read_pointer];
+  assign head_valid_out  = entry_valid[0];
+  assign head_end_out    = entry_end[0];
+  assign head_parity_out = entry_parity[0];
+  assign head_error_out  = entry_error[0];
+  assign head_sum_i_out  = entry_sum_i[0];
+  assign head_sum_ix_out = entry_sum_ix[0];
+  assign head_sum_iy_out = entry_sum_iy[0];
 
   // =========================================================================
   // Landing slot

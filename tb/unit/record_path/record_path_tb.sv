@@ -204,8 +204,10 @@ module record_path_tb;
             beat_pending[k] = 1'b0;
             if (sending[k].frame_max) begin
               frame_max_cycle[sending[k].frame] = cycle;
-              fifo_at_frame_max = dut.g_lane[0].u_lane.fill + dut.g_lane[1].u_lane.fill
-                                + dut.g_lane[2].u_lane.fill + dut.g_lane[3].u_lane.fill;
+              fifo_at_frame_max = $countones(dut.g_lane[0].u_lane.entry_valid)
+                                + $countones(dut.g_lane[1].u_lane.entry_valid)
+                                + $countones(dut.g_lane[2].u_lane.entry_valid)
+                                + $countones(dut.g_lane[3].u_lane.entry_valid);
             end
           end
         end else begin
