@@ -111,18 +111,14 @@ module sce_closure_queue (
   logic [DEPTH-1:0][42:0] entry_sum_ix;
   logic [DEPTH-1:0][44:0] entry_sum_iy;
 
-  always_comb begin
-    entry_leave[0] = head_pop_in;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (entry > 0) begin
-        entry_leave[entry] = entry_move[entry-1];
-      end
-      entry_space[entry] = ~entry_valid[entry] | entry_leave[entry];
-      if (entry < TAIL) begin
-        entry_move[entry] = entry_space[entry] & entry_valid[entry+1];
-      end else begin
-        entry_move[entry] = fifo_push;
-      end
+  assign entry_leave[0]   = head_pop_in;
+  assign entry_move[TAIL] = fifo_push;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_space
+    assign entry_space[entry] = ~entry_valid[entry] | entry_leave[entry];
+    if (entry < TAIL) begin : g_move
+      assign entry_move[entry]    = entry_space[entry] & entry_valid[entry+1];
+      assign entry_leave[entry+1] = entry_move[entry];
     end
   end
 

@@ -21,18 +21,21 @@ module sce_record_dispatch (
   input  logic [3:0]           slot_parity_in,
   input  logic [3:0]           slot_direct_in,
   input  logic [3:0][33:0]     slot_sum_i_in,
-  input  logic [3:0][42:0]     slot_sum_ix_in,
-  input  logic [3:0][44:0]     slot_sum_iy_in,
   output logic [3:0]           slot_take_out,
 
   // Completed union
   input  logic                 union_valid_in,
   input  logic                 union_error_in,
-  input  logic [35:0]          union_sum_i_in,
-  input  logic [46:0]          union_sum_ix_in,
-  input  logic [46:0]          union_sum_iy_in,
-  output logic                 union_read_out,
+  input  logic                 union_empty_in,
   output logic                 union_take_out,
+
+  // Sum read port of the merge unit
+  output logic                 port_read_out,
+  output logic                 port_union_out,
+  output logic [1:0]           port_lane_out,
+  input  logic [35:0]          port_sum_i_in,
+  input  logic [46:0]          port_sum_ix_in,
+  input  logic [46:0]          port_sum_iy_in,
 
   // Frame being filled
   input  logic                 cur_valid_in,
@@ -89,7 +92,7 @@ module sce_record_dispatch (
       slot_divide[k]  = slot_current[k] & ((slot_type_in[k] == REC_FRAME_MAX) | slot_direct_in[k])
                       & ~slot_drop[k];
     end
-    union_drop   = cur_valid_in & union_valid_in & (cur_lost_in | (union_sum_i_in == '0));
+    union_drop   = cur_valid_in & union_valid_in & (cur_lost_in | union_empty_in);
     union_divide = cur_valid_in & union_valid_in & ~union_drop;
   end
 
@@ -160,6 +163,11 @@ module sce_record_dispatch (
 
   // Granted record enters the divider one cycle later. Records of one lane
   // keep stripe-local Ix, and the lane is added to x after the division.
+  // Slots and unions are read through the merge unit's read port.
+  assign port_read_out  = grant_valid & ~grant_closure;
+  assign port_union_out = grant_union;
+  assign port_lane_out  = grant_source[1:0];
+
   always_comb begin
     divider_load_out   = grant_valid;
     divider_urgent_out = grant_urgent;
@@ -168,15 +176,10 @@ module sce_record_dispatch (
       divider_sum_i_out  = 36'(head_sum_i_in[grant_source[1:0]]);
       divider_sum_ix_out = 47'(head_sum_ix_in[grant_source[1:0]]);
       divider_sum_iy_out = 47'(head_sum_iy_in[grant_source[1:0]]);
-    end else if (grant_source == 3'(SOURCE_UNION)) begin
-      divider_lane_out   = 2'd0;
-      divider_sum_i_out  = union_sum_i_in;
-      divider_sum_ix_out = union_sum_ix_in;
-      divider_sum_iy_out = union_sum_iy_in;
     end else begin
-      divider_sum_i_out  = 36'(slot_sum_i_in[grant_source[1:0]]);
-      divider_sum_ix_out = 47'(slot_sum_ix_in[grant_source[1:0]]);
-      divider_sum_iy_out = 47'(slot_sum_iy_in[grant_source[1:0]]);
+      divider_sum_i_out  = port_sum_i_in;
+      divider_sum_ix_out = port_sum_ix_in;
+      divider_sum_iy_out = port_sum_iy_in;
     end
   end
 
@@ -193,7 +196,6 @@ module sce_record_dispatch (
     end
     head_pop_out   = grant_head | end_ready | head_drop;
     slot_take_out  = grant_slot | slot_drop;
-    union_read_out = grant_union;
     union_take_out = grant_union | union_drop;
   end
 

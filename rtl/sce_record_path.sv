@@ -95,11 +95,14 @@ module sce_record_path (
   logic        flush;
   logic        union_valid;
   logic        union_error;
-  logic [35:0] union_sum_i;
-  logic [46:0] union_sum_ix;
-  logic [46:0] union_sum_iy;
-  logic        union_read;
+  logic        union_empty;
   logic        union_take;
+  logic        port_read;
+  logic        port_union;
+  logic [1:0]  port_lane;
+  logic [35:0] port_sum_i;
+  logic [46:0] port_sum_ix;
+  logic [46:0] port_sum_iy;
   logic        cur_unions;
   logic        flush_error;
   logic        overflow;
@@ -124,11 +127,14 @@ module sce_record_path (
     .flush_in            (flush),
     .union_valid_out     (union_valid),
     .union_error_out     (union_error),
-    .union_sum_i_out     (union_sum_i),
-    .union_sum_ix_out    (union_sum_ix),
-    .union_sum_iy_out    (union_sum_iy),
-    .union_read_in       (union_read),
+    .union_empty_out     (union_empty),
     .union_take_in       (union_take),
+    .port_read_in        (port_read),
+    .port_union_in       (port_union),
+    .port_lane_in        (port_lane),
+    .port_sum_i_out      (port_sum_i),
+    .port_sum_ix_out     (port_sum_ix),
+    .port_sum_iy_out     (port_sum_iy),
     .cur_unions_out      (cur_unions),
     .flush_error_out     (flush_error),
     .overflow_out        (overflow),
@@ -167,16 +173,17 @@ module sce_record_path (
     .slot_parity_in     (slot_parity),
     .slot_direct_in     (slot_direct),
     .slot_sum_i_in      (slot_sum_i),
-    .slot_sum_ix_in     (slot_sum_ix),
-    .slot_sum_iy_in     (slot_sum_iy),
     .slot_take_out      (slot_take),
     .union_valid_in     (union_valid),
     .union_error_in     (union_error),
-    .union_sum_i_in     (union_sum_i),
-    .union_sum_ix_in    (union_sum_ix),
-    .union_sum_iy_in    (union_sum_iy),
-    .union_read_out     (union_read),
+    .union_empty_in     (union_empty),
     .union_take_out     (union_take),
+    .port_read_out      (port_read),
+    .port_union_out     (port_union),
+    .port_lane_out      (port_lane),
+    .port_sum_i_in      (port_sum_i),
+    .port_sum_ix_in     (port_sum_ix),
+    .port_sum_iy_in     (port_sum_iy),
     .cur_valid_in       (cur_valid),
     .cur_parity_in      (cur_parity),
     .cur_lost_in        (cur_lost),

@@ -29,11 +29,16 @@ module sce_seam_merge #(
   // Completed union towards the divider
   output logic                     union_valid_out,
   output logic                     union_error_out,
-  output logic [35:0]              union_sum_i_out,
-  output logic [46:0]              union_sum_ix_out,
-  output logic [46:0]              union_sum_iy_out,
-  input  logic                     union_read_in,
+  output logic                     union_empty_out,
   input  logic                     union_take_in,
+
+  // Sum read port, shared by the dispatch and the merge engine
+  input  logic                     port_read_in,
+  input  logic                     port_union_in,
+  input  logic [1:0]               port_lane_in,
+  output logic [35:0]              port_sum_i_out,
+  output logic [46:0]              port_sum_ix_out,
+  output logic [46:0]              port_sum_iy_out,
 
   // Status
   output logic                     cur_unions_out,
@@ -66,7 +71,7 @@ module sce_seam_merge #(
   logic [UNIONS-1:0]             union_parity;
   logic [UNIONS-1:0]             union_complete;
   logic [UNIONS-1:0]             union_error;
-  logic [UNIONS-1:0]             union_blank;
+  logic [UNIONS-1:0]             union_empty;
   logic [UNIONS-1:0][OB-1:0]     union_open;
   logic [UNIONS-1:0][35:0]       union_sum_i;
   logic [UNIONS-1:0][46:0]       union_sum_ix;
@@ -82,28 +87,29 @@ module sce_seam_merge #(
 
   logic                          pick_valid;
   logic [UB-1:0]                 pick_index;
-  logic                          sum_write;
-  logic [UB-1:0]                 sum_target;
 
   // =========================================================================
   // Merge engine state
   // =========================================================================
-  merge_state_t    state;
-  logic [1:0]      lane;
-  logic [1:0]      lane_next;
-  logic [3:0]      todo;
-  logic [1:0]      offset_todo;
-  logic            work_valid;
-  logic [UB-1:0]   work_union;
-  logic [UB-1:0]   merge_source;
-  logic            look_hit;
-  logic [KB-1:0]   look_key;
-  logic [UB-1:0]   look_union;
-  logic            look_right;
-  logic            look_last;
-  logic [1:0]      look_seam;
-  logic [11:0]     look_line;
-  logic [KB:0]     free_keys;
+  merge_state_t        state;
+  logic [1:0]          lane;
+  logic [1:0]          lane_next;
+  logic [3:0]          todo;
+  logic [1:0]          offset_todo;
+  logic                work_valid;
+  logic                work_fresh;
+  logic [UB-1:0]       work_union;
+  logic                engine_slot_select;
+  logic [UNIONS-1:0]   engine_union_select;
+  logic [UB-1:0]       merge_source;
+  logic                look_hit;
+  logic [KB-1:0]       look_key;
+  logic [UB-1:0]       look_union;
+  logic                look_right;
+  logic                look_last;
+  logic [1:0]          look_seam;
+  logic [11:0]         look_line;
+  logic [KB:0]         free_keys;
 
   // Current record
   logic [2:0]      record_type;
@@ -229,19 +235,16 @@ module sce_seam_merge #(
   // =========================================================================
   // Engine sequence
   // =========================================================================
-  // The merge source is read through the port that the dispatch uses, so a
-  // merge waits in the cycle the dispatch reads a completed union.
-  logic          merging;
-  logic [UB-1:0] read_select;
-  logic [35:0]   read_sum_i;
-  logic [46:0]   read_sum_ix;
-  logic [46:0]   read_sum_iy;
+  // The steps that read sums wait while the dispatch holds the read port
+  logic step;
+  logic merging;
+  logic summing;
+  logic ending;
 
-  assign merging     = (state == M_MERGE) & ~union_read_in;
-  assign read_select = merging ? merge_source : pick_index;
-  assign read_sum_i  = union_sum_i[read_select];
-  assign read_sum_ix = union_sum_ix[read_select];
-  assign read_sum_iy = union_sum_iy[read_select];
+  assign step    = ~port_read_in;
+  assign merging = (state == M_MERGE) & step;
+  assign summing = (state == M_SUM) & step;
+  assign ending  = (state == M_END) & step;
 
   logic finished;
   logic overflow;
@@ -259,7 +262,10 @@ module sce_seam_merge #(
       todo         <= '0;
       offset_todo  <= '0;
       work_valid   <= 1'b0;
+      work_fresh   <= 1'b0;
       work_union   <= '0;
+      engine_slot_select  <= 1'b0;
+      engine_union_select <= '0;
       merge_source <= '0;
       look_hit     <= 1'b0;
       look_key     <= '0;
@@ -281,12 +287,14 @@ module sce_seam_merge #(
           todo            <= record_keys;
           todo[slot_pick] <= 1'b0;
           work_valid      <= 1'b0;
+          work_fresh      <= 1'b0;
           state           <= (overflow || !known_type) ? M_IDLE : M_LOOK;
         end
 
         M_LOOK: begin
           if (!pick_ready) begin
-            state <= M_SUM;
+            engine_slot_select <= (record_type == REC_SEAM);
+            state              <= M_SUM;
           end else begin
             look_hit   <= lookup_hit;
             look_key   <= lookup_hit ? lookup_key : key_first_free;
@@ -307,44 +315,64 @@ module sce_seam_merge #(
               work_valid <= 1'b1;
               work_union <= look_union;
             end else if (look_union != work_union) begin
-              merge_source <= look_union;
-              state        <= M_MERGE;
+              merge_source        <= look_union;
+              engine_union_select <= UNIONS'(1) << look_union;
+              state               <= M_MERGE;
             end
           end else if (!work_valid) begin
             work_valid <= 1'b1;
+            work_fresh <= 1'b1;
             work_union <= alloc_union;
           end
         end
 
         M_MERGE: begin
-          if (!union_read_in) begin
-            state <= M_LOOK;
+          if (step) begin
+            engine_union_select <= '0;
+            state               <= M_LOOK;
           end
         end
 
         M_SUM: begin
-          if (record_type == REC_SEAM && !work_valid) begin
-            work_valid <= 1'b1;
-            work_union <= alloc_union;
+          if (step) begin
+            if (record_type == REC_SEAM && !work_valid) begin
+              work_valid <= 1'b1;
+              work_fresh <= 1'b1;
+              work_union <= alloc_union;
+            end
+            if (record_type == REC_SEAM && lane != 2'd0) begin
+              offset_todo <= lane;
+              state       <= M_OFFSET;
+            end else begin
+              engine_slot_select  <= 1'b0;
+              engine_union_select <= (work_valid && !work_fresh) ? UNIONS'(1) << work_union : '0;
+              state               <= M_END;
+            end
           end
-          offset_todo <= lane;
-          state       <= (record_type == REC_SEAM && lane != 2'd0) ? M_OFFSET : M_END;
         end
 
-        // Stripe k sums local columns: add k * 1024 * I to Ix in up to two steps
+        // Stripe k sums local columns: add k * 1024 * I to Ix in up to two
+        // steps. The offset steps left are zero outside this state.
         M_OFFSET: begin
-          if (offset_todo[0]) begin
-            offset_todo[0] <= 1'b0;
-          end else begin
-            offset_todo[1] <= 1'b0;
-          end
-          if (offset_todo == 2'b01 || offset_todo == 2'b10) begin
-            state <= M_END;
+          if (step) begin
+            if (offset_todo[0]) begin
+              offset_todo[0] <= 1'b0;
+            end else begin
+              offset_todo[1] <= 1'b0;
+            end
+            if (offset_todo == 2'b01 || offset_todo == 2'b10) begin
+              engine_slot_select  <= 1'b0;
+              engine_union_select <= work_fresh ? '0 : UNIONS'(1) << work_union;
+              state               <= M_END;
+            end
           end
         end
 
         default: begin
-          state <= M_IDLE;
+          if (step) begin
+            engine_union_select <= '0;
+            state               <= M_IDLE;
+          end
         end
       endcase
     end
@@ -378,7 +406,7 @@ module sce_seam_merge #(
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       slot_release_out[k] = (lane == 2'(k))
-                          & ((state == M_END) | (check_overflow & (record_type != REC_SEAM))
+                          & (ending | (check_overflow & (record_type != REC_SEAM))
                              | ((state == M_CHECK) & ~known_type));
     end
   end
@@ -474,10 +502,11 @@ module sce_seam_merge #(
   // New union for a key miss or for a record without keys
   logic alloc_now;
   logic alloc_with_sums;
+  logic work_zero;
 
   assign alloc_now       = ((state == M_UPDATE) & ~look_hit & ~work_valid)
                          | alloc_with_sums;
-  assign alloc_with_sums = (state == M_SUM) & (record_type == REC_SEAM) & ~work_valid;
+  assign alloc_with_sums = summing & (record_type == REC_SEAM) & ~work_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -485,7 +514,7 @@ module sce_seam_merge #(
       union_parity    <= '0;
       union_complete  <= '0;
       union_error     <= '0;
-      union_blank     <= '0;
+      union_empty     <= '0;
       union_open      <= '0;
       pick_valid      <= 1'b0;
       pick_index      <= '0;
@@ -505,13 +534,6 @@ module sce_seam_merge #(
           union_open[entry]     <= alloc_with_sums ? OB'(0) : OB'(1);
         end
 
-        // A union made by a key miss holds no sums until a record adds them
-        if (alloc_now && alloc_union == UB'(entry)) begin
-          union_blank[entry] <= ~alloc_with_sums;
-        end else if (sum_write && sum_target == UB'(entry)) begin
-          union_blank[entry] <= 1'b0;
-        end
-
         if (state == M_UPDATE && UB'(entry) == (look_hit ? look_union : work_union)) begin
           if (look_hit && finished) begin
             union_open[entry] <= union_open[entry] - OB'(1);
@@ -529,12 +551,16 @@ module sce_seam_merge #(
           union_used[entry] <= 1'b0;
         end
 
-        if (state == M_SUM && work_valid && UB'(entry) == work_union && record_type == REC_SEAM) begin
+        if (summing && work_valid && UB'(entry) == work_union && record_type == REC_SEAM) begin
           union_error[entry] <= union_error[entry] | record_error;
         end
 
-        if (state == M_END && work_valid && UB'(entry) == work_union && union_open[entry] == OB'(0)) begin
-          union_complete[entry] <= 1'b1;
+        // Sums never wrap, so a union is empty only when both parts are
+        if (union_write && UB'(entry) == work_union) begin
+          union_empty[entry] <= work_zero & (work_fresh | union_empty[entry]);
+          if (union_open[entry] == OB'(0)) begin
+            union_complete[entry] <= 1'b1;
+          end
         end
 
         if (union_take_in && pick_valid && pick_index == UB'(entry)) begin
@@ -554,8 +580,58 @@ module sce_seam_merge #(
   end
 
   // =========================================================================
+  // Sum read port
+  // =========================================================================
+  // The selects come from registers, and a port with no select reads zero,
+  // which the end step of a new union uses in place of its stored sums.
+  logic [3:0]        port_slot_select;
+  logic [UNIONS-1:0] port_union_select;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if (port_read_in) begin
+        port_slot_select[k] = ~port_union_in & (port_lane_in == 2'(k));
+      end else begin
+        port_slot_select[k] = engine_slot_select & (lane == 2'(k));
+      end
+    end
+    for (int entry = 0; entry < UNIONS; entry++) begin
+      if (port_read_in) begin
+        port_union_select[entry] = port_union_in & (pick_index == UB'(entry));
+      end else begin
+        port_union_select[entry] = engine_union_select[entry];
+      end
+    end
+
+    port_sum_i_out  = '0;
+    port_sum_ix_out = '0;
+    port_sum_iy_out = '0;
+    for (int k = 0; k < 4; k++) begin
+      port_sum_i_out  |= {36{port_slot_select[k]}} & 36'(slot_sum_i_in[k]);
+      port_sum_ix_out |= {47{port_slot_select[k]}} & 47'(slot_sum_ix_in[k]);
+      port_sum_iy_out |= {47{port_slot_select[k]}} & 47'(slot_sum_iy_in[k]);
+    end
+    for (int entry = 0; entry < UNIONS; entry++) begin
+      port_sum_i_out  |= {36{port_union_select[entry]}} & union_sum_i[entry];
+      port_sum_ix_out |= {47{port_union_select[entry]}} & union_sum_ix[entry];
+      port_sum_iy_out |= {47{port_union_select[entry]}} & union_sum_iy[entry];
+    end
+  end
+
+  // =========================================================================
   // Union sums
   // =========================================================================
+  // A record's sums and the unions that it joins add up in the work register,
+  // and the end step adds the work union's stored sums and writes it back, so
+  // the table needs one read port only.
+  logic            work_load;
+  logic            work_sums_valid;
+  logic            work_clk;
+  logic [35:0]     work_sum_i;
+  logic [46:0]     work_sum_ix;
+  logic [46:0]     work_sum_iy;
+
+  logic            union_write;
   logic [35:0]     base_i;
   logic [46:0]     base_ix;
   logic [46:0]     base_iy;
@@ -566,48 +642,58 @@ module sce_seam_merge #(
   logic [46:0]     next_ix;
   logic [46:0]     next_iy;
 
-  always_comb begin
-    sum_write  = 1'b0;
-    sum_target = work_union;
-    if (merging || state == M_OFFSET) begin
-      sum_write = 1'b1;
-    end
-    if (state == M_SUM && record_type == REC_SEAM) begin
-      sum_write  = 1'b1;
-      sum_target = work_valid ? work_union : alloc_union;
-    end
+  assign work_load   = merging | (summing & (record_type == REC_SEAM)) | ((offset_todo != 2'd0) & step);
+  assign union_write = ending & work_valid;
 
-    if ((state == M_SUM && !work_valid) || union_blank[work_union]) begin
+  always_comb begin
+    if (work_sums_valid) begin
+      base_i  = work_sum_i;
+      base_ix = work_sum_ix;
+      base_iy = work_sum_iy;
+    end else begin
       base_i  = '0;
       base_ix = '0;
       base_iy = '0;
-    end else begin
-      base_i  = union_sum_i[work_union];
-      base_ix = union_sum_ix[work_union];
-      base_iy = union_sum_iy[work_union];
     end
 
-    if (state == M_MERGE && union_blank[merge_source]) begin
+    if (offset_todo != 2'd0) begin
       addend_i  = '0;
-      addend_ix = '0;
-      addend_iy = '0;
-    end else if (state == M_MERGE) begin
-      addend_i  = read_sum_i;
-      addend_ix = read_sum_ix;
-      addend_iy = read_sum_iy;
-    end else if (state == M_OFFSET) begin
-      addend_i  = '0;
-      addend_ix = offset_todo[0] ? 47'({slot_sum_i_in[lane], 10'd0}) : 47'({slot_sum_i_in[lane], 11'd0});
+      addend_ix = offset_todo[0] ? 47'({port_sum_i_out, 10'd0}) : {port_sum_i_out, 11'd0};
       addend_iy = '0;
     end else begin
-      addend_i  = 36'(slot_sum_i_in[lane]);
-      addend_ix = 47'(slot_sum_ix_in[lane]);
-      addend_iy = 47'(slot_sum_iy_in[lane]);
+      addend_i  = port_sum_i_out;
+      addend_ix = port_sum_ix_out;
+      addend_iy = port_sum_iy_out;
     end
 
     next_i  = base_i + addend_i;
     next_ix = base_ix + addend_ix;
     next_iy = base_iy + addend_iy;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_sums_valid <= 1'b0;
+    end else if (state == M_CHECK) begin
+      work_sums_valid <= 1'b0;
+    end else if (work_load) begin
+      work_sums_valid <= 1'b1;
+    end
+  end
+
+  sce_clock_gate u_work_gate (
+    .clk       (clk),
+    .enable_in (work_load),
+    .test_mode (test_mode),
+    .clk_out   (work_clk)
+  );
+
+  assign work_zero = ~work_sums_valid | (work_sum_i == '0);
+
+  always_ff @(posedge work_clk) begin
+    work_sum_i  <= next_i;
+    work_sum_ix <= next_ix;
+    work_sum_iy <= next_iy;
   end
 
   for (genvar entry = 0; entry < UNIONS; entry++) begin : g_union
@@ -617,7 +703,7 @@ module sce_seam_merge #(
     logic [46:0] sum_ix;
     logic [46:0] sum_iy;
 
-    assign load = sum_write & (sum_target == UB'(entry));
+    assign load = union_write & (work_union == UB'(entry));
 
     sce_clock_gate u_gate (
       .clk       (clk),
@@ -640,11 +726,9 @@ module sce_seam_merge #(
   // =========================================================================
   // Outputs
   // =========================================================================
-  assign union_valid_out  = pick_valid;
-  assign union_error_out  = union_error[pick_index];
-  assign union_sum_i_out  = union_blank[pick_index] ? '0 : read_sum_i;
-  assign union_sum_ix_out = read_sum_ix;
-  assign union_sum_iy_out = read_sum_iy;
+  assign union_valid_out = pick_valid;
+  assign union_error_out = union_error[pick_index];
+  assign union_empty_out = union_empty[pick_index];
 
   always_comb begin
     cur_unions_out = 1'b0;
