@@ -432,12 +432,11 @@ module sce_seam_merge #(
   // =========================================================================
   // Key table
   // =========================================================================
+  logic [KEYS-1:0] key_fill;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       key_used       <= '0;
-      key_seam       <= '0;
-      key_parity     <= '0;
-      key_line       <= '0;
       key_union      <= '0;
       key_done_left  <= '0;
       key_done_right <= '0;
@@ -460,9 +459,6 @@ module sce_seam_merge #(
             end
           end else begin
             key_used[entry]       <= 1'b1;
-            key_seam[entry]       <= look_seam;
-            key_parity[entry]     <= record_parity;
-            key_line[entry]       <= look_line;
             key_union[entry]      <= work_valid ? work_union : alloc_union;
             key_done_left[entry]  <= look_last & ~look_right;
             key_done_right[entry] <= look_last & look_right;
@@ -474,6 +470,33 @@ module sce_seam_merge #(
         end
       end
     end
+  end
+
+  // A key's name is written once, when the key enters the table
+  for (genvar entry = 0; entry < KEYS; entry++) begin : g_key
+    logic        name_clk;
+    logic [1:0]  seam;
+    logic        parity;
+    logic [11:0] line;
+
+    assign key_fill[entry] = (state == M_UPDATE) & ~look_hit & (look_key == KB'(entry));
+
+    sce_clock_gate u_gate (
+      .clk       (clk),
+      .enable_in (key_fill[entry]),
+      .test_mode (test_mode),
+      .clk_out   (name_clk)
+    );
+
+    always_ff @(posedge name_clk) begin
+      seam   <= look_seam;
+      parity <= record_parity;
+      line   <= look_line;
+    end
+
+    assign key_seam[entry]   = seam;
+    assign key_parity[entry] = parity;
+    assign key_line[entry]   = line;
   end
 
   // =========================================================================
