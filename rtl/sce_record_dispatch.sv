@@ -32,7 +32,7 @@ module sce_record_dispatch (
   // Sum read port of the merge unit
   output logic                 port_read_out,
   output logic                 port_union_out,
-  output logic [1:0]           port_lane_out,
+  output logic [3:0]           port_slot_out,
   input  logic [35:0]          port_sum_i_in,
   input  logic [46:0]          port_sum_ix_in,
   input  logic [46:0]          port_sum_iy_in,
@@ -132,6 +132,7 @@ module sce_record_dispatch (
   logic       grant_closure;
   logic [2:0] grant_source;
   logic       grant_union;
+  logic [3:0] grant_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,17 +141,20 @@ module sce_record_dispatch (
       grant_closure   <= 1'b0;
       grant_source    <= '0;
       grant_union     <= 1'b0;
+      grant_slot      <= '0;
       urgent_pointer  <= '0;
       closure_pointer <= '0;
     end else if (grant_valid) begin
       grant_valid <= 1'b0;
       grant_union <= 1'b0;
+      grant_slot  <= '0;
     end else if (divider_idle_in && urgent_any) begin
       grant_valid    <= 1'b1;
       grant_urgent   <= 1'b1;
       grant_closure  <= 1'b0;
       grant_source   <= urgent_pick;
       grant_union    <= (urgent_pick == 3'(SOURCE_UNION));
+      grant_slot     <= (urgent_pick == 3'(SOURCE_UNION)) ? 4'd0 : 4'd1 << urgent_pick[1:0];
       urgent_pointer <= urgent_pick;
     end else if (divider_idle_in && closure_any) begin
       grant_valid     <= 1'b1;
@@ -163,10 +167,11 @@ module sce_record_dispatch (
 
   // Granted record enters the divider one cycle later. Records of one lane
   // keep stripe-local Ix, and the lane is added to x after the division.
-  // Slots and unions are read through the merge unit's read port.
-  assign port_read_out  = grant_valid & ~grant_closure;
+  // Slots and unions are read through the merge unit's read port, whose
+  // selects are these registers.
+  assign port_read_out  = grant_union | (|grant_slot);
   assign port_union_out = grant_union;
-  assign port_lane_out  = grant_source[1:0];
+  assign port_slot_out  = grant_slot;
 
   always_comb begin
     divider_load_out   = grant_valid;
@@ -187,12 +192,10 @@ module sce_record_dispatch (
   // Consumption
   // =========================================================================
   logic [3:0] grant_head;
-  logic [3:0] grant_slot;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       grant_head[k] = grant_valid & grant_closure & (grant_source[1:0] == 2'(k));
-      grant_slot[k] = grant_valid & ~grant_closure & (grant_source == 3'(k));
     end
     head_pop_out   = grant_head | end_ready | head_drop;
     slot_take_out  = grant_slot | slot_drop;

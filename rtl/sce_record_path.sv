@@ -99,7 +99,7 @@ module sce_record_path (
   logic        union_take;
   logic        port_read;
   logic        port_union;
-  logic [1:0]  port_lane;
+  logic [3:0]  port_slot;
   logic [35:0] port_sum_i;
   logic [46:0] port_sum_ix;
   logic [46:0] port_sum_iy;
@@ -131,7 +131,7 @@ module sce_record_path (
     .union_take_in       (union_take),
     .port_read_in        (port_read),
     .port_union_in       (port_union),
-    .port_lane_in        (port_lane),
+    .port_slot_in        (port_slot),
     .port_sum_i_out      (port_sum_i),
     .port_sum_ix_out     (port_sum_ix),
     .port_sum_iy_out     (port_sum_iy),
@@ -180,7 +180,7 @@ module sce_record_path (
     .union_take_out     (union_take),
     .port_read_out      (port_read),
     .port_union_out     (port_union),
-    .port_lane_out      (port_lane),
+    .port_slot_out      (port_slot),
     .port_sum_i_in      (port_sum_i),
     .port_sum_ix_in     (port_sum_ix),
     .port_sum_iy_in     (port_sum_iy),

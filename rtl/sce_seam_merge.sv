@@ -35,7 +35,7 @@ module sce_seam_merge #(
   // Sum read port, shared by the dispatch and the merge engine
   input  logic                     port_read_in,
   input  logic                     port_union_in,
-  input  logic [1:0]               port_lane_in,
+  input  logic [3:0]               port_slot_in,
   output logic [35:0]              port_sum_i_out,
   output logic [46:0]              port_sum_ix_out,
   output logic [46:0]              port_sum_iy_out,
@@ -99,7 +99,7 @@ module sce_seam_merge #(
   logic                work_valid;
   logic                work_fresh;
   logic [UB-1:0]       work_union;
-  logic                engine_slot_select;
+  logic [3:0]          engine_slot_select;
   logic [UNIONS-1:0]   engine_union_select;
   logic [UB-1:0]       merge_source;
   logic                look_hit;
@@ -264,7 +264,7 @@ module sce_seam_merge #(
       work_valid   <= 1'b0;
       work_fresh   <= 1'b0;
       work_union   <= '0;
-      engine_slot_select  <= 1'b0;
+      engine_slot_select  <= '0;
       engine_union_select <= '0;
       merge_source <= '0;
       look_hit     <= 1'b0;
@@ -293,7 +293,7 @@ module sce_seam_merge #(
 
         M_LOOK: begin
           if (!pick_ready) begin
-            engine_slot_select <= (record_type == REC_SEAM);
+            engine_slot_select <= (record_type == REC_SEAM) ? 4'd1 << lane : 4'd0;
             state              <= M_SUM;
           end else begin
             look_hit   <= lookup_hit;
@@ -344,7 +344,7 @@ module sce_seam_merge #(
               offset_todo <= lane;
               state       <= M_OFFSET;
             end else begin
-              engine_slot_select  <= 1'b0;
+              engine_slot_select  <= '0;
               engine_union_select <= (work_valid && !work_fresh) ? UNIONS'(1) << work_union : '0;
               state               <= M_END;
             end
@@ -361,7 +361,7 @@ module sce_seam_merge #(
               offset_todo[1] <= 1'b0;
             end
             if (offset_todo == 2'b01 || offset_todo == 2'b10) begin
-              engine_slot_select  <= 1'b0;
+              engine_slot_select  <= '0;
               engine_union_select <= work_fresh ? '0 : UNIONS'(1) << work_union;
               state               <= M_END;
             end
@@ -531,6 +531,26 @@ module sce_seam_merge #(
                          | alloc_with_sums;
   assign alloc_with_sums = summing & (record_type == REC_SEAM) & ~work_valid;
 
+  // Open keys of the one union that a step changes: a finished key, a new
+  // key of the work union, or the keys of a merged union
+  logic          open_write;
+  logic [UB-1:0] open_target;
+  logic [OB-1:0] open_change;
+  logic [OB-1:0] open_next;
+
+  always_comb begin
+    open_write  = merging | ((state == M_UPDATE) & ((look_hit & finished) | (~look_hit & work_valid)));
+    open_target = ((state == M_UPDATE) && look_hit) ? look_union : work_union;
+    if (merging) begin
+      open_change = union_open[merge_source];
+    end else if (look_hit) begin
+      open_change = '1;
+    end else begin
+      open_change = OB'(1);
+    end
+    open_next = union_open[open_target] + open_change;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       union_used      <= '0;
@@ -557,17 +577,11 @@ module sce_seam_merge #(
           union_open[entry]     <= alloc_with_sums ? OB'(0) : OB'(1);
         end
 
-        if (state == M_UPDATE && UB'(entry) == (look_hit ? look_union : work_union)) begin
-          if (look_hit && finished) begin
-            union_open[entry] <= union_open[entry] - OB'(1);
-          end
-          if (!look_hit && work_valid) begin
-            union_open[entry] <= union_open[entry] + OB'(1);
-          end
+        if (open_write && UB'(entry) == open_target) begin
+          union_open[entry] <= open_next;
         end
 
         if (merging && UB'(entry) == work_union) begin
-          union_open[entry]  <= union_open[entry] + union_open[merge_source];
           union_error[entry] <= union_error[entry] | union_error[merge_source];
         end
         if (merging && UB'(entry) == merge_source) begin
@@ -611,19 +625,10 @@ module sce_seam_merge #(
   logic [UNIONS-1:0] port_union_select;
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      if (port_read_in) begin
-        port_slot_select[k] = ~port_union_in & (port_lane_in == 2'(k));
-      end else begin
-        port_slot_select[k] = engine_slot_select & (lane == 2'(k));
-      end
-    end
+    port_slot_select = port_slot_in | (engine_slot_select & {4{~port_read_in}});
     for (int entry = 0; entry < UNIONS; entry++) begin
-      if (port_read_in) begin
-        port_union_select[entry] = port_union_in & (pick_index == UB'(entry));
-      end else begin
-        port_union_select[entry] = engine_union_select[entry];
-      end
+      port_union_select[entry] = (port_union_in & (pick_index == UB'(entry)))
+                               | (engine_union_select[entry] & ~port_read_in);
     end
 
     port_sum_i_out  = '0;
