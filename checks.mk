@@ -234,7 +234,7 @@ layout-targets:
 	$(call layout_targets,good)
 
 # Bad inputs made by the script: a top cell moved into the west channel,
-# landing flops three cycles late in a copy of the lane's RTL, the top die
+# the record port four cycles late in a copy of the lane's RTL, the top die
 # stretched by half in a copy of its DEF, the buffer of stripe0_valid_in
 # moved 500 um from its port, and the partition's middle spare cluster taken out
 layout-targets-bad:

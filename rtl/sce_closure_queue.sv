@@ -40,48 +40,26 @@ module sce_closure_queue (
   localparam int DEPTH = CLOSURE_CREDITS;
 
   // =========================================================================
-  // Landing flops
+  // Landing
   // =========================================================================
-  logic        land_valid;
-  logic        land_last;
-  logic [95:0] land_data;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      land_valid <= 1'b0;
-      land_last  <= 1'b0;
-    end else begin
-      land_valid <= rec_valid_in;
-      land_last  <= rec_last_in;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    land_data <= rec_data_in;
-  end
-
-  // =========================================================================
-  // Beat decode
-  // =========================================================================
+  // The port lands straight in the FIFO tail or the landing slot. Beat 0
+  // chooses the destination by its type, and beat 1 follows it there.
   logic        beat0;
   logic        beat1;
-  logic [2:0]  land_type;
-  logic        land_to_fifo;
-  logic [33:0] land_sum_i;
-
-  assign beat0        = land_valid & ~land_last;
-  assign beat1        = land_valid & land_last;
-  assign land_type    = land_data[B0_TYPE_MSB:B0_TYPE_LSB];
-  assign land_to_fifo = (land_type == REC_CLOSURE) || (land_type == REC_FRAME_END);
-  assign land_sum_i   = land_data[B0_SUM_I_MSB:B0_SUM_I_LSB];
-
+  logic [2:0]  port_type;
+  logic        port_to_fifo;
   logic        route_fifo;
+
+  assign beat0        = rec_valid_in & ~rec_last_in;
+  assign beat1        = rec_valid_in & rec_last_in;
+  assign port_type    = rec_data_in[B0_TYPE_MSB:B0_TYPE_LSB];
+  assign port_to_fifo = (port_type == REC_CLOSURE) || (port_type == REC_FRAME_END);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      route_fifo   <= 1'b0;
+      route_fifo <= 1'b0;
     end else if (beat0) begin
-      route_fifo   <= land_to_fifo;
+      route_fifo <= port_to_fifo;
     end
   end
 
@@ -130,11 +108,11 @@ module sce_closure_queue (
     end
   end
 
-  // The tail loads from the landing flops beat by beat, every other entry
-  // from the entry behind it
+  // The tail loads from the port beat by beat, every other entry from the
+  // entry behind it
   logic tail_header_load;
 
-  assign tail_header_load = beat0 & land_to_fifo;
+  assign tail_header_load = beat0 & port_to_fifo;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic        header_clk;
@@ -163,15 +141,15 @@ module sce_closure_queue (
       );
 
       always_ff @(posedge header_clk) begin
-        end_flag <= (land_type == REC_FRAME_END);
-        parity   <= land_data[B0_PARITY];
-        error    <= land_data[B0_ERROR];
-        sum_i    <= land_sum_i;
-        sum_ix   <= land_data[B0_SUM_IX_MSB:B0_SUM_IX_LSB];
+        end_flag <= (port_type == REC_FRAME_END);
+        parity   <= rec_data_in[B0_PARITY];
+        error    <= rec_data_in[B0_ERROR];
+        sum_i    <= rec_data_in[B0_SUM_I_MSB:B0_SUM_I_LSB];
+        sum_ix   <= rec_data_in[B0_SUM_IX_MSB:B0_SUM_IX_LSB];
       end
 
       always_ff @(posedge sum_clk) begin
-        sum_iy <= land_data[B1_SUM_IY_MSB:B1_SUM_IY_LSB];
+        sum_iy <= rec_data_in[B1_SUM_IY_MSB:B1_SUM_IY_LSB];
       end
     end else begin : g_body
       sce_clock_gate u_move_gate (
@@ -218,7 +196,7 @@ module sce_closure_queue (
   logic        slot_header_clk;
   logic        slot_tail_clk;
 
-  assign slot_header_load = beat0 & ~land_to_fifo;
+  assign slot_header_load = beat0 & ~port_to_fifo;
 
   sce_clock_gate u_slot_header_gate (
     .clk       (clk),
@@ -235,19 +213,19 @@ module sce_closure_queue (
   );
 
   always_ff @(posedge slot_header_clk) begin
-    slot_type_out    <= land_type;
-    slot_parity_out  <= land_data[B0_PARITY];
-    slot_error_out   <= land_data[B0_ERROR];
-    slot_sum_i_out   <= land_sum_i;
-    slot_sum_ix_out  <= land_data[B0_SUM_IX_MSB:B0_SUM_IX_LSB];
-    slot_left0       <= land_data[B0_LEFT0_MSB:B0_LEFT0_LSB];
+    slot_type_out    <= port_type;
+    slot_parity_out  <= rec_data_in[B0_PARITY];
+    slot_error_out   <= rec_data_in[B0_ERROR];
+    slot_sum_i_out   <= rec_data_in[B0_SUM_I_MSB:B0_SUM_I_LSB];
+    slot_sum_ix_out  <= rec_data_in[B0_SUM_IX_MSB:B0_SUM_IX_LSB];
+    slot_left0       <= rec_data_in[B0_LEFT0_MSB:B0_LEFT0_LSB];
   end
 
   always_ff @(posedge slot_tail_clk) begin
-    slot_sum_iy_out  <= land_data[B1_SUM_IY_MSB:B1_SUM_IY_LSB];
-    slot_left1       <= land_data[B1_LEFT1_MSB:B1_LEFT1_LSB];
-    slot_right0      <= land_data[B1_RIGHT0_MSB:B1_RIGHT0_LSB];
-    slot_right1      <= land_data[B1_RIGHT1_MSB:B1_RIGHT1_LSB];
+    slot_sum_iy_out  <= rec_data_in[B1_SUM_IY_MSB:B1_SUM_IY_LSB];
+    slot_left1       <= rec_data_in[B1_LEFT1_MSB:B1_LEFT1_LSB];
+    slot_right0      <= rec_data_in[B1_RIGHT0_MSB:B1_RIGHT0_LSB];
+    slot_right1      <= rec_data_in[B1_RIGHT1_MSB:B1_RIGHT1_LSB];
   end
 
   assign slot_keys_out = {slot_right1, slot_right0, slot_left1, slot_left0};

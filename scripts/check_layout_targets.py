@@ -53,21 +53,22 @@ SETTING = r"^set\s+%s\s+([0-9.]+)"
 
 SEAM_RTL = ["rtl/sce_pkg.sv", "rtl/sce_clock_gate.sv", "tb/cells/sg13g2_slgcp_1.v",
             "rtl/sce_closure_queue.sv", "tests/fixtures/seam_landing_tb.sv"]
-# The bad input delays the landing flops by three more cycles
+# The bad input delays the record port by four cycles in front of the
+# landing, which lands a record in five
 LATE_LANDING = [
-    ("  logic [95:0] land_data;\n",
-     "  logic [95:0] land_data;\n"
-     "  logic [2:0]       valid_late;\n"
-     "  logic [2:0]       last_late;\n"
-     "  logic [2:0][95:0] data_late;\n"
+    ("  localparam int DEPTH = CLOSURE_CREDITS;\n",
+     "  localparam int DEPTH = CLOSURE_CREDITS;\n"
+     "  logic [3:0]       late_valid;\n"
+     "  logic [3:0]       late_last;\n"
+     "  logic [3:0][95:0] late_data;\n"
      "  always_ff @(posedge clk) begin\n"
-     "    valid_late <= {valid_late[1:0], rec_valid_in};\n"
-     "    last_late  <= {last_late[1:0], rec_last_in};\n"
-     "    data_late  <= {data_late[1:0], rec_data_in};\n"
+     "    late_valid <= {late_valid[2:0], rec_valid_in};\n"
+     "    late_last  <= {late_last[2:0], rec_last_in};\n"
+     "    late_data  <= {late_data[2:0], rec_data_in};\n"
      "  end\n"),
-    ("land_valid <= rec_valid_in;", "land_valid <= valid_late[2];"),
-    ("land_last  <= rec_last_in;", "land_last  <= last_late[2];"),
-    ("land_data <= rec_data_in;", "land_data <= data_late[2];"),
+    ("= rec_valid_in & ~rec_last_in;", "= late_valid[3] & ~late_last[3];"),
+    ("= rec_valid_in & rec_last_in;", "= late_valid[3] & late_last[3];"),
+    ("rec_data_in[", "late_data[3]["),
 ]
 
 class Miss(Exception):
@@ -697,7 +698,7 @@ def main():
         check_stripe_ports(checker, top, sizes, outputs)
         check_seam_wiring(checker, arguments.root)
         if arguments.fault == "seam":
-            print("fault: landing flops three cycles late")
+            print("fault: record port four cycles late at the landing")
         check_seam_latency(checker, arguments.root, arguments.work, arguments.fault == "seam")
     except Miss as miss:
         print("layout targets: FAIL %s" % miss)
