@@ -79,7 +79,7 @@ module sce_closure_queue (
 
   logic [DEPTH-1:0]       entry_valid;
   logic [DEPTH-1:0]       entry_leave;
-  logic [DEPTH-1:0]       entry_space;
+  logic [TAIL-1:0]        entry_space;
   logic [DEPTH-1:0]       entry_move;
 
   logic [DEPTH-1:0]       entry_end;
@@ -92,12 +92,10 @@ module sce_closure_queue (
   assign entry_leave[0]   = head_pop_in;
   assign entry_move[TAIL] = fifo_push;
 
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_space
-    assign entry_space[entry] = ~entry_valid[entry] | entry_leave[entry];
-    if (entry < TAIL) begin : g_move
-      assign entry_move[entry]    = entry_space[entry] & entry_valid[entry+1];
-      assign entry_leave[entry+1] = entry_move[entry];
-    end
+  for (genvar entry = 0; entry < TAIL; entry++) begin : g_move
+    assign entry_space[entry]   = ~entry_valid[entry] | entry_leave[entry];
+    assign entry_move[entry]    = entry_space[entry] & entry_valid[entry+1];
+    assign entry_leave[entry+1] = entry_move[entry];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

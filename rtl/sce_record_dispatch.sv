@@ -130,7 +130,7 @@ module sce_record_dispatch (
   logic       grant_valid;
   logic       grant_urgent;
   logic       grant_closure;
-  logic [2:0] grant_source;
+  logic [1:0] grant_lane;
   logic       grant_union;
   logic [3:0] grant_slot;
 
@@ -139,7 +139,7 @@ module sce_record_dispatch (
       grant_valid     <= 1'b0;
       grant_urgent    <= 1'b0;
       grant_closure   <= 1'b0;
-      grant_source    <= '0;
+      grant_lane      <= '0;
       grant_union     <= 1'b0;
       grant_slot      <= '0;
       urgent_pointer  <= '0;
@@ -152,7 +152,7 @@ module sce_record_dispatch (
       grant_valid    <= 1'b1;
       grant_urgent   <= 1'b1;
       grant_closure  <= 1'b0;
-      grant_source   <= urgent_pick;
+      grant_lane     <= urgent_pick[1:0];
       grant_union    <= (urgent_pick == 3'(SOURCE_UNION));
       grant_slot     <= (urgent_pick == 3'(SOURCE_UNION)) ? 4'd0 : 4'd1 << urgent_pick[1:0];
       urgent_pointer <= urgent_pick;
@@ -160,7 +160,7 @@ module sce_record_dispatch (
       grant_valid     <= 1'b1;
       grant_urgent    <= 1'b0;
       grant_closure   <= 1'b1;
-      grant_source    <= {1'b0, closure_pick};
+      grant_lane      <= closure_pick;
       closure_pointer <= closure_pick;
     end
   end
@@ -176,11 +176,11 @@ module sce_record_dispatch (
   always_comb begin
     divider_load_out   = grant_valid;
     divider_urgent_out = grant_urgent;
-    divider_lane_out   = grant_source[1:0];
+    divider_lane_out   = grant_lane;
     if (grant_closure) begin
-      divider_sum_i_out  = 36'(head_sum_i_in[grant_source[1:0]]);
-      divider_sum_ix_out = 47'(head_sum_ix_in[grant_source[1:0]]);
-      divider_sum_iy_out = 47'(head_sum_iy_in[grant_source[1:0]]);
+      divider_sum_i_out  = 36'(head_sum_i_in[grant_lane]);
+      divider_sum_ix_out = 47'(head_sum_ix_in[grant_lane]);
+      divider_sum_iy_out = 47'(head_sum_iy_in[grant_lane]);
     end else begin
       divider_sum_i_out  = port_sum_i_in;
       divider_sum_ix_out = port_sum_ix_in;
@@ -195,7 +195,7 @@ module sce_record_dispatch (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      grant_head[k] = grant_valid & grant_closure & (grant_source[1:0] == 2'(k));
+      grant_head[k] = grant_valid & grant_closure & (grant_lane == 2'(k));
     end
     head_pop_out   = grant_head | end_ready | head_drop;
     slot_take_out  = grant_slot | slot_drop;

@@ -525,6 +525,7 @@ module sce_seam_merge #(
   // New union for a key miss or for a record without keys
   logic alloc_now;
   logic alloc_with_sums;
+  logic union_write;
   logic work_zero;
 
   assign alloc_now       = ((state == M_UPDATE) & ~look_hit & ~work_valid)
@@ -659,7 +660,6 @@ module sce_seam_merge #(
   logic [46:0]     work_sum_ix;
   logic [46:0]     work_sum_iy;
 
-  logic            union_write;
   logic [35:0]     base_i;
   logic [46:0]     base_ix;
   logic [46:0]     base_iy;
