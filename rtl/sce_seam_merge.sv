@@ -105,10 +105,6 @@ module sce_seam_merge #(
   logic                look_hit;
   logic [KB-1:0]       look_key;
   logic [UB-1:0]       look_union;
-  logic                look_right;
-  logic                look_last;
-  logic [1:0]          look_seam;
-  logic [11:0]         look_line;
   logic [KB:0]         free_keys;
 
   // Current record
@@ -158,7 +154,8 @@ module sce_seam_merge #(
     end
   end
 
-  // Next key of the record, registered one cycle ahead of its lookup
+  // Next key of the record, registered one cycle ahead of its lookup. It is
+  // held until the end of the update step, which writes the key table from it.
   logic [3:0]  pick_from;
   logic [1:0]  slot_pick;
   logic [12:0] pick_key;
@@ -250,8 +247,8 @@ module sce_seam_merge #(
   logic overflow;
   logic [UB-1:0] alloc_union;
 
-  assign finished    = look_hit & look_last
-                     & (look_right ? key_done_left[look_key] : key_done_right[look_key]);
+  assign finished    = look_hit & pick_last_q
+                     & (pick_right_q ? key_done_left[look_key] : key_done_right[look_key]);
   assign overflow    = (free_keys < (KB + 1)'(record_key_count)) | ~union_free;
   assign alloc_union = union_first_free;
 
@@ -270,10 +267,6 @@ module sce_seam_merge #(
       look_hit     <= 1'b0;
       look_key     <= '0;
       look_union   <= '0;
-      look_right   <= 1'b0;
-      look_last    <= 1'b0;
-      look_seam    <= '0;
-      look_line    <= '0;
     end else begin
       case (state)
         M_IDLE: begin
@@ -299,10 +292,6 @@ module sce_seam_merge #(
             look_hit   <= lookup_hit;
             look_key   <= lookup_hit ? lookup_key : key_first_free;
             look_union <= key_union[lookup_key];
-            look_right <= pick_right_q;
-            look_last  <= pick_last_q;
-            look_seam  <= pick_seam_q;
-            look_line  <= pick_line_q;
             state      <= M_UPDATE;
           end
         end
@@ -448,10 +437,10 @@ module sce_seam_merge #(
 
         if (state == M_UPDATE && look_key == KB'(entry)) begin
           if (look_hit) begin
-            if (look_last && look_right) begin
+            if (pick_last_q && pick_right_q) begin
               key_done_right[entry] <= 1'b1;
             end
-            if (look_last && !look_right) begin
+            if (pick_last_q && !pick_right_q) begin
               key_done_left[entry] <= 1'b1;
             end
             if (finished) begin
@@ -460,8 +449,8 @@ module sce_seam_merge #(
           end else begin
             key_used[entry]       <= 1'b1;
             key_union[entry]      <= work_valid ? work_union : alloc_union;
-            key_done_left[entry]  <= look_last & ~look_right;
-            key_done_right[entry] <= look_last & look_right;
+            key_done_left[entry]  <= pick_last_q & ~pick_right_q;
+            key_done_right[entry] <= pick_last_q & pick_right_q;
           end
         end
 
@@ -489,9 +478,9 @@ module sce_seam_merge #(
     );
 
     always_ff @(posedge name_clk) begin
-      seam   <= look_seam;
+      seam   <= pick_seam_q;
       parity <= record_parity;
-      line   <= look_line;
+      line   <= pick_line_q;
     end
 
     assign key_seam[entry]   = seam;
