@@ -107,7 +107,8 @@ module sce_closure_queue (
   end
 
   // The tail loads from the port beat by beat, every other entry from the
-  // entry behind it
+  // entry behind it. A beat 0 can find a record left in the tail only while
+  // four records are held, which the lane's four closure credits rule out.
   logic tail_header_load;
 
   assign tail_header_load = beat0 & port_to_fifo;
