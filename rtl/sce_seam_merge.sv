@@ -87,6 +87,7 @@ module sce_seam_merge #(
 
   logic                          pick_valid;
   logic [UB-1:0]                 pick_index;
+  logic [UNIONS-1:0]             pick_select;
 
   // =========================================================================
   // Merge engine state
@@ -514,8 +515,7 @@ module sce_seam_merge #(
   // New union for a key miss or for a record without keys
   logic alloc_now;
   logic alloc_with_sums;
-  logic union_write;
-  logic work_zero;
+  logic write_back;
 
   assign alloc_now       = ((state == M_UPDATE) & ~look_hit & ~work_valid)
                          | alloc_with_sums;
@@ -551,6 +551,7 @@ module sce_seam_merge #(
       union_open      <= '0;
       pick_valid      <= 1'b0;
       pick_index      <= '0;
+      pick_select     <= '0;
       flush_error_out <= 1'b0;
     end else begin
       for (int entry = 0; entry < UNIONS; entry++) begin
@@ -582,9 +583,8 @@ module sce_seam_merge #(
           union_error[entry] <= union_error[entry] | record_error;
         end
 
-        // Sums never wrap, so a union is empty only when both parts are
-        if (union_write && UB'(entry) == work_union) begin
-          union_empty[entry] <= work_zero & (work_fresh | union_empty[entry]);
+        if (write_back && UB'(entry) == work_union) begin
+          union_empty[entry] <= (work_sum_i == '0);
           if (union_open[entry] == OB'(0)) begin
             union_complete[entry] <= 1'b1;
           end
@@ -598,8 +598,9 @@ module sce_seam_merge #(
       if (union_take_in) begin
         pick_valid <= 1'b0;
       end else if (!pick_valid && pick_found) begin
-        pick_valid <= 1'b1;
-        pick_index <= pick_next;
+        pick_valid  <= 1'b1;
+        pick_index  <= pick_next;
+        pick_select <= UNIONS'(1) << pick_next;
       end
 
       flush_error_out <= |flush_hit;
@@ -617,7 +618,7 @@ module sce_seam_merge #(
   always_comb begin
     port_slot_select = port_slot_in | (engine_slot_select & {4{~port_read_in}});
     for (int entry = 0; entry < UNIONS; entry++) begin
-      port_union_select[entry] = (port_union_in & (pick_index == UB'(entry)))
+      port_union_select[entry] = (port_union_in & pick_select[entry])
                                | (engine_union_select[entry] & ~port_read_in);
     end
 
@@ -640,8 +641,9 @@ module sce_seam_merge #(
   // Union sums
   // =========================================================================
   // A record's sums and the unions that it joins add up in the work register,
-  // and the end step adds the work union's stored sums and writes it back, so
-  // the table needs one read port only.
+  // and the end step adds the work union's stored sums, so the table needs one
+  // read port only. The work register is written back in the next cycle,
+  // which the idle step of the engine always is.
   logic            work_load;
   logic            work_sums_valid;
   logic            work_clk;
@@ -659,8 +661,8 @@ module sce_seam_merge #(
   logic [46:0]     next_ix;
   logic [46:0]     next_iy;
 
-  assign work_load   = merging | (summing & (record_type == REC_SEAM)) | ((offset_todo != 2'd0) & step);
-  assign union_write = ending & work_valid;
+  assign work_load = merging | (summing & (record_type == REC_SEAM)) | ((offset_todo != 2'd0) & step)
+                   | (ending & work_valid);
 
   always_comb begin
     if (work_sums_valid) begin
@@ -691,10 +693,14 @@ module sce_seam_merge #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       work_sums_valid <= 1'b0;
-    end else if (state == M_CHECK) begin
-      work_sums_valid <= 1'b0;
-    end else if (work_load) begin
-      work_sums_valid <= 1'b1;
+      write_back      <= 1'b0;
+    end else begin
+      if (state == M_CHECK) begin
+        work_sums_valid <= 1'b0;
+      end else if (work_load) begin
+        work_sums_valid <= 1'b1;
+      end
+      write_back <= ending & work_valid;
     end
   end
 
@@ -704,8 +710,6 @@ module sce_seam_merge #(
     .test_mode (test_mode),
     .clk_out   (work_clk)
   );
-
-  assign work_zero = ~work_sums_valid | (work_sum_i == '0);
 
   always_ff @(posedge work_clk) begin
     work_sum_i  <= next_i;
@@ -720,7 +724,7 @@ module sce_seam_merge #(
     logic [46:0] sum_ix;
     logic [46:0] sum_iy;
 
-    assign load = union_write & (work_union == UB'(entry));
+    assign load = write_back & (work_union == UB'(entry));
 
     sce_clock_gate u_gate (
       .clk       (clk),
@@ -730,9 +734,9 @@ module sce_seam_merge #(
     );
 
     always_ff @(posedge sum_clk) begin
-      sum_i  <= next_i;
-      sum_ix <= next_ix;
-      sum_iy <= next_iy;
+      sum_i  <= work_sum_i;
+      sum_ix <= work_sum_ix;
+      sum_iy <= work_sum_iy;
     end
 
     assign union_sum_i[entry]  = sum_i;
