@@ -204,10 +204,9 @@ module record_path_tb;
             beat_pending[k] = 1'b0;
             if (sending[k].frame_max) begin
               frame_max_cycle[sending[k].frame] = cycle;
-              fifo_at_frame_max = $countones(dut.g_lane[0].u_lane.entry_valid)
-                                + $countones(dut.g_lane[1].u_lane.entry_valid)
-                                + $countones(dut.g_lane[2].u_lane.entry_valid)
-                                + $countones(dut.g_lane[3].u_lane.entry_valid);
+              // Closure records held at the top: sent and not yet credited back
+              fifo_at_frame_max = 4 * CLOSURE_CREDITS - closure_credits[0] - closure_credits[1]
+                                - closure_credits[2] - closure_credits[3];
             end
           end
         end else begin

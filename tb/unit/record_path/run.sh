@@ -8,14 +8,14 @@ build=${BUILD_DIR:-$root/build/record_path/unit}
 rtl=${RTL_DIR:-$root/rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-# Bad input: the dispatch of the previous first-star rule, which waited for
-# every closure that landed before its lane's frame maximum. The worst case
-# must fail on it.
+# Bad input: the record path of the previous first-star rule, which waited
+# for every closure that landed before its lane's frame maximum. The worst
+# case must fail on it.
 if [ "$1" = "previous" ]; then
   previous=daa7fab
   mkdir -p "$build/previous/rtl"
   cp "$rtl"/*.sv "$build/previous/rtl/"
-  for file in sce_record_dispatch.sv sce_record_path.sv; do
+  for file in sce_closure_queue.sv sce_seam_merge.sv sce_record_dispatch.sv sce_record_path.sv; do
     git -C "$root" show "$previous:rtl/$file" > "$build/previous/rtl/$file"
   done
   if BUILD_DIR="$build/previous" RTL_DIR="$build/previous/rtl" TESTS=worst_first_star "$0"; then
