@@ -76,6 +76,9 @@ module sce_seam_merge #(
   logic [UNIONS-1:0][35:0]       union_sum_i;
   logic [UNIONS-1:0][46:0]       union_sum_ix;
   logic [UNIONS-1:0][46:0]       union_sum_iy;
+  logic [35:0]                   work_sum_i;
+  logic [46:0]                   work_sum_ix;
+  logic [46:0]                   work_sum_iy;
 
   logic [KEYS-1:0]               key_used;
   logic [KEYS-1:0][1:0]          key_seam;
@@ -647,9 +650,6 @@ module sce_seam_merge #(
   logic            work_load;
   logic            work_sums_valid;
   logic            work_clk;
-  logic [35:0]     work_sum_i;
-  logic [46:0]     work_sum_ix;
-  logic [46:0]     work_sum_iy;
 
   logic [35:0]     base_i;
   logic [46:0]     base_ix;
