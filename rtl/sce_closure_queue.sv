@@ -1,7 +1,10 @@
 // ---------------------------------------------------------------------------
 // sce_closure_queue.sv : record landing, closure FIFO and landing slot
 // ---------------------------------------------------------------------------
-module sce_closure_queue (
+module sce_closure_queue #(
+  parameter bit LEFT_SEAM  = 1'b1,
+  parameter bit RIGHT_SEAM = 1'b1
+) (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 test_mode,
@@ -217,14 +220,35 @@ module sce_closure_queue (
     slot_error_out   <= rec_data_in[B0_ERROR];
     slot_sum_i_out   <= rec_data_in[B0_SUM_I_MSB:B0_SUM_I_LSB];
     slot_sum_ix_out  <= rec_data_in[B0_SUM_IX_MSB:B0_SUM_IX_LSB];
-    slot_left0       <= rec_data_in[B0_LEFT0_MSB:B0_LEFT0_LSB];
   end
 
   always_ff @(posedge slot_tail_clk) begin
     slot_sum_iy_out  <= rec_data_in[B1_SUM_IY_MSB:B1_SUM_IY_LSB];
-    slot_left1       <= rec_data_in[B1_LEFT1_MSB:B1_LEFT1_LSB];
-    slot_right0      <= rec_data_in[B1_RIGHT0_MSB:B1_RIGHT0_LSB];
-    slot_right1      <= rec_data_in[B1_RIGHT1_MSB:B1_RIGHT1_LSB];
+  end
+
+  // The top ignores the keys of the block's outer edges, so the lanes of
+  // stripes 0 and 3 keep no key of that side
+  if (LEFT_SEAM) begin : g_left
+    always_ff @(posedge slot_header_clk) begin
+      slot_left0 <= rec_data_in[B0_LEFT0_MSB:B0_LEFT0_LSB];
+    end
+
+    always_ff @(posedge slot_tail_clk) begin
+      slot_left1 <= rec_data_in[B1_LEFT1_MSB:B1_LEFT1_LSB];
+    end
+  end else begin : g_no_left
+    assign slot_left0 = '0;
+    assign slot_left1 = '0;
+  end
+
+  if (RIGHT_SEAM) begin : g_right
+    always_ff @(posedge slot_tail_clk) begin
+      slot_right0 <= rec_data_in[B1_RIGHT0_MSB:B1_RIGHT0_LSB];
+      slot_right1 <= rec_data_in[B1_RIGHT1_MSB:B1_RIGHT1_LSB];
+    end
+  end else begin : g_no_right
+    assign slot_right0 = '0;
+    assign slot_right1 = '0;
   end
 
   assign slot_keys_out = {slot_right1, slot_right0, slot_left1, slot_left0};

@@ -56,7 +56,10 @@ module sce_record_path (
   logic [3:0]             slot_direct;
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
-    sce_closure_queue u_lane (
+    sce_closure_queue #(
+      .LEFT_SEAM  (k != 0),
+      .RIGHT_SEAM (k != 3)
+    ) u_lane (
       .clk                 (clk),
       .rst_n               (rst_n),
       .test_mode           (test_mode),

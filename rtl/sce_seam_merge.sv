@@ -127,16 +127,10 @@ module sce_seam_merge #(
 
   assign known_type = (record_type == REC_SEAM) | (record_type == REC_LINK) | (record_type == REC_KEY_END);
 
-  // Lane 0 has no left seam, lane 3 no right seam
+  // The lanes of stripes 0 and 3 hold no key of the block's outer edges
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       record_keys[slot] = slot_keys_in[lane][slot][13];
-    end
-    if (lane == 2'd0) begin
-      record_keys[1:0] = 2'b00;
-    end
-    if (lane == 2'd3) begin
-      record_keys[3:2] = 2'b00;
     end
     record_key_count = 3'(record_keys[0]) + 3'(record_keys[1]) + 3'(record_keys[2]) + 3'(record_keys[3]);
   end
