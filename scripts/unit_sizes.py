@@ -82,7 +82,8 @@ def kind(cell):
 
 
 def unit_of(module):
-    return module.split("$")[0]
+    # Copies of a module carry $N, and each parameter set a hash of its own
+    return re.sub(r"__[0-9a-f]{8}$", "", module.split("$")[0])
 
 
 def main():
