@@ -1,7 +1,10 @@
 // ---------------------------------------------------------------------------
 // sce_closure_queue.sv : record landing, closure FIFO and landing slot
 // ---------------------------------------------------------------------------
-module sce_closure_queue (
+module sce_closure_queue #(
+  parameter bit LEFT_SEAM  = 1'b1,
+  parameter bit RIGHT_SEAM = 1'b1
+) (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 test_mode,
@@ -40,51 +43,26 @@ module sce_closure_queue (
   localparam int DEPTH = CLOSURE_CREDITS;
 
   // =========================================================================
-  // Landing flops
+  // Landing
   // =========================================================================
-  logic        land_valid;
-  logic        land_last;
-  logic [95:0] land_data;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      land_valid <= 1'b0;
-      land_last  <= 1'b0;
-    end else begin
-      land_valid <= rec_valid_in;
-      land_last  <= rec_last_in;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    land_data <= rec_data_in;
-  end
-
-  // =========================================================================
-  // Beat decode
-  // =========================================================================
+  // The port lands straight in the FIFO tail or the landing slot. Beat 0
+  // chooses the destination by its type, and beat 1 follows it there.
   logic        beat0;
   logic        beat1;
-  logic [2:0]  land_type;
-  logic        land_to_fifo;
-  logic [33:0] land_sum_i;
-
-  assign beat0        = land_valid & ~land_last;
-  assign beat1        = land_valid & land_last;
-  assign land_type    = land_data[B0_TYPE_MSB:B0_TYPE_LSB];
-  assign land_to_fifo = (land_type == REC_CLOSURE) || (land_type == REC_FRAME_END);
-  assign land_sum_i   = land_data[B0_SUM_I_MSB:B0_SUM_I_LSB];
-
+  logic [2:0]  port_type;
+  logic        port_to_fifo;
   logic        route_fifo;
-  logic [2:0]  route_type;
+
+  assign beat0        = rec_valid_in & ~rec_last_in;
+  assign beat1        = rec_valid_in & rec_last_in;
+  assign port_type    = rec_data_in[B0_TYPE_MSB:B0_TYPE_LSB];
+  assign port_to_fifo = (port_type == REC_CLOSURE) || (port_type == REC_FRAME_END);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      route_fifo   <= 1'b0;
-      route_type   <= 3'd0;
+      route_fifo <= 1'b0;
     end else if (beat0) begin
-      route_fifo   <= land_to_fifo;
-      route_type   <= land_type;
+      route_fifo <= port_to_fifo;
     end
   end
 
@@ -97,58 +75,49 @@ module sce_closure_queue (
   // =========================================================================
   // Closure FIFO
   // =========================================================================
-  logic [1:0]            write_pointer;
-  logic [1:0]            read_pointer;
-  logic [2:0]            fill;
+  // Records enter at the tail and move one entry towards the head in every
+  // cycle that the entry below is free or emptying. The head is then always
+  // entry 0, so no read multiplexer is needed.
+  localparam int TAIL = DEPTH - 1;
 
-  logic [DEPTH-1:0]      entry_end;
-  logic [DEPTH-1:0]      entry_parity;
-  logic [DEPTH-1:0]      entry_error;
+  logic [DEPTH-1:0]       entry_valid;
+  logic [DEPTH-1:0]       entry_leave;
+  logic [TAIL-1:0]        entry_space;
+  logic [DEPTH-1:0]       entry_move;
+
+  logic [DEPTH-1:0]       entry_end;
+  logic [DEPTH-1:0]       entry_parity;
+  logic [DEPTH-1:0]       entry_error;
   logic [DEPTH-1:0][33:0] entry_sum_i;
   logic [DEPTH-1:0][42:0] entry_sum_ix;
   logic [DEPTH-1:0][44:0] entry_sum_iy;
 
+  assign entry_leave[0]   = head_pop_in;
+  assign entry_move[TAIL] = fifo_push;
+
+  for (genvar entry = 0; entry < TAIL; entry++) begin : g_move
+    assign entry_space[entry]   = ~entry_valid[entry] | entry_leave[entry];
+    assign entry_move[entry]    = entry_space[entry] & entry_valid[entry+1];
+    assign entry_leave[entry+1] = entry_move[entry];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      fill          <= '0;
+      entry_valid <= '0;
     end else begin
-      if (fifo_push) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
-      if (head_pop_in) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
-      fill <= fill + 3'(fifo_push) - 3'(head_pop_in);
+      entry_valid <= entry_move | (entry_valid & ~entry_leave);
     end
   end
 
-  // Each beat loads its own fields under its own clock gate, so no field
-  // needs a hold multiplexer.
+  // The tail loads from the port beat by beat, every other entry from the
+  // entry behind it. A beat 0 can find a record left in the tail only while
+  // four records are held, which the lane's four closure credits rule out.
+  logic tail_header_load;
+
+  assign tail_header_load = beat0 & port_to_fifo;
+
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic header_load;
-    logic tail_load;
-    logic header_clk;
-    logic tail_clk;
-
-    assign header_load = (write_pointer == 2'(entry)) & beat0 & land_to_fifo;
-    assign tail_load   = (write_pointer == 2'(entry)) & fifo_push;
-
-    sce_clock_gate u_header_gate (
-      .clk       (clk),
-      .enable_in (header_load),
-      .test_mode (test_mode),
-      .clk_out   (header_clk)
-    );
-
-    sce_clock_gate u_tail_gate (
-      .clk       (clk),
-      .enable_in (tail_load),
-      .test_mode (test_mode),
-      .clk_out   (tail_clk)
-    );
-
+    logic        header_clk;
     logic        end_flag;
     logic        parity;
     logic        error;
@@ -156,16 +125,50 @@ module sce_closure_queue (
     logic [42:0] sum_ix;
     logic [44:0] sum_iy;
 
-    always_ff @(posedge header_clk) begin
-      end_flag <= (land_type == REC_FRAME_END);
-      parity   <= land_data[B0_PARITY];
-      error    <= land_data[B0_ERROR];
-      sum_i    <= land_sum_i;
-      sum_ix   <= land_data[B0_SUM_IX_MSB:B0_SUM_IX_LSB];
-    end
+    if (entry == TAIL) begin : g_tail
+      logic sum_clk;
 
-    always_ff @(posedge tail_clk) begin
-      sum_iy <= land_data[B1_SUM_IY_MSB:B1_SUM_IY_LSB];
+      sce_clock_gate u_header_gate (
+        .clk       (clk),
+        .enable_in (tail_header_load),
+        .test_mode (test_mode),
+        .clk_out   (header_clk)
+      );
+
+      sce_clock_gate u_sum_gate (
+        .clk       (clk),
+        .enable_in (fifo_push),
+        .test_mode (test_mode),
+        .clk_out   (sum_clk)
+      );
+
+      always_ff @(posedge header_clk) begin
+        end_flag <= (port_type == REC_FRAME_END);
+        parity   <= rec_data_in[B0_PARITY];
+        error    <= rec_data_in[B0_ERROR];
+        sum_i    <= rec_data_in[B0_SUM_I_MSB:B0_SUM_I_LSB];
+        sum_ix   <= rec_data_in[B0_SUM_IX_MSB:B0_SUM_IX_LSB];
+      end
+
+      always_ff @(posedge sum_clk) begin
+        sum_iy <= rec_data_in[B1_SUM_IY_MSB:B1_SUM_IY_LSB];
+      end
+    end else begin : g_body
+      sce_clock_gate u_move_gate (
+        .clk       (clk),
+        .enable_in (entry_move[entry]),
+        .test_mode (test_mode),
+        .clk_out   (header_clk)
+      );
+
+      always_ff @(posedge header_clk) begin
+        end_flag <= entry_end[entry+1];
+        parity   <= entry_parity[entry+1];
+        error    <= entry_error[entry+1];
+        sum_i    <= entry_sum_i[entry+1];
+        sum_ix   <= entry_sum_ix[entry+1];
+        sum_iy   <= entry_sum_iy[entry+1];
+      end
     end
 
     assign entry_end[entry]    = end_flag;
@@ -176,13 +179,13 @@ module sce_closure_queue (
     assign entry_sum_iy[entry] = sum_iy;
   end
 
-  assign head_valid_out  = (fill != 3'd0);
-  assign head_end_out    = entry_end[read_pointer];
-  assign head_parity_out = entry_parity[read_pointer];
-  assign head_error_out  = entry_error[read_pointer];
-  assign head_sum_i_out  = entry_sum_i[read_pointer];
-  assign head_sum_ix_out = entry_sum_ix[read_pointer];
-  assign head_sum_iy_out = entry_sum_iy[read_pointer];
+  assign head_valid_out  = entry_valid[0];
+  assign head_end_out    = entry_end[0];
+  assign head_parity_out = entry_parity[0];
+  assign head_error_out  = entry_error[0];
+  assign head_sum_i_out  = entry_sum_i[0];
+  assign head_sum_ix_out = entry_sum_ix[0];
+  assign head_sum_iy_out = entry_sum_iy[0];
 
   // =========================================================================
   // Landing slot
@@ -195,7 +198,7 @@ module sce_closure_queue (
   logic        slot_header_clk;
   logic        slot_tail_clk;
 
-  assign slot_header_load = beat0 & ~land_to_fifo;
+  assign slot_header_load = beat0 & ~port_to_fifo;
 
   sce_clock_gate u_slot_header_gate (
     .clk       (clk),
@@ -212,19 +215,40 @@ module sce_closure_queue (
   );
 
   always_ff @(posedge slot_header_clk) begin
-    slot_type_out    <= land_type;
-    slot_parity_out  <= land_data[B0_PARITY];
-    slot_error_out   <= land_data[B0_ERROR];
-    slot_sum_i_out   <= land_sum_i;
-    slot_sum_ix_out  <= land_data[B0_SUM_IX_MSB:B0_SUM_IX_LSB];
-    slot_left0       <= land_data[B0_LEFT0_MSB:B0_LEFT0_LSB];
+    slot_type_out    <= port_type;
+    slot_parity_out  <= rec_data_in[B0_PARITY];
+    slot_error_out   <= rec_data_in[B0_ERROR];
+    slot_sum_i_out   <= rec_data_in[B0_SUM_I_MSB:B0_SUM_I_LSB];
+    slot_sum_ix_out  <= rec_data_in[B0_SUM_IX_MSB:B0_SUM_IX_LSB];
   end
 
   always_ff @(posedge slot_tail_clk) begin
-    slot_sum_iy_out  <= land_data[B1_SUM_IY_MSB:B1_SUM_IY_LSB];
-    slot_left1       <= land_data[B1_LEFT1_MSB:B1_LEFT1_LSB];
-    slot_right0      <= land_data[B1_RIGHT0_MSB:B1_RIGHT0_LSB];
-    slot_right1      <= land_data[B1_RIGHT1_MSB:B1_RIGHT1_LSB];
+    slot_sum_iy_out  <= rec_data_in[B1_SUM_IY_MSB:B1_SUM_IY_LSB];
+  end
+
+  // The top ignores the keys of the block's outer edges, so the lanes of
+  // stripes 0 and 3 keep no key of that side
+  if (LEFT_SEAM) begin : g_left
+    always_ff @(posedge slot_header_clk) begin
+      slot_left0 <= rec_data_in[B0_LEFT0_MSB:B0_LEFT0_LSB];
+    end
+
+    always_ff @(posedge slot_tail_clk) begin
+      slot_left1 <= rec_data_in[B1_LEFT1_MSB:B1_LEFT1_LSB];
+    end
+  end else begin : g_no_left
+    assign slot_left0 = '0;
+    assign slot_left1 = '0;
+  end
+
+  if (RIGHT_SEAM) begin : g_right
+    always_ff @(posedge slot_tail_clk) begin
+      slot_right0 <= rec_data_in[B1_RIGHT0_MSB:B1_RIGHT0_LSB];
+      slot_right1 <= rec_data_in[B1_RIGHT1_MSB:B1_RIGHT1_LSB];
+    end
+  end else begin : g_no_right
+    assign slot_right0 = '0;
+    assign slot_right1 = '0;
   end
 
   assign slot_keys_out = {slot_right1, slot_right0, slot_left1, slot_left0};

@@ -29,11 +29,16 @@ module sce_seam_merge #(
   // Completed union towards the divider
   output logic                     union_valid_out,
   output logic                     union_error_out,
-  output logic [35:0]              union_sum_i_out,
-  output logic [46:0]              union_sum_ix_out,
-  output logic [46:0]              union_sum_iy_out,
-  input  logic                     union_read_in,
+  output logic                     union_empty_out,
   input  logic                     union_take_in,
+
+  // Sum read port, shared by the dispatch and the merge engine
+  input  logic                     port_read_in,
+  input  logic                     port_union_in,
+  input  logic [3:0]               port_slot_in,
+  output logic [35:0]              port_sum_i_out,
+  output logic [46:0]              port_sum_ix_out,
+  output logic [46:0]              port_sum_iy_out,
 
   // Status
   output logic                     cur_unions_out,
@@ -66,11 +71,14 @@ module sce_seam_merge #(
   logic [UNIONS-1:0]             union_parity;
   logic [UNIONS-1:0]             union_complete;
   logic [UNIONS-1:0]             union_error;
-  logic [UNIONS-1:0]             union_blank;
+  logic [UNIONS-1:0]             union_empty;
   logic [UNIONS-1:0][OB-1:0]     union_open;
   logic [UNIONS-1:0][35:0]       union_sum_i;
   logic [UNIONS-1:0][46:0]       union_sum_ix;
   logic [UNIONS-1:0][46:0]       union_sum_iy;
+  logic [35:0]                   work_sum_i;
+  logic [46:0]                   work_sum_ix;
+  logic [46:0]                   work_sum_iy;
 
   logic [KEYS-1:0]               key_used;
   logic [KEYS-1:0][1:0]          key_seam;
@@ -82,28 +90,26 @@ module sce_seam_merge #(
 
   logic                          pick_valid;
   logic [UB-1:0]                 pick_index;
-  logic                          sum_write;
-  logic [UB-1:0]                 sum_target;
+  logic [UNIONS-1:0]             pick_select;
 
   // =========================================================================
   // Merge engine state
   // =========================================================================
-  merge_state_t    state;
-  logic [1:0]      lane;
-  logic [1:0]      lane_next;
-  logic [3:0]      todo;
-  logic [1:0]      offset_todo;
-  logic            work_valid;
-  logic [UB-1:0]   work_union;
-  logic [UB-1:0]   merge_source;
-  logic            look_hit;
-  logic [KB-1:0]   look_key;
-  logic [UB-1:0]   look_union;
-  logic            look_right;
-  logic            look_last;
-  logic [1:0]      look_seam;
-  logic [11:0]     look_line;
-  logic [KB:0]     free_keys;
+  merge_state_t        state;
+  logic [1:0]          lane;
+  logic [1:0]          lane_next;
+  logic [3:0]          todo;
+  logic [1:0]          offset_todo;
+  logic                work_valid;
+  logic                work_fresh;
+  logic [UB-1:0]       work_union;
+  logic [3:0]          engine_slot_select;
+  logic [UNIONS-1:0]   engine_union_select;
+  logic [UB-1:0]       merge_source;
+  logic                look_hit;
+  logic [KB-1:0]       look_key;
+  logic [UB-1:0]       look_union;
+  logic [KB:0]         free_keys;
 
   // Current record
   logic [2:0]      record_type;
@@ -121,16 +127,10 @@ module sce_seam_merge #(
 
   assign known_type = (record_type == REC_SEAM) | (record_type == REC_LINK) | (record_type == REC_KEY_END);
 
-  // Lane 0 has no left seam, lane 3 no right seam
+  // The lanes of stripes 0 and 3 hold no key of the block's outer edges
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       record_keys[slot] = slot_keys_in[lane][slot][13];
-    end
-    if (lane == 2'd0) begin
-      record_keys[1:0] = 2'b00;
-    end
-    if (lane == 2'd3) begin
-      record_keys[3:2] = 2'b00;
     end
     record_key_count = 3'(record_keys[0]) + 3'(record_keys[1]) + 3'(record_keys[2]) + 3'(record_keys[3]);
   end
@@ -152,7 +152,8 @@ module sce_seam_merge #(
     end
   end
 
-  // Next key of the record, registered one cycle ahead of its lookup
+  // Next key of the record, registered one cycle ahead of its lookup. It is
+  // held until the end of the update step, which writes the key table from it.
   logic [3:0]  pick_from;
   logic [1:0]  slot_pick;
   logic [12:0] pick_key;
@@ -229,26 +230,23 @@ module sce_seam_merge #(
   // =========================================================================
   // Engine sequence
   // =========================================================================
-  // The merge source is read through the port that the dispatch uses, so a
-  // merge waits in the cycle the dispatch reads a completed union.
-  logic          merging;
-  logic [UB-1:0] read_select;
-  logic [35:0]   read_sum_i;
-  logic [46:0]   read_sum_ix;
-  logic [46:0]   read_sum_iy;
+  // The steps that read sums wait while the dispatch holds the read port
+  logic step;
+  logic merging;
+  logic summing;
+  logic ending;
 
-  assign merging     = (state == M_MERGE) & ~union_read_in;
-  assign read_select = merging ? merge_source : pick_index;
-  assign read_sum_i  = union_sum_i[read_select];
-  assign read_sum_ix = union_sum_ix[read_select];
-  assign read_sum_iy = union_sum_iy[read_select];
+  assign step    = ~port_read_in;
+  assign merging = (state == M_MERGE) & step;
+  assign summing = (state == M_SUM) & step;
+  assign ending  = (state == M_END) & step;
 
   logic finished;
   logic overflow;
   logic [UB-1:0] alloc_union;
 
-  assign finished    = look_hit & look_last
-                     & (look_right ? key_done_left[look_key] : key_done_right[look_key]);
+  assign finished    = look_hit & pick_last_q
+                     & (pick_right_q ? key_done_left[look_key] : key_done_right[look_key]);
   assign overflow    = (free_keys < (KB + 1)'(record_key_count)) | ~union_free;
   assign alloc_union = union_first_free;
 
@@ -259,15 +257,14 @@ module sce_seam_merge #(
       todo         <= '0;
       offset_todo  <= '0;
       work_valid   <= 1'b0;
+      work_fresh   <= 1'b0;
       work_union   <= '0;
+      engine_slot_select  <= '0;
+      engine_union_select <= '0;
       merge_source <= '0;
       look_hit     <= 1'b0;
       look_key     <= '0;
       look_union   <= '0;
-      look_right   <= 1'b0;
-      look_last    <= 1'b0;
-      look_seam    <= '0;
-      look_line    <= '0;
     end else begin
       case (state)
         M_IDLE: begin
@@ -281,20 +278,18 @@ module sce_seam_merge #(
           todo            <= record_keys;
           todo[slot_pick] <= 1'b0;
           work_valid      <= 1'b0;
+          work_fresh      <= 1'b0;
           state           <= (overflow || !known_type) ? M_IDLE : M_LOOK;
         end
 
         M_LOOK: begin
           if (!pick_ready) begin
-            state <= M_SUM;
+            engine_slot_select <= (record_type == REC_SEAM) ? 4'd1 << lane : 4'd0;
+            state              <= M_SUM;
           end else begin
             look_hit   <= lookup_hit;
             look_key   <= lookup_hit ? lookup_key : key_first_free;
             look_union <= key_union[lookup_key];
-            look_right <= pick_right_q;
-            look_last  <= pick_last_q;
-            look_seam  <= pick_seam_q;
-            look_line  <= pick_line_q;
             state      <= M_UPDATE;
           end
         end
@@ -307,44 +302,64 @@ module sce_seam_merge #(
               work_valid <= 1'b1;
               work_union <= look_union;
             end else if (look_union != work_union) begin
-              merge_source <= look_union;
-              state        <= M_MERGE;
+              merge_source        <= look_union;
+              engine_union_select <= UNIONS'(1) << look_union;
+              state               <= M_MERGE;
             end
           end else if (!work_valid) begin
             work_valid <= 1'b1;
+            work_fresh <= 1'b1;
             work_union <= alloc_union;
           end
         end
 
         M_MERGE: begin
-          if (!union_read_in) begin
-            state <= M_LOOK;
+          if (step) begin
+            engine_union_select <= '0;
+            state               <= M_LOOK;
           end
         end
 
         M_SUM: begin
-          if (record_type == REC_SEAM && !work_valid) begin
-            work_valid <= 1'b1;
-            work_union <= alloc_union;
+          if (step) begin
+            if (record_type == REC_SEAM && !work_valid) begin
+              work_valid <= 1'b1;
+              work_fresh <= 1'b1;
+              work_union <= alloc_union;
+            end
+            if (record_type == REC_SEAM && lane != 2'd0) begin
+              offset_todo <= lane;
+              state       <= M_OFFSET;
+            end else begin
+              engine_slot_select  <= '0;
+              engine_union_select <= (work_valid && !work_fresh) ? UNIONS'(1) << work_union : '0;
+              state               <= M_END;
+            end
           end
-          offset_todo <= lane;
-          state       <= (record_type == REC_SEAM && lane != 2'd0) ? M_OFFSET : M_END;
         end
 
-        // Stripe k sums local columns: add k * 1024 * I to Ix in up to two steps
+        // Stripe k sums local columns: add k * 1024 * I to Ix in up to two
+        // steps. The offset steps left are zero outside this state.
         M_OFFSET: begin
-          if (offset_todo[0]) begin
-            offset_todo[0] <= 1'b0;
-          end else begin
-            offset_todo[1] <= 1'b0;
-          end
-          if (offset_todo == 2'b01 || offset_todo == 2'b10) begin
-            state <= M_END;
+          if (step) begin
+            if (offset_todo[0]) begin
+              offset_todo[0] <= 1'b0;
+            end else begin
+              offset_todo[1] <= 1'b0;
+            end
+            if (offset_todo == 2'b01 || offset_todo == 2'b10) begin
+              engine_slot_select  <= '0;
+              engine_union_select <= work_fresh ? '0 : UNIONS'(1) << work_union;
+              state               <= M_END;
+            end
           end
         end
 
         default: begin
-          state <= M_IDLE;
+          if (step) begin
+            engine_union_select <= '0;
+            state               <= M_IDLE;
+          end
         end
       endcase
     end
@@ -378,7 +393,7 @@ module sce_seam_merge #(
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       slot_release_out[k] = (lane == 2'(k))
-                          & ((state == M_END) | (check_overflow & (record_type != REC_SEAM))
+                          & (ending | (check_overflow & (record_type != REC_SEAM))
                              | ((state == M_CHECK) & ~known_type));
     end
   end
@@ -404,12 +419,11 @@ module sce_seam_merge #(
   // =========================================================================
   // Key table
   // =========================================================================
+  logic [KEYS-1:0] key_fill;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       key_used       <= '0;
-      key_seam       <= '0;
-      key_parity     <= '0;
-      key_line       <= '0;
       key_union      <= '0;
       key_done_left  <= '0;
       key_done_right <= '0;
@@ -421,10 +435,10 @@ module sce_seam_merge #(
 
         if (state == M_UPDATE && look_key == KB'(entry)) begin
           if (look_hit) begin
-            if (look_last && look_right) begin
+            if (pick_last_q && pick_right_q) begin
               key_done_right[entry] <= 1'b1;
             end
-            if (look_last && !look_right) begin
+            if (pick_last_q && !pick_right_q) begin
               key_done_left[entry] <= 1'b1;
             end
             if (finished) begin
@@ -432,12 +446,9 @@ module sce_seam_merge #(
             end
           end else begin
             key_used[entry]       <= 1'b1;
-            key_seam[entry]       <= look_seam;
-            key_parity[entry]     <= record_parity;
-            key_line[entry]       <= look_line;
             key_union[entry]      <= work_valid ? work_union : alloc_union;
-            key_done_left[entry]  <= look_last & ~look_right;
-            key_done_right[entry] <= look_last & look_right;
+            key_done_left[entry]  <= pick_last_q & ~pick_right_q;
+            key_done_right[entry] <= pick_last_q & pick_right_q;
           end
         end
 
@@ -446,6 +457,33 @@ module sce_seam_merge #(
         end
       end
     end
+  end
+
+  // A key's name is written once, when the key enters the table
+  for (genvar entry = 0; entry < KEYS; entry++) begin : g_key
+    logic        name_clk;
+    logic [1:0]  seam;
+    logic        parity;
+    logic [11:0] line;
+
+    assign key_fill[entry] = (state == M_UPDATE) & ~look_hit & (look_key == KB'(entry));
+
+    sce_clock_gate u_gate (
+      .clk       (clk),
+      .enable_in (key_fill[entry]),
+      .test_mode (test_mode),
+      .clk_out   (name_clk)
+    );
+
+    always_ff @(posedge name_clk) begin
+      seam   <= pick_seam_q;
+      parity <= record_parity;
+      line   <= pick_line_q;
+    end
+
+    assign key_seam[entry]   = seam;
+    assign key_parity[entry] = parity;
+    assign key_line[entry]   = line;
   end
 
   // =========================================================================
@@ -474,10 +512,31 @@ module sce_seam_merge #(
   // New union for a key miss or for a record without keys
   logic alloc_now;
   logic alloc_with_sums;
+  logic write_back;
 
   assign alloc_now       = ((state == M_UPDATE) & ~look_hit & ~work_valid)
                          | alloc_with_sums;
-  assign alloc_with_sums = (state == M_SUM) & (record_type == REC_SEAM) & ~work_valid;
+  assign alloc_with_sums = summing & (record_type == REC_SEAM) & ~work_valid;
+
+  // Open keys of the one union that a step changes: a finished key, a new
+  // key of the work union, or the keys of a merged union
+  logic          open_write;
+  logic [UB-1:0] open_target;
+  logic [OB-1:0] open_change;
+  logic [OB-1:0] open_next;
+
+  always_comb begin
+    open_write  = merging | ((state == M_UPDATE) & ((look_hit & finished) | (~look_hit & work_valid)));
+    open_target = ((state == M_UPDATE) && look_hit) ? look_union : work_union;
+    if (merging) begin
+      open_change = union_open[merge_source];
+    end else if (look_hit) begin
+      open_change = '1;
+    end else begin
+      open_change = OB'(1);
+    end
+    open_next = union_open[open_target] + open_change;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -485,10 +544,11 @@ module sce_seam_merge #(
       union_parity    <= '0;
       union_complete  <= '0;
       union_error     <= '0;
-      union_blank     <= '0;
+      union_empty     <= '0;
       union_open      <= '0;
       pick_valid      <= 1'b0;
       pick_index      <= '0;
+      pick_select     <= '0;
       flush_error_out <= 1'b0;
     end else begin
       for (int entry = 0; entry < UNIONS; entry++) begin
@@ -505,36 +565,26 @@ module sce_seam_merge #(
           union_open[entry]     <= alloc_with_sums ? OB'(0) : OB'(1);
         end
 
-        // A union made by a key miss holds no sums until a record adds them
-        if (alloc_now && alloc_union == UB'(entry)) begin
-          union_blank[entry] <= ~alloc_with_sums;
-        end else if (sum_write && sum_target == UB'(entry)) begin
-          union_blank[entry] <= 1'b0;
-        end
-
-        if (state == M_UPDATE && UB'(entry) == (look_hit ? look_union : work_union)) begin
-          if (look_hit && finished) begin
-            union_open[entry] <= union_open[entry] - OB'(1);
-          end
-          if (!look_hit && work_valid) begin
-            union_open[entry] <= union_open[entry] + OB'(1);
-          end
+        if (open_write && UB'(entry) == open_target) begin
+          union_open[entry] <= open_next;
         end
 
         if (merging && UB'(entry) == work_union) begin
-          union_open[entry]  <= union_open[entry] + union_open[merge_source];
           union_error[entry] <= union_error[entry] | union_error[merge_source];
         end
         if (merging && UB'(entry) == merge_source) begin
           union_used[entry] <= 1'b0;
         end
 
-        if (state == M_SUM && work_valid && UB'(entry) == work_union && record_type == REC_SEAM) begin
+        if (summing && work_valid && UB'(entry) == work_union && record_type == REC_SEAM) begin
           union_error[entry] <= union_error[entry] | record_error;
         end
 
-        if (state == M_END && work_valid && UB'(entry) == work_union && union_open[entry] == OB'(0)) begin
-          union_complete[entry] <= 1'b1;
+        if (write_back && UB'(entry) == work_union) begin
+          union_empty[entry] <= (work_sum_i == '0);
+          if (union_open[entry] == OB'(0)) begin
+            union_complete[entry] <= 1'b1;
+          end
         end
 
         if (union_take_in && pick_valid && pick_index == UB'(entry)) begin
@@ -545,8 +595,9 @@ module sce_seam_merge #(
       if (union_take_in) begin
         pick_valid <= 1'b0;
       end else if (!pick_valid && pick_found) begin
-        pick_valid <= 1'b1;
-        pick_index <= pick_next;
+        pick_valid  <= 1'b1;
+        pick_index  <= pick_next;
+        pick_select <= UNIONS'(1) << pick_next;
       end
 
       flush_error_out <= |flush_hit;
@@ -554,8 +605,46 @@ module sce_seam_merge #(
   end
 
   // =========================================================================
+  // Sum read port
+  // =========================================================================
+  // The selects come from registers, and a port with no select reads zero,
+  // which the end step of a new union uses in place of its stored sums.
+  logic [3:0]        port_slot_select;
+  logic [UNIONS-1:0] port_union_select;
+
+  always_comb begin
+    port_slot_select = port_slot_in | (engine_slot_select & {4{~port_read_in}});
+    for (int entry = 0; entry < UNIONS; entry++) begin
+      port_union_select[entry] = (port_union_in & pick_select[entry])
+                               | (engine_union_select[entry] & ~port_read_in);
+    end
+
+    port_sum_i_out  = '0;
+    port_sum_ix_out = '0;
+    port_sum_iy_out = '0;
+    for (int k = 0; k < 4; k++) begin
+      port_sum_i_out  |= {36{port_slot_select[k]}} & 36'(slot_sum_i_in[k]);
+      port_sum_ix_out |= {47{port_slot_select[k]}} & 47'(slot_sum_ix_in[k]);
+      port_sum_iy_out |= {47{port_slot_select[k]}} & 47'(slot_sum_iy_in[k]);
+    end
+    for (int entry = 0; entry < UNIONS; entry++) begin
+      port_sum_i_out  |= {36{port_union_select[entry]}} & union_sum_i[entry];
+      port_sum_ix_out |= {47{port_union_select[entry]}} & union_sum_ix[entry];
+      port_sum_iy_out |= {47{port_union_select[entry]}} & union_sum_iy[entry];
+    end
+  end
+
+  // =========================================================================
   // Union sums
   // =========================================================================
+  // A record's sums and the unions that it joins add up in the work register,
+  // and the end step adds the work union's stored sums, so the table needs one
+  // read port only. The work register is written back in the next cycle,
+  // which the idle step of the engine always is.
+  logic            work_load;
+  logic            work_sums_valid;
+  logic            work_clk;
+
   logic [35:0]     base_i;
   logic [46:0]     base_ix;
   logic [46:0]     base_iy;
@@ -566,48 +655,60 @@ module sce_seam_merge #(
   logic [46:0]     next_ix;
   logic [46:0]     next_iy;
 
-  always_comb begin
-    sum_write  = 1'b0;
-    sum_target = work_union;
-    if (merging || state == M_OFFSET) begin
-      sum_write = 1'b1;
-    end
-    if (state == M_SUM && record_type == REC_SEAM) begin
-      sum_write  = 1'b1;
-      sum_target = work_valid ? work_union : alloc_union;
-    end
+  assign work_load = merging | (summing & (record_type == REC_SEAM)) | ((offset_todo != 2'd0) & step)
+                   | (ending & work_valid);
 
-    if ((state == M_SUM && !work_valid) || union_blank[work_union]) begin
+  always_comb begin
+    if (work_sums_valid) begin
+      base_i  = work_sum_i;
+      base_ix = work_sum_ix;
+      base_iy = work_sum_iy;
+    end else begin
       base_i  = '0;
       base_ix = '0;
       base_iy = '0;
-    end else begin
-      base_i  = union_sum_i[work_union];
-      base_ix = union_sum_ix[work_union];
-      base_iy = union_sum_iy[work_union];
     end
 
-    if (state == M_MERGE && union_blank[merge_source]) begin
+    if (offset_todo != 2'd0) begin
       addend_i  = '0;
-      addend_ix = '0;
-      addend_iy = '0;
-    end else if (state == M_MERGE) begin
-      addend_i  = read_sum_i;
-      addend_ix = read_sum_ix;
-      addend_iy = read_sum_iy;
-    end else if (state == M_OFFSET) begin
-      addend_i  = '0;
-      addend_ix = offset_todo[0] ? 47'({slot_sum_i_in[lane], 10'd0}) : 47'({slot_sum_i_in[lane], 11'd0});
+      addend_ix = offset_todo[0] ? 47'({port_sum_i_out, 10'd0}) : {port_sum_i_out, 11'd0};
       addend_iy = '0;
     end else begin
-      addend_i  = 36'(slot_sum_i_in[lane]);
-      addend_ix = 47'(slot_sum_ix_in[lane]);
-      addend_iy = 47'(slot_sum_iy_in[lane]);
+      addend_i  = port_sum_i_out;
+      addend_ix = port_sum_ix_out;
+      addend_iy = port_sum_iy_out;
     end
 
     next_i  = base_i + addend_i;
     next_ix = base_ix + addend_ix;
     next_iy = base_iy + addend_iy;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_sums_valid <= 1'b0;
+      write_back      <= 1'b0;
+    end else begin
+      if (state == M_CHECK) begin
+        work_sums_valid <= 1'b0;
+      end else if (work_load) begin
+        work_sums_valid <= 1'b1;
+      end
+      write_back <= ending & work_valid;
+    end
+  end
+
+  sce_clock_gate u_work_gate (
+    .clk       (clk),
+    .enable_in (work_load),
+    .test_mode (test_mode),
+    .clk_out   (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    work_sum_i  <= next_i;
+    work_sum_ix <= next_ix;
+    work_sum_iy <= next_iy;
   end
 
   for (genvar entry = 0; entry < UNIONS; entry++) begin : g_union
@@ -617,7 +718,7 @@ module sce_seam_merge #(
     logic [46:0] sum_ix;
     logic [46:0] sum_iy;
 
-    assign load = sum_write & (sum_target == UB'(entry));
+    assign load = write_back & (work_union == UB'(entry));
 
     sce_clock_gate u_gate (
       .clk       (clk),
@@ -627,9 +728,9 @@ module sce_seam_merge #(
     );
 
     always_ff @(posedge sum_clk) begin
-      sum_i  <= next_i;
-      sum_ix <= next_ix;
-      sum_iy <= next_iy;
+      sum_i  <= work_sum_i;
+      sum_ix <= work_sum_ix;
+      sum_iy <= work_sum_iy;
     end
 
     assign union_sum_i[entry]  = sum_i;
@@ -640,11 +741,9 @@ module sce_seam_merge #(
   // =========================================================================
   // Outputs
   // =========================================================================
-  assign union_valid_out  = pick_valid;
-  assign union_error_out  = union_error[pick_index];
-  assign union_sum_i_out  = union_blank[pick_index] ? '0 : read_sum_i;
-  assign union_sum_ix_out = read_sum_ix;
-  assign union_sum_iy_out = read_sum_iy;
+  assign union_valid_out = pick_valid;
+  assign union_error_out = union_error[pick_index];
+  assign union_empty_out = union_empty[pick_index];
 
   always_comb begin
     cur_unions_out = 1'b0;
