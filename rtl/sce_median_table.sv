@@ -22,7 +22,6 @@ module sce_median_table (
   output logic [3:0][11:0] bg_value_out
 );
 
-  localparam int MEDIAN_DEPTH  = 8;
   localparam int REQUEST_DEPTH = 2;
   localparam int CLEAR_WORDS   = 256;
   localparam int LAST_STEP     = 10;
@@ -53,56 +52,69 @@ module sce_median_table (
   end
 
   // =========================================================================
-  // Median queues, one per stripe
+  // Median slots, one per tile of each stripe
   // =========================================================================
-  // A stripe sends at most eight medians per tile row, so eight entries
-  // never fill even when all four stripes finish a row together.
-  logic [3:0][MEDIAN_DEPTH-1:0][19:0] median_queue;
-  logic [3:0][2:0]                    median_head;
-  logic [3:0][2:0]                    median_tail;
-  logic [3:0][3:0]                    median_count;
-  logic [3:0]                         median_pop;
-  logic [3:0]                         median_waiting;
+  // A tile row's eight medians are gathered into the two table words of their
+  // stripe, and a word is written with the mask of its pending tiles. A slot is
+  // reused only by the next tile row of its stripe, at least 128 lines later,
+  // so the row of the last median stands for every pending slot.
+  logic [3:0][7:0][11:0] slot_value;
+  logic [3:0][7:0]       slot_pending;
+  logic [3:0][4:0]       slot_row;
+  logic [3:0][1:0]       word_waiting;
+  logic [3:0]            median_waiting;
+  logic [3:0][7:0]       slot_written;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      median_waiting[k] = median_count[k] != 4'd0;
+      word_waiting[k][0] = |slot_pending[k][3:0];
+      word_waiting[k][1] = |slot_pending[k][7:4];
+      median_waiting[k]  = |word_waiting[k];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      median_head  <= '0;
-      median_tail  <= '0;
-      median_count <= '0;
+      slot_pending <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        if (med_valid[k] & (median_count[k] != 4'(MEDIAN_DEPTH))) begin
-          median_tail[k] <= median_tail[k] + 3'd1;
+        for (int t = 0; t < 8; t++) begin
+          if (med_valid[k] & (med_entry[k][14:12] == 3'(t))) begin
+            slot_pending[k][t] <= 1'b1;
+          end else if (slot_written[k][t]) begin
+            slot_pending[k][t] <= 1'b0;
+          end
         end
-        if (median_pop[k]) begin
-          median_head[k] <= median_head[k] + 3'd1;
-        end
-        median_count[k] <= median_count[k]
-                           + {3'd0, med_valid[k] & (median_count[k] != 4'(MEDIAN_DEPTH))}
-                           - {3'd0, median_pop[k]};
       end
     end
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_median_stripe
-    for (genvar e = 0; e < MEDIAN_DEPTH; e++) begin : g_median_entry
-      logic entry_clk;
+    logic row_clk;
 
-      sce_clock_gate u_entry_gate (
+    sce_clock_gate u_row_gate (
+      .clk       (clk),
+      .enable_in (med_valid[k]),
+      .test_mode (test_mode),
+      .clk_out   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      slot_row[k] <= med_entry[k][19:15];
+    end
+
+    for (genvar t = 0; t < 8; t++) begin : g_median_slot
+      logic slot_clk;
+
+      sce_clock_gate u_slot_gate (
         .clk       (clk),
-        .enable_in (med_valid[k] & (median_count[k] != 4'(MEDIAN_DEPTH)) & (median_tail[k] == 3'(e))),
+        .enable_in (med_valid[k] & (med_entry[k][14:12] == 3'(t))),
         .test_mode (test_mode),
-        .clk_out   (entry_clk)
+        .clk_out   (slot_clk)
       );
 
-      always_ff @(posedge entry_clk) begin
-        median_queue[k][e] <= med_entry[k];
+      always_ff @(posedge slot_clk) begin
+        slot_value[k][t] <= med_entry[k][11:0];
       end
     end
   end
@@ -285,12 +297,13 @@ module sce_median_table (
   // =========================================================================
   // Table RAM port
   // =========================================================================
-  // One access per cycle: clear, then answer reads, then median writes in
-  // rotating order.
+  // One access per cycle: clear, then answer reads, then median words with
+  // the stripes in rotating order.
   logic [1:0]  write_priority;
   logic [1:0]  write_choice;
+  logic        write_half;
   logic        write_grant;
-  logic [19:0] write_entry;
+  logic [3:0]  write_lanes;
   logic        ram_enable;
   logic        ram_write;
   logic [7:0]  ram_address;
@@ -307,12 +320,13 @@ module sce_median_table (
   end
 
   assign write_grant = ~clearing & ~answer_read & (|median_waiting);
-  assign write_entry = median_queue[write_choice][median_head[write_choice]];
+  assign write_half  = ~word_waiting[write_choice][0];
+  assign write_lanes = write_half ? slot_pending[write_choice][7:4] : slot_pending[write_choice][3:0];
 
   always_comb begin
-    median_pop = '0;
+    slot_written = '0;
     if (write_grant) begin
-      median_pop[write_choice] = 1'b1;
+      slot_written[write_choice] = write_half ? 8'hF0 : 8'h0F;
     end
   end
 
@@ -340,11 +354,13 @@ module sce_median_table (
       ram_enable  = 1'b1;
       ram_address = {answer_row, answer_stripe, answer_step[2]};
     end else if (write_grant) begin
-      ram_enable     = 1'b1;
-      ram_write      = 1'b1;
-      ram_address    = {write_entry[19:15], write_choice, write_entry[14]};
-      ram_write_data = {4{1'b1, 3'b000, write_entry[11:0]}};
-      ram_mask       = 64'hFFFF << {write_entry[13:12], 4'b0000};
+      ram_enable  = 1'b1;
+      ram_write   = 1'b1;
+      ram_address = {slot_row[write_choice], write_choice, write_half};
+      for (int lane = 0; lane < 4; lane++) begin
+        ram_write_data[16*lane +: 16] = {4'b1000, slot_value[write_choice][{write_half, 2'(lane)}]};
+        ram_mask[16*lane +: 16]       = {16{write_lanes[lane]}};
+      end
     end
   end
 
