@@ -130,26 +130,21 @@ module sce_star_list (
   logic [1:0]       bright_clk;
   logic [1:0]       bright_load;
 
-  // Insert queue
-  logic [1:0][63:0] queue_data;
-  logic [1:0]       queue_fill;
-  logic             queue_read;
-  logic             queue_write;
-  logic [63:0]      queue_in;
-  logic             queue_push;
-
   logic             replace;
   logic             compare_now;
 
-  assign compare_now     = star_valid_in & (queue_fill != 2'd2);
+  // A star that meets a valid brightest register is compared only when the
+  // heap engine takes the fainter of the two in the same cycle. The divider
+  // holds its result until then, so the heap needs no queue of its own.
+  assign insert_valid    = star_valid_in & bright_valid[cur_bank];
+  assign compare_now     = star_valid_in & (~bright_valid[cur_bank] | insert_take);
   assign star_take_out   = compare_now;
   assign urgent_done_out = compare_now & star_urgent_in;
 
   // The brightest star stays outside the heap until it is sent
   assign replace     = bright_valid[cur_bank] & ~bright_sent[cur_bank]
                      & (star_in[63:44] > bright[cur_bank][63:44]);
-  assign queue_push  = compare_now & bright_valid[cur_bank];
-  assign queue_in    = replace ? bright[cur_bank] : star_in;
+  assign insert_data = replace ? bright[cur_bank] : star_in;
 
   for (genvar b = 0; b < 2; b++) begin : g_bright
     assign bright_load[b] = compare_now & (cur_bank == 1'(b)) & (~bright_valid[b] | replace);
@@ -170,32 +165,6 @@ module sce_star_list (
     assign bright[b] = star;
   end
 
-  // Two-entry insert queue
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_data[queue_write] <= queue_in;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_fill  <= '0;
-      queue_read  <= 1'b0;
-      queue_write <= 1'b0;
-    end else begin
-      if (queue_push) begin
-        queue_write <= ~queue_write;
-      end
-      if (insert_take) begin
-        queue_read <= ~queue_read;
-      end
-      queue_fill <= queue_fill + 2'(queue_push) - 2'(insert_take);
-    end
-  end
-
-  assign insert_valid = (queue_fill != 2'd0);
-  assign insert_data  = queue_data[queue_read];
-
   // =========================================================================
   // Frame completion
   // =========================================================================
@@ -209,8 +178,7 @@ module sce_star_list (
   logic              list_finish;
 
   assign complete = cur_valid & ends_done_in & ~cur_unions_in & dispatch_idle_in
-                  & (cur_lost | (divider_idle_in & (queue_fill == 2'd0)
-                                 & ~(heap_busy & (heap_busy_bank == cur_bank))));
+                  & (cur_lost | (divider_idle_in & ~(heap_busy & (heap_busy_bank == cur_bank))));
 
   assign list_empty = (heap_count[cur_bank] == 8'd0) & ~bright_valid[cur_bank];
 
@@ -431,8 +399,7 @@ module sce_star_list (
   logic        advance;
 
   assign head_complete = (bank_state[head_bank] == BANK_SORT) | (bank_state[head_bank] == BANK_READY);
-  assign other_held    = (heap_count[head_bank] != 8'd0) | (queue_fill != 2'd0)
-                       | (heap_busy & (heap_busy_bank == head_bank));
+  assign other_held    = (heap_count[head_bank] != 8'd0) | (heap_busy & (heap_busy_bank == head_bank));
 
   always_comb begin
     if (bank_state[head_bank] == BANK_FILL) begin
