@@ -328,53 +328,41 @@ module sce_star_list (
   // =========================================================================
   // Drain reads
   // =========================================================================
-  logic [1:0]       buffer_fill;
-  logic [1:0]       reads_out;
-  logic [1:0][64:0] buffer_data;
-  logic             buffer_read;
-  logic             buffer_write;
-  logic [7:0]       returned;
-  logic             buffer_pop;
-  logic             head_ready;
+  // A read is granted only while the output and skid registers will have room
+  // for its data, which is loaded as it returns from the memory's registered
+  // port. The heap's reads of a list follow its brightest star.
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic        skid_last;
+  logic [1:0]  reads_out;
+  logic [7:0]  returned;
+  logic [2:0]  reserved;
+  logic        room;
+  logic        head_ready;
 
   assign head_ready = (bank_state[head_bank] == BANK_READY);
-  assign read_valid = head_ready & (read_index < heap_count[head_bank])
-                    & ((buffer_fill + reads_out) < 2'd2) & ~list_finish;
-
-  always_ff @(posedge clk) begin
-    if (read_return) begin
-      buffer_data[buffer_write] <= {(returned == heap_count[head_bank] - 8'd1), read_data};
-    end
-  end
+  assign reserved   = 3'(reads_out) + 3'(star_valid_out) + 3'(skid_valid);
+  assign room       = (reserved < 3'd2);
+  assign read_valid = head_ready & (~bright_valid[head_bank] | bright_sent[head_bank])
+                    & (read_index < heap_count[head_bank]) & room;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_fill  <= '0;
-      reads_out    <= '0;
-      buffer_read  <= 1'b0;
-      buffer_write <= 1'b0;
-      read_index   <= '0;
-      returned     <= '0;
+      reads_out  <= '0;
+      read_index <= '0;
+      returned   <= '0;
     end else if (list_finish) begin
-      buffer_fill  <= '0;
-      reads_out    <= '0;
-      buffer_read  <= 1'b0;
-      buffer_write <= 1'b0;
-      read_index   <= '0;
-      returned     <= '0;
+      reads_out  <= '0;
+      read_index <= '0;
+      returned   <= '0;
     end else begin
       if (read_grant) begin
         read_index <= read_index + 8'd1;
       end
       if (read_return) begin
-        returned     <= returned + 8'd1;
-        buffer_write <= ~buffer_write;
+        returned <= returned + 8'd1;
       end
-      if (buffer_pop) begin
-        buffer_read <= ~buffer_read;
-      end
-      reads_out   <= reads_out + 2'(read_grant) - 2'(read_return);
-      buffer_fill <= buffer_fill + 2'(read_return) - 2'(buffer_pop);
+      reads_out <= reads_out + 2'(read_grant) - 2'(read_return);
     end
   end
 
@@ -385,13 +373,9 @@ module sce_star_list (
   // Only their load enables see star_ready_in. The list logic sees the skid
   // register's state, which comes from a flop, so a beat once shown stays
   // until it is taken and the stream still moves one beat per cycle.
-  logic        skid_valid;
-  logic [63:0] skid_data;
-  logic        skid_last;
   logic        other_held;
   logic        first_allowed;
   logic        send_first;
-  logic        send_heap;
   logic        load;
   logic [63:0] load_data;
   logic        load_last;
@@ -409,14 +393,11 @@ module sce_star_list (
     end
   end
 
-  assign send_first  = bright_valid[head_bank] & ~bright_sent[head_bank] & first_allowed;
-  assign send_heap   = head_ready & (~bright_valid[head_bank] | bright_sent[head_bank])
-                     & (buffer_fill != 2'd0);
-  assign load        = ~skid_valid & (send_first | send_heap);
-  assign buffer_pop  = load & ~send_first;
-  assign load_data   = send_first ? bright[head_bank] : buffer_data[buffer_read][63:0];
+  assign send_first  = bright_valid[head_bank] & ~bright_sent[head_bank] & first_allowed & room;
+  assign load        = send_first | read_return;
+  assign load_data   = send_first ? bright[head_bank] : read_data;
   assign load_last   = send_first ? (head_complete & (heap_count[head_bank] == 8'd0))
-                                  : buffer_data[buffer_read][64];
+                                  : (returned == heap_count[head_bank] - 8'd1);
 
   // The bank is free once its last beat has left it for the output stage
   assign list_finish = load & load_last;
