@@ -10,14 +10,16 @@ module sce_record_heap (
   input  logic [1:0]       sort_start_in,
   output logic [1:0]       sorting_out,
   output logic [1:0][7:0]  count_out,
-  output logic [1:0][15:0] drop_out,
+  output logic [15:0]      drop_out,
   output logic             busy_out,
   output logic             busy_bank_out,
+  output logic [19:0]      root_flux_out,
 
   // Insert requests
   input  logic             insert_valid_in,
   input  logic             insert_bank_in,
   input  logic [63:0]      insert_data_in,
+  input  logic             insert_brighter_in,
   output logic             insert_take_out,
 
   // Drain reads
@@ -64,14 +66,15 @@ module sce_record_heap (
   // Bank bookkeeping
   // =========================================================================
   logic [1:0][7:0]  count;
-  logic [1:0][15:0] drop;
+  logic [15:0]      drop;
   logic [1:0][7:0]  sort_size;
   logic [1:0]       sorting;
-  logic [1:0][19:0] root_flux;
+  logic [19:0]      root_flux;
 
-  assign count_out   = count;
-  assign drop_out    = drop;
-  assign sorting_out = sorting;
+  assign count_out     = count;
+  assign drop_out      = drop;
+  assign sorting_out   = sorting;
+  assign root_flux_out = root_flux;
 
   // =========================================================================
   // Operation choice
@@ -96,7 +99,6 @@ module sce_record_heap (
   logic          start_insert;
   logic          start_extract;
   logic          insert_full;
-  logic          insert_brighter;
 
   always_comb begin
     sort_ready = |sorting;
@@ -109,7 +111,6 @@ module sce_record_heap (
                          & (~sort_ready | ~sort_turn);
   assign start_extract   = (state == E_IDLE) & ~read_grant_out & sort_ready & ~start_insert;
   assign insert_full     = (count[insert_bank_in] == 8'(HEAP_SIZE));
-  assign insert_brighter = insert_data_in[63:44] > root_flux[insert_bank_in];
   assign insert_take_out = start_insert;
 
   // Inserts and sort steps take turns when both wait
@@ -178,7 +179,7 @@ module sce_record_heap (
             bank            <= insert_bank_in;
             value           <= insert_data_in;
             decide_full     <= insert_full;
-            decide_brighter <= insert_brighter;
+            decide_brighter <= insert_brighter_in;
             state           <= E_DECIDE;
           end else if (start_extract) begin
             bank      <= sort_bank;
@@ -397,7 +398,6 @@ module sce_record_heap (
       for (int b = 0; b < 2; b++) begin
         if (bank_clear_in[b]) begin
           count[b]   <= '0;
-          drop[b]    <= '0;
           sorting[b] <= 1'b0;
         end else if (sort_start_in[b]) begin
           sort_size[b] <= count[b];
@@ -408,8 +408,8 @@ module sce_record_heap (
       if (state == E_DECIDE) begin
         if (!decide_full) begin
           count[bank] <= count[bank] + 8'd1;
-        end else if (drop[bank] != 16'hFFFF) begin
-          drop[bank] <= drop[bank] + 16'd1;
+        end else if (drop != 16'hFFFF) begin
+          drop <= drop + 16'd1;
         end
       end
 
@@ -420,8 +420,15 @@ module sce_record_heap (
         end
       end
 
-      if (root_write) begin
-        root_flux[bank] <= ram_data_out[63:44];
+      // Only the filling bank meets a full heap, so only its root flux is
+      // kept. The first insert into a cleared bank writes the root again.
+      if (root_write && (bank == insert_bank_in)) begin
+        root_flux <= ram_data_out[63:44];
+      end
+
+      // Drops count for the filling bank alone, which the last clear named
+      if (|bank_clear_in) begin
+        drop <= '0;
       end
     end
   end

@@ -60,7 +60,8 @@ module sce_star_list (
   logic [1:0]       sort_start;
   logic [1:0]       sorting;
   logic [1:0][7:0]  heap_count;
-  logic [1:0][15:0] heap_drop;
+  logic [15:0]      heap_drop;
+  logic [19:0]      heap_root_flux;
   logic             heap_busy;
   logic             heap_busy_bank;
   logic             insert_valid;
@@ -84,30 +85,32 @@ module sce_star_list (
   logic             head_bank;
 
   sce_record_heap u_heap (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .bank_clear_in   (bank_clear),
-    .sort_start_in   (sort_start),
-    .sorting_out     (sorting),
-    .count_out       (heap_count),
-    .drop_out        (heap_drop),
-    .busy_out        (heap_busy),
-    .busy_bank_out   (heap_busy_bank),
-    .insert_valid_in (insert_valid),
-    .insert_bank_in  (cur_bank),
-    .insert_data_in  (insert_data),
-    .insert_take_out (insert_take),
-    .read_valid_in   (read_valid),
-    .read_bank_in    (head_bank),
-    .read_index_in   (read_index),
-    .read_grant_out  (read_grant),
-    .read_return_out (read_return),
-    .read_data_out   (read_data),
-    .ram_enable_out  (ram_enable),
-    .ram_write_out   (ram_write),
-    .ram_address_out (ram_address),
-    .ram_data_out    (ram_data),
-    .ram_q_in        (ram_q)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .bank_clear_in      (bank_clear),
+    .sort_start_in      (sort_start),
+    .sorting_out        (sorting),
+    .count_out          (heap_count),
+    .drop_out           (heap_drop),
+    .busy_out           (heap_busy),
+    .busy_bank_out      (heap_busy_bank),
+    .root_flux_out      (heap_root_flux),
+    .insert_valid_in    (insert_valid),
+    .insert_bank_in     (cur_bank),
+    .insert_data_in     (insert_data),
+    .insert_brighter_in (insert_brighter),
+    .insert_take_out    (insert_take),
+    .read_valid_in      (read_valid),
+    .read_bank_in       (head_bank),
+    .read_index_in      (read_index),
+    .read_grant_out     (read_grant),
+    .read_return_out    (read_return),
+    .read_data_out      (read_data),
+    .ram_enable_out     (ram_enable),
+    .ram_write_out      (ram_write),
+    .ram_address_out    (ram_address),
+    .ram_data_out       (ram_data),
+    .ram_q_in           (ram_q)
   );
 
   sce_sram_1p512x64 u_star_ram (
@@ -131,6 +134,7 @@ module sce_star_list (
   logic [1:0]       bright_load;
 
   logic             replace;
+  logic             insert_brighter;
   logic             compare_now;
 
   // A star that meets a valid brightest register is compared only when the
@@ -145,6 +149,11 @@ module sce_star_list (
   assign replace     = bright_valid[cur_bank] & ~bright_sent[cur_bank]
                      & (star_in[63:44] > bright[cur_bank][63:44]);
   assign insert_data = replace ? bright[cur_bank] : star_in;
+
+  // Both candidates meet the heap's root side by side, to keep the two flux
+  // comparisons out of one series path
+  assign insert_brighter = replace ? (bright[cur_bank][63:44] > heap_root_flux)
+                                   : (star_in[63:44] > heap_root_flux);
 
   for (genvar b = 0; b < 2; b++) begin : g_bright
     assign bright_load[b] = compare_now & (cur_bank == 1'(b)) & (~bright_valid[b] | replace);
@@ -314,7 +323,7 @@ module sce_star_list (
       list_done_out <= complete & ~cur_lost;
       if (complete && !cur_lost) begin
         list_star_count_out <= 9'(heap_count[cur_bank]) + 9'(bright_valid[cur_bank]);
-        list_drop_count_out <= heap_drop[cur_bank];
+        list_drop_count_out <= heap_drop;
         list_error_out      <= error_seen[cur_parity] | frame_error_in | flush_error_in
                              | (overflow_in & (overflow_parity_in == cur_parity));
       end

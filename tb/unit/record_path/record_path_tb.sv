@@ -917,6 +917,34 @@ module record_path_tb;
   endtask
 
   // Lists lost while both banks are held, stream held not ready
+  // Two full frames back to back: the second fills its heap and replaces its
+  // root while the first one's bank is still sorted and drained, and each
+  // frame reports its own drops
+  task automatic test_full_overlap();
+    reset_unit();
+    clear_frame();
+    for (int r = 0; r < 300; r++) begin
+      add_closure(0, r % 4, make_sums(64'(60000 + $urandom_range(0, 3000)), $urandom_range(0, 1022),
+                  r * 13), 1'b0);
+    end
+    emit_frame(0, 1'b0, 1'b0);
+    clear_frame();
+    for (int r = 0; r < 600; r++) begin
+      add_closure(1, r % 4, make_sums(64'(100 + $urandom_range(0, 3000)), $urandom_range(0, 1022),
+                  r * 6), 1'b0);
+    end
+    emit_frame(1, 1'b0, 1'b0);
+    start_frame(0);
+    repeat (20) @(posedge clk);
+    start_frame(1);
+    wait_lists(2, 400000);
+    wait_done(2, 100);
+    for (int frame = 0; frame < 2; frame++) begin
+      check_list(frame, frame);
+      check_status(frame, frame);
+    end
+  endtask
+
   task automatic test_lost();
     reset_unit();
     stall = 1'b1;
@@ -1214,6 +1242,7 @@ module record_path_tb;
     if (test == "seam_errors" || test == "all") test_seam_errors();
     if (test == "wide" || test == "all") test_wide();
     if (test == "overlap" || test == "all") test_overlap();
+    if (test == "full_overlap" || test == "all") test_full_overlap();
     if (test == "random" || test == "all") test_random(12);
     failures += protocol_errors;
     if (failures == 0) begin
