@@ -177,8 +177,10 @@ module sce_median_table (
   // Answer sequencer
   // =========================================================================
   // Word A (tiles 0 to 3) is read at step 0 and word B (tiles 4 to 7) at
-  // step 4. Each lands in the buffer two cycles later, just as the previous
-  // word's last tile has gone, and tiles leave one per cycle from step 3.
+  // step 5, and tiles leave one per cycle from step 3. The macro's output
+  // changes only on a read, and median writes keep its read enable low, so
+  // each word is taken straight from the wrapper's read register: A from
+  // step 2 to 6, B from step 7 to 10.
   logic        answer_active;
   logic [3:0]  answer_step;
   logic [1:0]  answer_stripe;
@@ -188,7 +190,6 @@ module sce_median_table (
   logic        answer_start;
   logic [1:0]  answer_choice;
   logic        answer_read;
-  logic [63:0] answer_buffer;
   logic [63:0] ram_data;
   logic [2:0]  send_tile;
   // verilator lint_off UNUSEDSIGNAL
@@ -214,7 +215,7 @@ module sce_median_table (
   end
 
   assign answer_start = ~answer_active & (|eligible);
-  assign answer_read  = answer_active & ((answer_step == 4'd0) | (answer_step == 4'd4));
+  assign answer_read  = answer_active & ((answer_step == 4'd0) | (answer_step == 4'd5));
 
   always_comb begin
     request_pop = '0;
@@ -244,33 +245,20 @@ module sce_median_table (
     end
   end
 
-  logic buffer_clk;
-
   always_ff @(posedge clk) begin
     if (answer_start) begin
       answer_row <= request_queue[answer_choice][request_head[answer_choice]];
     end
   end
 
-  sce_clock_gate u_buffer_gate (
-    .clk       (clk),
-    .enable_in (answer_active & ((answer_step == 4'd2) | (answer_step == 4'd6))),
-    .test_mode (test_mode),
-    .clk_out   (buffer_clk)
-  );
-
-  always_ff @(posedge buffer_clk) begin
-    answer_buffer <= ram_data;
-  end
-
   assign send_tile = 3'(answer_step - 4'd3);
 
   always_comb begin
     case (send_tile[1:0])
-      2'd0:    send_entry = answer_buffer[15:0];
-      2'd1:    send_entry = answer_buffer[31:16];
-      2'd2:    send_entry = answer_buffer[47:32];
-      default: send_entry = answer_buffer[63:48];
+      2'd0:    send_entry = ram_data[15:0];
+      2'd1:    send_entry = ram_data[31:16];
+      2'd2:    send_entry = ram_data[47:32];
+      default: send_entry = ram_data[63:48];
     endcase
   end
 
@@ -287,12 +275,18 @@ module sce_median_table (
     end
   end
 
+  // One register pair serves all four stripes, because each takes the
+  // values only with its own bg_valid_out
+  logic [2:0]  answer_tile;
+  logic [11:0] answer_value;
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      bg_tile_out[k]  <= send_tile;
-      bg_value_out[k] <= send_known ? send_median : bg_init_in;
-    end
+    answer_tile  <= send_tile;
+    answer_value <= send_known ? send_median : bg_init_in;
   end
+
+  assign bg_tile_out  = {4{answer_tile}};
+  assign bg_value_out = {4{answer_value}};
 
   // =========================================================================
   // Table RAM port
