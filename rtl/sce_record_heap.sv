@@ -22,6 +22,11 @@ module sce_record_heap (
   input  logic             insert_brighter_in,
   output logic             insert_take_out,
 
+  // Brightest star of a completed bank, written to its word 255
+  input  logic             store_valid_in,
+  input  logic             store_bank_in,
+  output logic             store_done_out,
+
   // Drain reads
   input  logic             read_valid_in,
   input  logic             read_bank_in,
@@ -59,7 +64,8 @@ module sce_record_heap (
     E_EXTRACT_LAST,
     E_EXTRACT_WAIT,
     E_EXTRACT_TAKE,
-    E_EXTRACT_WRITE
+    E_EXTRACT_WRITE,
+    E_STORE
   } engine_state_t;
 
   // =========================================================================
@@ -96,6 +102,7 @@ module sce_record_heap (
 
   logic          sort_ready;
   logic          sort_bank;
+  logic          start_store;
   logic          start_insert;
   logic          start_extract;
   logic          insert_full;
@@ -105,11 +112,14 @@ module sce_record_heap (
     sort_bank  = sorting[1] & ~sorting[0];
   end
 
-  assign read_grant_out  = (state == E_IDLE) & read_valid_in
+  // A store goes first, because a new frame waits for the register it frees
+  assign start_store     = (state == E_IDLE) & store_valid_in;
+  assign read_grant_out  = (state == E_IDLE) & ~store_valid_in & read_valid_in
                          & (drain_turn | ~(insert_valid_in | sort_ready));
-  assign start_insert    = (state == E_IDLE) & ~read_grant_out & insert_valid_in
+  assign start_insert    = (state == E_IDLE) & ~store_valid_in & ~read_grant_out & insert_valid_in
                          & (~sort_ready | ~sort_turn);
-  assign start_extract   = (state == E_IDLE) & ~read_grant_out & sort_ready & ~start_insert;
+  assign start_extract   = (state == E_IDLE) & ~store_valid_in & ~read_grant_out & sort_ready
+                         & ~start_insert;
   assign insert_full     = (count[insert_bank_in] == 8'(HEAP_SIZE));
   assign insert_take_out = start_insert;
 
@@ -175,7 +185,11 @@ module sce_record_heap (
         E_IDLE: begin
           // The root only changes while the engine runs, so the decision
           // can be taken from the queue head before the operation starts
-          if (start_insert) begin
+          if (start_store) begin
+            bank  <= store_bank_in;
+            value <= insert_data_in;
+            state <= E_STORE;
+          end else if (start_insert) begin
             bank            <= insert_bank_in;
             value           <= insert_data_in;
             decide_full     <= insert_full;
@@ -293,6 +307,10 @@ module sce_record_heap (
           state     <= E_DOWN_START;
         end
 
+        E_STORE: begin
+          state <= E_IDLE;
+        end
+
         default: begin
           state <= E_IDLE;
         end
@@ -356,6 +374,11 @@ module sce_record_heap (
         ram_index      = heap_size - 8'd1;
         ram_data_out   = child;
       end
+      E_STORE: begin
+        ram_enable_out = 1'b1;
+        ram_write_out  = 1'b1;
+        ram_index      = 8'(HEAP_SIZE);
+      end
       default: begin
       end
     endcase
@@ -377,8 +400,9 @@ module sce_record_heap (
   end
 
   assign read_data_out = ram_q_in;
-  assign busy_out      = (state != E_IDLE);
-  assign busy_bank_out = bank;
+  assign busy_out       = (state != E_IDLE);
+  assign busy_bank_out  = bank;
+  assign store_done_out = (state == E_STORE);
 
   // =========================================================================
   // Bookkeeping updates

@@ -69,6 +69,9 @@ module sce_star_list (
   logic             insert_take;
   logic             read_valid;
   logic [7:0]       read_index;
+  logic [7:0]       read_address;
+  logic             store_needed;
+  logic             store_done;
   logic             read_grant;
   logic             read_return;
   logic [63:0]      read_data;
@@ -100,9 +103,12 @@ module sce_star_list (
     .insert_data_in     (insert_data),
     .insert_brighter_in (insert_brighter),
     .insert_take_out    (insert_take),
+    .store_valid_in     (store_needed),
+    .store_bank_in      (bright_bank),
+    .store_done_out     (store_done),
     .read_valid_in      (read_valid),
     .read_bank_in       (head_bank),
-    .read_index_in      (read_index),
+    .read_index_in      (read_address),
     .read_grant_out     (read_grant),
     .read_return_out    (read_return),
     .read_data_out      (read_data),
@@ -127,11 +133,13 @@ module sce_star_list (
   // =========================================================================
   // Brightest register per bank
   // =========================================================================
-  logic [1:0][63:0] bright;
+  logic [63:0]      bright;
+  logic             bright_bank;
   logic [1:0]       bright_valid;
   logic [1:0]       bright_sent;
-  logic [1:0]       bright_clk;
-  logic [1:0]       bright_load;
+  logic [1:0]       bright_stored;
+  logic             bright_clk;
+  logic             bright_load;
 
   logic             replace;
   logic             insert_brighter;
@@ -141,37 +149,34 @@ module sce_star_list (
   // heap engine takes the fainter of the two in the same cycle. The divider
   // holds its result until then, so the heap needs no queue of its own.
   assign insert_valid    = star_valid_in & bright_valid[cur_bank];
-  assign compare_now     = star_valid_in & (~bright_valid[cur_bank] | insert_take);
+  assign compare_now     = star_valid_in & (bright_valid[cur_bank] ? insert_take : ~store_needed);
   assign star_take_out   = compare_now;
   assign urgent_done_out = compare_now & star_urgent_in;
 
   // The brightest star stays outside the heap until it is sent
   assign replace     = bright_valid[cur_bank] & ~bright_sent[cur_bank]
-                     & (star_in[63:44] > bright[cur_bank][63:44]);
-  assign insert_data = replace ? bright[cur_bank] : star_in;
+                     & (star_in[63:44] > bright[63:44]);
+  assign insert_data = (replace | store_needed) ? bright : star_in;
 
   // Both candidates meet the heap's root side by side, to keep the two flux
   // comparisons out of one series path
-  assign insert_brighter = replace ? (bright[cur_bank][63:44] > heap_root_flux)
+  assign insert_brighter = replace ? (bright[63:44] > heap_root_flux)
                                    : (star_in[63:44] > heap_root_flux);
 
-  for (genvar b = 0; b < 2; b++) begin : g_bright
-    assign bright_load[b] = compare_now & (cur_bank == 1'(b)) & (~bright_valid[b] | replace);
+  // One register serves the filling bank. A completed bank's unsent
+  // brightest star moves to word 255 of its bank, which the heap never uses,
+  // before the next frame's first star may take the register.
+  assign bright_load = compare_now & (~bright_valid[cur_bank] | replace);
 
-    sce_clock_gate u_gate (
-      .clk       (clk),
-      .enable_in (bright_load[b]),
-      .test_mode (test_mode),
-      .clk_out   (bright_clk[b])
-    );
+  sce_clock_gate u_bright_gate (
+    .clk       (clk),
+    .enable_in (bright_load),
+    .test_mode (test_mode),
+    .clk_out   (bright_clk)
+  );
 
-    logic [63:0] star;
-
-    always_ff @(posedge bright_clk[b]) begin
-      star <= star_in;
-    end
-
-    assign bright[b] = star;
+  always_ff @(posedge bright_clk) begin
+    bright <= star_in;
   end
 
   // =========================================================================
@@ -190,6 +195,9 @@ module sce_star_list (
                   & (cur_lost | (divider_idle_in & ~(heap_busy & (heap_busy_bank == cur_bank))));
 
   assign list_empty = (heap_count[cur_bank] == 8'd0) & ~bright_valid[cur_bank];
+
+  assign store_needed = ((bank_state[bright_bank] == BANK_SORT) | (bank_state[bright_bank] == BANK_READY))
+                      & bright_valid[bright_bank] & ~bright_sent[bright_bank] & ~bright_stored[bright_bank];
 
   assign frame_advance_out = complete;
 
@@ -263,6 +271,7 @@ module sce_star_list (
       head_bank     <= 1'b0;
       bank_state    <= {BANK_FREE, BANK_FREE};
       bright_valid  <= '0;
+      bright_bank   <= 1'b0;
       error_seen    <= '0;
       list_lost_out <= 1'b0;
     end else begin
@@ -297,6 +306,7 @@ module sce_star_list (
 
       if (compare_now && !bright_valid[cur_bank]) begin
         bright_valid[cur_bank] <= 1'b1;
+        bright_bank            <= cur_bank;
       end
 
       // Errors are kept per frame parity, for a frame that is still waiting
@@ -339,7 +349,8 @@ module sce_star_list (
   // =========================================================================
   // A read is granted only while the output and skid registers will have room
   // for its data, which is loaded as it returns from the memory's registered
-  // port. The heap's reads of a list follow its brightest star.
+  // port. A completed list whose brightest star was stored reads word 255
+  // first, and its heap reads follow once that star has gone.
   logic        skid_valid;
   logic [63:0] skid_data;
   logic        skid_last;
@@ -348,27 +359,41 @@ module sce_star_list (
   logic [2:0]  reserved;
   logic        room;
   logic        head_ready;
+  logic        head_complete;
+  logic        stored_read;
+  logic        stored_pending;
 
-  assign head_ready = (bank_state[head_bank] == BANK_READY);
-  assign reserved   = 3'(reads_out) + 3'(star_valid_out) + 3'(skid_valid);
-  assign room       = (reserved < 3'd2);
-  assign read_valid = head_ready & (~bright_valid[head_bank] | bright_sent[head_bank])
-                    & (read_index < heap_count[head_bank]) & room;
+  assign head_ready    = (bank_state[head_bank] == BANK_READY);
+  assign head_complete = (bank_state[head_bank] == BANK_SORT) | head_ready;
+  assign reserved      = 3'(reads_out) + 3'(star_valid_out) + 3'(skid_valid);
+  assign room          = (reserved < 3'd2);
+  assign stored_read   = head_complete & bright_stored[head_bank] & ~bright_sent[head_bank]
+                       & ~stored_pending & room;
+  assign read_valid    = stored_read
+                       | (head_ready & (~bright_valid[head_bank] | bright_sent[head_bank])
+                          & (read_index < heap_count[head_bank]) & room);
+  assign read_address  = stored_read ? 8'hFF : read_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reads_out  <= '0;
-      read_index <= '0;
-      returned   <= '0;
+      reads_out      <= '0;
+      read_index     <= '0;
+      returned       <= '0;
+      stored_pending <= 1'b0;
     end else if (list_finish) begin
-      reads_out  <= '0;
-      read_index <= '0;
-      returned   <= '0;
+      reads_out      <= '0;
+      read_index     <= '0;
+      returned       <= '0;
+      stored_pending <= 1'b0;
     end else begin
-      if (read_grant) begin
+      if (read_grant && stored_read) begin
+        stored_pending <= 1'b1;
+      end else if (read_grant) begin
         read_index <= read_index + 8'd1;
       end
-      if (read_return) begin
+      if (read_return && stored_pending) begin
+        stored_pending <= 1'b0;
+      end else if (read_return) begin
         returned <= returned + 8'd1;
       end
       reads_out <= reads_out + 2'(read_grant) - 2'(read_return);
@@ -388,25 +413,20 @@ module sce_star_list (
   logic        load;
   logic [63:0] load_data;
   logic        load_last;
-  logic        head_complete;
   logic        advance;
 
-  assign head_complete = (bank_state[head_bank] == BANK_SORT) | (bank_state[head_bank] == BANK_READY);
-  assign other_held    = (heap_count[head_bank] != 8'd0) | (heap_busy & (heap_busy_bank == head_bank));
+  assign other_held = (heap_count[head_bank] != 8'd0) | (heap_busy & (heap_busy_bank == head_bank));
 
-  always_comb begin
-    if (bank_state[head_bank] == BANK_FILL) begin
-      first_allowed = cur_valid & ~cur_lost & (cur_bank == head_bank) & first_clear_in & other_held;
-    end else begin
-      first_allowed = head_complete;
-    end
-  end
+  // The register sends the brightest star of the bank being filled only.
+  // A completed bank's brightest star comes from its word 255.
+  assign first_allowed = (bank_state[head_bank] == BANK_FILL) & cur_valid & ~cur_lost
+                       & (cur_bank == head_bank) & first_clear_in & other_held;
 
   assign send_first  = bright_valid[head_bank] & ~bright_sent[head_bank] & first_allowed & room;
   assign load        = send_first | read_return;
-  assign load_data   = send_first ? bright[head_bank] : read_data;
-  assign load_last   = send_first ? (head_complete & (heap_count[head_bank] == 8'd0))
-                                  : (returned == heap_count[head_bank] - 8'd1);
+  assign load_data   = send_first ? bright : read_data;
+  assign load_last   = (send_first | stored_pending) ? (head_complete & (heap_count[head_bank] == 8'd0))
+                                                     : (returned == heap_count[head_bank] - 8'd1);
 
   // The bank is free once its last beat has left it for the output stage
   assign list_finish = load & load_last;
@@ -447,15 +467,20 @@ module sce_star_list (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bright_sent <= '0;
-      list_open   <= 1'b0;
+      bright_sent   <= '0;
+      bright_stored <= '0;
+      list_open     <= 1'b0;
     end else begin
-      if (load && send_first) begin
+      if (load && (send_first || stored_pending)) begin
         bright_sent[head_bank] <= 1'b1;
+      end
+      if (store_done) begin
+        bright_stored[bright_bank] <= 1'b1;
       end
       for (int b = 0; b < 2; b++) begin
         if (bank_clear[b]) begin
-          bright_sent[b] <= 1'b0;
+          bright_sent[b]   <= 1'b0;
+          bright_stored[b] <= 1'b0;
         end
       end
       if (load && !load_last) begin

@@ -945,6 +945,38 @@ module record_path_tb;
     end
   endtask
 
+  // Stream held from the start: list 0 leaves into the output and skid
+  // registers, so its bank is free, while list 1 completes with its brightest
+  // star unsent and frame 2 fills the freed bank. No list is lost.
+  task automatic test_held();
+    reset_unit();
+    stall = 1'b1;
+    for (int frame = 0; frame < 3; frame++) begin
+      clear_frame();
+      for (int r = 0; r < ((frame == 0) ? 2 : 12); r++) begin
+        add_closure(frame, r % 4, make_sums(64'($urandom_range(1, 5000)), $urandom_range(0, 1022), r),
+                    r % 2 == 0);
+      end
+      emit_frame(frame, 1'b0, 1'b0);
+    end
+    start_frame(0);
+    wait_done(1, 20000);
+    start_frame(1);
+    wait_done(2, 20000);
+    start_frame(2);
+    wait_done(3, 20000);
+    repeat (200) @(posedge clk);
+    if (lost_count != 0) begin
+      fail($sformatf("%0d lists lost, expected none", lost_count));
+    end
+    stall = 1'b0;
+    wait_lists(3, 20000);
+    for (int frame = 0; frame < 3; frame++) begin
+      check_list(frame, frame);
+      check_status(frame, frame);
+    end
+  endtask
+
   task automatic test_lost();
     reset_unit();
     stall = 1'b1;
@@ -1239,6 +1271,7 @@ module record_path_tb;
     if (test == "worst_first_star" || test == "all") test_worst_first_star();
     if (test == "small" || test == "all") test_small();
     if (test == "lost" || test == "all") test_lost();
+    if (test == "held" || test == "all") test_held();
     if (test == "seam_errors" || test == "all") test_seam_errors();
     if (test == "wide" || test == "all") test_wide();
     if (test == "overlap" || test == "all") test_overlap();

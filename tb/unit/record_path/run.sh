@@ -52,7 +52,7 @@ verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
   "$root/tb/unit/record_path/record_path_tb.sv" > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
 status=0
-for test in ${TESTS:-basic seams dr3 many first_star overtake worst_first_star small lost seam_errors wide overlap full_overlap random}; do
+for test in ${TESTS:-basic seams dr3 many first_star overtake worst_first_star small lost held seam_errors wide overlap full_overlap random}; do
   "$build/obj/record_path_tb" +test=$test +verilator+rand+reset+2 +verilator+seed+${SEED:-1} > "$build/$test.log" 2>&1 || true
   result=$(grep -E "^UNIT (PASS|FAIL)" "$build/$test.log" || echo "UNIT FAIL (no result)")
   printf "%-12s %s\n" "$test" "$result"
