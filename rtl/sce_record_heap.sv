@@ -424,8 +424,13 @@ module sce_record_heap (
           count[b]   <= '0;
           sorting[b] <= 1'b0;
         end else if (sort_start_in[b]) begin
+          sorting[b] <= (count[b] >= 8'd2);
+        end
+
+        // The sort size follows the count until the sort starts, which keeps
+        // its 16 flops off the long frame completion path
+        if (!sorting[b]) begin
           sort_size[b] <= count[b];
-          sorting[b]   <= (count[b] >= 8'd2);
         end
       end
 
