@@ -99,9 +99,13 @@ module sce_median_table (
       .clk_out   (row_clk)
     );
 
+    logic [4:0] row;
+
     always_ff @(posedge row_clk) begin
-      slot_row[k] <= med_entry[k][19:15];
+      row <= med_entry[k][19:15];
     end
+
+    assign slot_row[k] = row;
 
     for (genvar t = 0; t < 8; t++) begin : g_median_slot
       logic slot_clk;
@@ -113,9 +117,13 @@ module sce_median_table (
         .clk_out   (slot_clk)
       );
 
+      logic [11:0] value;
+
       always_ff @(posedge slot_clk) begin
-        slot_value[k][t] <= med_entry[k][11:0];
+        value <= med_entry[k][11:0];
       end
+
+      assign slot_value[k][t] = value;
     end
   end
 

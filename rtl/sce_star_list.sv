@@ -66,12 +66,14 @@ module sce_star_list (
   logic             heap_busy_bank;
   logic             insert_valid;
   logic [63:0]      insert_data;
+  logic             insert_brighter;
   logic             insert_take;
+  logic             store_needed;
+  logic             store_done;
+  logic             bright_bank;
   logic             read_valid;
   logic [7:0]       read_index;
   logic [7:0]       read_address;
-  logic             store_needed;
-  logic             store_done;
   logic             read_grant;
   logic             read_return;
   logic [63:0]      read_data;
@@ -134,7 +136,6 @@ module sce_star_list (
   // Brightest register per bank
   // =========================================================================
   logic [63:0]      bright;
-  logic             bright_bank;
   logic [1:0]       bright_valid;
   logic [1:0]       bright_sent;
   logic [1:0]       bright_stored;
@@ -142,7 +143,6 @@ module sce_star_list (
   logic             bright_load;
 
   logic             replace;
-  logic             insert_brighter;
   logic             compare_now;
 
   // A star that meets a valid brightest register is compared only when the
