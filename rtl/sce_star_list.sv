@@ -133,7 +133,7 @@ module sce_star_list (
   );
 
   // =========================================================================
-  // Brightest register per bank
+  // Brightest register
   // =========================================================================
   logic [63:0]      bright;
   logic [1:0]       bright_valid;
