@@ -10,15 +10,22 @@ module sce_record_heap (
   input  logic [1:0]       sort_start_in,
   output logic [1:0]       sorting_out,
   output logic [1:0][7:0]  count_out,
-  output logic [1:0][15:0] drop_out,
+  output logic [15:0]      drop_out,
   output logic             busy_out,
   output logic             busy_bank_out,
+  output logic [19:0]      root_flux_out,
 
   // Insert requests
   input  logic             insert_valid_in,
   input  logic             insert_bank_in,
   input  logic [63:0]      insert_data_in,
+  input  logic             insert_brighter_in,
   output logic             insert_take_out,
+
+  // Brightest star of a completed bank, written to its word 255
+  input  logic             store_valid_in,
+  input  logic             store_bank_in,
+  output logic             store_done_out,
 
   // Drain reads
   input  logic             read_valid_in,
@@ -57,21 +64,23 @@ module sce_record_heap (
     E_EXTRACT_LAST,
     E_EXTRACT_WAIT,
     E_EXTRACT_TAKE,
-    E_EXTRACT_WRITE
+    E_EXTRACT_WRITE,
+    E_STORE
   } engine_state_t;
 
   // =========================================================================
   // Bank bookkeeping
   // =========================================================================
   logic [1:0][7:0]  count;
-  logic [1:0][15:0] drop;
+  logic [15:0]      drop;
   logic [1:0][7:0]  sort_size;
   logic [1:0]       sorting;
-  logic [1:0][19:0] root_flux;
+  logic [19:0]      root_flux;
 
-  assign count_out   = count;
-  assign drop_out    = drop;
-  assign sorting_out = sorting;
+  assign count_out     = count;
+  assign drop_out      = drop;
+  assign sorting_out   = sorting;
+  assign root_flux_out = root_flux;
 
   // =========================================================================
   // Operation choice
@@ -93,23 +102,25 @@ module sce_record_heap (
 
   logic          sort_ready;
   logic          sort_bank;
+  logic          start_store;
   logic          start_insert;
   logic          start_extract;
   logic          insert_full;
-  logic          insert_brighter;
 
   always_comb begin
     sort_ready = |sorting;
     sort_bank  = sorting[1] & ~sorting[0];
   end
 
-  assign read_grant_out  = (state == E_IDLE) & read_valid_in
+  // A store goes first, because a new frame waits for the register it frees
+  assign start_store     = (state == E_IDLE) & store_valid_in;
+  assign read_grant_out  = (state == E_IDLE) & ~store_valid_in & read_valid_in
                          & (drain_turn | ~(insert_valid_in | sort_ready));
-  assign start_insert    = (state == E_IDLE) & ~read_grant_out & insert_valid_in
+  assign start_insert    = (state == E_IDLE) & ~store_valid_in & ~read_grant_out & insert_valid_in
                          & (~sort_ready | ~sort_turn);
-  assign start_extract   = (state == E_IDLE) & ~read_grant_out & sort_ready & ~start_insert;
+  assign start_extract   = (state == E_IDLE) & ~store_valid_in & ~read_grant_out & sort_ready
+                         & ~start_insert;
   assign insert_full     = (count[insert_bank_in] == 8'(HEAP_SIZE));
-  assign insert_brighter = insert_data_in[63:44] > root_flux[insert_bank_in];
   assign insert_take_out = start_insert;
 
   // Inserts and sort steps take turns when both wait
@@ -174,11 +185,15 @@ module sce_record_heap (
         E_IDLE: begin
           // The root only changes while the engine runs, so the decision
           // can be taken from the queue head before the operation starts
-          if (start_insert) begin
+          if (start_store) begin
+            bank  <= store_bank_in;
+            value <= insert_data_in;
+            state <= E_STORE;
+          end else if (start_insert) begin
             bank            <= insert_bank_in;
             value           <= insert_data_in;
             decide_full     <= insert_full;
-            decide_brighter <= insert_brighter;
+            decide_brighter <= insert_brighter_in;
             state           <= E_DECIDE;
           end else if (start_extract) begin
             bank      <= sort_bank;
@@ -292,6 +307,10 @@ module sce_record_heap (
           state     <= E_DOWN_START;
         end
 
+        E_STORE: begin
+          state <= E_IDLE;
+        end
+
         default: begin
           state <= E_IDLE;
         end
@@ -355,6 +374,11 @@ module sce_record_heap (
         ram_index      = heap_size - 8'd1;
         ram_data_out   = child;
       end
+      E_STORE: begin
+        ram_enable_out = 1'b1;
+        ram_write_out  = 1'b1;
+        ram_index      = 8'(HEAP_SIZE);
+      end
       default: begin
       end
     endcase
@@ -376,8 +400,9 @@ module sce_record_heap (
   end
 
   assign read_data_out = ram_q_in;
-  assign busy_out      = (state != E_IDLE);
-  assign busy_bank_out = bank;
+  assign busy_out       = (state != E_IDLE);
+  assign busy_bank_out  = bank;
+  assign store_done_out = (state == E_STORE);
 
   // =========================================================================
   // Bookkeeping updates
@@ -397,19 +422,23 @@ module sce_record_heap (
       for (int b = 0; b < 2; b++) begin
         if (bank_clear_in[b]) begin
           count[b]   <= '0;
-          drop[b]    <= '0;
           sorting[b] <= 1'b0;
         end else if (sort_start_in[b]) begin
+          sorting[b] <= (count[b] >= 8'd2);
+        end
+
+        // The sort size follows the count until the sort starts, which keeps
+        // its 16 flops off the long frame completion path
+        if (!sorting[b]) begin
           sort_size[b] <= count[b];
-          sorting[b]   <= (count[b] >= 8'd2);
         end
       end
 
       if (state == E_DECIDE) begin
         if (!decide_full) begin
           count[bank] <= count[bank] + 8'd1;
-        end else if (drop[bank] != 16'hFFFF) begin
-          drop[bank] <= drop[bank] + 16'd1;
+        end else if (drop != 16'hFFFF) begin
+          drop <= drop + 16'd1;
         end
       end
 
@@ -420,8 +449,15 @@ module sce_record_heap (
         end
       end
 
-      if (root_write) begin
-        root_flux[bank] <= ram_data_out[63:44];
+      // Only the filling bank meets a full heap, so only its root flux is
+      // kept. The first insert into a cleared bank writes the root again.
+      if (root_write && (bank == insert_bank_in)) begin
+        root_flux <= ram_data_out[63:44];
+      end
+
+      // Drops count for the filling bank alone, which the last clear named
+      if (|bank_clear_in) begin
+        drop <= '0;
       end
     end
   end

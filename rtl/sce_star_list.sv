@@ -60,14 +60,20 @@ module sce_star_list (
   logic [1:0]       sort_start;
   logic [1:0]       sorting;
   logic [1:0][7:0]  heap_count;
-  logic [1:0][15:0] heap_drop;
+  logic [15:0]      heap_drop;
+  logic [19:0]      heap_root_flux;
   logic             heap_busy;
   logic             heap_busy_bank;
   logic             insert_valid;
   logic [63:0]      insert_data;
+  logic             insert_brighter;
   logic             insert_take;
+  logic             store_needed;
+  logic             store_done;
+  logic             bright_bank;
   logic             read_valid;
   logic [7:0]       read_index;
+  logic [7:0]       read_address;
   logic             read_grant;
   logic             read_return;
   logic [63:0]      read_data;
@@ -84,30 +90,35 @@ module sce_star_list (
   logic             head_bank;
 
   sce_record_heap u_heap (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .bank_clear_in   (bank_clear),
-    .sort_start_in   (sort_start),
-    .sorting_out     (sorting),
-    .count_out       (heap_count),
-    .drop_out        (heap_drop),
-    .busy_out        (heap_busy),
-    .busy_bank_out   (heap_busy_bank),
-    .insert_valid_in (insert_valid),
-    .insert_bank_in  (cur_bank),
-    .insert_data_in  (insert_data),
-    .insert_take_out (insert_take),
-    .read_valid_in   (read_valid),
-    .read_bank_in    (head_bank),
-    .read_index_in   (read_index),
-    .read_grant_out  (read_grant),
-    .read_return_out (read_return),
-    .read_data_out   (read_data),
-    .ram_enable_out  (ram_enable),
-    .ram_write_out   (ram_write),
-    .ram_address_out (ram_address),
-    .ram_data_out    (ram_data),
-    .ram_q_in        (ram_q)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .bank_clear_in      (bank_clear),
+    .sort_start_in      (sort_start),
+    .sorting_out        (sorting),
+    .count_out          (heap_count),
+    .drop_out           (heap_drop),
+    .busy_out           (heap_busy),
+    .busy_bank_out      (heap_busy_bank),
+    .root_flux_out      (heap_root_flux),
+    .insert_valid_in    (insert_valid),
+    .insert_bank_in     (cur_bank),
+    .insert_data_in     (insert_data),
+    .insert_brighter_in (insert_brighter),
+    .insert_take_out    (insert_take),
+    .store_valid_in     (store_needed),
+    .store_bank_in      (bright_bank),
+    .store_done_out     (store_done),
+    .read_valid_in      (read_valid),
+    .read_bank_in       (head_bank),
+    .read_index_in      (read_address),
+    .read_grant_out     (read_grant),
+    .read_return_out    (read_return),
+    .read_data_out      (read_data),
+    .ram_enable_out     (ram_enable),
+    .ram_write_out      (ram_write),
+    .ram_address_out    (ram_address),
+    .ram_data_out       (ram_data),
+    .ram_q_in           (ram_q)
   );
 
   sce_sram_1p512x64 u_star_ram (
@@ -122,79 +133,51 @@ module sce_star_list (
   );
 
   // =========================================================================
-  // Brightest register per bank
+  // Brightest register
   // =========================================================================
-  logic [1:0][63:0] bright;
+  logic [63:0]      bright;
   logic [1:0]       bright_valid;
   logic [1:0]       bright_sent;
-  logic [1:0]       bright_clk;
-  logic [1:0]       bright_load;
-
-  // Insert queue
-  logic [1:0][63:0] queue_data;
-  logic [1:0]       queue_fill;
-  logic             queue_read;
-  logic             queue_write;
-  logic [63:0]      queue_in;
-  logic             queue_push;
+  logic [1:0]       bright_stored;
+  logic             bright_clk;
+  logic             bright_load;
 
   logic             replace;
   logic             compare_now;
 
-  assign compare_now     = star_valid_in & (queue_fill != 2'd2);
+  // A star that meets a valid brightest register is compared only when the
+  // heap engine takes the fainter of the two in the same cycle. The divider
+  // holds its result until then, so the heap needs no queue of its own.
+  assign insert_valid    = star_valid_in & bright_valid[cur_bank];
+  assign compare_now     = star_valid_in & (bright_valid[cur_bank] ? insert_take : ~store_needed);
   assign star_take_out   = compare_now;
   assign urgent_done_out = compare_now & star_urgent_in;
 
   // The brightest star stays outside the heap until it is sent
   assign replace     = bright_valid[cur_bank] & ~bright_sent[cur_bank]
-                     & (star_in[63:44] > bright[cur_bank][63:44]);
-  assign queue_push  = compare_now & bright_valid[cur_bank];
-  assign queue_in    = replace ? bright[cur_bank] : star_in;
+                     & (star_in[63:44] > bright[63:44]);
+  assign insert_data = (replace | store_needed) ? bright : star_in;
 
-  for (genvar b = 0; b < 2; b++) begin : g_bright
-    assign bright_load[b] = compare_now & (cur_bank == 1'(b)) & (~bright_valid[b] | replace);
+  // Both candidates meet the heap's root side by side, to keep the two flux
+  // comparisons out of one series path
+  assign insert_brighter = replace ? (bright[63:44] > heap_root_flux)
+                                   : (star_in[63:44] > heap_root_flux);
 
-    sce_clock_gate u_gate (
-      .clk       (clk),
-      .enable_in (bright_load[b]),
-      .test_mode (test_mode),
-      .clk_out   (bright_clk[b])
-    );
+  // One register serves the filling bank. A completed bank's unsent
+  // brightest star moves to word 255 of its bank, which the heap never uses,
+  // before the next frame's first star may take the register.
+  assign bright_load = compare_now & (~bright_valid[cur_bank] | replace);
 
-    logic [63:0] star;
+  sce_clock_gate u_bright_gate (
+    .clk       (clk),
+    .enable_in (bright_load),
+    .test_mode (test_mode),
+    .clk_out   (bright_clk)
+  );
 
-    always_ff @(posedge bright_clk[b]) begin
-      star <= star_in;
-    end
-
-    assign bright[b] = star;
+  always_ff @(posedge bright_clk) begin
+    bright <= star_in;
   end
-
-  // Two-entry insert queue
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_data[queue_write] <= queue_in;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_fill  <= '0;
-      queue_read  <= 1'b0;
-      queue_write <= 1'b0;
-    end else begin
-      if (queue_push) begin
-        queue_write <= ~queue_write;
-      end
-      if (insert_take) begin
-        queue_read <= ~queue_read;
-      end
-      queue_fill <= queue_fill + 2'(queue_push) - 2'(insert_take);
-    end
-  end
-
-  assign insert_valid = (queue_fill != 2'd0);
-  assign insert_data  = queue_data[queue_read];
 
   // =========================================================================
   // Frame completion
@@ -209,10 +192,12 @@ module sce_star_list (
   logic              list_finish;
 
   assign complete = cur_valid & ends_done_in & ~cur_unions_in & dispatch_idle_in
-                  & (cur_lost | (divider_idle_in & (queue_fill == 2'd0)
-                                 & ~(heap_busy & (heap_busy_bank == cur_bank))));
+                  & (cur_lost | (divider_idle_in & ~(heap_busy & (heap_busy_bank == cur_bank))));
 
   assign list_empty = (heap_count[cur_bank] == 8'd0) & ~bright_valid[cur_bank];
+
+  assign store_needed = ((bank_state[bright_bank] == BANK_SORT) | (bank_state[bright_bank] == BANK_READY))
+                      & bright_valid[bright_bank] & ~bright_sent[bright_bank] & ~bright_stored[bright_bank];
 
   assign frame_advance_out = complete;
 
@@ -286,6 +271,7 @@ module sce_star_list (
       head_bank     <= 1'b0;
       bank_state    <= {BANK_FREE, BANK_FREE};
       bright_valid  <= '0;
+      bright_bank   <= 1'b0;
       error_seen    <= '0;
       list_lost_out <= 1'b0;
     end else begin
@@ -320,6 +306,7 @@ module sce_star_list (
 
       if (compare_now && !bright_valid[cur_bank]) begin
         bright_valid[cur_bank] <= 1'b1;
+        bright_bank            <= cur_bank;
       end
 
       // Errors are kept per frame parity, for a frame that is still waiting
@@ -346,7 +333,7 @@ module sce_star_list (
       list_done_out <= complete & ~cur_lost;
       if (complete && !cur_lost) begin
         list_star_count_out <= 9'(heap_count[cur_bank]) + 9'(bright_valid[cur_bank]);
-        list_drop_count_out <= heap_drop[cur_bank];
+        list_drop_count_out <= heap_drop;
         list_error_out      <= error_seen[cur_parity] | frame_error_in | flush_error_in
                              | (overflow_in & (overflow_parity_in == cur_parity));
       end
@@ -360,53 +347,56 @@ module sce_star_list (
   // =========================================================================
   // Drain reads
   // =========================================================================
-  logic [1:0]       buffer_fill;
-  logic [1:0]       reads_out;
-  logic [1:0][64:0] buffer_data;
-  logic             buffer_read;
-  logic             buffer_write;
-  logic [7:0]       returned;
-  logic             buffer_pop;
-  logic             head_ready;
+  // A read is granted only while the output and skid registers will have room
+  // for its data, which is loaded as it returns from the memory's registered
+  // port. A completed list whose brightest star was stored reads word 255
+  // first, and its heap reads follow once that star has gone.
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic        skid_last;
+  logic [1:0]  reads_out;
+  logic [7:0]  returned;
+  logic [2:0]  reserved;
+  logic        room;
+  logic        head_ready;
+  logic        head_complete;
+  logic        stored_read;
+  logic        stored_pending;
 
-  assign head_ready = (bank_state[head_bank] == BANK_READY);
-  assign read_valid = head_ready & (read_index < heap_count[head_bank])
-                    & ((buffer_fill + reads_out) < 2'd2) & ~list_finish;
-
-  always_ff @(posedge clk) begin
-    if (read_return) begin
-      buffer_data[buffer_write] <= {(returned == heap_count[head_bank] - 8'd1), read_data};
-    end
-  end
+  assign head_ready    = (bank_state[head_bank] == BANK_READY);
+  assign head_complete = (bank_state[head_bank] == BANK_SORT) | head_ready;
+  assign reserved      = 3'(reads_out) + 3'(star_valid_out) + 3'(skid_valid);
+  assign room          = (reserved < 3'd2);
+  assign stored_read   = head_complete & bright_stored[head_bank] & ~bright_sent[head_bank]
+                       & ~stored_pending & room;
+  assign read_valid    = stored_read
+                       | (head_ready & (~bright_valid[head_bank] | bright_sent[head_bank])
+                          & (read_index < heap_count[head_bank]) & room);
+  assign read_address  = stored_read ? 8'hFF : read_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_fill  <= '0;
-      reads_out    <= '0;
-      buffer_read  <= 1'b0;
-      buffer_write <= 1'b0;
-      read_index   <= '0;
-      returned     <= '0;
+      reads_out      <= '0;
+      read_index     <= '0;
+      returned       <= '0;
+      stored_pending <= 1'b0;
     end else if (list_finish) begin
-      buffer_fill  <= '0;
-      reads_out    <= '0;
-      buffer_read  <= 1'b0;
-      buffer_write <= 1'b0;
-      read_index   <= '0;
-      returned     <= '0;
+      reads_out      <= '0;
+      read_index     <= '0;
+      returned       <= '0;
+      stored_pending <= 1'b0;
     end else begin
-      if (read_grant) begin
+      if (read_grant && stored_read) begin
+        stored_pending <= 1'b1;
+      end else if (read_grant) begin
         read_index <= read_index + 8'd1;
       end
-      if (read_return) begin
-        returned     <= returned + 8'd1;
-        buffer_write <= ~buffer_write;
+      if (read_return && stored_pending) begin
+        stored_pending <= 1'b0;
+      end else if (read_return) begin
+        returned <= returned + 8'd1;
       end
-      if (buffer_pop) begin
-        buffer_read <= ~buffer_read;
-      end
-      reads_out   <= reads_out + 2'(read_grant) - 2'(read_return);
-      buffer_fill <= buffer_fill + 2'(read_return) - 2'(buffer_pop);
+      reads_out <= reads_out + 2'(read_grant) - 2'(read_return);
     end
   end
 
@@ -417,39 +407,26 @@ module sce_star_list (
   // Only their load enables see star_ready_in. The list logic sees the skid
   // register's state, which comes from a flop, so a beat once shown stays
   // until it is taken and the stream still moves one beat per cycle.
-  logic        skid_valid;
-  logic [63:0] skid_data;
-  logic        skid_last;
   logic        other_held;
   logic        first_allowed;
   logic        send_first;
-  logic        send_heap;
   logic        load;
   logic [63:0] load_data;
   logic        load_last;
-  logic        head_complete;
   logic        advance;
 
-  assign head_complete = (bank_state[head_bank] == BANK_SORT) | (bank_state[head_bank] == BANK_READY);
-  assign other_held    = (heap_count[head_bank] != 8'd0) | (queue_fill != 2'd0)
-                       | (heap_busy & (heap_busy_bank == head_bank));
+  assign other_held = (heap_count[head_bank] != 8'd0) | (heap_busy & (heap_busy_bank == head_bank));
 
-  always_comb begin
-    if (bank_state[head_bank] == BANK_FILL) begin
-      first_allowed = cur_valid & ~cur_lost & (cur_bank == head_bank) & first_clear_in & other_held;
-    end else begin
-      first_allowed = head_complete;
-    end
-  end
+  // The register sends the brightest star of the bank being filled only.
+  // A completed bank's brightest star comes from its word 255.
+  assign first_allowed = (bank_state[head_bank] == BANK_FILL) & cur_valid & ~cur_lost
+                       & (cur_bank == head_bank) & first_clear_in & other_held;
 
-  assign send_first  = bright_valid[head_bank] & ~bright_sent[head_bank] & first_allowed;
-  assign send_heap   = head_ready & (~bright_valid[head_bank] | bright_sent[head_bank])
-                     & (buffer_fill != 2'd0);
-  assign load        = ~skid_valid & (send_first | send_heap);
-  assign buffer_pop  = load & ~send_first;
-  assign load_data   = send_first ? bright[head_bank] : buffer_data[buffer_read][63:0];
-  assign load_last   = send_first ? (head_complete & (heap_count[head_bank] == 8'd0))
-                                  : buffer_data[buffer_read][64];
+  assign send_first  = bright_valid[head_bank] & ~bright_sent[head_bank] & first_allowed & room;
+  assign load        = send_first | read_return;
+  assign load_data   = send_first ? bright : read_data;
+  assign load_last   = (send_first | stored_pending) ? (head_complete & (heap_count[head_bank] == 8'd0))
+                                                     : (returned == heap_count[head_bank] - 8'd1);
 
   // The bank is free once its last beat has left it for the output stage
   assign list_finish = load & load_last;
@@ -490,15 +467,20 @@ module sce_star_list (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bright_sent <= '0;
-      list_open   <= 1'b0;
+      bright_sent   <= '0;
+      bright_stored <= '0;
+      list_open     <= 1'b0;
     end else begin
-      if (load && send_first) begin
+      if (load && (send_first || stored_pending)) begin
         bright_sent[head_bank] <= 1'b1;
+      end
+      if (store_done) begin
+        bright_stored[bright_bank] <= 1'b1;
       end
       for (int b = 0; b < 2; b++) begin
         if (bank_clear[b]) begin
-          bright_sent[b] <= 1'b0;
+          bright_sent[b]   <= 1'b0;
+          bright_stored[b] <= 1'b0;
         end
       end
       if (load && !load_last) begin

@@ -918,6 +918,66 @@ module record_path_tb;
   endtask
 
   // Lists lost while both banks are held, stream held not ready
+  // Two full frames back to back: the second fills its heap and replaces its
+  // root while the first one's bank is still sorted and drained, and each
+  // frame reports its own drops
+  task automatic test_full_overlap();
+    reset_unit();
+    clear_frame();
+    for (int r = 0; r < 300; r++) begin
+      add_closure(0, r % 4, make_sums(64'(60000 + $urandom_range(0, 3000)), $urandom_range(0, 1022),
+                  r * 13), 1'b0);
+    end
+    emit_frame(0, 1'b0, 1'b0);
+    clear_frame();
+    for (int r = 0; r < 600; r++) begin
+      add_closure(1, r % 4, make_sums(64'(100 + $urandom_range(0, 3000)), $urandom_range(0, 1022),
+                  r * 6), 1'b0);
+    end
+    emit_frame(1, 1'b0, 1'b0);
+    start_frame(0);
+    repeat (20) @(posedge clk);
+    start_frame(1);
+    wait_lists(2, 400000);
+    wait_done(2, 100);
+    for (int frame = 0; frame < 2; frame++) begin
+      check_list(frame, frame);
+      check_status(frame, frame);
+    end
+  endtask
+
+  // Stream held from the start: list 0 leaves into the output and skid
+  // registers, so its bank is free, while list 1 completes with its brightest
+  // star unsent and frame 2 fills the freed bank. No list is lost.
+  task automatic test_held();
+    reset_unit();
+    stall = 1'b1;
+    for (int frame = 0; frame < 3; frame++) begin
+      clear_frame();
+      for (int r = 0; r < ((frame == 0) ? 2 : 12); r++) begin
+        add_closure(frame, r % 4, make_sums(64'($urandom_range(1, 5000)), $urandom_range(0, 1022), r),
+                    r % 2 == 0);
+      end
+      emit_frame(frame, 1'b0, 1'b0);
+    end
+    start_frame(0);
+    wait_done(1, 20000);
+    start_frame(1);
+    wait_done(2, 20000);
+    start_frame(2);
+    wait_done(3, 20000);
+    repeat (200) @(posedge clk);
+    if (lost_count != 0) begin
+      fail($sformatf("%0d lists lost, expected none", lost_count));
+    end
+    stall = 1'b0;
+    wait_lists(3, 20000);
+    for (int frame = 0; frame < 3; frame++) begin
+      check_list(frame, frame);
+      check_status(frame, frame);
+    end
+  endtask
+
   task automatic test_lost();
     reset_unit();
     stall = 1'b1;
@@ -1212,9 +1272,11 @@ module record_path_tb;
     if (test == "worst_first_star" || test == "all") test_worst_first_star();
     if (test == "small" || test == "all") test_small();
     if (test == "lost" || test == "all") test_lost();
+    if (test == "held" || test == "all") test_held();
     if (test == "seam_errors" || test == "all") test_seam_errors();
     if (test == "wide" || test == "all") test_wide();
     if (test == "overlap" || test == "all") test_overlap();
+    if (test == "full_overlap" || test == "all") test_full_overlap();
     if (test == "random" || test == "all") test_random(12);
     failures += protocol_errors;
     if (failures == 0) begin
