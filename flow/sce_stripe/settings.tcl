@@ -9,11 +9,12 @@ set threads       4
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# The outline is sized for a die of about 5:1 (specification, section 10.1).
-# Its area puts the synthesis with scan flops (1,157,612 um2 of cells and
-# SRAMs) at 54% of the core, as before, on 352 rows.
-set die_height        1350.72
-set die_width         1637.76
+# The outline follows the synthesized netlist by the rule of the
+# specification, section 10.2 (scripts/partition_outline.py): 322 rows, and
+# the cells with their scan flops (545,087 um2) and the SRAMs (425,493 um2) at
+# 54% of the core, which gives the top's die 5.01:1.
+set die_height        1237.32
+set die_width         1497.12
 set target_util       0.54
 set core_margin       10.08
 set site_width        0.48
