@@ -65,6 +65,8 @@ foreach instance $partitions {
   set firsts {}
   foreach load [get_pins -quiet -of_objects [get_nets $instance/pix_clk]] {
     if {[get_property $load is_hierarchical]} continue
+    # An antenna diode that the partition's repair put on its clock pin is no stage
+    if {[string match sg13g2_antenna* [get_property [get_cells -of_objects $load] ref_name]]} continue
     if {[string match $instance/* [get_full_name $load]] && [get_property $load direction] eq "input"} { lappend firsts $load }
   }
   if {[llength $firsts] != 1} { fail "$instance/pix_clk reaches [llength $firsts] cells inside, not one" }
