@@ -85,12 +85,15 @@ proc read_top {db} {
 # against the functional clock, which is stricter than shift. Its input delay
 # is on pix_clk, so the branch into the APB chain would be timed as a
 # pix_clk to apb_clk path that no mode has (-5.7 ns), and is left out.
+# test_mode is freed in the same way: it reaches the test input of every
+# clock gate, and with the gated groups of release 2.0 its tree kept 1.08 ns
+# at the gates that sign-off reads while the held input hid it from repair.
 proc read_built_constraints {} {
   set ::clock_tree_built 1
   read_constraints $::top_sdc
   set_propagated_clock [all_clocks]
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en] -to [get_clocks apb_clk]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks apb_clk]
 }
 
 # ---------------------------------------------------------------------------
