@@ -318,7 +318,7 @@ STAMP_INPUTS_top_trunk        := $(TOP_FINAL)/sce_top.def flow/sce_top/trunk_eco
 	$(VIEWS)/sce_stripe.lef $(VIEWS)/sce_stripe_slow.lib $(VIEWS)/sce_stripe_fast.lib $(TOP_BACK_END)
 STAMP_INPUTS_top_trunk_gds    := $(TOP_TRUNK)/sce_top.def $(FINAL)/sce_stripe.gds $(VIEWS)/sce_stripe.lef flow/sce_top/stream.py
 
-.PHONY: top-trunk top-trunk-gds top-trunk-before top-trunk-check top-trunk-check-bad
+.PHONY: top-trunk top-trunk-gds top-trunk-before top-trunk-check top-trunk-check-bad top-trunk-unchanged top-trunk-unchanged-bad
 
 top-trunk:        $(TOP_TRUNK)/sce_top.def
 top-trunk-gds:    $(TOP_TRUNK)/sce_top.gds
@@ -355,6 +355,18 @@ top-trunk-check-bad: $(TOP_TRUNK)/before/slow_func/trunk.tsv
 	! TRUNK_SLOW_LIMIT=0.005 bash scripts/trunk_check.sh $(TOP_TRUNK)/bad $(TOP_FINAL)/sce_top.def $(TOP_FINAL)/sce_top.v \
 	  $(VIEWS)/sce_stripe.lef $(TRUNK_STRIPE_RUN) $(TOP_TRUNK)/before > $(TOP)/logs/trunk_check_bad.log 2>&1
 	grep 'trunk report: FAIL partition pin spread .* over 0.005 ns at the slow corner' $(TOP)/logs/trunk_check_bad.log | head -1
+
+# On a top that the flow balanced, the stage leaves the routed top as it is.
+# The bad input is the routed top's DEF with one component moved by a site.
+top-trunk-unchanged: $(TOP_TRUNK)/sce_top.def
+	cmp $(TOP_FINAL)/sce_top.def $(TOP_TRUNK)/sce_top.def
+	cmp $(TOP_FINAL)/sce_top.v $(TOP_TRUNK)/sce_top.v
+	@echo "trunk stage: routed top unchanged"
+
+top-trunk-unchanged-bad: $(TOP_TRUNK)/sce_top.def
+	perl -pe 'if (!$$moved && s/^(\s+- \S+ sg13g2_\S+ \+ PLACED \( )(\d+)/$$1 . ($$2 + 480)/e) { $$moved = 1 }' \
+	  $(TOP_TRUNK)/sce_top.def > $(TOP)/bad_trunk.def
+	! cmp -s $(TOP_FINAL)/sce_top.def $(TOP)/bad_trunk.def
 
 # Every candidate of the stage on the same top, each in a folder of its
 # own, read as sign-off reads it; run with -j2 or -j3. The stage's choice in

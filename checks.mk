@@ -357,6 +357,8 @@ signoff: stripe-back-end stripe-picture
 	  top_verdict="grep -q '\"verdict\": *\"\(PASS\|OPEN\)\"' $(SIGNOFF_OUT)/top_full/report.json" \
 	  trunk_check=make\ top-trunk-check \
 	  trunk_check_bad=make\ top-trunk-check-bad \
+	  trunk_unchanged=make\ top-trunk-unchanged \
+	  trunk_unchanged_bad=make\ top-trunk-unchanged-bad \
 	  power_sources=make\ power-sources-check \
 	  power_sources_bad=make\ power-sources-check-bad \
 	  scan_stripe=make\ scan-shift-stripe \

@@ -7,18 +7,15 @@ patience = 4
 
 # The routed top passes through the metal-only trunk stage, which acts only
 # where the sign-off reading of the trunk spreads over its target. The flow
-# balances the trunk before signal routing, so the stage must change nothing,
-# and every kind of frozen item and every layer is kept against the routed top.
+# balances the trunk before signal routing, so the stage must change nothing.
+# Sign-off refuses a frozen start that equals the final layout, so make
+# signoff checks instead that the stage's DEF and netlist equal the routed
+# top's (top-trunk-unchanged). A later metal-only change through the stage
+# needs a [frozen] section against the routed top again, as release 1.3 had.
 [files]
 synth = "build/sce_top/synth/sce_top.v"
 def   = "build/sce_top/trunk/sce_top.def"
 gds   = "build/sce_top/trunk/sce_top.gds"
-
-[frozen]
-start  = "build/sce_top/final/sce_top.def"
-keep   = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
-          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # Modes
 [[mode]]
