@@ -1216,9 +1216,10 @@ case in which two requests meet on one address or resource.
        not changed. A draining bank is free again once its last beat has moved
        to the output registers.
    * - Medians from four stripes in one cycle
-     - Each stripe has an 8-entry median queue at the top, so none is lost.
-       The background table takes one write per cycle, the stripes in rotating
-       order. The order is free, because each stripe writes its own words.
+     - Each stripe has a slot for each of its eight tiles at the top, so none
+       is lost. The background table takes one word write per cycle, four
+       tiles of one stripe, the stripes in rotating order. The order is free,
+       because each stripe writes its own words.
    * - Background read and median write on the table memory in one cycle
      - The clearing after reset goes first, then the background reads, then
        the median writes.

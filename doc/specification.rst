@@ -152,10 +152,11 @@ pixel reset. A frame never uses its own medians. A pixel reset clears the table.
 -----------------------
 
 The partition holds the backgrounds of two tile rows, the current one and the
-next. After tile row r, the median scan latches that row's 8 backgrounds and its
-``BIN_SHIFT`` before the bank can be reused, sends the 8 medians, and only then
-requests the backgrounds of row r + 2. Rows past the frame's last row are the
-rows 0 and 1 of the next frame. The top answers a request only after every
+next. After tile row r, the median scan latches that row's ``BIN_SHIFT``, reads
+the row's 8 backgrounds from the bank that row r used, sends the 8 medians,
+and only then requests the backgrounds of row r + 2 into that bank. The bank
+therefore holds the row's backgrounds for the whole scan. Rows past the
+frame's last row are the rows 0 and 1 of the next frame. The top answers a request only after every
 median it has received from that stripe is written to the table. With
 ``FRAME_ROWS`` 2 the request that follows row 0 therefore returns the median
 that row 0 has just produced.
@@ -172,10 +173,11 @@ free cycles, so the 256 reads need four line periods and the scan takes about
 cycles.
 
 The scan sends its eight medians one per cycle and requests row r + 2 four
-cycles after the eighth. The top queues up to 8 medians per stripe and writes
-the table once per cycle, so the 32 medians of four stripes are written within
-32 cycles. It then answers the request with eight values on consecutive
-cycles, the first 8 cycles after the request when the table is idle. Requests
+cycles after the eighth. The top keeps a slot for each tile of each stripe and
+writes the table a word of four tiles at a time, so the 32 medians of four
+stripes take 8 writes, the last within 12 cycles of its median. It then
+answers the request with eight values on consecutive cycles, the first 8
+cycles after the request when the table is idle. Requests
 of several stripes are answered one at a time, one answer every 12 cycles, so
 a request waits at most 36 cycles behind the other three. Row r + 2 thus has
 its backgrounds about 4,470 cycles after the last pixel of row r. The bank is
@@ -277,7 +279,8 @@ The accesses are listed below in their order of priority.
      - per push
    * - Gather read of a closing class
      - 1
-     - per class, when the run update queue is empty
+     - per class, when the run update queue is empty or its last entry
+       leaves in that cycle
    * - Ring write of a closure record
      - 1
      - per class without keys
@@ -288,9 +291,13 @@ The accesses are listed below in their order of priority.
 The worst line has a run in every other pixel, each in a different class from
 the one before. It pushes 512 run updates, one every two cycles, and each costs
 two cycles of the memory, so the updates take 1024 of the 1088 cycles of a line
-at minimum blanking. The queue therefore does not grow over a line, and its 4
-entries cover the pipeline, which issues up to three reads before their writes.
-The queue drains within a few cycles of a line end, so it never holds runs of
+at minimum blanking. A read is issued at most every other cycle, which
+matches the two accesses of an update, so the queue does not grow over a line.
+The low half of y x I is formed from the queue entry in the cycle of its read
+and the high half in the next cycle, when the entry leaves the queue, so one
+multiplier of 22 x 6 bits serves every update. A full queue accepts a push in
+the cycle its head leaves. Its 4 entries cover the entry in flight and the runs
+pushed during a fold. The queue drains within a few cycles of a line end, so it never holds runs of
 more than two lines, and each entry carries a one-bit tag to one of two
 line-number registers instead of the line. A push into a full queue loses the
 run's sums and raises OVERFLOW. With 128 labels the class can change at no more
@@ -345,8 +352,9 @@ lane's frame maximum.
 At the frame end the seam keys unit first applies the neighbour bits of the
 last lines and ends the open contact runs (section 6.5). Then each live class
 of the frame is marked as closing and gathered in label order, as during
-the frame. Classes holding keys leave as SEAM records. Each class
-without keys is compared with the lane's frame maximum (section 7.3), and the
+the frame. Classes holding keys leave as SEAM records. Their sums stay in
+the closure unit's class register until the record has left the port, and no
+other class is gathered meanwhile. Each class without keys is compared with the lane's frame maximum (section 7.3), and the
 fainter of the two goes to the ring. While the ring is full, the fainter record
 is left in the class's own word of the accumulator memory instead, and the
 class keeps its label. When the class is the brighter one, this costs one write
@@ -356,7 +364,9 @@ record. The classes left in their words are then gathered into the ring as it
 drains, and a FRAME_END record is written to the ring behind the last closure
 record, so it leaves the partition last.
 
-The flush takes about 7.6 cycles per open class. The region path's unit
+The flush takes about 7.6 cycles per open class, and each class with keys
+adds the wait for its SEAM record to leave the port, up to about 40 cycles
+while the top's merge engine serves all four lanes. The region path's unit
 testbench measures 909 cycles from the last pixel to the FRAME_MAX record with
 120 classes open on the last line, and 30 cycles with none. With all 128 labels
 open the flush reaches the FRAME_MAX record after about 1,000 cycles. The
@@ -556,21 +566,28 @@ case.
 ----------------------------
 
 All bits of a partition's record port land in flops at the top. Beat 0
-decides the destination from the record type. CLOSURE and FRAME_END records go
-to the lane's closure FIFO, and the other types to the lane's landing slot. A
-record is complete in its slot at the second clock edge after the partition's
-port flop shows its last beat, so a seam record reaches the merge table 2
-cycles after the port flop, against a bound of 4. The path has no contention.
-Each lane has its own landing slot, and the single seam credit keeps at most
-one seam-credit record of a lane in flight, so a record does not wait for a
-slot. The record path's unit testbench measures 2 cycles.
+chooses the destination from its type at the port. CLOSURE and FRAME_END
+records go to the tail of the lane's closure FIFO and the other types to the
+lane's landing slot, and beat 1 follows its beat 0. A record is complete in
+its slot at the first clock edge after the partition's port flop shows its
+last beat, so a seam record reaches the merge table 1 cycle after the port
+flop, against a bound of 4. The path has no contention. Each lane has its own
+landing slot, and the single seam credit keeps at most one seam-credit record
+of a lane in flight, so a record does not wait for a slot. The record path's
+unit testbench measures 1 cycle.
 
-The merge engine takes one slot at a time, the lanes in turn. The cycles it
-spends on a record are given below. A two-key SEAM record of lane 1 or 2 takes
-10 cycles, and with four lanes busy the longest wait of a slot in the unit
-tests was 34 cycles. A record that waits holds its lane's seam credit, so the
-partition keeps its next seam record in its seam record queue meanwhile
-(section 6.5).
+The merge engine takes one slot at a time, the lanes in turn. It adds the
+record's sums, its lane offset and the sums of every union that the record
+joins in a work register, and its end step adds the stored sums of the work
+union, so the union table has a single read port. The work register is
+written to the union in the engine's idle step that follows, together with
+the union's completion. The dispatch reads landing slots and completed unions
+through the same port, and a step that reads sums waits one cycle while the
+dispatch holds it. The cycles that the engine spends on a record are given
+below. A two-key SEAM record of lane 1 or 2 takes 10 cycles, and with four
+lanes busy the longest wait of a slot in the unit tests was 35 cycles. A
+record that waits holds its lane's seam credit, so the partition keeps its
+next seam record in its seam record queue meanwhile (section 6.5).
 
 .. list-table::
    :header-rows: 1
@@ -588,11 +605,14 @@ partition keeps its next seam record in its seam record queue meanwhile
      - 1, and 1 or 2 more for the lane offset of section 5.1
    * - End
      - 1
+   * - Wait for the dispatch's read
+     - 1 per read that meets a merge, sum, offset or end step
 
 The merge table holds 16 keys and 8 union slots. A union stays open only from
 the first to the last part of one region, and those close within a few lines
-of each other, so few unions are open at once. Sizes of 32 keys and 16 unions
-would have grown the merge unit from about 7,400 to 13,600 cells. A record is
+of each other, so few unions are open at once. The merge unit synthesizes to
+about 4,900 cells with 16 keys and 8 unions, of which the union sums and the
+work register are 1,170 flops. A record is
 taken only when the key table has a free entry for each of its keys and one
 union slot is free. Otherwise a SEAM record goes alone to the divider with the
 error flag, and a LINK or KEY_END record is dropped. Both set ``ERRORS.SEAM`` and
@@ -600,11 +620,22 @@ mark the list invalid. A union without sums, made only of LINK or KEY_END
 records, is discarded when it completes or is flushed.
 
 Each lane's closure FIFO holds 4 records, one for each of the partition's
-closure credits, so it never overflows. The divider takes a record every 25
+closure credits, so it never overflows. A record enters at the FIFO's tail and
+moves one entry towards the head in every cycle that the entry below is free,
+so the head is always the same entry. A record reaches the head of an empty
+FIFO 3 cycles after it lands, well inside the divider's 25 cycles. The divider takes a record every 25
 cycles (section 7.4) and serves the four lanes in turn, so a lane whose
 neighbours are also busy closes one class every 100 cycles, about 10 per line
 at minimum blanking. Bursts beyond that wait in the partition's record ring
 (section 5.3).
+
+The partition's record port reads a ring word only while it holds a closure
+credit, and sends the first beat of a CLOSURE record in the cycle the word
+arrives. No seam record starts in the cycle before, so the port is free. A
+closure record therefore leaves at least three cycles after its credit
+returns, which the four records of the closure FIFO hide. A FRAME_END record
+keeps only its error and parity flags and leaves from them, with zero sums,
+once the lane's FRAME_MAX record has left.
 
 6.5 Partition key table
 -----------------------
@@ -616,7 +647,11 @@ which class holds which key, one entry per class and side. A key stays in the
 table from the first line of its contact run until its ``last`` flag has been
 sent, which is a few lines for a star, so 8 keys per side cover the regions
 that touch a seam at the same time. The seam record queue ahead of the record
-port holds 4 records, of which one at a time may carry sums.
+port holds 4 records, of which one at a time may carry sums. The sums are not
+copied into the queue. The record port reads them from the closure unit's
+class register (SEAM) or frame-maximum register (FRAME_MAX) when it sends the
+record. A FRAME_MAX record of a lane without a closed class carries no sums
+and leaves with zero sums.
 
 The edge bits of each finished line wait in a queue of two lines for the
 neighbour bits of the same line, which arrive in a queue of 4. The line-end
@@ -667,7 +702,9 @@ erroneous frames still send their list, which ``LIST_STATUS`` marks invalid.
 
 While a frame fills, its bank of the star memory is a heap with the faintest
 star at the root. The heap holds 255 stars and a register outside it holds the
-brightest, 256 in all. A newcomer brighter than the root of a full heap replaces
+brightest, 256 in all. The register serves the bank being filled. A list that
+completes with its brightest star not yet sent stores that star in word 255 of
+its bank, which the heap never uses, and sends it from there. A newcomer brighter than the root of a full heap replaces
 the root. ``DROP_COUNT`` gives the number of regions of the frame that are not in
 its list, that is the number of regions minus 256 when there are more. It counts
 both newcomers dropped at a full heap and roots pushed out.
@@ -705,9 +742,10 @@ once all of the following hold:
 * every lane's FRAME_MAX record has been divided and compared;
 * no completed union or seam record sent around the merge table waits for the
   divider or is in it;
-* another star is held in the heap or its insert queue (``star_last_out`` = 0),
-  or every FRAME_END record has arrived and every record of the frame is
-  inserted (``star_last_out`` = 1 when the heap is empty).
+* another star is held in the heap or in the heap engine
+  (``star_last_out`` = 0), or every FRAME_END record has arrived and every
+  record of the frame is inserted (``star_last_out`` = 1 when the heap is
+  empty).
 
 Records compared after the first beat go to the heap, and none of them is
 brighter than the first star. The first star is never sent while the top cannot
@@ -743,7 +781,7 @@ testbench.
    * - Operation
      - Cycles
    * - Insert, rising d levels
-     - 2 + 4d + 1, measured mean 10.1 in the DR-8 case
+     - 2 + 4d + 1, measured mean 9.9 in the DR-8 case
    * - Replace the root of a full heap
      - 2 + 5d + 1, at most 38 for 7 levels
    * - Drop at a full heap
@@ -751,20 +789,23 @@ testbench.
    * - Sort of 255 stars in place
      - 8,818, measured
    * - Stream
-     - 2 per beat, 512 for 256 stars
+     - 2 per beat, 511 for 256 stars, measured
 
 The worst case for the first star has all 128 labels of one stripe open on the
 last line, a full heap whose root is fainter than every record still to come,
 and the four closure FIFOs full of closures. The partition's flush reaches its
 FRAME_MAX record about 7.6 cycles per open class after the last pixel
-(section 5.5), so about 1,000 cycles. The record lands 2 cycles later. The
-first star then waits for the records compared ahead of it, which are the
+(section 5.5), so about 1,000 cycles. Each class with keys among them adds up
+to about 40 cycles (section 5.5), so the margin below covers up to 9 of them.
+The record lands 1 cycle later. The first star then waits for the records compared ahead of it, which are the
 record in the divider, the 4 FRAME_MAX records and at most 8 unions, one for
 each union slot of the merge table. The closures in the FIFOs are not among
-them (section 7.3). Each record takes 25 cycles in the divider, but with a full
-heap every comparison waits for a free entry of the two-entry insert queue, so
-the records follow each other at the pace of the root replacements, at most
-40 cycles each. The budget is given below.
+them (section 7.3). Each record takes 25 cycles in the divider, and a record
+is compared when the heap engine starts its insert, while the divider holds
+it. With a full heap the records therefore follow each other at the pace of
+the root replacements, at most 40 cycles each, and the first star also waits
+for the operation in the engine and the record in the divider. The budget is
+given below.
 
 .. list-table::
    :header-rows: 1
@@ -775,15 +816,15 @@ the records follow each other at the pace of the root replacements, at most
    * - Flush of 128 open classes to the FRAME_MAX record
      - about 1,000
    * - Landing of the FRAME_MAX record
-     - 2
-   * - 13 records compared, at most 40 cycles each
-     - 520
+     - 1
+   * - 15 operations of the engine, at most 40 cycles each
+     - 600
    * - First star to the output register
      - 2
    * - Total
-     - about 1,525
+     - about 1,605
 
-This leaves about 475 cycles of the 2,000-cycle bound, because the FRAME_MAX
+This leaves about 395 cycles of the 2,000-cycle bound, because the FRAME_MAX
 record does not wait for room in the record ring (section 5.5). The load that
 fills the ring of one stripe is derived from the terms listed below.
 
@@ -794,9 +835,8 @@ fills the ring of one stripe is derived from the terms listed below.
    * - Term
      - Value
    * - Closure records a lane holds before its gathering waits: the ring
-       (section 5.3), the record port's staging register and the closure FIFO
-       (section 6.4)
-     - 128 + 1 + 4 = 133
+       (section 5.3) and the closure FIFO (section 6.4)
+     - 128 + 4 = 132
    * - Closure credit pace with b lanes holding closures (section 6.4)
      - one record per 25b cycles
    * - Flush pace (section 5.5)
@@ -814,9 +854,9 @@ flush when
 
 .. code-block:: text
 
-   C + O - 1 - T / (25 b)  <=  133
+   C + O - 1 - T / (25 b)  <=  132
 
-A lane with at most 144 classes at its frame end keeps room even at b = 4.
+A lane with at most 143 classes at its frame end keeps room even at b = 4.
 Because the divider takes one record every 25 cycles for all lanes together,
 each record of another lane that closes in the same window takes a slot from
 the lane's own. A frame of 256 regions (section 7.2) can therefore fill a ring
@@ -825,11 +865,11 @@ figures below. With all 128 labels of that stripe open at the frame end
 (O = 128), the limit is as follows:
 
 * 128 classes that close while line 254 is labelled (n = 2, T about 3,150,
-  126 records drained) are at the limit. The estimate leaves about 4 records
+  126 records drained) are at the limit. The estimate leaves about 3 records
   of room, and frame 2 of the ``first_star`` run overfills the ring by about
-  4 records;
+  5 records;
 * of the classes that close while the last line is labelled (n = 1, T about
-  2,060, 82 records drained) only about 88 fit.
+  2,060, 82 records drained) only about 87 fit.
 
 A flush that waited for ring room made the frame maximum follow one record per
 divider slot later. A frame with 128 classes closing while the last line of
@@ -853,7 +893,7 @@ one closure credit every 100 cycles. In its first frame 128 classes close while
 the last line is labelled and 100 stay open behind them. In its second frame
 the ring is full before the flush, and every open class is brighter than the
 held maximum, so the first class left in its word swaps with it. The FRAME_MAX
-records leave 790 and 656 cycles after the frame end (8,590 and 8,479 with a
+records leave 790 and 662 cycles after the frame end (8,590 and 8,479 with a
 flush that waits for ring room), and the testbench fails the case above
 1,100 cycles.
 
@@ -895,10 +935,15 @@ room. Frame 3 spreads the same regions over the four stripes, 32 on each line
 of each stripe, so the divider is shared and no ring fills. Its first beat
 leaves after 418 cycles.
 
+The bench figures of the two paragraphs above were measured on release 1.3's
+RTL. The area changes of release 2.0, each benched on its own, moved these
+first beats by at most 12 cycles, and the figures of the whole release 2.0 RTL
+come from its release run.
+
 The rest of a list follows when every record of the frame is inserted and the
 bank is sorted. With 256 regions open at the last line, the records pass the
 divider in about 6,400 cycles, the sort takes 8,818 cycles and the stream
-512 cycles more, so the last beat of a full list leaves about 16,000 cycles
+511 cycles more, so the last beat of a full list leaves about 16,000 cycles
 after the last pixel with ready held high. That is a small part of the
 shortest frame (256 lines, 278,528 cycles at minimum blanking), so a list is
 lost only when the stream is held back.
@@ -1501,7 +1546,9 @@ hold in both directions without a latency term. A hop has 8.70 - 0.26 =
 8.44 ns. The top needs most of it, because the port group of a far partition
 lies about 2.1 to 2.5 mm from the spine, and its share covers the launching
 flop's clock-to-output, the repeated wire along the corridor and the setup of
-the landing flop. Inside the partition a hop input passes an input buffer and
+the landing flop. On the record port the beats land in the closure FIFO's
+tail or the landing slot, so that share also covers the type decode of
+beat 0 ahead of their clock gates. Inside the partition a hop input passes an input buffer and
 the wire to its port flop, and a hop output the clock-to-output of a flop and
 the wire to the pin. The split is given below.
 
