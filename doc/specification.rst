@@ -1115,21 +1115,36 @@ beside them, which has no limit of its own.
 The trunk's routed arrival lies 0.05 to 0.09 ns over its target, which is a
 planning split and not a budget.
 
-The near taps are sized on global-route estimates, and once the spares were
-placed (release 1.1) the routed pins spread over 81 ps at the slow corner,
-with ``u_stripe2`` earliest. From release 1.3 a metal-only stage on the routed
-top (``flow/sce_top/trunk_eco.tcl``) balances the trunk. It reads the
-partition pins' arrivals as sign-off does (the routed top extracted, scaled
-to each corner and joined to the partition's sign-off parasitics), and where
-their slow spread is over 40 ps it delays the earliest pin's branch with
-placed spare cells: in release 1.3 a free spare sg13g2_buf_4 goes in series
-ahead of ``u_stripe2``'s tap, and the pad buffer ahead of it leaves the branch
-and is tied off as a spare. That adds about 60 ps at the slow corner and
-20 ps at the fast one, and brings the spread to 36 ps (slow) and 53 ps
-(fast), from 81 and 66 ps (run e02). No cell is added, removed, moved or
-resized, and only the four changed nets are routed again. The spine's registers spread over 0.18 ns by
+The trunk is balanced in the top's flow, on its routed wires. Its nets are
+routed first and alone, and are read as sign-off reads them: extracted with
+the kit's rules, scaled to each corner (x1.12 slow, x0.88 fast) and timed with
+the neighbours that a trial route of the signals puts beside them. The tap,
+the delay cells and the far stops of each partition's branch then take the
+sizes that bring the four pins together, and the signals are routed around
+the trunk. Once they are routed the trunk is read again, and a branch that is
+still off takes sizes that fit where its cells stand. On release 1.3's inputs
+the pins then spread over 5 ps at the slow corner and 27 ps at the fast one in
+sign-off's reading (run e03), against 82 and 66 ps with the near taps sized on
+global-route estimates. The spine's registers spread over 0.18 ns by
 themselves, because the 90 gated branches are balanced coarsely against the
 free ones.
+
+Up to release 1.3 the near taps were sized on global-route estimates, and once
+the spares were placed (release 1.1) the routed pins spread over 81 ps at the
+slow corner, with ``u_stripe2`` earliest. Release 1.3 balanced the trunk after
+routing with a metal-only stage (``flow/sce_top/trunk_eco.tcl``). The stage
+reads the partition pins' arrivals as sign-off does (the routed top
+extracted, scaled to each corner and joined to the partition's sign-off
+parasitics), and where their slow spread is over 40 ps it delays the earliest
+pin's branch with placed spare cells. In release 1.3 a free spare
+sg13g2_buf_4 went in series ahead of ``u_stripe2``'s tap, and the pad buffer
+ahead of it left the branch and was tied off as a spare. That added about
+60 ps at the slow corner and 20 ps at the fast one, and brought the spread to
+36 ps (slow) and 53 ps (fast), from 81 and 66 ps (run e02). Release 2.0 is
+laid out anew from ``rtl/`` and keeps the stage after routing, as the check of
+the routed top and as the fix for a later metal change. On a top that the flow
+has balanced it changes nothing, and sign-off's frozen section holds every
+kind of item and every layer of its output to the routed top.
 
 Each partition clock pin and each SRAM clock pin has an arrival budget taken
 from these limits. The four partition pins must lie within 25 ps of the middle
@@ -1760,8 +1775,13 @@ cluster's site. Every logic cell of either level therefore has each kind of
 spare within 110 um, centre to centre, which an own check measures on the
 routed layouts. The bands above and below the partitions at the top hold only
 port repeaters, so their clusters hold one inverter, one buffer and one tie
-cell. The outlines and die areas are unchanged. Release 1.2 takes one spare
-NOR2 of the partition for the fix of section 5.6, on Metal1 to Metal4. The
+cell. The outlines and die areas are unchanged. Release 1.2 took one spare
+NOR2 of the partition for the fix of section 5.6, on Metal1 to Metal4, and
+release 1.3 one spare buffer of the top for the clock trunk (section 9.2).
+Release 2.0 is laid out anew from ``rtl/``, which holds the fix of
+section 5.6, and balances the trunk in the flow, so every spare is free
+again. The partition's fix stage and release 1.1's base that it changed were
+retired, and both stay buildable from release 1.3's commit 71ed2b9. The
 spares of release run f03 are counted below, the utilization added being
 their area with ties over the partition's core, and at the top over the
 spine's placeable area, band clusters included.
