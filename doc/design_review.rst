@@ -15,7 +15,8 @@ case. The plan was then corrected, and the specification carries the fix. A
 second review of the plan, made by reading alone, added the cases R2-1 to R2-6.
 The review of the changed floorplan (section 3) added F3-1 to F3-9. A reading
 of release 1.0.1 for its use in a chip added R5-1 to R5-3, and the own clock
-checks of releases 1.1 and 1.2 added R6-1.
+checks of releases 1.1 and 1.2 added R6-1. Release 2.0 added R7-1, the trunk
+balanced in the flow, and R7-2, the area recovered in the RTL.
 
 2. Findings
 ===========
@@ -183,9 +184,12 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
      - minor
      - The closure unit no longer counts an OVERFLOW raised during the flush
        against the flushed frame (specification, section 5.6). Release 1.2
-       makes the change on metal alone, with one spare NOR2.
-     - ``flush_overflow`` (``make bench-cases``, and ``make bench-fix-base``
-       on release 1.1's RTL), run e01, release run f04
+       made the change on metal alone, with one spare NOR2. Release 2.0 is
+       laid out from the RTL, which holds the change, and the metal fix and
+       release 1.1's base were retired. Both stay buildable from release
+       1.3's commit 71ed2b9.
+     - ``flush_overflow`` (``make bench-cases``), run e01, release run f04,
+       and up to release 1.3 ``make bench-fix-base`` on release 1.1's RTL
    * - R5-3
      - The spine's utilization after routing is not measured, so the
        margin left for repair and spares at the top is unknown.
@@ -203,8 +207,44 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
        reads the trunk as sign-off does and delays the earliest pin's
        branch: in release 1.3 a free spare buffer ahead of ``u_stripe2``'s
        tap, with the pad ahead of it taken out of the branch and tied off
-       as a spare (specification, section 9.2).
+       as a spare (specification, section 9.2). From release 2.0 the flow
+       balances the trunk (R7-1), and the stage stays as the check after
+       routing.
      - run e02, release run f05, own clock report and clock arrival
+   * - R7-1
+     - The flow alone leaves the partition clock pins 82 ps apart at the
+       slow corner and 66 ps at the fast one in sign-off's reading of
+       release 1.3's top, against the 50 ps limit. The near taps are sized
+       on global-route estimates, the flow's extraction reads the trunk 35 to
+       71 ps later than sign-off, unevenly between the arms, and the signal
+       wires beside the routed trunk add 130 to 166 ps, 36 ps more on the
+       east arm.
+     - serious
+     - The trunk is balanced at its cause in the flow. It is routed first
+       and alone, read as sign-off reads it with the neighbours of a trial
+       signal route, and each branch's tap, delay cells and far stops are
+       sized on those wires. After signal routing the trunk is read again
+       and a branch that is still off is trimmed in place. On release 1.3's
+       inputs the pins spread over 5 ps (slow) and 27 ps (fast), and the
+       metal-only stage changes nothing (specification, section 9.2).
+     - run e03, ``make top-trunk-check``, own clock report and clock arrival
+   * - R7-2
+     - Release 1.3's partition synthesizes to 34,641 logic cells, 8% over
+       its planned limit of 32,000, and the block to 2.1 times the plan
+       (release run f02). Many registers copy a word that another register
+       or an SRAM wrapper already holds, such as the record landing flops,
+       the heap's insert queue, the star list's drain buffer and the
+       partition's record sums slot, and wide read multiplexers serve
+       queues and tables that could be read in place.
+     - minor
+     - Each unit holds only the bits its function needs, with the function
+       and every bound of the specification unchanged (sections 4.5, 5.3,
+       5.5, 6.4, 6.5 and 7.2 to 7.4), aiming at 20% fewer logic cells than
+       release 1.3 at each level. Fixed in the RTL. Layout and sign-off are
+       in release 2.0's run.
+     - both testbenches, the unit testbenches, ``make bench-cases``,
+       ``make bench-cases-bad``, ``make record-rules-bad``, ``make
+       unit-sizes``, release 2.0's release run
 
 3. Floorplan review at 5:1
 ==========================
