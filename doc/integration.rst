@@ -203,9 +203,11 @@ The block has 21 scan chains, each between ``scan_in[k]`` and
 ``scan_out[k]``. Chains 0 to 15 run through the partitions, four in each
 (``scan_in[4k + j]`` is chain j of ``u_stripe<k>``), chains 16 to 19 through
 the top's pixel domain and chain 20 through its APB domain. No chain crosses a
-clock domain. The lengths below are those of the release run's placements
-(f02), from their stitching logs, which the scan shift simulation (``make
-scan-shift-top``) also reads and confirms.
+clock domain. The lengths below are those of release run f02's placements,
+from their stitching logs, which the scan shift simulation (``make
+scan-shift-top``) also reads and confirms. Release 2.0 holds fewer registers
+at both levels, so its chains are shorter, and its release run gives their
+lengths.
 
 .. list-table::
    :header-rows: 1
@@ -296,13 +298,15 @@ gates have open outputs and inputs on tie nets, and a tool that sweeps
 unloaded cells would take them out. The spare flops are sinks of the block's
 own clock trees and lie outside the scan chains. Their outputs are open, so
 they add no timing path, and the hand-off netlists, LEF and GDS contain them.
-In release 1.2 the partition's ``spare_071_nor2_1`` carries the fix of the
-frame-end error (specification, section 5.6) and is no longer free. In
-release 1.3 the top's ``spare_227_buf_4`` is in the clock trunk ahead of
-``u_stripe2``'s tap (specification, section 9.2) and is no longer free, and
-the pad ``clock_pad_u_stripe2_218511`` (an sg13g2_buf_2) has left the trunk:
-its input is on the tie net ``spare_175_lo`` and its output is open, so it
-serves as a spare buffer. A flow that sweeps unloaded cells must keep it too.
+Release 2.0 is laid out anew from the RTL, which holds the fix of the
+frame-end error (specification, section 5.6), and its flow balances the clock
+trunk (specification, section 9.2), so every spare of both levels is free. The
+metal-only trunk stage still runs on the routed top and would take a spare
+only where the trunk's slow spread is over 40 ps. In release 1.2 the
+partition's ``spare_071_nor2_1`` carried that fix. In release 1.3 the top's
+``spare_227_buf_4`` was in the clock trunk ahead of ``u_stripe2``'s tap, and
+the pad ``clock_pad_u_stripe2_218511`` (an sg13g2_buf_2) had left the trunk
+with its input on a tie net, as a spare buffer.
 
 11. Checks not run
 ==================
