@@ -153,13 +153,13 @@ pixel reset. A frame never uses its own medians. A pixel reset clears the table.
 
 The partition holds the backgrounds of two tile rows, the current one and the
 next. After tile row r, the median scan latches that row's ``BIN_SHIFT``, reads
-the row's 8 backgrounds from the bank that row r used, sends the 8 medians,
-and only then requests the backgrounds of row r + 2 into that bank. The bank
-therefore holds the row's backgrounds for the whole scan. Rows past the
-frame's last row are the rows 0 and 1 of the next frame. The top answers a request only after every
-median it has received from that stripe is written to the table. With
-``FRAME_ROWS`` 2 the request that follows row 0 therefore returns the median
-that row 0 has just produced.
+the row's 8 backgrounds from the bank that row r used, sends the 8 medians, and
+only then requests the backgrounds of row r + 2 into that bank. The bank
+therefore holds the row's backgrounds for the whole scan. Rows past the frame's
+last row are the rows 0 and 1 of the next frame. The top answers a request only
+after every median it has received from that stripe is written to the table.
+With ``FRAME_ROWS`` 2 the request that follows row 0 therefore returns the
+median that row 0 has just produced.
 
 4.5 Median scan and request timing
 -----------------------------------
@@ -291,21 +291,21 @@ The accesses are listed below in their order of priority.
 The worst line has a run in every other pixel, each in a different class from
 the one before. It pushes 512 run updates, one every two cycles, and each costs
 two cycles of the memory, so the updates take 1024 of the 1088 cycles of a line
-at minimum blanking. A read is issued at most every other cycle, which
-matches the two accesses of an update, so the queue does not grow over a line.
-The low half of y x I is formed from the queue entry in the cycle of its read
-and the high half in the next cycle, when the entry leaves the queue, so one
-multiplier of 22 x 6 bits serves every update. A full queue accepts a push in
-the cycle its head leaves. Its 4 entries cover the entry in flight and the runs
-pushed during a fold. The queue drains within a few cycles of a line end, so it never holds runs of
-more than two lines, and each entry carries a one-bit tag to one of two
-line-number registers instead of the line. A push into a full queue loses the
-run's sums and raises OVERFLOW. With 128 labels the class can change at no more
-than about 256 runs of a line, so this worst line is pessimistic. The 64 free
-cycles of such a line serve about 20 closures at three accesses each (gather,
-ring write, ring read). Further closures keep their labels flagged as closing
-and are gathered in the following lines, which have the whole memory when they
-hold fewer runs.
+at minimum blanking. A read is issued at most every other cycle, which matches
+the two accesses of an update, so the queue does not grow over a line. The low
+half of y x I is formed from the queue entry in the cycle of its read and the
+high half in the next cycle, when the entry leaves the queue, so one multiplier
+of 22 x 6 bits serves every update. A full queue accepts a push in the cycle
+its head leaves. Its 4 entries cover the entry in flight and the runs pushed
+during a fold. The queue drains within a few cycles of a line end, so it never
+holds runs of more than two lines, and each entry carries a one-bit tag to one
+of two line-number registers instead of the line. A push into a full queue
+loses the run's sums and raises OVERFLOW. With 128 labels the class can change
+at no more than about 256 runs of a line, so this worst line is pessimistic.
+The 64 free cycles of such a line serve about 20 closures at three accesses
+each (gather, ring write, ring read). Further closures keep their labels
+flagged as closing and are gathered in the following lines, which have the
+whole memory when they hold fewer runs.
 
 A line of 128 single-pixel regions followed by an empty line (DR-9) closes 128
 classes at once. The closure unit takes about 7.6 cycles per class, so the
@@ -351,18 +351,19 @@ lane's frame maximum.
 
 At the frame end the seam keys unit first applies the neighbour bits of the
 last lines and ends the open contact runs (section 6.5). Then each live class
-of the frame is marked as closing and gathered in label order, as during
-the frame. Classes holding keys leave as SEAM records. Their sums stay in
-the closure unit's class register until the record has left the port, and no
-other class is gathered meanwhile. Each class without keys is compared with the lane's frame maximum (section 7.3), and the
-fainter of the two goes to the ring. While the ring is full, the fainter record
-is left in the class's own word of the accumulator memory instead, and the
-class keeps its label. When the class is the brighter one, this costs one write
-of the old maximum into that word. After one pass over all labels every class
-of the frame has been compared, and the frame maximum leaves as the FRAME_MAX
-record. The classes left in their words are then gathered into the ring as it
-drains, and a FRAME_END record is written to the ring behind the last closure
-record, so it leaves the partition last.
+of the frame is marked as closing and gathered in label order, as during the
+frame. Classes holding keys leave as SEAM records. Their sums stay in the
+closure unit's class register until the record has left the port, and no other
+class is gathered meanwhile. Each class without keys is compared with the
+lane's frame maximum (section 7.3), and the fainter of the two goes to the
+ring. While the ring is full, the fainter record is left in the class's own
+word of the accumulator memory instead, and the class keeps its label. When the
+class is the brighter one, this costs one write of the old maximum into that
+word. After one pass over all labels every class of the frame has been
+compared, and the frame maximum leaves as the FRAME_MAX record. The classes
+left in their words are then gathered into the ring as it drains, and a
+FRAME_END record is written to the ring behind the last closure record, so it
+leaves the partition last.
 
 The flush takes about 7.6 cycles per open class, and each class with keys
 adds the wait for its SEAM record to leave the port, up to about 40 cycles
@@ -623,11 +624,11 @@ Each lane's closure FIFO holds 4 records, one for each of the partition's
 closure credits, so it never overflows. A record enters at the FIFO's tail and
 moves one entry towards the head in every cycle that the entry below is free,
 so the head is always the same entry. A record reaches the head of an empty
-FIFO 3 cycles after it lands, well inside the divider's 25 cycles. The divider takes a record every 25
-cycles (section 7.4) and serves the four lanes in turn, so a lane whose
-neighbours are also busy closes one class every 100 cycles, about 10 per line
-at minimum blanking. Bursts beyond that wait in the partition's record ring
-(section 5.3).
+FIFO 3 cycles after it lands, well inside the divider's 25 cycles. The divider
+takes a record every 25 cycles (section 7.4) and serves the four lanes in turn,
+so a lane whose neighbours are also busy closes one class every 100 cycles,
+about 10 per line at minimum blanking. Bursts beyond that wait in the
+partition's record ring (section 5.3).
 
 The partition's record port reads a ring word only while it holds a closure
 credit, and sends the first beat of a CLOSURE record in the cycle the word
@@ -704,10 +705,11 @@ While a frame fills, its bank of the star memory is a heap with the faintest
 star at the root. The heap holds 255 stars and a register outside it holds the
 brightest, 256 in all. The register serves the bank being filled. A list that
 completes with its brightest star not yet sent stores that star in word 255 of
-its bank, which the heap never uses, and sends it from there. A newcomer brighter than the root of a full heap replaces
-the root. ``DROP_COUNT`` gives the number of regions of the frame that are not in
-its list, that is the number of regions minus 256 when there are more. It counts
-both newcomers dropped at a full heap and roots pushed out.
+its bank, which the heap never uses, and sends it from there. A newcomer
+brighter than the root of a full heap replaces the root. ``DROP_COUNT`` gives
+the number of regions of the frame that are not in its list, that is the number
+of regions minus 256 when there are more. It counts both newcomers dropped at a
+full heap and roots pushed out.
 
 The star memory has two banks, one filling and one draining. A completed list
 waits while the previous one drains. If a frame starts while both banks are held
@@ -794,18 +796,18 @@ testbench.
 The worst case for the first star has all 128 labels of one stripe open on the
 last line, a full heap whose root is fainter than every record still to come,
 and the four closure FIFOs full of closures. The partition's flush reaches its
-FRAME_MAX record about 7.6 cycles per open class after the last pixel
-(section 5.5), so about 1,000 cycles. Each class with keys among them adds up
-to about 40 cycles (section 5.5), so the margin below covers up to 9 of them.
-The record lands 1 cycle later. The first star then waits for the records compared ahead of it, which are the
-record in the divider, the 4 FRAME_MAX records and at most 8 unions, one for
-each union slot of the merge table. The closures in the FIFOs are not among
-them (section 7.3). Each record takes 25 cycles in the divider, and a record
-is compared when the heap engine starts its insert, while the divider holds
-it. With a full heap the records therefore follow each other at the pace of
-the root replacements, at most 40 cycles each, and the first star also waits
-for the operation in the engine and the record in the divider. The budget is
-given below.
+FRAME_MAX record about 7.6 cycles per open class after the last pixel (section
+5.5), so about 1,000 cycles. Each class with keys among them adds up to about
+40 cycles (section 5.5), so the margin below covers up to 9 of them. The record
+lands 1 cycle later. The first star then waits for the records compared ahead
+of it, which are the record in the divider, the 4 FRAME_MAX records and at most
+8 unions, one for each union slot of the merge table. The closures in the FIFOs
+are not among them (section 7.3). Each record takes 25 cycles in the divider,
+and a record is compared when the heap engine starts its insert, while the
+divider holds it. With a full heap the records therefore follow each other at
+the pace of the root replacements, at most 40 cycles each, and the first star
+also waits for the operation in the engine and the record in the divider. The
+budget is given below.
 
 .. list-table::
    :header-rows: 1
@@ -1557,13 +1559,13 @@ Each hop between a partition and the spine takes one cycle of ``pix_clk`` from
 port flop to port flop. Each budget counts from the mean clock arrival of the
 partition's registers, and the clock plan gives the partition's flops and the
 spine's flops the same arrival of about 2.8 ns (section 9.2), so the budgets
-hold in both directions without a latency term. A hop has 8.70 - 0.26 =
-8.44 ns. The top needs most of it, because the port group of a far partition
-lies about 2.1 to 2.5 mm from the spine, and its share covers the launching
-flop's clock-to-output, the repeated wire along the corridor and the setup of
-the landing flop. On the record port the beats land in the closure FIFO's
-tail or the landing slot, so that share also covers the type decode of
-beat 0 ahead of their clock gates. Inside the partition a hop input passes an input buffer and
+hold in both directions without a latency term. A hop has 8.70 - 0.26 = 8.44
+ns. The top needs most of it, because the port group of a far partition lies
+about 2.1 to 2.5 mm from the spine, and its share covers the launching flop's
+clock-to-output, the repeated wire along the corridor and the setup of the
+landing flop. On the record port the beats land in the closure FIFO's tail or
+the landing slot, so that share also covers the type decode of beat 0 ahead of
+their clock gates. Inside the partition a hop input passes an input buffer and
 the wire to its port flop, and a hop output the clock-to-output of a flop and
 the wire to the pin. The split is given below.
 
