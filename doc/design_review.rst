@@ -234,12 +234,14 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
        (release run f02). Many registers copy a word that another register
        or an SRAM wrapper already holds, such as the record landing flops,
        the heap's insert queue, the star list's drain buffer and the
-       partition's record sums slot, and wide read multiplexers serve
-       queues and tables that could be read in place.
+       partition's record sums slot. Wide read multiplexers serve queues and
+       tables that could be read in place, and the labeller keeps eight
+       one-hot vectors for eight states of a label and a hold multiplexer on
+       every root table entry.
      - minor
      - Each unit holds only the bits its function needs, with the function
-       and every bound of the specification unchanged (sections 4.5, 5.3,
-       5.5, 6.4, 6.5 and 7.2 to 7.4), aiming at 20% fewer logic cells than
+       and every bound of the specification unchanged (sections 4.4, 4.5,
+       5.3 to 5.5, 6.4, 6.5 and 7.2 to 7.4), aiming at 20% fewer logic cells than
        release 1.3 at each level. Fixed in the RTL. Layout and sign-off are
        in release 2.0's run.
      - both testbenches, the unit testbenches, ``make bench-cases``,

@@ -319,16 +319,21 @@ into OVERFLOW through the labels.
 5.4 Labels and folding
 ----------------------
 
-The root table (128 entries of 7 bits) and 13 flag vectors of 128 bits are held
-in flops, and a merge compares every root entry with the losing label in one
-cycle. Free labels are kept as one of those vectors. A spare register holds the
-next label to allocate, and a two-stage search refills it with the lowest free
-label (the lowest of each group of eight, then the lowest group). The search
-may be one cycle stale, so its pick is checked against the vector before it is
-taken. A label that is gathered, folded or released reaches the search two
-cycles after it is freed, which lets a class closed early on a line give its
-label to a new region later on the same line. A run that needs a label while
-none is spare raises OVERFLOW.
+The root table (128 entries of 7 bits) is held in flops, each entry under its
+own clock gate, and a merge compares every entry with the losing label in one
+cycle. A merge and an allocation never fall in the same cycle, and both write
+the pixel's label, so one write value serves the whole table. The frame parity
+of a label loads with its root entry. Nine flag vectors of 128 bits hold the
+rest of a label's state: a two-bit use state (in use, withheld for two or one
+more line ends, free), a two-bit closing state of a root (open, closed early,
+closed at a line end, closing), and the fold, sums, touched, several and
+single-run flags. A label in use is a root until it loses a merge. A run that
+needs a label takes the lowest free label in the same cycle from a search of
+the free labels (the lowest of each group of eight, then the lowest group). A
+label that is gathered, folded or released can be allocated in the cycle after
+it is freed, which lets a class closed early on a line give its label to a new
+region later on the same line. A run that needs a label while none is free
+raises OVERFLOW.
 
 Every label that loses a merge is marked for folding, and a search of eight
 labels per cycle finds one. A fold reads the member, reads the root and writes
@@ -1505,17 +1510,21 @@ through the top's grid is not in that estimate.
 10.4 Size
 ---------
 
-The plan estimated 16,000 cells per partition and 14,000 at the top. The
-partition synthesizes to more than twice its estimate, mostly in the region
-path, and the record path alone is larger than the estimate for the whole top.
-The root table with its one-cycle merge costs about 7,000 cells by itself, so
-the region path cannot come near the estimate while the root table and the
-label flags are held in flops (section 5.4). ``LIVE_LABELS`` stays at 128,
-because the ``blanking`` bench run needs 128 labels on one line (DR-9), and no
-logic is added or removed to reach a size. The estimate is therefore corrected
-to the counts of the release run f02 below. Synthesis cells include the
-buffers and ties of synthesis, and the logic cells leave them out, as the
-sign-off size check counts them against the planned limit.
+The plan estimated 16,000 cells per partition and 14,000 at the top. In
+release 1.3 the partition synthesized to more than twice its estimate, mostly
+in the region path, and the record path alone was larger than the estimate for
+the whole top. The root table with its one-cycle merge and its two read ports
+cost about 5,000 cells in release 1.3 and about 3,900 in release 2.0, of which
+1,024 are registers, so the region path cannot come near the estimate while
+the root table and the label flags are held in flops (section 5.4).
+``LIVE_LABELS`` stays at 128, because the ``blanking`` bench run needs 128
+labels on one line (DR-9), and the function is not cut to reach a size.
+Release 2.0 recovers area in the RTL with the function unchanged, and aims at
+20% fewer logic cells than release 1.3 at each level. The estimate is
+corrected to the counts of release run f02 below, which release 2.0's release
+run replaces. Synthesis cells include the buffers and ties of synthesis, and
+the logic cells leave them out, as the sign-off size check counts them against
+the planned limit.
 
 .. list-table::
    :header-rows: 1
@@ -2422,6 +2431,12 @@ in a random state.
        differs from the record parity of the closure unit. A class of the next
        frame can therefore not be gathered, and none of its records can leave,
        with the parity of the frame being flushed.
+
+The labeller checks two rules of its own in the same way. The allocation rule
+fails when a label is allocated with its closing state, fold or sums flag set,
+or outside a frame's first pixel with a run count set, because allocation
+clears none of them. The window rule fails when the class that the labelling
+passes is not an open root.
 
 The partition's testbench adds a monitor on the partition's ports. It keeps
 the frame maximum rule per parity from the records, and checks the frame
