@@ -239,11 +239,12 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
        one-hot vectors for eight states of a label and a hold multiplexer on
        every root table entry.
      - minor
-     - Each unit holds only the bits its function needs, with the function
-       and every bound of the specification unchanged (sections 4.4, 4.5,
-       5.3 to 5.5, 6.4, 6.5 and 7.2 to 7.4), aiming at 20% fewer logic cells than
-       release 1.3 at each level. Fixed in the RTL. Layout and sign-off are
-       in release 2.0's run.
+     - Each unit holds only the bits its function needs, aiming at 20%
+       fewer logic cells than release 1.3 at each level. The function is
+       unchanged, and every bound of the specification still holds, with
+       its budgets derived again (specification, sections 4.4, 4.5, 5.3 to
+       5.5, 6.4, 6.5 and 7.2 to 7.4). Fixed in the RTL. Layout and sign-off
+       are in release 2.0's run.
      - both testbenches, the unit testbenches, ``make bench-cases``,
        ``make bench-cases-bad``, ``make record-rules-bad``, ``make
        unit-sizes``, release 2.0's release run
