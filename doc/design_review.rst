@@ -235,9 +235,10 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
        or an SRAM wrapper already holds, such as the record landing flops,
        the heap's insert queue, the star list's drain buffer and the
        partition's record sums slot. Wide read multiplexers serve queues and
-       tables that could be read in place, and the labeller keeps eight
-       one-hot vectors for eight states of a label and a hold multiplexer on
-       every root table entry.
+       tables that could be read in place. The labeller keeps eight one-hot
+       vectors for eight states of a label, and every register that loads on
+       an event, the root table's entries among them, has a hold multiplexer
+       on each bit, because the kit's flops have no enable.
      - minor
      - Each unit holds only the bits its function needs, aiming at 20%
        fewer logic cells than release 1.3 at each level. The function is

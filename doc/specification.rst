@@ -155,7 +155,9 @@ The partition holds the backgrounds of two tile rows, the current one and the
 next. After tile row r, the median scan latches that row's ``BIN_SHIFT``, reads
 the row's 8 backgrounds from the bank that row r used, sends the 8 medians, and
 only then requests the backgrounds of row r + 2 into that bank. The bank
-therefore holds the row's backgrounds for the whole scan. Rows past the frame's
+therefore holds the row's backgrounds for the whole scan. Each bank has one
+read port. The pixel stage reads the current bank and the median scan reads the
+finished one, one tile at a time. Rows past the frame's
 last row are the rows 0 and 1 of the next frame. The top answers a request only
 after every median it has received from that stripe is written to the table.
 With ``FRAME_ROWS`` 2 the request that follows row 0 therefore returns the
@@ -647,17 +649,20 @@ once the lane's FRAME_MAX record has left.
 -----------------------
 
 Each partition keeps a key table of 8 keys for each side. A key holds the first
-line of its contact run, a 5-bit count of the classes that hold it, a valid and
-an ended flag. A table of 16 holder entries, shared by both sides, records
-which class holds which key, one entry per class and side. A key stays in the
-table from the first line of its contact run until its ``last`` flag has been
-sent, which is a few lines for a star, so 8 keys per side cover the regions
-that touch a seam at the same time. The seam record queue ahead of the record
-port holds 4 records, of which one at a time may carry sums. The sums are not
-copied into the queue. The record port reads them from the closure unit's
-class register (SEAM) or frame-maximum register (FRAME_MAX) when it sends the
-record. A FRAME_MAX record of a lane without a closed class carries no sums
-and leaves with zero sums.
+line of its contact run, a valid and an ended flag. A table of 16 holder
+entries, shared by both sides, records which class holds which key, one entry
+per class and side. The number of classes that hold a key is not stored. Where
+a merge, a link or a closing class must know whether no class or exactly one
+class holds a key, the holder entries that name the key are counted. A key stays
+in the table from the first line of its contact run until its ``last`` flag has
+been sent, which is a few lines for a star, so 8 keys per side cover the
+regions that touch a seam at the same time. The seam record queue ahead of the
+record port holds 4 records, of which one at a time may carry sums. The sums
+are not copied into the queue. The record port reads them when it sends the
+record, through the closure unit's select of its class register (SEAM) or
+frame-maximum register (FRAME_MAX), the select that also forms the ring word.
+No ring word is written while such a record is queued. A FRAME_MAX record of a
+lane without a closed class carries no sums and leaves with zero sums.
 
 The edge bits of each finished line wait in a queue of two lines for the
 neighbour bits of the same line, which arrive in a queue of 4. The line-end
@@ -1120,7 +1125,10 @@ beside them, which has no limit of its own.
      -
 
 The trunk's routed arrival lies 0.05 to 0.09 ns over its target, which is a
-planning split and not a budget.
+planning split and not a budget. Release 2.0 puts many more register groups of
+the partition under clock gates (each root table entry and the groups of the
+region path that load on an event), so the partition's tree figures of run p15
+and its share of the skew are measured again on release 2.0's layout.
 
 The trunk is balanced in the top's flow, on its routed wires. Its nets are
 routed first and alone, and are read as sign-off reads them: extracted with
