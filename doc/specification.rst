@@ -715,8 +715,11 @@ While a frame fills, its bank of the star memory is a heap with the faintest
 star at the root. The heap holds 255 stars and a register outside it holds the
 brightest, 256 in all. The register serves the bank being filled. A list that
 completes with its brightest star not yet sent stores that star in word 255 of
-its bank, which the heap never uses, and sends it from there. A newcomer
-brighter than the root of a full heap replaces the root. ``DROP_COUNT`` gives
+its bank, which the heap never uses, and sends it from there. The store takes
+the cycle after completion, and the read is granted between two operations of
+the heap engine, so that list's first beat follows the previous list's last
+beat within one operation and about 3 cycles, at most about 45 cycles. A
+newcomer brighter than the root of a full heap replaces the root. ``DROP_COUNT`` gives
 the number of regions of the frame that are not in its list, that is the number
 of regions minus 256 when there are more. It counts both newcomers dropped at a
 full heap and roots pushed out.
