@@ -152,13 +152,16 @@ pixel reset. A frame never uses its own medians. A pixel reset clears the table.
 -----------------------
 
 The partition holds the backgrounds of two tile rows, the current one and the
-next. After tile row r, the median scan latches that row's 8 backgrounds and its
-``BIN_SHIFT`` before the bank can be reused, sends the 8 medians, and only then
-requests the backgrounds of row r + 2. Rows past the frame's last row are the
-rows 0 and 1 of the next frame. The top answers a request only after every
-median it has received from that stripe is written to the table. With
-``FRAME_ROWS`` 2 the request that follows row 0 therefore returns the median
-that row 0 has just produced.
+next. After tile row r, the median scan latches that row's ``BIN_SHIFT``, reads
+the row's 8 backgrounds from the bank that row r used, sends the 8 medians, and
+only then requests the backgrounds of row r + 2 into that bank. The bank
+therefore holds the row's backgrounds for the whole scan. Each bank has one
+read port. The pixel stage reads the current bank and the median scan reads the
+finished one, one tile at a time. Rows past the frame's
+last row are the rows 0 and 1 of the next frame. The top answers a request only
+after every median it has received from that stripe is written to the table.
+With ``FRAME_ROWS`` 2 the request that follows row 0 therefore returns the
+median that row 0 has just produced.
 
 4.5 Median scan and request timing
 -----------------------------------
@@ -172,10 +175,11 @@ free cycles, so the 256 reads need four line periods and the scan takes about
 cycles.
 
 The scan sends its eight medians one per cycle and requests row r + 2 four
-cycles after the eighth. The top queues up to 8 medians per stripe and writes
-the table once per cycle, so the 32 medians of four stripes are written within
-32 cycles. It then answers the request with eight values on consecutive
-cycles, the first 8 cycles after the request when the table is idle. Requests
+cycles after the eighth. The top keeps a slot for each tile of each stripe and
+writes the table a word of four tiles at a time, so the 32 medians of four
+stripes take 8 writes, the last within 12 cycles of its median. It then
+answers the request with eight values on consecutive cycles, the first 8
+cycles after the request when the table is idle. Requests
 of several stripes are answered one at a time, one answer every 12 cycles, so
 a request waits at most 36 cycles behind the other three. Row r + 2 thus has
 its backgrounds about 4,470 cycles after the last pixel of row r. The bank is
@@ -277,7 +281,8 @@ The accesses are listed below in their order of priority.
      - per push
    * - Gather read of a closing class
      - 1
-     - per class, when the run update queue is empty
+     - per class, when the run update queue is empty or its last entry
+       leaves in that cycle
    * - Ring write of a closure record
      - 1
      - per class without keys
@@ -288,17 +293,21 @@ The accesses are listed below in their order of priority.
 The worst line has a run in every other pixel, each in a different class from
 the one before. It pushes 512 run updates, one every two cycles, and each costs
 two cycles of the memory, so the updates take 1024 of the 1088 cycles of a line
-at minimum blanking. The queue therefore does not grow over a line, and its 4
-entries cover the pipeline, which issues up to three reads before their writes.
-The queue drains within a few cycles of a line end, so it never holds runs of
-more than two lines, and each entry carries a one-bit tag to one of two
-line-number registers instead of the line. A push into a full queue loses the
-run's sums and raises OVERFLOW. With 128 labels the class can change at no more
-than about 256 runs of a line, so this worst line is pessimistic. The 64 free
-cycles of such a line serve about 20 closures at three accesses each (gather,
-ring write, ring read). Further closures keep their labels flagged as closing
-and are gathered in the following lines, which have the whole memory when they
-hold fewer runs.
+at minimum blanking. A read is issued at most every other cycle, which matches
+the two accesses of an update, so the queue does not grow over a line. The low
+half of y x I is formed from the queue entry in the cycle of its read and the
+high half in the next cycle, when the entry leaves the queue, so one multiplier
+of 22 x 6 bits serves every update. A full queue accepts a push in the cycle
+its head leaves. Its 4 entries cover the entry in flight and the runs pushed
+during a fold. The queue drains within a few cycles of a line end, so it never
+holds runs of more than two lines, and each entry carries a one-bit tag to one
+of two line-number registers instead of the line. A push into a full queue
+loses the run's sums and raises OVERFLOW. With 128 labels the class can change
+at no more than about 256 runs of a line, so this worst line is pessimistic.
+The 64 free cycles of such a line serve about 20 closures at three accesses
+each (gather, ring write, ring read). Further closures keep their labels
+flagged as closing and are gathered in the following lines, which have the
+whole memory when they hold fewer runs.
 
 A line of 128 single-pixel regions followed by an empty line (DR-9) closes 128
 classes at once. The closure unit takes about 7.6 cycles per class, so the
@@ -312,16 +321,21 @@ into OVERFLOW through the labels.
 5.4 Labels and folding
 ----------------------
 
-The root table (128 entries of 7 bits) and 13 flag vectors of 128 bits are held
-in flops, and a merge compares every root entry with the losing label in one
-cycle. Free labels are kept as one of those vectors. A spare register holds the
-next label to allocate, and a two-stage search refills it with the lowest free
-label (the lowest of each group of eight, then the lowest group). The search
-may be one cycle stale, so its pick is checked against the vector before it is
-taken. A label that is gathered, folded or released reaches the search two
-cycles after it is freed, which lets a class closed early on a line give its
-label to a new region later on the same line. A run that needs a label while
-none is spare raises OVERFLOW.
+The root table (128 entries of 7 bits) is held in flops, each entry under its
+own clock gate, and a merge compares every entry with the losing label in one
+cycle. A merge and an allocation never fall in the same cycle, and both write
+the pixel's label, so one write value serves the whole table. The frame parity
+of a label loads with its root entry. Nine flag vectors of 128 bits hold the
+rest of a label's state: a two-bit use state (in use, withheld for two or one
+more line ends, free), a two-bit closing state of a root (open, closed early,
+closed at a line end, closing), and the fold, sums, touched, several and
+single-run flags. A label in use is a root until it loses a merge. A run that
+needs a label takes the lowest free label in the same cycle from a search of
+the free labels (the lowest of each group of eight, then the lowest group). A
+label that is gathered, folded or released can be allocated in the cycle after
+it is freed, which lets a class closed early on a line give its label to a new
+region later on the same line. A run that needs a label while none is free
+raises OVERFLOW.
 
 Every label that loses a merge is marked for folding, and a search of eight
 labels per cycle finds one. A fold reads the member, reads the root and writes
@@ -344,19 +358,23 @@ lane's frame maximum.
 
 At the frame end the seam keys unit first applies the neighbour bits of the
 last lines and ends the open contact runs (section 6.5). Then each live class
-of the frame is marked as closing and gathered in label order, as during
-the frame. Classes holding keys leave as SEAM records. Each class
-without keys is compared with the lane's frame maximum (section 7.3), and the
-fainter of the two goes to the ring. While the ring is full, the fainter record
-is left in the class's own word of the accumulator memory instead, and the
-class keeps its label. When the class is the brighter one, this costs one write
-of the old maximum into that word. After one pass over all labels every class
-of the frame has been compared, and the frame maximum leaves as the FRAME_MAX
-record. The classes left in their words are then gathered into the ring as it
-drains, and a FRAME_END record is written to the ring behind the last closure
-record, so it leaves the partition last.
+of the frame is marked as closing and gathered in label order, as during the
+frame. Classes holding keys leave as SEAM records. Their sums stay in the
+closure unit's class register until the record has left the port, and no other
+class is gathered meanwhile. Each class without keys is compared with the
+lane's frame maximum (section 7.3), and the fainter of the two goes to the
+ring. While the ring is full, the fainter record is left in the class's own
+word of the accumulator memory instead, and the class keeps its label. When the
+class is the brighter one, this costs one write of the old maximum into that
+word. After one pass over all labels every class of the frame has been
+compared, and the frame maximum leaves as the FRAME_MAX record. The classes
+left in their words are then gathered into the ring as it drains, and a
+FRAME_END record is written to the ring behind the last closure record, so it
+leaves the partition last.
 
-The flush takes about 7.6 cycles per open class. The region path's unit
+The flush takes about 7.6 cycles per open class, and each class with keys
+adds the wait for its SEAM record to leave the port, up to about 40 cycles
+while the top's merge engine serves all four lanes. The region path's unit
 testbench measures 909 cycles from the last pixel to the FRAME_MAX record with
 120 classes open on the last line, and 30 cycles with none. With all 128 labels
 open the flush reaches the FRAME_MAX record after about 1,000 cycles. The
@@ -556,21 +574,28 @@ case.
 ----------------------------
 
 All bits of a partition's record port land in flops at the top. Beat 0
-decides the destination from the record type. CLOSURE and FRAME_END records go
-to the lane's closure FIFO, and the other types to the lane's landing slot. A
-record is complete in its slot at the second clock edge after the partition's
-port flop shows its last beat, so a seam record reaches the merge table 2
-cycles after the port flop, against a bound of 4. The path has no contention.
-Each lane has its own landing slot, and the single seam credit keeps at most
-one seam-credit record of a lane in flight, so a record does not wait for a
-slot. The record path's unit testbench measures 2 cycles.
+chooses the destination from its type at the port. CLOSURE and FRAME_END
+records go to the tail of the lane's closure FIFO and the other types to the
+lane's landing slot, and beat 1 follows its beat 0. A record is complete in
+its slot at the first clock edge after the partition's port flop shows its
+last beat, so a seam record reaches the merge table 1 cycle after the port
+flop, against a bound of 4. The path has no contention. Each lane has its own
+landing slot, and the single seam credit keeps at most one seam-credit record
+of a lane in flight, so a record does not wait for a slot. The record path's
+unit testbench measures 1 cycle.
 
-The merge engine takes one slot at a time, the lanes in turn. The cycles it
-spends on a record are given below. A two-key SEAM record of lane 1 or 2 takes
-10 cycles, and with four lanes busy the longest wait of a slot in the unit
-tests was 34 cycles. A record that waits holds its lane's seam credit, so the
-partition keeps its next seam record in its seam record queue meanwhile
-(section 6.5).
+The merge engine takes one slot at a time, the lanes in turn. It adds the
+record's sums, its lane offset and the sums of every union that the record
+joins in a work register, and its end step adds the stored sums of the work
+union, so the union table has a single read port. The work register is
+written to the union in the engine's idle step that follows, together with
+the union's completion. The dispatch reads landing slots and completed unions
+through the same port, and a step that reads sums waits one cycle while the
+dispatch holds it. The cycles that the engine spends on a record are given
+below. A two-key SEAM record of lane 1 or 2 takes 10 cycles, and with four
+lanes busy the longest wait of a slot in the unit tests was 35 cycles. A
+record that waits holds its lane's seam credit, so the partition keeps its
+next seam record in its seam record queue meanwhile (section 6.5).
 
 .. list-table::
    :header-rows: 1
@@ -588,11 +613,14 @@ partition keeps its next seam record in its seam record queue meanwhile
      - 1, and 1 or 2 more for the lane offset of section 5.1
    * - End
      - 1
+   * - Wait for the dispatch's read
+     - 1 per read that meets a merge, sum, offset or end step
 
 The merge table holds 16 keys and 8 union slots. A union stays open only from
 the first to the last part of one region, and those close within a few lines
-of each other, so few unions are open at once. Sizes of 32 keys and 16 unions
-would have grown the merge unit from about 7,400 to 13,600 cells. A record is
+of each other, so few unions are open at once. The merge unit synthesizes to
+about 4,900 cells with 16 keys and 8 unions, of which the union sums and the
+work register are 1,170 flops. A record is
 taken only when the key table has a free entry for each of its keys and one
 union slot is free. Otherwise a SEAM record goes alone to the divider with the
 error flag, and a LINK or KEY_END record is dropped. Both set ``ERRORS.SEAM`` and
@@ -600,23 +628,41 @@ mark the list invalid. A union without sums, made only of LINK or KEY_END
 records, is discarded when it completes or is flushed.
 
 Each lane's closure FIFO holds 4 records, one for each of the partition's
-closure credits, so it never overflows. The divider takes a record every 25
-cycles (section 7.4) and serves the four lanes in turn, so a lane whose
-neighbours are also busy closes one class every 100 cycles, about 10 per line
-at minimum blanking. Bursts beyond that wait in the partition's record ring
-(section 5.3).
+closure credits, so it never overflows. A record enters at the FIFO's tail and
+moves one entry towards the head in every cycle that the entry below is free,
+so the head is always the same entry. A record reaches the head of an empty
+FIFO 3 cycles after it lands, well inside the divider's 25 cycles. The divider
+takes a record every 25 cycles (section 7.4) and serves the four lanes in turn,
+so a lane whose neighbours are also busy closes one class every 100 cycles,
+about 10 per line at minimum blanking. Bursts beyond that wait in the
+partition's record ring (section 5.3).
+
+The partition's record port reads a ring word only while it holds a closure
+credit, and sends the first beat of a CLOSURE record in the cycle the word
+arrives. No seam record starts in the cycle before, so the port is free. A
+closure record therefore leaves at least three cycles after its credit
+returns, which the four records of the closure FIFO hide. A FRAME_END record
+keeps only its error and parity flags and leaves from them, with zero sums,
+once the lane's FRAME_MAX record has left.
 
 6.5 Partition key table
 -----------------------
 
 Each partition keeps a key table of 8 keys for each side. A key holds the first
-line of its contact run, a 5-bit count of the classes that hold it, a valid and
-an ended flag. A table of 16 holder entries, shared by both sides, records
-which class holds which key, one entry per class and side. A key stays in the
-table from the first line of its contact run until its ``last`` flag has been
-sent, which is a few lines for a star, so 8 keys per side cover the regions
-that touch a seam at the same time. The seam record queue ahead of the record
-port holds 4 records, of which one at a time may carry sums.
+line of its contact run, a valid and an ended flag. A table of 16 holder
+entries, shared by both sides, records which class holds which key, one entry
+per class and side. The number of classes that hold a key is not stored. Where
+a merge, a link or a closing class must know whether no class or exactly one
+class holds a key, the holder entries that name the key are counted. A key stays
+in the table from the first line of its contact run until its ``last`` flag has
+been sent, which is a few lines for a star, so 8 keys per side cover the
+regions that touch a seam at the same time. The seam record queue ahead of the
+record port holds 4 records, of which one at a time may carry sums. The sums
+are not copied into the queue. The record port reads them when it sends the
+record, through the closure unit's select of its class register (SEAM) or
+frame-maximum register (FRAME_MAX), the select that also forms the ring word.
+No ring word is written while such a record is queued. A FRAME_MAX record of a
+lane without a closed class carries no sums and leaves with zero sums.
 
 The edge bits of each finished line wait in a queue of two lines for the
 neighbour bits of the same line, which arrive in a queue of 4. The line-end
@@ -667,10 +713,16 @@ erroneous frames still send their list, which ``LIST_STATUS`` marks invalid.
 
 While a frame fills, its bank of the star memory is a heap with the faintest
 star at the root. The heap holds 255 stars and a register outside it holds the
-brightest, 256 in all. A newcomer brighter than the root of a full heap replaces
-the root. ``DROP_COUNT`` gives the number of regions of the frame that are not in
-its list, that is the number of regions minus 256 when there are more. It counts
-both newcomers dropped at a full heap and roots pushed out.
+brightest, 256 in all. The register serves the bank being filled. A list that
+completes with its brightest star not yet sent stores that star in word 255 of
+its bank, which the heap never uses, and sends it from there. The store takes
+the cycle after completion, and the read is granted between two operations of
+the heap engine, so that list's first beat follows the previous list's last
+beat within one operation and about 3 cycles, at most about 45 cycles. A
+newcomer brighter than the root of a full heap replaces the root. ``DROP_COUNT`` gives
+the number of regions of the frame that are not in its list, that is the number
+of regions minus 256 when there are more. It counts both newcomers dropped at a
+full heap and roots pushed out.
 
 The star memory has two banks, one filling and one draining. A completed list
 waits while the previous one drains. If a frame starts while both banks are held
@@ -705,9 +757,10 @@ once all of the following hold:
 * every lane's FRAME_MAX record has been divided and compared;
 * no completed union or seam record sent around the merge table waits for the
   divider or is in it;
-* another star is held in the heap or its insert queue (``star_last_out`` = 0),
-  or every FRAME_END record has arrived and every record of the frame is
-  inserted (``star_last_out`` = 1 when the heap is empty).
+* another star is held in the heap or in the heap engine
+  (``star_last_out`` = 0), or every FRAME_END record has arrived and every
+  record of the frame is inserted (``star_last_out`` = 1 when the heap is
+  empty).
 
 Records compared after the first beat go to the heap, and none of them is
 brighter than the first star. The first star is never sent while the top cannot
@@ -743,7 +796,7 @@ testbench.
    * - Operation
      - Cycles
    * - Insert, rising d levels
-     - 2 + 4d + 1, measured mean 10.1 in the DR-8 case
+     - 2 + 4d + 1, measured mean 9.9 in the DR-8 case
    * - Replace the root of a full heap
      - 2 + 5d + 1, at most 38 for 7 levels
    * - Drop at a full heap
@@ -751,20 +804,23 @@ testbench.
    * - Sort of 255 stars in place
      - 8,818, measured
    * - Stream
-     - 2 per beat, 512 for 256 stars
+     - 2 per beat, 511 for 256 stars, measured
 
 The worst case for the first star has all 128 labels of one stripe open on the
 last line, a full heap whose root is fainter than every record still to come,
 and the four closure FIFOs full of closures. The partition's flush reaches its
-FRAME_MAX record about 7.6 cycles per open class after the last pixel
-(section 5.5), so about 1,000 cycles. The record lands 2 cycles later. The
-first star then waits for the records compared ahead of it, which are the
-record in the divider, the 4 FRAME_MAX records and at most 8 unions, one for
-each union slot of the merge table. The closures in the FIFOs are not among
-them (section 7.3). Each record takes 25 cycles in the divider, but with a full
-heap every comparison waits for a free entry of the two-entry insert queue, so
-the records follow each other at the pace of the root replacements, at most
-40 cycles each. The budget is given below.
+FRAME_MAX record about 7.6 cycles per open class after the last pixel (section
+5.5), so about 1,000 cycles. Each class with keys among them adds up to about
+40 cycles (section 5.5), so the margin below covers up to 9 of them. The record
+lands 1 cycle later. The first star then waits for the records compared ahead
+of it, which are the record in the divider, the 4 FRAME_MAX records and at most
+8 unions, one for each union slot of the merge table. The closures in the FIFOs
+are not among them (section 7.3). Each record takes 25 cycles in the divider,
+and a record is compared when the heap engine starts its insert, while the
+divider holds it. With a full heap the records therefore follow each other at
+the pace of the root replacements, at most 40 cycles each, and the first star
+also waits for the operation in the engine and the record in the divider. The
+budget is given below.
 
 .. list-table::
    :header-rows: 1
@@ -775,15 +831,15 @@ the records follow each other at the pace of the root replacements, at most
    * - Flush of 128 open classes to the FRAME_MAX record
      - about 1,000
    * - Landing of the FRAME_MAX record
-     - 2
-   * - 13 records compared, at most 40 cycles each
-     - 520
+     - 1
+   * - 15 operations of the engine, at most 40 cycles each
+     - 600
    * - First star to the output register
      - 2
    * - Total
-     - about 1,525
+     - about 1,605
 
-This leaves about 475 cycles of the 2,000-cycle bound, because the FRAME_MAX
+This leaves about 395 cycles of the 2,000-cycle bound, because the FRAME_MAX
 record does not wait for room in the record ring (section 5.5). The load that
 fills the ring of one stripe is derived from the terms listed below.
 
@@ -794,9 +850,8 @@ fills the ring of one stripe is derived from the terms listed below.
    * - Term
      - Value
    * - Closure records a lane holds before its gathering waits: the ring
-       (section 5.3), the record port's staging register and the closure FIFO
-       (section 6.4)
-     - 128 + 1 + 4 = 133
+       (section 5.3) and the closure FIFO (section 6.4)
+     - 128 + 4 = 132
    * - Closure credit pace with b lanes holding closures (section 6.4)
      - one record per 25b cycles
    * - Flush pace (section 5.5)
@@ -814,9 +869,9 @@ flush when
 
 .. code-block:: text
 
-   C + O - 1 - T / (25 b)  <=  133
+   C + O - 1 - T / (25 b)  <=  132
 
-A lane with at most 144 classes at its frame end keeps room even at b = 4.
+A lane with at most 143 classes at its frame end keeps room even at b = 4.
 Because the divider takes one record every 25 cycles for all lanes together,
 each record of another lane that closes in the same window takes a slot from
 the lane's own. A frame of 256 regions (section 7.2) can therefore fill a ring
@@ -825,11 +880,11 @@ figures below. With all 128 labels of that stripe open at the frame end
 (O = 128), the limit is as follows:
 
 * 128 classes that close while line 254 is labelled (n = 2, T about 3,150,
-  126 records drained) are at the limit. The estimate leaves about 4 records
+  126 records drained) are at the limit. The estimate leaves about 3 records
   of room, and frame 2 of the ``first_star`` run overfills the ring by about
-  4 records;
+  5 records;
 * of the classes that close while the last line is labelled (n = 1, T about
-  2,060, 82 records drained) only about 88 fit.
+  2,060, 82 records drained) only about 87 fit.
 
 A flush that waited for ring room made the frame maximum follow one record per
 divider slot later. A frame with 128 classes closing while the last line of
@@ -853,7 +908,7 @@ one closure credit every 100 cycles. In its first frame 128 classes close while
 the last line is labelled and 100 stay open behind them. In its second frame
 the ring is full before the flush, and every open class is brighter than the
 held maximum, so the first class left in its word swaps with it. The FRAME_MAX
-records leave 790 and 656 cycles after the frame end (8,590 and 8,479 with a
+records leave 790 and 662 cycles after the frame end (8,590 and 8,479 with a
 flush that waits for ring room), and the testbench fails the case above
 1,100 cycles.
 
@@ -895,10 +950,15 @@ room. Frame 3 spreads the same regions over the four stripes, 32 on each line
 of each stripe, so the divider is shared and no ring fills. Its first beat
 leaves after 418 cycles.
 
+The bench figures of the two paragraphs above were measured on release 1.3's
+RTL. The area changes of release 2.0, each benched on its own, moved these
+first beats by at most 12 cycles, and the figures of the whole release 2.0 RTL
+come from its release run.
+
 The rest of a list follows when every record of the frame is inserted and the
 bank is sorted. With 256 regions open at the last line, the records pass the
 divider in about 6,400 cycles, the sort takes 8,818 cycles and the stream
-512 cycles more, so the last beat of a full list leaves about 16,000 cycles
+511 cycles more, so the last beat of a full list leaves about 16,000 cycles
 after the last pixel with ready held high. That is a small part of the
 shortest frame (256 lines, 278,528 cycles at minimum blanking), so a list is
 lost only when the stream is held back.
@@ -1068,23 +1128,41 @@ beside them, which has no limit of its own.
      -
 
 The trunk's routed arrival lies 0.05 to 0.09 ns over its target, which is a
-planning split and not a budget.
+planning split and not a budget. Release 2.0 puts many more register groups of
+the partition under clock gates (each root table entry and the groups of the
+region path that load on an event), so the partition's tree figures of run p15
+and its share of the skew are measured again on release 2.0's layout.
 
-The near taps are sized on global-route estimates, and once the spares were
-placed (release 1.1) the routed pins spread over 81 ps at the slow corner,
-with ``u_stripe2`` earliest. From release 1.3 a metal-only stage on the routed
-top (``flow/sce_top/trunk_eco.tcl``) balances the trunk. It reads the
-partition pins' arrivals as sign-off does (the routed top extracted, scaled
-to each corner and joined to the partition's sign-off parasitics), and where
-their slow spread is over 40 ps it delays the earliest pin's branch with
-placed spare cells: in release 1.3 a free spare sg13g2_buf_4 goes in series
-ahead of ``u_stripe2``'s tap, and the pad buffer ahead of it leaves the branch
-and is tied off as a spare. That adds about 60 ps at the slow corner and
-20 ps at the fast one, and brings the spread to 36 ps (slow) and 53 ps
-(fast), from 81 and 66 ps (run e02). No cell is added, removed, moved or
-resized, and only the four changed nets are routed again. The spine's registers spread over 0.18 ns by
+The trunk is balanced in the top's flow, on its routed wires. Its nets are
+routed first and alone, and are read as sign-off reads them: extracted with
+the kit's rules, scaled to each corner (x1.12 slow, x0.88 fast) and timed with
+the neighbours that a trial route of the signals puts beside them. The tap,
+the delay cells and the far stops of each partition's branch then take the
+sizes that bring the four pins together, and the signals are routed around
+the trunk. Once they are routed the trunk is read again, and a branch that is
+still off takes sizes that fit where its cells stand. On release 1.3's inputs
+the pins then spread over 5 ps at the slow corner and 27 ps at the fast one in
+sign-off's reading (run e03), against 82 and 66 ps with the near taps sized on
+global-route estimates. The spine's registers spread over 0.18 ns by
 themselves, because the 90 gated branches are balanced coarsely against the
 free ones.
+
+Up to release 1.3 the near taps were sized on global-route estimates, and once
+the spares were placed (release 1.1) the routed pins spread over 81 ps at the
+slow corner, with ``u_stripe2`` earliest. Release 1.3 balanced the trunk after
+routing with a metal-only stage (``flow/sce_top/trunk_eco.tcl``). The stage
+reads the partition pins' arrivals as sign-off does (the routed top
+extracted, scaled to each corner and joined to the partition's sign-off
+parasitics), and where their slow spread is over 40 ps it delays the earliest
+pin's branch with placed spare cells. In release 1.3 a free spare
+sg13g2_buf_4 went in series ahead of ``u_stripe2``'s tap, and the pad buffer
+ahead of it left the branch and was tied off as a spare. That added about
+60 ps at the slow corner and 20 ps at the fast one, and brought the spread to
+36 ps (slow) and 53 ps (fast), from 81 and 66 ps (run e02). Release 2.0 is
+laid out anew from ``rtl/`` and keeps the stage after routing, as the check of
+the routed top and as the fix for a later metal change. On a top that the flow
+has balanced it changes nothing, and sign-off's frozen section holds every
+kind of item and every layer of its output to the routed top.
 
 Each partition clock pin and each SRAM clock pin has an arrival budget taken
 from these limits. The four partition pins must lie within 25 ps of the middle
@@ -1443,17 +1521,21 @@ through the top's grid is not in that estimate.
 10.4 Size
 ---------
 
-The plan estimated 16,000 cells per partition and 14,000 at the top. The
-partition synthesizes to more than twice its estimate, mostly in the region
-path, and the record path alone is larger than the estimate for the whole top.
-The root table with its one-cycle merge costs about 7,000 cells by itself, so
-the region path cannot come near the estimate while the root table and the
-label flags are held in flops (section 5.4). ``LIVE_LABELS`` stays at 128,
-because the ``blanking`` bench run needs 128 labels on one line (DR-9), and no
-logic is added or removed to reach a size. The estimate is therefore corrected
-to the counts of the release run f02 below. Synthesis cells include the
-buffers and ties of synthesis, and the logic cells leave them out, as the
-sign-off size check counts them against the planned limit.
+The plan estimated 16,000 cells per partition and 14,000 at the top. In
+release 1.3 the partition synthesized to more than twice its estimate, mostly
+in the region path, and the record path alone was larger than the estimate for
+the whole top. The root table with its one-cycle merge and its two read ports
+cost about 5,000 cells in release 1.3 and about 3,900 in release 2.0, of which
+1,024 are registers, so the region path cannot come near the estimate while
+the root table and the label flags are held in flops (section 5.4).
+``LIVE_LABELS`` stays at 128, because the ``blanking`` bench run needs 128
+labels on one line (DR-9), and the function is not cut to reach a size.
+Release 2.0 recovers area in the RTL with the function unchanged, and aims at
+20% fewer logic cells than release 1.3 at each level. The estimate is
+corrected to the counts of release run f02 below, which release 2.0's release
+run replaces. Synthesis cells include the buffers and ties of synthesis, and
+the logic cells leave them out, as the sign-off size check counts them against
+the planned limit.
 
 .. list-table::
    :header-rows: 1
@@ -1497,11 +1579,13 @@ Each hop between a partition and the spine takes one cycle of ``pix_clk`` from
 port flop to port flop. Each budget counts from the mean clock arrival of the
 partition's registers, and the clock plan gives the partition's flops and the
 spine's flops the same arrival of about 2.8 ns (section 9.2), so the budgets
-hold in both directions without a latency term. A hop has 8.70 - 0.26 =
-8.44 ns. The top needs most of it, because the port group of a far partition
-lies about 2.1 to 2.5 mm from the spine, and its share covers the launching
-flop's clock-to-output, the repeated wire along the corridor and the setup of
-the landing flop. Inside the partition a hop input passes an input buffer and
+hold in both directions without a latency term. A hop has 8.70 - 0.26 = 8.44
+ns. The top needs most of it, because the port group of a far partition lies
+about 2.1 to 2.5 mm from the spine, and its share covers the launching flop's
+clock-to-output, the repeated wire along the corridor and the setup of the
+landing flop. On the record port the beats land in the closure FIFO's tail or
+the landing slot, so that share also covers the type decode of beat 0 ahead of
+their clock gates. Inside the partition a hop input passes an input buffer and
 the wire to its port flop, and a hop output the clock-to-output of a flop and
 the wire to the pin. The split is given below.
 
@@ -1713,8 +1797,13 @@ cluster's site. Every logic cell of either level therefore has each kind of
 spare within 110 um, centre to centre, which an own check measures on the
 routed layouts. The bands above and below the partitions at the top hold only
 port repeaters, so their clusters hold one inverter, one buffer and one tie
-cell. The outlines and die areas are unchanged. Release 1.2 takes one spare
-NOR2 of the partition for the fix of section 5.6, on Metal1 to Metal4. The
+cell. The outlines and die areas are unchanged. Release 1.2 took one spare
+NOR2 of the partition for the fix of section 5.6, on Metal1 to Metal4, and
+release 1.3 one spare buffer of the top for the clock trunk (section 9.2).
+Release 2.0 is laid out anew from ``rtl/``, which holds the fix of
+section 5.6, and balances the trunk in the flow, so every spare is free
+again. The partition's fix stage and release 1.1's base that it changed were
+retired, and both stay buildable from release 1.3's commit 71ed2b9. The
 spares of release run f03 are counted below, the utilization added being
 their area with ties over the partition's core, and at the top over the
 spine's placeable area, band clusters included.
@@ -2353,6 +2442,12 @@ in a random state.
        differs from the record parity of the closure unit. A class of the next
        frame can therefore not be gathered, and none of its records can leave,
        with the parity of the frame being flushed.
+
+The labeller checks two rules of its own in the same way. The allocation rule
+fails when a label is allocated with its closing state, fold or sums flag set,
+or outside a frame's first pixel with a run count set, because allocation
+clears none of them. The window rule fails when the class that the labelling
+passes is not an open root.
 
 The partition's testbench adds a monitor on the partition's ports. It keeps
 the frame maximum rule per parity from the records, and checks the frame
