@@ -1161,8 +1161,10 @@ ahead of it left the branch and was tied off as a spare. That added about
 36 ps (slow) and 53 ps (fast), from 81 and 66 ps (run e02). Release 2.0 is
 laid out anew from ``rtl/`` and keeps the stage after routing, as the check of
 the routed top and as the fix for a later metal change. On a top that the flow
-has balanced it changes nothing, and sign-off's frozen section holds every
-kind of item and every layer of its output to the routed top.
+has balanced it changes nothing, and ``make signoff`` checks that its DEF and
+netlist equal the routed top's, since sign-off does not take a frozen start
+equal to the final layout. On the trial layout of release 2.0 (run t31) the
+stage read 13 ps of slow spread and 28 ps of fast spread and used no cell.
 
 Each partition clock pin and each SRAM clock pin has an arrival budget taken
 from these limits. The four partition pins must lie within 25 ps of the middle
@@ -1322,7 +1324,7 @@ within 300 um of the spine's centre.
 All sizes of the outline are derived when the floorplan is built, from the
 partition's abstract and the cell area of the top's netlist, so the outline
 follows the size of the RTL. The rules are given below, with the values of
-the top's floorplan on the present partition (run t27).
+the top's floorplan on release 2.0's partition (trial run t31).
 
 .. list-table::
    :header-rows: 1
@@ -1333,7 +1335,7 @@ the top's floorplan on the present partition (run t27).
      - Value (um)
    * - Partition
      - outline of the partition's abstract (section 10.2)
-     - 1637.76 x 1350.72
+     - 1497.12 x 1237.32
    * - Channel
      - 40 um, rounded down to whole sites
      - 39.84
@@ -1358,7 +1360,7 @@ the top's floorplan on the present partition (run t27).
      - 20.16, 22.68
    * - Die
      - four partitions, two channels, the spine and the margins
-     - 7848.00 x 1568.70
+     - 7285.44 x 1455.30
 
 The corridor is sized for the place where it is fullest. Beside the spine the
 187 south pins of ``u_stripe1`` drop into it while the 187 of ``u_stripe0``
@@ -1367,11 +1369,11 @@ above the rails, with 2 / 0.42 = 4.76 tracks per um together, and the buses
 may take 0.6 of them, which leaves the rest to the corridor's repeaters, the
 trunk and the supply vias. That gives 374 / 2.86 = 130.9 um. The figure
 depends on the pin count and not on the die's length, so the shorter die keeps
-it, and the core of 403 rows of 3.78 um (1523.34 um) holds the partition, the
+it, and the core of 373 rows of 3.78 um (1409.94 um) holds the partition, the
 port band and a corridor of 132.62 um. The spine's area is that of the top's
 standard cells, counted with the scan twins that replace their flops after the
-floorplan (631,614 um2), and the 243,283 um2 of the two SRAMs, at 52% of the
-core height, which gives 1104.48 um. The star RAM (784.48 um wide) stands on
+floorplan (516,077 um2), and the 243,283 um2 of the two SRAMs, at 52% of the
+core height, which gives 1035.72 um. The star RAM (784.48 um wide) stands on
 the corridor, and a pair's buses turn north into the spine in the gap beside
 it, on Metal2, Metal4 and TopMetal1. After the global-route adjustments these
 give 3.38 tracks per um, and the buses take 0.6 of them as in the corridor,
@@ -1379,22 +1381,22 @@ so each gap is 196.19 um with the halo. The spine is therefore 1176.96 um
 wide. With gaps of 164 um (t22, t24, t25) global routing left 1,138 to 2,726
 tracks over its adjusted capacity there, and 20 with the wider spine (t27).
 
-The die is 5.00 times as wide as it is high, against about 5 required, and
-its area of 12.31 mm2 lies under the 12.6 mm2 goal. The ratio follows from the
-partition's height, since the top adds the corridor, the band and the margins
-to it and the spine narrows as the core grows taller. With the partition's area
-held at 2.21 mm2, a height of 1350.72 um gives 5.00:1, where 1165.08 um gave
-6.72:1 and 1450 um would give about 4.4:1.
+The die is 5.01 times as wide as it is high, against about 5 required, and
+its area of 10.60 mm2 lies under the 12.6 mm2 goal (release 1.3: 7848.00 x
+1568.70 um, 12.31 mm2). The ratio follows from the partition's height, since
+the top adds the corridor, the band and the margins to it, and the spine
+stays at its floor of the star RAM and two bus gaps. With the partition's area
+at 1.85 mm2, a height of 1237.32 um gives 5.01:1.
 
 10.2 Partition
 --------------
 
-The partition's height sets the die's aspect ratio (section 10.1) and is
-chosen for a die of about 5:1. The width was taken to keep the area of the
-previous outline, 6.24 um wider than the rule gives. The partition's width then follows from 54%
-utilization of the core, counting the standard cells after the scan flops are
-swapped in and the four SRAMs. The derivation from the synthesis that set the
-present outline is given below.
+The partition's width follows from 54% utilization of the core, counting
+the standard cells after the scan flops are swapped in and the four SRAMs.
+Its height sets the die's aspect ratio (section 10.1): of the whole rows, the
+one whose top die by the rules of section 10.1 comes closest to 5:1 is taken.
+``scripts/partition_outline.py`` derives both from the synthesized netlist.
+The derivation for release 2.0's RTL (run r02) is given below.
 
 .. list-table::
    :header-rows: 1
@@ -1402,22 +1404,26 @@ present outline is given below.
 
    * - Quantity
      - Value
-   * - Standard cells and SRAMs with scan flops
-     - 1,157,612 um2
-   * - Of which SRAMs
+   * - Standard cells with scan flops
+     - 545,087 um2
+   * - SRAMs
      - 425,493 um2
-   * - Core height, 352 rows of 3.78 um
-     - 1330.56 um
-   * - Core area at 54%
-     - 2,143,726 um2
+   * - Core height, 322 rows of 3.78 um
+     - 1217.16 um
    * - Core width at 54%, rounded up to whole sites
-     - 1611.36 um
-   * - Core width taken, 3370 sites of 0.48 um (53.8%)
-     - 1617.60 um
+     - 1476.96 um
    * - Die, with 10.08 um of core margin at each side
-     - 1637.76 x 1350.72 um
+     - 1497.12 x 1237.32 um
    * - Die area, against the goal of 2,280,000 um2
-     - 2,212,155 um2
+     - 1,852,417 um2 (release 1.3: 2,212,155 um2)
+   * - Top die by the rules of section 10.1
+     - 7285.44 x 1455.30 um, 5.01:1
+
+The SRAMs set a floor under the outline. The north band needs the two band
+macros side by side with the pixel channel between them, about 1,170 um of
+width, and the core needs the band, the 40 um gap and an accumulator column
+of 784.48 um, about 1,045 um of height. The outline lies above both, so the
+logic sets it.
 
 A change of the cell area moves the width by the same rule, and the top's
 outline follows it.
@@ -1524,53 +1530,65 @@ through the top's grid is not in that estimate.
 The plan estimated 16,000 cells per partition and 14,000 at the top. In
 release 1.3 the partition synthesized to more than twice its estimate, mostly
 in the region path, and the record path alone was larger than the estimate for
-the whole top. The root table with its one-cycle merge and its two read ports
-cost about 5,000 cells in release 1.3 and about 3,900 in release 2.0, of which
-1,024 are registers, so the region path cannot come near the estimate while
-the root table and the label flags are held in flops (section 5.4).
-``LIVE_LABELS`` stays at 128, because the ``blanking`` bench run needs 128
-labels on one line (DR-9), and the function is not cut to reach a size.
-Release 2.0 recovers area in the RTL with the function unchanged, and aims at
-20% fewer logic cells than release 1.3 at each level. The estimate is
-corrected to the counts of release run f02 below, which release 2.0's release
-run replaces. Synthesis cells include the buffers and ties of synthesis, and
-the logic cells leave them out, as the sign-off size check counts them against
+the whole top. ``LIVE_LABELS`` stays at 128, because the ``blanking`` bench
+run needs 128 labels on one line (DR-9), and the function is not cut to reach
+a size. Synthesis cells include the buffers and ties of synthesis, and the
+logic cells leave them out, as the sign-off size check counts them against
 the planned limit.
+
+Release 2.0 recovers area in the RTL with the same function, the same 18
+SRAMs and the same targets. Its targets are at least 20% fewer logic cells
+than release 1.3 at each level: at most 27,700 in the partition, which brings
+it under its planned limit of 32,000, and at most 17,860 at the top. The
+largest savings come from registers that load on an event, which now sit
+behind clock gates instead of a hold multiplexer per bit (the kit has no flop
+with an enable), from the root table's single write value, from flag vectors
+held as codes, and from copies of sums and records that one register serves
+(run r02). The root table with its one-cycle merge and its two read ports
+cost about 5,000 cells in release 1.3 and about 3,900 in release 2.0, of which
+1,024 are registers. The table below gives both releases' synthesis of their
+own RTL with the sign-off script (run r02). The release run of release 2.0
+replaces these figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 15 13 15 22
+   :widths: 22 12 14 13 13 13 13
 
    * - Level
      - Estimate
-     - Synthesis cells
-     - Logic cells
-     - Registers
+     - Synthesis cells, 1.3 / 2.0
+     - Logic cells, 1.3
+     - Logic cells, 2.0
+     - Registers, 1.3 / 2.0
      - Planned limit
    * - ``sce_stripe``
      - 16,000
-     - 35,813
-     - 34,641
-     - 6,270
+     - 35,747 / 26,511
+     - 34,249
+     - 25,636 (-25.1%)
+     - 6,270 / 5,328
      - 32,000
    * - ``sce_top``
      - 14,000
-     - 23,327
-     - 22,331
-     - 7,564
+     - 23,376 / 17,153
+     - 22,266
+     - 16,641 (-25.3%)
+     - 7,564 / 6,524
      - 28,000
    * - Block, four partitions and the top
      - 78,000
-     - 166,579
-     - 160,895
-     - 32,644
+     - 166,364 / 123,197
+     - 159,262
+     - 119,185
+     - 32,644 / 27,836
      -
 
-The corrected estimate of the block is about 167,000 cells after synthesis,
-2.1 times the plan. The partition's logic count is 8% over its planned limit
-and within the sign-off bar of 48,000, and the top's is under its limit. The
-outline of section 10.2 was derived from run p09 (39,318 cells) and follows
-the count by its rule.
+Both levels meet the targets. The block stays 1.6 times the plan's estimate
+after synthesis, and the partition lies 20% under its planned limit. The
+standard-cell area falls by 19.4% in the partition and 19.3% at the top. The
+partition now holds 192 clock gates (4 before) and the top 97 (90 before).
+The outline of section 10.2 follows the count by its rule
+(``scripts/partition_outline.py``).
 
 10.5 Partition port budgets
 ---------------------------
