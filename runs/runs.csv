@@ -58,3 +58,6 @@ f04,both,synthesis 35813 (base) and 23370 cells; fixed RTL 35743,7848.00x1568.70
 e02,sce_top,release 1.2 routed top with one spare buf_4 in the trunk,7848.00x1568.70,metal-only trunk balance (4 nets routed; 9 rerouted by sign-off's count),1.218 (flow),0.0,0.094 (flow),,0,,e02_trunk_balance.rst
 f05,both,synthesis 35813 (base) and 23370 cells; fixed RTL 35743,7848.00x1568.70,make signoff from a clean checkout (release 1.3; trunk balance),1.031 and 1.217 (sign-off),0.0,0.046 and 0.097 (sign-off); 0.080 flat,,0,,f05_release.rst
 e03,sce_top,release 1.3 placed top (synthesis 23370 cells),7848.00x1568.70,routed and read as sign-off does (trunk routed first and trimmed; 5 ps slow spread),1.225 (flow),0.0,0.100 (flow),33 gcell edges (global route),,,e03_trunk_routed_first.rst
+r02,both,release 2.0 RTL: synthesis 26511 and 17153 cells (25636 and 16641 logic),,synthesis (per-unit report and flat),-1.209 and -1.648 (synthesis),,,,,,r02_area_recovery.rst
+p20,sce_stripe,release 2.0 RTL (synthesis 26511 cells),1497.12x1237.32,routed and read by sign-off (18 checks; trial for release 2.0),0.509 (sign-off),0.0,0.035 (sign-off),4 gcell edges (global route),0,613735,t31_release2_trial.rst
+t31,sce_top,release 2.0 RTL (synthesis 17185 cells) on the p20 partition,7285.44x1455.30,routed and read by sign-off (16 checks; trunk balanced in the flow; trial for release 2.0),0.912 (sign-off),0.0,0.098 (sign-off),13 gcell edges (global route),0,708636,t31_release2_trial.rst
