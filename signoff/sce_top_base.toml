@@ -29,45 +29,43 @@ sdc  = ["constraints/sce_top_shift.sdc"]
 # Supply feed. TopMetal2 is the kit's top layer, so the chip reaches the
 # block's straps only from its edges. The chip's grid joins the ring's north
 # and south lines along their length, and the drop is judged from there, with
-# each partition drawing its own sign-off power (p15, 46.9 mW typical).
+# each partition drawing its own sign-off power (p20, 30.6 mW typical).
 [power]
-macro_mw.sce_stripe = 47.0
+macro_mw.sce_stripe = 31.0
 # Begin of the generated feed points (scripts/power_sources.py)
 sources.VDD = [
-  ["TopMetal2", 20.00, 1561.52], ["TopMetal2", 270.00, 1561.52], ["TopMetal2", 520.00, 1561.52], ["TopMetal2", 770.00, 1561.52],
-  ["TopMetal2", 1020.00, 1561.52], ["TopMetal2", 1270.00, 1561.52], ["TopMetal2", 1520.00, 1561.52], ["TopMetal2", 1770.00, 1561.52],
-  ["TopMetal2", 2020.00, 1561.52], ["TopMetal2", 2270.00, 1561.52], ["TopMetal2", 2520.00, 1561.52], ["TopMetal2", 2770.00, 1561.52],
-  ["TopMetal2", 3020.00, 1561.52], ["TopMetal2", 3270.00, 1561.52], ["TopMetal2", 3520.00, 1561.52], ["TopMetal2", 3770.00, 1561.52],
-  ["TopMetal2", 4020.00, 1561.52], ["TopMetal2", 4270.00, 1561.52], ["TopMetal2", 4520.00, 1561.52], ["TopMetal2", 4770.00, 1561.52],
-  ["TopMetal2", 5020.00, 1561.52], ["TopMetal2", 5270.00, 1561.52], ["TopMetal2", 5520.00, 1561.52], ["TopMetal2", 5770.00, 1561.52],
-  ["TopMetal2", 6020.00, 1561.52], ["TopMetal2", 6270.00, 1561.52], ["TopMetal2", 6520.00, 1561.52], ["TopMetal2", 6770.00, 1561.52],
-  ["TopMetal2", 7020.00, 1561.52], ["TopMetal2", 7270.00, 1561.52], ["TopMetal2", 7520.00, 1561.52], ["TopMetal2", 7770.00, 1561.52],
-  ["TopMetal2", 20.00, 7.18], ["TopMetal2", 270.00, 7.18], ["TopMetal2", 520.00, 7.18], ["TopMetal2", 770.00, 7.18],
-  ["TopMetal2", 1020.00, 7.18], ["TopMetal2", 1270.00, 7.18], ["TopMetal2", 1520.00, 7.18], ["TopMetal2", 1770.00, 7.18],
-  ["TopMetal2", 2020.00, 7.18], ["TopMetal2", 2270.00, 7.18], ["TopMetal2", 2520.00, 7.18], ["TopMetal2", 2770.00, 7.18],
-  ["TopMetal2", 3020.00, 7.18], ["TopMetal2", 3270.00, 7.18], ["TopMetal2", 3520.00, 7.18], ["TopMetal2", 3770.00, 7.18],
-  ["TopMetal2", 4020.00, 7.18], ["TopMetal2", 4270.00, 7.18], ["TopMetal2", 4520.00, 7.18], ["TopMetal2", 4770.00, 7.18],
-  ["TopMetal2", 5020.00, 7.18], ["TopMetal2", 5270.00, 7.18], ["TopMetal2", 5520.00, 7.18], ["TopMetal2", 5770.00, 7.18],
-  ["TopMetal2", 6020.00, 7.18], ["TopMetal2", 6270.00, 7.18], ["TopMetal2", 6520.00, 7.18], ["TopMetal2", 6770.00, 7.18],
-  ["TopMetal2", 7020.00, 7.18], ["TopMetal2", 7270.00, 7.18], ["TopMetal2", 7520.00, 7.18], ["TopMetal2", 7770.00, 7.18],
+  ["TopMetal2", 20.00, 1448.12], ["TopMetal2", 270.00, 1448.12], ["TopMetal2", 520.00, 1448.12], ["TopMetal2", 770.00, 1448.12],
+  ["TopMetal2", 1020.00, 1448.12], ["TopMetal2", 1270.00, 1448.12], ["TopMetal2", 1520.00, 1448.12], ["TopMetal2", 1770.00, 1448.12],
+  ["TopMetal2", 2020.00, 1448.12], ["TopMetal2", 2270.00, 1448.12], ["TopMetal2", 2520.00, 1448.12], ["TopMetal2", 2770.00, 1448.12],
+  ["TopMetal2", 3020.00, 1448.12], ["TopMetal2", 3270.00, 1448.12], ["TopMetal2", 3520.00, 1448.12], ["TopMetal2", 3770.00, 1448.12],
+  ["TopMetal2", 4020.00, 1448.12], ["TopMetal2", 4270.00, 1448.12], ["TopMetal2", 4520.00, 1448.12], ["TopMetal2", 4770.00, 1448.12],
+  ["TopMetal2", 5020.00, 1448.12], ["TopMetal2", 5270.00, 1448.12], ["TopMetal2", 5520.00, 1448.12], ["TopMetal2", 5770.00, 1448.12],
+  ["TopMetal2", 6020.00, 1448.12], ["TopMetal2", 6270.00, 1448.12], ["TopMetal2", 6520.00, 1448.12], ["TopMetal2", 6770.00, 1448.12],
+  ["TopMetal2", 7020.00, 1448.12], ["TopMetal2", 7270.00, 1448.12], ["TopMetal2", 20.00, 7.18], ["TopMetal2", 270.00, 7.18],
+  ["TopMetal2", 520.00, 7.18], ["TopMetal2", 770.00, 7.18], ["TopMetal2", 1020.00, 7.18], ["TopMetal2", 1270.00, 7.18],
+  ["TopMetal2", 1520.00, 7.18], ["TopMetal2", 1770.00, 7.18], ["TopMetal2", 2020.00, 7.18], ["TopMetal2", 2270.00, 7.18],
+  ["TopMetal2", 2520.00, 7.18], ["TopMetal2", 2770.00, 7.18], ["TopMetal2", 3020.00, 7.18], ["TopMetal2", 3270.00, 7.18],
+  ["TopMetal2", 3520.00, 7.18], ["TopMetal2", 3770.00, 7.18], ["TopMetal2", 4020.00, 7.18], ["TopMetal2", 4270.00, 7.18],
+  ["TopMetal2", 4520.00, 7.18], ["TopMetal2", 4770.00, 7.18], ["TopMetal2", 5020.00, 7.18], ["TopMetal2", 5270.00, 7.18],
+  ["TopMetal2", 5520.00, 7.18], ["TopMetal2", 5770.00, 7.18], ["TopMetal2", 6020.00, 7.18], ["TopMetal2", 6270.00, 7.18],
+  ["TopMetal2", 6520.00, 7.18], ["TopMetal2", 6770.00, 7.18], ["TopMetal2", 7020.00, 7.18], ["TopMetal2", 7270.00, 7.18],
 ]
 sources.VSS = [
-  ["TopMetal2", 20.00, 1550.52], ["TopMetal2", 270.00, 1550.52], ["TopMetal2", 520.00, 1550.52], ["TopMetal2", 770.00, 1550.52],
-  ["TopMetal2", 1020.00, 1550.52], ["TopMetal2", 1270.00, 1550.52], ["TopMetal2", 1520.00, 1550.52], ["TopMetal2", 1770.00, 1550.52],
-  ["TopMetal2", 2020.00, 1550.52], ["TopMetal2", 2270.00, 1550.52], ["TopMetal2", 2520.00, 1550.52], ["TopMetal2", 2770.00, 1550.52],
-  ["TopMetal2", 3020.00, 1550.52], ["TopMetal2", 3270.00, 1550.52], ["TopMetal2", 3520.00, 1550.52], ["TopMetal2", 3770.00, 1550.52],
-  ["TopMetal2", 4020.00, 1550.52], ["TopMetal2", 4270.00, 1550.52], ["TopMetal2", 4520.00, 1550.52], ["TopMetal2", 4770.00, 1550.52],
-  ["TopMetal2", 5020.00, 1550.52], ["TopMetal2", 5270.00, 1550.52], ["TopMetal2", 5520.00, 1550.52], ["TopMetal2", 5770.00, 1550.52],
-  ["TopMetal2", 6020.00, 1550.52], ["TopMetal2", 6270.00, 1550.52], ["TopMetal2", 6520.00, 1550.52], ["TopMetal2", 6770.00, 1550.52],
-  ["TopMetal2", 7020.00, 1550.52], ["TopMetal2", 7270.00, 1550.52], ["TopMetal2", 7520.00, 1550.52], ["TopMetal2", 7770.00, 1550.52],
-  ["TopMetal2", 20.00, 18.18], ["TopMetal2", 270.00, 18.18], ["TopMetal2", 520.00, 18.18], ["TopMetal2", 770.00, 18.18],
-  ["TopMetal2", 1020.00, 18.18], ["TopMetal2", 1270.00, 18.18], ["TopMetal2", 1520.00, 18.18], ["TopMetal2", 1770.00, 18.18],
-  ["TopMetal2", 2020.00, 18.18], ["TopMetal2", 2270.00, 18.18], ["TopMetal2", 2520.00, 18.18], ["TopMetal2", 2770.00, 18.18],
-  ["TopMetal2", 3020.00, 18.18], ["TopMetal2", 3270.00, 18.18], ["TopMetal2", 3520.00, 18.18], ["TopMetal2", 3770.00, 18.18],
-  ["TopMetal2", 4020.00, 18.18], ["TopMetal2", 4270.00, 18.18], ["TopMetal2", 4520.00, 18.18], ["TopMetal2", 4770.00, 18.18],
-  ["TopMetal2", 5020.00, 18.18], ["TopMetal2", 5270.00, 18.18], ["TopMetal2", 5520.00, 18.18], ["TopMetal2", 5770.00, 18.18],
-  ["TopMetal2", 6020.00, 18.18], ["TopMetal2", 6270.00, 18.18], ["TopMetal2", 6520.00, 18.18], ["TopMetal2", 6770.00, 18.18],
-  ["TopMetal2", 7020.00, 18.18], ["TopMetal2", 7270.00, 18.18], ["TopMetal2", 7520.00, 18.18], ["TopMetal2", 7770.00, 18.18],
+  ["TopMetal2", 20.00, 1437.12], ["TopMetal2", 270.00, 1437.12], ["TopMetal2", 520.00, 1437.12], ["TopMetal2", 770.00, 1437.12],
+  ["TopMetal2", 1020.00, 1437.12], ["TopMetal2", 1270.00, 1437.12], ["TopMetal2", 1520.00, 1437.12], ["TopMetal2", 1770.00, 1437.12],
+  ["TopMetal2", 2020.00, 1437.12], ["TopMetal2", 2270.00, 1437.12], ["TopMetal2", 2520.00, 1437.12], ["TopMetal2", 2770.00, 1437.12],
+  ["TopMetal2", 3020.00, 1437.12], ["TopMetal2", 3270.00, 1437.12], ["TopMetal2", 3520.00, 1437.12], ["TopMetal2", 3770.00, 1437.12],
+  ["TopMetal2", 4020.00, 1437.12], ["TopMetal2", 4270.00, 1437.12], ["TopMetal2", 4520.00, 1437.12], ["TopMetal2", 4770.00, 1437.12],
+  ["TopMetal2", 5020.00, 1437.12], ["TopMetal2", 5270.00, 1437.12], ["TopMetal2", 5520.00, 1437.12], ["TopMetal2", 5770.00, 1437.12],
+  ["TopMetal2", 6020.00, 1437.12], ["TopMetal2", 6270.00, 1437.12], ["TopMetal2", 6520.00, 1437.12], ["TopMetal2", 6770.00, 1437.12],
+  ["TopMetal2", 7020.00, 1437.12], ["TopMetal2", 7270.00, 1437.12], ["TopMetal2", 20.00, 18.18], ["TopMetal2", 270.00, 18.18],
+  ["TopMetal2", 520.00, 18.18], ["TopMetal2", 770.00, 18.18], ["TopMetal2", 1020.00, 18.18], ["TopMetal2", 1270.00, 18.18],
+  ["TopMetal2", 1520.00, 18.18], ["TopMetal2", 1770.00, 18.18], ["TopMetal2", 2020.00, 18.18], ["TopMetal2", 2270.00, 18.18],
+  ["TopMetal2", 2520.00, 18.18], ["TopMetal2", 2770.00, 18.18], ["TopMetal2", 3020.00, 18.18], ["TopMetal2", 3270.00, 18.18],
+  ["TopMetal2", 3520.00, 18.18], ["TopMetal2", 3770.00, 18.18], ["TopMetal2", 4020.00, 18.18], ["TopMetal2", 4270.00, 18.18],
+  ["TopMetal2", 4520.00, 18.18], ["TopMetal2", 4770.00, 18.18], ["TopMetal2", 5020.00, 18.18], ["TopMetal2", 5270.00, 18.18],
+  ["TopMetal2", 5520.00, 18.18], ["TopMetal2", 5770.00, 18.18], ["TopMetal2", 6020.00, 18.18], ["TopMetal2", 6270.00, 18.18],
+  ["TopMetal2", 6520.00, 18.18], ["TopMetal2", 6770.00, 18.18], ["TopMetal2", 7020.00, 18.18], ["TopMetal2", 7270.00, 18.18],
 ]
 # End of the generated feed points
 
