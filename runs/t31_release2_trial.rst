@@ -12,8 +12,10 @@ trunk balanced in the top's flow on real wires. The partition (row p20 of
 the table of runs) and the top (row t31) were built with the flow of commit
 ``b1e63d1`` from the RTL of commit ``54532f6``, which later commits leave
 unchanged, and the sign-off command was run on both with the checks listed
-below. The bench, coverage, mutants, gate-level simulation, DRC, LVS, the
-levels check and the top's power and drop were not run on these layouts.
+below, and the own flat timing and clock checks (section 3). The bench,
+coverage, mutants, gate-level simulation, DRC, LVS, the levels check, the
+top's power and drop, scan shift and the hand-off views were not run on these
+layouts.
 
 1. Partition
 ============
@@ -115,7 +117,35 @@ constrained,exceptions`` passed all 16 checks on the second layout.
    Hold cells, share of cell area      1.52%                2.61%
    ==================================  ===================  ===================
 
-3. Not run or open
+3. Flat timing and clock tree
+=============================
+
+The own checks of ``make signoff`` that read both sign-off runs were run on
+the trial (``make own-inputs flat-timing clock-report clock-arrival``): the
+top with its four partitions, flat, on the stitched parasitics of both runs.
+All passed. The worst slacks of the whole design are given below, with the
+kit's Liberty and with the copy that sign-off reads.
+
+.. table:: Flat timing of the trial, whole design (ns)
+
+   =====  ======  =================  =================
+   Mode   Corner  Setup, kit / flow  Hold, kit / flow
+   =====  ======  =================  =================
+   func   slow    +0.226 / +0.509    +0.221 / +0.254
+   func   fast    +3.169 / +3.241    +0.064 / +0.084
+   shift  slow    +7.786 / +7.791    +0.221 / +0.272
+   shift  fast    +8.338 / +8.340    +0.069 / +0.104
+   =====  ======  =================  =================
+
+The worst hold of a crossing at the fast corner is 0.127 ns into
+``u_stripe0`` (release 1.3: 0.111 ns). The clock report gives a skew of
+0.343 ns over 28,126 ``pix_clk`` sinks at the slow corner and 0.170 ns at the
+fast one, a latest arrival of 3.208 ns against 5.1 ns, and partition pins
+within 13 ps (slow) and 28 ps (fast). Each partition's flops sit 1.29 to
+1.30 ns behind its pin, against the plan's 1.2 ns, and the SRAM clock pins
+lie within 0.053 ns of their budgets.
+
+4. Not run or open
 ==================
 
 The flow's wiring check lists one ring of wire on the top (five on the first
