@@ -12,7 +12,7 @@ trunk balanced in the top's flow on real wires. The partition (row p20 of
 the table of runs) and the top (row t31) were built with the flow of commit
 ``b1e63d1`` from the RTL of commit ``54532f6``, which later commits leave
 unchanged, and the sign-off command was run on both with the checks listed
-below, and the own flat timing and clock checks (section 3). The bench,
+below, and the own flat timing, clock and layout-target checks (section 3). The bench,
 coverage, mutants, gate-level simulation, DRC, LVS, the levels check, the
 top's power and drop, scan shift and the hand-off views were not run on these
 layouts.
@@ -144,6 +144,16 @@ fast one, a latest arrival of 3.208 ns against 5.1 ns, and partition pins
 within 13 ps (slow) and 28 ps (fast). Each partition's flops sit 1.29 to
 1.30 ns behind its pin, against the plan's 1.2 ns, and the SRAM clock pins
 lie within 0.053 ns of their budgets.
+
+The layout targets (``make layout-targets``) passed as well. The partition
+holds 94 spare clusters of 846 cells (2.7% of its logic cells), each kind
+within 98.2 um of every logic cell, and 58.0% of its core is used after
+placement. The spine's cells cover 50.0% of its placeable area, the
+channels are 39.84 um wide and empty, the stripe port buffers lie within
+26.6 um and their hold cells within 51.7 um of their ports, and seam records
+land 1 cycle after the partition's port flop. The top's 241 clusters hold
+1,357 spare cells, 5.1% of its logic cells, over the 2% guide as in release
+1.3.
 
 4. Not run or open
 ==================
