@@ -158,6 +158,13 @@ land 1 cycle after the partition's port flop. The top's 241 clusters hold
 4. Not run or open
 ==================
 
+The two checks that this release adds to ``make signoff`` were seen to fail
+on their bad inputs: the feed points against release 1.3's ring moved 1 um
+up ("power sources: FAIL the feed points ... do not lie on the ring") and
+against the trial top's ring before they were written again, and the
+comparison of the trunk stage's DEF with a copy whose first component moved
+one site ("differ: byte 87479, line 1442").
+
 The flow's wiring check lists one ring of wire on the top (five on the first
 layout), which the router does not count as a violation and sign-off's
 routing check passes. The top's hold cells rose to 2.61% of its cell area,
