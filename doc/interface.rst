@@ -408,7 +408,7 @@ landed (section 10.2).
    * - 0x014
      - ``STATUS``
      - RO
-     - 0x0000_0000
+     - 0x0000_0002
      - Reset, transfer, frame and stream state.
    * - 0x018
      - ``IRQ_STATUS``
@@ -546,8 +546,8 @@ changed by writing 0. The counters in the pixel domain restart at 0 after
      - [4]
      - ``ALIGN``
      - The stripes' frame markers were more than 32 cycles apart, or a
-       configuration reached the stripes while they took their markers
-       (section 11).
+       configuration transfer reached the stripes while they took their
+       markers (section 5.4).
    * - ``ERRORS``
      - [5]
      - ``SEAM``
@@ -614,9 +614,10 @@ answers given after its arrival.
 
 A configuration that arrives while the stripes are taking their frame markers
 is held until all four have started, or until the 32-cycle alignment window has
-closed. When a configuration reached the partitions so close to the markers
-that the stripes may have sampled different values, the frame is reported as
-``ALIGN`` and its list is invalid.
+closed. Any configuration transfer that reaches the stripes while they take
+their frame markers sets ``ALIGN`` for that frame, and its list is invalid,
+whether or not the transfer changes a value (a write of ``BG_INIT`` alone or a
+rewrite of an unchanged value included).
 
 5.5 Status transfer
 -------------------
@@ -958,7 +959,8 @@ Each completed tile row gives eight medians, at most one per cycle on
 -------------
 
 After the last pixel of every processed line, the partition pulses
-``edge_valid_out`` with the foreground of its columns 0 and 1023. The top keeps
+``edge_valid_out`` with the foreground of its columns 0 and 1023, 8 cycles
+after the rising edge at which its port flops take that pixel. The top keeps
 a one-entry holding register for each source. For stripe k it pulses
 ``edge_nbr_valid_in`` once both neighbour bits of the next line are present,
 with stripe k - 1's column 1023 on ``edge_left_nbr_in`` and stripe k + 1's
@@ -1054,7 +1056,13 @@ RIGHT keys of stripe 3.
 ----------
 
 ``sta_frame_start_out``, ``sta_frame_end_out`` and ``sta_error_out`` are
-one-cycle pulses. The top lands them in flops, counts the frame, and sets the
+one-cycle pulses. ``sta_frame_start_out``, ``sta_frame_end_out`` and
+``sta_error_out[2:0]`` pulse one cycle after the rising edge at which the
+partition's port flops take the pixel that causes them: the accepted frame
+marker, the frame's last pixel or the pixel that aborts, and the faulty or
+stray pixel. ``sta_error_out[2]`` pulses once for every stray pixel. The top's
+stripe pins feed those port flops directly, so the same delays hold from the
+top's pins. The top lands them in flops, counts the frame, and sets the
 sticky ``ERRORS`` bits through the status transfer (section 5.5). An error
 pulse counts against the frame that the stripe started last, and only while
 that frame is open at the top. An OVERFLOW pulse during a frame-end flush
@@ -1122,6 +1130,9 @@ values.
 
 During the reset ``STATUS.PIX_RESET`` and ``STATUS.CONFIG_BUSY`` read 1, and
 the other status registers keep the last snapshot taken before the reset.
+Events (``LIST_DONE``, ``LIST_LOST`` and the error flags) raised within
+8 A + 4 P (195 ns) before the assertion of ``pix_rst_n`` may be lost with the
+snapshot on its way.
 Configuration writes are held in the APB domain. After the release the held
 configuration is sent to the pixel domain, and within 250 ns of the release of
 the pin the status registers show the cleared counters.
@@ -1185,8 +1196,8 @@ case in which two requests meet on one address or resource.
        without a median, including later tile rows of the running frame.
    * - Configuration arrives while the stripes take their frame markers
      - Held until all four stripes have started or the alignment window has
-       closed. A frame whose stripes may have sampled different values is
-       reported as ``ALIGN`` with an invalid list.
+       closed. The frame is reported as ``ALIGN`` with an invalid list
+       (section 5.4).
    * - APB write while a configuration transfer is in flight
      - Accepted without wait states or PSLVERR. The transfer in flight carries
        the values from its start, and a further transfer carries the latest

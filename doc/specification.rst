@@ -92,7 +92,9 @@ clear and the backgrounds of tile rows 0 and 1 are loaded. The banks are cleared
 after every pixel reset (512 cycles), because the memory contents are undefined
 after power-up and scan shift. A marker that arrives 1,000 cycles or more after
 the release of ``pix_rst_n``, once the configuration with ``ENABLE`` set has
-reached the pixel domain, is always accepted. The pixels of a frame whose marker
+reached the pixel domain, is always accepted. So is a marker that arrives
+1,000 cycles or more after an abort, or after ``ENABLE`` set again has reached
+the stripes with no frame open (``cfg_enable_in`` rising). The pixels of a frame whose marker
 is not accepted are STRAY (section 8).
 
 ``FRAME_ROWS``, ``OFFSET`` and ``BIN_SHIFT`` are sampled with the frame marker
@@ -1008,9 +1010,12 @@ still completes its row. The aborted row's partial histogram is discarded. Both
 histogram banks are then cleared and the backgrounds of rows 0 and 1 are
 requested again before the next frame marker is accepted.
 
-An early frame marker that caused an abort does not start a frame. The
-partition resynchronises, so the frame that the marker starts is discarded as
-STRAY and processing resumes at the following frame marker. STRAY pixels
+The pixel that causes an abort (an early or misplaced frame marker, the line
+marker of a short line or a 1025th pixel) ends the frame and is not counted as
+STRAY. The pixels after it are STRAY until a frame marker is accepted. An early
+frame marker that caused an abort therefore does not start a frame. The
+partition resynchronises, so the pixels of the frame that the marker begins
+are discarded as STRAY and processing resumes at the following frame marker. STRAY pixels
 between frames do not mark the next frame's list invalid.
 
 OVERFLOW counts against the frame whose data it loses. OVERFLOW raised by the
