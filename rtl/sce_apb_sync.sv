@@ -132,7 +132,9 @@ module sce_apb_sync (
     end
   end
 
-  assign config_busy_out = cfg_dirty | cfg_resend | cfg_busy;
+  // The pixel reset itself marks the configuration busy, because cfg_resend
+  // is set only at the next edge and PIX_RESET must not be seen without it.
+  assign config_busy_out = cfg_dirty | cfg_resend | cfg_busy | ~pixel_active;
   assign pix_reset_out   = ~pixel_active;
 
   // Held data, stable while the request is outstanding. Every gate here is
