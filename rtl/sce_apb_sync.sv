@@ -137,22 +137,18 @@ module sce_apb_sync (
   assign config_busy_out = cfg_dirty | cfg_resend | cfg_busy | ~pixel_active;
   assign pix_reset_out   = ~pixel_active;
 
-  // Held data, stable while the request is outstanding. Every gate here is
-  // kept open during reset, so that the group clears in simulation even when
-  // the reset net starts low and never falls.
+  // Held data, stable while the request is outstanding. It has no reset and
+  // its gate stays closed during reset, because it is loaded at the edge that
+  // toggles the request and the pixel side may be capturing it at any time.
   sce_clock_gate u_cfg_hold_gate (
     .clk       (apb_clk),
-    .enable_in (cfg_launch | ~apb_rst_n),
+    .enable_in (cfg_launch),
     .test_mode (test_mode),
     .clk_out   (cfg_hold_clk)
   );
 
-  always_ff @(posedge cfg_hold_clk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
-      cfg_hold <= CONFIG_RESET;
-    end else begin
-      cfg_hold <= {cfg_enable_in, cfg_bin_shift_in, cfg_frame_rows_in, cfg_offset_in, cfg_bg_init_in};
-    end
+  always_ff @(posedge cfg_hold_clk) begin
+    cfg_hold <= {cfg_enable_in, cfg_bin_shift_in, cfg_frame_rows_in, cfg_offset_in, cfg_bg_init_in};
   end
 
   // =========================================================================
@@ -249,23 +245,19 @@ module sce_apb_sync (
     end
   end
 
+  // Held snapshot without a reset, for the same reason as the configuration
   sce_clock_gate u_status_hold_gate (
     .clk       (pix_clk),
-    .enable_in (status_launch | ~pix_rst_n),
+    .enable_in (status_launch),
     .test_mode (test_mode),
     .clk_out   (status_hold_clk)
   );
 
-  always_ff @(posedge status_hold_clk or negedge pix_rst_n) begin
-    if (!pix_rst_n) begin
-      status_hold <= '0;
-      event_hold  <= '0;
-    end else begin
-      status_hold <= {pix_list_star_count_in, pix_list_valid_in, pix_list_frame_number_in,
-                      pix_list_drop_count_in, pix_frame_count_in, pix_lost_count_in,
-                      pix_pixel_count_in, pix_frame_open_in, pix_draining_in};
-      event_hold  <= event_pending | event_new;
-    end
+  always_ff @(posedge status_hold_clk) begin
+    status_hold <= {pix_list_star_count_in, pix_list_valid_in, pix_list_frame_number_in,
+                    pix_list_drop_count_in, pix_frame_count_in, pix_lost_count_in,
+                    pix_pixel_count_in, pix_frame_open_in, pix_draining_in};
+    event_hold  <= event_pending | event_new;
   end
 
   // =========================================================================
@@ -286,8 +278,13 @@ module sce_apb_sync (
   // No capture while the pixel domain is in reset, so reads keep the last values
   assign status_capture = (status_request_apb != status_seen) & pixel_active;
 
+  // A pixel reset drops the status request to 0. The acknowledge follows it
+  // during the reset, so the snapshot held from before the reset is never
+  // captured again and its events are not delivered twice.
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
+      status_seen <= 1'b0;
+    end else if (!pixel_active) begin
       status_seen <= 1'b0;
     end else if (status_capture) begin
       status_seen <= status_request_apb;

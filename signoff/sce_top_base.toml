@@ -123,18 +123,18 @@ reason = "toggle acknowledge and request of the configuration and status handsha
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_sync.cfg_hold"]
-reason = "configuration word held stable from the request toggle until the acknowledge, captured through a clock gate opened by the synchronised request"
+reason = "configuration word without a reset, loaded at the edge that toggles the request and held until the acknowledge, captured through a clock gate opened by the synchronised request. An APB reset leaves it unchanged, so the pixel side never captures a partly cleared word"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_sync.status_hold", "u_apb_sync.event_hold"]
-reason = "status snapshot and events held stable from the request toggle until the acknowledge, captured through a clock gate and an enable opened by the synchronised request"
+reason = "status snapshot and events without a reset, loaded at the edge that toggles the request and held until the acknowledge, captured through a clock gate and an enable opened by the synchronised request and closed by the pixel-active flag. A pixel reset leaves them unchanged, so the APB side never captures a partly cleared snapshot"
 
 [[crossing]]
 scheme = "reset"
 from   = ["u_resets.u_pix_reset_sync.data_out"]
 modes  = ["func"]
-reason = "the synchronised pixel reset clears the pixel-active synchroniser of the APB side asynchronously, so the APB side sees a pixel reset of any length"
+reason = "the synchronised pixel reset clears the pixel-active synchroniser of the APB side asynchronously, so the APB side sees a pixel reset of any length. It clears no register that the APB side captures, because the held status and events have no reset and the status request crosses through its own synchroniser"
 
 [[crossing]]
 scheme = "reset"
