@@ -451,9 +451,9 @@ landed (section 10.2).
      - 0x0000_0000
      - Pixels of accepted frames.
 
-``STATUS.CONFIG_BUSY`` reads 1 after either reset until the configuration
-has been sent to the pixel domain again (section 5.4), and
 ``STATUS.PIX_RESET`` reads 1 while the pixel domain is in reset.
+``STATUS.CONFIG_BUSY`` reads 1 in the same reads, and after either reset until
+the configuration has been sent to the pixel domain again (section 5.4).
 
 5.3 Register fields
 -------------------
@@ -630,7 +630,10 @@ flags) are collected between snapshots and carried with the next one. When the
 snapshot lands, the events set their ``ERRORS`` and ``IRQ_STATUS`` bits, so
 ``LIST_STATUS`` shows the completed list, or a later one, no later than
 ``LIST_DONE`` is set. ``STATUS.PIX_RESET`` and ``STATUS.CONFIG_BUSY`` are taken
-in the APB domain and are always current.
+in the APB domain and are always current. Both follow one flag of the pixel
+reset, so they are set from the same read when ``pix_rst_n`` is asserted. A
+pixel reset drops the snapshot in flight with its events (section 10.2), and
+the snapshot held before the reset is never delivered again after it.
 
 5.6 Crossing latencies
 ----------------------
@@ -1078,7 +1081,10 @@ only has to cover the reset tree and the flops' minimum reset pulse. It does so
 with a wide margin and spans two periods of either clock in every mode
 (2 x 40 ns in ``shift``). The two resets can be asserted in any order and at
 any time, alone or together, also in any cycle of an APB transfer or a
-handshake between the domains.
+handshake between the domains. A reset of one domain never changes a value
+that the other domain is taking from it. The pixel domain receives only
+configurations that were written or are reset values, and the status
+registers are loaded only with whole snapshots.
 
 While a domain is in reset, none of its ports takes or offers a transfer. After
 the release, the ports behave as listed below.
@@ -1122,9 +1128,11 @@ values.
 
 During the reset ``STATUS.PIX_RESET`` and ``STATUS.CONFIG_BUSY`` read 1, and
 the other status registers keep the last snapshot taken before the reset.
-Configuration writes are held in the APB domain. After the release the held
-configuration is sent to the pixel domain, and within 250 ns of the release of
-the pin the status registers show the cleared counters.
+Events raised within 8 A + 4 P (195 ns, section 5.6) before the assertion of
+``pix_rst_n`` may be lost, because the snapshot that carries them is dropped. Configuration
+writes are held in the APB domain. After the release the held configuration is
+sent to the pixel domain, and within 250 ns of the release of the pin the
+status registers show the cleared counters.
 
 10.3 APB reset alone
 --------------------
@@ -1136,11 +1144,11 @@ after the release. The status registers read 0 until the first snapshot after
 the release, at most 200 ns after the release of the pin.
 
 The pixel domain keeps running. The frame in progress, its list and the star
-stream go on, and the pixel-domain counters keep their values. The reset
-configuration (``ENABLE`` 0) is sent to the pixel domain during the reset or
-within 250 ns of the release, or 550 ns if the stripes are taking their frame
-markers then. Frame markers that arrive after that are refused as STRAY until
-``ENABLE`` is written again.
+stream go on, and the pixel-domain counters keep their values. The pixel
+domain keeps the last configuration that it received until the reset
+configuration (``ENABLE`` 0) arrives, within 250 ns of the release, or 550 ns
+if the stripes are taking their frame markers then. Frame markers that arrive
+after that are refused as STRAY until ``ENABLE`` is written again.
 
 11. Concurrent requests
 =======================

@@ -1250,16 +1250,16 @@ from what the pulse must clear, as listed below.
      - 100 ns
      - 100 ns
 
-The pipelines and both handshakes clear asynchronously, and each handshake
-recovers by itself after the release. The APB side holds its configuration
-request low for three cycles after an APB reset, and the pixel side holds its
-status request low for 16 cycles after a pixel reset, longer than the APB side
-takes to notice the reset. The silicon therefore needs no more than the reset
+The pipelines and the control flops of both handshakes clear asynchronously,
+and each handshake recovers by itself after the release. The APB side holds
+its configuration request low for three cycles after an APB reset, and the
+pixel side holds its status request low for 16 cycles after a pixel reset,
+longer than the APB side takes to notice the reset. The silicon therefore needs no more than the reset
 tree and the flops' minimum pulse, about 10 ns and 21 ns. The last row sets the
 length, because a flop whose reset net starts low at power-up sees no falling
 edge in a four-state simulation and clears only at a clock edge. The clock
-gates are held open during reset for the same reason. The 80 ns are rounded up
-to 100 ns.
+gates of registers with a reset are held open during reset for the same
+reason. The 80 ns are rounded up to 100 ns.
 
 9.4 Clock-domain crossings
 --------------------------
@@ -1275,6 +1275,17 @@ acknowledge has come back. The request passes a two-flop synchroniser
 (``sce_sync_bit``), and the receiver captures the data in a register enabled by
 the request's change and returns the acknowledge through another synchroniser.
 A third synchroniser brings the pixel domain's reset state to the APB side.
+
+The held data registers have no reset and their clock gates stay closed during
+reset. They are loaded only at the edge that toggles the request, so a reset
+of the source domain never changes a word that the receiver may be capturing.
+A reset drops its own side's request to 0, and the receiver may then capture
+the held word once more, which is harmless for the configuration. On the
+status side the APB side captures nothing while it sees the pixel reset, and it
+holds its acknowledge at 0 meanwhile, so the snapshot held before the reset is
+not captured after it and its events are not delivered twice. The snapshot in
+flight at the reset is dropped with its events. ``STATUS.CONFIG_BUSY`` includes
+the pixel-active flag itself, so it is set together with ``STATUS.PIX_RESET``.
 
 The crossing data is captured at least two cycles of the receiving clock after
 the request reaches its first synchroniser stage. The paths into the first
