@@ -4,7 +4,7 @@
 # ---------------------------------------------------------------------------
 name=config_busy
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-rtl=$(cd "${RTL_DIR:-$root/rtl}" && pwd)
+rtl=$(cd "${RTL_DIR:-$root/rtl}" 2>/dev/null && pwd) || { echo "REPAIR FAIL $name: no RTL folder ${RTL_DIR:-$root/rtl}"; exit 1; }
 build=${BUILD_DIR:-$root/build/repairs/$name}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
