@@ -330,6 +330,8 @@ module reset_hold_tb;
 
   logic [33:0] image = IMAGE_RESET;
   logic [33:0] images[$];
+  logic [33:0] candidates[$];
+  int          apb_resets = 0;
   bit          watch_config = 1'b0;
 
   function automatic logic [33:0] apply(input logic [33:0] current, input logic [11:0] address,
@@ -339,7 +341,7 @@ module reset_hold_tb;
       CTRL:       {updated[33], updated[32:30]} = {data[0], data[6:4]};
       FRAME_ROWS: updated[29:24] = data[5:0];
       OFFSET:     updated[23:12] = data[11:0];
-      BG_INIT:     updated[11:0] = data[11:0];
+      BG_INIT:    updated[11:0]  = data[11:0];
       default:    ;
     endcase
     return updated;
@@ -352,13 +354,21 @@ module reset_hold_tb;
     images.push_back(value);
   endfunction
 
-  // The write may be lost to a reset or land after it, so both images count
+  // A write that meets an APB reset may land before it, and be cleared, or
+  // after it, so the register contents are tracked as a set of candidates
   task automatic config_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
-    allow(apply(image, address, data));
+    logic [33:0] updated[$];
+    int          resets_before = apb_resets;
+    foreach (candidates[index]) allow(apply(candidates[index], address, data));
     apb_transfer(1'b1, address, data, unused);
-    image = apply(image, address, data);
-    allow(image);
+    if (apb_resets != resets_before) begin
+      updated = '{IMAGE_RESET, apply(IMAGE_RESET, address, data)};
+    end else begin
+      foreach (candidates[index]) updated.push_back(apply(candidates[index], address, data));
+    end
+    candidates = updated;
+    foreach (candidates[index]) allow(candidates[index]);
   endtask
 
   task automatic write_image(input logic [33:0] value);
@@ -415,8 +425,9 @@ module reset_hold_tb;
 
   task automatic apb_reset_pulse(input real length_ns);
     apb_rst_n_pin = 1'b0;
-    image = IMAGE_RESET;
-    allow(image);
+    apb_resets++;
+    candidates = '{IMAGE_RESET};
+    allow(IMAGE_RESET);
     #(length_ns);
     apb_rst_n_pin = 1'b1;
   endtask
@@ -443,6 +454,8 @@ module reset_hold_tb;
     case_errors = 0;
     images.delete();
     allow(IMAGE_RESET);
+    read_image(image);
+    candidates = '{image};
     watch_config = 1'b1;
 
     for (int trial = 0; trial < trials; trial++) begin
