@@ -418,15 +418,39 @@ clean-top:
 # Views for the top, picture, equivalence
 # ---------------------------------------------------------------------------
 
-# The views are those of the routed partition, one session a corner
-STAMP_INPUTS_stripe_views := $(STRIPE)/8_final.odb flow/sce_stripe/routed_views.tcl $(BACK_END)
+# Corner, sign-off's corner name and its factor on the kit's nominal
+# capacitance. Sign-off scales only the capacitance unit of its extraction,
+# so resistance stays nominal at every corner.
+CORNER_SCALES := slow:slow_1p08V_125C:1.12 typ:typ_1p20V_25C:1 fast:fast_1p32V_m40C:0.88
+
+# $(call corner_spefs,NOMINAL_SPEF,FOLDER): one SPEF a corner, named as sign-off names it
+corner_spefs = for entry in $(CORNER_SCALES); do \
+	  name=$$(echo $$entry | cut -d: -f2); scale=$$(echo $$entry | cut -d: -f3); \
+	  sed "0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT $$scale PF/" $(1) > $(2)/$$name.spef || exit 1; \
+	done
+
+# The views are those of the routed partition, one session a corner. The
+# top reads them before the partition's sign-off run exists, so the final
+# DEF is extracted here as sign-off extracts it.
+VIEW_PARASITICS := $(VIEWS)/parasitics
+
+STAMP_INPUTS_stripe_views := $(STRIPE)/8_final.odb $(FINAL)/sce_stripe.def flow/sce_stripe/routed_views.tcl \
+	scripts/extract_parasitics.tcl $(BACK_END)
 
 stripe-views: $(VIEWS)/sce_stripe_fast.lib
 
 $(VIEWS)/sce_stripe_fast.lib: $(BUILD)/stamps/stripe_views.sum
-	for corner in slow typ fast; do \
+	mkdir -p $(VIEW_PARASITICS)
+	SCE_DEF=$(FINAL)/sce_stripe.def SCE_SPEF=$(VIEW_PARASITICS)/nominal.spef SCE_LEFS= \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/extract_parasitics.tcl > $(STRIPE)/logs/views_extract.log 2>&1 \
+	  || { tail -20 $(STRIPE)/logs/views_extract.log; exit 1; }
+	$(call corner_spefs,$(VIEW_PARASITICS)/nominal.spef,$(VIEW_PARASITICS))
+	for entry in $(CORNER_SCALES); do \
+	  corner=$${entry%%:*}; name=$$(echo $$entry | cut -d: -f2); \
 	  BUILD=$(STRIPE) STAGE_DB=$(STRIPE)/8_final.odb CORNER=$$corner SDC=constraints/sce_stripe_func.sdc \
+	    SPEF=$(VIEW_PARASITICS)/$$name.spef \
 	    $(call layout_stage,flow/sce_stripe/routed_views.tcl,$(STRIPE)/logs/views_$$corner.log) || exit 1; \
+	  grep '^view:' $(STRIPE)/logs/views_$$corner.log; \
 	done
 	ls -l $(VIEWS)
 
