@@ -509,21 +509,26 @@ SPEF_CORNERS       := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40
 handoff: handoff-gds handoff-check
 
 # The views read an SDC without driving cells, which the timing model would
-# count into every arc from the clock port
-handoff-views:
+# count into every arc from the clock port, and each corner's SPEF of the
+# sign-off runs
+handoff-views: handoff-spef
 	mkdir -p $(HANDOFF)/sce_stripe $(HANDOFF)/sce_top
 	cp constraints/sce_stripe_func.sdc $(HANDOFF)/sce_stripe/view_func.sdc
 	sed '/set_driving_cell/d' constraints/sce_top_func.sdc > $(HANDOFF)/sce_top/view_func.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_DESIGN=sce_stripe HANDOFF_CORNER=$$corner HANDOFF_DB=$(HANDOFF_STRIPE_DB) \
 	    HANDOFF_SDC=$(HANDOFF)/sce_stripe/view_func.sdc HANDOFF_OUT=$(HANDOFF)/sce_stripe \
+	    HANDOFF_SPEF=$(HANDOFF)/sce_stripe/sce_stripe_$$corner.spef \
 	    $(call layout_stage,scripts/handoff_views.tcl,$(HANDOFF)/sce_stripe/views_$$corner.log) || exit 1; \
+	  grep '^handoff:' $(HANDOFF)/sce_stripe/views_$$corner.log; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_DESIGN=sce_top HANDOFF_CORNER=$$corner HANDOFF_DB=$(HANDOFF_TOP_DB) \
 	    HANDOFF_SDC=$(HANDOFF)/sce_top/view_func.sdc HANDOFF_OUT=$(HANDOFF)/sce_top \
+	    HANDOFF_SPEF=$(HANDOFF)/sce_top/sce_top_$$corner.spef \
 	    HANDOFF_PARTITION_LIB=$(HANDOFF)/sce_stripe/sce_stripe_$$corner.lib \
 	    $(call layout_stage,scripts/handoff_views.tcl,$(HANDOFF)/sce_top/views_$$corner.log) || exit 1; \
+	  grep '^handoff:' $(HANDOFF)/sce_top/views_$$corner.log; \
 	done
 
 # Each level's own SPEF, as the sign-off runs extracted it

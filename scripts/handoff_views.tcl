@@ -11,6 +11,7 @@ set corner   $::env(HANDOFF_CORNER)
 set stage_db $::env(HANDOFF_DB)
 set sdc      $::env(HANDOFF_SDC)
 set out      $::env(HANDOFF_OUT)
+set spef     $::env(HANDOFF_SPEF)
 file mkdir $out
 set_thread_count 4
 
@@ -39,15 +40,23 @@ if {$corner eq "slow"} {
 # Timing model
 # ---------------------------------------------------------------------------
 
-# The SDC carries no driving cell, because write_timing_model would count
-# a driver on the clock port into every arc
+# The corner's SPEF of the sign-off run, read again after the constraints,
+# because the arrival that they ask for keeps each net's reduced model from
+# the first reading. The SDC carries no driving cell, because
+# write_timing_model would count a driver on the clock port into every arc.
+set input [open $spef]
+set header [read $input 4096]
+close $input
+if {![regexp -line {^\*C_UNIT (\S+) PF} $header -> capacitance_scale]} {
+  flow_fail "no capacitance unit in [file tail $spef]"
+}
+read_spef $spef
+
 set ::sce_no_port_drivers 1
 set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
-read_wire_values
+read_spef $spef
 
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rcx_rules
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
-puts "handoff: ${design}_$corner.lib written"
+puts "handoff: ${design}_$corner.lib written from [file tail $spef] (capacitance x$capacitance_scale)"
