@@ -589,6 +589,48 @@ handoff-check-bad:
 	cat $(HANDOFF)_bad/check.log
 	grep -q 'handoff check: FAIL sce_stripe: 1 pins in the liberty_slow, not in the LEF: scan_en' $(HANDOFF)_bad/check.log
 
+# ---------------------------------------------------------------------------
+# Timing views against their parasitics
+# ---------------------------------------------------------------------------
+# Each corner's view must carry the port loads, clock insertion and
+# clock-to-output arcs of its level timed with that corner's sign-off SPEF.
+# The partition's views for the top are judged against the partition's
+# sign-off run, and the hand-off views against the SPEF beside them.
+
+VIEW_CHECK := $(BUILD)/view_check
+
+# $(call check_view,DESIGN,CORNER,VIEW,NETLIST,SPEF,SDC,FOLDER[,PARTITION_LIB])
+check_view = python3 scripts/check_views.py --design $(1) --corner $(2) --view $(3) --netlist $(4) --spef $(5) \
+	--sdc $(6) --work $(VIEW_CHECK)/$(7) $(if $(8),--partition-lib $(8))
+
+.PHONY: check-views check-views-bad
+
+check-views:
+	status=0; for entry in $(CORNER_SCALES); do \
+	  corner=$${entry%%:*}; name=$$(echo $$entry | cut -d: -f2); \
+	  $(call check_view,sce_stripe,$$corner,$(VIEWS)/sce_stripe_$$corner.lib,$(FINAL)/sce_stripe.v,\
+	    $(HANDOFF_STRIPE_RUN)/parasitics/$$name.spef,constraints/sce_stripe_func.sdc,flow) || status=1; \
+	  $(call check_view,sce_stripe,$$corner,$(HANDOFF)/sce_stripe/sce_stripe_$$corner.lib,$(HANDOFF)/sce_stripe/sce_stripe.v,\
+	    $(HANDOFF)/sce_stripe/sce_stripe_$$corner.spef,$(HANDOFF)/sce_stripe/view_func.sdc,handoff) || status=1; \
+	  $(call check_view,sce_top,$$corner,$(HANDOFF)/sce_top/sce_top_$$corner.lib,$(HANDOFF)/sce_top/sce_top.v,\
+	    $(HANDOFF)/sce_top/sce_top_$$corner.spef,$(HANDOFF)/sce_top/view_func.sdc,handoff,\
+	    $(HANDOFF)/sce_stripe/sce_stripe_$$corner.lib) || status=1; \
+	done; exit $$status
+
+# The bad input is the partition's slow view written from the nominal
+# extraction, with the capacitance left unscaled at the slow corner
+check-views-bad:
+	rm -rf $(VIEW_CHECK)/bad
+	mkdir -p $(VIEW_CHECK)/bad
+	BUILD=$(STRIPE) VIEWS=$(VIEW_CHECK)/bad STAGE_DB=$(STRIPE)/8_final.odb CORNER=slow SDC=constraints/sce_stripe_func.sdc \
+	  SPEF=$(VIEW_PARASITICS)/nominal.spef \
+	  $(call layout_stage,flow/sce_stripe/routed_views.tcl,$(VIEW_CHECK)/bad/views_slow.log)
+	! $(call check_view,sce_stripe,slow,$(VIEW_CHECK)/bad/sce_stripe_slow.lib,$(FINAL)/sce_stripe.v,\
+	  $(HANDOFF_STRIPE_RUN)/parasitics/slow_1p08V_125C.spef,constraints/sce_stripe_func.sdc,bad) > $(VIEW_CHECK)/bad/check.log 2>&1
+	cat $(VIEW_CHECK)/bad/check.log
+	grep -q 'view check: FAIL sce_stripe_slow.lib: .* values differ' $(VIEW_CHECK)/bad/check.log
+	grep -q 'pix_clk max rise insertion' $(VIEW_CHECK)/bad/check.log
+
 include tools/xcheck.mk
 include tools/scan_shift.mk
 include checks.mk

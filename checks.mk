@@ -371,6 +371,8 @@ signoff: stripe-back-end stripe-picture
 	  own=make\ signoff-own \
 	  handoff=make\ handoff \
 	  handoff_bad=make\ handoff-check-bad \
+	  views=make\ check-views \
+	  views_bad=make\ check-views-bad \
 	  clock_arrival=make\ clock-arrival \
 	  clock_arrival_bad=make\ clock-arrival-bad \
 	  integration_docs=make\ integration-docs
