@@ -39,8 +39,9 @@ listed below for each level.
        every layer that the level uses.
    * - Liberty
      - ``_slow``, ``_typ`` and ``_fast`` timing models, written without port
-       drivers and with the clock tree propagated. The top's model contains the
-       partitions through their own models.
+       drivers and with the clock tree propagated, each from the level's SPEF
+       of the same corner. The top's model contains the partitions through
+       their own models.
    * - Netlist
      - Gate-level netlist, and ``_supplies.v`` with ``VDD`` and ``VSS`` on
        every cell for the chip's LVS. Fill cells are left out of both.
@@ -58,6 +59,14 @@ the pin lists of the LEF, the three Liberty models, the netlist and the
 supplies netlist differ at either level. ``make handoff-check-bad`` removes
 ``scan_en`` from a copy of the partition's abstract and expects the check to
 fail on exactly that pin.
+
+``make check-views`` times each level with each corner's SPEF, without
+derates and port loads as the models are written, and fails when a model's
+port loads differ from that reading by more than 0.2 fF or 0.5%, or its clock
+insertion or clock-to-output arcs by more than 5 ps. The partition's views
+that the top reads are judged against the partition's sign-off run in the
+same way. ``make check-views-bad`` writes the partition's slow view from the
+unscaled extraction and expects the check to fail.
 
 2. Pins
 =======
@@ -182,10 +191,12 @@ The chip cannot see the registers from which the block's SDC counts its port
 delays, so the hand-off SDC moves each delay onto the clock pin. An input
 delay grows by the reference register's clock arrival and an output delay
 shrinks by it, the late arrival for ``-max`` and the early one for ``-min`` as
-the timer takes them. Every port path then keeps exactly the slack of the
-original. The arrival differs by corner, so there is one SDC per mode and
-corner. Constraints on inner pins (the four exceptions of the APB
-synchroniser unit) stay in the block and are left out.
+the timer takes them. The timing model of each corner is written from the
+same SPEF as that corner's SDC, which is the sign-off run's extraction scaled
+to the corner (specification, section 9.2). Every port path then keeps
+exactly the slack of the original. The arrival differs by corner, so there
+is one SDC per mode and corner. Constraints on inner pins (the four
+exceptions of the APB synchroniser unit) stay in the block and are left out.
 
 6. Partition port budgets
 =========================

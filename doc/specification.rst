@@ -1179,10 +1179,18 @@ arrival against its budget is given in the integration notes.
 
 The trunk is built against the routed partition's views, whose clock pin
 carries the root buffer of the partition's tree and its wire from the pin
-(0.076 pF). A view taken before the partition's tree carries the load of all
-its flops on that pin, and the top then reads a copy of it with the pin load
-set to 0.016 pF, the input of the sg13g2_buf_16 at the root of the
-partition's tree.
+(0.046 pF in the slow view of release 2.0's routed partition). A view taken
+before the partition's tree carries the load of all its flops on that pin,
+and the top then reads a copy of it with the pin load set to 0.016 pF, the
+input of the sg13g2_buf_16 at the root of the partition's tree.
+
+Each of the partition's slow, typical and fast views is written in a
+session of its own, from the parasitics that sign-off reads at that corner.
+The final DEF is extracted with the kit's nominal rules and the layout flow
+platform's LEFs, and the capacitance is scaled to the corner as for the
+trunk, with the resistance left nominal. The clock insertion, port loads and
+port arcs that the top reads from a view therefore rest on the same
+parasitics as the partition's own sign-off at that corner.
 
 The partition port budgets of section 10.5 assume that the mean arrival of a
 partition's registers equals that of the spine's. A difference shortens one
