@@ -61,3 +61,4 @@ e03,sce_top,release 1.3 placed top (synthesis 23370 cells),7848.00x1568.70,route
 r02,both,release 2.0 RTL: synthesis 26511 and 17153 cells (25636 and 16641 logic),,synthesis (per-unit report and flat),-1.209 and -1.648 (synthesis),,,,,,r02_area_recovery.rst
 p20,sce_stripe,release 2.0 RTL (synthesis 26511 cells),1497.12x1237.32,routed and read by sign-off (18 checks; trial for release 2.0),0.509 (sign-off),0.0,0.035 (sign-off),4 gcell edges (global route),0,613735,t31_release2_trial.rst
 t31,sce_top,release 2.0 RTL (synthesis 17185 cells) on the p20 partition,7285.44x1455.30,routed and read by sign-off (16 checks; trunk balanced in the flow; trial for release 2.0),0.912 (sign-off),0.0,0.098 (sign-off),13 gcell edges (global route),0,708636,t31_release2_trial.rst
+v01,sce_stripe,release 2.0 routed partition (release run at 7706177),1497.12x1237.32,timing views written from sign-off's corner parasitics (three corners; view check passed),,,,,,,v01_view_parasitics.rst
