@@ -418,15 +418,39 @@ clean-top:
 # Views for the top, picture, equivalence
 # ---------------------------------------------------------------------------
 
-# The views are those of the routed partition, one session a corner
-STAMP_INPUTS_stripe_views := $(STRIPE)/8_final.odb flow/sce_stripe/routed_views.tcl $(BACK_END)
+# Corner, sign-off's corner name and its factor on the kit's nominal
+# capacitance. Sign-off scales only the capacitance unit of its extraction,
+# so resistance stays nominal at every corner.
+CORNER_SCALES := slow:slow_1p08V_125C:1.12 typ:typ_1p20V_25C:1 fast:fast_1p32V_m40C:0.88
+
+# $(call corner_spefs,NOMINAL_SPEF,FOLDER): one SPEF a corner, named as sign-off names it
+corner_spefs = for entry in $(CORNER_SCALES); do \
+	  name=$$(echo $$entry | cut -d: -f2); scale=$$(echo $$entry | cut -d: -f3); \
+	  sed "0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT $$scale PF/" $(1) > $(2)/$$name.spef || exit 1; \
+	done
+
+# The views are those of the routed partition, one session a corner. The
+# top reads them before the partition's sign-off run exists, so the final
+# DEF is extracted here as sign-off extracts it.
+VIEW_PARASITICS := $(VIEWS)/parasitics
+
+STAMP_INPUTS_stripe_views := $(STRIPE)/8_final.odb $(FINAL)/sce_stripe.def flow/sce_stripe/routed_views.tcl \
+	scripts/extract_parasitics.tcl $(BACK_END)
 
 stripe-views: $(VIEWS)/sce_stripe_fast.lib
 
 $(VIEWS)/sce_stripe_fast.lib: $(BUILD)/stamps/stripe_views.sum
-	for corner in slow typ fast; do \
+	mkdir -p $(VIEW_PARASITICS)
+	SCE_DEF=$(FINAL)/sce_stripe.def SCE_SPEF=$(VIEW_PARASITICS)/nominal.spef SCE_LEFS= \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/extract_parasitics.tcl > $(STRIPE)/logs/views_extract.log 2>&1 \
+	  || { tail -20 $(STRIPE)/logs/views_extract.log; exit 1; }
+	$(call corner_spefs,$(VIEW_PARASITICS)/nominal.spef,$(VIEW_PARASITICS))
+	for entry in $(CORNER_SCALES); do \
+	  corner=$${entry%%:*}; name=$$(echo $$entry | cut -d: -f2); \
 	  BUILD=$(STRIPE) STAGE_DB=$(STRIPE)/8_final.odb CORNER=$$corner SDC=constraints/sce_stripe_func.sdc \
+	    SPEF=$(VIEW_PARASITICS)/$$name.spef \
 	    $(call layout_stage,flow/sce_stripe/routed_views.tcl,$(STRIPE)/logs/views_$$corner.log) || exit 1; \
+	  grep '^view:' $(STRIPE)/logs/views_$$corner.log; \
 	done
 	ls -l $(VIEWS)
 
@@ -485,21 +509,26 @@ SPEF_CORNERS       := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40
 handoff: handoff-gds handoff-check
 
 # The views read an SDC without driving cells, which the timing model would
-# count into every arc from the clock port
-handoff-views:
+# count into every arc from the clock port, and each corner's SPEF of the
+# sign-off runs
+handoff-views: handoff-spef
 	mkdir -p $(HANDOFF)/sce_stripe $(HANDOFF)/sce_top
 	cp constraints/sce_stripe_func.sdc $(HANDOFF)/sce_stripe/view_func.sdc
 	sed '/set_driving_cell/d' constraints/sce_top_func.sdc > $(HANDOFF)/sce_top/view_func.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_DESIGN=sce_stripe HANDOFF_CORNER=$$corner HANDOFF_DB=$(HANDOFF_STRIPE_DB) \
 	    HANDOFF_SDC=$(HANDOFF)/sce_stripe/view_func.sdc HANDOFF_OUT=$(HANDOFF)/sce_stripe \
+	    HANDOFF_SPEF=$(HANDOFF)/sce_stripe/sce_stripe_$$corner.spef \
 	    $(call layout_stage,scripts/handoff_views.tcl,$(HANDOFF)/sce_stripe/views_$$corner.log) || exit 1; \
+	  grep '^handoff:' $(HANDOFF)/sce_stripe/views_$$corner.log; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_DESIGN=sce_top HANDOFF_CORNER=$$corner HANDOFF_DB=$(HANDOFF_TOP_DB) \
 	    HANDOFF_SDC=$(HANDOFF)/sce_top/view_func.sdc HANDOFF_OUT=$(HANDOFF)/sce_top \
+	    HANDOFF_SPEF=$(HANDOFF)/sce_top/sce_top_$$corner.spef \
 	    HANDOFF_PARTITION_LIB=$(HANDOFF)/sce_stripe/sce_stripe_$$corner.lib \
 	    $(call layout_stage,scripts/handoff_views.tcl,$(HANDOFF)/sce_top/views_$$corner.log) || exit 1; \
+	  grep '^handoff:' $(HANDOFF)/sce_top/views_$$corner.log; \
 	done
 
 # Each level's own SPEF, as the sign-off runs extracted it
@@ -559,6 +588,48 @@ handoff-check-bad:
 	! ( $(call handoff_check,$(HANDOFF)_bad) ) > $(HANDOFF)_bad/check.log 2>&1
 	cat $(HANDOFF)_bad/check.log
 	grep -q 'handoff check: FAIL sce_stripe: 1 pins in the liberty_slow, not in the LEF: scan_en' $(HANDOFF)_bad/check.log
+
+# ---------------------------------------------------------------------------
+# Timing views against their parasitics
+# ---------------------------------------------------------------------------
+# Each corner's view must carry the port loads, clock insertion and
+# clock-to-output arcs of its level timed with that corner's sign-off SPEF.
+# The partition's views for the top are judged against the partition's
+# sign-off run, and the hand-off views against the SPEF beside them.
+
+VIEW_CHECK := $(BUILD)/view_check
+
+# $(call check_view,DESIGN,CORNER,VIEW,NETLIST,SPEF,SDC,FOLDER[,PARTITION_LIB])
+check_view = python3 scripts/check_views.py --design $(1) --corner $(2) --view $(3) --netlist $(4) --spef $(5) \
+	--sdc $(6) --work $(VIEW_CHECK)/$(7) $(if $(8),--partition-lib $(8))
+
+.PHONY: check-views check-views-bad
+
+check-views:
+	status=0; for entry in $(CORNER_SCALES); do \
+	  corner=$${entry%%:*}; name=$$(echo $$entry | cut -d: -f2); \
+	  $(call check_view,sce_stripe,$$corner,$(VIEWS)/sce_stripe_$$corner.lib,$(FINAL)/sce_stripe.v,\
+	    $(HANDOFF_STRIPE_RUN)/parasitics/$$name.spef,constraints/sce_stripe_func.sdc,flow) || status=1; \
+	  $(call check_view,sce_stripe,$$corner,$(HANDOFF)/sce_stripe/sce_stripe_$$corner.lib,$(HANDOFF)/sce_stripe/sce_stripe.v,\
+	    $(HANDOFF)/sce_stripe/sce_stripe_$$corner.spef,$(HANDOFF)/sce_stripe/view_func.sdc,handoff) || status=1; \
+	  $(call check_view,sce_top,$$corner,$(HANDOFF)/sce_top/sce_top_$$corner.lib,$(HANDOFF)/sce_top/sce_top.v,\
+	    $(HANDOFF)/sce_top/sce_top_$$corner.spef,$(HANDOFF)/sce_top/view_func.sdc,handoff,\
+	    $(HANDOFF)/sce_stripe/sce_stripe_$$corner.lib) || status=1; \
+	done; exit $$status
+
+# The bad input is the partition's slow view written from the nominal
+# extraction, with the capacitance left unscaled at the slow corner
+check-views-bad:
+	rm -rf $(VIEW_CHECK)/bad
+	mkdir -p $(VIEW_CHECK)/bad
+	BUILD=$(STRIPE) VIEWS=$(VIEW_CHECK)/bad STAGE_DB=$(STRIPE)/8_final.odb CORNER=slow SDC=constraints/sce_stripe_func.sdc \
+	  SPEF=$(VIEW_PARASITICS)/nominal.spef \
+	  $(call layout_stage,flow/sce_stripe/routed_views.tcl,$(VIEW_CHECK)/bad/views_slow.log)
+	! $(call check_view,sce_stripe,slow,$(VIEW_CHECK)/bad/sce_stripe_slow.lib,$(FINAL)/sce_stripe.v,\
+	  $(HANDOFF_STRIPE_RUN)/parasitics/slow_1p08V_125C.spef,constraints/sce_stripe_func.sdc,bad) > $(VIEW_CHECK)/bad/check.log 2>&1
+	cat $(VIEW_CHECK)/bad/check.log
+	grep -q 'view check: FAIL sce_stripe_slow.lib: .* values differ' $(VIEW_CHECK)/bad/check.log
+	grep -q 'pix_clk max rise insertion' $(VIEW_CHECK)/bad/check.log
 
 include tools/xcheck.mk
 include tools/scan_shift.mk
