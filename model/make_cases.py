@@ -836,6 +836,51 @@ def flush_overflow():
     return scene
 
 
+def stripe_stars(scene, frame, count, first_value):
+    """Rects of 3 x 2 pixels dealt over the four stripes, clear of the seams and of lines 0 to 9."""
+    for index in range(count):
+        stripe = index % 4
+        row = index // 4
+        x = 1024 * stripe + 120 + 110 * row + 23 * frame
+        y = 12 + 37 * row + 11 * stripe + 5 * frame
+        scene.rect(frame, x, y, x + 2, y + 1, first_value + 13 * index)
+
+
+@case
+def frame_step():
+    scene = SceneFile('frame_step', 'two frames after a frame that one stripe alone took')
+    scene.comment('Written for the frame_step repair bench. Before frame 0 the bench sends two lines of flat')
+    scene.comment('sky, each line starting with a frame marker, while CTRL.ENABLE is cleared close to the first')
+    scene.comment('markers. It then sets ENABLE again and sends these two frames at minimum blanking.')
+    scene.flat(2, blank=64)
+
+    scene.text()
+    scene.comment('20 rects in frame 0 and 25 in frame 1, every stripe holding some of each frame')
+    stripe_stars(scene, 0, 20, 300)
+    stripe_stars(scene, 1, 25, 700)
+    return scene
+
+
+@case
+def frame_step_length():
+    scene = SceneFile('frame_step_length', 'three frames at minimum blanking for a short last line')
+    scene.comment('Written for the frame_step repair bench, which cuts the last line of frame 0 short on one')
+    scene.comment('stripe, so that frame 1\'s marker aborts frame 0 there and is refused on that stripe alone.')
+    scene.comment('The list of frame 2 must be as given here, and the expected lists of frames 0 and 1 do not')
+    scene.comment('apply.')
+    scene.config(3, 2, FLAT_OFFSET, 0, FLAT_SKY)
+    scene.timing(64, (0, 5, 10, 15))
+    scene.sky(FLAT_SKY)
+    scene.noise(0, 0)
+
+    scene.text()
+    scene.comment('20 rects in frame 0, 22 in frame 1 and 25 in frame 2')
+    stripe_stars(scene, 0, 20, 300)
+    stripe_stars(scene, 1, 22, 700)
+    stripe_stars(scene, 2, 25, 1100)
+    return scene
+
+
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
