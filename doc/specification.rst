@@ -2226,11 +2226,15 @@ listed below.
        row whose background changes (R2-1, R2-2, R2-3, R2-5, R2-6). Label
        overflow in stripe 0 of frame 0.
 
-Five cases are written with the others but are not among the twelve runs,
+Seven cases are written with the others but are not among the twelve runs,
 which is the most the sign-off bench check takes. ``make bench-cases`` runs the
 first three on the same testbench. ``ring_full`` lies beyond the load of
 section 5.6, and ``flush_overflow`` sets ``ERRORS.OVERFLOW`` before the valid
-list of frame 0 completes, so both run only on the partition's testbench.
+list of frame 0 completes, so both run only on the partition's testbench. The
+last two run on the frame step testbench (``tb/repairs/frame_step/run.sh``),
+which adds to the scene's frames a frame that the stripes disagree on. It
+requires that frame's list within 20,000 cycles of its last line, and reads
+``PIXEL_COUNT`` to tell how many stripes took it.
 
 .. list-table::
    :header-rows: 1
@@ -2267,6 +2271,22 @@ list of frame 0 completes, so both run only on the partition's testbench.
      - Minimum blanking. Stripe 1 opens 128 classes on the last line of
        frame 0, and line 0 of frame 1 asks for 200 new labels during that
        flush, so frame 1 overflows while frame 0 stays valid (section 5.6).
+   * - ``frame_step``
+     - 2
+     - Minimum blanking, 20 stars in frame 0 and 25 in frame 1, some in every
+       stripe. Before frame 0 the bench sends two lines that both start with a
+       frame marker, 0, 8, 16 and 24 cycles apart between the stripes, and
+       clears ``ENABLE`` with a write that ends 20, 40, 50, 60 or 90 ns before
+       the first marker. A frame that only some stripes take must be reported
+       as ALIGN and EARLY with an invalid list of its own. Both later lists
+       must be exact, with no error bit from their first marker on.
+   * - ``frame_step_length``
+     - 3
+     - Minimum blanking with 20, 22 and 25 stars. The bench cuts the last line
+       of frame 0 short on stripe 1 (1000 pixels) or stripe 3 (500), so frame
+       1's marker aborts frame 0 there with LENGTH and is refused there. The
+       lists of frames 0 and 1 must be invalid, with LENGTH and ALIGN
+       reported, and frame 2 must have its exact list and no error bit.
 
 12.5 Partition bench
 --------------------
