@@ -86,6 +86,21 @@ bench-ring-full:
 	bash scripts/bench_stripe.sh $(BUILD)/bench_ring_full ring_full:1
 
 # ---------------------------------------------------------------------------
+# Repair tests
+# ---------------------------------------------------------------------------
+# One testbench a repaired rule, each failing on the RTL before its repair.
+# REPAIR_RTL points them at another RTL folder.
+
+REPAIR_TESTS := seam_unions last_line_pause timeout_status frame_step config_busy reset_hold
+REPAIR_RTL   ?= $(CURDIR)/rtl
+
+repair-tests:
+	bash scripts/run_checks.sh $(BUILD)/repairs/checks \
+	  $(foreach test,$(REPAIR_TESTS),$(test)="RTL_DIR=$(REPAIR_RTL) BUILD_DIR=$(CURDIR)/$(BUILD)/repairs/$(test) bash tb/repairs/$(test)/run.sh")
+
+.PHONY: repair-tests
+
+# ---------------------------------------------------------------------------
 # Early sign-off of each level
 # ---------------------------------------------------------------------------
 
@@ -107,6 +122,7 @@ CI_STEPS := \
 	bench_cases=make\ bench-cases \
 	bench_bad=make\ bench-cases-bad \
 	rules_bad=make\ record-rules-bad \
+	repairs=make\ repair-tests \
 	stripe_place=make\ stripe-place \
 	stripe_equiv=make\ stripe-equiv \
 	floorplan=make\ check-floorplan \
@@ -368,6 +384,7 @@ signoff: stripe-back-end stripe-picture
 	  bench_cases=make\ bench-cases \
 	  bench_bad=make\ bench-cases-bad \
 	  rules_bad=make\ record-rules-bad \
+	  repairs=make\ repair-tests \
 	  own=make\ signoff-own \
 	  handoff=make\ handoff \
 	  handoff_bad=make\ handoff-check-bad \
