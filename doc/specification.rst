@@ -897,10 +897,40 @@ FRAME_MAX record then keeps the flush pace of 7.6 cycles per class whatever the
 ring holds, and the bound holds for every load that the labels accept
 (section 5.2).
 
-That frame also sits at the edge of the labels. The closure scan may reach the
-first class that closes on a line up to one lap of 128 cycles late, so behind
-128 classes closing on the last line only about 105 new regions, starting after
-them at a pitch of 4 columns, are sure to find a label. The frame above passed
+That frame also sits at the edge of the labels. Let every label belong to a
+class that closes early while the last line is labelled, the classes being 4
+columns apart, and let new regions start after them at the same pitch. The
+closure scan steps one label per cycle, so it may reach the first of these
+classes up to one lap of ``LIVE_LABELS`` (N) cycles late. It then returns a
+label every 7 cycles, and every 8 cycles once the run updates of the new
+regions share the accumulator memory. The first new region comes about 4N
+cycles after the first closure, when about 3N / 7 labels have been returned.
+The new regions take a label every 4 cycles against one returned every 8, so
+these labels last for twice as many regions, and about 6N / 7 - 1 new regions
+are sure to find a label. The figures for the accepted sizes are given below.
+They were checked in a simulation of the region path at every phase of the
+scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - ``LIVE_LABELS``
+     - Lap (cycles)
+     - New regions sure to find a label
+   * - 64
+     - 64
+     - 54
+   * - 128
+     - 128
+     - 108
+   * - 192
+     - 192
+     - 64, all that fit
+
+At 192 labels only 64 new regions fit in the stripe behind the classes. All of
+them find a label, because an empty ring of 64 records (section 5.3) takes the
+first 64 gathers without waiting for a closure credit. The frame above passed
 without OVERFLOW in the top's testbench, where the scan happened to be early,
 and lost labels in the partition's. The scenes keep clear of that edge
 (section 12.2).
