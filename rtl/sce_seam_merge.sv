@@ -110,6 +110,8 @@ module sce_seam_merge #(
   logic [KB-1:0]       look_key;
   logic [UB-1:0]       look_union;
   logic [KB:0]         free_keys;
+  logic                second_hit;
+  logic [UB-1:0]       second_union;
 
   // Current record
   logic [2:0]      record_type;
@@ -117,10 +119,14 @@ module sce_seam_merge #(
   logic            record_error;
   logic [3:0]      record_keys;
   logic [2:0]      record_key_count;
+  logic [1:0]      key_lane;
 
   assign record_type   = slot_type_in[lane];
   assign record_parity = slot_parity_in[lane];
   assign record_error  = slot_error_in[lane];
+
+  // The idle step already reads the keys of the lane that it selects
+  assign key_lane = (state == M_IDLE) ? lane_next : lane;
 
   // A record of an unused type is handed back at once, so its lane keeps its credit
   logic known_type;
@@ -130,7 +136,7 @@ module sce_seam_merge #(
   // The lanes of stripes 0 and 3 hold no key of the block's outer edges
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      record_keys[slot] = slot_keys_in[lane][slot][13];
+      record_keys[slot] = slot_keys_in[key_lane][slot][13];
     end
     record_key_count = 3'(record_keys[0]) + 3'(record_keys[1]) + 3'(record_keys[2]) + 3'(record_keys[3]);
   end
@@ -154,10 +160,15 @@ module sce_seam_merge #(
 
   // Next key of the record, registered one cycle ahead of its lookup. It is
   // held until the end of the update step, which writes the key table from it.
+  // The idle step registers the record's last key instead, which the check
+  // step looks up.
   logic [3:0]  pick_from;
+  logic [1:0]  first_slot;
+  logic [1:0]  last_slot;
   logic [1:0]  slot_pick;
   logic [12:0] pick_key;
   logic        pick_right;
+  logic        pick_parity;
   logic        pick_ready;
   logic        pick_right_q;
   logic        pick_last_q;
@@ -166,17 +177,25 @@ module sce_seam_merge #(
   logic        pick_parity_q;
 
   always_comb begin
-    pick_from = (state == M_CHECK) ? record_keys : todo;
-    slot_pick = 2'd0;
+    pick_from  = (state == M_IDLE || state == M_CHECK) ? record_keys : todo;
+    first_slot = 2'd0;
+    last_slot  = 2'd0;
     for (int slot = 3; slot >= 0; slot--) begin
       if (pick_from[slot]) begin
-        slot_pick = 2'(slot);
+        first_slot = 2'(slot);
       end
     end
+    for (int slot = 0; slot < 4; slot++) begin
+      if (pick_from[slot]) begin
+        last_slot = 2'(slot);
+      end
+    end
+    slot_pick = (state == M_IDLE) ? last_slot : first_slot;
   end
 
-  assign pick_key   = slot_keys_in[lane][slot_pick][12:0];
-  assign pick_right = ~slot_pick[1];
+  assign pick_key    = slot_keys_in[key_lane][slot_pick][12:0];
+  assign pick_right  = ~slot_pick[1];
+  assign pick_parity = slot_parity_in[key_lane];
 
   // Key lookup
   logic [KEYS-1:0] key_match;
@@ -247,8 +266,21 @@ module sce_seam_merge #(
 
   assign finished    = look_hit & pick_last_q
                      & (pick_right_q ? key_done_left[look_key] : key_done_right[look_key]);
-  assign overflow    = (free_keys < (KB + 1)'(record_key_count)) | ~union_free;
   assign alloc_union = union_first_free;
+
+  // Resource check, in the lookup step of the first key. A record needs a key
+  // entry for each key that the table does not hold, and a union slot only
+  // when it opens a union: none of its keys is held, or a SEAM record has none.
+  logic       first_look;
+  logic       first_hit;
+  logic [2:0] new_keys;
+  logic       opens_union;
+
+  assign first_look  = (state == M_LOOK) & ~work_valid;
+  assign first_hit   = pick_ready & lookup_hit;
+  assign new_keys    = record_key_count - 3'(first_hit) - 3'(second_hit);
+  assign opens_union = ~first_hit & ~second_hit & (pick_ready | (record_type == REC_SEAM));
+  assign overflow    = (free_keys < (KB + 1)'(new_keys)) | (opens_union & ~union_free);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -265,6 +297,8 @@ module sce_seam_merge #(
       look_hit     <= 1'b0;
       look_key     <= '0;
       look_union   <= '0;
+      second_hit   <= 1'b0;
+      second_union <= '0;
     end else begin
       case (state)
         M_IDLE: begin
@@ -279,11 +313,15 @@ module sce_seam_merge #(
           todo[slot_pick] <= 1'b0;
           work_valid      <= 1'b0;
           work_fresh      <= 1'b0;
-          state           <= (overflow || !known_type) ? M_IDLE : M_LOOK;
+          second_hit      <= lookup_hit & (record_key_count > 3'd1);
+          second_union    <= key_union[lookup_key];
+          state           <= known_type ? M_LOOK : M_IDLE;
         end
 
         M_LOOK: begin
-          if (!pick_ready) begin
+          if (first_look && overflow) begin
+            state <= M_IDLE;
+          end else if (!pick_ready) begin
             engine_slot_select <= (record_type == REC_SEAM) ? 4'd1 << lane : 4'd0;
             state              <= M_SUM;
           end else begin
@@ -291,6 +329,12 @@ module sce_seam_merge #(
             look_key   <= lookup_hit ? lookup_key : key_first_free;
             look_union <= key_union[lookup_key];
             state      <= M_UPDATE;
+            // A first key that misses joins the union of a last key that hits,
+            // so the record takes no union slot.
+            if (first_look && !lookup_hit && second_hit) begin
+              work_valid <= 1'b1;
+              work_union <= second_union;
+            end
           end
         end
 
@@ -373,20 +417,20 @@ module sce_seam_merge #(
       pick_seam_q   <= '0;
       pick_line_q   <= '0;
       pick_parity_q <= 1'b0;
-    end else if (state == M_CHECK || state == M_UPDATE) begin
+    end else if ((state == M_IDLE && any_eligible) || state == M_CHECK || state == M_UPDATE) begin
       pick_ready    <= |pick_from;
       pick_right_q  <= pick_right;
       pick_last_q   <= pick_key[12];
-      pick_seam_q   <= pick_right ? 2'(lane - 2'd1) : lane;
+      pick_seam_q   <= pick_right ? 2'(key_lane - 2'd1) : key_lane;
       pick_line_q   <= pick_key[11:0];
-      pick_parity_q <= record_parity;
+      pick_parity_q <= pick_parity;
     end
   end
 
   // Slot hand-back and overflow
   logic check_overflow;
 
-  assign check_overflow = (state == M_CHECK) & overflow & known_type;
+  assign check_overflow = first_look & overflow;
 
   // The release is seen by the lane in this cycle, so the slot is empty when the
   // engine next looks for work.
