@@ -551,8 +551,9 @@ changed by writing 0. The counters in the pixel domain restart at 0 after
    * - ``ERRORS``
      - [5]
      - ``SEAM``
-     - An incomplete union was flushed at a frame end, or the merge table
-       ran out of keys or union slots.
+     - An incomplete union was flushed at a frame end, or a seam record
+       needed a key entry or a union slot of the merge table that was not
+       free (specification, section 6.4).
    * - ``LIST_STATUS``
      - [8:0]
      - ``STAR_COUNT``

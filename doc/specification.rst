@@ -593,7 +593,7 @@ the union's completion. The dispatch reads landing slots and completed unions
 through the same port, and a step that reads sums waits one cycle while the
 dispatch holds it. The cycles that the engine spends on a record are given
 below. A two-key SEAM record of lane 1 or 2 takes 10 cycles, and with four
-lanes busy the longest wait of a slot in the unit tests was 35 cycles. A
+lanes busy the longest wait of a slot in the unit tests was 34 cycles. A
 record that waits holds its lane's seam credit, so the partition keeps its
 next seam record in its seam record queue meanwhile (section 6.5).
 
@@ -603,7 +603,7 @@ next seam record in its seam record queue meanwhile (section 6.5).
 
    * - Step
      - Cycles
-   * - Selection and resource check
+   * - Selection, and lookup of the second key
      - 2
    * - Each key (lookup, update)
      - 2, and 1 more when two unions join
@@ -620,12 +620,19 @@ The merge table holds 16 keys and 8 union slots. A union stays open only from
 the first to the last part of one region, and those close within a few lines
 of each other, so few unions are open at once. The merge unit synthesizes to
 about 4,900 cells with 16 keys and 8 unions, of which the union sums and the
-work register are 1,170 flops. A record is
-taken only when the key table has a free entry for each of its keys and one
-union slot is free. Otherwise a SEAM record goes alone to the divider with the
-error flag, and a LINK or KEY_END record is dropped. Both set ``ERRORS.SEAM`` and
-mark the list invalid. A union without sums, made only of LINK or KEY_END
-records, is discarded when it completes or is flushed.
+work register are 1,170 flops.
+
+A record needs a free key entry for each of its keys that the table does not
+hold, and a free union slot only when it opens a union. It opens one when the
+table holds none of its keys, and a SEAM record without keys always opens one.
+A record that only joins or completes unions in the table is therefore taken
+while every union slot is in use, and a new first key joins the union of a
+second key that the table holds. The engine checks these needs in the lookup
+step of the first key, before it writes the table, so a record that is refused
+leaves the engine after 3 cycles. A refused SEAM record goes alone to the
+divider with the error flag, and a refused LINK or KEY_END record is dropped.
+Both set ``ERRORS.SEAM`` and mark the list invalid. A union without sums, made
+only of LINK or KEY_END records, is discarded when it completes or is flushed.
 
 Each lane's closure FIFO holds 4 records, one for each of the partition's
 closure credits, so it never overflows. A record enters at the FIFO's tail and
