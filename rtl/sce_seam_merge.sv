@@ -112,6 +112,9 @@ module sce_seam_merge #(
   logic [KB:0]         free_keys;
   logic                second_hit;
   logic [UB-1:0]       second_union;
+  logic                short_if_new;
+  logic                short_if_held;
+  logic                opens_if_new;
 
   // Current record
   logic [2:0]      record_type;
@@ -119,6 +122,7 @@ module sce_seam_merge #(
   logic            record_error;
   logic [3:0]      record_keys;
   logic [2:0]      record_key_count;
+  logic [3:0]      next_keys;
   logic [1:0]      key_lane;
 
   assign record_type   = slot_type_in[lane];
@@ -136,7 +140,8 @@ module sce_seam_merge #(
   // The lanes of stripes 0 and 3 hold no key of the block's outer edges
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      record_keys[slot] = slot_keys_in[key_lane][slot][13];
+      record_keys[slot] = slot_keys_in[lane][slot][13];
+      next_keys[slot]   = slot_keys_in[lane_next][slot][13];
     end
     record_key_count = 3'(record_keys[0]) + 3'(record_keys[1]) + 3'(record_keys[2]) + 3'(record_keys[3]);
   end
@@ -177,7 +182,11 @@ module sce_seam_merge #(
   logic        pick_parity_q;
 
   always_comb begin
-    pick_from  = (state == M_IDLE || state == M_CHECK) ? record_keys : todo;
+    case (state)
+      M_IDLE:  pick_from = next_keys;
+      M_CHECK: pick_from = record_keys;
+      default: pick_from = todo;
+    endcase
     first_slot = 2'd0;
     last_slot  = 2'd0;
     for (int slot = 3; slot >= 0; slot--) begin
@@ -268,19 +277,21 @@ module sce_seam_merge #(
                      & (pick_right_q ? key_done_left[look_key] : key_done_right[look_key]);
   assign alloc_union = union_first_free;
 
-  // Resource check, in the lookup step of the first key. A record needs a key
-  // entry for each key that the table does not hold, and a union slot only
-  // when it opens a union: none of its keys is held, or a SEAM record has none.
+  // Resource check. A record needs a key entry for each key that the table
+  // does not hold, and a union slot only when it opens a union: none of its
+  // keys is held, or a SEAM record has none. The check step looks up the
+  // second key and prepares both outcomes of the first key's lookup, which
+  // the next step then selects.
+  logic       second_held;
+  logic [2:0] keys_unheld;
   logic       first_look;
   logic       first_hit;
-  logic [2:0] new_keys;
-  logic       opens_union;
 
+  assign second_held = lookup_hit & (record_key_count > 3'd1);
+  assign keys_unheld = record_key_count - 3'(second_held);
   assign first_look  = (state == M_LOOK) & ~work_valid;
   assign first_hit   = pick_ready & lookup_hit;
-  assign new_keys    = record_key_count - 3'(first_hit) - 3'(second_hit);
-  assign opens_union = ~first_hit & ~second_hit & (pick_ready | (record_type == REC_SEAM));
-  assign overflow    = (free_keys < (KB + 1)'(new_keys)) | (opens_union & ~union_free);
+  assign overflow    = first_hit ? short_if_held : (short_if_new | (opens_if_new & ~union_free));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -299,6 +310,9 @@ module sce_seam_merge #(
       look_union   <= '0;
       second_hit   <= 1'b0;
       second_union <= '0;
+      short_if_new  <= 1'b0;
+      short_if_held <= 1'b0;
+      opens_if_new  <= 1'b0;
     end else begin
       case (state)
         M_IDLE: begin
@@ -313,8 +327,11 @@ module sce_seam_merge #(
           todo[slot_pick] <= 1'b0;
           work_valid      <= 1'b0;
           work_fresh      <= 1'b0;
-          second_hit      <= lookup_hit & (record_key_count > 3'd1);
+          second_hit      <= second_held;
           second_union    <= key_union[lookup_key];
+          short_if_new    <= free_keys < (KB + 1)'(keys_unheld);
+          short_if_held   <= free_keys < (KB + 1)'(keys_unheld - 3'd1);
+          opens_if_new    <= ~second_held & ((record_keys != 4'd0) | (record_type == REC_SEAM));
           state           <= known_type ? M_LOOK : M_IDLE;
         end
 
