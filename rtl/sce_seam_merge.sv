@@ -165,8 +165,8 @@ module sce_seam_merge #(
 
   // Next key of the record, registered one cycle ahead of its lookup. It is
   // held until the end of the update step, which writes the key table from it.
-  // The idle step registers the record's last key instead, which the check
-  // step looks up.
+  // The idle step registers the record's second key instead, for the
+  // lookup of the check step.
   logic [3:0]  pick_from;
   logic [1:0]  first_slot;
   logic [1:0]  last_slot;
@@ -278,10 +278,9 @@ module sce_seam_merge #(
   assign alloc_union = union_first_free;
 
   // Resource check. A record needs a key entry for each key that the table
-  // does not hold, and a union slot only when it opens a union: none of its
-  // keys is held, or a SEAM record has none. The check step looks up the
-  // second key and prepares both outcomes of the first key's lookup, which
-  // the next step then selects.
+  // does not hold, and a union slot only when it opens a union (no key held,
+  // or a SEAM record without keys). The check step prepares both outcomes of
+  // the first key's lookup, and that lookup selects one.
   logic       second_held;
   logic [2:0] keys_unheld;
   logic       first_look;
@@ -346,8 +345,8 @@ module sce_seam_merge #(
             look_key   <= lookup_hit ? lookup_key : key_first_free;
             look_union <= key_union[lookup_key];
             state      <= M_UPDATE;
-            // A first key that misses joins the union of a last key that hits,
-            // so the record takes no union slot.
+            // A new first key joins the union of a held second key, so the
+            // record takes no union slot.
             if (first_look && !lookup_hit && second_hit) begin
               work_valid <= 1'b1;
               work_union <= second_union;
