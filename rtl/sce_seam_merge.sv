@@ -110,8 +110,7 @@ module sce_seam_merge #(
   logic [KB-1:0]       look_key;
   logic [UB-1:0]       look_union;
   logic [KB:0]         free_keys;
-  logic                second_hit;
-  logic [UB-1:0]       second_union;
+  logic                checking;
   logic                short_if_new;
   logic                short_if_held;
   logic                opens_if_new;
@@ -288,7 +287,7 @@ module sce_seam_merge #(
 
   assign second_held = lookup_hit & (record_key_count > 3'd1);
   assign keys_unheld = record_key_count - 3'(second_held);
-  assign first_look  = (state == M_LOOK) & ~work_valid;
+  assign first_look  = (state == M_LOOK) & checking;
   assign first_hit   = pick_ready & lookup_hit;
   assign overflow    = first_hit ? short_if_held : (short_if_new | (opens_if_new & ~union_free));
 
@@ -307,8 +306,7 @@ module sce_seam_merge #(
       look_hit     <= 1'b0;
       look_key     <= '0;
       look_union   <= '0;
-      second_hit   <= 1'b0;
-      second_union <= '0;
+      checking      <= 1'b0;
       short_if_new  <= 1'b0;
       short_if_held <= 1'b0;
       opens_if_new  <= 1'b0;
@@ -324,17 +322,23 @@ module sce_seam_merge #(
         M_CHECK: begin
           todo            <= record_keys;
           todo[slot_pick] <= 1'b0;
-          work_valid      <= 1'b0;
           work_fresh      <= 1'b0;
-          second_hit      <= second_held;
-          second_union    <= key_union[lookup_key];
+          checking        <= 1'b1;
           short_if_new    <= free_keys < (KB + 1)'(keys_unheld);
           short_if_held   <= free_keys < (KB + 1)'(keys_unheld - 3'd1);
           opens_if_new    <= ~second_held & ((record_keys != 4'd0) | (record_type == REC_SEAM));
           state           <= known_type ? M_LOOK : M_IDLE;
+
+          // The record joins the union of a held second key before its first
+          // key is looked up, so a new first key takes no union slot.
+          work_valid <= second_held;
+          if (second_held) begin
+            work_union <= key_union[lookup_key];
+          end
         end
 
         M_LOOK: begin
+          checking <= 1'b0;
           if (first_look && overflow) begin
             state <= M_IDLE;
           end else if (!pick_ready) begin
@@ -345,12 +349,6 @@ module sce_seam_merge #(
             look_key   <= lookup_hit ? lookup_key : key_first_free;
             look_union <= key_union[lookup_key];
             state      <= M_UPDATE;
-            // A new first key joins the union of a held second key, so the
-            // record takes no union slot.
-            if (first_look && !lookup_hit && second_hit) begin
-              work_valid <= 1'b1;
-              work_union <= second_union;
-            end
           end
         end
 
