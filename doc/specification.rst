@@ -593,7 +593,7 @@ the union's completion. The dispatch reads landing slots and completed unions
 through the same port, and a step that reads sums waits one cycle while the
 dispatch holds it. The cycles that the engine spends on a record are given
 below. A two-key SEAM record of lane 1 or 2 takes 10 cycles, and with four
-lanes busy the longest wait of a slot in the unit tests was 34 cycles. A
+lanes busy the longest wait of a slot in the unit tests was 35 cycles. A
 record that waits holds its lane's seam credit, so the partition keeps its
 next seam record in its seam record queue meanwhile (section 6.5).
 
