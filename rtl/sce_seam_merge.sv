@@ -110,6 +110,10 @@ module sce_seam_merge #(
   logic [KB-1:0]       look_key;
   logic [UB-1:0]       look_union;
   logic [KB:0]         free_keys;
+  logic                checking;
+  logic                short_if_new;
+  logic                short_if_held;
+  logic                opens_if_new;
 
   // Current record
   logic [2:0]      record_type;
@@ -117,10 +121,15 @@ module sce_seam_merge #(
   logic            record_error;
   logic [3:0]      record_keys;
   logic [2:0]      record_key_count;
+  logic [3:0]      next_keys;
+  logic [1:0]      key_lane;
 
   assign record_type   = slot_type_in[lane];
   assign record_parity = slot_parity_in[lane];
   assign record_error  = slot_error_in[lane];
+
+  // The idle step already reads the keys of the lane that it selects
+  assign key_lane = (state == M_IDLE) ? lane_next : lane;
 
   // A record of an unused type is handed back at once, so its lane keeps its credit
   logic known_type;
@@ -131,6 +140,7 @@ module sce_seam_merge #(
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       record_keys[slot] = slot_keys_in[lane][slot][13];
+      next_keys[slot]   = slot_keys_in[lane_next][slot][13];
     end
     record_key_count = 3'(record_keys[0]) + 3'(record_keys[1]) + 3'(record_keys[2]) + 3'(record_keys[3]);
   end
@@ -154,10 +164,15 @@ module sce_seam_merge #(
 
   // Next key of the record, registered one cycle ahead of its lookup. It is
   // held until the end of the update step, which writes the key table from it.
+  // The idle step registers the record's second key instead, for the
+  // lookup of the check step.
   logic [3:0]  pick_from;
+  logic [1:0]  first_slot;
+  logic [1:0]  last_slot;
   logic [1:0]  slot_pick;
   logic [12:0] pick_key;
   logic        pick_right;
+  logic        pick_parity;
   logic        pick_ready;
   logic        pick_right_q;
   logic        pick_last_q;
@@ -166,17 +181,29 @@ module sce_seam_merge #(
   logic        pick_parity_q;
 
   always_comb begin
-    pick_from = (state == M_CHECK) ? record_keys : todo;
-    slot_pick = 2'd0;
+    case (state)
+      M_IDLE:  pick_from = next_keys;
+      M_CHECK: pick_from = record_keys;
+      default: pick_from = todo;
+    endcase
+    first_slot = 2'd0;
+    last_slot  = 2'd0;
     for (int slot = 3; slot >= 0; slot--) begin
       if (pick_from[slot]) begin
-        slot_pick = 2'(slot);
+        first_slot = 2'(slot);
       end
     end
+    for (int slot = 0; slot < 4; slot++) begin
+      if (pick_from[slot]) begin
+        last_slot = 2'(slot);
+      end
+    end
+    slot_pick = (state == M_IDLE) ? last_slot : first_slot;
   end
 
-  assign pick_key   = slot_keys_in[lane][slot_pick][12:0];
-  assign pick_right = ~slot_pick[1];
+  assign pick_key    = slot_keys_in[key_lane][slot_pick][12:0];
+  assign pick_right  = ~slot_pick[1];
+  assign pick_parity = slot_parity_in[key_lane];
 
   // Key lookup
   logic [KEYS-1:0] key_match;
@@ -247,8 +274,22 @@ module sce_seam_merge #(
 
   assign finished    = look_hit & pick_last_q
                      & (pick_right_q ? key_done_left[look_key] : key_done_right[look_key]);
-  assign overflow    = (free_keys < (KB + 1)'(record_key_count)) | ~union_free;
   assign alloc_union = union_first_free;
+
+  // Resource check. A record needs a key entry for each key that the table
+  // does not hold, and a union slot only when it opens a union (no key held,
+  // or a SEAM record without keys). The check step prepares both outcomes of
+  // the first key's lookup, and that lookup selects one.
+  logic       second_held;
+  logic [2:0] keys_unheld;
+  logic       first_look;
+  logic       first_hit;
+
+  assign second_held = lookup_hit & (record_key_count > 3'd1);
+  assign keys_unheld = record_key_count - 3'(second_held);
+  assign first_look  = (state == M_LOOK) & checking;
+  assign first_hit   = pick_ready & lookup_hit;
+  assign overflow    = first_hit ? short_if_held : (short_if_new | (opens_if_new & ~union_free));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -265,6 +306,10 @@ module sce_seam_merge #(
       look_hit     <= 1'b0;
       look_key     <= '0;
       look_union   <= '0;
+      checking      <= 1'b0;
+      short_if_new  <= 1'b0;
+      short_if_held <= 1'b0;
+      opens_if_new  <= 1'b0;
     end else begin
       case (state)
         M_IDLE: begin
@@ -277,13 +322,26 @@ module sce_seam_merge #(
         M_CHECK: begin
           todo            <= record_keys;
           todo[slot_pick] <= 1'b0;
-          work_valid      <= 1'b0;
           work_fresh      <= 1'b0;
-          state           <= (overflow || !known_type) ? M_IDLE : M_LOOK;
+          checking        <= 1'b1;
+          short_if_new    <= free_keys < (KB + 1)'(keys_unheld);
+          short_if_held   <= free_keys < (KB + 1)'(keys_unheld - 3'd1);
+          opens_if_new    <= ~second_held & ((record_keys != 4'd0) | (record_type == REC_SEAM));
+          state           <= known_type ? M_LOOK : M_IDLE;
+
+          // The record joins the union of a held second key before its first
+          // key is looked up, so a new first key takes no union slot.
+          work_valid <= second_held;
+          if (second_held) begin
+            work_union <= key_union[lookup_key];
+          end
         end
 
         M_LOOK: begin
-          if (!pick_ready) begin
+          checking <= 1'b0;
+          if (first_look && overflow) begin
+            state <= M_IDLE;
+          end else if (!pick_ready) begin
             engine_slot_select <= (record_type == REC_SEAM) ? 4'd1 << lane : 4'd0;
             state              <= M_SUM;
           end else begin
@@ -373,20 +431,20 @@ module sce_seam_merge #(
       pick_seam_q   <= '0;
       pick_line_q   <= '0;
       pick_parity_q <= 1'b0;
-    end else if (state == M_CHECK || state == M_UPDATE) begin
+    end else if ((state == M_IDLE && any_eligible) || state == M_CHECK || state == M_UPDATE) begin
       pick_ready    <= |pick_from;
       pick_right_q  <= pick_right;
       pick_last_q   <= pick_key[12];
-      pick_seam_q   <= pick_right ? 2'(lane - 2'd1) : lane;
+      pick_seam_q   <= pick_right ? 2'(key_lane - 2'd1) : key_lane;
       pick_line_q   <= pick_key[11:0];
-      pick_parity_q <= record_parity;
+      pick_parity_q <= pick_parity;
     end
   end
 
   // Slot hand-back and overflow
   logic check_overflow;
 
-  assign check_overflow = (state == M_CHECK) & overflow & known_type;
+  assign check_overflow = first_look & overflow;
 
   // The release is seen by the lane in this cycle, so the slot is empty when the
   // engine next looks for work.
