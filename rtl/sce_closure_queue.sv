@@ -15,6 +15,7 @@ module sce_closure_queue #(
   input  logic [95:0]          rec_data_in,
   output logic                 rec_credit_out,
   output logic                 rec_seam_credit_out,
+  input  logic [1:0]           frame_parity_in,
 
   // Closure FIFO head
   output logic                 head_valid_out,
@@ -50,6 +51,7 @@ module sce_closure_queue #(
   logic        beat0;
   logic        beat1;
   logic [2:0]  port_type;
+  logic        port_parity;
   logic        port_to_fifo;
   logic        route_fifo;
 
@@ -57,6 +59,9 @@ module sce_closure_queue #(
   assign beat1        = rec_valid_in & rec_last_in;
   assign port_type    = rec_data_in[B0_TYPE_MSB:B0_TYPE_LSB];
   assign port_to_fifo = (port_type == REC_CLOSURE) || (port_type == REC_FRAME_END);
+
+  // Records land with the top's frame parity in place of the stripe's own
+  assign port_parity  = frame_parity_in[rec_data_in[B0_PARITY]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -144,7 +149,7 @@ module sce_closure_queue #(
 
       always_ff @(posedge header_clk) begin
         end_flag <= (port_type == REC_FRAME_END);
-        parity   <= rec_data_in[B0_PARITY];
+        parity   <= port_parity;
         error    <= rec_data_in[B0_ERROR];
         sum_i    <= rec_data_in[B0_SUM_I_MSB:B0_SUM_I_LSB];
         sum_ix   <= rec_data_in[B0_SUM_IX_MSB:B0_SUM_IX_LSB];
@@ -216,7 +221,7 @@ module sce_closure_queue #(
 
   always_ff @(posedge slot_header_clk) begin
     slot_type_out    <= port_type;
-    slot_parity_out  <= rec_data_in[B0_PARITY];
+    slot_parity_out  <= port_parity;
     slot_error_out   <= rec_data_in[B0_ERROR];
     slot_sum_i_out   <= rec_data_in[B0_SUM_I_MSB:B0_SUM_I_LSB];
     slot_sum_ix_out  <= rec_data_in[B0_SUM_IX_MSB:B0_SUM_IX_LSB];

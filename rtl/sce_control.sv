@@ -29,6 +29,9 @@ module sce_control (
 
   // Record path
   output logic            frame_start_out,
+  output logic [1:0][3:0] frame_lanes_out,
+  output logic [1:0]      frame_forming_out,
+  output logic [3:0][1:0] lane_frame_parity_out,
   input  logic            list_done_in,
   input  logic [8:0]      list_star_count_in,
   input  logic            list_error_in,
@@ -86,17 +89,22 @@ module sce_control (
   // =========================================================================
   // Frame association and ALIGN check
   // =========================================================================
-  logic        association_active;
-  logic [10:0] association_count;
-  logic [3:0]  started;
-  logic        new_frame;
-  logic        start_phase;
-  logic        align_error;
-  logic        mixed_error;
-  logic [3:0]  open;
-  logic [1:0]  since_apply;
-  logic        mixed_armed;
-  logic [1:0]  mixed_limit;
+  logic            association_active;
+  logic [10:0]     association_count;
+  logic            frame_parity;
+  logic [1:0][3:0] frame_lanes;
+  logic [3:0]      started;
+  logic            new_frame;
+  logic            start_phase;
+  logic            align_error;
+  logic            mixed_error;
+  logic [3:0]      open;
+  logic [1:0]      since_apply;
+  logic            mixed_armed;
+  logic [1:0]      mixed_limit;
+
+  // Stripes that took each frame, by frame parity
+  assign started = frame_lanes[frame_parity];
 
   // A stripe that starts again opens the next frame
   assign new_frame = (|frame_start) &
@@ -120,20 +128,22 @@ module sce_control (
     if (!rst_n) begin
       association_active <= 1'b0;
       association_count  <= '0;
-      started            <= '0;
+      frame_parity       <= 1'b1;
+      frame_lanes        <= '0;
       open               <= '0;
       frame_start_out    <= 1'b0;
       mixed_armed        <= 1'b0;
       mixed_limit        <= '0;
     end else begin
       if (new_frame) begin
-        association_active <= 1'b1;
-        association_count  <= 11'd1;
-        started            <= frame_start;
-        mixed_armed        <= since_apply != 2'd3;
-        mixed_limit        <= 2'(START_LATENCY) - since_apply;
+        association_active         <= 1'b1;
+        association_count          <= 11'd1;
+        frame_parity               <= ~frame_parity;
+        frame_lanes[~frame_parity] <= frame_start;
+        mixed_armed                <= since_apply != 2'd3;
+        mixed_limit                <= 2'(START_LATENCY) - since_apply;
       end else begin
-        started <= started | frame_start;
+        frame_lanes[frame_parity] <= started | frame_start;
         if (association_active) begin
           association_count <= association_count + 11'd1;
           if (association_count == 11'(ASSOCIATION_CYCLES)) begin
@@ -146,6 +156,38 @@ module sce_control (
       frame_start_out <= new_frame;
     end
   end
+
+  assign frame_lanes_out      = frame_lanes;
+  assign frame_forming_out[0] = association_active & ~frame_parity;
+  assign frame_forming_out[1] = association_active & frame_parity;
+
+  // =========================================================================
+  // Stripe record parities
+  // =========================================================================
+  // A stripe counts its record parity over the frames it took itself, so one
+  // that missed a frame runs a parity off the top from then on. Each start
+  // notes which frame parity of the top the stripe's new record parity means.
+  logic [3:0]      lane_parity;
+  logic [3:0][1:0] lane_frame_parity;
+  logic            join_parity;
+
+  assign join_parity = new_frame ? ~frame_parity : frame_parity;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_parity       <= '1;
+      lane_frame_parity <= {4{2'b10}};
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (frame_start[k]) begin
+          lane_parity[k]                        <= ~lane_parity[k];
+          lane_frame_parity[k][~lane_parity[k]] <= join_parity;
+        end
+      end
+    end
+  end
+
+  assign lane_frame_parity_out = lane_frame_parity;
 
   // =========================================================================
   // Per-frame error flags

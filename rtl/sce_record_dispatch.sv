@@ -41,6 +41,8 @@ module sce_record_dispatch (
   input  logic                 cur_valid_in,
   input  logic                 cur_parity_in,
   input  logic                 cur_lost_in,
+  input  logic [3:0]           cur_lanes_in,
+  input  logic                 cur_closed_in,
   input  logic                 frame_advance_in,
 
   // Divider
@@ -207,8 +209,15 @@ module sce_record_dispatch (
   // =========================================================================
   logic [3:0]  max_taken;
   logic [3:0]  end_taken;
+  logic        ends_all;
+  logic        maxima_all;
   logic        flushed;
   logic [1:0]  urgent_in_flight;
+
+  // Only the stripes that took the frame send its records, and a stripe can
+  // still join it until the top closes the frame's start window
+  assign ends_all   = cur_closed_in & (&(end_taken | ~cur_lanes_in));
+  assign maxima_all = cur_closed_in & (&(max_taken | ~cur_lanes_in));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -232,11 +241,11 @@ module sce_record_dispatch (
             end_taken[k] <= 1'b1;
           end
         end
-        if (cur_valid_in && &end_taken && !flushed) begin
+        if (cur_valid_in && ends_all && !flushed) begin
           flushed <= 1'b1;
         end
       end
-      flush_out     <= cur_valid_in & (&end_taken) & ~flushed & ~frame_advance_in;
+      flush_out     <= cur_valid_in & ends_all & ~flushed & ~frame_advance_in;
       frame_error_out <= (|(end_ready & head_error_in)) | (union_take_out & union_error_in);
 
       urgent_in_flight <= urgent_in_flight + 2'(grant_valid & grant_urgent) - 2'(urgent_done_in);
@@ -248,7 +257,7 @@ module sce_record_dispatch (
   // No closure of a lane is brighter than its frame maximum, because the
   // partition keeps the brighter of the two. The first star therefore waits
   // for the frame maxima and unions only, and never for queued closures.
-  assign first_clear_out = cur_valid_in & (&max_taken) & ~urgent_any & (urgent_in_flight == '0)
+  assign first_clear_out = cur_valid_in & maxima_all & ~urgent_any & (urgent_in_flight == '0)
                          & ~(grant_valid & grant_urgent);
   assign idle_out        = ~grant_valid;
 

@@ -14,6 +14,9 @@ module sce_record_path (
   output logic [3:0]       rec_credit_out,
   output logic [3:0]       rec_seam_credit_out,
   input  logic             frame_start_in,
+  input  logic [1:0][3:0]  frame_lanes_in,
+  input  logic [1:0]       frame_forming_in,
+  input  logic [3:0][1:0]  lane_frame_parity_in,
 
   // Star stream
   output logic [63:0]      star_data_out,
@@ -68,6 +71,7 @@ module sce_record_path (
       .rec_data_in         (rec_data_in[k]),
       .rec_credit_out      (rec_credit_out[k]),
       .rec_seam_credit_out (rec_seam_credit_out[k]),
+      .frame_parity_in     (lane_frame_parity_in[k]),
       .head_valid_out      (head_valid[k]),
       .head_end_out        (head_end[k]),
       .head_parity_out     (head_parity[k]),
@@ -159,6 +163,11 @@ module sce_record_path (
   logic        first_clear;
   logic        frame_error;
   logic        dispatch_idle;
+  logic [3:0]  cur_lanes;
+  logic        cur_closed;
+
+  assign cur_lanes  = frame_lanes_in[cur_parity];
+  assign cur_closed = ~frame_forming_in[cur_parity];
 
   sce_record_dispatch u_dispatch (
     .clk                (clk),
@@ -190,6 +199,8 @@ module sce_record_path (
     .cur_valid_in       (cur_valid),
     .cur_parity_in      (cur_parity),
     .cur_lost_in        (cur_lost),
+    .cur_lanes_in       (cur_lanes),
+    .cur_closed_in      (cur_closed),
     .frame_advance_in   (frame_advance),
     .divider_idle_in    (divider_idle),
     .divider_load_out   (divider_load),

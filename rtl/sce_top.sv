@@ -284,14 +284,17 @@ module sce_top (
   // =========================================================================
   // Record path
   // =========================================================================
-  logic        frame_start;
-  logic        list_done;
-  logic [8:0]  list_star_count;
-  logic        list_error;
-  logic [15:0] list_drop_count;
-  logic        list_lost;
-  logic        seam_error;
-  logic        draining;
+  logic            frame_start;
+  logic [1:0][3:0] frame_lanes;
+  logic [1:0]      frame_forming;
+  logic [3:0][1:0] lane_frame_parity;
+  logic            list_done;
+  logic [8:0]      list_star_count;
+  logic            list_error;
+  logic [15:0]     list_drop_count;
+  logic            list_lost;
+  logic            seam_error;
+  logic            draining;
 
   sce_record_path u_record_path (
     .clk                 (pix_clk),
@@ -304,6 +307,9 @@ module sce_top (
     .rec_credit_out      (rec_credit),
     .rec_seam_credit_out (rec_seam_credit),
     .frame_start_in      (frame_start),
+    .frame_lanes_in      (frame_lanes),
+    .frame_forming_in    (frame_forming),
+    .lane_frame_parity_in(lane_frame_parity),
     .star_data_out       (star_data_out),
     .star_valid_out      (star_valid_out),
     .star_last_out       (star_last_out),
@@ -400,6 +406,9 @@ module sce_top (
     .sta_error_in          (sta_error),
     .line_done_in          (line_done),
     .frame_start_out       (frame_start),
+    .frame_lanes_out       (frame_lanes),
+    .frame_forming_out     (frame_forming),
+    .lane_frame_parity_out (lane_frame_parity),
     .list_done_in          (list_done),
     .list_star_count_in    (list_star_count),
     .list_error_in         (list_error),
