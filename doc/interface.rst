@@ -302,13 +302,15 @@ meaning.
 4.3 Lists
 ---------
 
-Every accepted frame produces one list, in frame order, unless the list is
-discarded (section 11). The beats of a list are in descending flux, and
-``star_last_out`` is asserted on its last beat. The order among stars of equal
-flux is free, and so is the choice among equal fluxes at the cut of 256
-(specification, section 7.2). A frame without regions sends no beat, and its
-``LIST_STATUS.STAR_COUNT`` reads 0. Lists marked invalid are sent like valid
-ones.
+Every frame that at least one stripe accepts produces one list, in frame
+order, unless the list is discarded (section 11). A frame that some stripes
+accept and others refuse is reported as ``ALIGN``, and its list holds the
+regions of the stripes that took it and is marked invalid (section 9.5). The
+beats of a list are in descending flux, and ``star_last_out`` is asserted on
+its last beat. The order among stars of equal flux is free, and so is the
+choice among equal fluxes at the cut of 256 (specification, section 7.2).
+A frame without regions sends no beat, and its ``LIST_STATUS.STAR_COUNT``
+reads 0. Lists marked invalid are sent like valid ones.
 
 The brightest star of a list can be sent before the rest of the list is
 sorted. The first beat meets the bound of the specification, section 7.3
@@ -545,9 +547,9 @@ changed by writing 0. The counters in the pixel domain restart at 0 after
    * - ``ERRORS``
      - [4]
      - ``ALIGN``
-     - The stripes' frame markers were more than 32 cycles apart, or a
-       configuration reached the stripes while they took their markers
-       (section 11).
+     - Not every stripe accepted the frame's marker within 32 cycles of the
+       first, or a configuration reached the stripes while they took their
+       markers (section 11).
    * - ``ERRORS``
      - [5]
      - ``SEAM``
@@ -574,7 +576,8 @@ changed by writing 0. The counters in the pixel domain restart at 0 after
    * - ``FRAME_COUNT``
      - [15:0]
      - ``FRAME_COUNT``
-     - Frames accepted, each counted once for the four stripes. Wraps.
+     - Frames accepted, each counted once however many stripes took it
+       (section 9.5). Wraps.
    * - ``LOST_COUNT``
      - [15:0]
      - ``LOST_COUNT``
@@ -616,7 +619,9 @@ A configuration that arrives while the stripes are taking their frame markers
 is held until all four have started, or until the 32-cycle alignment window has
 closed. When a configuration reached the partitions so close to the markers
 that the stripes may have sampled different values, the frame is reported as
-``ALIGN`` and its list is invalid.
+``ALIGN`` and its list is invalid. A change of ``ENABLE`` that arrives this way
+can let some stripes take the frame while the others refuse it, and that frame
+is matched as in section 9.5.
 
 5.5 Status transfer
 -------------------
@@ -934,9 +939,9 @@ The ports are listed below.
 9.1 Configuration
 -----------------
 
-The ``cfg_*`` inputs are levels, common to the four partitions. The top changes
-them only outside the window in which the stripes take their frame markers, so
-all four sample the same values (section 5.4).
+The ``cfg_*`` inputs are levels, common to the four partitions. Once the first
+start pulse of a frame has landed, the top changes them only after the window
+in which the stripes take their frame markers (section 5.4).
 
 9.2 Backgrounds and medians
 ---------------------------
@@ -1008,7 +1013,8 @@ RIGHT keys of stripe 3.
      - All. Codes in the specification, section 11.
    * - 0
      - [92]
-     - frame parity, 0 for the first frame accepted after reset
+     - frame parity, counted over the frames that this partition accepted, 0
+       for the first after reset
      - All.
    * - 0
      - [91]
@@ -1060,6 +1066,23 @@ pulse counts against the frame that the stripe started last, and only while
 that frame is open at the top. An OVERFLOW pulse during a frame-end flush
 therefore counts against the next frame, and the FRAME_END record of the
 flushed frame does not carry it (section 11).
+
+The top groups the start pulses into frames. A start pulse joins the newest
+frame when it lands within 1,024 cycles of that frame's first start pulse and
+its stripe has not started that frame yet. Otherwise it opens the next frame.
+The stripes whose pulses joined a frame are its stripes, and the set is final
+once the 1,024 cycles have passed or the next frame has opened. A frame that
+not all four stripes started within 32 cycles of its first pulse is reported
+as ``ALIGN``.
+
+Each partition counts its record parity over the frames that it accepted
+itself, so a stripe that refused a frame runs one parity apart from the
+others from then on. At each start pulse the top notes which of its own frames
+the stripe's next parity stands for, and every record lands under that frame.
+A frame's list is complete once its set of stripes is final and each of them
+has sent the frame's FRAME_END record. A frame taken by some stripes only
+therefore has its own list, built from their records and marked invalid, and
+every later frame has the list of the stripes that took it.
 
 10. Resets
 ==========
@@ -1187,6 +1210,13 @@ case in which two requests meet on one address or resource.
      - Held until all four stripes have started or the alignment window has
        closed. A frame whose stripes may have sampled different values is
        reported as ``ALIGN`` with an invalid list.
+   * - A frame marker is accepted by some stripes and refused by others
+       (``ENABLE`` changed between the markers, a stripe still reloading after
+       an abort, or one that refuses the marker that aborted its frame)
+     - The frame counts once in ``FRAME_COUNT`` and is reported as ``ALIGN``.
+       Its list holds the regions of the stripes that took it and is invalid.
+       Every later frame is matched to the stripes that took it, so the next
+       frame that all four take has its exact list (section 9.5).
    * - APB write while a configuration transfer is in flight
      - Accepted without wait states or PSLVERR. The transfer in flight carries
        the values from its start, and a further transfer carries the latest

@@ -93,7 +93,9 @@ after every pixel reset (512 cycles), because the memory contents are undefined
 after power-up and scan shift. A marker that arrives 1,000 cycles or more after
 the release of ``pix_rst_n``, once the configuration with ``ENABLE`` set has
 reached the pixel domain, is always accepted. The pixels of a frame whose marker
-is not accepted are STRAY (section 8).
+is not accepted are STRAY (section 8). Each stripe accepts or refuses its own
+marker, so a frame can be taken by some stripes only. The top then matches
+every stripe's records to the frames that the stripe took (section 8).
 
 ``FRAME_ROWS``, ``OFFSET`` and ``BIN_SHIFT`` are sampled with the frame marker
 and hold for the whole frame. ``BG_INIT`` is read when a tile without a median
@@ -563,8 +565,9 @@ class is left to carry the flag, the partition sends a KEY_END record.
 
 The top unions records that share a key (seam, parity, line) and adds their
 sums. A union goes to the divider once every key in it has been finished on both
-sides. After all four FRAME_END records of a frame, an incomplete union is sent
-with the error flag and sets ``ERRORS.SEAM``, so the merge table always empties.
+sides. After the FRAME_END records of every stripe that took the frame, an
+incomplete union is sent with the error flag and sets ``ERRORS.SEAM``, so the
+merge table always empties.
 
 If a neighbour aborts its frame, the waiting partition's closures stall until
 its own frame end, possibly with OVERFLOW. That frame's list is invalid in any
@@ -754,7 +757,8 @@ without waiting for the closures still queued.
 The register outside the heap holds the brightest star, and it is sent first
 once all of the following hold:
 
-* every lane's FRAME_MAX record has been divided and compared;
+* the FRAME_MAX record of every lane whose stripe took the frame has been
+  divided and compared;
 * no completed union or seam record sent around the merge table waits for the
   divider or is in it;
 * another star is held in the heap or in the heap engine
@@ -992,8 +996,8 @@ Each partition error pulses ``sta_error_out`` and sets its sticky bit in
        exhausted.
      - Frame goes on, list invalid.
    * - ALIGN
-     - The four stripes' accepted frame markers lie more than 32 cycles apart
-       (detected at the top).
+     - Not every stripe accepted the frame's marker within 32 cycles of the
+       first (detected at the top).
      - List invalid.
    * - SEAM
      - An incomplete union flushed at the frame end (detected at the top).
@@ -1012,6 +1016,17 @@ An early frame marker that caused an abort does not start a frame. The
 partition resynchronises, so the frame that the marker starts is discarded as
 STRAY and processing resumes at the following frame marker. STRAY pixels
 between frames do not mark the next frame's list invalid.
+
+The stripes take their markers independently, and the top groups their start
+reports into frames by the rule of the interface description, section 9.5. A
+frame that a stripe refuses while the others take it (``ENABLE`` changed
+between the markers, a stripe still reloading after an abort, or a marker that
+aborts one stripe's frame and is taken by the others) is reported as ALIGN.
+Its list holds the regions of the stripes that took it and is invalid. Each
+partition's record parity counts only the frames that it took, so the top
+keeps for every stripe which of its own frames each record parity stands for.
+A frame completes when every stripe that took it has sent its FRAME_END
+record, and every later frame has the exact list of the stripes that took it.
 
 OVERFLOW counts against the frame whose data it loses. OVERFLOW raised by the
 last lines of a frame after the next frame has started marks the old frame's
