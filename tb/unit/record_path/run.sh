@@ -18,8 +18,24 @@ if [ "$1" = "previous" ]; then
   for file in sce_closure_queue.sv sce_seam_merge.sv sce_record_dispatch.sv sce_record_path.sv; do
     git -C "$root" show "$previous:rtl/$file" > "$build/previous/rtl/$file"
   done
-  if BUILD_DIR="$build/previous" RTL_DIR="$build/previous/rtl" TESTS=worst_first_star "$0"; then
-    echo "previous rule passed the worst case, expected a failure"
+
+  # That record path predates the frame inputs that the bench drives. They
+  # are added unused, so it builds and runs as it was.
+  sed -i 's/^  input  logic             frame_start_in,$/&\
+  input  logic [1:0][3:0]  frame_lanes_in,\
+  input  logic [1:0]       frame_forming_in,\
+  input  logic [3:0][1:0]  lane_frame_parity_in,/' "$build/previous/rtl/sce_record_path.sv"
+  if ! grep -q lane_frame_parity_in "$build/previous/rtl/sce_record_path.sv"; then
+    echo "frame inputs not added to the previous record path"
+    exit 1
+  fi
+
+  # A build that fails is no failure of the rule, so the test itself must fail
+  BUILD_DIR="$build/previous" RTL_DIR="$build/previous/rtl" TESTS=worst_first_star "$0" \
+    > "$build/previous.txt" 2>&1 || true
+  cat "$build/previous.txt"
+  if ! grep -qE "^worst_first_star +UNIT FAIL worst_first_star" "$build/previous.txt"; then
+    echo "previous rule did not fail the worst case, expected a failure"
     exit 1
   fi
   echo "previous rule fails the worst case, as expected"
@@ -32,8 +48,11 @@ if [ "$1" = "previous" ]; then
     echo "union wait not found in the dispatch"
     exit 1
   fi
-  if BUILD_DIR="$build/no_union_wait" RTL_DIR="$build/no_union_wait/rtl" TESTS=dr3 "$0"; then
-    echo "first star without the union wait passed dr3, expected a failure"
+  BUILD_DIR="$build/no_union_wait" RTL_DIR="$build/no_union_wait/rtl" TESTS=dr3 "$0" \
+    > "$build/no_union_wait.txt" 2>&1 || true
+  cat "$build/no_union_wait.txt"
+  if ! grep -qE "^dr3 +UNIT FAIL dr3" "$build/no_union_wait.txt"; then
+    echo "first star without the union wait did not fail dr3, expected a failure"
     exit 1
   fi
   echo "first star without the union wait fails dr3, as expected"
