@@ -576,10 +576,11 @@ case.
 6.4 Record landing and merge
 ----------------------------
 
-All bits of a partition's record port land in flops at the top. Beat 0
-chooses the destination from its type at the port. CLOSURE and FRAME_END
-records go to the tail of the lane's closure FIFO and the other types to the
-lane's landing slot, and beat 1 follows its beat 0. A record is complete in
+All bits of a partition's record port land in flops at the top, the record
+parity as the top's parity of the stripe's frame (section 8). Beat 0 chooses
+the destination from its type at the port. CLOSURE and FRAME_END records go to
+the tail of the lane's closure FIFO and the other types to the lane's landing
+slot, and beat 1 follows its beat 0. A record is complete in
 its slot at the first clock edge after the partition's port flop shows its
 last beat, so a seam record reaches the merge table 1 cycle after the port
 flop, against a bound of 4. The path has no contention. Each lane has its own
