@@ -836,6 +836,44 @@ def flush_overflow():
     return scene
 
 
+def seam_unions_scene(name, description, regions):
+    """Nested regions over seam 0 whose stripe-0 parts close while stripe 1 still gathers 100
+    bars, so every region holds a union slot of the merge table until its stripe-1 part lands."""
+    scene = SceneFile(name, description)
+    scene.config(1, 2, 16, 0, 60)
+    scene.timing(64)
+    scene.sky(60)
+    scene.noise(0, 0)
+
+    scene.text()
+    scene.comment('stripe 1: 100 bars at x = 1100 + 8i on lines 190 to 225, value 200 + 3i, gathered ahead')
+    scene.comment('of the stripe-1 parts of the regions below')
+    for index in range(100):
+        scene.rect(-1, 1100 + 8 * index, 190, 1100 + 8 * index, 225, 200 + 3 * index)
+
+    scene.text()
+    scene.comment(f'{regions} regions over seam 0: region k has a bar on line 200 + 3k from x = 1020 - 2(7 - k)')
+    scene.comment('to x = 1027 + 2(7 - k) and a leg under each end down to line 225, value 400 + 10k')
+    for k in range(8 - regions, 8):
+        first = 1020 - 2 * (7 - k)
+        last = 1027 + 2 * (7 - k)
+        line = 200 + 3 * k
+        scene.rect(-1, first, line, last, line, 400 + 10 * k)
+        scene.rect(-1, first, line + 1, first, 225, 400 + 10 * k)
+        scene.rect(-1, last, line + 1, last, 225, 400 + 10 * k)
+    return scene
+
+
+@case
+def seam_unions():
+    return seam_unions_scene('seam_unions', 'eight unions open at once in the merge table', 8)
+
+
+@case
+def seam_unions_seven():
+    return seam_unions_scene('seam_unions_seven', 'seven unions open at once in the merge table', 7)
+
+
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
