@@ -874,6 +874,37 @@ def seam_unions_seven():
     return seam_unions_scene('seam_unions_seven', 'seven unions open at once in the merge table', 7)
 
 
+def last_line_pause_scene(stripe):
+    """Regions over both seams of one stripe on its last lines, for a bench that pauses that
+    stripe inside its last line while the other stripes end the frame."""
+    scene = SceneFile(f'last_line_pause{stripe}', f'regions over both seams of stripe {stripe} on the last lines')
+    scene.flat(2)
+
+    scene.text()
+    scene.comment('one star inside each stripe')
+    for index in range(4):
+        scene.spot(-1, 1024 * index + 300 + 40 * index, 100 + 20 * index, 1500 + 100 * index, 2)
+
+    left = 1024 * stripe
+    right = 1024 * (stripe + 1)
+    scene.text()
+    scene.comment(f'6 x 2 over the left seam of stripe {stripe} on lines 254 and 255 (x {left - 3}..{left + 2}),')
+    scene.comment(f'6 x 1 over its right seam on line 255 (x {right - 3}..{right + 2})')
+    scene.rect(-1, left - 3, 254, left + 2, 255, 600)
+    scene.rect(-1, right - 3, 255, right + 2, 255, 700)
+    return scene
+
+
+@case
+def last_line_pause1():
+    return last_line_pause_scene(1)
+
+
+@case
+def last_line_pause2():
+    return last_line_pause_scene(2)
+
+
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
