@@ -905,6 +905,24 @@ def last_line_pause2():
     return last_line_pause_scene(2)
 
 
+@case
+def timeout_status():
+    scene = SceneFile('timeout_status', 'frame after a frame end that waited out its neighbour bits')
+    scene.flat(2)
+    scene.comment('Written for a partition bench on stripe 1 that stops the neighbour bits of frame 0 part')
+    scene.comment('way down and sends the marker of frame 1 soon after the last pixel of frame 0.')
+
+    scene.text()
+    scene.comment('stars inside stripe 1 and on both of its seams, early and late in the frame')
+    for index in range(3):
+        scene.spot(-1, 1200 + 250 * index, 60 + 70 * index, 1500 + 100 * index, 2)
+    scene.rect(-1, 1022, 40, 1025, 42, 600)
+    scene.rect(-1, 2046, 90, 2049, 91, 650)
+    scene.rect(-1, 1022, 228, 1025, 230, 700)
+    scene.rect(-1, 2046, 240, 2049, 242, 750)
+    return scene
+
+
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
