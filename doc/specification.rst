@@ -2227,7 +2227,8 @@ listed below.
        overflow in stripe 0 of frame 0.
 
 Five cases are written with the others but are not among the twelve runs,
-which is the most the sign-off bench check takes. ``make bench-cases`` runs the
+which is the most the sign-off bench check takes. The cases of the repair
+tests (section 12.7) are left out of the runs as well. ``make bench-cases`` runs the
 first three on the same testbench. ``ring_full`` lies beyond the load of
 section 5.6, and ``flush_overflow`` sets ``ERRORS.OVERFLOW`` before the valid
 list of frame 0 completes, so both run only on the partition's testbench.
@@ -2490,3 +2491,54 @@ closures released during the flush do not show there, because the top's
 closure credits end the flush before the next frame has a class to close. A
 FRAME_MAX record with the other parity breaks neither assertion within one
 frame and is caught by the monitor alone.
+
+12.7 Repair tests
+-----------------
+
+Each repair test checks one rule at the ports of a level, with a scene that
+the runs of section 12.4 do not hold. It lives in ``tb/repairs/NAME/`` with
+its testbench and a ``run.sh``, which builds the bench, runs it and prints
+``REPAIR PASS NAME`` or ``REPAIR FAIL NAME: reason`` as its last line. It
+exits with 0 only on a pass, and a time-out, a crash or a missing result is a
+failure. ``RTL_DIR`` selects the RTL under test (``rtl/`` by default) and
+``BUILD_DIR`` the build folder (``build/repairs/NAME``). The scenes are
+written by ``make_cases.py`` with the other cases, and their star lists and
+records come from the model. The tests are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 30 36
+
+   * - Test
+     - Bench
+     - Runs
+     - Must hold
+   * - ``seam_unions``
+     - Top's testbench (section 12.4)
+     - ``seam_unions_seven``, then ``seam_unions``
+     - One frame at minimum blanking with 100 bars in stripe 1 on lines 190
+       to 225 and seven or eight nested regions over seam 0, region k with
+       its bar on line 200 + 3k. Every stripe-0 part lands before the
+       stripe-1 parts, so seven or eight unions are open at once in the
+       merge table (section 6.4). The list must be exact and valid, with no
+       ``ERRORS`` bit.
+   * - ``last_line_pause``
+     - ``last_line_pause_tb``, at the top
+     - ``last_line_pause1`` on stripe 1 with pauses of 60, 200 and 400
+       cycles, ``last_line_pause2`` on stripe 2 with 60 and 300 cycles
+     - Valid of stripe k drops for the pause after pixel 500 of the last
+       line of frame 0, while the other stripes end the frame, and frame 1
+       starts on all stripes after the latest last pixel. The stripe has a
+       6 x 2 region over its left seam on lines 254 and 255 and a 6 x 1
+       region over its right seam on line 255. Both lists must be exact and
+       valid, with no ``ERRORS`` bit. The bench compares every list star by
+       star, also an invalid one.
+   * - ``timeout_status``
+     - ``timeout_status_tb``, partition alone on stripe 1
+     - Neighbour bits of frame 0 up to line 200, 100, 200, 250 and 150, and
+       the marker of frame 1 127, 129, 131, 135 and 140 cycles after the
+       last pixel of frame 0
+     - No ``sta_error_out`` pulse from ``sta_frame_start_out`` of frame 1
+       on. The FRAME_END record of frame 0 carries ``error`` and that of
+       frame 1 does not, and the records of frame 1 match
+       ``timeout_status.records`` as in section 12.5.
