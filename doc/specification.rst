@@ -2537,7 +2537,10 @@ records come from the model. The tests are listed below.
      - ``timeout_status_tb``, partition alone on stripe 1
      - Neighbour bits of frame 0 up to line 200, 100, 200, 250 and 150, and
        the marker of frame 1 127, 129, 131, 135 and 140 cycles after the
-       last pixel of frame 0
+       last pixel of frame 0. Three more runs (bits up to line 200, 250 and
+       100, marker after 135, 131 and 138 cycles) also invert
+       ``edge_left_nbr_in`` without ``edge_nbr_valid_in`` 0, 3 and 6 cycles
+       after the marker, the mark of a neighbour that has gone.
      - No ``sta_error_out`` pulse from ``sta_frame_start_out`` of frame 1
        on. The FRAME_END record of frame 0 carries ``error`` and that of
        frame 1 does not, and the records of frame 1 match

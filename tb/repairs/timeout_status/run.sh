@@ -35,15 +35,17 @@ nice -n 10 verilator --binary --timing -j 2 --threads 1 --timescale 1ns/1ps -Wno
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; verdict "build failed"; }
 
-# Runs as STOP_LINE:MARKER_GAP. The marker 127 cycles after the last pixel forms the control.
+# Runs as STOP_LINE:MARKER_GAP[:GONE_DELAY]. The marker 127 cycles after the last pixel forms the
+# control. A gone delay marks the neighbour as gone that many cycles after the marker.
 failed=""
-for run in ${RUNS:-200:127 100:129 200:131 250:135 150:140}; do
-  IFS=: read -r stop gap <<< "$run"
-  log="$build/stop${stop}_gap${gap}.log"
+for run in ${RUNS:-200:127 100:129 200:131 250:135 150:140 200:135:0 250:131:3 100:138:6}; do
+  IFS=: read -r stop gap gone <<< "$run"
+  log="$build/stop${stop}_gap${gap}${gone:+_gone$gone}.log"
   start=$SECONDS
-  timeout 600 nice -n 10 "$build/obj/bench" +test=$name +stripe=1 +stop_line=$stop +marker_gap=$gap > "$log" 2>&1
+  timeout 600 nice -n 10 "$build/obj/bench" +test=$name +stripe=1 +stop_line=$stop +marker_gap=$gap \
+    ${gone:++gone_delay=$gone} > "$log" 2>&1
   code=$?
-  label="bits stop at line $stop, marker at $gap"
+  label="bits stop at line $stop, marker at $gap${gone:+, gone at +$gone}"
   if [ $code -eq 0 ] && grep -qx "BENCH PASS" "$log" && ! grep -qE "BENCH FAIL|^%Error" "$log"; then
     printf "%-36s PASS %5d s\n" "$label" $((SECONDS - start))
   else

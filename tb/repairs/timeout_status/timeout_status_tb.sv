@@ -117,6 +117,7 @@ module timeout_status_tb;
   int    stripe;
   int    stop_line;
   int    marker_gap;
+  int    gone_delay;
   int    error_count;
 
   function automatic void fail(string message);
@@ -192,6 +193,7 @@ module timeout_status_tb;
   int         fifo_records;
   longint     next_divider;
   longint     seam_credit_at[$];
+  longint     gone_at;
 
   always @(posedge pix_clk) begin
     cycle = cycle + 1;
@@ -226,6 +228,8 @@ module timeout_status_tb;
       pix_frame <= 1'b0;
     end
 
+    // A neighbour that ends its frame without its last bits is marked by one
+    // inversion of the left bit without valid
     edge_nbr_valid <= 1'b0;
     if (neighbour_pulses.size() != 0 && neighbour_pulses[0].due <= cycle) begin
       neighbour_t pulse;
@@ -233,6 +237,9 @@ module timeout_status_tb;
       edge_nbr_valid <= 1'b1;
       edge_left_nbr <= pulse.left;
       edge_right_nbr <= pulse.right;
+    end else if (gone_at != 0 && cycle >= gone_at) begin
+      edge_left_nbr <= ~edge_left_nbr;
+      gone_at = 0;
     end
 
     bg_valid <= 1'b0;
@@ -374,6 +381,7 @@ module timeout_status_tb;
     rec_credit = 1'b0;
     rec_seam_credit = 1'b0;
     cycle = 0;
+    gone_at = 0;
     pixels_left = 0;
     bg_answer_tile = 8;
     fifo_records = 0;
@@ -387,6 +395,7 @@ module timeout_status_tb;
     if (!$value$plusargs("stripe=%d", stripe)) stripe = 1;
     if (!$value$plusargs("stop_line=%d", stop_line)) stop_line = 200;
     if (!$value$plusargs("marker_gap=%d", marker_gap)) marker_gap = 131;
+    if (!$value$plusargs("gone_delay=%d", gone_delay)) gone_delay = -1;
     scene = new();
     expected = new();
     records = new();
@@ -399,6 +408,7 @@ module timeout_status_tb;
     foreach (background_table[r, t]) background_table[r][t] = scene.bg_init;
     $display("run %s on stripe %0d, neighbour bits of frame 0 stop at line %0d, frame 1 marker %0d cycles after the last pixel",
              test_name, stripe, stop_line, marker_gap);
+    if (gone_delay >= 0) $display("the neighbour is marked as gone %0d cycles after the marker", gone_delay);
 
     cfg_enable = 1'b1;
     cfg_offset = 12'(scene.offset);
@@ -422,6 +432,7 @@ module timeout_status_tb;
       end
       start = last_pixel[f] + marker_gap;
     end
+    if (gone_delay >= 0) gone_at = last_pixel[0] + marker_gap + gone_delay;
     deadline = last_pixel[1] + DRAIN_LIMIT;
 
     while (frame_ends < 2 && cycle < deadline) wait_until_cycle(cycle + 1000);
