@@ -2515,13 +2515,15 @@ records come from the model. The tests are listed below.
      - Must hold
    * - ``seam_unions``
      - Top's testbench (section 12.4)
-     - ``seam_unions_seven``, then ``seam_unions``
+     - ``seam_unions_seven``, then ``seam_unions`` and ``seam_unions_link``
      - One frame at minimum blanking with 100 bars in stripe 1 on lines 190
        to 225 and seven or eight nested regions over seam 0, region k with
        its bar on line 200 + 3k. Every stripe-0 part lands before the
        stripe-1 parts, so seven or eight unions are open at once in the
-       merge table (section 6.4). The list must be exact and valid, with no
-       ``ERRORS`` bit.
+       merge table (section 6.4). In ``seam_unions_link`` the stripe-1 parts
+       stay open to line 240, and a second contact run of region 7 on
+       line 236 makes stripe 1 send a LINK record while all eight unions are
+       open. The list must be exact and valid, with no ``ERRORS`` bit.
    * - ``last_line_pause``
      - ``last_line_pause_tb``, at the top
      - ``last_line_pause1`` on stripe 1 with pauses of 60, 200 and 400

@@ -836,7 +836,7 @@ def flush_overflow():
     return scene
 
 
-def seam_unions_scene(name, description, regions):
+def seam_unions_scene(name, description, regions, right_end=225):
     """Nested regions over seam 0 whose stripe-0 parts close while stripe 1 still gathers 100
     bars, so every region holds a union slot of the merge table until its stripe-1 part lands."""
     scene = SceneFile(name, description)
@@ -853,14 +853,18 @@ def seam_unions_scene(name, description, regions):
 
     scene.text()
     scene.comment(f'{regions} regions over seam 0: region k has a bar on line 200 + 3k from x = 1020 - 2(7 - k)')
-    scene.comment('to x = 1027 + 2(7 - k) and a leg under each end down to line 225, value 400 + 10k')
+    if right_end == 225:
+        scene.comment('to x = 1027 + 2(7 - k) and a leg under each end down to line 225, value 400 + 10k')
+    else:
+        scene.comment(f'to x = 1027 + 2(7 - k), a left leg down to line 225 and a right leg down to line {right_end},')
+        scene.comment('value 400 + 10k')
     for k in range(8 - regions, 8):
         first = 1020 - 2 * (7 - k)
         last = 1027 + 2 * (7 - k)
         line = 200 + 3 * k
         scene.rect(-1, first, line, last, line, 400 + 10 * k)
         scene.rect(-1, first, line + 1, first, 225, 400 + 10 * k)
-        scene.rect(-1, last, line + 1, last, 225, 400 + 10 * k)
+        scene.rect(-1, last, line + 1, last, right_end, 400 + 10 * k)
     return scene
 
 
@@ -872,6 +876,23 @@ def seam_unions():
 @case
 def seam_unions_seven():
     return seam_unions_scene('seam_unions_seven', 'seven unions open at once in the merge table', 7)
+
+
+@case
+def seam_unions_link():
+    scene = seam_unions_scene('seam_unions_link', 'a LINK record while eight unions are open', 7, 240)
+    scene.text()
+    scene.comment('The stripe-1 parts stay open to line 240, so seven unions stay open from line 226 on. An')
+    scene.comment('eighth region over seam 1 has its bar on line 205 (x 2040..2055), a stripe-1 leg at x 2040')
+    scene.comment('down to line 225 and a stripe-2 leg at x 2055 down to line 240. On line 236 its stripe-2')
+    scene.comment('part reaches back to the seam (x 2048..2055) and meets a pixel at x 2047, a second contact')
+    scene.comment('run that makes stripe 2 send a LINK record while all eight unions are open.')
+    scene.rect(-1, 2040, 205, 2055, 205, 480)
+    scene.rect(-1, 2040, 206, 2040, 225, 480)
+    scene.rect(-1, 2055, 206, 2055, 240, 480)
+    scene.rect(-1, 2048, 236, 2054, 236, 480)
+    scene.dot(-1, 2047, 236, 480)
+    return scene
 
 
 def last_line_pause_scene(stripe):

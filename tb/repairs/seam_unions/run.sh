@@ -37,7 +37,7 @@ nice -n 10 verilator --binary --timing -j 2 --threads 1 --timescale 1ns/1ps -Wno
 
 # Seven unions fit the table and form the control
 failed=""
-for run in seam_unions_seven seam_unions; do
+for run in ${RUNS:-seam_unions_seven seam_unions seam_unions_link}; do
   log="$build/$run.log"
   start=$SECONDS
   timeout 900 nice -n 10 "$build/obj/bench" +test=$run +period_ns=8.7 > "$log" 2>&1
