@@ -158,8 +158,6 @@ module last_line_pause_tb;
   segment_t schedule [4][$];
   longint   cycle;
   longint   frame_last_pixel [int];
-  longint   frame_first_pixel [int];
-  longint   schedule_end;
   int       segment_left   [4];
   int       segment_column [4];
   int       segment_hole_at   [4];
@@ -178,7 +176,6 @@ module last_line_pause_tb;
     for (int f = 0; f < scene.frames; f++) begin
       longint latest;
       latest = 0;
-      frame_first_pixel[f] = reference + scene.stripe_start(f, 0);
       for (int k = 0; k < 4; k++) begin
         longint line_start;
         line_start = reference + scene.stripe_start(f, k);
@@ -196,7 +193,6 @@ module last_line_pause_tb;
         if (last_pixel[k] > latest) latest = last_pixel[k];
       end
       frame_last_pixel[f] = latest;
-      schedule_end = latest;
       $display("frame %0d: last pixels at cycles %0d %0d %0d %0d", f, last_pixel[0], last_pixel[1], last_pixel[2],
                last_pixel[3]);
       if (f + 1 < scene.frames) begin
@@ -452,7 +448,6 @@ module last_line_pause_tb;
     apb_paddr = '0;
     apb_pwdata = '0;
     cycle = 0;
-    schedule_end = 0;
     stream_current = null;
     error_count = 0;
 
