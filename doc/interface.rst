@@ -408,7 +408,7 @@ landed (section 10.2).
    * - 0x014
      - ``STATUS``
      - RO
-     - 0x0000_0000
+     - 0x0000_0002
      - Reset, transfer, frame and stream state.
    * - 0x018
      - ``IRQ_STATUS``
@@ -451,9 +451,9 @@ landed (section 10.2).
      - 0x0000_0000
      - Pixels of accepted frames.
 
-``STATUS.CONFIG_BUSY`` reads 1 after either reset until the configuration
-has been sent to the pixel domain again (section 5.4), and
 ``STATUS.PIX_RESET`` reads 1 while the pixel domain is in reset.
+``STATUS.CONFIG_BUSY`` reads 1 in the same reads, and after either reset until
+the configuration has been sent to the pixel domain again (section 5.4).
 
 5.3 Register fields
 -------------------
@@ -546,8 +546,8 @@ changed by writing 0. The counters in the pixel domain restart at 0 after
      - [4]
      - ``ALIGN``
      - The stripes' frame markers were more than 32 cycles apart, or a
-       configuration reached the stripes while they took their markers
-       (section 11).
+       configuration transfer reached the stripes while they took their
+       markers (section 5.4).
    * - ``ERRORS``
      - [5]
      - ``SEAM``
@@ -614,9 +614,10 @@ answers given after its arrival.
 
 A configuration that arrives while the stripes are taking their frame markers
 is held until all four have started, or until the 32-cycle alignment window has
-closed. When a configuration reached the partitions so close to the markers
-that the stripes may have sampled different values, the frame is reported as
-``ALIGN`` and its list is invalid.
+closed. Any configuration transfer that reaches the stripes while they take
+their frame markers sets ``ALIGN`` for that frame, and its list is invalid,
+whether or not the transfer changes a value (a write of ``BG_INIT`` alone or a
+rewrite of an unchanged value included).
 
 5.5 Status transfer
 -------------------
@@ -630,7 +631,10 @@ flags) are collected between snapshots and carried with the next one. When the
 snapshot lands, the events set their ``ERRORS`` and ``IRQ_STATUS`` bits, so
 ``LIST_STATUS`` shows the completed list, or a later one, no later than
 ``LIST_DONE`` is set. ``STATUS.PIX_RESET`` and ``STATUS.CONFIG_BUSY`` are taken
-in the APB domain and are always current.
+in the APB domain and are always current. Both follow one flag of the pixel
+reset, so they are set from the same read when ``pix_rst_n`` is asserted. A
+pixel reset drops the snapshot in flight with its events (section 10.2), and
+the snapshot held before the reset is never delivered again after it.
 
 5.6 Crossing latencies
 ----------------------
@@ -958,7 +962,8 @@ Each completed tile row gives eight medians, at most one per cycle on
 -------------
 
 After the last pixel of every processed line, the partition pulses
-``edge_valid_out`` with the foreground of its columns 0 and 1023. The top keeps
+``edge_valid_out`` with the foreground of its columns 0 and 1023, 8 cycles
+after the rising edge at which its port flops take that pixel. The top keeps
 a one-entry holding register for each source. For stripe k it pulses
 ``edge_nbr_valid_in`` once both neighbour bits of the next line are present,
 with stripe k - 1's column 1023 on ``edge_left_nbr_in`` and stripe k + 1's
@@ -1054,7 +1059,13 @@ RIGHT keys of stripe 3.
 ----------
 
 ``sta_frame_start_out``, ``sta_frame_end_out`` and ``sta_error_out`` are
-one-cycle pulses. The top lands them in flops, counts the frame, and sets the
+one-cycle pulses. ``sta_frame_start_out``, ``sta_frame_end_out`` and
+``sta_error_out[2:0]`` pulse one cycle after the rising edge at which the
+partition's port flops take the pixel that causes them: the accepted frame
+marker, the frame's last pixel or the pixel that aborts, and the faulty or
+stray pixel. ``sta_error_out[2]`` pulses once for every stray pixel. The top's
+stripe pins feed those port flops directly, so the same delays hold from the
+top's pins. The top lands them in flops, counts the frame, and sets the
 sticky ``ERRORS`` bits through the status transfer (section 5.5). An error
 pulse counts against the frame that the stripe started last, and only while
 that frame is open at the top. An OVERFLOW pulse during a frame-end flush
@@ -1078,7 +1089,10 @@ only has to cover the reset tree and the flops' minimum reset pulse. It does so
 with a wide margin and spans two periods of either clock in every mode
 (2 x 40 ns in ``shift``). The two resets can be asserted in any order and at
 any time, alone or together, also in any cycle of an APB transfer or a
-handshake between the domains.
+handshake between the domains. A reset of one domain never changes a value
+that the other domain is taking from it. The pixel domain receives only
+configurations that were written or are reset values, and the status
+registers are loaded only with whole snapshots.
 
 While a domain is in reset, none of its ports takes or offers a transfer. After
 the release, the ports behave as listed below.
@@ -1122,9 +1136,12 @@ values.
 
 During the reset ``STATUS.PIX_RESET`` and ``STATUS.CONFIG_BUSY`` read 1, and
 the other status registers keep the last snapshot taken before the reset.
-Configuration writes are held in the APB domain. After the release the held
-configuration is sent to the pixel domain, and within 250 ns of the release of
-the pin the status registers show the cleared counters.
+Events (``LIST_DONE``, ``LIST_LOST`` and the error flags) raised within
+8 A + 4 P (195 ns, section 5.6) before the assertion of ``pix_rst_n`` may be
+lost, because the snapshot that carries them is dropped. Configuration writes
+are held in the APB domain. After the release the held configuration is sent
+to the pixel domain, and within 250 ns of the release of the pin the status
+registers show the cleared counters.
 
 10.3 APB reset alone
 --------------------
@@ -1136,11 +1153,11 @@ after the release. The status registers read 0 until the first snapshot after
 the release, at most 200 ns after the release of the pin.
 
 The pixel domain keeps running. The frame in progress, its list and the star
-stream go on, and the pixel-domain counters keep their values. The reset
-configuration (``ENABLE`` 0) is sent to the pixel domain during the reset or
-within 250 ns of the release, or 550 ns if the stripes are taking their frame
-markers then. Frame markers that arrive after that are refused as STRAY until
-``ENABLE`` is written again.
+stream go on, and the pixel-domain counters keep their values. The pixel
+domain keeps the last configuration that it received until the reset
+configuration (``ENABLE`` 0) arrives, within 250 ns of the release, or 550 ns
+if the stripes are taking their frame markers then. Frame markers that arrive
+after that are refused as STRAY until ``ENABLE`` is written again.
 
 11. Concurrent requests
 =======================
@@ -1185,8 +1202,8 @@ case in which two requests meet on one address or resource.
        without a median, including later tile rows of the running frame.
    * - Configuration arrives while the stripes take their frame markers
      - Held until all four stripes have started or the alignment window has
-       closed. A frame whose stripes may have sampled different values is
-       reported as ``ALIGN`` with an invalid list.
+       closed. The frame is reported as ``ALIGN`` with an invalid list
+       (section 5.4).
    * - APB write while a configuration transfer is in flight
      - Accepted without wait states or PSLVERR. The transfer in flight carries
        the values from its start, and a further transfer carries the latest

@@ -92,7 +92,9 @@ clear and the backgrounds of tile rows 0 and 1 are loaded. The banks are cleared
 after every pixel reset (512 cycles), because the memory contents are undefined
 after power-up and scan shift. A marker that arrives 1,000 cycles or more after
 the release of ``pix_rst_n``, once the configuration with ``ENABLE`` set has
-reached the pixel domain, is always accepted. The pixels of a frame whose marker
+reached the pixel domain, is always accepted. So is a marker that arrives
+1,000 cycles or more after an abort, or after ``ENABLE`` set again has reached
+the stripes with no frame open (``cfg_enable_in`` rising). The pixels of a frame whose marker
 is not accepted are STRAY (section 8).
 
 ``FRAME_ROWS``, ``OFFSET`` and ``BIN_SHIFT`` are sampled with the frame marker
@@ -895,10 +897,40 @@ FRAME_MAX record then keeps the flush pace of 7.6 cycles per class whatever the
 ring holds, and the bound holds for every load that the labels accept
 (section 5.2).
 
-That frame also sits at the edge of the labels. The closure scan may reach the
-first class that closes on a line up to one lap of 128 cycles late, so behind
-128 classes closing on the last line only about 105 new regions, starting after
-them at a pitch of 4 columns, are sure to find a label. The frame above passed
+That frame also sits at the edge of the labels. Let every label belong to a
+class that closes early while the last line is labelled, the classes being 4
+columns apart, and let new regions start after them at the same pitch. The
+closure scan steps one label per cycle, so it may reach the first of these
+classes up to one lap of ``LIVE_LABELS`` (N) cycles late. It then returns a
+label every 7 cycles, and every 8 cycles once the run updates of the new
+regions share the accumulator memory. The first new region comes about 4N
+cycles after the first closure, when about 3N / 7 labels have been returned.
+The new regions take a label every 4 cycles against one returned every 8, so
+these labels last for twice as many regions, and about 6N / 7 - 1 new regions
+are sure to find a label. The figures for the accepted sizes are given below.
+They were checked in a simulation of the region path at every phase of the
+scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - ``LIVE_LABELS``
+     - Lap (cycles)
+     - New regions sure to find a label
+   * - 64
+     - 64
+     - 54
+   * - 128
+     - 128
+     - 108
+   * - 192
+     - 192
+     - 64, all that fit
+
+At 192 labels only 64 new regions fit in the stripe behind the classes. All of
+them find a label, because an empty ring of 64 records (section 5.3) takes the
+first 64 gathers without waiting for a closure credit. The frame above passed
 without OVERFLOW in the top's testbench, where the scan happened to be early,
 and lost labels in the partition's. The scenes keep clear of that edge
 (section 12.2).
@@ -1008,9 +1040,12 @@ still completes its row. The aborted row's partial histogram is discarded. Both
 histogram banks are then cleared and the backgrounds of rows 0 and 1 are
 requested again before the next frame marker is accepted.
 
-An early frame marker that caused an abort does not start a frame. The
-partition resynchronises, so the frame that the marker starts is discarded as
-STRAY and processing resumes at the following frame marker. STRAY pixels
+The pixel that causes an abort (an early or misplaced frame marker, the line
+marker of a short line or a 1025th pixel) ends the frame and is not counted as
+STRAY. The pixels after it are STRAY until a frame marker is accepted. An early
+frame marker that caused an abort therefore does not start a frame. The
+partition resynchronises, so the pixels of the frame that the marker begins
+are discarded as STRAY and processing resumes at the following frame marker. STRAY pixels
 between frames do not mark the next frame's list invalid.
 
 OVERFLOW counts against the frame whose data it loses. OVERFLOW raised by the
@@ -1179,10 +1214,18 @@ arrival against its budget is given in the integration notes.
 
 The trunk is built against the routed partition's views, whose clock pin
 carries the root buffer of the partition's tree and its wire from the pin
-(0.076 pF). A view taken before the partition's tree carries the load of all
-its flops on that pin, and the top then reads a copy of it with the pin load
-set to 0.016 pF, the input of the sg13g2_buf_16 at the root of the
-partition's tree.
+(0.046 pF in the slow view of release 2.0's routed partition). A view taken
+before the partition's tree carries the load of all its flops on that pin,
+and the top then reads a copy of it with the pin load set to 0.016 pF, the
+input of the sg13g2_buf_16 at the root of the partition's tree.
+
+Each of the partition's slow, typical and fast views is written in a
+session of its own, from the parasitics that sign-off reads at that corner.
+The final DEF is extracted with the kit's nominal rules and the layout flow
+platform's LEFs, and the capacitance is scaled to the corner as for the
+trunk, with the resistance left nominal. The clock insertion, port loads and
+port arcs that the top reads from a view therefore rest on the same
+parasitics as the partition's own sign-off at that corner.
 
 The partition port budgets of section 10.5 assume that the mean arrival of a
 partition's registers equals that of the spine's. A difference shortens one
@@ -1250,16 +1293,16 @@ from what the pulse must clear, as listed below.
      - 100 ns
      - 100 ns
 
-The pipelines and both handshakes clear asynchronously, and each handshake
-recovers by itself after the release. The APB side holds its configuration
-request low for three cycles after an APB reset, and the pixel side holds its
-status request low for 16 cycles after a pixel reset, longer than the APB side
-takes to notice the reset. The silicon therefore needs no more than the reset
+The pipelines and the control flops of both handshakes clear asynchronously,
+and each handshake recovers by itself after the release. The APB side holds
+its configuration request low for three cycles after an APB reset, and the
+pixel side holds its status request low for 16 cycles after a pixel reset,
+longer than the APB side takes to notice the reset. The silicon therefore needs no more than the reset
 tree and the flops' minimum pulse, about 10 ns and 21 ns. The last row sets the
 length, because a flop whose reset net starts low at power-up sees no falling
 edge in a four-state simulation and clears only at a clock edge. The clock
-gates are held open during reset for the same reason. The 80 ns are rounded up
-to 100 ns.
+gates of registers with a reset are held open during reset for the same
+reason. The 80 ns are rounded up to 100 ns.
 
 9.4 Clock-domain crossings
 --------------------------
@@ -1275,6 +1318,17 @@ acknowledge has come back. The request passes a two-flop synchroniser
 (``sce_sync_bit``), and the receiver captures the data in a register enabled by
 the request's change and returns the acknowledge through another synchroniser.
 A third synchroniser brings the pixel domain's reset state to the APB side.
+
+The held data registers have no reset and their clock gates stay closed during
+reset. They are loaded only at the edge that toggles the request, so a reset
+of the source domain never changes a word that the receiver may be capturing.
+A reset drops its own side's request to 0, and the receiver may then capture
+the held word once more, which is harmless for the configuration. On the
+status side the APB side captures nothing while it sees the pixel reset, and it
+holds its acknowledge at 0 meanwhile, so the snapshot held before the reset is
+not captured after it and its events are not delivered twice. The snapshot in
+flight at the reset is dropped with its events. ``STATUS.CONFIG_BUSY`` includes
+the pixel-active flag itself, so it is set together with ``STATUS.PIX_RESET``.
 
 The crossing data is captured at least two cycles of the receiving clock after
 the request reaches its first synchroniser stage. The paths into the first
@@ -2226,12 +2280,16 @@ listed below.
        row whose background changes (R2-1, R2-2, R2-3, R2-5, R2-6). Label
        overflow in stripe 0 of frame 0.
 
-Five cases are written with the others but are not among the twelve runs,
+Seven cases are written with the others but are not among the twelve runs,
 which is the most the sign-off bench check takes. The cases of the repair
-tests (section 12.7) are left out of the runs as well. ``make bench-cases`` runs the
+tests of section 12.7 are left out of the runs as well. ``make bench-cases`` runs the
 first three on the same testbench. ``ring_full`` lies beyond the load of
 section 5.6, and ``flush_overflow`` sets ``ERRORS.OVERFLOW`` before the valid
-list of frame 0 completes, so both run only on the partition's testbench.
+list of frame 0 completes, so both run only on the partition's testbench. The
+last two run on the frame step testbench (``tb/repairs/frame_step/run.sh``),
+which adds to the scene's frames a frame that the stripes disagree on. It
+requires that frame's list within 20,000 cycles of its last line, and reads
+``PIXEL_COUNT`` to tell how many stripes took it.
 
 .. list-table::
    :header-rows: 1
@@ -2268,6 +2326,22 @@ list of frame 0 completes, so both run only on the partition's testbench.
      - Minimum blanking. Stripe 1 opens 128 classes on the last line of
        frame 0, and line 0 of frame 1 asks for 200 new labels during that
        flush, so frame 1 overflows while frame 0 stays valid (section 5.6).
+   * - ``frame_step``
+     - 2
+     - Minimum blanking, 20 stars in frame 0 and 25 in frame 1, some in every
+       stripe. Before frame 0 the bench sends two lines that both start with a
+       frame marker, 0, 8, 16 and 24 cycles apart between the stripes, and
+       clears ``ENABLE`` with a write that ends 20, 40, 50, 60 or 90 ns before
+       the first marker. A frame that only some stripes take must be reported
+       as ALIGN and EARLY with an invalid list of its own. Both later lists
+       must be exact, with no error bit from their first marker on.
+   * - ``frame_step_length``
+     - 3
+     - Minimum blanking with 20, 22 and 25 stars. The bench cuts the last line
+       of frame 0 short on stripe 1 (1000 pixels) or stripe 3 (500), so frame
+       1's marker aborts frame 0 there with LENGTH and is refused there. The
+       lists of frames 0 and 1 must be invalid, with LENGTH and ALIGN
+       reported, and frame 2 must have its exact list and no error bit.
 
 12.5 Partition bench
 --------------------
@@ -2495,15 +2569,16 @@ frame and is caught by the monitor alone.
 12.7 Repair tests
 -----------------
 
-Each repair test checks one rule at the ports of a level, with a scene that
-the runs of section 12.4 do not hold. It lives in ``tb/repairs/NAME/`` with
-its testbench and a ``run.sh``, which builds the bench, runs it and prints
-``REPAIR PASS NAME`` or ``REPAIR FAIL NAME: reason`` as its last line. It
-exits with 0 only on a pass, and a time-out, a crash or a missing result is a
-failure. ``RTL_DIR`` selects the RTL under test (``rtl/`` by default) and
-``BUILD_DIR`` the build folder (``build/repairs/NAME``). The scenes are
-written by ``make_cases.py`` with the other cases, and their star lists and
-records come from the model. The tests are listed below.
+Each repair test checks one rule at the ports of a level. It lives in
+``tb/repairs/NAME/`` with its testbench and a ``run.sh``, which builds the
+bench, runs it and prints ``REPAIR PASS NAME`` or ``REPAIR FAIL NAME: reason``
+as its last line. It exits with 0 only on a pass, and a time-out, a crash or a
+missing result is a failure. ``RTL_DIR`` selects the RTL under test (``rtl/``
+by default) and ``BUILD_DIR`` the build folder (``build/repairs/NAME``).
+``make repair-tests`` runs them all. Their scenes are written by
+``make_cases.py`` with the other cases, and their star lists and records come
+from the model. The frame step test is given in section 12.4. The tests of the
+seam join and of the frame end are listed below.
 
 .. list-table::
    :header-rows: 1
