@@ -836,6 +836,114 @@ def flush_overflow():
     return scene
 
 
+def seam_unions_scene(name, description, regions, right_end=225):
+    """Nested regions over seam 0 whose stripe-0 parts close while stripe 1 still gathers 100
+    bars, so every region holds a union slot of the merge table until its stripe-1 part lands."""
+    scene = SceneFile(name, description)
+    scene.config(1, 2, 16, 0, 60)
+    scene.timing(64)
+    scene.sky(60)
+    scene.noise(0, 0)
+
+    scene.text()
+    scene.comment('stripe 1: 100 bars at x = 1100 + 8i on lines 190 to 225, value 200 + 3i, gathered ahead')
+    scene.comment('of the stripe-1 parts of the regions below')
+    for index in range(100):
+        scene.rect(-1, 1100 + 8 * index, 190, 1100 + 8 * index, 225, 200 + 3 * index)
+
+    scene.text()
+    scene.comment(f'{regions} regions over seam 0: region k has a bar on line 200 + 3k from x = 1020 - 2(7 - k)')
+    if right_end == 225:
+        scene.comment('to x = 1027 + 2(7 - k) and a leg under each end down to line 225, value 400 + 10k')
+    else:
+        scene.comment(f'to x = 1027 + 2(7 - k), a left leg down to line 225 and a right leg down to line {right_end},')
+        scene.comment('value 400 + 10k')
+    for k in range(8 - regions, 8):
+        first = 1020 - 2 * (7 - k)
+        last = 1027 + 2 * (7 - k)
+        line = 200 + 3 * k
+        scene.rect(-1, first, line, last, line, 400 + 10 * k)
+        scene.rect(-1, first, line + 1, first, 225, 400 + 10 * k)
+        scene.rect(-1, last, line + 1, last, right_end, 400 + 10 * k)
+    return scene
+
+
+@case
+def seam_unions():
+    return seam_unions_scene('seam_unions', 'eight unions open at once in the merge table', 8)
+
+
+@case
+def seam_unions_seven():
+    return seam_unions_scene('seam_unions_seven', 'seven unions open at once in the merge table', 7)
+
+
+@case
+def seam_unions_link():
+    scene = seam_unions_scene('seam_unions_link', 'a LINK record while eight unions are open', 7, 240)
+    scene.text()
+    scene.comment('The stripe-1 parts stay open to line 240, so seven unions stay open from line 226 on. An')
+    scene.comment('eighth region over seam 1 has its bar on line 205 (x 2040..2055), a stripe-1 leg at x 2040')
+    scene.comment('down to line 225 and a stripe-2 leg at x 2055 down to line 240. On line 236 its stripe-2')
+    scene.comment('part reaches back to the seam (x 2048..2055) and meets a pixel at x 2047, a second contact')
+    scene.comment('run that makes stripe 2 send a LINK record while all eight unions are open.')
+    scene.rect(-1, 2040, 205, 2055, 205, 480)
+    scene.rect(-1, 2040, 206, 2040, 225, 480)
+    scene.rect(-1, 2055, 206, 2055, 240, 480)
+    scene.rect(-1, 2048, 236, 2054, 236, 480)
+    scene.dot(-1, 2047, 236, 480)
+    return scene
+
+
+def last_line_pause_scene(stripe):
+    """Regions over both seams of one stripe on its last lines, for a bench that pauses that
+    stripe inside its last line while the other stripes end the frame."""
+    scene = SceneFile(f'last_line_pause{stripe}', f'regions over both seams of stripe {stripe} on the last lines')
+    scene.flat(2)
+
+    scene.text()
+    scene.comment('one star inside each stripe')
+    for index in range(4):
+        scene.spot(-1, 1024 * index + 300 + 40 * index, 100 + 20 * index, 1500 + 100 * index, 2)
+
+    left = 1024 * stripe
+    right = 1024 * (stripe + 1)
+    scene.text()
+    scene.comment(f'6 x 2 over the left seam of stripe {stripe} on lines 254 and 255 (x {left - 3}..{left + 2}),')
+    scene.comment(f'6 x 1 over its right seam on line 255 (x {right - 3}..{right + 2})')
+    scene.rect(-1, left - 3, 254, left + 2, 255, 600)
+    scene.rect(-1, right - 3, 255, right + 2, 255, 700)
+    return scene
+
+
+@case
+def last_line_pause1():
+    return last_line_pause_scene(1)
+
+
+@case
+def last_line_pause2():
+    return last_line_pause_scene(2)
+
+
+@case
+def timeout_status():
+    scene = SceneFile('timeout_status', 'frame after a frame end that waited out its neighbour bits')
+    scene.flat(2)
+    scene.comment('Written for a partition bench on stripe 1 that stops the neighbour bits of frame 0 part')
+    scene.comment('way down and sends the marker of frame 1 soon after the last pixel of frame 0.')
+
+    scene.text()
+    scene.comment('stars inside stripe 1 and on both of its seams, early and late in the frame')
+    for index in range(3):
+        scene.spot(-1, 1200 + 250 * index, 60 + 70 * index, 1500 + 100 * index, 2)
+    scene.rect(-1, 1022, 40, 1025, 42, 600)
+    scene.rect(-1, 2046, 90, 2049, 91, 650)
+    scene.rect(-1, 1022, 228, 1025, 230, 700)
+    scene.rect(-1, 2046, 240, 2049, 242, 750)
+    return scene
+
+
 def stripe_stars(scene, frame, count, first_value):
     """Rects of 3 x 2 pixels dealt over the four stripes, clear of the seams and of lines 0 to 9."""
     for index in range(count):
