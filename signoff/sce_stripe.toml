@@ -4,6 +4,10 @@
 include = "signoff/sce_stripe.limits.toml"
 design  = "designs/sce_stripe.json"
 
+# The gate-level runs of the routed partition take over the default time-out
+# of 20 minutes a run (first_star and workload in release 2.0's RTL)
+patience = 4
+
 [files]
 synth = "build/sce_stripe/synth/sce_stripe.v"
 def   = "build/sce_stripe/final/sce_stripe.def"
