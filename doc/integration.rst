@@ -150,9 +150,7 @@ clock-arrival-bad`` narrows the window to 50 ps and expects the failure.
 Flat timing reads the routed netlists of both levels, the sign-off SPEF of
 each level stitched at the partition pins, and the top's functional SDC, with
 5% derates at the slow and fast corners. Every path through a partition pin is
-a crossing, named by the pin it crosses. The edge bits at the outer side of
-the image (``u_stripe0/edge_left_fg_out`` and ``u_stripe3/edge_right_fg_out``)
-drive nothing at the top and are not timed.
+a crossing, named by the pin it crosses.
 
 The kit holds two revisions of the standard-cell Liberty: its own (0.1.4),
 which the flow and the hand-off views read, and the layout flow platform's

@@ -866,11 +866,13 @@ The ports are listed below.
    * - ``edge_left_fg_out``
      - out
      - 1
-     - Foreground of local column 0 on that line.
+     - Foreground of local column 0 on that line. High with
+       ``edge_right_fg_out`` and without ``edge_valid_out`` to mark the frame
+       end, low in every other cycle without a line (section 9.3).
    * - ``edge_right_fg_out``
      - out
      - 1
-     - Foreground of local column 1023 on that line.
+     - Foreground of local column 1023 on that line, and the frame-end mark.
    * - ``edge_nbr_valid_in``
      - in
      - 1
@@ -878,7 +880,8 @@ The ports are listed below.
    * - ``edge_left_nbr_in``
      - in
      - 1
-     - Column 1023 of the left neighbour on that line, 0 for stripe 0.
+     - Column 1023 of the left neighbour on that line, 0 for stripe 0. Inverted
+       without ``edge_nbr_valid_in`` when a neighbour has gone (section 9.3).
    * - ``edge_right_nbr_in``
      - in
      - 1
@@ -958,17 +961,30 @@ Each completed tile row gives eight medians, at most one per cycle on
 -------------
 
 After the last pixel of every processed line, the partition pulses
-``edge_valid_out`` with the foreground of its columns 0 and 1023. The top keeps
-a one-entry holding register for each source. For stripe k it pulses
-``edge_nbr_valid_in`` once both neighbour bits of the next line are present,
-with stripe k - 1's column 1023 on ``edge_left_nbr_in`` and stripe k + 1's
-column 0 on ``edge_right_nbr_in``. The outer bits of stripes 0 and 3 are 0 and
-always present. The holding registers fed by stripe k are cleared when stripe k
-reports ``sta_frame_start_out``. At its frame end a partition waits at most 128
-cycles for the neighbour bits of its last line, and then goes on without them
-and reports OVERFLOW (specification, section 6.5). Where that frame end
-finishes after the next frame marker, the overflow reaches only the old
-frame's FRAME_END record, and ``sta_error_out`` does not pulse for it
+``edge_valid_out`` with the foreground of its columns 0 and 1023. When its
+frame ends, after the last line or at an abort, it raises ``edge_left_fg_out``
+and ``edge_right_fg_out`` together for one cycle with ``edge_valid_out`` low.
+This frame-end mark follows the bits of the frame's last processed line. Both
+bits are low in every other cycle without a line.
+
+The top keeps a one-entry holding register for each source. For stripe k it
+pulses ``edge_nbr_valid_in`` once both neighbour bits of the next line are
+present, with stripe k - 1's column 1023 on ``edge_left_nbr_in`` and stripe
+k + 1's column 0 on ``edge_right_nbr_in``. The outer bits of stripes 0 and 3
+are 0 and always present. Between pulses both inputs hold their values. A
+source that has marked its frame end and has no bit left in its register has
+gone, until its next ``sta_frame_start_out``. The top then discards the bits
+from the other side of stripe k and inverts ``edge_left_nbr_in`` once with
+``edge_nbr_valid_in`` low. A held bit stays over its own source's next
+``sta_frame_start_out``.
+
+A partition waits for the neighbour bits of each line until they arrive. It
+goes on without them and reports OVERFLOW when its next line has also
+finished, when a neighbour has gone, or while its last lines still wait 128
+cycles after its seam keys unit has taken the next frame start, which is 8
+cycles after ``sta_frame_start_out`` (specification, section 6.5). Where that
+frame end finishes after the next frame marker, the overflow reaches only the
+old frame's FRAME_END record, and ``sta_error_out`` does not pulse for it
 (specification, section 8).
 
 9.4 Records and credits

@@ -411,13 +411,13 @@ of the ending frame, at minimum blanking.
    * - Event
      - Cycles
    * - Flush start, after the neighbour bits and line-end step of the last line
-     - 32 measured, about 200 at the 128-cycle timeout
+     - 32 measured, about 220 beside a neighbour that never ends its frame
    * - First pixel of the next frame
      - 65
    * - Earliest early closure of a class of the next frame, on its line 1
      - about 1,160
-   * - Margin before the flush start, at the timeout
-     - about 960
+   * - Margin before the flush start, beside a neighbour that never ends
+     - about 940
 
 After the flush the order is held by logic. The steps from the FRAME_END write
 to the first gather of a class of the new frame are given below.
@@ -532,15 +532,15 @@ mirror on the right). A contact run ends at the first line with ``C[y] = 0`` or
 at the frame end. Both partitions see this from the same bits, so they derive
 the same key without exchanging labels.
 
-Each partition reports its column 0 and column 1023 bits after every line. The
-top forwards them through a one-entry holding register per source and pulses
-``edge_nbr_valid_in`` when both bits of a line are present. Stripe 0 always has
-a left bit of 0 and stripe 3 a right bit of 0. The registers fed by stripe k are
-cleared when stripe k reports a frame start. A partition learns its neighbour's
-bit of line y only after line y ends, so a class's closure at the end of line y
-waits until the bits of line y are applied. At its frame end a partition waits
-for the bits of its last lines only for a bounded time (section 6.5), and the
-flush then closes every class.
+Each partition reports its column 0 and column 1023 bits after every line, and
+marks its frame end on the same outputs after the bits of its last line. The
+top forwards the bits through a one-entry holding register per source and
+pulses ``edge_nbr_valid_in`` when both bits of a line are present. Stripe 0
+always has a left bit of 0 and stripe 3 a right bit of 0. A partition learns
+its neighbour's bit of line y only after line y ends, so a class's closure at
+the end of line y waits until the bits of line y are applied. A partition waits
+for the bits of every line, its last lines included, as long as its neighbours
+may still send them (section 6.5), and the flush then closes every class.
 
 6.2 Keys of a class
 -------------------
@@ -566,9 +566,10 @@ sums. A union goes to the divider once every key in it has been finished on both
 sides. After all four FRAME_END records of a frame, an incomplete union is sent
 with the error flag and sets ``ERRORS.SEAM``, so the merge table always empties.
 
-If a neighbour aborts its frame, the waiting partition's closures stall until
-its own frame end, possibly with OVERFLOW. That frame's list is invalid in any
-case.
+If a neighbour aborts its frame, the top reports it to the waiting partition
+once the neighbour's last bits have been forwarded. The partition processes
+its remaining lines of the frame without the bits and raises OVERFLOW. That
+frame's list is invalid in any case.
 
 6.4 Record landing and merge
 ----------------------------
@@ -667,14 +668,34 @@ lane without a closed class carries no sums and leaves with zero sums.
 The edge bits of each finished line wait in a queue of two lines for the
 neighbour bits of the same line, which arrive in a queue of 4. The line-end
 step of a side takes a few cycles, or more while merges take the shared table
-ports. At its frame end a partition waits at most 128 cycles for the neighbour
-bits of its last lines, which covers the start skew of 32 cycles and the
-exchange at the top.
+ports. A line waits for its neighbour bits however late a neighbour's line
+ends. It goes on without them when the next line has also finished, or once
+the top has reported that a neighbour has gone.
 
-A frame end that waits out this timeout can finish after the next frame
-marker, as it does beside a stripe that aborted its frame. The neighbour bits
-of the new frame are then accepted from its marker, and the bits left over
-from the old frame are discarded once its last line has been processed.
+The top keeps a flag for each holding register that is set when the register's
+source marks its frame end and cleared when that source reports its next frame
+start. A source whose flag is set and whose register is empty has gone, since
+it has ended or aborted its frame and sends no more bits of it. The other
+side's bits of that frame can then never be paired. The top discards them and
+reports the gone neighbour once to the partition (interface, section 9.3). A
+held bit is kept over its own source's next frame start, because the other
+neighbour may still be in its last line.
+
+The input rules bound the wait at the frame end. A neighbour ends its frame
+before its next frame marker, or aborts it there with EARLY, and that marker
+lies within 32 cycles of the partition's own (section 2.1). With at least 64
+cycles of blanking ahead of it, the neighbour's last pixel comes at least 32
+cycles before the partition's next frame marker, and its bits or the report
+reach the seam keys unit about 15 cycles after that pixel. While a next frame
+follows, the wait therefore ends before the next frame marker. Without one, it
+lasts as long as the neighbour's last line. A neighbour whose valid stays low
+for good breaks these rules. The partition then goes on without its bits 128
+cycles after the seam keys unit has seen its own next frame start, which keeps
+the flush start well ahead of the next frame's first closures (section 5.6).
+
+A frame end can finish after the next frame marker. The neighbour bits of the
+new frame are then accepted from its marker, and the bits left over from the
+old frame are discarded once its last line has been processed.
 
 Each of the following raises OVERFLOW:
 
@@ -683,7 +704,8 @@ Each of the following raises OVERFLOW:
 * a merge that makes a LINK record finds the seam record queue full;
 * a neighbour bit arrives while 4 are queued;
 * a line is processed without its neighbour bits, because the next line has
-  also finished or the 128 cycles after the frame end have passed;
+  also finished, a neighbour has gone, or 128 cycles have passed since the
+  seam keys unit saw the next frame start;
 * a line finishes while two lines already wait.
 
 7. Star records and list

@@ -507,10 +507,17 @@ module sce_labeller #(
       frame_start_out      <= 1'b0;
       frame_done_out       <= 1'b0;
     end else begin
-      line_done_out   <= 1'b0;
-      edge_valid_out  <= 1'b0;
-      frame_start_out <= v3 & fs3;
-      frame_done_out  <= frame_end3;
+      line_done_out     <= 1'b0;
+      frame_start_out   <= v3 & fs3;
+      frame_done_out    <= frame_end3;
+
+      // Both edge bits high without valid mark the frame end to the top.
+      // It follows the last line's bits, because the frame end trails the
+      // last pixel through the threshold stage.
+      edge_valid_out    <= 1'b0;
+      edge_left_fg_out  <= frame_end3;
+      edge_right_fg_out <= frame_end3;
+
       if (v3 && first3) begin
         left_fg    <= fg3;
         left_label <= label3;

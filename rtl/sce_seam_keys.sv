@@ -131,6 +131,9 @@ module sce_seam_keys #(
   logic [1:0]             nbr_rd;
   logic [1:0]             nbr_wr;
   logic                   nbr_accept;
+  logic                   nbr_last_left;
+  logic                   nbr_mark;
+  logic                   nbr_gone;
   logic                   frame_open;
 
   // Previous processed line
@@ -158,7 +161,7 @@ module sce_seam_keys #(
   logic        force_line;
   logic        nbr_pop;
 
-  assign force_line = line_valid[1] ||
+  assign force_line = line_valid[1] || nbr_gone ||
                       (fe_state == FE_LINES && fe_timer == 8'd0);
   assign le_start   = le_state == LE_IDLE && line_valid[0] && fe_state != FE_FLUSH &&
                       (nbr_count != 0 || force_line);
@@ -208,11 +211,13 @@ module sce_seam_keys #(
   logic nbr_overflow;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      nbr_count  <= '0;
-      nbr_rd     <= '0;
-      nbr_wr     <= '0;
-      nbr_accept <= 1'b0;
-      frame_open <= 1'b0;
+      nbr_count     <= '0;
+      nbr_rd        <= '0;
+      nbr_wr        <= '0;
+      nbr_accept    <= 1'b0;
+      nbr_last_left <= 1'b0;
+      nbr_gone      <= 1'b0;
+      frame_open    <= 1'b0;
       for (int q = 0; q < 4; q++) begin
         nbr_bits[q] <= '0;
       end
@@ -231,6 +236,16 @@ module sce_seam_keys #(
       end else if (keys_final_out && !frame_open) begin
         nbr_accept <= 1'b0;
       end
+
+      // A neighbour that has gone sends no more bits for the lines of this
+      // frame, so they are processed without them until the frame end
+      nbr_last_left <= edge_left_nbr_in;
+      if (keys_final_out) begin
+        nbr_gone <= 1'b0;
+      end else if (nbr_mark && nbr_accept) begin
+        nbr_gone <= 1'b1;
+      end
+
       if ((frame_start_in && fe_state == FE_IDLE) || keys_final_out) begin
         nbr_count <= '0;
         nbr_rd    <= '0;
@@ -249,6 +264,7 @@ module sce_seam_keys #(
     end
   end
   assign nbr_overflow = edge_nbr_valid_in & nbr_accept & (nbr_count == 3'd4);
+  assign nbr_mark     = ~edge_nbr_valid_in & (edge_left_nbr_in ^ nbr_last_left);
 
   // ---------------------------------------------------------------------------
   // Contact of the current side
@@ -809,7 +825,7 @@ module sce_seam_keys #(
           end
         end
         FE_LINES: begin
-          if (fe_timer != 0) begin
+          if (fe_timer != 0 && frame_open) begin
             fe_timer <= fe_timer - 8'd1;
           end
           if (!line_valid[0] && le_state == LE_IDLE) begin

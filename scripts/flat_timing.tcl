@@ -189,7 +189,7 @@ proc crossing_pins {instance direction} {
   return $found
 }
 
-# An edge bit at the outer side of the image drives nothing at the top
+# An output pin that drives nothing at the top carries no path
 proc outside_loads {instance pin} {
   set count 0
   foreach net [get_nets -quiet -of_objects $pin] {
