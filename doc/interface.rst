@@ -982,10 +982,10 @@ A partition waits for the neighbour bits of each line until they arrive. It
 goes on without them and reports OVERFLOW when its next line has also
 finished, when a neighbour has gone, or while its last lines still wait 128
 cycles after its seam keys unit has taken the next frame start, which is 8
-cycles after ``sta_frame_start_out`` (specification, section 6.5). Where that
-frame end finishes after the next frame marker, the overflow reaches only the
-old frame's FRAME_END record, and ``sta_error_out`` does not pulse for it
-(specification, section 8).
+cycles after ``sta_frame_start_out`` (specification, section 6.5). An
+OVERFLOW of the last lines of a frame after its end pulses ``sta_error_out``
+only before the next ``sta_frame_start_out``, and it always reaches that
+frame's FRAME_END record (specification, section 8).
 
 9.4 Records and credits
 -----------------------
@@ -1073,8 +1073,9 @@ RIGHT keys of stripe 3.
 one-cycle pulses. The top lands them in flops, counts the frame, and sets the
 sticky ``ERRORS`` bits through the status transfer (section 5.5). An error
 pulse counts against the frame that the stripe started last, and only while
-that frame is open at the top. An OVERFLOW pulse during a frame-end flush
-therefore counts against the next frame, and the FRAME_END record of the
+that frame is open at the top. An error of a frame that has ended pulses only
+before the next ``sta_frame_start_out``. An OVERFLOW pulse during a frame-end
+flush therefore counts against the next frame, and the FRAME_END record of the
 flushed frame does not carry it (section 11).
 
 10. Resets

@@ -1036,10 +1036,11 @@ STRAY and processing resumes at the following frame marker. STRAY pixels
 between frames do not mark the next frame's list invalid.
 
 OVERFLOW counts against the frame whose data it loses. OVERFLOW raised by the
-last lines of a frame after the next frame has started marks the old frame's
-list invalid through its FRAME_END record. It sets no ``ERRORS`` bit and
-leaves the new frame's list valid. OVERFLOW raised while a partition flushes a
-frame can lose only data of the next frame (section 5.6). It pulses
+last lines of a frame after its end marks that frame's list invalid through
+its FRAME_END record. It pulses ``sta_error_out`` only before the next frame's
+``sta_frame_start_out``. From the cycle of that pulse on it sets no ``ERRORS``
+bit and leaves the new frame's list valid. OVERFLOW raised while a partition
+flushes a frame can lose only data of the next frame (section 5.6). It pulses
 ``sta_error_out``, sets ``ERRORS.OVERFLOW`` and marks the next frame's list
 invalid, and the flushed frame's FRAME_END record does not carry it. Because
 ``ERRORS`` is not kept per frame, its OVERFLOW bit can already be set when the

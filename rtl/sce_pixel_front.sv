@@ -30,6 +30,7 @@ module sce_pixel_front (
   output logic        abort_out,
 
   output logic        frame_open_out,
+  output logic        frame_accept_out,
   output logic        enable_out,
   output logic [11:0] offset_out,
   output logic [4:0]  rows_out,
@@ -211,6 +212,7 @@ module sce_pixel_front (
   end
 
   assign sta_frame_start_out = px_frame_start_out;
+  assign frame_accept_out    = start;
 
   // The line counter takes the line of every pixel that leaves, so it serves
   // as the line of the pixel stage

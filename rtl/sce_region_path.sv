@@ -32,7 +32,8 @@ module sce_region_path #(
   output logic [95:0] rec_data_out,
   input  logic        rec_credit_in,
   input  logic        rec_seam_credit_in,
-  output logic        overflow_out
+  output logic        overflow_out,
+  output logic        end_overflow_out
 );
 
   // ---------------------------------------------------------------------------
@@ -393,9 +394,11 @@ module sce_region_path #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      overflow_out <= 1'b0;
+      overflow_out     <= 1'b0;
+      end_overflow_out <= 1'b0;
     end else begin
-      overflow_out <= overflow_labels | overflow_queue | overflow_keys;
+      overflow_out     <= overflow_labels | overflow_queue | overflow_keys;
+      end_overflow_out <= overflow_end;
     end
   end
 

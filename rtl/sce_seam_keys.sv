@@ -857,24 +857,21 @@ module sce_seam_keys #(
   // ---------------------------------------------------------------------------
   logic ending;
   logic line_overflow;
-  logic next_open;
 
   assign ending        = fe_state == FE_LINES || fe_state == FE_RUNS;
-  assign next_open     = frame_open | frame_start_in;
   assign line_overflow = (le_alloc & ~free_found) | nbr_overflow | le_no_holder |
                          (le_start & force_line & (nbr_count == 0));
 
-  // Line-end overflow after the frame end belongs to the ending frame. It is
-  // kept off the status once the next frame is open, because the top would
-  // count it against the new frame, and reaches the old list through the
-  // frame-end record instead.
+  // Line-end overflow after the frame end belongs to the ending frame and
+  // leaves on end_overflow_out alone. The partition's status stage decides
+  // against the reported frame start whether it may still pulse.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow_out     <= 1'b0;
       end_overflow_out <= 1'b0;
     end else begin
       overflow_out     <= (m_link & ~seam_space_in) | (line_done_in & line_valid[1] & ~le_pop) |
-                          (line_overflow & ~(ending & next_open));
+                          (line_overflow & ~ending);
       end_overflow_out <= line_overflow & ending;
     end
   end

@@ -92,6 +92,7 @@ module sce_stripe #(
   logic        front_frame_end;
   logic        abort;
   logic        frame_open;
+  logic        frame_accept;
   logic        enable;
   logic [11:0] offset;
   logic [4:0]  rows;
@@ -124,6 +125,7 @@ module sce_stripe #(
     .px_frame_end_out    (front_frame_end),
     .abort_out           (abort),
     .frame_open_out      (frame_open),
+    .frame_accept_out    (frame_accept),
     .enable_out          (enable),
     .offset_out          (offset),
     .rows_out            (rows),
@@ -269,6 +271,7 @@ module sce_stripe #(
   // Region path
   // -------------------------------------------------------------------------
   logic overflow;
+  logic end_overflow;
 
   sce_region_path #(
     .LIVE_LABELS (LIVE_LABELS)
@@ -298,7 +301,8 @@ module sce_stripe #(
     .rec_data_out       (rec_data_out),
     .rec_credit_in      (credit),
     .rec_seam_credit_in (seam_credit),
-    .overflow_out       (overflow)
+    .overflow_out       (overflow),
+    .end_overflow_out   (end_overflow)
   );
 
   // -------------------------------------------------------------------------
@@ -306,11 +310,14 @@ module sce_stripe #(
   // -------------------------------------------------------------------------
   logic overflow_q;
 
+  // Overflow of an ending frame's last lines pulses only ahead of the next
+  // frame's sta_frame_start_out, since the top counts a pulse against the
+  // frame started last. It always reaches the old frame's FRAME_END record.
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       overflow_q <= 1'b0;
     end else begin
-      overflow_q <= overflow;
+      overflow_q <= overflow | (end_overflow & ~frame_open & ~frame_accept);
     end
   end
 

@@ -30,7 +30,8 @@ module sce_region_path #(
   output logic [95:0] rec_data_out,
   input  logic        rec_credit_in,
   input  logic        rec_seam_credit_in,
-  output logic        overflow_out
+  output logic        overflow_out,
+  output logic        end_overflow_out
 );
 
   // Loop the neighbour and credit inputs back so the bench sees the port flops
@@ -53,6 +54,8 @@ module sce_region_path #(
       overflow_out      <= px_valid_in & px_fg_in & (&px_weight_in);
     end
   end
+
+  assign end_overflow_out = 1'b0;
 
   logic unused;
   assign unused = ^{LIVE_LABELS, scan_en, test_mode, px_col_in, px_line_in, px_first_in, px_last_in,
