@@ -394,13 +394,18 @@ module top_control_tb;
 
   // Neighbour bit monitor
   logic [1:0] nbr_seen[4][$];
+  int         nbr_marks[4] = '{0, 0, 0, 0};
+  logic [3:0] left_nbr_last = '0;
 
   always @(posedge pix_clk) begin
     for (int k = 0; k < 4; k++) begin
       if (nbr_valid[k]) begin
         nbr_seen[k].push_back({left_nbr[k], right_nbr[k]});
+      end else if (left_nbr[k] !== left_nbr_last[k]) begin
+        nbr_marks[k]++;
       end
     end
+    left_nbr_last = left_nbr;
   end
 
   // =========================================================================

@@ -41,6 +41,28 @@
     sta_frame_start = '0;
   endtask
 
+  // One line end of the given stripes, with their column 0 and 1023 bits
+  task automatic edge_line(input logic [3:0] stripes, input logic [3:0] left, input logic [3:0] right);
+    pix_drive_edge();
+    edge_valid    = stripes;
+    edge_left_fg  = left & stripes;
+    edge_right_fg = right & stripes;
+    pix_drive_edge();
+    edge_valid    = '0;
+    edge_left_fg  = '0;
+    edge_right_fg = '0;
+  endtask
+
+  // Frame-end mark: both edge bits high without valid
+  task automatic edge_mark(input logic [3:0] stripes);
+    pix_drive_edge();
+    edge_left_fg  = stripes;
+    edge_right_fg = stripes;
+    pix_drive_edge();
+    edge_left_fg  = '0;
+    edge_right_fg = '0;
+  endtask
+
   task automatic stripe_end(input logic [3:0] stripes);
     pix_drive_edge();
     sta_frame_end = stripes;
@@ -520,6 +542,7 @@
     configure(32'h01, 32'd2, 32'd16, 32'd0);
     for (int k = 0; k < 4; k++) begin
       nbr_seen[k].delete();
+      nbr_marks[k] = 0;
     end
 
     // Eight lines, stripes out of step by up to 30 cycles
@@ -535,12 +558,14 @@
         pix_drive_edge();
         for (int k = 0; k < 4; k++) begin
           edge_valid[k]    = cycle == skew[k];
-          edge_left_fg[k]  = left_bits[line][k];
-          edge_right_fg[k] = right_bits[line][k];
+          edge_left_fg[k]  = edge_valid[k] & left_bits[line][k];
+          edge_right_fg[k] = edge_valid[k] & right_bits[line][k];
         end
       end
       pix_drive_edge();
-      edge_valid = '0;
+      edge_valid    = '0;
+      edge_left_fg  = '0;
+      edge_right_fg = '0;
       pix_cycles(20);
     end
     pix_cycles(10);
@@ -548,6 +573,7 @@
     for (int k = 0; k < 4; k++) begin
       check(nbr_seen[k].size() == 8,
             $sformatf("stripe %0d got %0d neighbour pulses", k, nbr_seen[k].size()));
+      check(nbr_marks[k] == 0, $sformatf("stripe %0d got %0d gone reports from lines", k, nbr_marks[k]));
       for (int line = 0; line < 8 && nbr_seen[k].size() > 0; line++) begin
         logic [1:0] expected;
         logic [1:0] got;
@@ -559,31 +585,44 @@
       end
     end
 
-    // A frame start of the source discards its pending bit
-    pix_drive_edge();
-    edge_valid[1]    = 1'b1;
-    edge_left_fg[1]  = 1'b1;
-    edge_right_fg[1] = 1'b1;
-    pix_drive_edge();
-    edge_valid = '0;
+    // A held bit stays over its own source's frame start
+    edge_line(4'h2, 4'h2, 4'h2);
     pix_cycles(4);
     check(nbr_seen[1].size() == 0 && nbr_seen[2].size() == 0, "neighbour pulse without both bits");
     check(nbr_seen[0].size() == 1, $sformatf("stripe 0 needs only its right neighbour (%0d %0d %0d %0d)",
                                              nbr_seen[0].size(), nbr_seen[1].size(), nbr_seen[2].size(), nbr_seen[3].size()));
     nbr_seen[0].delete();
     stripe_start(4'h2);
-    pix_drive_edge();
-    edge_valid[2]    = 1'b1;
-    edge_left_fg[2]  = 1'b0;
-    edge_right_fg[2] = 1'b0;
-    edge_valid[0]    = 1'b1;
-    edge_right_fg[0] = 1'b0;
-    pix_drive_edge();
-    edge_valid = '0;
     pix_cycles(4);
-    check(nbr_seen[1].size() == 1, "stripe 1 missing its pulse");
-    check(nbr_seen[2].size() == 0, "stripe 2 used a bit cleared by a frame start");
-    check(nbr_seen[3].size() == 1, "stripe 3 missing its pulse");
+    edge_line(4'h8, 4'h0, 4'h0);
+    pix_cycles(4);
+    check(nbr_seen[2].size() == 1, "stripe 2 lost the bit held over stripe 1's frame start");
+    if (nbr_seen[2].size() == 1) begin
+      check(nbr_seen[2][0] == 2'b10, $sformatf("stripe 2 neighbour bits %b, expected 10", nbr_seen[2][0]));
+    end
+    nbr_seen[2].delete();
+
+    // A source that ends its frame with an empty register has gone
+    edge_mark(4'h2);
+    pix_cycles(6);
+    check(nbr_marks[0] == 1 && nbr_marks[2] == 1 && nbr_marks[1] == 0 && nbr_marks[3] == 0,
+          $sformatf("gone reports %0d %0d %0d %0d, expected 1 0 1 0",
+                    nbr_marks[0], nbr_marks[1], nbr_marks[2], nbr_marks[3]));
+    edge_line(4'h8, 4'h8, 4'h0);
+    pix_cycles(4);
+    check(nbr_seen[2].size() == 0, "stripe 2 paired a bit with a source that has gone");
+    check(nbr_marks[2] == 1, "stripe 2 got the gone report more than once");
+
+    // The source is back from its next frame start
+    stripe_start(4'h2);
+    pix_cycles(4);
+    edge_line(4'hA, 4'h0, 4'hA);
+    pix_cycles(4);
+    check(nbr_seen[2].size() == 1, "stripe 2 missing its pulse after stripe 1's frame start");
+    if (nbr_seen[2].size() == 1) begin
+      check(nbr_seen[2][0] == 2'b10, $sformatf("stripe 2 neighbour bits %b, expected 10", nbr_seen[2][0]));
+    end
+    check(nbr_seen[0].size() == 1, "stripe 0 missing its pulse after stripe 1's frame start");
     stripe_end(4'hF);
     for (int k = 0; k < 4; k++) begin
       nbr_seen[k].delete();
