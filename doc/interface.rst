@@ -981,7 +981,7 @@ from the other side of stripe k and inverts ``edge_left_nbr_in`` once with
 A partition waits for the neighbour bits of each line until they arrive. It
 goes on without them and reports OVERFLOW when its next line has also
 finished, when a neighbour has gone, or while its last lines still wait 128
-cycles after its seam keys unit has taken the next frame start, which is 8
+cycles after its seam keys unit has taken the next frame start, about 8
 cycles after ``sta_frame_start_out`` (specification, section 6.5). An
 OVERFLOW of the last lines of a frame after its end pulses ``sta_error_out``
 only before the next ``sta_frame_start_out``, and it always reaches that
