@@ -984,10 +984,13 @@ pulses ``edge_nbr_valid_in`` once both neighbour bits of the next line are
 present, with stripe k - 1's column 1023 on ``edge_left_nbr_in`` and stripe
 k + 1's column 0 on ``edge_right_nbr_in``. The outer bits of stripes 0 and 3
 are 0 and always present. Between pulses both inputs hold their values. A
-source that has marked its frame end and has no bit left in its register has
-gone, until its next ``sta_frame_start_out``. The top then discards the bits
-from the other side of stripe k and inverts ``edge_left_nbr_in`` once with
-``edge_nbr_valid_in`` low. A held bit stays over its own source's next
+source that has marked its frame end, or has started no frame since the
+reset, and has no bit left in its register has gone, until its next
+``sta_frame_start_out``. The top then discards the bits
+from the other side of stripe k and inverts ``edge_left_nbr_in`` with
+``edge_nbr_valid_in`` low. While the source stays gone, the inversion is
+repeated after each line end of stripe k, so a partition whose neighbour
+never took its frame is told too. A held bit stays over its own source's next
 ``sta_frame_start_out``.
 
 A partition waits for the neighbour bits of each line until they arrive. It

@@ -688,10 +688,14 @@ the top has reported that a neighbour has gone.
 
 The top keeps a flag for each holding register that is set when the register's
 source marks its frame end and cleared when that source reports its next frame
-start. A source whose flag is set and whose register is empty has gone, since
+start. The flag is also set by the reset, since no source then has a frame
+open. A source whose flag is set and whose register is empty has gone, since
 it has ended or aborted its frame and sends no more bits of it. The other
 side's bits of that frame can then never be paired. The top discards them and
-reports the gone neighbour once to the partition (interface, section 9.3). A
+reports the gone neighbour to the partition, and reports it again after each
+of the partition's line ends while the neighbour stays gone, since a
+neighbour that refused the partition's frame stays gone from its previous
+frame end (interface, section 9.3). A
 held bit is kept over its own source's next frame start, because the other
 neighbour may still be in its last line.
 

@@ -55,6 +55,8 @@ module sce_edge_exchange (
   // left in its register is gone, and the other side's bits of that frame can
   // then never be paired, so they are discarded. A held bit is kept over its
   // own source's next frame marker, since the other side may still send it.
+  // After reset no source has a frame open, so every inner source starts as
+  // ended.
   logic [3:0] left_full;
   logic [3:0] left_bit;
   logic [3:0] left_ended;
@@ -120,10 +122,10 @@ module sce_edge_exchange (
     if (!rst_n) begin
       left_full     <= '0;
       left_bit      <= '0;
-      left_ended    <= '0;
+      left_ended    <= 4'b1110;
       right_full    <= '0;
       right_bit     <= '0;
-      right_ended   <= '0;
+      right_ended   <= 4'b0111;
       gone_q        <= '0;
       nbr_valid_out <= '0;
       left_nbr_out  <= '0;
@@ -163,8 +165,11 @@ module sce_edge_exchange (
         end
 
         // The bits hold between pulses. A change of the left bit without
-        // valid tells the partition that a neighbour has gone.
-        gone_q[k]        <= gone[k];
+        // valid tells the partition that a neighbour has gone. A neighbour
+        // that never started the partition's frame stays gone from its last
+        // frame end, so the report is given again after each line end of the
+        // partition, by which time its seam keys unit has taken the frame.
+        gone_q[k]        <= gone[k] & ~edge_valid[k];
         nbr_valid_out[k] <= fire[k];
         if (fire[k]) begin
           left_nbr_out[k]  <= (k == 0) ? 1'b0 : left_value[k];

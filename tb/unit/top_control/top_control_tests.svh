@@ -540,6 +540,10 @@
     $display("TEST edge");
 
     configure(32'h01, 32'd2, 32'd16, 32'd0);
+
+    // After reset every source counts as ended until its first frame start
+    stripe_start(4'hF);
+    pix_cycles(4);
     for (int k = 0; k < 4; k++) begin
       nbr_seen[k].delete();
       nbr_marks[k] = 0;
@@ -623,6 +627,23 @@
       check(nbr_seen[2][0] == 2'b10, $sformatf("stripe 2 neighbour bits %b, expected 10", nbr_seen[2][0]));
     end
     check(nbr_seen[0].size() == 1, "stripe 0 missing its pulse after stripe 1's frame start");
+
+    // A neighbour that refuses the next frame stays gone from its last frame
+    // end, and stripe 2 is told again after its own line end
+    for (int k = 0; k < 4; k++) begin
+      nbr_seen[k].delete();
+      nbr_marks[k] = 0;
+    end
+    edge_mark(4'h2);
+    pix_cycles(6);
+    check(nbr_marks[2] == 1, $sformatf("stripe 2 got %0d gone reports at stripe 1's end", nbr_marks[2]));
+    stripe_start(4'hD);
+    pix_cycles(4);
+    check(nbr_marks[2] == 1, "stripe 2 told again before its own line end");
+    edge_line(4'h4, 4'h0, 4'h0);
+    pix_cycles(4);
+    check(nbr_marks[2] == 2, $sformatf("stripe 2 got %0d gone reports after its line end, expected 2",
+                                       nbr_marks[2]));
     stripe_end(4'hF);
     for (int k = 0; k < 4; k++) begin
       nbr_seen[k].delete();
