@@ -9,8 +9,8 @@ Radville-SCE integration notes
 1. Block
 ========
 
-``sce_top`` is a hard block of 7848.00 x 1568.70 um (5.0:1) that contains the
-spine and four instances of the partition ``sce_stripe`` (1637.76 x 1350.72 um
+``sce_top`` is a hard block of 7285.44 x 1455.30 um (5.0:1) that contains the
+spine and four instances of the partition ``sce_stripe`` (1497.12 x 1237.32 um
 each).
 It is placed in R0 between the detector receiver to the north and the attitude
 processor to the south, so that the stripe inputs face the receiver and the
