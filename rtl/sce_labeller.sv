@@ -853,13 +853,16 @@ module sce_labeller #(
   // The frame parity of a label loads with its root. A merge joins two
   // classes of the same frame, so it rewrites the parity with its own value.
   logic [$clog2(N)-1:0] root_write;
-  logic                 frame_entry [N];
   assign root_write = !run_start         ? lidx(run_label) :
                       (win_left != NONE) ? lidx(win_left)  : lidx(pick_label);
 
+  // Each parity bit is a scalar of its own entry, not an element of an
+  // unpacked array. The sign-off reader flattens such an array with element 0
+  // at the top bit, so its register names would pair with the wrong entries.
   for (genvar entry = 0; entry < N; entry++) begin : g_root
     logic root_load;
     logic root_clk;
+    logic entry_parity;
 
     assign root_load = (merge_now & (root[entry] == lidx(merge_lose))) | alloc_hot[entry];
 
@@ -872,15 +875,15 @@ module sce_labeller #(
 
     always_ff @(posedge root_clk or negedge rst_n) begin
       if (!rst_n) begin
-        root[entry]        <= $clog2(N)'(entry);
-        frame_entry[entry] <= 1'b0;
+        root[entry]  <= $clog2(N)'(entry);
+        entry_parity <= 1'b0;
       end else begin
-        root[entry]        <= root_write;
-        frame_entry[entry] <= parity_now;
+        root[entry]  <= root_write;
+        entry_parity <= parity_now;
       end
     end
 
-    assign frame_of[entry] = frame_entry[entry];
+    assign frame_of[entry] = entry_parity;
   end
 
   // ---------------------------------------------------------------------------

@@ -102,8 +102,8 @@ edits = {
                    '  assign max_parity_out   = parity ^ mutated;\n', None),
     # new labels tagged with the other frame parity
     'frame_tag': ('sce_labeller.sv', 'u_region_path.u_labeller',
-                  "        frame_entry[entry] <= parity_now;\n",
-                  "        frame_entry[entry] <= parity_now ^ mutated;\n",
+                  "        entry_parity <= parity_now;\n",
+                  "        entry_parity <= parity_now ^ mutated;\n",
                   '  logic parity_now;\n'),
     # early closures released while the seam keys unit holds the previous frame's flush
     'early_release': ('sce_labeller.sv', 'u_region_path.u_labeller',
