@@ -59,36 +59,44 @@ names changed and no other line different: 26,685 cells, 5,331 registers,
 3. Results
 ==========
 
-The comparison was run on synthesized netlists written to a DEF without
-placement, through a private copy of the partition's sign-off configuration
-whose files name them. The table below lists the runs before and after the
-mend.
+The mended RTL was synthesized and laid out to GDS with the project's flow
+(``make stripe-gds``, 9.6 minutes), and the comparison ran on that layout
+with the partition's own configuration (``signoff run signoff/sce_stripe.toml
+--only rtl``). For a comparison on equal terms, both RTL versions were also
+checked on their synthesized netlists, written to a DEF without placement
+and named in a private copy of that configuration. The table below lists the
+runs before and after the mend.
 
 .. table:: Comparison with the RTL and benches
 
    ============================================  =====================  ==================
    Run                                           Release RTL            Mended RTL
    ============================================  =====================  ==================
-   ``rtl``, partition, routed (release run)      FAIL, 512 of 5328      not run
+   ``rtl``, partition, routed                    FAIL, 512 of 5328      PASS, 7 of 7 items
    ``rtl``, partition, synthesized netlist       FAIL, 512 of 5328      PASS, 7 of 7 items
    ``rtl``, labeller alone                       FAIL, 512 of 2534      PASS, 6 of 6 items
    ``bench``, partition configuration            not run                PASS, 15 of 15
    Region path unit testbench, 11 cases          PASS, 11 of 11         PASS, 11 of 11
+   ``equiv``, routed against synthesized         PASS (release run)     PASS, 6 of 6 items
+   ``frame_tag`` mutant, top testbench           not run                caught
    ============================================  =====================  ==================
 
-The failing counts are registers whose next states differ. On the mended
-RTL the partition comparison proves all but 43 of 17,178 compare points,
-which rest on random cycles. These are the products and sums ``product3``,
-``p1_low`` and ``p2_iy``. The points of ``cand_root``, ``le_root`` and
-``px_fg_out``, left undecided beside the failing registers before, are now
-proved.
+The failing counts are registers whose next states differ, and the routed
+failure is the release run's. On the mended RTL the partition comparison
+proves all but 41 of 17,178 compare points on the routed netlist (43 on the
+synthesized one), which rest on random cycles. These are the products and
+sums ``product3``, ``p1_low`` and ``p2_iy``. The points of ``cand_root``,
+``le_root`` and ``px_fg_out``, left undecided beside the failing registers
+before, are now proved.
+
+The ``frame_tag`` mutant (``make record-rules-bad``), moved to the new
+line, still trips the frame parity assertion in stripe 1.
 
 4. Not checked
 ==============
 
-The comparison was not run on a routed layout of the mended RTL, because
-the back end was not rebuilt. The release run had already proved its routed
-netlist equal to its synthesized one, and the mended synthesis differs from
-that one in register names alone. Coverage, mutants and the gate-level
-benches were not run again. The ``frame_tag`` mutant was moved to the new
-line but not run.
+On the new layout only the comparisons with the RTL and with the
+synthesized netlist were run. Timing, coverage, the other mutants and the
+gate-level benches were not run again. The flow's own figures for it are a
+setup slack of 0.894 ns at the slow corner and a hold slack of 0.101 ns at
+the fast corner, with no routing faults.

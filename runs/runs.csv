@@ -62,3 +62,4 @@ r02,both,release 2.0 RTL: synthesis 26511 and 17153 cells (25636 and 16641 logic
 p20,sce_stripe,release 2.0 RTL (synthesis 26511 cells),1497.12x1237.32,routed and read by sign-off (18 checks; trial for release 2.0),0.509 (sign-off),0.0,0.035 (sign-off),4 gcell edges (global route),0,613735,t31_release2_trial.rst
 t31,sce_top,release 2.0 RTL (synthesis 17185 cells) on the p20 partition,7285.44x1455.30,routed and read by sign-off (16 checks; trunk balanced in the flow; trial for release 2.0),0.912 (sign-off),0.0,0.098 (sign-off),13 gcell edges (global route),0,708636,t31_release2_trial.rst
 v01,sce_stripe,release 2.0 routed partition (release run at 7706177),1497.12x1237.32,timing views written from sign-off's corner parasitics (three corners; view check passed),,,,,,,v01_view_parasitics.rst
+r04,sce_stripe,mended RTL (synthesis 26685 cells; parity registers renamed),1497.12x1237.32,routed; comparison with the RTL and equivalence only,0.894 (flow),,0.101 (flow),,0,,r04_parity_names.rst
