@@ -79,6 +79,7 @@ runs before and after the mend.
    Region path unit testbench, 11 cases          PASS, 11 of 11         PASS, 11 of 11
    ``equiv``, routed against synthesized         PASS (release run)     PASS, 6 of 6 items
    ``frame_tag`` mutant, top testbench           not run                caught
+   Equivalence, placed netlist against the RTL   EQUIVALENT             EQUIVALENT
    ============================================  =====================  ==================
 
 The failing counts are registers whose next states differ, and the routed
@@ -89,14 +90,17 @@ sums ``product3``, ``p1_low`` and ``p2_iy``. The points of ``cand_root``,
 ``le_root`` and ``px_fg_out``, left undecided beside the failing registers
 before, are now proved.
 
-The ``frame_tag`` mutant (``make record-rules-bad``), moved to the new
-line, still trips the frame parity assertion in stripe 1.
+The equivalence of the placed netlist with the RTL (``make stripe-equiv``,
+for the release with its own placed netlist and RTL) leaves registers free
+rather than pairing them by name, and so it passed on both. The ``frame_tag``
+mutant (``make record-rules-bad``), moved to the new line, still trips the
+frame parity assertion in stripe 1.
 
 4. Not checked
 ==============
 
 On the new layout only the comparisons with the RTL and with the
-synthesized netlist were run. Timing, coverage, the other mutants and the
+synthesized netlist and the equivalence of its placement were run. Timing, coverage, the other mutants and the
 gate-level benches were not run again. The flow's own figures for it are a
 setup slack of 0.894 ns at the slow corner and a hold slack of 0.101 ns at
 the fast corner, with no routing faults.
