@@ -152,6 +152,12 @@ reset cleared ``status_hold`` 0.45 ns after its edge and reached the capture
 gate's enable at 0.74 ns, while the capture flops clocked at 1.48 ns after
 ``apb_clk``.
 
+On main after the merges (commit 6406cf6), nine of the ten planted faults
+of ``make bench-cases-bad`` were run again on the partition bench, each in a
+run of its own: every one failed its runs with its own message, as before
+the repairs. The tenth (``frame_end_error`` on ``flush_overflow``) and
+``make record-rules-bad`` were not run again.
+
 3. Cost
 =======
 
