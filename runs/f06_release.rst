@@ -14,9 +14,9 @@ edge exchange, documents, a unit bench and a run record, and no input of the
 partition (``designs/sce_stripe.json`` does not list the edge exchange). The
 partition's layout and sign-off run therefore belong to both commits, and the
 top was synthesized and laid out from ``fda7c8f`` by the content stamps of the
-same make. The run did not end inside the session: the partition's sign-off
-run ended with two failed checks, and the top's release run was stopped
-where section 3 says.
+same make. Both sign-off runs ended, the partition's with two failed checks
+and the top's with one that follows from them, and the own checks that come
+after them were stopped at the end of the session (section 3).
 
 An earlier attempt at commit ``7706177`` (release 2.0 without the repairs)
 was stopped after the partition's gate-level simulation had failed on
@@ -87,29 +87,30 @@ routed first and balanced in the flow, and the metal-only trunk stage used no
 cell and changed no wire. The flow's last reading gives setup +0.951 ns at
 the slow corner and hold +0.100 ns at the fast one.
 
-The top's release run passed every check that had ended when the session's
-runs were stopped, 27 in all::
+The top's release run ended::
 
-   PASS lock, size, design, structure, placement, antenna, grid, crossings,
-        parasitics, electrical, slack, corners, equiv, clocks, constrained,
-        exceptions, sdc, bench (16 of 16), coverage, rtl (7 of 7), drc, lvs,
-        macros, power, routing, ir, gatesim (24 of 24)
+   SIGNOFF FAIL sce_top (not signed off): 30 passed; failed: levels;
+   not applicable: frozen, rebuilt, faults
 
-The record run on the same layout gives slow setup +0.997 ns, fast hold
-+0.107 ns, synthesis 17,633 cells, die 7285.44 x 1455.30 um (10.60 mm2) and
-typical power 135.6 mW with the four partitions (206.0 mW in release 1.3).
+``levels`` failed only because it reads the partition's run, whose verdict
+is FAIL. The other 30 checks passed, among them the bench (16 of 16),
+gate-level simulation (24 of 24), ``rtl`` (7 of 7), DRC, LVS, mutants (27
+of 30 and 16 of 20, bars 26 and 14), coverage (98.2% of lines, 97.4% of
+branches) and ``record`` (18 of 18). Slow setup slack is +0.997 ns, fast hold
+slack +0.107 ns, clock skew 0.280 ns, IR drop 0.511%, and typical power
+135.6 mW with the four partitions (206.0 mW in release 1.3), on a die of
+7285.44 x 1455.30 um (10.60 mm2) with 17,633 cells after synthesis.
 
 3. Not run
 ==========
 
-``mutants``, ``levels``, ``goals`` and ``record`` of the top's release run had
-not ended when the runs were stopped at the end of the session, so the top
-has no verdict. ``levels`` reads the partition's run, which failed. The rest
-of ``make signoff`` did not run on f06's layouts: the trunk checks, the
-feed-point check, scan shift, the TopMetal2 and reset checks, the repair
-tests, the own flat timing, clock report, clock arrival and layout targets,
-the view check, the hand-off and the integration notes' tables. The
-integration notes' generated tables and clock arrival figures therefore
+The own checks of ``make signoff`` began after the top's run and were
+stopped at the end of the session, after the two verdict checks had failed
+on the partition's verdict and the top's: the trunk checks, the feed-point
+check, scan shift, the TopMetal2 and reset checks, the repair tests, the own
+flat timing, clock report, clock arrival and layout targets, the view check,
+the hand-off and the integration notes' tables did not run on f06's layouts.
+The integration notes' generated tables and clock arrival figures therefore
 remain those of release 1.3.
 
 After the run, the labeller's frame parity was moved from an unpacked array
