@@ -360,39 +360,56 @@ signoff-own:
 # Both runs are release runs, so the run that signs the design off is also
 # the release, and the hand-off views and the integration notes' tables are
 # made from the same layouts.
+#
+# The partition's run takes most of the time, so the top is laid out up to
+# its GDS and the checks that read no sign-off run are made beside it. The
+# trunk stage, the top's run and the checks that read the runs' reports and
+# parasitics follow once it has ended. Each group of checks has its own log
+# folder; the target fails if either group has a failure.
 
 SIGNOFF_JOBS  ?= 12
 SIGNOFF_FLAGS ?= --release
 
+SIGNOFF_EARLY := \
+	xcheck=make\ xcheck \
+	bench_cases=make\ bench-cases \
+	bench_bad=make\ bench-cases-bad \
+	rules_bad=make\ record-rules-bad \
+	repairs=make\ repair-tests \
+	tm2=make\ check-tm2 \
+	power_sources=make\ power-sources-check \
+	power_sources_bad=make\ power-sources-check-bad \
+	scan_stripe=make\ scan-shift-stripe \
+	scan_top=make\ scan-shift-top
+
+SIGNOFF_LATE := \
+	stripe_verdict="grep -q '\"verdict\": *\"\(PASS\|OPEN\)\"' $(SIGNOFF_OUT)/stripe_full/report.json" \
+	top_verdict="grep -q '\"verdict\": *\"\(PASS\|OPEN\)\"' $(SIGNOFF_OUT)/top_full/report.json" \
+	trunk_check=make\ top-trunk-check \
+	trunk_check_bad=make\ top-trunk-check-bad \
+	trunk_unchanged=make\ top-trunk-unchanged \
+	trunk_unchanged_bad=make\ top-trunk-unchanged-bad \
+	own=make\ signoff-own \
+	handoff=make\ handoff \
+	handoff_bad=make\ handoff-check-bad \
+	views=make\ check-views \
+	views_bad=make\ check-views-bad \
+	clock_arrival=make\ clock-arrival \
+	clock_arrival_bad=make\ clock-arrival-bad \
+	integration_docs=make\ integration-docs
+
 signoff: stripe-back-end stripe-picture
-	signoff run signoff/sce_stripe.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/stripe_full || true
-	$(MAKE) top-back-end top-picture
-	signoff run signoff/sce_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/top_full || true
-	bash scripts/run_checks.sh $(BUILD)/signoff_own \
-	  stripe_verdict="grep -q '\"verdict\": *\"\(PASS\|OPEN\)\"' $(SIGNOFF_OUT)/stripe_full/report.json" \
-	  top_verdict="grep -q '\"verdict\": *\"\(PASS\|OPEN\)\"' $(SIGNOFF_OUT)/top_full/report.json" \
-	  trunk_check=make\ top-trunk-check \
-	  trunk_check_bad=make\ top-trunk-check-bad \
-	  trunk_unchanged=make\ top-trunk-unchanged \
-	  trunk_unchanged_bad=make\ top-trunk-unchanged-bad \
-	  power_sources=make\ power-sources-check \
-	  power_sources_bad=make\ power-sources-check-bad \
-	  scan_stripe=make\ scan-shift-stripe \
-	  scan_top=make\ scan-shift-top \
-	  tm2=make\ check-tm2 \
-	  xcheck=make\ xcheck \
-	  bench_cases=make\ bench-cases \
-	  bench_bad=make\ bench-cases-bad \
-	  rules_bad=make\ record-rules-bad \
-	  repairs=make\ repair-tests \
-	  own=make\ signoff-own \
-	  handoff=make\ handoff \
-	  handoff_bad=make\ handoff-check-bad \
-	  views=make\ check-views \
-	  views_bad=make\ check-views-bad \
-	  clock_arrival=make\ clock-arrival \
-	  clock_arrival_bad=make\ clock-arrival-bad \
-	  integration_docs=make\ integration-docs
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/sce_stripe.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/stripe_full \
+	  > $(SIGNOFF_OUT)/stripe_full.log 2>&1 & stripe=$$!; \
+	$(MAKE) top-gds top-picture; \
+	bash scripts/run_checks.sh $(BUILD)/signoff_own/early $(SIGNOFF_EARLY); early=$$?; \
+	wait $$stripe; cat $(SIGNOFF_OUT)/stripe_full.log; \
+	$(MAKE) top-back-end top-picture; \
+	signoff run signoff/sce_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/top_full; \
+	bash scripts/run_checks.sh $(BUILD)/signoff_own/late $(SIGNOFF_LATE); late=$$?; \
+	echo "own checks: early group $$([ $$early -eq 0 ] && echo PASS || echo FAIL), late group $$([ $$late -eq 0 ] && echo PASS || echo FAIL)"; \
+	[ $$early -eq 0 ] && [ $$late -eq 0 ]
 
 .PHONY: signoff
 
