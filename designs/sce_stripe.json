@@ -70,7 +70,7 @@
       "+test=blanking",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=apb",
-      "+test=stall",
+      "+test=key_slots",
       "+test=errors",
       "+test=review"
     ]

@@ -989,6 +989,39 @@ def frame_step_length():
     return scene
 
 
+@case
+def key_slots():
+    scene = SceneFile('key_slots', 'a class whose second contact run takes a key slot two above its first')
+    scene.flat(1)
+    scene.comment('Stripe 0 holds the shapes against seam 0 (x 1023 | 1024). A class that already holds a key')
+    scene.comment('gets a second contact run, whose key slot is the lowest free one; the seam record that links')
+    scene.comment('the two keys is what joins the region across both runs.')
+    shapes = [
+        # X: bar x 980..1023 on line 90 with a leg at x 980 down to line 98, one pixel x 1024
+        (980, 90, 1023, 90, 300), (980, 91, 980, 98, 300), (1024, 90, 1024, 90, 310),
+        # O: bar x 990..1023 on line 95 with a leg at x 990 down to line 150, one pixel x 1024
+        (990, 95, 1023, 95, 320), (990, 96, 990, 150, 320), (1024, 95, 1024, 95, 330),
+        # T: bar x 1000..1001 on lines 100 to 140, teeth x 1002..1023 on lines 104 and 124,
+        # one pixel x 1024 beside each tooth
+        (1000, 100, 1001, 140, 340), (1002, 104, 1023, 104, 340), (1002, 124, 1023, 124, 340),
+        (1024, 104, 1024, 104, 350), (1024, 124, 1024, 124, 360),
+    ]
+
+    scene.text()
+    scene.comment('X takes key slot 0 on line 90 and holds it until it closes on line 99; O takes slot 1 on')
+    scene.comment('line 95 and holds it while its leg is open. The first tooth of T takes slot 0 again on line')
+    scene.comment('104, and the second, on line 124, takes slot 2; T then links its two keys.')
+    for x0, y0, x1, y1, value in shapes:
+        scene.rect(-1, x0, y0, x1, y1, value)
+
+    scene.text()
+    scene.comment('the same shapes mirrored about seam 2 (x 3071 | 3072), so that stripe 3 holds them on its')
+    scene.comment('left side')
+    for x0, y0, x1, y1, value in shapes:
+        scene.rect(-1, 4095 - x1, y0, 4095 - x0, y1, value + 5)
+    return scene
+
+
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
