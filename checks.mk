@@ -332,6 +332,7 @@ power-sources-check:
 	python3 scripts/power_sources.py $(TOP_FINAL)/sce_top.def signoff/sce_top_base.toml --check
 
 power-sources-check-bad:
+	mkdir -p $(OWN)
 	perl -pe 's/(TopMetal2 6000 \+ SHAPE RING \( \d+ )(\d+)( \) \( \d+ )(\d+)/$$2 > 100000 ? $$1 . ($$2 + 1000) . $$3 . ($$4 + 1000) : $$&/e' \
 	  $(TOP_FINAL)/sce_top.def > $(OWN)/bad_ring.def
 	! python3 scripts/power_sources.py $(OWN)/bad_ring.def signoff/sce_top_base.toml --check > $(OWN)/power_sources_bad.log 2>&1
