@@ -75,9 +75,13 @@ foreach port [all_inputs] {
   incr ports
 }
 
+# A partition's clock tree arcs are added to the latency at its clock pin,
+# because its registers are sinks of the model. Without the option the timer
+# still picks the sink by the whole latency but prints only the part up to
+# the pin, so the top read a partition pin as its latest sink.
 foreach clock [all_clocks] {
   set source [get_full_name [lindex [get_property $clock sources] 0]]
-  with_output_to_variable text [list report_clock_latency -clock $clock -digits 6]
+  with_output_to_variable text [list report_clock_latency -clock $clock -digits 6 -include_internal_latency]
   foreach {edge tag} {rise {rise -> rise} fall {fall -> fall}} {
     set at [string first $tag $text]
     if {$at < 0} continue
