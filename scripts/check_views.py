@@ -12,11 +12,14 @@ import sys
 CORNER_SCALES = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 
 # A view matches its reading where every port load lies within 0.2 fF and
-# 0.5%, and every clock insertion and clock-to-output arc within 5 ps. The
-# late arcs of the layout tool's model read up to 3 ps above the timer's.
+# 0.5%, and every clock insertion and clock-to-output arc within 5 ps. A late
+# arc may also read above its reading by 0.3% of the arrival, because the
+# layout tool's model puts its late arcs above the timer's, never below, by up
+# to 0.23% on the top's longest paths (11 ps at slow).
 LOAD_LIMIT_PF = 0.0002
 LOAD_SHARE = 0.005
 DELAY_LIMIT_NS = 0.005
+LATE_SHARE = 0.003
 
 
 def fail(message):
@@ -255,7 +258,10 @@ def main():
         modelled = at_load(*view["clock_to_output"][key], load)
         compared["clock_to_output"] += 1
         largest["clock_to_output"] = max(largest["clock_to_output"], abs(modelled - arrival))
-        if abs(modelled - arrival) > DELAY_LIMIT_NS:
+        above = DELAY_LIMIT_NS
+        if key[2] == "max":
+            above = max(DELAY_LIMIT_NS, LATE_SHARE * arrival)
+        if modelled - arrival > above or arrival - modelled > DELAY_LIMIT_NS:
             misses["clock_to_output"].append((abs(modelled - arrival), "%s from %s %s %s clock to output %.4f ns in the view, "
                                               "%.4f ns in the reading" % (key + (modelled, arrival))))
 
