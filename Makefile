@@ -617,8 +617,10 @@ check-views:
 	    $(HANDOFF)/sce_stripe/sce_stripe_$$corner.lib) || status=1; \
 	done; exit $$status
 
-# The bad input is the partition's slow view written from the nominal
-# extraction, with the capacitance left unscaled at the slow corner
+# The bad inputs are the partition's slow view written from the nominal
+# extraction, with the capacitance left unscaled at the slow corner, and the
+# top's typical view written over the partition's slow view, which puts the
+# partition's registers and outputs late
 check-views-bad:
 	rm -rf $(VIEW_CHECK)/bad
 	mkdir -p $(VIEW_CHECK)/bad
@@ -630,6 +632,17 @@ check-views-bad:
 	cat $(VIEW_CHECK)/bad/check.log
 	grep -q 'view check: FAIL sce_stripe_slow.lib: .* values differ' $(VIEW_CHECK)/bad/check.log
 	grep -q 'pix_clk max rise insertion' $(VIEW_CHECK)/bad/check.log
+	HANDOFF_DESIGN=sce_top HANDOFF_CORNER=typ HANDOFF_DB=$(HANDOFF_TOP_DB) \
+	  HANDOFF_SDC=$(HANDOFF)/sce_top/view_func.sdc HANDOFF_OUT=$(VIEW_CHECK)/bad \
+	  HANDOFF_SPEF=$(HANDOFF)/sce_top/sce_top_typ.spef HANDOFF_PARTITION_LIB=$(HANDOFF)/sce_stripe/sce_stripe_slow.lib \
+	  $(call layout_stage,scripts/handoff_views.tcl,$(VIEW_CHECK)/bad/views_top_typ.log)
+	! $(call check_view,sce_top,typ,$(VIEW_CHECK)/bad/sce_top_typ.lib,$(HANDOFF)/sce_top/sce_top.v,\
+	  $(HANDOFF)/sce_top/sce_top_typ.spef,$(HANDOFF)/sce_top/view_func.sdc,bad,\
+	  $(HANDOFF)/sce_stripe/sce_stripe_typ.lib) > $(VIEW_CHECK)/bad/check_top.log 2>&1
+	cat $(VIEW_CHECK)/bad/check_top.log
+	grep -q 'view check: FAIL sce_top_typ.lib: .* values differ' $(VIEW_CHECK)/bad/check_top.log
+	grep -q 'pix_clk max rise insertion' $(VIEW_CHECK)/bad/check_top.log
+	grep -q 'scan_out.* from pix_clk max .* clock to output' $(VIEW_CHECK)/bad/check_top.log
 
 include tools/xcheck.mk
 include tools/scan_shift.mk
