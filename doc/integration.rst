@@ -63,10 +63,15 @@ fail on exactly that pin.
 ``make check-views`` times each level with each corner's SPEF, without
 derates and port loads as the models are written, and fails when a model's
 port loads differ from that reading by more than 0.2 fF or 0.5%, or its clock
-insertion or clock-to-output arcs by more than 5 ps. The partition's views
-that the top reads are judged against the partition's sign-off run in the
-same way. ``make check-views-bad`` writes the partition's slow view from the
-unscaled extraction and expects the check to fail.
+insertion or clock-to-output arcs by more than 5 ps. A late clock-to-output
+arc may also lie above the reading by up to 0.3% of the arrival, because the
+layout tool writes its late arcs slightly pessimistic. The top's clock
+insertion runs to the partitions' registers through their models' clock tree
+arcs, as in the top's model. The partition's views that the top reads are
+judged against the partition's sign-off run in the same way. ``make
+check-views-bad`` writes the partition's slow view from the unscaled
+extraction, and the top's typical view over the partition's slow view, and
+expects the check to fail on both.
 
 2. Pins
 =======

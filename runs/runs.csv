@@ -66,3 +66,4 @@ r04,sce_stripe,mended RTL (synthesis 26685 cells; parity registers renamed),1497
 r03,both,release 2.0 RTL with seven repairs (tests fail before and pass after),,simulation (repair tests; unit benches; top and partition benches),,,,,,,r03_repairs.rst
 f06,sce_stripe,release 2.0 with repairs (synthesis 26681 cells),1497.12x1237.32,release sign-off run: 28 passed; rtl and mutants failed (25 of 30),0.985 (sign-off),0.0,0.039 (sign-off; shift),0,0,619645,f06_release.rst
 f06,sce_top,release 2.0 with repairs (synthesis 17633 cells) on the f06 partition,7285.44x1455.30,release sign-off run: 30 passed; levels failed on the partition's verdict,0.997 (sign-off),0.0,0.107 (sign-off),0,0,714229,f06_release.rst
+v02,sce_top,release 2.0 with repairs: hand-off views of a full build at de4b6a6,7285.44x1455.30,view check of both levels (nine views passed; both bad inputs failed),,,,,,,v02_top_views.rst
