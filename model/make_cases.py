@@ -24,6 +24,9 @@ RING_STRIPE = 2
 FLAT_SKY = 100
 FLAT_OFFSET = 20
 
+# Sky and BG_INIT of the frame_queue case
+QUEUE_SKY = 120
+
 
 def case(function):
     CASES[function.__name__] = function
@@ -57,10 +60,10 @@ class SceneFile:
     def noise(self, amplitude, seed):
         self.text(f'noise {amplitude} {seed}')
 
-    def flat(self, frames, rows=2, blank=99):
-        self.config(frames, rows, FLAT_OFFSET, 0, FLAT_SKY)
-        self.timing(blank)
-        self.sky(FLAT_SKY)
+    def flat(self, frames, rows=2, blank=99, level=FLAT_SKY, skews=(0, 0, 0, 0)):
+        self.config(frames, rows, FLAT_OFFSET, 0, level)
+        self.timing(blank, skews)
+        self.sky(level)
         self.noise(0, 0)
 
     def spot(self, frame, x, y, amplitude, radius):
@@ -944,13 +947,13 @@ def timeout_status():
     return scene
 
 
-def stripe_stars(scene, frame, count, first_value):
+def stripe_stars(scene, frame, count, first_value, line_pitch=37):
     """Rects of 3 x 2 pixels dealt over the four stripes, clear of the seams and of lines 0 to 9."""
     for index in range(count):
         stripe = index % 4
         row = index // 4
         x = 1024 * stripe + 120 + 110 * row + 23 * frame
-        y = 12 + 37 * row + 11 * stripe + 5 * frame
+        y = 12 + line_pitch * row + 11 * stripe + 5 * frame
         scene.rect(frame, x, y, x + 2, y + 1, first_value + 13 * index)
 
 
@@ -986,6 +989,36 @@ def frame_step_length():
     stripe_stars(scene, 0, 20, 300)
     stripe_stars(scene, 1, 22, 700)
     stripe_stars(scene, 2, 25, 1100)
+    return scene
+
+
+@case
+def frame_queue():
+    scene = SceneFile('frame_queue', 'a frame that starts while two earlier frames are at the top')
+    scene.comment('Written for the frame_queue repair bench. The last line of frame 0 closes 240 single pixels,')
+    scene.comment('whose CLOSURE records reach the divider until about 5,000 cycles after its last pixel.')
+    scene.comment('Frame 1 is aborted by the marker of frame 2 after its first line, and frame 3 starts on the')
+    scene.comment('line after that marker, about 2,250 cycles after the last pixel of frame 0, while the records')
+    scene.comment('of frames 0 and 1 are still at the top. Frames 4 and 5 follow at minimum blanking. Every')
+    scene.comment('median equals BG_INIT, so the lists do not depend on which frames a stripe took.')
+    scene.flat(6, blank=64, level=QUEUE_SKY, skews=(0, 3, 5, 8))
+    scene.event(1, 'early', 1)
+
+    scene.text()
+    scene.comment('frame 0: 20 rects, and single pixels on line 255 at x = 1024k + 12 + 25i (i < 40) in')
+    scene.comment('stripes 0 to 2 and at x = 3078 + 10i (i < 100) in stripe 3, value 60 + 5((97j) mod 240)')
+    scene.comment('with j counting the 220 pixels from stripe 0 on')
+    stripe_stars(scene, 0, 20, 300)
+    columns = [1024 * stripe + 12 + 25 * index for stripe in range(3) for index in range(40)]
+    columns += [3072 + 6 + 10 * index for index in range(100)]
+    for rank, x in enumerate(columns):
+        scene.dot(0, x, 255, 60 + 5 * ((97 * rank) % 240))
+
+    scene.text()
+    scene.comment('frames 3, 4 and 5: 30, 25 and 22 rects')
+    stripe_stars(scene, 3, 30, 700, 25)
+    stripe_stars(scene, 4, 25, 1100, 25)
+    stripe_stars(scene, 5, 22, 500, 25)
     return scene
 
 
