@@ -7,23 +7,8 @@ module frame_step_tb;
   import sce_tb_scene::*;
 
   // =========================================================================
-  // Registers and fields
+  // Constants
   // =========================================================================
-
-  localparam logic [11:0] REG_CTRL        = 12'h004;
-  localparam logic [11:0] REG_FRAME_ROWS  = 12'h008;
-  localparam logic [11:0] REG_OFFSET      = 12'h00C;
-  localparam logic [11:0] REG_BG_INIT     = 12'h010;
-  localparam logic [11:0] REG_STATUS      = 12'h014;
-  localparam logic [11:0] REG_IRQ_STATUS  = 12'h018;
-  localparam logic [11:0] REG_ERRORS      = 12'h020;
-  localparam logic [11:0] REG_LIST_STATUS = 12'h024;
-  localparam logic [11:0] REG_DROP_COUNT  = 12'h028;
-  localparam logic [11:0] REG_PIXEL_COUNT = 12'h034;
-
-  localparam logic [5:0] ERROR_LENGTH = 6'b000001;
-  localparam logic [5:0] ERROR_EARLY  = 6'b000010;
-  localparam logic [5:0] ERROR_ALIGN  = 6'b010000;
 
   localparam longint PIX_PERIOD_PS = 8700;
   localparam longint APB_PERIOD_PS = 20000;
@@ -35,86 +20,13 @@ module frame_step_tb;
   localparam int     LIST_WAIT     = 40000;
   localparam int     FIRST_STAR_LIMIT = 2000;
 
-  // =========================================================================
-  // Clocks and ports
-  // =========================================================================
+  `include "sce_top_harness.svh"
+  `include "sce_top_lists.svh"
 
-  logic        pix_clk;
-  logic        apb_clk;
-  logic        pix_rst_n;
-  logic        apb_rst_n;
+  // Last rising APB edge, for the timed CTRL writes
+  longint apb_edge_ps;
 
-  logic [3:0][11:0] stripe_pixel;
-  logic [3:0]       stripe_valid;
-  logic [3:0]       stripe_line;
-  logic [3:0]       stripe_frame;
-
-  logic [63:0] star_data_out;
-  logic        star_valid_out;
-  logic        star_last_out;
-
-  logic        apb_psel_in;
-  logic        apb_penable_in;
-  logic        apb_pwrite_in;
-  logic [11:0] apb_paddr_in;
-  logic [31:0] apb_pwdata_in;
-  logic [31:0] apb_prdata_out;
-  logic        apb_pready_out;
-  logic        apb_pslverr_out;
-  logic        irq_out;
-  logic [20:0] scan_out;
-
-  initial begin
-    pix_clk = 1'b0;
-    #1.0;
-    forever #4.35 pix_clk = ~pix_clk;
-  end
-
-  initial begin
-    apb_clk = 1'b0;
-    #3.3;
-    forever #10.0 apb_clk = ~apb_clk;
-  end
-
-  sce_top dut (
-    .pix_clk          (pix_clk),
-    .pix_rst_n        (pix_rst_n),
-    .stripe0_pixel_in (stripe_pixel[0]),
-    .stripe0_valid_in (stripe_valid[0]),
-    .stripe0_line_in  (stripe_line[0]),
-    .stripe0_frame_in (stripe_frame[0]),
-    .stripe1_pixel_in (stripe_pixel[1]),
-    .stripe1_valid_in (stripe_valid[1]),
-    .stripe1_line_in  (stripe_line[1]),
-    .stripe1_frame_in (stripe_frame[1]),
-    .stripe2_pixel_in (stripe_pixel[2]),
-    .stripe2_valid_in (stripe_valid[2]),
-    .stripe2_line_in  (stripe_line[2]),
-    .stripe2_frame_in (stripe_frame[2]),
-    .stripe3_pixel_in (stripe_pixel[3]),
-    .stripe3_valid_in (stripe_valid[3]),
-    .stripe3_line_in  (stripe_line[3]),
-    .stripe3_frame_in (stripe_frame[3]),
-    .star_data_out    (star_data_out),
-    .star_valid_out   (star_valid_out),
-    .star_last_out    (star_last_out),
-    .star_ready_in    (1'b1),
-    .apb_clk          (apb_clk),
-    .apb_rst_n        (apb_rst_n),
-    .apb_psel_in      (apb_psel_in),
-    .apb_penable_in   (apb_penable_in),
-    .apb_pwrite_in    (apb_pwrite_in),
-    .apb_paddr_in     (apb_paddr_in),
-    .apb_pwdata_in    (apb_pwdata_in),
-    .apb_prdata_out   (apb_prdata_out),
-    .apb_pready_out   (apb_pready_out),
-    .apb_pslverr_out  (apb_pslverr_out),
-    .irq_out          (irq_out),
-    .scan_en          (1'b0),
-    .test_mode        (1'b0),
-    .scan_in          (21'd0),
-    .scan_out         (scan_out)
-  );
+  always @(posedge apb_clk) apb_edge_ps = longint'($realtime * 1000.0 + 0.5);
 
   // =========================================================================
   // Error reporting
@@ -130,38 +42,8 @@ module frame_step_tb;
   endfunction
 
   // =========================================================================
-  // Stripe driver
+  // Schedule
   // =========================================================================
-
-  typedef struct {
-    longint start;
-    int     frame;
-    int     line;
-    int     count;
-    bit     marker;
-  } segment_t;
-
-  scene_file scene;
-  segment_t  schedule [4][$];
-  longint    cycle;
-  longint    edge_ps;
-  longint    schedule_end;
-  longint    frame_last_pixel [int];
-  int        segment_left   [4];
-  int        segment_column [4];
-  bit        segment_first  [4];
-  bit        segment_marker [4];
-
-  function automatic void add_segment(int k, longint start, int frame, int line, int count, bit marker);
-    segment_t segment;
-    segment.start = start;
-    segment.frame = frame;
-    segment.line = line;
-    segment.count = count;
-    segment.marker = marker;
-    schedule[k].push_back(segment);
-    if (start + count > schedule_end) schedule_end = start + count;
-  endfunction
 
   // Whole frames of the scene at its blanking, without extra blanking between
   // frames. Returns the cycle of the last pixel.
@@ -192,253 +74,6 @@ module frame_step_tb;
     return 1;
   endfunction
 
-  task automatic wait_until_cycle(longint target);
-    if (target - cycle > 4) #(real'(target - cycle - 2) * 8.7);
-    while (cycle < target) @(posedge pix_clk);
-  endtask
-
-  task automatic wait_cycles(longint count);
-    wait_until_cycle(cycle + count);
-  endtask
-
-  // =========================================================================
-  // Star stream monitor
-  // =========================================================================
-
-  class stream_list;
-    longint flux[$];
-    longint y[$];
-    longint x[$];
-    longint first_cycle;
-  endclass
-
-  stream_list stream_lists[$];
-  stream_list stream_current;
-
-  always @(posedge pix_clk) begin
-    logic [3:0][11:0] next_pixel;
-    logic [3:0]       next_valid;
-    logic [3:0]       next_line;
-    logic [3:0]       next_frame;
-    cycle = cycle + 1;
-    edge_ps = longint'($realtime * 1000.0 + 0.5);
-
-    // Star beats, ready held high
-    if (star_valid_out === 1'b1 && pix_rst_n === 1'b1) begin
-      if (stream_current == null) begin
-        stream_current = new();
-        stream_current.first_cycle = cycle;
-      end
-      stream_current.flux.push_back(longint'(star_data_out[63:44]));
-      stream_current.y.push_back(longint'(star_data_out[43:22]));
-      stream_current.x.push_back(longint'(star_data_out[21:0]));
-      if (star_last_out === 1'b1) begin
-        stream_lists.push_back(stream_current);
-        stream_current = null;
-      end
-    end
-
-    // Stripe pixels
-    next_pixel = stripe_pixel;
-    next_valid = '0;
-    next_line = '0;
-    next_frame = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (segment_left[k] == 0 && schedule[k].size() != 0 && schedule[k][0].start <= cycle) begin
-        segment_t segment;
-        segment = schedule[k].pop_front();
-        if (segment.start < cycle) fail($sformatf("stripe %0d line %0d started late", k, segment.line));
-        scene.render(segment.frame, segment.line, k, segment.count);
-        segment_left[k] = segment.count;
-        segment_column[k] = 0;
-        segment_first[k] = 1;
-        segment_marker[k] = segment.marker;
-      end
-      if (segment_left[k] != 0) begin
-        next_valid[k] = 1'b1;
-        next_pixel[k] = scene.line_pixels[k][segment_column[k]];
-        next_line[k] = segment_first[k];
-        next_frame[k] = segment_first[k] & segment_marker[k];
-        segment_first[k] = 0;
-        segment_column[k]++;
-        segment_left[k]--;
-      end
-    end
-    stripe_valid <= next_valid;
-    stripe_pixel <= next_pixel;
-    stripe_line <= next_line;
-    stripe_frame <= next_frame;
-  end
-
-  // =========================================================================
-  // APB master
-  // =========================================================================
-
-  bit     apb_busy;
-  longint apb_edge_ps;
-
-  always @(posedge apb_clk) apb_edge_ps = longint'($realtime * 1000.0 + 0.5);
-
-  // Inputs change on the falling edge, and the access phase ends at the rising
-  // edge after the one that sampled the setup phase.
-  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
-                              output logic [31:0] read_data, output bit error);
-    bit completed;
-    while (apb_busy) @(negedge apb_clk);
-    apb_busy = 1;
-    @(negedge apb_clk);
-    apb_psel_in = 1'b1;
-    apb_penable_in = 1'b0;
-    apb_pwrite_in = write;
-    apb_paddr_in = address;
-    apb_pwdata_in = write_data;
-    @(negedge apb_clk);
-    apb_penable_in = 1'b1;
-    completed = 0;
-    read_data = '0;
-    error = 0;
-    for (int waited = 0; waited < 100; waited++) begin
-      if (apb_pready_out === 1'b1) begin
-        completed = 1;
-        read_data = apb_prdata_out;
-        error = apb_pslverr_out;
-        @(negedge apb_clk);
-        break;
-      end
-      @(negedge apb_clk);
-    end
-    apb_psel_in = 1'b0;
-    apb_penable_in = 1'b0;
-    apb_busy = 0;
-    if (!completed) fail($sformatf("APB access to 0x%03h did not complete", address));
-  endtask
-
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] value);
-    logic [31:0] unused;
-    bit error;
-    apb_transfer(1, address, value, unused, error);
-    if (error) fail($sformatf("APB write 0x%08h to 0x%03h: PSLVERR", value, address));
-  endtask
-
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
-    bit error;
-    apb_transfer(0, address, '0, value, error);
-    if (error) fail($sformatf("APB read of 0x%03h: PSLVERR", address));
-  endtask
-
-  // =========================================================================
-  // List reports
-  // =========================================================================
-
-  class list_report;
-    int         count;
-    bit         valid;
-    int         frame_number;
-    int         dropped;
-    logic [5:0] errors;
-    longint     seen_cycle;
-  endclass
-
-  list_report reports[$];
-  bit         monitor_enabled;
-  bit         monitor_active;
-  int         lost_events;
-
-  // LIST_STATUS with the ERRORS collected up to the report, cleared after it
-  task automatic poll_lists();
-    logic [31:0] irq_status;
-    logic [31:0] value;
-    apb_read(REG_IRQ_STATUS, irq_status);
-    if (irq_status[0]) begin
-      list_report entry;
-      entry = new();
-      entry.seen_cycle = cycle;
-      apb_read(REG_LIST_STATUS, value);
-      entry.count = int'(value[8:0]);
-      entry.valid = value[16];
-      entry.frame_number = int'(value[31:24]);
-      apb_read(REG_DROP_COUNT, value);
-      entry.dropped = int'(value[15:0]);
-      repeat (20) @(posedge apb_clk);
-      apb_read(REG_ERRORS, value);
-      entry.errors = value[5:0];
-      if (value[5:0] != 0) apb_write(REG_ERRORS, {26'h0, value[5:0]});
-      reports.push_back(entry);
-      $display("[%0t] cycle %0d: list %0d, STAR_COUNT %0d, VALID %0d, FRAME_NUMBER %0d, ERRORS 0x%02h", $time,
-               entry.seen_cycle, reports.size() - 1, entry.count, entry.valid, entry.frame_number, entry.errors);
-    end
-    if (irq_status[2]) lost_events++;
-    if (irq_status[2:0] != 0) apb_write(REG_IRQ_STATUS, {29'h0, irq_status[2:0]});
-  endtask
-
-  initial begin
-    monitor_enabled = 0;
-    monitor_active = 0;
-    forever begin
-      wait (monitor_enabled);
-      monitor_active = 1;
-      poll_lists();
-      monitor_active = 0;
-      repeat (50) @(posedge apb_clk);
-    end
-  end
-
-  task automatic pause_monitor();
-    monitor_enabled = 0;
-    wait (!monitor_active);
-  endtask
-
-  // Sticky bits and a last poll, so that no report is missed
-  task automatic read_errors(output logic [5:0] errors);
-    logic [31:0] value;
-    pause_monitor();
-    poll_lists();
-    repeat (20) @(posedge apb_clk);
-    apb_read(REG_ERRORS, value);
-    errors = value[5:0];
-    if (value[5:0] != 0) apb_write(REG_ERRORS, {26'h0, value[5:0]});
-    monitor_enabled = 1;
-  endtask
-
-  // =========================================================================
-  // Reset and configuration
-  // =========================================================================
-
-  task automatic wait_config_idle();
-    logic [31:0] status;
-    for (int i = 0; i < 200; i++) begin
-      apb_read(REG_STATUS, status);
-      if (status[1:0] == 2'b00) return;
-      repeat (5) @(posedge apb_clk);
-    end
-    fail($sformatf("STATUS stays 0x%08h after configuration", status));
-  endtask
-
-  task automatic reset_and_configure();
-    pause_monitor();
-    pix_rst_n = 1'b0;
-    apb_rst_n = 1'b0;
-    #200.0;
-    apb_rst_n = 1'b1;
-    #7.1;
-    pix_rst_n = 1'b1;
-    repeat (10) @(posedge apb_clk);
-    apb_write(REG_FRAME_ROWS, 32'(scene.rows));
-    apb_write(REG_OFFSET, 32'(scene.offset));
-    apb_write(REG_BG_INIT, 32'(scene.bg_init));
-    apb_write(REG_CTRL, 32'((scene.bin_shift << 4) | 1));
-    wait_config_idle();
-    wait_cycles(2500);
-    apb_write(REG_ERRORS, 32'h3F);
-    apb_write(REG_IRQ_STATUS, 32'h7);
-    reports.delete();
-    stream_lists.delete();
-    frame_last_pixel.delete();
-    stream_current = null;
-    lost_events = 0;
-    monitor_enabled = 1;
-  endtask
-
   // =========================================================================
   // Judging
   // =========================================================================
@@ -451,44 +86,6 @@ module frame_step_tb;
     int    pixels_of;
     string name;
   } wanted_t;
-
-  expect_file expected;
-
-  function automatic expected_list model_list(int frame);
-    foreach (expected.lists[i]) if (expected.lists[i].frame == frame) return expected.lists[i];
-    return null;
-  endfunction
-
-  function automatic string stripe_counts(longint x[$], int count);
-    int per_stripe [4];
-    for (int k = 0; k < 4; k++) per_stripe[k] = 0;
-    for (int n = 0; n < count && n < x.size(); n++) per_stripe[int'(x[n] >> 20) % 4]++;
-    return $sformatf("%0d %0d %0d %0d", per_stripe[0], per_stripe[1], per_stripe[2], per_stripe[3]);
-  endfunction
-
-  function automatic void compare_stars(string name, expected_list wanted, stream_list beats);
-    int reported;
-    reported = 0;
-    if (beats.flux.size() != wanted.count)
-      fail($sformatf("%s: %0d beats, %0d expected", name, beats.flux.size(), wanted.count));
-    foreach (beats.flux[n]) begin
-      if (n >= wanted.count) break;
-      if (beats.flux[n] != wanted.flux[n] || beats.y[n] != wanted.y[n] || beats.x[n] != wanted.x[n]) begin
-        reported++;
-        if (reported <= 3)
-          fail($sformatf("%s beat %0d: flux %0d y %0d x %0d, expected flux %0d y %0d x %0d", name, n,
-                         beats.flux[n], beats.y[n], beats.x[n], wanted.flux[n], wanted.y[n], wanted.x[n]));
-      end
-    end
-    for (int n = beats.flux.size(); n < wanted.count; n++) begin
-      reported++;
-      if (reported <= 3)
-        fail($sformatf("%s: star flux %0d y %0d x %0d missing", name, wanted.flux[n], wanted.y[n], wanted.x[n]));
-    end
-    if (reported != 0)
-      fail($sformatf("%s: beats by stripe %s, expected %s", name, stripe_counts(beats.x, beats.x.size()),
-                     stripe_counts(wanted.x, wanted.count)));
-  endfunction
 
   // Reports in order, each with its own list on the stream. Lists of the
   // scene frames must equal the model's, invalid ones are judged by their
@@ -537,12 +134,6 @@ module frame_step_tb;
       fail($sformatf("%0d lists on the stream, %0d reported with stars", stream_lists.size(), stream_index));
     for (int i = reports.size(); i < wanted.size(); i++) fail($sformatf("%s: never reported", wanted[i].name));
   endtask
-
-  function automatic void check_error_bits(string what, logic [5:0] seen, logic [5:0] required, logic [5:0] allowed);
-    if ((seen & required) != required || (seen & ~(allowed | required)) != 0)
-      fail($sformatf("%s: ERRORS 0x%02h, 0x%02h required and 0x%02h allowed", what, seen, required,
-                     allowed | required));
-  endfunction
 
   // =========================================================================
   // Input (a): CTRL cleared while the stripes take their markers
@@ -732,23 +323,9 @@ module frame_step_tb;
     int    stripe;
     int    count;
 
-    cycle = 0;
     error_count = 0;
     split_points = 0;
-    apb_busy = 0;
-    apb_psel_in = 1'b0;
-    apb_penable_in = 1'b0;
-    apb_pwrite_in = 1'b0;
-    apb_paddr_in = '0;
-    apb_pwdata_in = '0;
-    stripe_pixel = '0;
-    stripe_valid = '0;
-    stripe_line = '0;
-    stripe_frame = '0;
-    pix_rst_n = 1'b0;
-    apb_rst_n = 1'b0;
     run_label = "";
-    for (int k = 0; k < 4; k++) segment_left[k] = 0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "config_sweep";
     case_name = (test_name == "config_sweep") ? "frame_step" : "frame_step_length";

@@ -17,6 +17,7 @@ for file in "${files[@]}"; do sources+=("$rtl/${file#rtl/}"); done
 
 if ! verilator --binary --timing -j 2 --threads 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique --top-module frame_step_tb -Mdir "$build/obj" -o frame_step_tb \
+    -I"$root/tb/repairs" \
     "${sources[@]}" "$root/tb/sce_tb_scene.sv" "$root/tb/repairs/frame_step/frame_step_tb.sv" \
     "$root/tb/cells/sg13g2_slgcp_1.v" \
     "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
