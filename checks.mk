@@ -91,7 +91,7 @@ bench-ring-full:
 # One testbench a repaired rule, each failing on the RTL before its repair.
 # REPAIR_RTL points them at another RTL folder.
 
-REPAIR_TESTS := seam_unions last_line_pause timeout_status frame_step config_busy reset_hold
+REPAIR_TESTS := seam_unions last_line_pause timeout_status frame_step config_busy reset_hold frame_queue
 REPAIR_RTL   ?= $(CURDIR)/rtl
 
 repair-tests:
