@@ -2673,3 +2673,22 @@ seam join and of the frame end are listed below.
        on. The FRAME_END record of frame 0 carries ``error`` and that of
        frame 1 does not, and the records of frame 1 match
        ``timeout_status.records`` as in section 12.5.
+
+The ``frame_queue`` test (``frame_queue_tb``, at the top) starts a frame while
+the records of two earlier frames are still at the top. Its scene has
+``FRAME_ROWS`` 2 and minimum blanking. Frame A holds 20 stars and 220 single
+pixels on its last line, whose records reach the divider until about 5,000
+cycles after its last pixel. The marker of frame B follows after the minimum
+blanking, and the next line of every stripe starts with a frame marker, which
+aborts B with EARLY and is refused. Frame C starts on the line after that,
+about 2,250 cycles after the last pixel of A, and frames D and E follow. In the
+run ``all_take`` every stripe takes C. In ``stripe3_refuses`` stripe 3 sends
+line 1 of B in place of the refused marker, so the marker of C aborts B there
+and C is reported as ALIGN. The lists of A, C, D and E must be exact and valid,
+except that of C when stripe 3 refuses it, which must be invalid. The list of
+B must be empty and invalid, ``FRAME_COUNT`` must read 5, and no ``ERRORS`` bit
+may be set from the marker of D on. No list is lost, because neither bank is
+draining or holds a complete list when C starts (section 7.2), so
+``LIST_LOST`` must stay clear and ``LOST_COUNT`` must read 0. A run written as
+``all_take:20`` sends B twenty line slots later, after the list of A has left,
+and serves as the control.
