@@ -15,12 +15,12 @@ module sce_closure_queue #(
   input  logic [95:0]          rec_data_in,
   output logic                 rec_credit_out,
   output logic                 rec_seam_credit_out,
-  input  logic [1:0]           frame_parity_in,
+  input  logic [3:0][1:0]      frame_tags_in,
 
   // Closure FIFO head
   output logic                 head_valid_out,
   output logic                 head_end_out,
-  output logic                 head_parity_out,
+  output logic [1:0]           head_tag_out,
   output logic                 head_error_out,
   output logic [33:0]          head_sum_i_out,
   output logic [42:0]          head_sum_ix_out,
@@ -30,7 +30,7 @@ module sce_closure_queue #(
   // Landing slot
   output logic                 slot_valid_out,
   output logic [2:0]           slot_type_out,
-  output logic                 slot_parity_out,
+  output logic [1:0]           slot_tag_out,
   output logic                 slot_error_out,
   output logic [33:0]          slot_sum_i_out,
   output logic [42:0]          slot_sum_ix_out,
@@ -52,22 +52,45 @@ module sce_closure_queue #(
   logic        beat1;
   logic [2:0]  port_type;
   logic        port_parity;
+  logic [1:0]  port_tag;
   logic        port_to_fifo;
   logic        route_fifo;
+  logic        route_delimiter;
+  logic [1:0]  fifo_frame;
+  logic [1:0]  slot_frame;
+  logic [1:0]  stream_frame;
 
   assign beat0        = rec_valid_in & ~rec_last_in;
   assign beat1        = rec_valid_in & rec_last_in;
   assign port_type    = rec_data_in[B0_TYPE_MSB:B0_TYPE_LSB];
   assign port_to_fifo = (port_type == REC_CLOSURE) || (port_type == REC_FRAME_END);
 
-  // Records land with the top's frame parity in place of the stripe's own
-  assign port_parity  = frame_parity_in[rec_data_in[B0_PARITY]];
+  // Records land with the top's frame tag in place of the stripe's parity.
+  // Each of the lane's two streams keeps its frames in order and ends each
+  // with one record, FRAME_END in the FIFO and FRAME_MAX through the slot, so
+  // a stream's oldest open frame is counted from those. A record of the
+  // stream's next frame is told apart by its parity.
+  assign port_parity  = rec_data_in[B0_PARITY];
+  assign stream_frame = port_to_fifo ? fifo_frame : slot_frame;
+  assign port_tag     = frame_tags_in[stream_frame + 2'(port_parity != stream_frame[0])];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      route_fifo <= 1'b0;
-    end else if (beat0) begin
-      route_fifo <= port_to_fifo;
+      route_fifo      <= 1'b0;
+      route_delimiter <= 1'b0;
+      fifo_frame      <= 2'd0;
+      slot_frame      <= 2'd0;
+    end else begin
+      if (beat0) begin
+        route_fifo      <= port_to_fifo;
+        route_delimiter <= (port_type == REC_FRAME_END) | (port_type == REC_FRAME_MAX);
+      end
+      if (beat1 && route_delimiter && route_fifo) begin
+        fifo_frame <= fifo_frame + 2'd1;
+      end
+      if (beat1 && route_delimiter && !route_fifo) begin
+        slot_frame <= slot_frame + 2'd1;
+      end
     end
   end
 
@@ -91,7 +114,7 @@ module sce_closure_queue #(
   logic [DEPTH-1:0]       entry_move;
 
   logic [DEPTH-1:0]       entry_end;
-  logic [DEPTH-1:0]       entry_parity;
+  logic [DEPTH-1:0][1:0]  entry_tag;
   logic [DEPTH-1:0]       entry_error;
   logic [DEPTH-1:0][33:0] entry_sum_i;
   logic [DEPTH-1:0][42:0] entry_sum_ix;
@@ -124,7 +147,7 @@ module sce_closure_queue #(
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic        header_clk;
     logic        end_flag;
-    logic        parity;
+    logic [1:0]  tag;
     logic        error;
     logic [33:0] sum_i;
     logic [42:0] sum_ix;
@@ -149,7 +172,7 @@ module sce_closure_queue #(
 
       always_ff @(posedge header_clk) begin
         end_flag <= (port_type == REC_FRAME_END);
-        parity   <= port_parity;
+        tag      <= port_tag;
         error    <= rec_data_in[B0_ERROR];
         sum_i    <= rec_data_in[B0_SUM_I_MSB:B0_SUM_I_LSB];
         sum_ix   <= rec_data_in[B0_SUM_IX_MSB:B0_SUM_IX_LSB];
@@ -168,7 +191,7 @@ module sce_closure_queue #(
 
       always_ff @(posedge header_clk) begin
         end_flag <= entry_end[entry+1];
-        parity   <= entry_parity[entry+1];
+        tag      <= entry_tag[entry+1];
         error    <= entry_error[entry+1];
         sum_i    <= entry_sum_i[entry+1];
         sum_ix   <= entry_sum_ix[entry+1];
@@ -177,7 +200,7 @@ module sce_closure_queue #(
     end
 
     assign entry_end[entry]    = end_flag;
-    assign entry_parity[entry] = parity;
+    assign entry_tag[entry]    = tag;
     assign entry_error[entry]  = error;
     assign entry_sum_i[entry]  = sum_i;
     assign entry_sum_ix[entry] = sum_ix;
@@ -186,7 +209,7 @@ module sce_closure_queue #(
 
   assign head_valid_out  = entry_valid[0];
   assign head_end_out    = entry_end[0];
-  assign head_parity_out = entry_parity[0];
+  assign head_tag_out    = entry_tag[0];
   assign head_error_out  = entry_error[0];
   assign head_sum_i_out  = entry_sum_i[0];
   assign head_sum_ix_out = entry_sum_ix[0];
@@ -221,7 +244,7 @@ module sce_closure_queue #(
 
   always_ff @(posedge slot_header_clk) begin
     slot_type_out    <= port_type;
-    slot_parity_out  <= port_parity;
+    slot_tag_out     <= port_tag;
     slot_error_out   <= rec_data_in[B0_ERROR];
     slot_sum_i_out   <= rec_data_in[B0_SUM_I_MSB:B0_SUM_I_LSB];
     slot_sum_ix_out  <= rec_data_in[B0_SUM_IX_MSB:B0_SUM_IX_LSB];

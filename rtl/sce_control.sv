@@ -28,11 +28,13 @@ module sce_control (
   input  logic [3:0]      line_done_in,
 
   // Record path
-  output logic            frame_start_out,
-  output logic [1:0][3:0] frame_lanes_out,
-  output logic [1:0]      frame_forming_out,
-  output logic [3:0][1:0] lane_frame_parity_out,
-  input  logic            list_done_in,
+  output logic                 frame_start_out,
+  output logic [3:0][3:0]      frame_lanes_out,
+  output logic [3:0]           frame_forming_out,
+  output logic [3:0][3:0][1:0] lane_frame_tags_out,
+  input  logic                 frames_full_in,
+  input  logic                 list_done_in,
+  input  logic [1:0]           list_tag_in,
   input  logic [8:0]      list_star_count_in,
   input  logic            list_error_in,
   input  logic [15:0]     list_drop_count_in,
@@ -61,7 +63,6 @@ module sce_control (
   // shorter than one line at minimum blanking (1088 cycles).
   localparam int ASSOCIATION_CYCLES = 1024;
   localparam int ALIGN_CYCLES       = 32;
-  localparam int FLAG_ENTRIES       = 4;
 
   // Cycles from a frame marker at the partition port to its landed start
   // report (partition port flop, status flop, landing flop here)
@@ -91,8 +92,8 @@ module sce_control (
   // =========================================================================
   logic            association_active;
   logic [10:0]     association_count;
-  logic            frame_parity;
-  logic [1:0][3:0] frame_lanes;
+  logic [1:0]      frame_tag;
+  logic [3:0][3:0] frame_lanes;
   logic [3:0]      started;
   logic            new_frame;
   logic            start_phase;
@@ -103,8 +104,8 @@ module sce_control (
   logic            mixed_armed;
   logic [1:0]      mixed_limit;
 
-  // Stripes that took each frame, by frame parity
-  assign started = frame_lanes[frame_parity];
+  // Stripes that took each frame, by frame tag
+  assign started = frame_lanes[frame_tag];
 
   // A stripe that starts again opens the next frame
   assign new_frame = (|frame_start) &
@@ -128,7 +129,7 @@ module sce_control (
     if (!rst_n) begin
       association_active <= 1'b0;
       association_count  <= '0;
-      frame_parity       <= 1'b1;
+      frame_tag          <= 2'd3;
       frame_lanes        <= '0;
       open               <= '0;
       frame_start_out    <= 1'b0;
@@ -138,12 +139,12 @@ module sce_control (
       if (new_frame) begin
         association_active         <= 1'b1;
         association_count          <= 11'd1;
-        frame_parity               <= ~frame_parity;
-        frame_lanes[~frame_parity] <= frame_start;
+        frame_tag                     <= frame_tag + 2'd1;
+        frame_lanes[frame_tag + 2'd1] <= frame_start;
         mixed_armed                <= since_apply != 2'd3;
         mixed_limit                <= 2'(START_LATENCY) - since_apply;
       end else begin
-        frame_lanes[frame_parity] <= started | frame_start;
+        frame_lanes[frame_tag] <= started | frame_start;
         if (association_active) begin
           association_count <= association_count + 11'd1;
           if (association_count == 11'(ASSOCIATION_CYCLES)) begin
@@ -157,76 +158,70 @@ module sce_control (
     end
   end
 
-  assign frame_lanes_out      = frame_lanes;
-  assign frame_forming_out[0] = association_active & ~frame_parity;
-  assign frame_forming_out[1] = association_active & frame_parity;
+  assign frame_lanes_out = frame_lanes;
+
+  always_comb begin
+    for (int tag = 0; tag < 4; tag++) begin
+      frame_forming_out[tag] = association_active & (frame_tag == 2'(tag));
+    end
+  end
 
   // =========================================================================
-  // Stripe record parities
+  // Stripe frames
   // =========================================================================
   // A stripe counts its record parity over the frames it took itself, so one
-  // that missed a frame runs a parity off the top from then on. Each start
-  // notes which frame parity of the top the stripe's new record parity means.
-  logic [3:0]      lane_parity;
-  logic [3:0][1:0] lane_frame_parity;
-  logic            join_parity;
+  // that missed a frame runs off the top from then on. Each stripe start
+  // notes the top's frame tag in the stripe's next frame entry, and the lane
+  // tags the stripe's records from these entries in stripe frame order.
+  logic [3:0][1:0]      lane_write;
+  logic [3:0][3:0][1:0] lane_frame_tags;
+  logic [1:0]           join_tag;
 
-  assign join_parity = new_frame ? ~frame_parity : frame_parity;
+  assign join_tag = new_frame ? frame_tag + 2'd1 : frame_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_parity       <= '1;
-      lane_frame_parity <= {4{2'b10}};
+      lane_write      <= '0;
+      lane_frame_tags <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         if (frame_start[k]) begin
-          lane_parity[k]                        <= ~lane_parity[k];
-          lane_frame_parity[k][~lane_parity[k]] <= join_parity;
+          lane_write[k]                       <= lane_write[k] + 2'd1;
+          lane_frame_tags[k][lane_write[k]] <= join_tag;
         end
       end
     end
   end
 
-  assign lane_frame_parity_out = lane_frame_parity;
+  assign lane_frame_tags_out = lane_frame_tags;
 
   // =========================================================================
   // Per-frame error flags
   // =========================================================================
-  logic [FLAG_ENTRIES-1:0]      flag_align;
-  logic [FLAG_ENTRIES-1:0]      flag_error;
-  logic [FLAG_ENTRIES-1:0][7:0] flag_number;
-  logic [1:0]                   write_pointer;
-  logic [1:0]                   read_pointer;
-  logic [2:0]                   flag_count;
-  logic [1:0]                   tail;
-  logic [3:0][1:0]              frame_tag;
-  logic                         push;
-  logic                         pop_done;
-  logic                         drop_lost;
-  logic                         list_valid;
+  // One entry for each frame tag, written at the frame's start and read when
+  // its list completes
+  logic [3:0]      flag_align;
+  logic [3:0]      flag_error;
+  logic [3:0][7:0] flag_number;
+  logic [3:0][1:0] stripe_tag;
+  logic            list_valid;
 
-  // Lists complete in frame order, so a done list is the oldest entry. A lost
-  // list is always the newest frame the record path has opened, so it is
-  // taken from the tail.
-  assign tail      = write_pointer - 2'd1;
-  assign push      = new_frame & (flag_count != 3'(FLAG_ENTRIES));
-  assign pop_done  = list_done_in & (flag_count != 3'd0);
-  assign drop_lost = list_lost_in & (flag_count > {2'd0, pop_done});
-
-  assign list_valid = ~list_error_in & ~(pop_done & (flag_align[read_pointer] | flag_error[read_pointer]));
+  assign list_valid = ~list_error_in & ~flag_align[list_tag_in] & ~flag_error[list_tag_in];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flag_align    <= '0;
-      flag_error    <= '0;
-      flag_number   <= '0;
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      flag_count    <= '0;
-      frame_tag     <= '0;
+      flag_align  <= '0;
+      flag_error  <= '0;
+      flag_number <= '0;
+      stripe_tag  <= '0;
     end else begin
+      if (new_frame) begin
+        flag_align[frame_tag + 2'd1]  <= 1'b0;
+        flag_error[frame_tag + 2'd1]  <= 1'b0;
+        flag_number[frame_tag + 2'd1] <= frame_count_out[7:0];
+      end
       if (align_error | mixed_error) begin
-        flag_align[tail] <= 1'b1;
+        flag_align[frame_tag] <= 1'b1;
       end
 
       // LENGTH, EARLY and OVERFLOW of an open frame; line-end overflow after
@@ -234,33 +229,28 @@ module sce_control (
       for (int k = 0; k < 4; k++) begin
         if (open[k] & (stripe_error[k][ERR_LENGTH] | stripe_error[k][ERR_EARLY] |
                        stripe_error[k][ERR_OVERFLOW])) begin
-          flag_error[frame_tag[k]] <= 1'b1;
+          flag_error[stripe_tag[k]] <= 1'b1;
         end
-      end
-
-      if (push & drop_lost) begin
-        flag_align[tail]  <= 1'b0;
-        flag_error[tail]  <= 1'b0;
-        flag_number[tail] <= frame_count_out[7:0];
-      end else if (push) begin
-        flag_align[write_pointer]  <= 1'b0;
-        flag_error[write_pointer]  <= 1'b0;
-        flag_number[write_pointer] <= frame_count_out[7:0];
-        write_pointer              <= write_pointer + 2'd1;
-      end else if (drop_lost) begin
-        write_pointer <= tail;
-      end
-
-      for (int k = 0; k < 4; k++) begin
         if (frame_start[k]) begin
-          frame_tag[k] <= (new_frame & ~drop_lost) ? write_pointer : tail;
+          stripe_tag[k] <= join_tag;
         end
       end
+    end
+  end
 
-      if (pop_done) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
-      flag_count <= flag_count + {2'd0, push} - {2'd0, pop_done} - {2'd0, drop_lost};
+  // =========================================================================
+  // Frames held at the top
+  // =========================================================================
+  // The top tells four frames apart. While it holds four, the partitions see
+  // ENABLE clear and refuse further markers. The hold changes outside the
+  // start window only, so that the four stripes see it alike.
+  logic hold_frames;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_frames <= 1'b0;
+    end else if (!start_phase && !(|frame_start) && !new_frame) begin
+      hold_frames <= frames_full_in;
     end
   end
 
@@ -301,7 +291,7 @@ module sce_control (
       if (list_done_in) begin
         list_star_count_out   <= list_star_count_in;
         list_valid_out        <= list_valid;
-        list_frame_number_out <= pop_done ? flag_number[read_pointer] : list_frame_number_out + 8'd1;
+        list_frame_number_out <= flag_number[list_tag_in];
         list_drop_count_out   <= list_drop_count_in;
       end
 
@@ -331,6 +321,7 @@ module sce_control (
   logic cfg_pending;
   logic cfg_apply;
   logic cfg_clk;
+  logic cfg_enable;
 
   assign cfg_apply = cfg_pending & ~start_phase & ~(|frame_start);
 
@@ -364,18 +355,20 @@ module sce_control (
 
   always_ff @(posedge cfg_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_enable_out    <= 1'b0;
+      cfg_enable        <= 1'b0;
       cfg_offset_out    <= 12'd16;
       cfg_rows_out      <= 5'd31;
       cfg_bin_shift_out <= 3'd0;
       bg_init_out       <= 12'd0;
     end else begin
-      cfg_enable_out    <= cfg_enable_in;
+      cfg_enable        <= cfg_enable_in;
       cfg_offset_out    <= cfg_offset_in;
       cfg_rows_out      <= 5'(cfg_frame_rows_in - 6'd1);
       cfg_bin_shift_out <= cfg_bin_shift_in;
       bg_init_out       <= cfg_bg_init_in;
     end
   end
+
+  assign cfg_enable_out = cfg_enable & ~hold_frames;
 
 endmodule

@@ -8,7 +8,7 @@ module sce_record_dispatch (
   // Closure FIFO heads
   input  logic [3:0]           head_valid_in,
   input  logic [3:0]           head_end_in,
-  input  logic [3:0]           head_parity_in,
+  input  logic [3:0][1:0]      head_tag_in,
   input  logic [3:0]           head_error_in,
   input  logic [3:0][33:0]     head_sum_i_in,
   input  logic [3:0][42:0]     head_sum_ix_in,
@@ -18,7 +18,7 @@ module sce_record_dispatch (
   // Landing slots
   input  logic [3:0]           slot_valid_in,
   input  logic [3:0][2:0]      slot_type_in,
-  input  logic [3:0]           slot_parity_in,
+  input  logic [3:0][1:0]      slot_tag_in,
   input  logic [3:0]           slot_direct_in,
   input  logic [3:0][33:0]     slot_sum_i_in,
   output logic [3:0]           slot_take_out,
@@ -39,7 +39,7 @@ module sce_record_dispatch (
 
   // Frame being filled
   input  logic                 cur_valid_in,
-  input  logic                 cur_parity_in,
+  input  logic [1:0]           cur_tag_in,
   input  logic                 cur_lost_in,
   input  logic [3:0]           cur_lanes_in,
   input  logic                 cur_closed_in,
@@ -82,8 +82,8 @@ module sce_record_dispatch (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      slot_current[k] = cur_valid_in & slot_valid_in[k] & (slot_parity_in[k] == cur_parity_in);
-      head_current[k] = cur_valid_in & head_valid_in[k] & (head_parity_in[k] == cur_parity_in);
+      slot_current[k] = cur_valid_in & slot_valid_in[k] & (slot_tag_in[k] == cur_tag_in);
+      head_current[k] = cur_valid_in & head_valid_in[k] & (head_tag_in[k] == cur_tag_in);
 
       // A frame end waits until the lane's frame maximum has left its slot
       end_ready[k]    = head_current[k] & head_end_in[k] & ~slot_current[k];

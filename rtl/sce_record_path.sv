@@ -14,9 +14,10 @@ module sce_record_path (
   output logic [3:0]       rec_credit_out,
   output logic [3:0]       rec_seam_credit_out,
   input  logic             frame_start_in,
-  input  logic [1:0][3:0]  frame_lanes_in,
-  input  logic [1:0]       frame_forming_in,
-  input  logic [3:0][1:0]  lane_frame_parity_in,
+  input  logic [3:0][3:0]       frame_lanes_in,
+  input  logic [3:0]            frame_forming_in,
+  input  logic [3:0][3:0][1:0]  lane_frame_tags_in,
+  output logic                  frames_full_out,
 
   // Star stream
   output logic [63:0]      star_data_out,
@@ -26,6 +27,7 @@ module sce_record_path (
 
   // List status
   output logic             list_done_out,
+  output logic [1:0]       list_tag_out,
   output logic [8:0]       list_star_count_out,
   output logic             list_error_out,
   output logic [15:0]      list_drop_count_out,
@@ -39,7 +41,7 @@ module sce_record_path (
   // =========================================================================
   logic [3:0]             head_valid;
   logic [3:0]             head_end;
-  logic [3:0]             head_parity;
+  logic [3:0][1:0]        head_tag;
   logic [3:0]             head_error;
   logic [3:0][33:0]       head_sum_i;
   logic [3:0][42:0]       head_sum_ix;
@@ -48,7 +50,7 @@ module sce_record_path (
 
   logic [3:0]             slot_valid;
   logic [3:0][2:0]        slot_type;
-  logic [3:0]             slot_parity;
+  logic [3:0][1:0]        slot_tag;
   logic [3:0]             slot_error;
   logic [3:0][33:0]       slot_sum_i;
   logic [3:0][42:0]       slot_sum_ix;
@@ -71,10 +73,10 @@ module sce_record_path (
       .rec_data_in         (rec_data_in[k]),
       .rec_credit_out      (rec_credit_out[k]),
       .rec_seam_credit_out (rec_seam_credit_out[k]),
-      .frame_parity_in     (lane_frame_parity_in[k]),
+      .frame_tags_in       (lane_frame_tags_in[k]),
       .head_valid_out      (head_valid[k]),
       .head_end_out        (head_end[k]),
-      .head_parity_out     (head_parity[k]),
+      .head_tag_out        (head_tag[k]),
       .head_error_out      (head_error[k]),
       .head_sum_i_out      (head_sum_i[k]),
       .head_sum_ix_out     (head_sum_ix[k]),
@@ -82,7 +84,7 @@ module sce_record_path (
       .head_pop_in         (head_pop[k]),
       .slot_valid_out      (slot_valid[k]),
       .slot_type_out       (slot_type[k]),
-      .slot_parity_out     (slot_parity[k]),
+      .slot_tag_out        (slot_tag[k]),
       .slot_error_out      (slot_error[k]),
       .slot_sum_i_out      (slot_sum_i[k]),
       .slot_sum_ix_out     (slot_sum_ix[k]),
@@ -96,7 +98,7 @@ module sce_record_path (
   // Seam merge
   // =========================================================================
   logic        cur_valid;
-  logic        cur_parity;
+  logic [1:0]  cur_tag;
   logic        cur_lost;
   logic        frame_advance;
   logic        flush;
@@ -113,7 +115,7 @@ module sce_record_path (
   logic        cur_unions;
   logic        flush_error;
   logic        overflow;
-  logic        overflow_parity;
+  logic [1:0]  overflow_tag;
 
   sce_seam_merge u_seam_merge (
     .clk                 (clk),
@@ -121,7 +123,7 @@ module sce_record_path (
     .test_mode           (test_mode),
     .slot_valid_in       (slot_valid),
     .slot_type_in        (slot_type),
-    .slot_parity_in      (slot_parity),
+    .slot_tag_in         (slot_tag),
     .slot_error_in       (slot_error),
     .slot_sum_i_in       (slot_sum_i),
     .slot_sum_ix_in      (slot_sum_ix),
@@ -130,7 +132,7 @@ module sce_record_path (
     .slot_release_out    (slot_release),
     .slot_direct_out     (slot_direct),
     .cur_valid_in        (cur_valid),
-    .cur_parity_in       (cur_parity),
+    .cur_tag_in          (cur_tag),
     .flush_in            (flush),
     .union_valid_out     (union_valid),
     .union_error_out     (union_error),
@@ -145,7 +147,7 @@ module sce_record_path (
     .cur_unions_out      (cur_unions),
     .flush_error_out     (flush_error),
     .overflow_out        (overflow),
-    .overflow_parity_out (overflow_parity)
+    .overflow_tag_out    (overflow_tag)
   );
 
   // =========================================================================
@@ -166,15 +168,15 @@ module sce_record_path (
   logic [3:0]  cur_lanes;
   logic        cur_closed;
 
-  assign cur_lanes  = frame_lanes_in[cur_parity];
-  assign cur_closed = ~frame_forming_in[cur_parity];
+  assign cur_lanes  = frame_lanes_in[cur_tag];
+  assign cur_closed = ~frame_forming_in[cur_tag];
 
   sce_record_dispatch u_dispatch (
     .clk                (clk),
     .rst_n              (rst_n),
     .head_valid_in      (head_valid),
     .head_end_in        (head_end),
-    .head_parity_in     (head_parity),
+    .head_tag_in        (head_tag),
     .head_error_in      (head_error),
     .head_sum_i_in      (head_sum_i),
     .head_sum_ix_in     (head_sum_ix),
@@ -182,7 +184,7 @@ module sce_record_path (
     .head_pop_out       (head_pop),
     .slot_valid_in      (slot_valid),
     .slot_type_in       (slot_type),
-    .slot_parity_in     (slot_parity),
+    .slot_tag_in        (slot_tag),
     .slot_direct_in     (slot_direct),
     .slot_sum_i_in      (slot_sum_i),
     .slot_take_out      (slot_take),
@@ -197,7 +199,7 @@ module sce_record_path (
     .port_sum_ix_in     (port_sum_ix),
     .port_sum_iy_in     (port_sum_iy),
     .cur_valid_in       (cur_valid),
-    .cur_parity_in      (cur_parity),
+    .cur_tag_in         (cur_tag),
     .cur_lost_in        (cur_lost),
     .cur_lanes_in       (cur_lanes),
     .cur_closed_in      (cur_closed),
@@ -264,16 +266,18 @@ module sce_record_path (
     .cur_unions_in       (cur_unions),
     .flush_error_in      (flush_error),
     .overflow_in         (overflow),
-    .overflow_parity_in  (overflow_parity),
+    .overflow_tag_in     (overflow_tag),
     .cur_valid_out       (cur_valid),
-    .cur_parity_out      (cur_parity),
+    .cur_tag_out         (cur_tag),
     .cur_lost_out        (cur_lost),
     .frame_advance_out   (frame_advance),
+    .frames_full_out     (frames_full_out),
     .star_data_out       (star_data_out),
     .star_valid_out      (star_valid_out),
     .star_last_out       (star_last_out),
     .star_ready_in       (star_ready_in),
     .list_done_out       (list_done_out),
+    .list_tag_out        (list_tag_out),
     .list_star_count_out (list_star_count_out),
     .list_error_out      (list_error_out),
     .list_drop_count_out (list_drop_count_out),

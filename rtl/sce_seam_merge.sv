@@ -12,7 +12,7 @@ module sce_seam_merge #(
   // Landing slots
   input  logic [3:0]               slot_valid_in,
   input  logic [3:0][2:0]          slot_type_in,
-  input  logic [3:0]               slot_parity_in,
+  input  logic [3:0][1:0]          slot_tag_in,
   input  logic [3:0]               slot_error_in,
   input  logic [3:0][33:0]         slot_sum_i_in,
   input  logic [3:0][42:0]         slot_sum_ix_in,
@@ -23,7 +23,7 @@ module sce_seam_merge #(
 
   // Frame being filled
   input  logic                     cur_valid_in,
-  input  logic                     cur_parity_in,
+  input  logic [1:0]               cur_tag_in,
   input  logic                     flush_in,
 
   // Completed union towards the divider
@@ -44,7 +44,7 @@ module sce_seam_merge #(
   output logic                     cur_unions_out,
   output logic                     flush_error_out,
   output logic                     overflow_out,
-  output logic                     overflow_parity_out
+  output logic [1:0]               overflow_tag_out
 );
 
   import sce_pkg::*;
@@ -68,7 +68,7 @@ module sce_seam_merge #(
   // Tables
   // =========================================================================
   logic [UNIONS-1:0]             union_used;
-  logic [UNIONS-1:0]             union_parity;
+  logic [UNIONS-1:0][1:0]       union_tag;
   logic [UNIONS-1:0]             union_complete;
   logic [UNIONS-1:0]             union_error;
   logic [UNIONS-1:0]             union_empty;
@@ -82,7 +82,7 @@ module sce_seam_merge #(
 
   logic [KEYS-1:0]               key_used;
   logic [KEYS-1:0][1:0]          key_seam;
-  logic [KEYS-1:0]               key_parity;
+  logic [KEYS-1:0][1:0]         key_tag;
   logic [KEYS-1:0][11:0]         key_line;
   logic [KEYS-1:0][UB-1:0]       key_union;
   logic [KEYS-1:0]               key_done_left;
@@ -117,7 +117,7 @@ module sce_seam_merge #(
 
   // Current record
   logic [2:0]      record_type;
-  logic            record_parity;
+  logic [1:0]      record_tag;
   logic            record_error;
   logic [3:0]      record_keys;
   logic [2:0]      record_key_count;
@@ -125,7 +125,7 @@ module sce_seam_merge #(
   logic [1:0]      key_lane;
 
   assign record_type   = slot_type_in[lane];
-  assign record_parity = slot_parity_in[lane];
+  assign record_tag    = slot_tag_in[lane];
   assign record_error  = slot_error_in[lane];
 
   // The idle step already reads the keys of the lane that it selects
@@ -172,13 +172,13 @@ module sce_seam_merge #(
   logic [1:0]  slot_pick;
   logic [12:0] pick_key;
   logic        pick_right;
-  logic        pick_parity;
+  logic [1:0]  pick_tag;
   logic        pick_ready;
   logic        pick_right_q;
   logic        pick_last_q;
   logic [1:0]  pick_seam_q;
   logic [11:0] pick_line_q;
-  logic        pick_parity_q;
+  logic [1:0]  pick_tag_q;
 
   always_comb begin
     case (state)
@@ -203,7 +203,7 @@ module sce_seam_merge #(
 
   assign pick_key    = slot_keys_in[key_lane][slot_pick][12:0];
   assign pick_right  = ~slot_pick[1];
-  assign pick_parity = slot_parity_in[key_lane];
+  assign pick_tag    = slot_tag_in[key_lane];
 
   // Key lookup
   logic [KEYS-1:0] key_match;
@@ -215,7 +215,7 @@ module sce_seam_merge #(
     lookup_key = '0;
     for (int entry = 0; entry < KEYS; entry++) begin
       key_match[entry] = key_used[entry] & (key_seam[entry] == pick_seam_q)
-                       & (key_parity[entry] == pick_parity_q) & (key_line[entry] == pick_line_q);
+                       & (key_tag[entry] == pick_tag_q) & (key_line[entry] == pick_line_q);
     end
     for (int entry = KEYS - 1; entry >= 0; entry--) begin
       if (key_match[entry]) begin
@@ -430,14 +430,14 @@ module sce_seam_merge #(
       pick_last_q   <= 1'b0;
       pick_seam_q   <= '0;
       pick_line_q   <= '0;
-      pick_parity_q <= 1'b0;
+      pick_tag_q    <= 2'd0;
     end else if ((state == M_IDLE && any_eligible) || state == M_CHECK || state == M_UPDATE) begin
       pick_ready    <= |pick_from;
       pick_right_q  <= pick_right;
       pick_last_q   <= pick_key[12];
       pick_seam_q   <= pick_right ? 2'(key_lane - 2'd1) : key_lane;
       pick_line_q   <= pick_key[11:0];
-      pick_parity_q <= pick_parity;
+      pick_tag_q    <= pick_tag;
     end
   end
 
@@ -460,7 +460,7 @@ module sce_seam_merge #(
     if (!rst_n) begin
       slot_direct_out     <= '0;
       overflow_out        <= 1'b0;
-      overflow_parity_out <= 1'b0;
+      overflow_tag_out    <= 2'd0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         if (!slot_valid_in[k]) begin
@@ -470,7 +470,7 @@ module sce_seam_merge #(
         end
       end
       overflow_out        <= check_overflow;
-      overflow_parity_out <= record_parity;
+      overflow_tag_out    <= record_tag;
     end
   end
 
@@ -487,7 +487,7 @@ module sce_seam_merge #(
       key_done_right <= '0;
     end else begin
       for (int entry = 0; entry < KEYS; entry++) begin
-        if (flush_in && key_used[entry] && key_parity[entry] == cur_parity_in) begin
+        if (flush_in && key_used[entry] && key_tag[entry] == cur_tag_in) begin
           key_used[entry] <= 1'b0;
         end
 
@@ -521,7 +521,7 @@ module sce_seam_merge #(
   for (genvar entry = 0; entry < KEYS; entry++) begin : g_key
     logic        name_clk;
     logic [1:0]  seam;
-    logic        parity;
+    logic [1:0]  tag;
     logic [11:0] line;
 
     assign key_fill[entry] = (state == M_UPDATE) & ~look_hit & (look_key == KB'(entry));
@@ -535,12 +535,12 @@ module sce_seam_merge #(
 
     always_ff @(posedge name_clk) begin
       seam   <= pick_seam_q;
-      parity <= record_parity;
+      tag    <= record_tag;
       line   <= pick_line_q;
     end
 
     assign key_seam[entry]   = seam;
-    assign key_parity[entry] = parity;
+    assign key_tag[entry]    = tag;
     assign key_line[entry]   = line;
   end
 
@@ -556,14 +556,14 @@ module sce_seam_merge #(
     pick_next  = '0;
     for (int entry = UNIONS - 1; entry >= 0; entry--) begin
       if (union_used[entry] && union_complete[entry] && cur_valid_in
-          && union_parity[entry] == cur_parity_in) begin
+          && union_tag[entry] == cur_tag_in) begin
         pick_found = 1'b1;
         pick_next  = UB'(entry);
       end
     end
     for (int entry = 0; entry < UNIONS; entry++) begin
       flush_hit[entry] = flush_in & union_used[entry] & ~union_complete[entry]
-                       & (union_parity[entry] == cur_parity_in);
+                       & (union_tag[entry] == cur_tag_in);
     end
   end
 
@@ -599,7 +599,7 @@ module sce_seam_merge #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       union_used      <= '0;
-      union_parity    <= '0;
+      union_tag       <= '0;
       union_complete  <= '0;
       union_error     <= '0;
       union_empty     <= '0;
@@ -617,7 +617,7 @@ module sce_seam_merge #(
 
         if (alloc_now && alloc_union == UB'(entry)) begin
           union_used[entry]     <= 1'b1;
-          union_parity[entry]   <= record_parity;
+          union_tag[entry]      <= record_tag;
           union_complete[entry] <= 1'b0;
           union_error[entry]    <= record_error & alloc_with_sums;
           union_open[entry]     <= alloc_with_sums ? OB'(0) : OB'(1);
@@ -806,7 +806,7 @@ module sce_seam_merge #(
   always_comb begin
     cur_unions_out = 1'b0;
     for (int entry = 0; entry < UNIONS; entry++) begin
-      if (union_used[entry] && union_parity[entry] == cur_parity_in) begin
+      if (union_used[entry] && union_tag[entry] == cur_tag_in) begin
         cur_unions_out = 1'b1;
       end
     end

@@ -25,11 +25,12 @@ module sce_star_list (
   input  logic        cur_unions_in,
   input  logic        flush_error_in,
   input  logic        overflow_in,
-  input  logic        overflow_parity_in,
+  input  logic [1:0]  overflow_tag_in,
   output logic        cur_valid_out,
-  output logic        cur_parity_out,
+  output logic [1:0]  cur_tag_out,
   output logic        cur_lost_out,
   output logic        frame_advance_out,
+  output logic        frames_full_out,
 
   // Star stream
   output logic [63:0] star_data_out,
@@ -39,6 +40,7 @@ module sce_star_list (
 
   // List status
   output logic        list_done_out,
+  output logic [1:0]  list_tag_out,
   output logic [8:0]  list_star_count_out,
   output logic        list_error_out,
   output logic [15:0] list_drop_count_out,
@@ -84,7 +86,7 @@ module sce_star_list (
   logic [63:0]      ram_q;
 
   logic             cur_valid;
-  logic             cur_parity;
+  logic [1:0]       cur_tag;
   logic             cur_lost;
   logic             cur_bank;
   logic             head_bank;
@@ -184,9 +186,9 @@ module sce_star_list (
   // =========================================================================
   bank_state_t [1:0] bank_state;
   bank_state_t [1:0] bank_state_next;
-  logic [1:0]        error_seen;
-  logic              start_parity;
-  logic              pend_valid;
+  logic [3:0]        error_seen;
+  logic [1:0]        start_tag;
+  logic [1:0]        pend_count;
   logic              complete;
   logic              list_empty;
   logic              list_finish;
@@ -228,27 +230,25 @@ module sce_star_list (
   // =========================================================================
   // Frame sequence
   // =========================================================================
-  // A frame takes a free bank when it becomes the frame being filled. With no
-  // free bank its list is discarded and its records are consumed unused.
-  logic open_frame;
-  logic open_parity;
-  logic head_after;
-  logic claim_bank;
-  logic claim_ok;
-  logic third_frame;
+  // Frames open in start order, each as the previous one completes, and take
+  // a free bank then. With no free bank the list is discarded and its records
+  // are consumed unused. Up to three started frames wait behind the one being
+  // filled, and the control unit keeps the partitions from taking a fifth.
+  logic       open_frame;
+  logic [1:0] open_tag;
+  logic       head_after;
+  logic       claim_bank;
+  logic       claim_ok;
 
   always_comb begin
-    open_frame  = 1'b0;
-    open_parity = start_parity;
-    third_frame = 1'b0;
-    if (complete && pend_valid) begin
-      open_frame  = 1'b1;
-      open_parity = ~cur_parity;
+    open_frame = 1'b0;
+    open_tag   = start_tag;
+    if (complete && pend_count != 2'd0) begin
+      open_frame = 1'b1;
+      open_tag   = cur_tag + 2'd1;
     end else if (frame_start_in && (!cur_valid || complete)) begin
-      open_frame  = 1'b1;
-      open_parity = start_parity;
-    end else if (frame_start_in && pend_valid) begin
-      third_frame = 1'b1;
+      open_frame = 1'b1;
+      open_tag   = start_tag;
     end
     // The head bank holds the oldest list, so it is free only when both are
     head_after = list_finish ? ~head_bank : head_bank;
@@ -262,35 +262,36 @@ module sce_star_list (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cur_valid     <= 1'b0;
-      cur_parity    <= 1'b0;
-      cur_lost      <= 1'b0;
-      cur_bank      <= 1'b0;
-      pend_valid    <= 1'b0;
-      start_parity  <= 1'b0;
-      head_bank     <= 1'b0;
-      bank_state    <= {BANK_FREE, BANK_FREE};
-      bright_valid  <= '0;
-      bright_bank   <= 1'b0;
-      error_seen    <= '0;
-      list_lost_out <= 1'b0;
+      cur_valid       <= 1'b0;
+      cur_tag         <= 2'd0;
+      cur_lost        <= 1'b0;
+      cur_bank        <= 1'b0;
+      pend_count      <= 2'd0;
+      start_tag       <= 2'd0;
+      head_bank       <= 1'b0;
+      bank_state      <= {BANK_FREE, BANK_FREE};
+      bright_valid    <= '0;
+      bright_bank     <= 1'b0;
+      error_seen      <= '0;
+      list_lost_out   <= 1'b0;
+      frames_full_out <= 1'b0;
     end else begin
       bank_state <= bank_state_next;
 
       if (frame_start_in) begin
-        start_parity <= ~start_parity;
+        start_tag <= start_tag + 2'd1;
       end
 
-      if (complete && pend_valid) begin
-        pend_valid <= frame_start_in;
+      if (complete && pend_count != 2'd0) begin
+        pend_count <= pend_count - 2'd1 + 2'(frame_start_in);
       end else if (frame_start_in && cur_valid && !complete) begin
-        pend_valid <= 1'b1;
+        pend_count <= pend_count + 2'd1;
       end
 
       if (open_frame) begin
-        cur_valid  <= 1'b1;
-        cur_parity <= open_parity;
-        cur_lost   <= ~claim_ok;
+        cur_valid <= 1'b1;
+        cur_tag   <= open_tag;
+        cur_lost  <= ~claim_ok;
         if (claim_ok) begin
           cur_bank                 <= claim_bank;
           bank_state[claim_bank]   <= BANK_FILL;
@@ -300,7 +301,10 @@ module sce_star_list (
         cur_valid <= 1'b0;
       end
 
-      list_lost_out <= (open_frame & ~claim_ok) | third_frame;
+      list_lost_out <= open_frame & ~claim_ok;
+
+      // The frame being filled and three waiting
+      frames_full_out <= cur_valid & (pend_count == 2'd3);
 
       head_bank <= head_after;
 
@@ -309,15 +313,15 @@ module sce_star_list (
         bright_bank            <= cur_bank;
       end
 
-      // Errors are kept per frame parity, for a frame that is still waiting
+      // Errors are kept per frame tag, for a frame that is still waiting
       if (frame_error_in || flush_error_in) begin
-        error_seen[cur_parity] <= 1'b1;
+        error_seen[cur_tag] <= 1'b1;
       end
       if (overflow_in) begin
-        error_seen[overflow_parity_in] <= 1'b1;
+        error_seen[overflow_tag_in] <= 1'b1;
       end
       if (complete) begin
-        error_seen[cur_parity] <= 1'b0;
+        error_seen[cur_tag] <= 1'b0;
       end
     end
   end
@@ -326,22 +330,24 @@ module sce_star_list (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_done_out       <= 1'b0;
+      list_tag_out        <= '0;
       list_star_count_out <= '0;
       list_error_out      <= 1'b0;
       list_drop_count_out <= '0;
     end else begin
       list_done_out <= complete & ~cur_lost;
       if (complete && !cur_lost) begin
+        list_tag_out        <= cur_tag;
         list_star_count_out <= 9'(heap_count[cur_bank]) + 9'(bright_valid[cur_bank]);
         list_drop_count_out <= heap_drop;
-        list_error_out      <= error_seen[cur_parity] | frame_error_in | flush_error_in
-                             | (overflow_in & (overflow_parity_in == cur_parity));
+        list_error_out      <= error_seen[cur_tag] | frame_error_in | flush_error_in
+                             | (overflow_in & (overflow_tag_in == cur_tag));
       end
     end
   end
 
   assign cur_valid_out  = cur_valid;
-  assign cur_parity_out = cur_parity;
+  assign cur_tag_out    = cur_tag;
   assign cur_lost_out   = cur_lost;
 
   // =========================================================================
@@ -492,5 +498,30 @@ module sce_star_list (
   end
 
   assign draining_out = list_open | star_valid_out | skid_valid;
+
+  // ---------------------------------------------------------------------------
+  // Frame count rule
+  // ---------------------------------------------------------------------------
+  // The top tells four frames apart by their tags, so a start must never find
+  // three frames waiting behind the one being filled. The control unit keeps
+  // the partitions from taking a marker while four are held. The rule is
+  // armed by the first reset, since the bench may start the flops in a random
+  // state before it.
+  logic rule_armed = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rule_armed <= 1'b1;
+    end else begin
+      rule_armed <= rule_armed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && rule_armed) begin
+      assert (!(frame_start_in && cur_valid && !complete && pend_count == 2'd3))
+        else $error("FRAME RULE count: a frame started with four frames held");
+    end
+  end
 
 endmodule

@@ -285,10 +285,12 @@ module sce_top (
   // Record path
   // =========================================================================
   logic            frame_start;
-  logic [1:0][3:0] frame_lanes;
-  logic [1:0]      frame_forming;
-  logic [3:0][1:0] lane_frame_parity;
-  logic            list_done;
+  logic [3:0][3:0]      frame_lanes;
+  logic [3:0]           frame_forming;
+  logic [3:0][3:0][1:0] lane_frame_tags;
+  logic                 frames_full;
+  logic                 list_done;
+  logic [1:0]           list_tag;
   logic [8:0]      list_star_count;
   logic            list_error;
   logic [15:0]     list_drop_count;
@@ -309,12 +311,14 @@ module sce_top (
     .frame_start_in      (frame_start),
     .frame_lanes_in      (frame_lanes),
     .frame_forming_in    (frame_forming),
-    .lane_frame_parity_in(lane_frame_parity),
+    .lane_frame_tags_in  (lane_frame_tags),
+    .frames_full_out     (frames_full),
     .star_data_out       (star_data_out),
     .star_valid_out      (star_valid_out),
     .star_last_out       (star_last_out),
     .star_ready_in       (star_ready_in),
     .list_done_out       (list_done),
+    .list_tag_out        (list_tag),
     .list_star_count_out (list_star_count),
     .list_error_out      (list_error),
     .list_drop_count_out (list_drop_count),
@@ -408,8 +412,10 @@ module sce_top (
     .frame_start_out       (frame_start),
     .frame_lanes_out       (frame_lanes),
     .frame_forming_out     (frame_forming),
-    .lane_frame_parity_out (lane_frame_parity),
+    .lane_frame_tags_out   (lane_frame_tags),
+    .frames_full_in        (frames_full),
     .list_done_in          (list_done),
+    .list_tag_in           (list_tag),
     .list_star_count_in    (list_star_count),
     .list_error_in         (list_error),
     .list_drop_count_in    (list_drop_count),

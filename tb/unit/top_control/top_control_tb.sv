@@ -110,6 +110,7 @@ module top_control_tb;
   logic             list_error = 1'b0;
   logic [15:0]      list_drop_count = '0;
   logic             list_lost = 1'b0;
+  logic [1:0]       list_tag = '0;
   logic             seam_error = 1'b0;
   logic             draining = 1'b0;
 
@@ -223,7 +224,9 @@ module top_control_tb;
     .sta_error_in          (sta_error),
     .line_done_in          (line_done),
     .frame_start_out       (frame_start),
+    .frames_full_in        (1'b0),
     .list_done_in          (list_done),
+    .list_tag_in           (list_tag),
     .list_star_count_in    (list_star_count),
     .list_error_in         (list_error),
     .list_drop_count_in    (list_drop_count),

@@ -85,6 +85,16 @@
     list_drop_count = 16'(drops);
     pix_drive_edge();
     list_done = 1'b0;
+    list_tag  = list_tag + 2'd1;
+  endtask
+
+  // Lists complete or are lost in frame order, so each takes the next tag
+  task automatic lose_list();
+    pix_drive_edge();
+    list_lost = 1'b1;
+    pix_drive_edge();
+    list_lost = 1'b0;
+    list_tag  = list_tag + 2'd1;
   endtask
 
   // Status reaches the APB side within one snapshot round trip
@@ -295,10 +305,7 @@
     seam_error = 1'b0;
     record_list(0, 1'b1, 3);
     stripe_start(4'hF);
-    pix_drive_edge();
-    list_lost = 1'b1;
-    pix_drive_edge();
-    list_lost = 1'b0;
+    lose_list();
     stripe_end(4'hF);
     wait_status();
     apb_expect(ERRORS, 32'h30);
@@ -313,23 +320,20 @@
     wait_status();
     apb_expect(LIST_STATUS, {8'd6, 7'd0, 1'b1, 7'd0, 9'd1});
 
-    // Frames 7 and 8 wait for their lists, frame 9 is lost, frame 8 has LENGTH
+    // Frames 7, 8 and 9 wait for their lists, frame 8 has LENGTH, and frame 9
+    // is lost when it opens after frame 8
     stripe_start(4'hF);
     stripe_end(4'hF);
     stripe_start(4'hF);
     stripe_error(0, ERR_LENGTH);
     stripe_end(4'hF);
     stripe_start(4'hF);
-    pix_cycles(2);
-    pix_drive_edge();
-    list_lost = 1'b1;
-    pix_drive_edge();
-    list_lost = 1'b0;
     stripe_end(4'hF);
     record_list(3, 1'b0, 0);
     wait_status();
     apb_expect(LIST_STATUS, {8'd7, 7'd0, 1'b1, 7'd0, 9'd3});
     record_list(4, 1'b0, 0);
+    lose_list();
     wait_status();
     apb_expect(LIST_STATUS, {8'd8, 7'd0, 1'b0, 7'd0, 9'd4});
     apb_expect(LOST_COUNT, 32'd2);
