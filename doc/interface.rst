@@ -1111,7 +1111,8 @@ as ``ALIGN``.
 Each partition counts its record parity over the frames that it accepted
 itself, so a stripe that refused a frame runs one parity apart from the
 others from then on. At each start pulse the top notes which of its own frames
-the stripe's next parity stands for, and every record lands under that frame.
+the stripe's new frame belongs to, and every record lands under that frame
+(specification, section 8).
 A frame's list is complete once its set of stripes is final and each of them
 has sent the frame's FRAME_END record. A frame taken by some stripes only
 therefore has its own list, built from their records and marked invalid, and
@@ -1269,7 +1270,12 @@ case in which two requests meet on one address or resource.
        at completion.
    * - A frame starts before the previous frame's records have all arrived
      - Normal operation. Its list takes a bank when the previous list
-       completes.
+       completes. Up to three frames wait in this way.
+   * - A frame marker arrives while the top holds four frames, one being
+       filled and three waiting
+     - The partitions see ``ENABLE`` clear until the oldest list completes,
+       so the marker is refused, its pixels are STRAY and no frame starts
+       (specification, section 7.2).
    * - A partition raises OVERFLOW while it flushes the previous frame
      - The OVERFLOW belongs to the new frame, because the previous frame's
        pixels, runs and lines have all been taken when its flush starts.

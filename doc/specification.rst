@@ -566,7 +566,7 @@ class is left to carry the flag, the partition sends a KEY_END record.
 6.3 Merge at the top
 --------------------
 
-The top unions records that share a key (seam, parity, line) and adds their
+The top unions records that share a key (seam, frame, line) and adds their
 sums. A union goes to the divider once every key in it has been finished on both
 sides. After the FRAME_END records of every stripe that took the frame, an
 incomplete union is sent with the error flag and sets ``ERRORS.SEAM``, so the
@@ -581,7 +581,8 @@ frame's list is invalid in any case.
 ----------------------------
 
 All bits of a partition's record port land in flops at the top, the record
-parity as the top's parity of the stripe's frame (section 8). Beat 0 chooses
+parity replaced by the tag of the top's frame that the record belongs to
+(section 8). Beat 0 chooses
 the destination from its type at the port. CLOSURE and FRAME_END records go to
 the tail of the lane's closure FIFO and the other types to the lane's landing
 slot, and beat 1 follows its beat 0. A record is complete in
@@ -765,10 +766,20 @@ of regions minus 256 when there are more. It counts both newcomers dropped at a
 full heap and roots pushed out.
 
 The star memory has two banks, one filling and one draining. A completed list
-waits while the previous one drains. If a frame starts while both banks are held
-(one draining, one complete and waiting), that frame's list is discarded and
-counted in ``LOST_COUNT`` with the ``LIST_LOST`` interrupt. Its records are
-consumed and dropped.
+waits while the previous one drains. Frames are filled one at a time in start
+order, and a frame that starts while another is being filled waits until that
+frame's list completes. It takes a free bank then. If both banks are held at
+that moment (one draining, one complete and waiting), the frame's list is
+discarded and counted in ``LOST_COUNT`` with the ``LIST_LOST`` interrupt. Its
+records are consumed and dropped.
+
+The top holds up to four frames, the one being filled and three waiting. A
+frame is held from its start until its list completes or is discarded. While
+four are held, the partitions see ``ENABLE`` clear, so a frame marker is
+refused as at a cleared ``ENABLE`` (section 8) and starts no frame. The hold
+is taken and released outside the window in which the stripes take a frame's
+markers, so that all four see it alike. Four frames are held only when frames
+are aborted soon after a frame whose records still arrive.
 
 7.3 First star
 --------------
@@ -1092,10 +1103,16 @@ reports into frames by the rule of the interface description, section 9.5. A
 frame that a stripe refuses while the others take it (``ENABLE`` changed
 between the markers, a stripe still reloading after an abort, or a marker that
 aborts one stripe's frame and is taken by the others) is reported as ALIGN.
-Its list holds the regions of the stripes that took it and is invalid. Each
-partition's record parity counts only the frames that it took, so the top
-keeps for every stripe which of its own frames each record parity stands for.
-A frame completes when every stripe that took it has sent its FRAME_END
+Its list holds the regions of the stripes that took it and is invalid. The top
+tells its frames apart by a 2-bit tag. Each partition's record parity counts
+only the frames that it took, so at each start report the top notes the tag of
+the frame that the stripe's new frame belongs to. A lane's records arrive in
+two streams, CLOSURE and FRAME_END records through the closure FIFO and the
+other types through the landing slot. Each stream keeps the stripe's frames in
+order and ends each frame with one record, FRAME_END in the FIFO and FRAME_MAX
+in the slot, so the top counts a stream's oldest open frame from these records
+and gives every record the tag of its stripe frame. The record parity tells a
+record of the stream's next frame apart. A frame completes when every stripe that took it has sent its FRAME_END
 record, and every later frame has the exact list of the stripes that took it.
 
 OVERFLOW counts against the frame whose data it loses. OVERFLOW raised by the
@@ -2688,7 +2705,7 @@ and C is reported as ALIGN. The lists of A, C, D and E must be exact and valid,
 except that of C when stripe 3 refuses it, which must be invalid. The list of
 B must be empty and invalid, ``FRAME_COUNT`` must read 5, and no ``ERRORS`` bit
 may be set from the marker of D on. No list is lost, because neither bank is
-draining or holds a complete list when C starts (section 7.2), so
-``LIST_LOST`` must stay clear and ``LOST_COUNT`` must read 0. A run written as
+draining or holds a complete list when B's empty list completes and C takes a
+bank (section 7.2), so ``LIST_LOST`` must stay clear and ``LOST_COUNT`` must read 0. A run written as
 ``all_take:20`` sends B twenty line slots later, after the list of A has left,
 and serves as the control.
