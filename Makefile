@@ -27,7 +27,7 @@ stripe: stripe-place stripe-modes check-floorplan
 # A stamp is rewritten only when the content of its inputs changes, so a
 # stage reruns for a changed input and never for a mere touch.
 
-content_stamp = mkdir -p $(dir $(1)); sha256sum $(2) > $(1).new; \
+content_stamp = mkdir -p $(dir $(1)); sha256sum $(2) > $(1).new || { rm -f $(1).new; exit 1; }; \
 	if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
 
 $(BUILD)/stamps/%.sum: FORCE
@@ -273,7 +273,7 @@ $(BUILD)/stamps/top_cts.sum: $(TOP)/4_place.odb
 $(BUILD)/stamps/top_groute.sum: $(TOP)/5_cts.odb
 $(BUILD)/stamps/top_droute.sum: $(TOP)/6_groute.odb
 $(BUILD)/stamps/top_finish.sum: $(TOP)/7_route.odb
-$(BUILD)/stamps/top_gds.sum: $(TOP)/8_final.odb
+$(BUILD)/stamps/top_gds.sum: $(TOP)/8_final.odb $(FINAL)/sce_stripe.gds
 
 $(TOP)/5_cts.odb: $(BUILD)/stamps/top_cts.sum
 	$(top_env) $(call layout_stage,flow/sce_top/cts.tcl,$(TOP)/logs/5_cts.log)
