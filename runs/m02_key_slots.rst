@@ -96,4 +96,5 @@ so this does not show that ``stall`` catches nothing of its own.
   before the class closes; no case builds 14 holders.
 - The margin is one mutant: the draw of main's RTL is that of run f06 only
   as far as the draw does not move with the labeller's parity change (run
-  r04). The release run of this commit gives the count.
+  r04). Release run f07 of commit ``de4b6a6`` caught 26 of 30, with the
+  survivors 10, 14, 22 and 25 as above.

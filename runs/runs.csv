@@ -67,4 +67,6 @@ r03,both,release 2.0 RTL with seven repairs (tests fail before and pass after),,
 f06,sce_stripe,release 2.0 with repairs (synthesis 26681 cells),1497.12x1237.32,release sign-off run: 28 passed; rtl and mutants failed (25 of 30),0.985 (sign-off),0.0,0.039 (sign-off; shift),0,0,619645,f06_release.rst
 f06,sce_top,release 2.0 with repairs (synthesis 17633 cells) on the f06 partition,7285.44x1455.30,release sign-off run: 30 passed; levels failed on the partition's verdict,0.997 (sign-off),0.0,0.107 (sign-off),0,0,714229,f06_release.rst
 m02,sce_stripe,mutated partition bench of release run f06 (commit fda7c8f),,simulation (survivors on the cases outside the bench; key_slots case),,,,,,,m02_key_slots.rst
-v02,sce_top,release 2.0 with repairs: hand-off views of a full build at de4b6a6,7285.44x1455.30,view check of both levels (nine views passed; both bad inputs failed),,,,,,,v02_top_views.rst
+v02,sce_top,release 2.0 with repairs: hand-off views of release run f07 (commit de4b6a6),7285.44x1455.30,view check of both levels (nine views passed; both bad inputs failed),,,,,,,v02_top_views.rst
+f07,sce_stripe,release 2.0 with repairs at de4b6a6 (synthesis 26681 cells),1497.12x1237.32,release sign-off run: SIGNOFF PASS (30 checks),0.920 (sign-off),0.0,0.054 (sign-off; shift),0,0,618580,f07_release.rst
+f07,sce_top,release 2.0 with repairs at de4b6a6 (synthesis 17585 cells),7285.44x1455.30,release sign-off run: 30 passed; record failed on setup slack,0.779 (sign-off),0.0,0.090 (sign-off),0,0,725005,f07_release.rst
