@@ -1023,6 +1023,41 @@ def frame_queue():
 
 
 @case
+def four_held():
+    scene = SceneFile('four_held', 'a frame marker while the top holds four frames')
+    scene.comment('Written for the frame_queue repair bench. Frames 1, 3 and 5 are each aborted after their')
+    scene.comment('first line by the refused marker of frames 2, 4 and 6, so that frame 5 starts about 4,400')
+    scene.comment('cycles after the last pixel of frame 0 and the marker of frame 7 comes about 6,600 cycles')
+    scene.comment('after it. The last line of frame 0 closes 400 single pixels, 100 in each stripe, whose')
+    scene.comment('CLOSURE records reach the divider until about 11,000 cycles after its last pixel, so four')
+    scene.comment('frames are still held when frame 7 starts. The bench sends only the first lines of frame 7,')
+    scene.comment('which every stripe refuses, and its list here does not apply. Frame 8 follows once the')
+    scene.comment('list of frame 0 is complete. Every median equals BG_INIT.')
+    scene.flat(9, blank=64, level=QUEUE_SKY, skews=(0, 3, 5, 8))
+    for frame in (1, 3, 5):
+        scene.event(frame, 'early', 1)
+
+    scene.text()
+    scene.comment('frame 0: 20 rects, and single pixels on line 255 at x = 1024k + 6 + 10i (i < 100) in')
+    scene.comment('every stripe, value 60 + 3((97j) mod 400) with j counting the pixels from stripe 0 on')
+    stripe_stars(scene, 0, 20, 300)
+    columns = [1024 * stripe + 6 + 10 * index for stripe in range(4) for index in range(100)]
+    for rank, x in enumerate(columns):
+        scene.dot(0, x, 255, 60 + 3 * ((97 * rank) % 400))
+
+    scene.text()
+    scene.comment('frame 7: single pixels on line 1, which would open regions if a stripe took it')
+    for stripe in range(4):
+        for index in range(8):
+            scene.dot(7, 1024 * stripe + 100 + 100 * index, 1, 400 + 10 * (8 * stripe + index))
+
+    scene.text()
+    scene.comment('frame 8: 24 rects')
+    stripe_stars(scene, 8, 24, 700, 25)
+    return scene
+
+
+@case
 def key_slots():
     scene = SceneFile('key_slots', 'a class whose second contact run takes a key slot two above its first')
     scene.flat(1)
