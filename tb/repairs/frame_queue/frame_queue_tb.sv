@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// frame_queue_tb.sv : lists of a frame started behind two others
+// frame_queue_tb.sv : lists of frames started behind earlier ones
 // ---------------------------------------------------------------------------
 `timescale 1ns/1ps
 
@@ -22,6 +22,19 @@ module frame_queue_tb;
   localparam int FRAME_C     = 3;
   localparam int FRAME_D     = 4;
   localparam int FRAME_E     = 5;
+
+  // Scene frames of the hold run: A, then B, C and D, each followed by the
+  // frame whose marker aborts it, the refused frame E and the frame F after
+  // the hold
+  localparam int HOLD_A        = 0;
+  localparam int HOLD_B        = 1;
+  localparam int HOLD_D        = 5;
+  localparam int HOLD_E        = 7;
+  localparam int HOLD_F        = 8;
+  localparam int HOLD_E_LINES  = 4;
+  localparam int HOLD_IDLE     = 4;
+  localparam int HOLD_ACCEPTED = 5;
+  localparam int RELOAD_CYCLES = 1000;
 
   `include "sce_top_harness.svh"
   `include "sce_top_lists.svh"
@@ -69,8 +82,8 @@ module frame_queue_tb;
   // STAR_COUNT must equal stars where that is 0 or more, otherwise the
   // model's list of that scene frame. The first star of a valid list is held
   // to the bound of its frame's last pixel. A list marked may_merge can
-  // complete in the same status snapshot as the next one, so its report may
-  // be replaced by the next and it is then judged by its beats alone.
+  // complete in the same status snapshot as a later one, so its report may
+  // be replaced by a later one and it is then judged by its beats alone.
   typedef struct {
     int    frame;
     int    number;
@@ -82,6 +95,16 @@ module frame_queue_tb;
   function automatic int report_number(int index);
     if (index >= reports.size()) return -1;
     return reports[index].frame_number;
+  endfunction
+
+  function automatic wanted_t wanted_entry(int frame, int number, int stars, bit may_merge, string name);
+    wanted_t entry;
+    entry.frame = frame;
+    entry.number = number;
+    entry.stars = stars;
+    entry.may_merge = may_merge;
+    entry.name = name;
+    return entry;
   endfunction
 
   // Reports in frame order, each list with stars matched to the next list on
@@ -107,7 +130,7 @@ module frame_queue_tb;
       if (report_number(report_index) == wanted[i].number) begin
         seen = reports[report_index];
         report_index++;
-      end else if (!(wanted[i].may_merge && report_number(report_index) == wanted[i].number + 1)) begin
+      end else if (!(wanted[i].may_merge && report_number(report_index) > wanted[i].number)) begin
         fail($sformatf("%s: never reported (FRAME_NUMBER %0d)", name, wanted[i].number));
         continue;
       end
@@ -149,6 +172,25 @@ module frame_queue_tb;
       fail($sformatf("a list of %0d beats is still on the stream", stream_current.flux.size()));
   endtask
 
+  // ERRORS now, with the bits that list reports took since the last window
+  task automatic window_errors(inout int mark, output logic [5:0] errors);
+    read_errors(errors);
+    for (int i = mark; i < reports.size(); i++) errors |= reports[i].errors;
+    mark = reports.size();
+  endtask
+
+  // Lost lists and frames counted at the end of a run
+  task automatic check_counts(int accepted, longint lost_reference, string reference_name);
+    logic [31:0] value;
+    if (lost_events != 0)
+      fail($sformatf("LIST_LOST set %0d times, first %0d cycles after %s", lost_events,
+                     first_lost_cycle - lost_reference, reference_name));
+    apb_read(REG_LOST_COUNT, value);
+    if (value[15:0] != 0) fail($sformatf("LOST_COUNT %0d, expected 0", value[15:0]));
+    apb_read(REG_FRAME_COUNT, value);
+    if (value[15:0] != accepted) fail($sformatf("FRAME_COUNT %0d, expected %0d", value[15:0], accepted));
+  endtask
+
   // =========================================================================
   // Run
   // =========================================================================
@@ -164,12 +206,9 @@ module frame_queue_tb;
     int         reports_before;
     logic [5:0] errors_before;
     logic [5:0] errors_after;
-    logic [5:0] errors_final;
     logic [5:0] required;
     logic [5:0] allowed;
-    logic [31:0] value;
     wanted_t    wanted[$];
-    wanted_t    item;
 
     reset_and_configure();
     lines = scene.lines_per_frame();
@@ -196,57 +235,115 @@ module frame_queue_tb;
     // Errors up to the marker of D: the abort of B, the refused lines and,
     // with refuse set, C taken by three stripes. Its neighbour stripe 2 may
     // then miss edge bits, so OVERFLOW and SEAM are allowed on that list.
+    reports_before = 0;
     wait_until_cycle(frame_first_marker[FRAME_D] + 200);
-    read_errors(errors_before);
-    reports_before = reports.size();
-    foreach (reports[i]) errors_before |= reports[i].errors;
+    window_errors(reports_before, errors_before);
     required = ERROR_EARLY | ERROR_STRAY;
     if (refuse) required |= ERROR_ALIGN;
     allowed = refuse ? ERROR_OVERFLOW | ERROR_SEAM : 6'h00;
     check_error_bits("up to the marker of D", errors_before, required, allowed);
 
     wait_until_cycle(last_pixel + LIST_WAIT);
-    read_errors(errors_final);
-    errors_after = errors_final;
-    for (int i = reports_before; i < reports.size(); i++) errors_after |= reports[i].errors;
+    window_errors(reports_before, errors_after);
     check_error_bits("from the marker of D on", errors_after, 6'h00, 6'h00);
 
     // No list may be lost in either run, since at the start of C neither bank
     // drains or holds a complete list, and the stream is never held back.
-    if (lost_events != 0)
-      fail($sformatf("LIST_LOST set %0d times, first %0d cycles after the first marker of C", lost_events,
-                     first_lost_cycle - frame_first_marker[FRAME_C]));
-    apb_read(REG_LOST_COUNT, value);
-    if (value[15:0] != 0) fail($sformatf("LOST_COUNT %0d, expected 0", value[15:0]));
-    apb_read(REG_FRAME_COUNT, value);
-    if (value[15:0] != FRAMES_ACCEPTED)
-      fail($sformatf("FRAME_COUNT %0d, expected %0d", value[15:0], FRAMES_ACCEPTED));
+    check_counts(FRAMES_ACCEPTED, frame_first_marker[FRAME_C], "the first marker of C");
 
-    item.frame = FRAME_A;
-    item.number = 0;
-    item.stars = -1;
-    item.may_merge = 1;
-    item.name = "list of A";
-    wanted.push_back(item);
-    item.frame = -1;
-    item.number = 1;
-    item.stars = 0;
-    item.may_merge = 0;
-    item.name = "list of B, aborted";
-    wanted.push_back(item);
-    item.frame = refuse ? -1 : FRAME_C;
-    item.number = 2;
-    item.stars = -1;
-    item.name = refuse ? "list of C, refused by stripe 3" : "list of C";
-    wanted.push_back(item);
-    item.frame = FRAME_D;
-    item.number = 3;
-    item.name = "list of D";
-    wanted.push_back(item);
-    item.frame = FRAME_E;
-    item.number = 4;
-    item.name = "list of E";
-    wanted.push_back(item);
+    wanted.push_back(wanted_entry(FRAME_A, 0, -1, 1, "list of A"));
+    wanted.push_back(wanted_entry(-1, 1, 0, 0, "list of B, aborted"));
+    wanted.push_back(wanted_entry(refuse ? -1 : FRAME_C, 2, -1, 0,
+                                  refuse ? "list of C, refused by stripe 3" : "list of C"));
+    wanted.push_back(wanted_entry(FRAME_D, 3, -1, 0, "list of D"));
+    wanted.push_back(wanted_entry(FRAME_E, 4, -1, 0, "list of E"));
+    judge_lists(wanted);
+  endtask
+
+  // Line slots of A, of B, C and D with their aborting markers, of the
+  // refused lines of E and of F. D starts while A fills and B and C wait, so
+  // the marker of E finds four frames held. It comes one line slot after the
+  // abort of D and would be taken without the hold. Empty line slots after E
+  // keep its stray pixels out of the errors of F.
+  task automatic hold_run();
+    longint      reference;
+    longint      e_first;
+    longint      f_first;
+    int          lines;
+    int          slot;
+    int          reports_before;
+    logic [5:0]  errors;
+    logic [31:0] value;
+    wanted_t     wanted[$];
+
+    reset_and_configure();
+    lines = scene.lines_per_frame();
+    reference = cycle + 200;
+    for (int k = 0; k < 4; k++) begin
+      longint start;
+      add_lines(k, reference, 0, HOLD_A, 0, lines, 1, 1);
+      slot = lines;
+      for (int frame = HOLD_B; frame <= HOLD_D; frame += 2) begin
+        add_lines(k, reference, slot, frame, 0, 1, 1, 1);
+        add_lines(k, reference, slot + 1, frame + 1, 0, 1, 1, 0);
+        slot += 2;
+      end
+      start = reference + scene.stripe_start(HOLD_E, k) + longint'(slot) * (LINE_PIXELS + scene.blank);
+      if (k == 0 || start < e_first) e_first = start;
+      add_lines(k, reference, slot, HOLD_E, 0, HOLD_E_LINES, 1, 0);
+      add_lines(k, reference, slot + HOLD_E_LINES + HOLD_IDLE, HOLD_F, 0, lines, 1, 1);
+    end
+    f_first = frame_first_marker[HOLD_F];
+    $display("[%0t] D starts %0d and E %0d cycles after the last pixel of A", $time,
+             frame_first_marker[HOLD_D] - frame_last_pixel[HOLD_A], e_first - frame_last_pixel[HOLD_A]);
+
+    // Aborts of B and C, then of D
+    reports_before = 0;
+    wait_until_cycle(frame_first_marker[HOLD_D] + 200);
+    window_errors(reports_before, errors);
+    check_error_bits("up to the marker of D", errors, ERROR_EARLY | ERROR_STRAY, 6'h00);
+    wait_until_cycle(e_first + 200);
+    window_errors(reports_before, errors);
+    check_error_bits("from the marker of D to that of E", errors, ERROR_EARLY | ERROR_STRAY, 6'h00);
+    if (reports.size() != 0)
+      fail($sformatf("list reported %0d cycles after the last pixel of A, so four frames were not held at E",
+                     reports[0].seen_cycle - frame_last_pixel[HOLD_A]));
+
+    // E refused by every stripe
+    wait_until_cycle(e_first + 2 * (LINE_PIXELS + scene.blank));
+    apb_read(REG_STATUS, value);
+    if (value[2]) fail("FRAME_OPEN set during the lines of E");
+    apb_read(REG_FRAME_COUNT, value);
+    if (value[15:0] != HOLD_ACCEPTED - 1)
+      fail($sformatf("FRAME_COUNT %0d during the lines of E, expected %0d", value[15:0], HOLD_ACCEPTED - 1));
+    wait_until_cycle(f_first - 200);
+    window_errors(reports_before, errors);
+    check_error_bits("from the marker of E to that of F", errors, ERROR_STRAY, 6'h00);
+
+    // The hold ends when the list of A completes, which the first report
+    // follows, and the stripes need the reload time after that
+    if (reports.size() == 0)
+      fail("no list reported before the marker of F");
+    else if (reports[0].seen_cycle + RELOAD_CYCLES > f_first)
+      fail($sformatf("first list reported %0d cycles before the marker of F", f_first - reports[0].seen_cycle));
+    else
+      $display("first list reported %0d cycles after the last pixel of A and %0d before the marker of F",
+               reports[0].seen_cycle - frame_last_pixel[HOLD_A], f_first - reports[0].seen_cycle);
+
+    wait_until_cycle(schedule_end + LIST_WAIT);
+    window_errors(reports_before, errors);
+    check_error_bits("from the marker of F on", errors, 6'h00, 6'h00);
+
+    // No list may be lost, since B, C and D have no regions and free their
+    // bank as they complete, so the list of A is the only one held whenever
+    // a later frame takes a bank.
+    check_counts(HOLD_ACCEPTED, frame_last_pixel[HOLD_A], "the last pixel of A");
+
+    wanted.push_back(wanted_entry(HOLD_A, 0, -1, 1, "list of A"));
+    wanted.push_back(wanted_entry(-1, 1, 0, 1, "list of B, aborted"));
+    wanted.push_back(wanted_entry(-1, 2, 0, 1, "list of C, aborted"));
+    wanted.push_back(wanted_entry(-1, 3, 0, 0, "list of D, aborted"));
+    wanted.push_back(wanted_entry(HOLD_F, 4, -1, 0, "list of F"));
     judge_lists(wanted);
   endtask
 
@@ -255,19 +352,22 @@ module frame_queue_tb;
   // =========================================================================
 
   initial begin
-    int gap;
+    int    gap;
+    string case_name;
 
     error_count = 0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "all_take";
     scene = new();
     expected = new();
-    if (!scene.load("tests/cases/frame_queue.scene")) $fatal(1, "%s", scene.problem);
-    if (!expected.load("tests/cases/frame_queue.expect")) $fatal(1, "%s", expected.problem);
+    case_name = (test_name == "four_held") ? "four_held" : "frame_queue";
+    if (!scene.load({"tests/cases/", case_name, ".scene"})) $fatal(1, "%s", scene.problem);
+    if (!expected.load({"tests/cases/", case_name, ".expect"})) $fatal(1, "%s", expected.problem);
 
     if (!$value$plusargs("gap=%d", gap)) gap = 0;
     if (test_name == "all_take") queue_run(0, gap);
     else if (test_name == "stripe3_refuses") queue_run(1, gap);
+    else if (test_name == "four_held") hold_run();
     else $fatal(1, "unknown test %s", test_name);
 
     if (error_count == 0) $display("BENCH PASS");

@@ -29,9 +29,10 @@ if ! nice -n 10 verilator --binary --timing -j 2 --threads 1 --timescale 1ns/1ps
   exit 1
 fi
 
-# Runs: C taken by all four stripes, and C refused by stripe 3. A run
-# written as TEST:GAP sends B after GAP empty line slots, as a control.
-runs=(${RUNS:-"all_take" "stripe3_refuses"})
+# Runs: C taken by all four stripes, C refused by stripe 3, and a marker
+# while four frames are held. A run written as TEST:GAP sends B after GAP
+# empty line slots, as a control.
+runs=(${RUNS:-"all_take" "stripe3_refuses" "four_held"})
 cd "$root"
 failed=""
 for run in "${runs[@]}"; do
