@@ -2709,3 +2709,29 @@ draining or holds a complete list when B's empty list completes and C takes a
 bank (section 7.2), so ``LIST_LOST`` must stay clear and ``LOST_COUNT`` must read 0. A run written as
 ``all_take:20`` sends B twenty line slots later, after the list of A has left,
 and serves as the control.
+
+The run ``four_held`` refuses a frame marker while the top holds four frames.
+After frame A, frames B, C and D each start on all four stripes and are
+aborted with EARLY by a refused marker at the start of their line 1. Each next
+marker comes one line later, 1,088 cycles after the abort, which is the least
+spacing that section 2.2 accepts at minimum blanking. D then starts about 4,400
+cycles after the last pixel of A, while A is filled and B and C wait, and the
+marker of E comes about 6,600 cycles after it. The 220 pixels of the other runs
+would let the list of A complete before that marker, so this run has its own
+scene, in which A closes 400 single pixels on its last line, 100 in each
+stripe. Their records reach the divider until about 11,000 cycles after the
+last pixel of A, and 100 open classes per stripe keep the flush and the record
+ring within the limits of sections 5.5 and 7.4. Every stripe must refuse E, so
+``FRAME_OPEN`` must read 0 during its four lines, ``FRAME_COUNT`` must not
+count it, its pixels may set STRAY alone, and no list follows for it. Frame F
+starts after four empty line slots, and the bench fails the run unless the
+first list report, which follows the end of the hold, came at least 1,000
+cycles before the marker of F. The list of A must be exact and valid, the
+lists of B, C and D empty and invalid, and the list of F exact and valid with
+``FRAME_NUMBER`` 4, all in frame order. The lists of A, B and C can complete
+within one status transfer of the list of D, and are then judged by the stream
+alone. ``FRAME_COUNT`` must read 5, and no ``ERRORS`` bit may be set from the
+marker of F on. No list is lost, because B, C and D hold no region and leave
+their banks free as they complete, so the list of A holds the only busy bank
+whenever a later frame takes one (section 7.2). ``LIST_LOST`` must therefore
+stay clear and ``LOST_COUNT`` must read 0.
