@@ -659,7 +659,11 @@ arrives. No seam record starts in the cycle before, so the port is free. A
 closure record therefore leaves at least three cycles after its credit
 returns, which the four records of the closure FIFO hide. A FRAME_END record
 keeps only its error and parity flags and leaves from them, with zero sums,
-once the lane's FRAME_MAX record has left.
+once the FRAME_MAX record of its own frame has left. The port counts the
+FRAME_MAX records that have left ahead of their FRAME_END records, because a
+later frame's FRAME_MAX record can wait for the seam credit while the top holds
+an earlier frame's FRAME_MAX record in the landing slot until that frame is
+filled.
 
 6.5 Partition key table
 -----------------------
@@ -2561,7 +2565,7 @@ check named.
      - Records after the last FRAME_END (FRAME_END does not wait for FRAME_MAX).
    * - ``frame_max_pending``
      - ``partition_abort`` 1
-     - FRAME_END latency (any seam record sets ``max_pending``).
+     - FRAME_END latency (no FRAME_MAX record is counted as sent).
    * - ``frame_end_error``
      - ``partition_abort`` 1
      - FRAME_END ``error`` of an aborted frame (stuck at 0).

@@ -52,7 +52,7 @@ module sce_record_port (
   logic [1:0]             queue_wr;
   logic [2:0]             queue_count;
   logic                   queue_pop;
-  logic                   max_pending;
+  logic [2:0]             maxima_ahead;
 
   // Only one queued record at a time carries sums. They stay in the closure
   // unit's registers, which it leaves alone until the record has been sent.
@@ -173,7 +173,10 @@ module sce_record_port (
   // ---------------------------------------------------------------------------
   // Beats
   // ---------------------------------------------------------------------------
-  // A frame-end record waits for the frame maximum of its frame to leave first
+  // A frame-end record waits for the frame maximum of its own frame to leave
+  // first. The FRAME_MAX records that have left ahead of their FRAME_END are
+  // counted, because a later frame's FRAME_MAX can wait for the seam credit
+  // while the top holds an earlier one in its landing slot.
   logic busy;
   logic beat_seam;
   logic beat_end;
@@ -181,7 +184,7 @@ module sce_record_port (
   assign word_send    = record_valid_in & ~word_is_end;
   assign send_seam    = ~busy & (queue_count != 0) & seam_credit & ~fetch_wait & ~record_valid_in;
   assign send_end     = ~busy & ~send_seam & end_valid & (closure_credits != 0) &
-                        ~max_pending;
+                        (maxima_ahead != 3'd0);
   assign send_closure = word_send | send_end;
 
   logic [2:0]   head_type;
@@ -223,22 +226,17 @@ module sce_record_port (
       busy          <= 1'b0;
       beat_seam     <= 1'b0;
       beat_end      <= 1'b0;
-      max_pending   <= 1'b0;
+      maxima_ahead  <= 3'd0;
       rec_valid_out <= 1'b0;
       rec_last_out  <= 1'b0;
     end else begin
       rec_valid_out <= 1'b0;
       rec_last_out  <= 1'b0;
-      if (seam_push_in && seam_space_out && seam_type_in == REC_FRAME_MAX) begin
-        max_pending <= 1'b1;
-      end
+      maxima_ahead <= maxima_ahead + 3'(send_seam && head_type == REC_FRAME_MAX) - 3'(send_end);
       if (send_seam) begin
         busy          <= 1'b1;
         beat_seam     <= 1'b1;
         rec_valid_out <= 1'b1;
-        if (head_type == REC_FRAME_MAX) begin
-          max_pending <= 1'b0;
-        end
       end else if (word_send) begin
         busy          <= 1'b1;
         beat_seam     <= 1'b0;

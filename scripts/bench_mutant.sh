@@ -51,11 +51,11 @@ edits = {
     'label_write': ('sce_sram_2p512x16.sv', 'u_region_path.u_label_ram',
                     '  assign b_enable = b_en_in & ~scan_en;\n',
                     '  assign b_enable = (mutated | b_en_in) & ~scan_en;\n', None),
-    # survivor 109, seam_type_in == REC_FRAME_MAX stuck at 1 where max_pending is set
+    # FRAME_MAX records that leave are not counted, so FRAME_END waits for good
     'frame_max_pending': ('sce_record_port.sv', 'u_region_path.u_record_port',
-                          '      if (seam_push_in && seam_space_out && seam_type_in == REC_FRAME_MAX) begin\n',
-                          '      if (seam_push_in && seam_space_out && (mutated || seam_type_in == REC_FRAME_MAX)) begin\n',
-                          '  // A frame-end record waits for the frame maximum of its frame to leave first\n'),
+                          "      maxima_ahead <= maxima_ahead + 3'(send_seam && head_type == REC_FRAME_MAX) - 3'(send_end);\n",
+                          "      maxima_ahead <= maxima_ahead + 3'(send_seam && head_type == REC_FRAME_MAX && !mutated) - 3'(send_end);\n",
+                          '  // A frame-end record waits for the frame maximum of its own frame to leave\n'),
     # classes that wait for the line end close before the neighbour bits of the line are
     # applied, which only late neighbour bits show
     'snap_early': ('sce_labeller.sv', 'u_region_path.u_labeller',
@@ -89,9 +89,9 @@ edits = {
                       "  function automatic logic [13:0] slot(input logic last, input logic [11:0] line);\n"),
     # FRAME_END no longer waits for the FRAME_MAX record of its frame
     'frame_end_overtakes': ('sce_record_port.sv', 'u_region_path.u_record_port',
-                            "                        ~max_pending;\n",
-                            "                        ~(max_pending & ~mutated);\n",
-                            "  // A frame-end record waits for the frame maximum of its frame to leave first\n"),
+                            "                        (maxima_ahead != 3'd0);\n",
+                            "                        ((maxima_ahead != 3'd0) | mutated);\n",
+                            "  // A frame-end record waits for the frame maximum of its own frame to leave\n"),
     # closing class kept as the frame maximum when it is the fainter one
     'max_swap': ('sce_closure.sv', 'u_region_path.u_closure',
                  '  assign new_is_max = !max_valid || (g_sums[33:0] > max_sums[33:0]);\n',
