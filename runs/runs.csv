@@ -70,3 +70,5 @@ m02,sce_stripe,mutated partition bench of release run f06 (commit fda7c8f),,simu
 v02,sce_top,release 2.0 with repairs: hand-off views of release run f07 (commit de4b6a6),7285.44x1455.30,view check of both levels (nine views passed; both bad inputs failed),,,,,,,v02_top_views.rst
 f07,sce_stripe,release 2.0 with repairs at de4b6a6 (synthesis 26681 cells),1497.12x1237.32,release sign-off run: SIGNOFF PASS (30 checks),0.920 (sign-off),0.0,0.054 (sign-off; shift),0,0,618580,f07_release.rst
 f07,sce_top,release 2.0 with repairs at de4b6a6 (synthesis 17585 cells),7285.44x1455.30,release sign-off run: 30 passed; record failed on setup slack,0.779 (sign-off),0.0,0.090 (sign-off),0,0,725005,f07_release.rst
+t32,sce_stripe,frame tags and FRAME_END rule at d944668 (synthesis 26588 cells),1497.12x1237.32,trial layout; sign-off figure checks with --record (10 passed),0.877 (sign-off),0.0,0.041 (sign-off; shift),0,,618897,t32_frame_tags.rst
+t32,sce_top,frame tags and FRAME_END rule at d944668 (synthesis 17984 cells),7285.44x1455.30,trial layout; sign-off run with --record: 27 passed; drc lvs levels failed on a copied partition report,0.911 (sign-off),0.0,0.092 (sign-off),0,not judged,733362,t32_frame_tags.rst
