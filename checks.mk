@@ -42,6 +42,11 @@ MUTANTS  := $(BUILD)/bench_mutants
 bench_bad = BENCH_PLUSARGS=+no_record_rules bash scripts/bench_mutant.sh $(MUTANTS) $(1) fail $(2) && \
 	grep -m1 -E '$(3)' $(MUTANTS)/$(1)/build/$(subst :,_,$(2)).log
 
+# The top's bench on a mutant in partition u_stripe0 alone, as sign-off's
+# mutants are drawn: $(call bench_bad_top,MUTANT,CASE,MESSAGE).
+bench_bad_top = MUTANT_BENCH=top MUTANT_STRIPE=0 bash scripts/bench_mutant.sh $(MUTANTS)/top $(1) fail $(2) && \
+	grep -m1 -E '$(3)' $(MUTANTS)/top/$(1)/build/$(2).log
+
 bench-cases-bad:
 	$(call bench_bad,keep_newer,seams:0,carries last on LINK. not on the record the model gives)
 	$(call bench_bad,gather_odd_late,many_stars:1,CLOSURE .* of close line [0-9]+ sent after)
@@ -53,6 +58,7 @@ bench-cases-bad:
 	$(call bench_bad,frame_end_error,flush_overflow:1,frame 1: FRAME_END error bit 0. expected 1)
 	$(call bench_bad,length_silent,partition_abort:1,[0-9]+ LENGTH pulses. expected [0-9]+)
 	$(call bench_bad,snap_early,seams:1:36,MISMATCH seams stripe 1)
+	$(call bench_bad_top,maxima_bit1,seams,RECORD ORDER .*u_stripe0.* left before its frame.s FRAME_MAX)
 
 # The record rules must fail where a fainter closing class is kept as the frame
 # maximum, where the frame maximum leaves with the other parity, and where the

@@ -63,7 +63,8 @@
     "top": "sce_top_tb",
     "files": [
       "tb/sce_tb_scene.sv",
-      "tb/sce_top_tb.sv"
+      "tb/sce_top_tb.sv",
+      "tb/sce_record_order.sv"
     ],
     "inc": [],
     "data": [

@@ -47,6 +47,12 @@ edits = {
     'keep_newer': ('sce_seam_keys.sv', 'u_region_path.u_seam_keys',
                    '  assign m_keep_newer = a_line > b_line;\n',
                    "  assign m_keep_newer = a_line > (mutated ? b_line ^ 12'd8 : b_line);\n", None),
+    # FRAME_MAX count with bit 1 stuck at 1 on the adder's input, so it never
+    # reads zero and FRAME_END never waits (sign-off's survivor 3 of release run f08)
+    'maxima_bit1': ('sce_record_port.sv', 'u_region_path.u_record_port',
+                    "      maxima_ahead <= maxima_ahead + 3'(send_seam && head_type == REC_FRAME_MAX) - 3'(send_end);\n",
+                    "      maxima_ahead <= (maxima_ahead | (mutated ? 3'd2 : 3'd0)) + 3'(send_seam && head_type == REC_FRAME_MAX) - 3'(send_end);\n",
+                    '  // A frame-end record waits for the frame maximum of its own frame to leave\n'),
     # label memory write enable stuck at 1
     'label_write': ('sce_sram_2p512x16.sv', 'u_region_path.u_label_ram',
                     '  assign b_enable = b_en_in & ~scan_en;\n',
