@@ -58,7 +58,7 @@ bench-cases-bad:
 	$(call bench_bad,frame_end_error,flush_overflow:1,frame 1: FRAME_END error bit 0. expected 1)
 	$(call bench_bad,length_silent,partition_abort:1,[0-9]+ LENGTH pulses. expected [0-9]+)
 	$(call bench_bad,snap_early,seams:1:36,MISMATCH seams stripe 1)
-	$(call bench_bad_top,maxima_bit1,seams,RECORD ORDER .*u_stripe0.* left before its frame.s FRAME_MAX)
+	$(call bench_bad_top,maxima_bit1,seams,RECORD ORDER .*u_lane: FRAME_END record landed before its frame.s FRAME_MAX)
 
 # The record rules must fail where a fainter closing class is kept as the frame
 # maximum, where the frame maximum leaves with the other parity, and where the

@@ -63,8 +63,7 @@
     "top": "sce_top_tb",
     "files": [
       "tb/sce_tb_scene.sv",
-      "tb/sce_top_tb.sv",
-      "tb/sce_record_order.sv"
+      "tb/sce_top_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -51,8 +51,7 @@
       "rtl/sce_sync_bit.sv",
       "rtl/sce_top.sv",
       "tb/sce_tb_scene.sv",
-      "tb/sce_top_tb.sv",
-      "tb/sce_record_order.sv"
+      "tb/sce_top_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -2638,16 +2638,18 @@ closure credits end the flush before the next frame has a class to close. A
 FRAME_MAX record with the other parity breaks neither assertion within one
 frame and is caught by the monitor alone.
 
-The top's testbench binds a record order monitor (``tb/sce_record_order.sv``)
-to the record port of each partition. It counts the FRAME_MAX and FRAME_END
-records that leave and fails the run when a FRAME_END record leaves before the
-FRAME_MAX record of its own frame (section 6.4). The top tolerates that order
-in most scenes, because its frame end waits while the lane's landing slot holds
-a record of the frame, so the list alone does not show it. ``make
-bench-cases-bad`` runs ``seams`` on the top's testbench with the port's
-FRAME_MAX count stuck non-zero in stripe 0 and passes only when the monitor
-fails there, since seam records queued at the frame end delay stripe 0's
-FRAME_MAX record behind the seam credit.
+The top's landing checks a third rule of the partition in the same way, as
+an assertion on each lane's record port that synthesis leaves out. A FRAME_END
+record must land only after the FRAME_MAX record of its own frame (section
+6.4), so each lane counts the two record types and fails the run when a
+FRAME_END record lands first. The top tolerates that order in most scenes,
+because its frame end waits while the lane's landing slot holds a record of
+the frame, so the lists alone do not show it. Where the top is part of the
+partition's testbench, the assertion stays in every run. ``make
+bench-cases-bad`` runs ``seams`` on the top's testbench with the record
+port's FRAME_MAX count stuck non-zero in stripe 0 and passes only when the
+assertion fails there, since seam records queued at the frame end hold
+stripe 0's FRAME_MAX record behind the seam credit.
 
 12.7 Repair tests
 -----------------

@@ -94,6 +94,31 @@ module sce_closure_queue #(
     end
   end
 
+  // A partition sends a frame's FRAME_END record only once that frame's
+  // FRAME_MAX record has left (specification, section 6.4), so the FRAME_MAX
+  // records landed are never fewer than the FRAME_END records, counting the
+  // one that lands. The count feeds only the assertion, and synthesis removes
+  // it. The first reset arms the rule, since a bench may start the flops in a
+  // random state.
+  logic       order_armed = 1'b0;
+  logic [3:0] order_maxima_ahead;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_armed        <= 1'b1;
+      order_maxima_ahead <= '0;
+    end else if (order_armed && beat0) begin
+      if (port_type == REC_FRAME_MAX) begin
+        order_maxima_ahead <= order_maxima_ahead + 4'd1;
+      end
+      if (port_type == REC_FRAME_END) begin
+        assert (order_maxima_ahead != 4'd0)
+          else $error("RECORD ORDER %m: FRAME_END record landed before its frame's FRAME_MAX record");
+        order_maxima_ahead <= order_maxima_ahead - 4'd1;
+      end
+    end
+  end
+
   logic fifo_push;
   logic slot_fill;
 
