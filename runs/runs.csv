@@ -72,3 +72,6 @@ f07,sce_stripe,release 2.0 with repairs at de4b6a6 (synthesis 26681 cells),1497.
 f07,sce_top,release 2.0 with repairs at de4b6a6 (synthesis 17585 cells),7285.44x1455.30,release sign-off run: 30 passed; record failed on setup slack,0.779 (sign-off),0.0,0.090 (sign-off),0,0,725005,f07_release.rst
 t32,sce_stripe,frame tags and FRAME_END rule at d944668 (synthesis 26588 cells),1497.12x1237.32,trial layout; sign-off figure checks with --record (10 passed),0.877 (sign-off),0.0,0.041 (sign-off; shift),0,,618897,t32_frame_tags.rst
 t32,sce_top,frame tags and FRAME_END rule at d944668 (synthesis 17984 cells),7285.44x1455.30,trial layout; sign-off run with --record: 27 passed; drc lvs levels failed on a copied partition report,0.911 (sign-off),0.0,0.092 (sign-off),0,not judged,733362,t32_frame_tags.rst
+f08,sce_stripe,release 2.0 with frame tags at 2b5e7a3 (synthesis 26588 cells),1497.12x1237.32,release sign-off run: 29 passed; mutants failed (25 of 30),0.877 (sign-off),0.0,0.041 (sign-off; shift),0,0,618897,f08_release.rst
+f08,sce_top,release 2.0 with frame tags at 2b5e7a3 (synthesis 17984 cells),7285.44x1455.30,release sign-off run: 30 passed; levels failed on the partition's verdict,0.911 (sign-off),0.0,0.092 (sign-off),0,0,733362,f08_release.rst
+m03,sce_stripe,release 2.0 at ba976ed with the record order assertion in the top's landing,1497.12x1237.32,sign-off mutants only (no release): lock design bench passed; mutant 3 caught by test=seams; verdict not reached when landed,,,,,,,f08_release.rst
