@@ -136,11 +136,12 @@ Of the late group, these had ended when this record was written:
                                      reading by up to 9.5 ps (0.5%); the other
                                      eight views passed
    ``views_bad``             PASS
+   ``clock_arrival``         PASS
+   ``clock_arrival_bad``     PASS
    ========================  ======  ==========================================
 
-``clock_arrival``, ``clock_arrival_bad`` and ``integration_docs`` were still
-to run or running when the session's work was landed and are not judged by
-f08. The cause of the ``views`` failure was not examined in this session.
+``integration_docs`` was running when the session's work was landed and was
+stopped, so it is not judged by f08. The cause of the ``views`` failure was not examined in this session.
 
 Inside ``own``, flat timing passed at the slow corner in both modes and at
 the fast corner in scan shift, with the partition alone passing at both
