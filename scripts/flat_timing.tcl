@@ -214,6 +214,17 @@ proc leaf_map {instance pins} {
   return $map
 }
 
+# Path pins run from the endpoint back through the launching clock tree, so
+# the startpoint is the last clock pin before the data
+proc path_startpoint {path_pins} {
+  set startpoint [get_full_name [lindex $path_pins end]]
+  foreach path_pin [lreverse $path_pins] {
+    if {![sta::is_clock $path_pin]} break
+    set startpoint [get_full_name $path_pin]
+  }
+  return $startpoint
+}
+
 set crossings [open $reports/crossings.tsv w]
 puts $crossings [join {level check direction pin startpoint endpoint slack_ns} \t]
 set summary {}
@@ -232,14 +243,8 @@ foreach instance [expr {[llength $partitions] ? $partitions : [list ""]}] {
       set worst ""
       set count 0
       foreach end $ends {
-        # Path pins run from the endpoint back through the launching clock
-        # tree, so the startpoint is the last clock pin before the data
         set path_pins [[$end path] pins]
-        set startpoint [get_full_name [lindex $path_pins end]]
-        foreach path_pin [lreverse $path_pins] {
-          if {![sta::is_clock $path_pin]} break
-          set startpoint [get_full_name $path_pin]
-        }
+        set startpoint [path_startpoint $path_pins]
         if {$direction eq "input"} { set path_pins [lreverse $path_pins] }
         set crossed ""
         foreach path_pin $path_pins {
@@ -256,14 +261,37 @@ foreach instance [expr {[llength $partitions] ? $partitions : [list ""]}] {
       }
       dict set summary $level $direction $check [list $count $worst]
     }
+    # The search above keeps one path an endpoint, so a pin whose paths are
+    # never an endpoint's worst is searched again alone, with its own worst
+    # path of each check written to the table and judged like the others.
+    # In scan shift, where such pins are listed and not judged, they are not
+    # searched again.
     foreach pin $pins {
       set name [get_full_name $pin]
       if {[dict exists $seen $name]} continue
       if {$instance ne "" && $direction eq "output" && ![outside_loads $instance $pin]} {
         lappend unloaded $name
-      } else {
-        lappend unconstrained $name
+        continue
       }
+      if {$mode ne "func"} {
+        lappend unconstrained $name
+        continue
+      }
+      puts "$::check_name: searching paths through $name alone"
+      foreach {check side} {setup max hold min} {
+        set ends [find_timing_paths -through $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        foreach end $ends {
+          set startpoint [path_startpoint [[$end path] pins]]
+          set slack [format %.3f [expr {[$end slack] * 1e9}]]
+          puts $crossings [join [list $level $check $direction $name \
+            $startpoint [get_full_name [[$end path] pin]] $slack] \t]
+          lassign [dict get $summary $level $direction $check] count worst
+          if {$worst eq "" || $slack < $worst} { set worst $slack }
+          dict set summary $level $direction $check [list [expr {$count + 1}] $worst]
+          dict set seen $name 1
+        }
+      }
+      if {![dict exists $seen $name]} { lappend unconstrained $name }
     }
   }
 }
