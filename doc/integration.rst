@@ -63,9 +63,13 @@ fail on exactly that pin.
 ``make check-views`` times each level with each corner's SPEF, without
 derates and port loads as the models are written, and fails when a model's
 port loads differ from that reading by more than 0.2 fF or 0.5%, or its clock
-insertion or clock-to-output arcs by more than 5 ps. A late clock-to-output
-arc may also lie above the reading by up to 0.3% of the arrival, because the
-layout tool writes its late arcs slightly pessimistic. The top's clock
+insertion or clock-to-output arcs by more than 5 ps. On the pessimistic
+side (a late arc above the reading, an early arc below it) a clock-to-output
+arc may lie up to 1% of the arrival away, because the layout tool writes the
+arcs from its own timing, which on the long repeated nets after the
+partitions' scan outputs times late arrivals later and early arrivals earlier
+than the sign-off timer (by up to 0.5% of the arrival at the fast corner).
+The top's clock
 insertion runs to the partitions' registers through their models' clock tree
 arcs, as in the top's model. The partition's views that the top reads are
 judged against the partition's sign-off run in the same way. ``make

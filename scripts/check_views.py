@@ -12,14 +12,19 @@ import sys
 CORNER_SCALES = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 
 # A view matches its reading where every port load lies within 0.2 fF and
-# 0.5%, and every clock insertion and clock-to-output arc within 5 ps. A late
-# arc may also read above its reading by 0.3% of the arrival, because the
-# layout tool's model puts its late arcs above the timer's, never below, by up
-# to 0.23% on the top's longest paths (11 ps at slow).
+# 0.5%, and every clock insertion within 5 ps. A clock-to-output arc lies
+# within 5 ps of its reading on the optimistic side (a late arc below it, an
+# early arc above it) and within 5 ps or 1% of the arrival, the larger, on
+# the pessimistic side. The layout tool's model writer takes its arcs from
+# the layout tool's own timing, which on the long repeated nets after a
+# partition's scan outputs puts late arrivals later and early arrivals
+# earlier than the sign-off timer does: by up to 0.22% of the arrival at the
+# slow corner, 0.16% at the typical and 0.49% (late) and 0.44% (early) at the
+# fast corner, where the cells are quickest against the wires' delay.
 LOAD_LIMIT_PF = 0.0002
 LOAD_SHARE = 0.005
 DELAY_LIMIT_NS = 0.005
-LATE_SHARE = 0.003
+PESSIMISTIC_SHARE = 0.01
 
 
 def fail(message):
@@ -258,10 +263,11 @@ def main():
         modelled = at_load(*view["clock_to_output"][key], load)
         compared["clock_to_output"] += 1
         largest["clock_to_output"] = max(largest["clock_to_output"], abs(modelled - arrival))
-        above = DELAY_LIMIT_NS
-        if key[2] == "max":
-            above = max(DELAY_LIMIT_NS, LATE_SHARE * arrival)
-        if modelled - arrival > above or arrival - modelled > DELAY_LIMIT_NS:
+        # Later than the reading is pessimistic for a late arc, earlier for
+        # an early arc
+        pessimistic = max(DELAY_LIMIT_NS, PESSIMISTIC_SHARE * arrival)
+        above, below = (pessimistic, DELAY_LIMIT_NS) if key[2] == "max" else (DELAY_LIMIT_NS, pessimistic)
+        if modelled - arrival > above or arrival - modelled > below:
             misses["clock_to_output"].append((abs(modelled - arrival), "%s from %s %s %s clock to output %.4f ns in the view, "
                                               "%.4f ns in the reading" % (key + (modelled, arrival))))
 
