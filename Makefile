@@ -617,10 +617,20 @@ check-views:
 	    $(HANDOFF)/sce_stripe/sce_stripe_$$corner.lib) || status=1; \
 	done; exit $$status
 
+# $(call bad_top_view,CORNER,LOG): the check must fail the top's view of the
+# corner that stands in the bad folder
+bad_top_view = ! $(call check_view,sce_top,$(1),$(VIEW_CHECK)/bad/sce_top_$(1).lib,$(HANDOFF)/sce_top/sce_top.v,\
+	  $(HANDOFF)/sce_top/sce_top_$(1).spef,$(HANDOFF)/sce_top/view_func.sdc,bad,\
+	  $(HANDOFF)/sce_stripe/sce_stripe_$(1).lib) > $(VIEW_CHECK)/bad/$(2).log 2>&1 && \
+	cat $(VIEW_CHECK)/bad/$(2).log && \
+	grep -q 'view check: FAIL sce_top_$(1).lib: .* values differ' $(VIEW_CHECK)/bad/$(2).log
+
 # The bad inputs are the partition's slow view written from the nominal
-# extraction, with the capacitance left unscaled at the slow corner, and the
+# extraction, with the capacitance left unscaled at the slow corner, the
 # top's typical view written over the partition's slow view, which puts the
-# partition's registers and outputs late
+# partition's registers and outputs late, and the top's fast view with its
+# early clock-to-output arcs made 3% earlier, beyond the bound on the
+# pessimistic side
 check-views-bad:
 	rm -rf $(VIEW_CHECK)/bad
 	mkdir -p $(VIEW_CHECK)/bad
@@ -636,13 +646,13 @@ check-views-bad:
 	  HANDOFF_SDC=$(HANDOFF)/sce_top/view_func.sdc HANDOFF_OUT=$(VIEW_CHECK)/bad \
 	  HANDOFF_SPEF=$(HANDOFF)/sce_top/sce_top_typ.spef HANDOFF_PARTITION_LIB=$(HANDOFF)/sce_stripe/sce_stripe_slow.lib \
 	  $(call layout_stage,scripts/handoff_views.tcl,$(VIEW_CHECK)/bad/views_top_typ.log)
-	! $(call check_view,sce_top,typ,$(VIEW_CHECK)/bad/sce_top_typ.lib,$(HANDOFF)/sce_top/sce_top.v,\
-	  $(HANDOFF)/sce_top/sce_top_typ.spef,$(HANDOFF)/sce_top/view_func.sdc,bad,\
-	  $(HANDOFF)/sce_stripe/sce_stripe_typ.lib) > $(VIEW_CHECK)/bad/check_top.log 2>&1
-	cat $(VIEW_CHECK)/bad/check_top.log
-	grep -q 'view check: FAIL sce_top_typ.lib: .* values differ' $(VIEW_CHECK)/bad/check_top.log
+	$(call bad_top_view,typ,check_top)
 	grep -q 'pix_clk max rise insertion' $(VIEW_CHECK)/bad/check_top.log
 	grep -q 'scan_out.* from pix_clk max .* clock to output' $(VIEW_CHECK)/bad/check_top.log
+	python3 scripts/view_bad_early.py --view $(HANDOFF)/sce_top/sce_top_fast.lib --factor 0.97 \
+	  --out $(VIEW_CHECK)/bad/sce_top_fast.lib
+	$(call bad_top_view,fast,check_top_early)
+	grep -q 'scan_out.* from pix_clk min .* clock to output' $(VIEW_CHECK)/bad/check_top_early.log
 
 include tools/xcheck.mk
 include tools/scan_shift.mk

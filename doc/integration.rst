@@ -74,8 +74,9 @@ insertion runs to the partitions' registers through their models' clock tree
 arcs, as in the top's model. The partition's views that the top reads are
 judged against the partition's sign-off run in the same way. ``make
 check-views-bad`` writes the partition's slow view from the unscaled
-extraction, and the top's typical view over the partition's slow view, and
-expects the check to fail on both.
+extraction, the top's typical view over the partition's slow view, and a
+copy of the top's fast view with its early clock-to-output arcs 3% earlier,
+and expects the check to fail on all three.
 
 2. Pins
 =======

@@ -164,8 +164,10 @@ Commit ``3047c9a`` lets an arc lie up to 1% on its pessimistic side. On
 f09's files (``make check-views`` and ``make check-views-bad`` from that
 commit with ``BUILD`` set to f09's folder) all nine views passed, the top's
 fast view with 0 of 488 arcs outside the bounds and a largest difference of
-9.51 ps, and both bad inputs still failed (574 and 66 values). The views
-themselves were not written again.
+9.51 ps, and both bad inputs still failed (574 and 66 values). A third bad
+input, the top's fast view with its early arcs 3% earlier, judges the new
+bound's early side and failed on 244 values (run v03). The views themselves
+were not written again.
 
 5. Outcome
 ==========

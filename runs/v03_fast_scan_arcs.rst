@@ -93,6 +93,15 @@ values (among them ``scan_out[3] from pix_clk max rise clock to output
 3.9182 ns in the view, 3.0236 ns in the reading``, on the pessimistic side
 by 30%).
 
+The early side of the new bound is judged by a third bad input of ``make
+check-views-bad``: ``scripts/view_bad_early.py`` copies the top's fast view
+with the tables of its early clock-to-output arcs multiplied by 0.97. On
+f09's hand-off views the check failed it on 244 values (``scan_out[3] from
+pix_clk min rise clock to output 1.8290 ns in the view, 1.8939 ns in the
+reading``). With factors of 0.985 and 0.995 it failed on 244 values and
+passed (largest difference 17.8 ps, under 1% of the arrivals), so the bound
+lies where the check states it.
+
 4. Not run
 ==========
 
