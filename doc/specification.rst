@@ -2352,10 +2352,10 @@ listed below.
        row whose background changes (R2-1, R2-2, R2-3, R2-5, R2-6). Label
        overflow in stripe 0 of frame 0.
 
-Seven cases are written with the others but are not among the twelve runs,
+Eight cases are written with the others but are not among the twelve runs,
 which is the most the sign-off bench check takes. The cases of the repair
 tests of section 12.7 are left out of the runs as well. ``make bench-cases`` runs the
-first three on the same testbench. ``ring_full`` lies beyond the load of
+first four on the same testbench. ``ring_full`` lies beyond the load of
 section 5.6, and ``flush_overflow`` sets ``ERRORS.OVERFLOW`` before the valid
 list of frame 0 completes, so both run only on the partition's testbench. The
 last two run on the frame step testbench (``tb/repairs/frame_step/run.sh``),
@@ -2387,6 +2387,16 @@ requires that frame's list within 20,000 cycles of its last line, and reads
        the last line of frame 0, which opens 128 more, so the flush waits for
        closure credits. Frame 1 closes four classes on its line 1 during that
        flush (section 5.6).
+   * - ``scan_reset``
+     - 2
+     - ``FRAME_ROWS`` 4, a flat sky 200 DN above ``BG_INIT`` and a star in
+       each of the 128 tiles. Before the compared frames the bench sends the
+       start of frame 0 and applies a minimum-length pixel reset one line
+       after the last line of tile row 2, while each stripe's median scan of
+       that row runs in the line blanking. The reset must end the scans and
+       empty the tile table, so that frame 0 after it takes ``BG_INIT`` in
+       every tile; a median of the cut scan that reaches the table changes
+       the fluxes of that row's stars.
    * - ``ring_full``
      - 2
      - As ``flush_wait`` with 128 closures two lines before the frame end, so
@@ -2583,6 +2593,10 @@ check named.
 ``make bench-cases`` also runs ``flush_wait`` and ``flush_overflow`` on
 stripe 1 (section 5.6), and ``make bench-ring-full`` runs ``ring_full`` on
 stripe 1, which fails (section 5.6).
+
+``make bench-cases-bad`` also runs ``scan_reset`` on the top's testbench with
+the median scan's busy flag left out of the pixel reset in stripe 0, and
+passes only when a star flux of frame 0 mismatches (section 12.4).
 
 12.6 Record rules
 -----------------

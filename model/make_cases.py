@@ -118,10 +118,10 @@ def label_overflow(scene, frame, stripe, line, value):
         scene.dot(frame, 1024 * stripe + 12 + 5 * index, line, value)
 
 
-def tile_stars(scene, frames, first_value, step=7):
-    """One small star in the middle of every tile of both tile rows."""
+def tile_stars(scene, frames, first_value, step=7, rows=2):
+    """One small star in the middle of every tile of the first tile rows."""
     for frame in frames:
-        for row in range(2):
+        for row in range(rows):
             for column in range(32):
                 index = 32 * row + column
                 x = 128 * column + 40 + (index * 37) % 48
@@ -508,6 +508,25 @@ def resets():
     scene.text()
     scene.comment('Frame 1 overflows the labels of stripe 3 alone, after every reset check.')
     label_overflow(scene, 1, 3, 200, 300)
+    return scene
+
+
+@case
+def scan_reset():
+    scene = SceneFile('scan_reset', 'frames after a pixel reset that falls while the median scans run')
+    scene.comment('Written for the top bench\'s scan_reset run. Before frame 0 the bench sends the start of this')
+    scene.comment('scene\'s frame 0 and resets the pixel domain while each stripe\'s median scan of tile row 2')
+    scene.comment('runs, then sends both frames. The sky lies 200 DN above BG_INIT with no noise, so every')
+    scene.comment('median is 300 and differs from BG_INIT. Frame 0 after the reset is thresholded against')
+    scene.comment('BG_INIT in every tile, and frame 1 against the medians of frame 0.')
+    scene.config(2, 4, 400, 4, 100)
+    scene.timing(99)
+    scene.sky(300)
+    scene.noise(0, 0)
+
+    scene.comment('A star in each of the 128 tiles, amplitude 600 + 5i for tile i = 32r + c, shows the')
+    scene.comment('background of its tile in its flux.')
+    tile_stars(scene, [-1], 600, 5, rows=4)
     return scene
 
 
