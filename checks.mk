@@ -29,9 +29,11 @@ function-check:
 bench-check:
 	signoff run signoff/sce_top.toml --only lock,design,bench -j 8 --out $(SIGNOFF_OUT)/top_bench
 
-# Cases kept out of the sign-off runs, on the top's bench and on the partition's
+# Cases kept out of the sign-off runs, on the top's bench and on the partition's,
+# and the top's test of a pixel reset during the median scans
 bench-cases:
-	bash scripts/bench_cases.sh $(BUILD)/bench_cases neighbour_abort full_frame flush_wait scan_reset
+	bash scripts/bench_cases.sh $(BUILD)/bench_cases neighbour_abort full_frame flush_wait
+	BUILD_DIR=$(CURDIR)/$(BUILD)/directed/scan_reset bash tb/directed/scan_reset/run.sh
 	bash scripts/bench_stripe.sh $(BUILD)/bench_stripe full_frame:0 full_frame:1 full_frame:2 full_frame:3 partition_abort:1 \
 	  seams:1:36 flush_wait:1 flush_overflow:1
 
@@ -59,7 +61,7 @@ bench-cases-bad:
 	$(call bench_bad,length_silent,partition_abort:1,[0-9]+ LENGTH pulses. expected [0-9]+)
 	$(call bench_bad,snap_early,seams:1:36,MISMATCH seams stripe 1)
 	$(call bench_bad_top,maxima_bit1,seams,RECORD ORDER .*u_lane: FRAME_END record landed before its frame.s FRAME_MAX)
-	$(call bench_bad_top,scan_active_reset,scan_reset,MISMATCH scan_reset: frame 0 star)
+	bash scripts/scan_reset_bad.sh $(BUILD)/directed_bad/scan_reset
 
 # The record rules must fail where a fainter closing class is kept as the frame
 # maximum, where the frame maximum leaves with the other parity, and where the

@@ -2355,10 +2355,11 @@ listed below.
 Eight cases are written with the others but are not among the twelve runs,
 which is the most the sign-off bench check takes. The cases of the repair
 tests of section 12.7 are left out of the runs as well. ``make bench-cases`` runs the
-first four on the same testbench. ``ring_full`` lies beyond the load of
+first three on the same testbench. ``ring_full`` lies beyond the load of
 section 5.6, and ``flush_overflow`` sets ``ERRORS.OVERFLOW`` before the valid
-list of frame 0 completes, so both run only on the partition's testbench. The
-last two run on the frame step testbench (``tb/repairs/frame_step/run.sh``),
+list of frame 0 completes, so both run only on the partition's testbench.
+``scan_reset`` runs on a testbench of its own (section 12.8). The
+frame step cases run on the frame step testbench (``tb/repairs/frame_step/run.sh``),
 which adds to the scene's frames a frame that the stripes disagree on. It
 requires that frame's list within 20,000 cycles of its last line, and reads
 ``PIXEL_COUNT`` to tell how many stripes took it.
@@ -2387,16 +2388,6 @@ requires that frame's list within 20,000 cycles of its last line, and reads
        the last line of frame 0, which opens 128 more, so the flush waits for
        closure credits. Frame 1 closes four classes on its line 1 during that
        flush (section 5.6).
-   * - ``scan_reset``
-     - 2
-     - ``FRAME_ROWS`` 4, a flat sky 200 DN above ``BG_INIT`` and a star in
-       each of the 128 tiles. Before the compared frames the bench sends the
-       start of frame 0 and applies a minimum-length pixel reset one line
-       after the last line of tile row 2, while each stripe's median scan of
-       that row runs in the line blanking. The reset must end the scans and
-       empty the tile table, so that frame 0 after it takes ``BG_INIT`` in
-       every tile; a median of the cut scan that reaches the table changes
-       the fluxes of that row's stars.
    * - ``ring_full``
      - 2
      - As ``flush_wait`` with 128 closures two lines before the frame end, so
@@ -2424,6 +2415,12 @@ requires that frame's list within 20,000 cycles of its last line, and reads
        1's marker aborts frame 0 there with LENGTH and is refused there. The
        lists of frames 0 and 1 must be invalid, with LENGTH and ALIGN
        reported, and frame 2 must have its exact list and no error bit.
+   * - ``scan_reset``
+     - 2
+     - ``FRAME_ROWS`` 4 at nominal blanking, ``BIN_SHIFT`` 4, a flat sky
+       200 DN above ``BG_INIT`` with no noise, so that every median differs
+       from ``BG_INIT``, and a star in each of the 128 tiles, whose flux
+       shows the background of its tile.
 
 12.5 Partition bench
 --------------------
@@ -2594,10 +2591,6 @@ check named.
 stripe 1 (section 5.6), and ``make bench-ring-full`` runs ``ring_full`` on
 stripe 1, which fails (section 5.6).
 
-``make bench-cases-bad`` also runs ``scan_reset`` on the top's testbench with
-the median scan's busy flag left out of the pixel reset in stripe 0, and
-passes only when a star flux of frame 0 mismatches (section 12.4).
-
 12.6 Record rules
 -----------------
 
@@ -2766,3 +2759,38 @@ marker of F on. No list is lost, because B, C and D hold no region and leave
 their banks free as they complete, so the list of A holds the only busy bank
 whenever a later frame takes one (section 7.2). ``LIST_LOST`` must therefore
 stay clear and ``LOST_COUNT`` must read 0.
+
+12.8 Directed tests
+-------------------
+
+A directed test checks one rule at the top's ports that no bench run reaches.
+It lives in ``tb/directed/NAME/`` with its testbench, which takes the top
+instance, the stripe driver and the list checks of the repair tests
+(section 12.7), and a ``run.sh`` that builds it, runs it from a random start
+state and prints ``TEST PASS NAME`` or ``TEST FAIL NAME`` as its last line.
+It exits with 0 only on a pass. ``make bench-cases`` runs it, and ``make
+bench-cases-bad`` runs it on a bad input, where it must fail with the
+message named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Test
+     - Must hold
+     - Bad input
+   * - ``scan_reset``
+     - The bench sends the case's frame 0 up to one line after the last line
+       of tile row 2 and applies a minimum-length pixel reset there, 2.7 ns
+       into line 385, while each stripe's median scan of that row runs in the
+       line blanking. It sends two more lines, which must set STRAY alone,
+       and no list may follow for the cut frame. After the pixel domain is
+       ready, both frames of the case follow. Their lists must be exact and
+       valid with ``FRAME_NUMBER`` 0 and 1, ``FRAME_COUNT`` must read 2 and
+       no ``ERRORS`` bit may be set. The reset must end the scans and empty
+       the tile table, so frame 0 takes ``BG_INIT`` in every tile; a median
+       of the cut scan that reaches the table changes the fluxes of that
+       row's stars.
+     - The reset line of the scan's busy flag removed from
+       ``sce_median_scan`` (``scripts/scan_reset_bad.sh``): a star flux of
+       frame 0 must mismatch.

@@ -514,7 +514,7 @@ def resets():
 @case
 def scan_reset():
     scene = SceneFile('scan_reset', 'frames after a pixel reset that falls while the median scans run')
-    scene.comment('Written for the top bench\'s scan_reset run. Before frame 0 the bench sends the start of this')
+    scene.comment('Written for the scan_reset test of the top. Before frame 0 the test sends the start of this')
     scene.comment('scene\'s frame 0 and resets the pixel domain while each stripe\'s median scan of tile row 2')
     scene.comment('runs, then sends both frames. The sky lies 200 DN above BG_INIT with no noise, so every')
     scene.comment('median is 300 and differs from BG_INIT. Frame 0 after the reset is thresholded against')

@@ -111,11 +111,6 @@ edits = {
                   "        entry_parity <= parity_now;\n",
                   "        entry_parity <= parity_now ^ mutated;\n",
                   '  logic parity_now;\n'),
-    # scan flag left out of the reset, so a reset during a median scan does not end it
-    'scan_active_reset': ('sce_median_scan.sv', 'u_median_scan',
-                          "      active      <= 1'b0;\n",
-                          "      active      <= mutated ? active : 1'b0;\n",
-                          '  assign read_out       = active & read_free_in & ~read_count[8];\n'),
     # early closures released while the seam keys unit holds the previous frame's flush
     'early_release': ('sce_labeller.sv', 'u_region_path.u_labeller',
                       '  assign release_early = keys_idle_in & ~line_end4;\n',

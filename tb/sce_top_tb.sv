@@ -46,7 +46,6 @@ module sce_top_tb;
   localparam real    APB_PERIOD_NS     = 20.0;
   localparam real    MIN_RESET_NS      = 100.0;
   localparam int     CLEAR_MARKER      = 450;
-  localparam int     SCAN_RESET_LINE   = 385;
   localparam int     APB_WAIT_LIMIT    = 2000;
   localparam int     FIRST_STAR_LIMIT  = 2000;
   localparam longint STREAM_WAIT_LIMIT = 64'd4_000_000;
@@ -1142,24 +1141,6 @@ module sce_top_tb;
     clear_sticky();
   endtask
 
-  // A minimum-length pixel reset while each stripe's median scan of tile row
-  // 2 runs in the line blanking, one line after the last line of that row
-  // (the scan reads its 256 histogram words only in cycles that the pixel
-  // updates leave free). The reset must end the scans: the frames that follow
-  // are compared with the model, whose frame 0 takes BG_INIT in every tile.
-  task automatic scan_reset_check();
-    void'(schedule_frames(0, 0, 10, 0));
-    wait_line(0, SCAN_RESET_LINE);
-    #(2.7);
-    pix_rst_n = 1'b0;
-    #(MIN_RESET_NS);
-    pix_rst_n = 1'b1;
-    wait_line(0, SCAN_RESET_LINE + 2);
-    stop_driving();
-    expect_stray("pixels after a pixel reset during the median scans");
-    wait_ready("after a pixel reset during the median scans");
-  endtask
-
   // APB reset alone in the middle of frame 0: the pixel domain must go on
   task automatic apb_reset_in_frame();
     logic [31:0] identity;
@@ -1428,7 +1409,6 @@ module sce_top_tb;
     wait_ready("after reset");
     if (test_name == "apb") access_during_pixel_reset();
     if (test_name == "resets") reset_checks();
-    if (test_name == "scan_reset") scan_reset_check();
     apb_write(REG_IRQ_STATUS, 32'h7);
     monitor_enabled = 1;
 
