@@ -8,7 +8,8 @@ Run b04: a pixel reset during the median scans
 
 The median scan's busy flag (``active`` in ``sce_median_scan``) is cleared by
 the pixel reset. With that clear removed, every check of CI passed. This run
-adds the case that shows it at the top's ports, and its bad input.
+records the directed test that shows it at the top's ports, and its bad
+input.
 
 Why no earlier check showed it
 ==============================
@@ -25,51 +26,62 @@ Why no earlier check showed it
   row lies inside the frame, on a sky that differs from ``BG_INIT``, shows
   it. This stays open (README, section 4).
 
-Case
+Test
 ====
 
 ``scan_reset`` (``model/make_cases.py``) has 4 tile rows, a flat sky at 300
 with no noise over ``BG_INIT`` 100, ``OFFSET`` 400, ``BIN_SHIFT`` 4 and a star
 in each of the 128 tiles. Every median is 300, and each star's flux shows the
-background of its tile. The top's bench sends the start of frame 0, applies a
-minimum-length pixel reset 2.7 ns after the start of line 385, one line after
-the last line of tile row 2, keeps sending for two lines (ERRORS.STRAY is
-expected), waits until the pixel domain is ready, and then compares both
-frames of the scene with the model. After the reset, frame 0 must take
-``BG_INIT`` in every tile, since the reset empties the tile table.
+background of its tile. The directed test ``tb/directed/scan_reset`` sends
+the start of frame 0, applies a minimum-length pixel reset 2.7 ns after the
+start of line 385, one line after the last line of tile row 2, keeps sending
+for two lines (ERRORS.STRAY is expected), waits until the pixel domain is
+ready, and then compares both frames of the scene with the model. After the
+reset, frame 0 must take ``BG_INIT`` in every tile, since the reset empties
+the tile table.
 
 With the flag left set, the scan starts again from address 0 of bank 0 after
 the reset and writes tile row 2's eight medians into the emptied table, so
 frame 0 after the reset thresholds row 2 against them.
 
+The top's bench is on the sign-off lock list, so the test has a testbench of
+its own and is not one of the sign-off bench's runs.
+
 Results
 =======
 
-All runs were made on commit ``0195622`` with Verilator, as
-``scripts/bench_cases.sh`` and ``scripts/bench_mutant.sh`` build the bench.
+All runs were made on commit ``859deb7`` with Verilator from random start
+state seed 1, while a CI run of the same commit used the other cores; the
+times are wall-clock times under that load.
 
 .. table:: Runs of scan_reset
 
    ==========================================  =======  =======  ==========================================
    RTL                                         Verdict  Time     First message
    ==========================================  =======  =======  ==========================================
-   as committed                                PASS     105 s    ``BENCH PASS``, 2 lists
-   flag's reset removed in ``u_stripe0`` only  FAIL     103 s    frame 0 star 56: flux 3743, expected 3863
-   (mutant ``scan_active_reset``)
-   line 83 of ``sce_median_scan.sv`` deleted   FAIL     106 s    frame 0 star 32: flux 3743, expected 4223
-   (all four stripes)
+   as committed                                PASS     240 s    ``TEST PASS scan_reset``; lists 0 and 1
+                                                                 with 128 stars each, valid, ERRORS 0
+   line 83 of ``sce_median_scan.sv`` deleted   FAIL     251 s    frame 0 beat 32: flux 3743, expected
+   (``scripts/scan_reset_bad.sh``)                               4223; 8 mismatches, frames 0 and 1
    ==========================================  =======  =======  ==========================================
 
-A probe, a copy of the top's bench with prints of the four flags and of
-stripe 0's medians by hierarchical name (not in the repository, since the
-bench also runs on netlists), ran the case on the committed RTL and on the
-RTL with line 83 deleted. On both, stripe 0's scan of tile row 2 started at
-cycle 433,759 and had sent 5 of its 8 medians when the reset came at cycle
-434,975; an uncut scan takes 2,310 cycles (rows 0 and 1), so the reset falls
-1,216 cycles after the start and 1,094 before the end. On the committed RTL
-all four flags fell with the reset. With line 83 deleted they stayed set, and
-stripe 0 sent row 2's medians again: 604 for tiles 0 to 5, the value of a
-tile whose words it read hold no counts (bin 63), and 300 for tiles 6 and 7.
+A probe, a copy of the test's testbench with prints of the four flags and of
+stripe 0's medians by hierarchical name (not in the repository), ran the test
+on the committed RTL and on the RTL with line 83 deleted, in the same state
+as the runs above.
 
-``make bench-cases`` runs the case, and ``make bench-cases-bad`` passes only
-when the mutant's run fails with a star flux mismatch of frame 0.
+- On both, stripe 0's scan of tile row 2 started at cycle 433,948 and had
+  sent 5 of its 8 medians when the reset came at cycle 435,164; an uncut
+  scan takes 2,310 cycles (rows 0 and 1), so the reset falls 1,216 cycles
+  after the start and 1,094 before the end.
+- On the committed RTL all four flags fell with the reset. With line 83
+  deleted they stayed set, and stripe 0 sent row 2's medians again from
+  cycle 435,213: 604 for tiles 0 to 5, the value of a tile whose words it
+  read hold no counts (bin 63), and 300 for tiles 6 and 7.
+- In this start state the flags of stripes 0 and 1 power up set. With line
+  83 deleted, stripe 0 scanned tile row 24 from cycle 1 to 796 and sent
+  medians between 382 and 2,984 for it. Row 24 lies outside the case's four
+  tile rows, so no list showed it; this is the open item above.
+
+``make bench-cases`` runs the test, and ``make bench-cases-bad`` passes only
+when the run with line 83 deleted fails with a star flux mismatch of frame 0.

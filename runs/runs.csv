@@ -78,4 +78,4 @@ m03,sce_stripe,release 2.0 at ba976ed with the record order assertion in the top
 v03,sce_top,release 2.0 at 667b308 (f09 layouts; top before the trunk step with its own extraction),7285.44x1455.30,view check on the six hand-off views: top fast view failed on 7 scan_out arcs (9.5 ps); passed after the mend,,,,,,,v03_fast_scan_arcs.rst
 f09,sce_stripe,release 2.0 at 667b308 (synthesis 26588 cells),1497.12x1237.32,release sign-off run: SIGNOFF PASS (30 passed),0.877 (sign-off),0.0,0.041 (sign-off; shift),0,0,618897,f09_release.rst
 f09,sce_top,release 2.0 at 667b308 (synthesis 17984 cells),7285.44x1455.30,release sign-off run: SIGNOFF PASS (31 passed); own checks: views failed on the earlier bound (v03),0.911 (sign-off),0.0,0.092 (sign-off),0,0,733362,f09_release.rst
-b04,sce_top,RTL at 0195622 (bench cases),,pixel reset during the median scans: scan_reset passes; its mutant and the flag without its reset fail,,,,,,,b04_scan_reset.rst
+b04,sce_top,RTL at 859deb7 (directed test),,pixel reset during the median scans: scan_reset passes; the flag without its reset fails,,,,,,,b04_scan_reset.rst
