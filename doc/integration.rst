@@ -202,9 +202,10 @@ shrinks by it, the late arrival for ``-max`` and the early one for ``-min`` as
 the timer takes them. The timing model of each corner is written from the
 same SPEF as that corner's SDC, which is the sign-off run's extraction scaled
 to the corner (specification, section 9.2). Every port path then keeps
-exactly the slack of the original. The arrival differs by corner, so there
-is one SDC per mode and corner. Constraints on inner pins (the four
-exceptions of the APB synchroniser unit) stay in the block and are left out.
+the slack of the original within the view check's bounds (section 1). The
+arrival differs by corner, so there is one SDC per mode and corner.
+Constraints on inner pins (the four exceptions of the APB synchroniser
+unit) stay in the block and are left out.
 
 6. Partition port budgets
 =========================
